@@ -1,0 +1,25 @@
+// Behavioural model of the fakeram7_256x32 macro: one read or write per edge, read data after the edge.
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [7:0]  addr_in,
+  input                we_in,
+  input      [31:0] wd_in,
+  input                clk,
+  input                ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // Read data are undefined after a write or an idle cycle.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {32{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
