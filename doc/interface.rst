@@ -1,0 +1,641 @@
+=====================
+lnk_port interface
+=====================
+
+The port has four traffic interfaces (four receive lanes, the PHY transmit
+port, fabric injection and fabric delivery), an APB slave for its registers,
+one reset per clock domain and the scan ports. Every output comes from a
+register. No path runs combinationally from an input port to an output port,
+apart from the reset gating of the handshake outputs.
+
+Ports
+=====
+
+Lanes
+-----
+
+``<i>`` is 0 to 3, written as the last character of the name (``rx_data2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 12 42
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - rx_clk<i>
+     - in
+     - 1
+     -
+     - west
+     - recovered clock of lane ``i``, 1.0 GHz +/-300 ppm
+   * - rx_rst_n<i>
+     - in
+     - 1
+     - async
+     - west
+     - reset of lane ``i``'s domain, active low
+   * - rx_data<i>
+     - in
+     - 64
+     - rx_clk<i>
+     - west
+     - lane word, flit bits ``[64i+63:64i]`` or a marker
+   * - rx_valid<i>
+     - in
+     - 1
+     - rx_clk<i>
+     - west
+     - the word carries a flit part or a marker
+
+PHY transmit
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 12 42
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - phy_tx_data
+     - out
+     - 256
+     - core_clk
+     - west
+     - link flit
+   * - phy_tx_valid
+     - out
+     - 1
+     - core_clk
+     - west
+     - a flit is offered
+   * - phy_tx_ready
+     - in
+     - 1
+     - core_clk
+     - west
+     - the PHY takes the flit
+
+Fabric
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 12 42
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - fab_in_data
+     - in
+     - 256
+     - core_clk
+     - east
+     - injected flit, kind in bits [223:222] (1 head, 2 body)
+   * - fab_in_chip
+     - in
+     - 6
+     - core_clk
+     - east
+     - destination chip, valid with a head
+   * - fab_in_len
+     - in
+     - 4
+     - core_clk
+     - east
+     - packet length in flits, valid with a head
+   * - fab_in_valid
+     - in
+     - 1
+     - core_clk
+     - east
+     - a flit is offered
+   * - fab_in_ready
+     - out
+     - 1
+     - core_clk
+     - east
+     - the port takes the flit
+   * - fab_out_data
+     - out
+     - 256
+     - core_clk
+     - east
+     - delivered flit as received, header and CRC included
+   * - fab_out_chip
+     - out
+     - 6
+     - core_clk
+     - east
+     - source chip, the same on every flit of a packet
+   * - fab_out_len
+     - out
+     - 4
+     - core_clk
+     - east
+     - packet length, the same on every flit of a packet
+   * - fab_out_valid
+     - out
+     - 1
+     - core_clk
+     - east
+     - a flit is offered
+   * - fab_out_ready
+     - in
+     - 1
+     - core_clk
+     - east
+     - the fabric takes the flit
+
+APB, core and test
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 12 42
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - apb_clk
+     - in
+     - 1
+     -
+     - north
+     - register clock, 100 MHz
+   * - apb_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - reset of the APB domain, active low
+   * - apb_psel
+     - in
+     - 1
+     - apb_clk
+     - north
+     - APB select
+   * - apb_penable
+     - in
+     - 1
+     - apb_clk
+     - north
+     - APB access phase
+   * - apb_pwrite
+     - in
+     - 1
+     - apb_clk
+     - north
+     - write access
+   * - apb_paddr
+     - in
+     - 12
+     - apb_clk
+     - north
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - apb_clk
+     - north
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - apb_clk
+     - north
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - apb_clk
+     - north
+     - access complete
+   * - apb_pslverr
+     - out
+     - 1
+     - apb_clk
+     - north
+     - access failed
+   * - core_clk
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.35 GHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - reset of the core domain, active low
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - north
+     - test mode, forces every internal reset inactive
+   * - scan_en
+     - in
+     - 1
+     - static
+     - north
+     - shift enable and clock gate test enable
+   * - scan_in
+     - in
+     - 13
+     - per chain
+     - north
+     - chain inputs (0 to 7 core_clk, 8 to 11 rx_clk0 to rx_clk3, 12 apb_clk)
+   * - scan_out
+     - out
+     - 13
+     - per chain
+     - north
+     - chain outputs, in the same order
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the registers of the port's
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - mode
+     - external delay
+   * - rx_data<i>, rx_valid<i>
+     - func
+     - 350 ps input, against rx_clk<i> (the PHY is abutted)
+   * - phy_tx_*
+     - func
+     - 300 ps input and output
+   * - fab_*
+     - func
+     - 370 ps input and output (the switch is across a channel)
+   * - apb_*
+     - func
+     - 5 ns input and output
+   * - all
+     - shift
+     - 3 ns input and output, every clock 10 ns
+
+Transfers
+=========
+
+A transfer on ``fab_in``, ``fab_out`` or ``phy_tx`` happens at a rising edge
+of core_clk at which valid and ready are both high.
+
+* The sender of valid keeps valid high and the data stable until the transfer.
+  The port's own valid outputs (``fab_out_valid``, ``phy_tx_valid``) break this
+  only in a core reset, when they fall at once.
+* Ready may rise and fall in any cycle and does not wait for valid. The port's
+  ready (``fab_in_ready``) is registered and never depends on the current
+  cycle's inputs.
+* While its domain is in reset, a port accepts and offers nothing. The
+  handshake outputs fall in the cycle the reset input falls, without waiting
+  for a clock edge.
+
+Sending on the PHY
+------------------
+
+* Packets are never interleaved. Control flits go out only between packets.
+* ``phy_tx_valid`` may be low inside a packet when injection has a gap. A
+  resent packet has no gap.
+* The port never offers idle flits.
+* While the port is disabled, ``phy_tx_valid`` stays low.
+
+Injection
+---------
+
+* The fabric marks each flit in ``fab_in_data[223:222]`` (1 head, 2 body).
+  ``fab_in_chip`` and ``fab_in_len`` are read with a head only.
+* In frame, the head and the next ``fab_in_len - 1`` flits form the packet,
+  whatever their kind bits say.
+* Out of frame, the port accepts and discards flits until one marked head. It
+  is out of frame after a core reset and whenever the port starts to run after
+  being disabled.
+* A head whose length is outside 2 to 9 is dropped and counted in
+  TX_DROPPED_PACKETS, and the port goes out of frame.
+* The head of a packet is accepted only when the destination's window has room
+  for the whole packet. Until then ``fab_in_ready`` stays low and every
+  destination waits behind it. This head-of-line blocking is intended. A gap
+  between the flits of a packet holds the PHY port for that time, so the
+  fabric should present a packet's flits back to back.
+* A packet for a failed destination, or for a chip at or above DESTS, is
+  accepted at full rate, dropped and counted in TX_DROPPED_PACKETS.
+* The port overwrites the header fields, the kind and the CRC. The payload is
+  ``fab_in_data[189:0]`` in a head flit and ``[221:0]`` in a body flit.
+
+Delivery
+--------
+
+* Committed packets are delivered in commit order. Flits of one packet are
+  delivered in order and never interleaved with another packet's, with
+  ``fab_out_chip`` (source) and ``fab_out_len`` on every flit.
+* ``fab_out_valid`` may be low between the flits of a packet.
+* Delivery goes on while the port is disabled, until the receive buffer is
+  empty.
+
+Lane words
+----------
+
+* A word is taken at a rising edge of its rx_clk with ``rx_valid<i>`` high.
+  There is no backpressure.
+* Words are used only from a locked lane and only while the port runs. A lane
+  locks after two markers exactly AM_INTERVAL valid words apart and loses
+  lock when two expected markers in a row are missing.
+* Words are dropped while the lane's domain or the core is in reset.
+
+APB
+---
+
+* APB3 protocol, 32-bit data, byte addresses of 32-bit words.
+* An access takes at most 6 apb_clk cycles from the setup phase to the edge
+  that completes it, because core registers are reached through a toggle
+  handshake.
+* ``apb_pslverr`` is set for an unmapped or unaligned address, a write to a
+  read-only register, and any access to a core register while the APB side
+  sees the core in reset. Such an access has no effect and reads 0.
+* A read of a write-only register returns 0 without an error.
+
+Enable and sessions
+===================
+
+CTRL.enable is cleared by a core reset, and the port runs only while it is set
+and the dedup clear walk has finished (STATUS[8]). While the port does not run,
+``fab_in_ready`` and ``phy_tx_valid`` are low, received flits are ignored (not
+delivered, acked or counted) and the receive buffer still drains.
+
+When enable is cleared while traffic runs, a packet in progress on injection or
+on the PHY port is completed, and a packet being received is dropped.
+
+Software writes CHIP_ID, then CTRL with the session and enable together. The
+session is the previous one plus one, modulo 8, after every core reset. The
+session field takes the written value only when enable was 0 before the
+write, so it cannot change while the port runs.
+
+Registers
+=========
+
+Registers other than ID live in core_clk. Reset values are those after a core
+reset. Unlisted bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 13 53
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C4E4B01
+     - [31:0] block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000000
+     - [0] enable, [6:4] session (written only while enable is 0)
+   * - 0x008
+     - CHIP_ID
+     - RW
+     - 0x00000000
+     - [5:0] own chip ID, the src of every sent flit
+   * - 0x00C
+     - TIMEOUT
+     - RW
+     - 0x00000400
+     - [15:0] ticks from send to timeout, 1 to 0x7FFF
+   * - 0x010
+     - PRESCALE
+     - RW
+     - 0x0000000F
+     - [15:0] a tick every PRESCALE + 1 core cycles
+   * - 0x014
+     - RETRY_LIMIT
+     - RW
+     - 0x00000004
+     - [3:0] timeouts without progress before a destination fails
+   * - 0x018
+     - AM_INTERVAL
+     - RW
+     - 0x00001000
+     - [15:0] valid words from one marker to the next, the marker included.
+       A value below 16 is stored as 16
+   * - 0x01C
+     - ACK_CFG
+     - RW
+     - 0x00100004
+     - [3:0] count, packets per ack (0 acts as 1), [31:16] age in ticks
+   * - 0x020
+     - PATH_INIT_LO
+     - RW
+     - 0x00000000
+     - [31:0] initial path of destinations 0 to 31
+   * - 0x024
+     - PATH_INIT_HI
+     - RW
+     - 0x00000000
+     - [31:0] initial path of destinations 32 to 63
+   * - 0x028
+     - PATH_CLEAR
+     - WO
+     -
+     - [5:0] destination whose two path-failed marks are cleared
+   * - 0x02C
+     - RESYNC
+     - WO
+     -
+     - [5:0] destination to resynchronize
+   * - 0x030
+     - STATUS
+     - RO
+     - 0x00000200
+     - [3:0] lane locked, [8] port running (enable set and walk done),
+       [9] clear walk busy
+   * - 0x040
+     - FAILED_LO
+     - RO
+     - 0x00000000
+     - [31:0] failed flags of destinations 0 to 31
+   * - 0x044
+     - FAILED_HI
+     - RO
+     - 0x00000000
+     - [31:0] failed flags of destinations 32 to 63
+   * - 0x100 to 0x13C
+     - counters
+     - RW
+     - 0x00000000
+     - [31:0] event counts, listed below
+
+A register write takes effect in the core cycle in which it lands. A
+destination takes its path from PATH_INIT when it sends its first offer after
+a core reset and at a resync. TIMEOUT applies to deadlines armed after the
+write. At DESTS of 32, FAILED_HI reads 0 and PATH_INIT_HI is unused.
+
+Counters
+--------
+
+Every counter is 32 bits and wraps. A write sets it. An event in the same core
+cycle as the write is added to the written value. A read returns the value
+held at one core cycle, before that cycle's events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 69
+
+   * - address
+     - name
+     - counts
+   * - 0x100
+     - TX_PACKETS
+     - head flits of new packets taken by the PHY port
+   * - 0x104
+     - TX_FLITS
+     - flits of any kind taken by the PHY port (data, resent, control)
+   * - 0x108
+     - TX_RESENT_FLITS
+     - flits of resent packets taken by the PHY port
+   * - 0x10C
+     - TX_TIMEOUTS
+     - timeout picks that resend or re-offer (not those that fail the
+       destination)
+   * - 0x110
+     - TX_PATH_FAILS
+     - timeouts that declare the current path failed
+   * - 0x114
+     - TX_DEST_FAILS
+     - destinations marked failed at the retry limit
+   * - 0x118
+     - TX_DISCARDED_FLITS
+     - flits discarded from windows, at a failure or a resync (up to 64 in
+       one cycle)
+   * - 0x11C
+     - TX_DROPPED_PACKETS
+     - packets accepted from the fabric and dropped (failed destination, chip
+       at or above DESTS, bad length)
+   * - 0x120
+     - RX_PACKETS
+     - packets committed to the receive buffer
+   * - 0x124
+     - RX_CRC_ERRORS
+     - received flits with a bad CRC
+   * - 0x128
+     - RX_DUPLICATES
+     - packets dropped as duplicates
+   * - 0x12C
+     - RX_FAR_AHEAD
+     - packets dropped as 256 to 2047 ahead of the base
+   * - 0x130
+     - RX_BUSY_DROPS
+     - packets dropped for a full receive buffer
+   * - 0x134
+     - RX_SESSION_DROPS
+     - heads dropped for an unknown source or a session mismatch, offers
+       with an older session, and heads and control flits from chips at or
+       above DESTS
+   * - 0x138
+     - ACKS_SENT
+     - ACK, BUSY, SYNC_REQ and SYNC_ACCEPT flits handed by the receive side
+       to the arbiter
+   * - 0x13C
+     - CTL_RECEIVED
+     - control flits with a good CRC and dst equal to CHIP_ID, of any type
+
+Received flits ignored while the port does not run are not counted.
+
+Where requests meet
+===================
+
+Destination table ports
+-----------------------
+
+Injection, release and the timer scan can update one destination in the same
+cycle. Each writes its own fields and all three updates land. Release and the
+timer both write the deadline, retries and the progress flag, and release wins.
+Every port reads the result in the next cycle, so on consecutive cycles the
+second request always sees the first.
+
+* Injection with release in one cycle. Room is counted from the head before
+  the release, so the freed room can be used from the next cycle.
+* Injection with a timeout pick in one cycle. The packet admitted in that cycle
+  is not part of the resend, it goes out as a new packet.
+* Release with a timeout pick in one cycle. The path decision uses the
+  progress flag as it was before the ack, so the path may change. The ack
+  still clears retries and sets the progress flag. Packets it frees are not
+  resent from the next packet boundary of the resend on.
+
+Release and injection against a resend
+--------------------------------------
+
+Injection's room counts from whichever of the head and the resend pointer is
+further behind the tail, so injection never reuses a slot that a resend may
+still read. When release passes the resend pointer, the resend moves up to the
+head at the start of its next packet. A packet already being resent is sent to
+its end. New packets admitted during the resend go out as new packets.
+
+Two packets from one source in dedup
+------------------------------------
+
+The second packet's check sees the first one's commit, so the outcome is that
+of handling them one at a time. The same sequence twice gives one commit and
+one duplicate (dropped, acked at once). Sequences ``n`` and ``n + 1`` give two
+commits. A first packet that is dropped leaves the state unchanged for the
+second. A head right behind a SYNC_OFFER from the same source sees the
+re-based state.
+
+Receive buffer bank
+-------------------
+
+A read and a write in one bank in the same cycle. The read goes first and the
+write waits in the two-flit register. No flit is lost, delivery never stalls
+for a write, and delivery never offers a flit before it has been written.
+
+APB against the core
+--------------------
+
+* An APB write and a counter event in one core cycle give the written value
+  plus the event.
+* An access whose setup phase starts while the APB side sees the core in
+  reset completes with ``apb_pslverr`` and no effect. The APB side sees the
+  reset within 3 apb_clk cycles after ``core_rst_n`` falls, and until at most 3
+  apb_clk cycles after the core leaves reset. In those two windows of 3 cycles
+  an access may complete either way. An access that was waiting for the core
+  when the reset came completes with ``apb_pslverr``.
+* A write that completes before the core reset is undone by it.
+
+Resets at the ports
+-------------------
+
+* ``core_rst_n`` low. ``fab_in_ready``, ``fab_out_valid`` and
+  ``phy_tx_valid`` fall at once. After release they stay low until software
+  enables the port, apart from ``fab_out_valid``, which stays low because the
+  receive buffer is empty.
+* ``rx_rst_n<i>`` low. Lane ``i``'s words are dropped until it locks again.
+* ``apb_rst_n`` low. ``apb_pready`` falls at once. The first access after the
+  APB domain leaves reset (second rising edge of apb_clk after the input
+  rises) completes normally.
+* The minimum length of each reset is 30 ns for ``core_rst_n`` and
+  ``apb_rst_n`` and 3.01 ns for ``rx_rst_n<i>``, with every clock running. The
+  specification derives them.
