@@ -1,5 +1,7 @@
 // Ack coalescing: per-source pending acks, busy acks and sync replies for the transmit side.
-module lnk_ack_coalesce (
+module lnk_ack_coalesce #(
+  parameter int DESTS = 64
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [3:0]           ack_count,
@@ -20,8 +22,8 @@ module lnk_ack_coalesce (
   input  logic                 result_path,
   input  logic                 commit_valid,
   input  logic [5:0]           commit_src,
-  input  logic [767:0]         base_table,
-  input  logic [191:0]         session_table,
+  input  logic [DESTS*12-1:0]  base_table,
+  input  logic [DESTS*3-1:0]   session_table,
 
   // requests to the transmit side
   output logic                 ack_req_valid,
@@ -37,14 +39,17 @@ module lnk_ack_coalesce (
   import lnk_pkg::CTL_SYNC_REQ;
   import lnk_pkg::CTL_SYNC_ACCEPT;
 
+  localparam int INDEX_W  = $clog2(DESTS);
+  localparam int WINDOW_W = INDEX_W - 3;
+
   // PER-SOURCE STATE
-  logic [63:0] path_q;
-  logic [63:0] ack_due;
-  logic [63:0] busy_due;
-  logic [63:0] pending;
-  logic [3:0]  count [64];
-  logic [15:0] first [64];
-  logic [63:0] count_reached;
+  logic [DESTS-1:0] path_q;
+  logic [DESTS-1:0] ack_due;
+  logic [DESTS-1:0] busy_due;
+  logic [DESTS-1:0] pending;
+  logic [3:0]       count [DESTS];
+  logic [15:0]      first [DESTS];
+  logic [DESTS-1:0] count_reached;
 
   // SYNC REPLY QUEUE
   // A reply that finds the queue full is dropped; the sender repeats its offer or data.
@@ -86,25 +91,25 @@ module lnk_ack_coalesce (
   end
 
   // AGE SCAN
-  // One source is checked each cycle, so an aged ack leaves up to 67 cycles late.
-  logic [5:0]  scan_idx;
-  logic        scan_valid;
-  logic [5:0]  scan_src;
-  logic [15:0] scan_first;
-  logic        age_valid;
-  logic [5:0]  age_src;
-  logic        aged;
-  logic [5:0]  aged_src;
-  logic [8:0]  age_low;
-  logic [7:0]  age_high;
-  logic [15:0] scan_age;
+  // One source is checked each cycle, so an aged ack leaves up to DESTS + 3 cycles late.
+  logic [INDEX_W-1:0] scan_idx;
+  logic               scan_valid;
+  logic [INDEX_W-1:0] scan_src;
+  logic [15:0]        scan_first;
+  logic               age_valid;
+  logic [INDEX_W-1:0] age_src;
+  logic               aged;
+  logic [INDEX_W-1:0] aged_src;
+  logic [8:0]         age_low;
+  logic [7:0]         age_high;
+  logic [15:0]        scan_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_idx   <= '0;
       scan_valid <= 1'b0;
     end else begin
-      scan_idx   <= scan_idx + 6'd1;
+      scan_idx   <= scan_idx + 1'b1;
       scan_valid <= pending[scan_idx];
     end
     scan_src   <= scan_idx;
@@ -132,14 +137,14 @@ module lnk_ack_coalesce (
   // Eight sources are looked at each cycle, one window after another, so a due ack waits
   // at most eight cycles for its window. The picked source is cleared and its fields are
   // captured in the cycle after the pick.
-  logic [63:0] due;
-  logic [2:0]  window;
-  logic [7:0]  window_due;
-  logic [2:0]  window_first;
-  logic        pick_take;
-  logic        p_valid;
-  logic        p_cleared;
-  logic [5:0]  p_idx;
+  logic [DESTS-1:0]    due;
+  logic [WINDOW_W-1:0] window;
+  logic [7:0]          window_due;
+  logic [2:0]          window_first;
+  logic                pick_take;
+  logic                p_valid;
+  logic                p_cleared;
+  logic [INDEX_W-1:0]  p_idx;
   logic        p_clear;
   logic        p_advance;
   ctl_t        p_req;
@@ -181,14 +186,14 @@ module lnk_ack_coalesce (
         end
       end
       if (!p_valid || p_advance) begin
-        window <= window + 3'd1;
+        window <= window + 1'b1;
       end
     end
     if (pick_take) begin
       p_idx <= {window, window_first};
     end
     if (p_clear) begin
-      p_req.peer    <= p_idx;
+      p_req.peer    <= 6'(p_idx);
       p_req.ctype   <= busy_due[p_idx] ? CTL_BUSY : CTL_ACK;
       p_req.seq     <= base_table[12*p_idx +: 12];
       p_req.path    <= path_q[p_idx];
@@ -199,24 +204,24 @@ module lnk_ack_coalesce (
   // SOURCE UPDATES
   // Each entry decodes its own events. A commit in the cycle of the clear may miss the
   // base in the ack, so it starts a new count.
-  logic [63:0] hit_seen;
-  logic [63:0] hit_result;
-  logic [63:0] hit_commit;
-  logic [63:0] hit_clear;
-  logic [63:0] hit_aged;
+  logic [DESTS-1:0] hit_seen;
+  logic [DESTS-1:0] hit_result;
+  logic [DESTS-1:0] hit_commit;
+  logic [DESTS-1:0] hit_clear;
+  logic [DESTS-1:0] hit_aged;
 
   always_comb begin
-    for (int s = 0; s < 64; s++) begin
+    for (int s = 0; s < DESTS; s++) begin
       hit_seen[s]   = seen_valid && (seen_src == 6'(s));
       hit_result[s] = result_src == 6'(s);
       hit_commit[s] = commit_valid && (commit_src == 6'(s));
-      hit_clear[s]  = p_clear && (p_idx == 6'(s));
-      hit_aged[s]   = aged && (aged_src == 6'(s)) && pending[s];
+      hit_clear[s]  = p_clear && (p_idx == INDEX_W'(s));
+      hit_aged[s]   = aged && (aged_src == INDEX_W'(s)) && pending[s];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 64; s++) begin
+    for (int s = 0; s < DESTS; s++) begin
       if (!rst_n) begin
         path_q[s]   <= 1'b0;
         ack_due[s]  <= 1'b0;
@@ -259,7 +264,7 @@ module lnk_ack_coalesce (
   end
 
   always_comb begin
-    for (int s = 0; s < 64; s++) begin
+    for (int s = 0; s < DESTS; s++) begin
       count_reached[s] = ({1'b0, count[s]} + 5'd1) >= {1'b0, ack_count};
     end
   end

@@ -1,7 +1,10 @@
 // Receive dedup: per-source session, base and sequence bitmap, with sync re-base.
-module lnk_dedup (
+module lnk_dedup #(
+  parameter int DESTS = 64
+) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // packet events from the flit check
   input  logic          ev_abort,
@@ -12,6 +15,7 @@ module lnk_dedup (
   input  logic [11:0]   ev_seq,
   input  logic          ev_path,
   input  logic [2:0]    ev_session,
+  input  logic          ev_foreign,          // head or control flit from a chip not tracked
 
   // receive buffer
   input  logic          room_ok,             // for the head one stage after ev_head
@@ -32,8 +36,8 @@ module lnk_dedup (
   output logic          result_path,
   output logic          commit_valid,        // base of commit_src has been written
   output logic [5:0]    commit_src,
-  output logic [767:0]  base_table,
-  output logic [191:0]  session_table,
+  output logic [DESTS*12-1:0] base_table,
+  output logic [DESTS*3-1:0]  session_table,
 
   output logic          clear_busy,
   output logic          evt_packets,
@@ -43,11 +47,14 @@ module lnk_dedup (
   output logic          evt_session_drops
 );
 
+  localparam int INDEX_W = $clog2(DESTS);
+  localparam int WALK_W  = $clog2(DESTS) + 1;
+
   // SOURCE STATE
-  logic [11:0]  base_q [64];
-  logic [2:0]   session_q [64];
-  logic [63:0]  valid_q;
-  logic [63:0]  fresh_q;                     // bitmap reads as zero after a re-base
+  logic [11:0]      base_q [DESTS];
+  logic [2:0]       session_q [DESTS];
+  logic [DESTS-1:0] valid_q;
+  logic [DESTS-1:0] fresh_q;                 // bitmap reads as zero after a re-base
 
   // BITMAP MACRO
   logic         ram_ce;
@@ -127,6 +134,9 @@ module lnk_dedup (
   logic         e1_match_b;
   logic         e1_match_n1;
   logic         e1_match_n2;
+  logic         e1_foreign;
+  logic         e2_foreign;
+  logic         e3_foreign;
 
   logic         e2_head;
   logic         e2_offer;
@@ -167,15 +177,15 @@ module lnk_dedup (
   logic         e3_old;
 
   // CLEAR WALK
-  logic [6:0]   walk;
+  logic [WALK_W-1:0] walk;
 
-  assign clear_busy = !walk[6];
+  assign clear_busy = (int'(walk) < DESTS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk <= 7'd0;
+      walk <= '0;
     end else if (clear_busy) begin
-      walk <= walk + 7'd1;
+      walk <= walk + 1'b1;
     end
   end
 
@@ -187,6 +197,11 @@ module lnk_dedup (
   logic         e2_loads_ctx;
   logic         n1_load;
   logic         e3_commit;
+  logic [INDEX_W-1:0] ev_index;
+  logic [INDEX_W-1:0] n2_index;
+
+  assign ev_index = ev_src[INDEX_W-1:0];
+  assign n2_index = n2_src[INDEX_W-1:0];
 
   assign e0_n2_hit       = n2_valid && (n2_src == ev_src);
   assign e2_loads_ctx    = (e2_head && !e2_read_lost) || (e2_offer && e2_rebase);
@@ -195,24 +210,26 @@ module lnk_dedup (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e1_head  <= 1'b0;
-      e1_offer <= 1'b0;
-      e1_abort <= 1'b0;
-      e1_last  <= 1'b0;
+      e1_head    <= 1'b0;
+      e1_offer   <= 1'b0;
+      e1_abort   <= 1'b0;
+      e1_last    <= 1'b0;
+      e1_foreign <= 1'b0;
     end else begin
-      e1_head  <= ev_head;
-      e1_offer <= ev_offer;
-      e1_abort <= ev_abort;
-      e1_last  <= ev_last;
+      e1_head    <= ev_head;
+      e1_offer   <= ev_offer;
+      e1_abort   <= ev_abort;
+      e1_last    <= ev_last;
+      e1_foreign <= ev_foreign;
     end
     e1_src        <= ev_src;
     e1_seq        <= ev_seq;
     e1_path       <= ev_path;
     e1_session    <= ev_session;
-    e1_rd_valid   <= e0_n2_hit ? 1'b1        : valid_q[ev_src];
-    e1_rd_session <= e0_n2_hit ? n2_session  : session_q[ev_src];
-    e1_rd_base    <= e0_n2_hit ? n2_base_new : base_q[ev_src];
-    e1_rd_fresh   <= e0_n2_hit ? n2_fresh    : fresh_q[ev_src];
+    e1_rd_valid   <= e0_n2_hit ? 1'b1        : valid_q[ev_index];
+    e1_rd_session <= e0_n2_hit ? n2_session  : session_q[ev_index];
+    e1_rd_base    <= e0_n2_hit ? n2_base_new : base_q[ev_index];
+    e1_rd_fresh   <= e0_n2_hit ? n2_fresh    : fresh_q[ev_index];
     e1_match_a    <= e1_offer && (e1_src == ev_src);
     e1_match_b    <= ctx_next_loaded && (ctx_next_src == ev_src);
     e1_match_n1   <= n1_load && (e3_src == ev_src);
@@ -306,15 +323,17 @@ module lnk_dedup (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e2_head  <= 1'b0;
-      e2_offer <= 1'b0;
-      e2_abort <= 1'b0;
-      e2_last  <= 1'b0;
+      e2_head    <= 1'b0;
+      e2_offer   <= 1'b0;
+      e2_abort   <= 1'b0;
+      e2_last    <= 1'b0;
+      e2_foreign <= 1'b0;
     end else begin
-      e2_head  <= e1_head;
-      e2_offer <= e1_offer;
-      e2_abort <= e1_abort;
-      e2_last  <= e1_last;
+      e2_head    <= e1_head;
+      e2_offer   <= e1_offer;
+      e2_abort   <= e1_abort;
+      e2_last    <= e1_last;
+      e2_foreign <= e1_foreign;
     end
     e2_src          <= e1_src;
     e2_seq          <= e1_seq;
@@ -342,13 +361,15 @@ module lnk_dedup (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e3_head  <= 1'b0;
-      e3_offer <= 1'b0;
-      e3_last  <= 1'b0;
+      e3_head    <= 1'b0;
+      e3_offer   <= 1'b0;
+      e3_last    <= 1'b0;
+      e3_foreign <= 1'b0;
     end else begin
-      e3_head  <= e2_head;
-      e3_offer <= e2_offer;
-      e3_last  <= e2_last;
+      e3_head    <= e2_head;
+      e3_offer   <= e2_offer;
+      e3_last    <= e2_last;
+      e3_foreign <= e2_foreign;
     end
     e3_src         <= e2_src;
     e3_seq         <= e2_seq;
@@ -402,27 +423,19 @@ module lnk_dedup (
         ctx_valid   <= e2_snap_valid;
         ctx_session <= e2_snap_session;
         if (refresh_load) begin
-          ctx_base       <= wr_base;
-          ctx_bitmap     <= wr_bitmap;
           ctx_offset     <= e2_offset[7:0] - load_advance;
           ctx_pred_valid <= 1'b0;
         end else begin
-          ctx_base       <= e2_snap_base;
-          ctx_bitmap     <= e2_bitmap;
           ctx_offset     <= e2_offset[7:0];
           ctx_pred_valid <= e2_pred_valid;
         end
       end else begin
         ctx_valid      <= 1'b1;
         ctx_session    <= e2_session;
-        ctx_base       <= e2_seq;
-        ctx_bitmap     <= '0;
         ctx_pred_valid <= 1'b0;
       end
       ctx_pred_tag <= e2_pred_tag;
     end else if (refresh_ctx) begin
-      ctx_base       <= wr_base;
-      ctx_bitmap     <= wr_bitmap;
       ctx_offset     <= ctx_offset - ctx_advance;
       ctx_pred_valid <= 1'b0;
     end
@@ -443,6 +456,32 @@ module lnk_dedup (
 
   assign refresh_ctx  = wr_new && ctx_loaded && ctx_pred_valid && (ctx_pred_tag == wr_tag);
   assign refresh_load = wr_new && e2_pred_valid && (e2_pred_tag == wr_tag);
+
+  // CONTEXT BITMAP
+  logic ctx_load;
+  logic ctx_clk;
+
+  assign ctx_load = e2_loads_ctx || refresh_ctx;
+
+  lnk_icg u_ctx_icg (
+    .clk     (clk),
+    .en      (ctx_load),
+    .test_en (scan_en),
+    .gclk    (ctx_clk)
+  );
+
+  always_ff @(posedge ctx_clk) begin
+    if (!e2_loads_ctx || (e2_head && refresh_load)) begin
+      ctx_base   <= wr_base;
+      ctx_bitmap <= wr_bitmap;
+    end else if (e2_head) begin
+      ctx_base   <= e2_snap_base;
+      ctx_bitmap <= e2_bitmap;
+    end else begin
+      ctx_base   <= e2_seq;
+      ctx_bitmap <= '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -490,7 +529,7 @@ module lnk_dedup (
       evt_duplicates    <= e3_checked && e3_dup;
       evt_far_ahead     <= e3_checked && !e3_dup && e3_far;
       evt_busy_drops    <= e3_checked && !e3_dup && !e3_far && !e3_room;
-      evt_session_drops <= (e3_head && !e3_read_lost && e3_session_bad) || (e3_offer && e3_old);
+      evt_session_drops <= (e3_head && !e3_read_lost && e3_session_bad) || (e3_offer && e3_old) || e3_foreign;
     end
     seen_src       <= e3_src;
     seen_path      <= e3_path;
@@ -567,15 +606,15 @@ module lnk_dedup (
     if (!rst_n) begin
       valid_q <= '0;
       fresh_q <= '0;
-      for (int s = 0; s < 64; s++) begin
+      for (int s = 0; s < DESTS; s++) begin
         base_q[s]    <= '0;
         session_q[s] <= '0;
       end
     end else if (n2_valid) begin
-      valid_q[n2_src]   <= 1'b1;
-      fresh_q[n2_src]   <= n2_fresh;
-      base_q[n2_src]    <= n2_base_new;
-      session_q[n2_src] <= n2_session;
+      valid_q[n2_index]   <= 1'b1;
+      fresh_q[n2_index]   <= n2_fresh;
+      base_q[n2_index]    <= n2_base_new;
+      session_q[n2_index] <= n2_session;
     end
   end
 
@@ -589,7 +628,7 @@ module lnk_dedup (
   end
 
   always_comb begin
-    for (int s = 0; s < 64; s++) begin
+    for (int s = 0; s < DESTS; s++) begin
       base_table[12*s +: 12]  = base_q[s];
       session_table[3*s +: 3] = session_q[s];
     end
@@ -614,7 +653,7 @@ module lnk_dedup (
     if (clear_busy) begin
       ram_ce    = 1'b1;
       ram_we    = 1'b1;
-      ram_addr  = walk[5:0];
+      ram_addr  = 6'(walk);
       ram_wdata = '0;
     end else if (wr_write) begin
       ram_ce   = 1'b1;
@@ -640,14 +679,23 @@ module lnk_dedup (
     end else begin
       wr_new <= wr_load;
     end
-    if (wr_load) begin
-      wr_src    <= n2_src;
-      wr_coarse <= n2_bitmap_coarse;
-      wr_fine   <= n2_shift[3:0];
-      wr_tag    <= n2_tag;
-      wr_base   <= n2_base_new;
+  end
 
-    end
+  logic wr_clk;
+
+  lnk_icg u_wr_icg (
+    .clk     (clk),
+    .en      (wr_load),
+    .test_en (scan_en),
+    .gclk    (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk) begin
+    wr_src    <= n2_src;
+    wr_coarse <= n2_bitmap_coarse;
+    wr_fine   <= n2_shift[3:0];
+    wr_tag    <= n2_tag;
+    wr_base   <= n2_base_new;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module lnk_deskew (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   word_valid,
   input  logic [259:0] words,              // lane i at [65i+64:65i]
   input  logic [3:0]   locked,
@@ -38,9 +39,21 @@ module lnk_deskew (
   for (genvar i = 0; i < 4; i++) begin : g_fifo
     logic [64:0] entry [DEPTH];
 
-    always_ff @(posedge clk) begin
-      if (word_valid[i]) begin
-        entry[wr_ptr[i][3:0]] <= words[65*i +: 65];
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [64:0] data;
+
+      assign entry[e] = data;
+
+      lnk_icg u_icg (
+        .clk     (clk),
+        .en      (word_valid[i] && (wr_ptr[i][3:0] == 4'(e))),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= words[65*i +: 65];
       end
     end
 

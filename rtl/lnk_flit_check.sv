@@ -1,5 +1,7 @@
 // Flit check: CRC-32, kind decode, destination filter and packet framing.
-module lnk_flit_check (
+module lnk_flit_check #(
+  parameter int DESTS = 64
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 active,         // enabled and the bitmap clear is done
@@ -20,6 +22,7 @@ module lnk_flit_check (
   output logic                 ev_path,
   output logic [2:0]           ev_session,
   output logic [255:0]         ev_flit,
+  output logic                 ev_foreign,     // head or control flit from a chip at or above DESTS
 
   // control flits for the transmit side
   output logic                 ctl_valid,
@@ -98,6 +101,7 @@ module lnk_flit_check (
   logic         s2_good;
   logic         s2_ours;
   logic         s2_len_ok;
+  logic         s2_known;
   logic [3:0]   s1_len;
 
   assign s1_len = s1_flit[LEN_LSB +: 4];
@@ -112,6 +116,7 @@ module lnk_flit_check (
     s2_good   <= ((s1_part[0] ^ s1_part[1] ^ s1_part[2] ^ s1_part[3]) == 32'd0);
     s2_ours   <= (s1_flit[DST_LSB +: 6] == chip_id);
     s2_len_ok <= (s1_len >= 4'd2) && (s1_len <= 4'd9);
+    s2_known  <= (int'(s1_flit[SRC_LSB +: 6]) < DESTS);
   end
 
   // STAGE 3 FRAMING
@@ -137,6 +142,7 @@ module lnk_flit_check (
   logic       offer_next;
   logic       ctl_next;
   logic       crc_error_next;
+  logic       foreign_next;
   logic [2:0] ctype;
 
   assign kind    = s2_flit[KIND_LSB +: 2];
@@ -156,6 +162,7 @@ module lnk_flit_check (
     offer_next     = 1'b0;
     ctl_next       = 1'b0;
     crc_error_next = take && !s2_good;
+    foreign_next   = 1'b0;
 
     if (!active || (!link_up && !s2_valid)) begin
       abort_next = (frame == FRAME_OURS);
@@ -168,11 +175,12 @@ module lnk_flit_check (
       remaining_next = s2_flit[LEN_LSB +: 4] - 4'd1;
       if (!s2_len_ok) begin
         frame_next = FRAME_IDLE;
-      end else if (s2_ours) begin
+      end else if (s2_ours && s2_known) begin
         frame_next = FRAME_OURS;
         head_next  = 1'b1;
       end else begin
-        frame_next = FRAME_SKIP;
+        frame_next   = FRAME_SKIP;
+        foreign_next = s2_ours;
       end
     end else if (is_body) begin
       if (frame != FRAME_IDLE) begin
@@ -187,10 +195,11 @@ module lnk_flit_check (
       // Control flits only go between packets, so one inside a packet breaks its framing
       abort_next = (frame == FRAME_OURS);
       frame_next = FRAME_IDLE;
-      if (s2_ours) begin
+      if (s2_ours && s2_known) begin
         ctl_next   = (ctype <= CTL_SYNC_ACCEPT);
         offer_next = (ctype == CTL_SYNC_OFFER);
       end
+      foreign_next = s2_ours && !s2_known;
     end
   end
 
@@ -203,6 +212,7 @@ module lnk_flit_check (
       ev_body      <= 1'b0;
       ev_last      <= 1'b0;
       ev_offer     <= 1'b0;
+      ev_foreign   <= 1'b0;
       ctl_valid    <= 1'b0;
       crc_error    <= 1'b0;
       ctl_received <= 1'b0;
@@ -214,6 +224,7 @@ module lnk_flit_check (
       ev_body      <= body_next;
       ev_last      <= last_next;
       ev_offer     <= offer_next;
+      ev_foreign   <= foreign_next;
       ctl_valid    <= ctl_next;
       crc_error    <= crc_error_next;
       ctl_received <= is_ctl && s2_ours;
@@ -224,7 +235,7 @@ module lnk_flit_check (
   // Body flits carry no header, so they are tagged with the fields of their head.
   always_ff @(posedge clk) begin
     ev_flit <= s2_flit;
-    if (is_head || is_ctl) begin
+    if ((is_head || is_ctl) && s2_known) begin
       ev_src     <= s2_flit[SRC_LSB +: 6];
       ev_seq     <= s2_flit[SEQ_LSB +: 12];
       ev_len     <= s2_flit[LEN_LSB +: 4];

@@ -2,6 +2,7 @@
 module lnk_lane_rx (
   input  logic         clk,                // rx_clk of this lane
   input  logic         rst_n,              // lane reset, synchronized to clk
+  input  logic         scan_en,
   input  logic [63:0]  rx_data,
   input  logic         rx_valid,
   input  logic [15:0]  am_interval,        // core_clk register, static while enabled
@@ -124,9 +125,27 @@ module lnk_lane_rx (
 
   // In lock the marker flag follows the expected position, so that a corrupted marker
   // still aligns the lanes
-  always_ff @(posedge clk) begin
-    if (write_word && !buffer_full) begin
-      words[wr_bin[2:0]*65 +: 65] <= {at_expected, data_q};
+  logic       write_entry;
+  logic [7:0] entry_load;
+
+  assign write_entry = write_word && !buffer_full;
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic        entry_clk;
+    logic [64:0] entry;
+
+    assign entry_load[e]     = write_entry && (wr_bin[2:0] == 3'(e));
+    assign words[65*e +: 65] = entry;
+
+    lnk_icg u_icg (
+      .clk     (clk),
+      .en      (entry_load[e]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {at_expected, data_q};
     end
   end
 
@@ -135,7 +154,7 @@ module lnk_lane_rx (
     if (!active) begin
       wr_bin  <= 4'd0;
       wr_gray <= 4'd0;
-    end else if (write_word && !buffer_full) begin
+    end else if (write_entry) begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end

@@ -2,6 +2,7 @@
 module lnk_rx_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // packet events from the flit check
   input  logic         ev_abort,
@@ -143,20 +144,43 @@ module lnk_rx_buffer (
       queue_valid[0] <= insert;
       queue_valid[1] <= 1'b0;
     end
-    if (queue_valid[0] && !queue_write[0]) begin
-      if (!(queue_valid[1] && !queue_write[1])) begin
-        queue_addr[1] <= insert_ptr[8:0];
-        queue_data[1] <= in_flit;
-      end
-    end else if (queue_valid[1] && !queue_write[1]) begin
-      queue_addr[0] <= queue_addr[1];
-      queue_data[0] <= queue_data[1];
-      queue_addr[1] <= insert_ptr[8:0];
-      queue_data[1] <= in_flit;
-    end else begin
-      queue_addr[0] <= insert_ptr[8:0];
-      queue_data[0] <= in_flit;
+  end
+
+  // An entry loads only when it moves up or takes a flit, so it holds on a gated clock
+  logic         queue_stay [2];
+  logic         queue_load [2];
+  logic         queue_clk [2];
+  logic [8:0]   queue_next_addr [2];
+  logic [255:0] queue_next_data [2];
+
+  assign queue_stay[0] = queue_valid[0] && !queue_write[0];
+  assign queue_stay[1] = queue_valid[1] && !queue_write[1];
+  assign queue_load[0] = !queue_stay[0] && (queue_stay[1] || insert);
+  assign queue_load[1] = (queue_stay[0] != queue_stay[1]) && insert;
+
+  assign queue_next_addr[0] = queue_stay[1] ? queue_addr[1] : insert_ptr[8:0];
+  assign queue_next_data[0] = queue_stay[1] ? queue_data[1] : in_flit;
+  assign queue_next_addr[1] = insert_ptr[8:0];
+  assign queue_next_data[1] = in_flit;
+
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    logic [8:0]   addr;
+    logic [255:0] data;
+
+    lnk_icg u_icg (
+      .clk     (clk),
+      .en      (queue_load[q]),
+      .test_en (scan_en),
+      .gclk    (queue_clk[q])
+    );
+
+    always_ff @(posedge queue_clk[q]) begin
+      addr <= queue_next_addr[q];
+      data <= queue_next_data[q];
     end
+
+    assign queue_addr[q] = addr;
+    assign queue_data[q] = data;
   end
 
   // READ REQUEST
@@ -269,54 +293,92 @@ module lnk_rx_buffer (
   end
 
   // OUTPUT FIFO
-  // Entry 0 drives the delivery port; three entries cover the read latency at one flit a cycle.
-  logic         out_valid [3];
-  logic [255:0] out_data [3];
-  logic [5:0]   out_chip [3];
-  logic [3:0]   out_len [3];
-  logic         shift_valid [3];
-  logic [1:0]   load_slot;
+  // The head register drives the delivery port and two spare entries stand behind it, which
+  // covers the read latency at one flit a cycle. Every read is written into the spare entry at
+  // the write pointer, so that its clock gate does not depend on fab_out_ready. When the flit
+  // goes straight to the head, the pointer stays and the entry is still free.
+  logic [255:0] head_data;
+  logic [5:0]   head_chip;
+  logic [3:0]   head_len;
+  logic         head_valid;
+  logic         port_valid;            // equals head_valid, drives only the port
+  logic         head_take;
+  logic [255:0] spare_data [2];
+  logic [5:0]   spare_chip [2];
+  logic [3:0]   spare_len [2];
+  logic         spare_clk [2];
+  logic         spare_write;
+  logic         spare_read;
+  logic [1:0]   spare_count;
+  logic         spare_push;
+  logic         spare_pop;
 
-  assign out_pop   = out_valid[0] && fab_out_ready;
-  assign out_count = 2'(out_valid[0]) + 2'(out_valid[1]) + 2'(out_valid[2]);
+  assign out_pop    = head_valid && fab_out_ready;
+  assign out_count  = 2'(head_valid) + spare_count;
+  assign head_take  = !head_valid || out_pop;
+  assign spare_pop  = head_take && (spare_count != 2'd0);
+  assign spare_push = read_inflight && !(head_take && (spare_count == 2'd0));
 
-  always_comb begin
-    shift_valid[0] = out_pop ? out_valid[1] : out_valid[0];
-    shift_valid[1] = out_pop ? out_valid[2] : out_valid[1];
-    shift_valid[2] = out_pop ? 1'b0 : out_valid[2];
-    if (!shift_valid[0]) begin
-      load_slot = 2'd0;
-    end else if (!shift_valid[1]) begin
-      load_slot = 2'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      port_valid  <= 1'b0;
+      spare_write <= 1'b0;
+      spare_read  <= 1'b0;
+      spare_count <= '0;
     end else begin
-      load_slot = 2'd2;
+      if (head_take) begin
+        head_valid <= (spare_count != 2'd0) || read_inflight;
+      end
+      if (spare_push) begin
+        spare_write <= !spare_write;
+      end
+      if (spare_pop) begin
+        spare_read <= !spare_read;
+      end
+      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
+      port_valid  <= (out_count != 2'(out_pop)) || read_inflight;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 3; e++) begin
-      if (!rst_n) begin
-        out_valid[e] <= 1'b0;
-      end else if (read_inflight && (load_slot == 2'(e))) begin
-        out_valid[e] <= 1'b1;
-      end else begin
-        out_valid[e] <= shift_valid[e];
-      end
-      if (read_inflight && (load_slot == 2'(e))) begin
-        out_data[e] <= read_data;
-        out_chip[e] <= read_chip;
-        out_len[e]  <= read_len;
-      end else if (out_pop && (e < 2)) begin
-        out_data[e] <= out_data[(e + 1) % 3];
-        out_chip[e] <= out_chip[(e + 1) % 3];
-        out_len[e]  <= out_len[(e + 1) % 3];
-      end
+    if (spare_pop) begin
+      head_data <= spare_data[spare_read];
+      head_chip <= spare_chip[spare_read];
+      head_len  <= spare_len[spare_read];
+    end else if (head_take && read_inflight) begin
+      head_data <= read_data;
+      head_chip <= read_chip;
+      head_len  <= read_len;
     end
   end
 
-  assign fab_out_valid = out_valid[0] && rst_n;
-  assign fab_out_data  = out_data[0];
-  assign fab_out_chip  = out_chip[0];
-  assign fab_out_len   = out_len[0];
+  for (genvar e = 0; e < 2; e++) begin : g_spare
+    logic [255:0] data;
+    logic [5:0]   chip;
+    logic [3:0]   len;
+
+    lnk_icg u_icg (
+      .clk     (clk),
+      .en      (read_inflight && (spare_write == 1'(e))),
+      .test_en (scan_en),
+      .gclk    (spare_clk[e])
+    );
+
+    always_ff @(posedge spare_clk[e]) begin
+      data <= read_data;
+      chip <= read_chip;
+      len  <= read_len;
+    end
+
+    assign spare_data[e] = data;
+    assign spare_chip[e] = chip;
+    assign spare_len[e]  = len;
+  end
+
+  assign fab_out_valid = port_valid && rst_n;
+  assign fab_out_data  = head_data;
+  assign fab_out_chip  = head_chip;
+  assign fab_out_len   = head_len;
 
 endmodule

@@ -1,7 +1,10 @@
 // Receive path in the core clock: lane read sides, deskew, flit check, dedup, buffer and acks.
-module lnk_rx_core (
+module lnk_rx_core #(
+  parameter int DESTS = 64                         // sources tracked, chips 0 to DESTS-1
+) (
   input  logic                 clk,                // core_clk
   input  logic                 rst_n,              // core reset, synchronized
+  input  logic                 scan_en,            // test enable of the clock gates
 
   // lanes, from the four lane clock domains
   input  logic [3:0]           lane_rst_n,         // lane resets, synchronized in their own clocks
@@ -63,6 +66,7 @@ module lnk_rx_core (
   lnk_deskew u_deskew (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .word_valid (lane_word_valid),
     .words      (lane_word),
     .locked     (lane_locked_sync),
@@ -84,10 +88,13 @@ module lnk_rx_core (
   logic         ev_path;
   logic [2:0]   ev_session;
   logic [255:0] ev_flit;
+  logic         ev_foreign;
   logic         evt_crc_errors;
   logic         evt_ctl_received;
 
-  lnk_flit_check u_flit_check (
+  lnk_flit_check #(
+    .DESTS (DESTS)
+  ) u_flit_check (
     .clk          (clk),
     .rst_n        (rst_n),
     .active       (cfg.enable && !clear_busy),
@@ -106,6 +113,7 @@ module lnk_rx_core (
     .ev_path      (ev_path),
     .ev_session   (ev_session),
     .ev_flit      (ev_flit),
+    .ev_foreign   (ev_foreign),
     .ctl_valid    (rx_ctl_valid),
     .ctl          (rx_ctl),
     .crc_error    (evt_crc_errors),
@@ -129,8 +137,8 @@ module lnk_rx_core (
   logic          result_path;
   logic          commit_valid;
   logic [5:0]    commit_src;
-  logic [767:0]  base_table;
-  logic [191:0]  session_table;
+  logic [DESTS*12-1:0] base_table;
+  logic [DESTS*3-1:0]  session_table;
   logic          evt_packets;
   logic          evt_duplicates;
   logic          evt_far_ahead;
@@ -138,9 +146,12 @@ module lnk_rx_core (
   logic          evt_session_drops;
   logic          evt_acks_sent;
 
-  lnk_dedup u_dedup (
+  lnk_dedup #(
+    .DESTS (DESTS)
+  ) u_dedup (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .ev_abort          (ev_abort),
     .ev_head           (ev_head),
     .ev_last           (ev_last),
@@ -149,6 +160,7 @@ module lnk_rx_core (
     .ev_seq            (ev_seq),
     .ev_path           (ev_path),
     .ev_session        (ev_session),
+    .ev_foreign        (ev_foreign),
     .room_ok           (room_ok),
     .pkt_drop          (pkt_drop),
     .pkt_commit        (pkt_commit),
@@ -179,6 +191,7 @@ module lnk_rx_core (
   lnk_rx_buffer u_rx_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .ev_abort      (ev_abort),
     .ev_head       (ev_head),
     .ev_body       (ev_body),
@@ -196,7 +209,9 @@ module lnk_rx_core (
   );
 
   // ACK COALESCING
-  lnk_ack_coalesce u_ack_coalesce (
+  lnk_ack_coalesce #(
+    .DESTS (DESTS)
+  ) u_ack_coalesce (
     .clk            (clk),
     .rst_n          (rst_n),
     .ack_count      (cfg.ack_count),
