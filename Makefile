@@ -25,21 +25,29 @@ slow_libs     = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_2111
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 SYNTH_LIBS   := $(call slow_libs,L R SL)
+fast_libs     = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
 SIGNOFF_DIR  := /opt/signoff
 
 export TOP RTL_FILES SDC_FILE NETLIST THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
 export SYNTH_LIBS SIGNOFF_DIR FLOW_DIR
 export SYNTH_OUT = $(SYNTH_DIR)
 export SLOW_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
+export FAST_LIBS = $(call fast_libs,L R SL) $(MACRO_LIBS)
 
 FLOW_SCRIPTS := flow/settings.tcl
 
-.PHONY: all synth floorplan place timing picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds views layout timing picture clean FORCE
 all: timing picture
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/$(TOP).def
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
 timing: $(FLOW_DIR)/timing.done
 picture: $(RUNS_DIR)/$(TOP)_placed.png
 
@@ -63,7 +71,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sum
 
 define flow_step
 $(FLOW_DIR)/$(1).sum: FORCE $(2)
-	$$(call sums,$(1),flow/$(1).tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(2))
+	$$(call sums,$(1),flow/$(1).tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(2) $(3))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	STEP=$(1) INPUT=$(2) $$(PNR_RUN) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
@@ -76,6 +84,8 @@ $(eval $(call flow_step,pdn,$(FLOW_DIR)/pins.odb))
 $(eval $(call flow_step,place_global,$(FLOW_DIR)/pdn.odb))
 $(eval $(call flow_step,scan_stitch,$(FLOW_DIR)/place_global.odb))
 $(eval $(call flow_step,place_detail,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call flow_step,cts,$(FLOW_DIR)/place_detail.odb,flow/clock_report.tcl))
+$(eval $(call flow_step,route,$(FLOW_DIR)/cts.odb))
 
 # the latest layout, as sign-off reads it
 $(FLOW_DIR)/$(TOP).def: $(FLOW_DIR)/place_detail.odb
@@ -105,3 +115,23 @@ FORCE:
 include tools/checks.mk
 include tools/scan_shift.mk
 include tools/xcheck.mk
+
+# CONTINUOUS INTEGRATION
+# Sign-off groups that need only the sources, then the flow at full size as far as it goes, the early
+# sign-off run on the placed layout and the floorplan and scan check.
+SIGNOFF       := signoff
+SIGNOFF_CFG   := signoff/$(TOP).toml
+CI_CHECKS     ?= lock,design,bench
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_function
+
+ci-layout: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early
+	$(MAKE) check_floorplan
+
+# PROTOCOL MODELS (outside CI)
+include model/model.mk

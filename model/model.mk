@@ -1,0 +1,86 @@
+# Model checks of the retry protocol and of the destination table pipeline.
+# Each check is one model with some of its constants changed, given as NAME=VALUE.
+
+MODEL_DIR    ?= model
+MODEL_BUILD  ?= build/model
+MODEL_CC     ?= cc
+MODEL_CFLAGS := -O2 -mcx16
+MODEL_RUMUR  := rumur --threads 1 --deadlock-detection stuck
+
+# CHECKS THAT MUST PASS
+model_protocol_faults_SOURCE  := lnk_protocol.m
+model_protocol_faults_SET     := TX_RESETS=0 RX_RESETS=0 FAULTS=3
+model_protocol_resets_SOURCE  := lnk_protocol.m
+model_protocol_resets_SET     := FAULTS=0 CUTS=0 DUPLICATION=0
+model_pipeline_send_SOURCE    := lnk_dest_pipeline.m
+model_pipeline_send_SET       :=
+model_pipeline_admit_SOURCE   := lnk_dest_pipeline.m
+model_pipeline_admit_SET      := DATA_AT_ADMISSION=1
+
+MODEL_CHECKS := protocol_faults protocol_resets pipeline_send pipeline_admit
+
+# BROKEN VARIANTS THAT MUST FAIL
+model_rebase_every_offer_SOURCE   := lnk_protocol.m
+model_rebase_every_offer_SET      := TX_RESETS=0 RX_RESETS=0 REBASE_ALWAYS=1
+model_resync_keeps_base_SOURCE    := lnk_protocol.m
+model_resync_keeps_base_SET       := TX_RESETS=0 RX_RESETS=0 REBASE_AHEAD=0
+model_room_from_resend_SOURCE     := lnk_dest_pipeline.m
+model_room_from_resend_SET        := ROOM_RULE=3
+model_room_without_reads_SOURCE   := lnk_dest_pipeline.m
+model_room_without_reads_SET      := DATA_AT_ADMISSION=1 ROOM_RULE=1
+model_metadata_at_send_SOURCE     := lnk_dest_pipeline.m
+model_metadata_at_send_SET        := META_AT_ADMISSION=0
+model_resend_to_tail_SOURCE       := lnk_dest_pipeline.m
+model_resend_to_tail_SET          := RESEND_TO_TAIL=1
+
+# Properties the protocol does not have: delivery in sequence order, and a synced sender
+# that always agrees with a receiver just out of reset.
+model_order_SOURCE                := lnk_protocol.m
+model_order_SET                   := TX_RESETS=0 RX_RESETS=0 CHECK_ORDER=1
+model_agreement_SOURCE            := lnk_protocol.m
+model_agreement_SET               := FAULTS=0 CUTS=0 DUPLICATION=0 CHECK_AGREEMENT=1
+
+MODEL_NEGATIVE := rebase_every_offer resync_keeps_base room_from_resend room_without_reads \
+                  metadata_at_send resend_to_tail order agreement
+
+# Every NAME=VALUE must match one constant line, so a renamed constant fails the build.
+$(MODEL_BUILD)/%.m: $(MODEL_DIR)/lnk_protocol.m $(MODEL_DIR)/lnk_dest_pipeline.m $(MODEL_DIR)/model.mk
+	@mkdir -p $(MODEL_BUILD)
+	cp $(MODEL_DIR)/$(model_$*_SOURCE) $@.tmp
+	@for setting in $(model_$*_SET); do \
+	  name=$${setting%%=*}; value=$${setting#*=}; \
+	  grep -q "^  $$name: [0-9]*;" $@.tmp || { echo "model: no constant $$name"; exit 1; }; \
+	  sed -i "s/^  $$name: [0-9]*;/  $$name: $$value;/" $@.tmp; \
+	done
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m
+	$(MODEL_RUMUR) --output $(MODEL_BUILD)/$*.c $<
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $(MODEL_BUILD)/$*.c -lpthread
+
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.verifier
+.PHONY: model model-negative model-tool
+
+model-tool:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt package rumur)"; exit 1; }
+
+model: model-tool $(addprefix $(MODEL_BUILD)/,$(addsuffix .verifier,$(MODEL_CHECKS)))
+	@status=0; \
+	for check in $(MODEL_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MODEL_BUILD)/$$check.verifier > $(MODEL_BUILD)/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  states=$$(grep -A2 'State Space Explored' $(MODEL_BUILD)/$$check.log | tail -1 | awk '{print $$1}'); \
+	  echo "model $$check: $$result, $$states states, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+model-negative: model-tool $(addprefix $(MODEL_BUILD)/,$(addsuffix .verifier,$(MODEL_NEGATIVE)))
+	@status=0; \
+	for check in $(MODEL_NEGATIVE); do \
+	  if $(MODEL_BUILD)/$$check.verifier > $(MODEL_BUILD)/$$check.log 2>&1; then \
+	    echo "model $$check: passed but must fail"; status=1; \
+	  else \
+	    echo "model $$check: fails as it must: $$(awk '/property .* violated/ { print; exit } found && NF { print; exit } /error trace for/ { found = 1 }' $(MODEL_BUILD)/$$check.log | sed 's/^[[:space:]]*//')"; \
+	  fi; \
+	done; \
+	exit $$status
