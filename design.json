@@ -117,7 +117,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/lnk_port_func.sdc",
       "constraints/lnk_port_shift.sdc"

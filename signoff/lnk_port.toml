@@ -1,6 +1,20 @@
 include = "signoff/lnk_port.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/lnk_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lnk_port_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
