@@ -104,8 +104,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=timeout +seed=2",
+      "+test=paths +seed=3",
+      "+test=window +seed=4",
+      "+test=stall +seed=5",
+      "+test=session +seed=6",
+      "+test=reset_each +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=faults +seed=9",
+      "+test=faults +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/lnk_ref.py",

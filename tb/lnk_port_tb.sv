@@ -1,0 +1,1619 @@
+module lnk_port_tb;
+
+  import lnk_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic       core_clk = 1'b0;
+  logic       apb_clk = 1'b0;
+  logic [3:0] rx_clk = '0;
+  logic       core_rst_n = 1'b0;
+  logic       apb_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = '0;
+  real        core_period = 0.74;
+  real        rx_period = 1.0;
+  real        rx_phase [4];
+  real        apb_phase = 0.0;
+  bit         clocks_go = 1'b0;
+
+  // PORTS
+  logic [63:0]  lane_data [4];
+  logic [3:0]   lane_valid;
+  logic [255:0] phy_tx_data;
+  logic         phy_tx_valid;
+  logic         phy_tx_ready;
+  logic [255:0] fab_in_data;
+  logic [5:0]   fab_in_chip;
+  logic [3:0]   fab_in_len;
+  logic         fab_in_valid;
+  logic         fab_in_ready;
+  logic [255:0] fab_out_data;
+  logic [5:0]   fab_out_chip;
+  logic [3:0]   fab_out_len;
+  logic         fab_out_valid;
+  logic         fab_out_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [12:0]  scan_in = '0;
+  logic [12:0]  scan_out;
+
+  lnk_port dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk0      (rx_clk[0]),
+    .rx_clk1      (rx_clk[1]),
+    .rx_clk2      (rx_clk[2]),
+    .rx_clk3      (rx_clk[3]),
+    .rx_rst_n0    (rx_rst_n[0]),
+    .rx_rst_n1    (rx_rst_n[1]),
+    .rx_rst_n2    (rx_rst_n[2]),
+    .rx_rst_n3    (rx_rst_n[3]),
+    .rx_data0     (lane_data[0]),
+    .rx_data1     (lane_data[1]),
+    .rx_data2     (lane_data[2]),
+    .rx_data3     (lane_data[3]),
+    .rx_valid0    (lane_valid[0]),
+    .rx_valid1    (lane_valid[1]),
+    .rx_valid2    (lane_valid[2]),
+    .rx_valid3    (lane_valid[3]),
+    .phy_tx_data  (phy_tx_data),
+    .phy_tx_valid (phy_tx_valid),
+    .phy_tx_ready (phy_tx_ready),
+    .fab_in_data  (fab_in_data),
+    .fab_in_chip  (fab_in_chip),
+    .fab_in_len   (fab_in_len),
+    .fab_in_valid (fab_in_valid),
+    .fab_in_ready (fab_in_ready),
+    .fab_out_data (fab_out_data),
+    .fab_out_chip (fab_out_chip),
+    .fab_out_len  (fab_out_len),
+    .fab_out_valid(fab_out_valid),
+    .fab_out_ready(fab_out_ready),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  lnk_tb_pod pod (
+    .core_clk    (core_clk),
+    .lane_clk    (rx_clk),
+    .lane_data   (lane_data),
+    .lane_valid  (lane_valid),
+    .phy_tx_data (phy_tx_data),
+    .phy_tx_valid(phy_tx_valid),
+    .phy_tx_ready(phy_tx_ready)
+  );
+
+  lnk_tb_fabric fabric (
+    .core_clk     (core_clk),
+    .fab_in_data  (fab_in_data),
+    .fab_in_chip  (fab_in_chip),
+    .fab_in_len   (fab_in_len),
+    .fab_in_valid (fab_in_valid),
+    .fab_in_ready (fab_in_ready),
+    .fab_out_data (fab_out_data),
+    .fab_out_chip (fab_out_chip),
+    .fab_out_len  (fab_out_len),
+    .fab_out_valid(fab_out_valid),
+    .fab_out_ready(fab_out_ready)
+  );
+
+  lnk_tb_apb apb (
+    .apb_clk    (apb_clk),
+    .apb_rst_n  (apb_rst_n),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // RUN SETTINGS
+  string  test = "workload";
+  int     seed = 1;
+  int     chip_id = 0;
+  int     session = 0;
+  int     am_interval = 64;
+  int     timeout_ticks = 600;
+  int     prescale = 0;
+  int     retry_limit = 4;
+  int     ack_count = 4;
+  int     ack_age = 32;
+  logic [63:0] path_init = '0;
+  real    max_skew_ns = 8.0;
+  longint watchdog_ns = 400000;
+  bit     port_may_run = 1'b0;
+  bit     started = 1'b0;
+  int     core_resets = 0;
+  longint cycles = 0;
+
+  // CLOCK GENERATORS
+  // Edges are placed at exact multiples of the half period, so a period that is not a whole number of
+  // simulator steps keeps its average frequency.
+  initial begin
+    wait (clocks_go);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #(apb_phase);
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
+    initial begin
+      longint edges;
+      real    start;
+      wait (clocks_go);
+      start = $realtime + rx_phase[lane];
+      edges = 0;
+      #(rx_phase[lane]);
+      forever begin
+        rx_clk[lane] = ~rx_clk[lane];
+        edges++;
+        #(start + edges * rx_period / 2.0 - $realtime);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycles++;
+  end
+
+  // RESET WINDOWS
+  // A domain counts as in reset at an edge if its reset input was low at any time since the edge
+  // two before, because the synchronizer releases at the second edge after the input rises.
+  int core_quiet = 0;
+  int apb_quiet = 0;
+  bit core_low_seen = 1'b1;
+  realtime core_fell_at = 0.0;
+  realtime core_rose_at = 0.0;
+  bit apb_low_seen = 1'b1;
+
+  always @(posedge core_rst_n) begin
+    core_rose_at = $realtime;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_low_seen = 1;
+    core_fell_at = $realtime;
+    if (started) begin
+      port_may_run = 0;
+      core_resets++;
+      pod.dut_core_reset();
+      fabric.dut_core_reset();
+    end
+    #0.01;
+    if (fab_in_ready !== 1'b0 || fab_out_valid !== 1'b0 || phy_tx_valid !== 1'b0) begin
+      fail($sformatf("R11: handshake outputs not low 10 ps after core_rst_n fell (fab_in_ready %b, fab_out_valid %b, phy_tx_valid %b)",
+                     fab_in_ready, fab_out_valid, phy_tx_valid));
+    end
+  end
+
+  always @(negedge apb_rst_n) begin
+    apb_low_seen = 1;
+    #0.01;
+    if (apb_pready !== 1'b0) begin
+      fail("R11: apb_pready not low 10 ps after apb_rst_n fell");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_low_seen || core_rst_n !== 1'b1) begin
+      core_quiet = 0;
+    end else begin
+      core_quiet++;
+    end
+    core_low_seen = 0;
+    if (core_quiet <= 1) begin
+      if (fab_in_valid === 1'b1 && fab_in_ready === 1'b1) begin
+        fail($sformatf("R11: fab_in took a flit while the core was in reset (core_rst_n %b, fell at %0.3f ns, rose at %0.3f ns, %0d edges since)", core_rst_n, core_fell_at, core_rose_at, core_quiet));
+      end
+      if (fab_out_valid === 1'b1 && fab_out_ready === 1'b1) begin
+        fail($sformatf("R11: fab_out delivered a flit while the core was in reset (core_rst_n %b, fell at %0.3f ns, rose at %0.3f ns, %0d edges since)", core_rst_n, core_fell_at, core_rose_at, core_quiet));
+      end
+      if (phy_tx_valid === 1'b1 && phy_tx_ready === 1'b1) begin
+        fail($sformatf("R11: phy_tx sent a flit while the core was in reset (core_rst_n %b, fell at %0.3f ns, rose at %0.3f ns, %0d edges since)", core_rst_n, core_fell_at, core_rose_at, core_quiet));
+      end
+    end
+    if (started && core_quiet > 3) begin
+      if ($isunknown(fab_in_ready) || $isunknown(fab_out_valid) || $isunknown(phy_tx_valid)) begin
+        fail("handshake output unknown after the core reset");
+      end
+    end
+    if (started && !port_may_run && core_quiet > 1) begin
+      if (phy_tx_valid === 1'b1) begin
+        fail("enable: phy_tx_valid high before the port was enabled");
+      end
+      if (fab_in_ready === 1'b1) begin
+        fail("enable: fab_in_ready high before the port was enabled");
+      end
+      if (fab_out_valid === 1'b1) begin
+        fail("enable: fab_out_valid high after a core reset before the port was enabled");
+      end
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_low_seen || apb_rst_n !== 1'b1) begin
+      apb_quiet = 0;
+    end else begin
+      apb_quiet++;
+    end
+    apb_low_seen = 0;
+    if (apb_quiet <= 1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      fail("R11: APB access completed while the APB domain was in reset");
+    end
+    if (started && apb_quiet > 3 && $isunknown(apb_pready)) begin
+      fail("apb_pready unknown after the APB reset");
+    end
+  end
+
+  // PORT SET-UP
+  task automatic wait_core(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_apb(int n);
+    repeat (n) @(posedge apb_clk);
+  endtask
+
+  // Writes until the APB side sees the core out of reset.
+  task automatic write_retry(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error, aborted;
+    for (int i = 0; i < 40; i++) begin
+      apb.access(1'b1, addr, data, rdata, error, aborted);
+      if (!error && !aborted) begin
+        return;
+      end
+      wait_apb(1);
+    end
+    fail($sformatf("APB write to 0x%03h kept failing after a reset", addr));
+  endtask
+
+  task automatic program_port();
+    write_retry(R_CHIP_ID, 32'(chip_id));
+    apb.write(R_AM_INTERVAL, 32'(am_interval));
+    apb.write(R_TIMEOUT, 32'(timeout_ticks));
+    apb.write(R_PRESCALE, 32'(prescale));
+    apb.write(R_RETRY_LIMIT, 32'(retry_limit));
+    apb.write(R_ACK_CFG, {16'(ack_age), 12'd0, 4'(ack_count)});
+    apb.write(R_PATH_INIT_LO, path_init[31:0]);
+    apb.write(R_PATH_INIT_HI, path_init[63:32]);
+    pod.dut_id = chip_id;
+    fabric.dut_id = chip_id;
+  endtask
+
+  task automatic enable_port();
+    pod.dut_session = session;
+    port_may_run = 1;
+    apb.write(R_CTRL, {25'd0, 3'(session), 4'd1});
+  endtask
+
+  task automatic wait_running(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      apb.read(R_STATUS, status);
+      if (status[3:0] == 4'hF && status[8]) begin
+        // Lock is shown before the deskew has lined the lanes up at a common marker, so give it three intervals.
+        #(3.0 * real'(am_interval) * rx_period);
+        return;
+      end
+      wait_core(40);
+    end
+    fail($sformatf("%s: port not running with four locked lanes (STATUS 0x%08h)", what, status));
+  endtask
+
+  task automatic start_port(string what);
+    program_port();
+    enable_port();
+    wait_running(what);
+  endtask
+
+  // After a core reset: the next session, the same settings.
+  task automatic restart_port(string what);
+    session = (session + 1) % 8;
+    start_port(what);
+  endtask
+
+  // The reset falls a little after the current edge, because a reset that falls on an edge races the transfer.
+  task automatic core_reset_pulse(real length_ns);
+    #(real'(rnd_range(50, 690)) / 1000.0);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // SCOREBOARD QUERIES
+  function automatic int out_pending(bit show);
+    int n;
+    n = 0;
+    for (int c = 0; c < chip_count; c++) begin
+      for (int k = 0; k < out_count[c]; k++) begin
+        if ((out_state[c][k] & 3) == 0) begin
+          n++;
+          if (show && n <= 5) begin
+            note($sformatf("  packet %0d for chip %0d (%0d flits) not delivered", k, c, out_len[c][k]));
+          end
+        end
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic int in_pending(bit show);
+    int n;
+    n = 0;
+    for (int c = 0; c < chip_count; c++) begin
+      for (int k = 0; k < in_count[c]; k++) begin
+        if ((in_state[c][k] & 3) == 0) begin
+          n++;
+          if (show && n <= 5) begin
+            note($sformatf("  packet %0d from chip %0d (seq %0d, %0d flits, acked %0d) not delivered at fab_out",
+                           k, c, in_seq[c][k], in_len[c][k], in_acked[c][k]));
+          end
+        end
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic void mark_out_lost(int c);
+    for (int k = 0; k < out_count[c]; k++) begin
+      if ((out_state[c][k] & 1) == 0) begin
+        out_state[c][k] = byte'(out_state[c][k] | 2);
+      end
+    end
+  endfunction
+
+  // Waits until both directions have delivered everything and the far chips hold no unacked packet.
+  // One process runs it for every caller, so the compiled bench holds one copy.
+  string drain_what = "";
+  int    drain_limit = 0;
+  int    drain_issued = 0;
+  int    drain_completed = 0;
+
+  initial begin
+    forever begin
+      while (drain_issued <= drain_completed) begin
+        @(posedge core_clk);
+      end
+      drain_body(drain_what, drain_limit);
+      drain_completed++;
+    end
+  end
+
+  task automatic drain(string what, int limit_cycles);
+    drain_what = what;
+    drain_limit = limit_cycles;
+    drain_issued++;
+    while (drain_completed < drain_issued) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic drain_body(string what, int limit_cycles);
+    int waited;
+    fabric.gen_on = 0;
+    for (int c = 0; c < chip_count; c++) begin
+      pod.fs_credit[c] = 0;
+    end
+    waited = 0;
+    while (waited < limit_cycles) begin
+      wait_core(100);
+      waited += 100;
+      if (fabric.idle() && out_pending(0) == 0 && in_pending(0) == 0 && pod.far_idle()) begin
+        break;
+      end
+    end
+    if (waited >= limit_cycles) begin
+      void'(out_pending(1));
+      void'(in_pending(1));
+      fail($sformatf("%s: traffic did not drain in %0d cycles (%0d to far chips and %0d to fab_out pending, %0d far chips with unacked packets)",
+                     what, limit_cycles, out_pending(0), in_pending(0), pod.far_busy_chips()));
+    end
+    wait_core(400);
+  endtask
+
+  task automatic traffic(int dests, bit fabric_on, bit far_on, int far_credit);
+    for (int c = 0; c < chip_count; c++) begin
+      fabric.gen_dest[c] = 0;
+    end
+    for (int i = 0; i < dests; i++) begin
+      int c;
+      c = (chip_id + 1 + i * 7) % CHIPS;
+      if (dests >= CHIPS) begin
+        c = i;
+      end
+      fabric.gen_dest[c] = 1;
+      if (far_on) begin
+        pod.fs_credit[c] = far_credit;
+      end
+    end
+    fabric.gen_quota = -1;
+    fabric.gen_on = fabric_on;
+    pod.lanes_data_on = 1;
+  endtask
+
+  function automatic int pick_dest(int index);
+    return (chip_id + 1 + index * 7) % CHIPS;
+  endfunction
+
+  // COUNTERS
+  task automatic read_counters(output logic [31:0] values [COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++) begin
+      apb.read(12'(R_TX_PACKETS + 4 * i), values[i]);
+    end
+  endtask
+
+  function automatic string counter_name(int i);
+    case (i)
+      0: return "TX_PACKETS";
+      1: return "TX_FLITS";
+      2: return "TX_RESENT_FLITS";
+      3: return "TX_TIMEOUTS";
+      4: return "TX_PATH_FAILS";
+      5: return "TX_DEST_FAILS";
+      6: return "TX_DISCARDED_FLITS";
+      7: return "TX_DROPPED_PACKETS";
+      8: return "RX_PACKETS";
+      9: return "RX_CRC_ERRORS";
+      10: return "RX_DUPLICATES";
+      11: return "RX_FAR_AHEAD";
+      12: return "RX_BUSY_DROPS";
+      13: return "RX_SESSION_DROPS";
+      14: return "ACKS_SENT";
+      default: return "CTL_RECEIVED";
+    endcase
+  endfunction
+
+  function automatic void show_counters(logic [31:0] values [COUNTERS]);
+    string line;
+    line = "counters:";
+    for (int i = 0; i < COUNTERS; i++) begin
+      line = {line, $sformatf(" %s=%0d", counter_name(i), values[i])};
+    end
+    note(line);
+  endfunction
+
+  function automatic void expect_counter(logic [31:0] values [COUNTERS], int i, int value, string rule);
+    if (int'(values[i]) != value) begin
+      fail($sformatf("%s: %s reads %0d, the bench counted %0d", rule, counter_name(i), values[i], value));
+    end
+  endfunction
+
+  function automatic void expect_counter_min(logic [31:0] values [COUNTERS], int i, int value, string rule);
+    if (int'(values[i]) < value) begin
+      fail($sformatf("%s: %s reads %0d, at least %0d expected", rule, counter_name(i), values[i], value));
+    end
+  endfunction
+
+  // Transmit counters that the PHY monitor sees exactly.
+  function automatic void check_tx_counters(logic [31:0] values [COUNTERS], string rule);
+    expect_counter(values, 0, pod.phy_new_heads - pod.base_new_heads, rule);
+    expect_counter(values, 1, pod.phy_flits - pod.base_flits, rule);
+    expect_counter(values, 2, pod.phy_resent_flits - pod.base_resent_flits, rule);
+    expect_counter(values, 14, pod.phy_ctl_by_type[0] + pod.phy_ctl_by_type[1] + pod.phy_ctl_by_type[2] +
+                   pod.phy_ctl_by_type[4] - pod.base_acks, rule);
+  endfunction
+
+  function automatic int failed_count(logic [63:0] failed);
+    return $countones(failed);
+  endfunction
+
+  task automatic read_failed(output logic [63:0] failed);
+    logic [31:0] low, high;
+    apb.read(R_FAILED_LO, low);
+    apb.read(R_FAILED_HI, high);
+    failed = {high, low};
+  endtask
+
+  // RESULT LINES
+  int section_errors = 0;
+
+  function automatic void verdict(string text);
+    if (errors == section_errors) begin
+      note({"pass ", text});
+    end else begin
+      note({"FAIL ", text, " (errors above)"});
+    end
+    section_errors = errors;
+  endfunction
+
+  // COMMON START
+  task automatic bring_up(string what);
+    pod.init(seed);
+    fabric.init();
+    clear_scoreboards();
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_phase[lane] = real'(rnd_range(0, 999)) / 1000.0 * rx_period;
+      pod.lane_start_ns[lane] = 20.0 + real'(rnd_range(0, int'(max_skew_ns * 1000.0))) / 1000.0;
+    end
+    apb_phase = real'(rnd_range(0, 9999)) / 1000.0;
+    pod.am_interval = am_interval;
+    clocks_go = 1;
+    #100.0;
+    apb_rst_n = 1'b1;
+    #3.0;
+    rx_rst_n = 4'hF;
+    #5.0;
+    core_rst_n = 1'b1;
+    started = 1;
+    wait_apb(2);
+    note($sformatf("%s: chip %0d, session %0d, rx period %0.4f ns, lane starts %0.3f %0.3f %0.3f %0.3f ns",
+                   what, chip_id, session, rx_period, pod.lane_start_ns[0], pod.lane_start_ns[1],
+                   pod.lane_start_ns[2], pod.lane_start_ns[3]));
+  endtask
+
+  // FINISH
+  task automatic finish_run();
+    int lost_out, lost_in;
+    lost_out = 0;
+    lost_in = 0;
+    for (int c = 0; c < chip_count; c++) begin
+      for (int k = 0; k < out_count[c]; k++) begin
+        if ((out_state[c][k] & 3) == 0) begin
+          fail($sformatf("packet %0d for chip %0d was never delivered", k, c));
+        end else if ((out_state[c][k] & 1) == 0) begin
+          lost_out++;
+        end
+      end
+      for (int k = 0; k < in_count[c]; k++) begin
+        if ((in_state[c][k] & 3) == 0) begin
+          fail($sformatf("packet %0d from chip %0d (seq %0d) was never delivered at fab_out", k, c, in_seq[c][k]));
+        end else if ((in_state[c][k] & 1) == 0) begin
+          lost_in++;
+        end
+      end
+    end
+    note($sformatf("summary: %0d packets to far chips delivered (%0d lost to resets or failures), %0d packets to fab_out (%0d lost to resets)",
+                   out_delivered, lost_out, in_delivered, lost_in));
+    note($sformatf("summary: PHY %0d flits, %0d new heads, %0d resent heads, %0d control; lanes %0d data and %0d control flits, %0d markers, %0d corrupted",
+                   pod.phy_flits, pod.phy_new_heads, pod.phy_resent_heads, pod.phy_ctl_flits,
+                   pod.lane_data_flits, pod.lane_ctl_flits, pod.lane_markers, pod.lane_crc_injected));
+    note($sformatf("summary: far chips %0d timeouts, %0d path switches, %0d duplicates seen, %0d busy seen, %0d stale control flits, %0d core resets",
+                   pod.far_timeouts, pod.far_path_switches, pod.far_dup_seen, pod.far_busy_seen, pod.far_stale_ctl, core_resets));
+    note($sformatf("cycles %0d", cycles));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (clocks_go);
+    #(real'(watchdog_ns));
+    fail($sformatf("watchdog: test %s still running after %0d ns", test, watchdog_ns));
+    finish_run();
+  end
+
+  // TESTS
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    logic [31:0] values [COUNTERS];
+    real tx_gbps, rx_gbps;
+    int  min_flits;
+    rx_period = 0.9997;
+    am_interval = 256;
+    timeout_ticks = 3000;
+    ack_count = 4;
+    ack_age = 64;
+    pod.far_ack_count = 4;
+    pod.far_ack_age = 100;
+    pod.far_timeout = 6000;
+    bring_up("workload");
+    pod.ready_mode = 1;
+    start_port("workload");
+    traffic(CHIPS, 1, 1, -1);
+    wait_core(3000);
+    pod.meas_start_req = 1;
+    wait_core(20000);
+    pod.meas_stop_req = 1;
+    while (pod.meas_on || pod.meas_stop_req) begin
+      @(posedge core_clk);
+    end
+    tx_gbps = real'(pod.meas_tx_flits) * 256.0 / (real'(pod.meas_tx_cycles) * core_period);
+    rx_gbps = real'(pod.meas_rx_slots) * 256.0 / (real'(pod.meas_rx_cycles) * rx_period);
+    note($sformatf("R9: %0d flits taken by the PHY in %0d cycles (%0d ready periods), %0d lane slots in %0d rx_clk0 cycles",
+                   pod.meas_tx_flits, pod.meas_tx_cycles, pod.meas_tx_cycles / 27, pod.meas_rx_slots, pod.meas_rx_cycles));
+    $display("FIGURE tx_gbps %0.2f", tx_gbps);
+    $display("FIGURE rx_gbps %0.2f", rx_gbps);
+    if (tx_gbps < 256.0) begin
+      fail($sformatf("R9: tx_gbps %0.2f below 256", tx_gbps));
+    end
+    if (rx_gbps < 256.0) begin
+      fail($sformatf("R9: rx_gbps %0.2f below 256", rx_gbps));
+    end
+    drain("workload", 30000);
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "workload");
+    expect_counter(values, 3, 0, "workload");
+    expect_counter(values, 4, 0, "workload");
+    expect_counter(values, 5, 0, "workload");
+    expect_counter(values, 8, in_delivered, "workload");
+    expect_counter(values, 9, 0, "workload");
+    expect_counter(values, 10, 0, "workload");
+    expect_counter(values, 12, 0, "workload");
+    expect_counter(values, 15, pod.lane_ctl_flits, "workload");
+    min_flits = 1 << 30;
+    for (int c = 0; c < chip_count; c++) begin
+      int flits;
+      flits = fabric.inj_flits_to[c];
+      if (flits < min_flits) begin
+        min_flits = flits;
+      end
+    end
+    verdict($sformatf("R8: no bench check (floorplan); every destination got at least %0d flits, %0s its 32-flit window",
+                   min_flits, min_flits >= 32 ? "wrapping" : "not wrapping"));
+    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  // UNCONTENDED TIMEOUTS, LOST LAST ACK, SAME-DESTINATION RACES
+  task automatic measure_timeout(int dst, int len, bit lose_ack, output int figure);
+    longint deadline;
+    pod.tm_active = 1;
+    pod.tm_dst = dst;
+    pod.tm_head_cycle = -1;
+    pod.tm_resend_cycle = -1;
+    pod.tm_seq_known = 0;
+    if (lose_ack) begin
+      pod.drop_next_ack[dst] = 1;
+    end else begin
+      pod.drop_next_out[dst] = 1;
+    end
+    fabric.queue_packet(dst, len);
+    deadline = cycles + 4 * timeout_ticks * (prescale + 1) + 2000;
+    while (pod.tm_resend_cycle < 0 && cycles < deadline) begin
+      wait_core(1);
+    end
+    pod.tm_active = 0;
+    if (pod.tm_resend_cycle < 0) begin
+      fail($sformatf("timeout: no resend to %0d after the packet was lost", dst));
+      figure = 999;
+      return;
+    end
+    figure = int'(pod.tm_resend_cycle - pod.tm_head_cycle) - timeout_ticks * (prescale + 1);
+    if (pod.tm_resend_path != pod.tm_head_path) begin
+      fail($sformatf("R10: the first timeout after progress moved destination %0d to the other path", dst));
+    end
+  endtask
+
+  task automatic test_timeout();
+    logic [31:0] values [COUNTERS];
+    logic [63:0] failed;
+    int figure, worst, dests [4];
+    timeout_ticks = 300;
+    retry_limit = 3;
+    bring_up("timeout");
+    start_port("timeout");
+    pod.lanes_data_on = 1;
+    for (int i = 0; i < 4; i++) begin
+      dests[i] = pick_dest(i * 5);
+      fabric.queue_packet(dests[i], rnd_range(2, 9));
+    end
+    drain("timeout warm-up", 20000);
+    worst = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        measure_timeout(dests[i], rnd_range(2, 9), 0, figure);
+        note($sformatf("timeout: destination %0d, first resent flit %0d cycles after the deadline", dests[i], figure));
+        if (figure > worst) begin
+          worst = figure;
+        end
+        drain("timeout", 20000);
+      end
+    end
+    $display("FIGURE timeout_cycles %0d", worst);
+    if (worst > 12) begin
+      fail($sformatf("timeout: %0d cycles from deadline to the first resent flit, 12 allowed", worst));
+    end
+
+    // LOST LAST ACK
+    begin
+      int before_dups;
+      before_dups = pod.far_dup_seen;
+      measure_timeout(dests[1], 4, 1, figure);
+      drain("R6 lost ack", 20000);
+      read_failed(failed);
+      if (failed != 0) begin
+        fail($sformatf("R6: destination failed after a lost ack (FAILED 0x%016h)", failed));
+      end
+      if (pod.far_dup_seen == before_dups) begin
+        fail("R6: the resend after a lost ack never reached the far chip as a duplicate");
+      end
+      verdict($sformatf("R6: last ack lost, resent on the same path after %0d cycles, duplicate acked, destination healthy", figure));
+    end
+
+    // SAME DESTINATION FROM THREE PORTS
+    begin
+      int d, before_timeouts;
+      d = dests[2];
+      before_timeouts = pod.phy_resent_heads;
+      apb.write(R_TIMEOUT, 32'd120);
+      timeout_ticks = 120;
+      pod.far_ack_count = 1;
+      pod.out_latency = 40;
+      pod.in_latency = 40;
+      for (int c = 0; c < chip_count; c++) begin
+        fabric.gen_dest[c] = c == d;
+      end
+      strict_order = 0;
+      fabric.gen_quota = 400;
+      fabric.gen_on = 1;
+      for (int i = 0; i < 40; i++) begin
+        wait_core(200);
+        pod.drop_next_out[d] = chance(300) ? 1 : 0;
+      end
+      drain("R7", 40000);
+      read_failed(failed);
+      if (failed != 0) begin
+        fail($sformatf("R7: destination %0d failed under racing acks and timeouts (FAILED 0x%016h)", d, failed));
+      end
+      verdict($sformatf("R7: destination %0d with injection, release and timeouts racing: %0d resent packets, all delivered once",
+                     d, pod.phy_resent_heads - before_timeouts));
+    end
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "timeout");
+    expect_counter(values, 5, 0, "timeout");
+  endtask
+
+  // PATH FAILURES AND FAILED DESTINATIONS
+  task automatic wait_failed(int d, bit value, int limit, output bit seen);
+    logic [63:0] failed;
+    seen = 0;
+    for (int i = 0; i < limit / 200; i++) begin
+      read_failed(failed);
+      if (failed[d] == value) begin
+        seen = 1;
+        return;
+      end
+      wait_core(200);
+    end
+  endtask
+
+  task automatic test_paths();
+    logic [31:0] values [COUNTERS];
+    logic [63:0] failed;
+    int dropped_earlier, d_fail, delivered_before;
+    bit seen;
+    timeout_ticks = 400;
+    retry_limit = 3;
+    pod.far_timeout = 1500;
+    bring_up("paths");
+    start_port("paths");
+    strict_order = 0;
+    traffic(8, 1, 1, -1);
+    fabric.gap_permille = 200;
+    pod.idle_gap_permille = 100;
+    wait_core(3000);
+
+    // BOTH DIRECTIONS OF ONE PATH
+    pod.out_fail[0] = 1;
+    pod.in_fail[0] = 1;
+    wait_core(6000);
+    drain("R1 both directions", 30000);
+    read_failed(failed);
+    read_counters(values);
+    if (failed != 0) begin
+      fail($sformatf("R1: a destination failed while path 1 worked (FAILED 0x%016h)", failed));
+    end
+    if (values[4] == 0) begin
+      fail("R1: no path failure counted although path 0 was dead");
+    end
+    verdict($sformatf("R1: path 0 dead both ways: %0d path failures, all traffic delivered on path 1", values[4]));
+    pod.out_fail[0] = 0;
+    pod.in_fail[0] = 0;
+    for (int i = 0; i < 8; i++) begin
+      apb.write(R_PATH_CLEAR, 32'(pick_dest(i)));
+    end
+
+    // RETURN DIRECTION ONLY
+    traffic(8, 1, 1, -1);
+    wait_core(1000);
+    pod.in_fail[1] = 1;
+    wait_core(6000);
+    drain("R1 return direction", 30000);
+    read_failed(failed);
+    if (failed != 0) begin
+      fail($sformatf("R1: a destination failed with only the return direction of path 1 dead (FAILED 0x%016h)", failed));
+    end
+    verdict("R1: return direction of path 1 dead: acks followed the packets onto path 0, nothing failed");
+    pod.in_fail[1] = 0;
+
+    // SINGLE CRC ERROR AFTER A SWITCH
+    begin
+      int d, figure;
+      d = pick_dest(0);
+      pod.out_fail[1] = 1;
+      traffic(1, 0, 0, 0);
+      fabric.queue_packet(d, 3);
+      fabric.queue_packet(d, 3);
+      drain("R10 switch", 20000);
+      pod.tm_active = 1;
+      pod.tm_dst = d;
+      pod.tm_head_cycle = -1;
+      pod.tm_resend_cycle = -1;
+      pod.tm_seq_known = 0;
+      pod.corrupt_next_out[d] = 1;
+      fabric.queue_packet(d, 5);
+      drain("R10", 20000);
+      pod.tm_active = 0;
+      if (pod.tm_resend_cycle < 0) begin
+        fail("R10: no resend after a corrupted packet");
+      end else if (pod.tm_resend_path != pod.tm_head_path) begin
+        fail($sformatf("R10: one CRC error moved destination %0d from path %0d back to the dead path", d, pod.tm_head_path));
+      end else begin
+        verdict($sformatf("R10: one CRC error on path %0d after a switch: resent on the same path", pod.tm_head_path));
+      end
+      pod.out_fail[1] = 0;
+      apb.write(R_PATH_CLEAR, 32'(d));
+    end
+
+    // DESTINATION FAILS, OTHERS FLOW, RESYNC AFTER THE FAR CHIP RESTARTED
+    d_fail = pick_dest(3);
+    traffic(8, 1, 1, -1);
+    fabric.gen_dest[d_fail] = 0;
+    pod.out_block[d_fail] = 1;
+    pod.in_block[d_fail] = 1;
+    for (int i = 0; i < 4; i++) begin
+      fabric.queue_packet(d_fail, rnd_range(2, 9));
+    end
+    wait_failed(d_fail, 1, (retry_limit + 3) * timeout_ticks * (prescale + 1) + 6000, seen);
+    if (!seen) begin
+      fail($sformatf("R5: destination %0d not failed after %0d timeouts without an answer", d_fail, retry_limit + 1));
+    end
+    delivered_before = out_delivered;
+    read_counters(values);
+    dropped_earlier = int'(values[7]);
+    for (int i = 0; i < 5; i++) begin
+      fabric.queue_packet(d_fail, 4);
+    end
+    wait_core(3000);
+    read_counters(values);
+    if (int'(values[7]) < dropped_earlier + 5) begin
+      fail($sformatf("R5: packets for failed destination %0d not dropped and counted (TX_DROPPED_PACKETS %0d -> %0d)",
+                     d_fail, dropped_earlier, values[7]));
+    end
+    if (out_delivered == delivered_before) begin
+      fail("R5: the other destinations stopped while one destination was failed");
+    end
+    verdict($sformatf("R5: destination %0d failed, %0d flits discarded, later packets dropped, others delivered %0d packets meanwhile",
+                   d_fail, values[6], out_delivered - delivered_before));
+    mark_out_lost(d_fail);
+    pod.far_chip_reset(d_fail);
+    pod.out_block[d_fail] = 0;
+    pod.in_block[d_fail] = 0;
+    apb.write(R_RESYNC, 32'(d_fail));
+    wait_failed(d_fail, 0, 10000, seen);
+    if (!seen) begin
+      fail($sformatf("resync: destination %0d still failed after RESYNC", d_fail));
+    end
+    for (int i = 0; i < 6; i++) begin
+      fabric.queue_packet(d_fail, rnd_range(2, 9));
+    end
+    wait_core(4000);
+    drain("resync after restart", 30000);
+    verdict($sformatf("resync: destination %0d back after RESYNC with a restarted far chip", d_fail));
+
+    // RESYNC AFTER A PATH OUTAGE, FAR CHIP STATE KEPT
+    begin
+      int d;
+      d = pick_dest(5);
+      traffic(8, 1, 1, -1);
+      fabric.gen_dest[d] = 0;
+      pod.out_block[d] = 1;
+      pod.in_block[d] = 1;
+      for (int i = 0; i < 4; i++) begin
+        fabric.queue_packet(d, rnd_range(2, 9));
+      end
+      wait_failed(d, 1, (retry_limit + 3) * timeout_ticks * (prescale + 1) + 6000, seen);
+      if (!seen) begin
+        fail($sformatf("R5: destination %0d not failed after the outage", d));
+      end
+      mark_out_lost(d);
+      pod.out_block[d] = 0;
+      pod.in_block[d] = 0;
+      apb.write(R_RESYNC, 32'(d));
+      wait_failed(d, 0, 10000, seen);
+      if (!seen) begin
+        fail($sformatf("resync: destination %0d still failed after RESYNC", d));
+      end
+      for (int i = 0; i < 6; i++) begin
+        fabric.queue_packet(d, 3);
+      end
+      wait_core((retry_limit + 3) * timeout_ticks * (prescale + 1) + 3000);
+      read_failed(failed);
+      if (failed[d]) begin
+        fail($sformatf("resync: destination %0d failed again after RESYNC following an outage (far end kept its base)", d));
+        mark_out_lost(d);
+      end else begin
+        verdict($sformatf("resync: destination %0d back after RESYNC following an outage", d));
+      end
+      drain("resync after outage", 30000);
+    end
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "paths");
+  endtask
+
+  // RESEND RACING RELEASE AND INJECTION, ROOM, DEDUP OFFSETS
+  task automatic test_window();
+    logic [31:0] values [COUNTERS];
+    int d, c;
+    timeout_ticks = 250;
+    retry_limit = 8;
+    bring_up("window");
+    start_port("window");
+    pod.lanes_data_on = 1;
+    d = pick_dest(2);
+    fabric.room_check = 1;
+    pod.far_ack_count = 1;
+    strict_order = 0;
+    for (int c2 = 0; c2 < chip_count; c2++) begin
+      fabric.gen_dest[c2] = 0;
+    end
+    for (int round = 0; round < 12; round++) begin
+      int delay;
+      delay = round * 3;
+      pod.hold_acks[d] = 1;
+      for (int i = 0; i < 4; i++) begin
+        fabric.queue_packet(d, 8);
+      end
+      for (int i = 0; i < 4; i++) begin
+        fabric.queue_packet(d, rnd_range(2, 9));
+      end
+      pod.tm_active = 1;
+      pod.tm_dst = d;
+      pod.tm_head_cycle = -1;
+      pod.tm_resend_cycle = -1;
+      pod.tm_seq_known = 0;
+      for (int i = 0; i < 4 * timeout_ticks + 2000 && pod.tm_resend_cycle < 0; i++) begin
+        wait_core(1);
+      end
+      if (pod.tm_resend_cycle < 0) begin
+        fail("R2: no resend of the full window");
+      end
+      pod.tm_active = 0;
+      for (int i = 0; i < delay; i++) begin
+        wait_core(1);
+      end
+      pod.release_acks(d);
+      drain("R2", 20000);
+    end
+    fabric.room_check = 0;
+    verdict("R2: 12 resends of a full window with the delayed ack landing 0 to 33 cycles into the resend, injection waiting: every packet delivered once with its own data");
+    if (fabric.room_violations > 3) begin
+      fail($sformatf("room: %0d more heads admitted beyond the window", fabric.room_violations - 3));
+    end
+    if (fabric.room_violations == 0) begin
+      verdict("room: injection never exceeded 32 unacked flits while a resend ran (checked at every head)");
+    end else begin
+      verdict($sformatf("room: %0d heads admitted beyond the 32-flit window", fabric.room_violations));
+    end
+
+    // DEDUP OFFSETS FROM ONE SOURCE
+    c = pick_dest(6);
+    in_order_free[c] = 1;
+    pod.far_window = 1000;
+    pod.far_timeout = 20000;
+    pod.far_fixed_len = 2;
+    pod.fs_credit[c] = 1;
+    wait_core(2000);
+    drain("R12 sync", 20000);
+    pod.hold_sends[c] = 1;
+    for (int i = 0; i < 256; i++) begin
+      pod.create_packet(c);
+    end
+    void'(pod.fs_send[c].pop_front());
+    pod.fs_send[c].push_back(pod.fs_win[c][0]);
+    pod.hold_sends[c] = 0;
+    drain("R12 offsets", 40000);
+    begin
+      int offsets [4];
+      bit behind [4];
+      offsets = '{256, 4095, 2047, 2048};
+      behind = '{0, 1, 0, 1};
+      for (int i = 0; i < 4; i++) begin
+        int far_ahead_before, dup_before;
+        read_counters(values);
+        far_ahead_before = int'(values[11]);
+        dup_before = int'(values[10]);
+        pod.send_ghost(c, pod.fs_next_seq[c] + 12'(offsets[i]));
+        wait_core(1500);
+        read_counters(values);
+        if (int'(values[11]) != far_ahead_before + (behind[i] ? 0 : 1) || int'(values[10]) != dup_before + (behind[i] ? 1 : 0)) begin
+          string expected;
+          if (behind[i]) begin
+            expected = "a duplicate";
+          end else begin
+            expected = "far ahead";
+          end
+          fail($sformatf("R12: a head at offset %0d from the base counted %0d far ahead and %0d duplicates, expected %s",
+                         offsets[i], int'(values[11]) - far_ahead_before, int'(values[10]) - dup_before, expected));
+        end
+      end
+    end
+    pod.far_fixed_len = 0;
+    verdict("R12: offsets 1 to 255 taken out of order and released by offset 0, offsets 256 and 2047 dropped as far ahead, offsets 2048 and 4095 dropped as duplicates");
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "window");
+  endtask
+
+  // DELIVERY STALLS AND BUSY ACKS
+  task automatic test_stall();
+    logic [31:0] values [COUNTERS];
+    logic [63:0] failed;
+    int backlog, worst, settle;
+    timeout_ticks = 500;
+    retry_limit = 2;
+    rx_period = 0.9997;
+    pod.far_ack_count = 4;
+    pod.far_timeout = 3000;
+    bring_up("stall");
+    start_port("stall");
+    fabric.ready_mode = 1;
+    traffic(CHIPS, 0, 1, -1);
+    worst = 0;
+    for (int i = 0; i < 100; i++) begin
+      wait_core(100);
+      backlog = pod.lane_data_flits - fabric.delivered_flits;
+      if (backlog > worst) begin
+        worst = backlog;
+      end
+    end
+    fabric.ready_mode = 0;
+    settle = -1;
+    for (int i = 0; i < 40; i++) begin
+      wait_core(50);
+      backlog = pod.lane_data_flits - fabric.delivered_flits;
+      if (backlog <= 40) begin
+        settle = (i + 1) * 50;
+        break;
+      end
+    end
+    read_counters(values);
+    if (settle < 0) begin
+      fail($sformatf("R3: backlog still %0d flits 2000 cycles after the stalls ended at line rate", backlog));
+    end
+    if (values[12] != 0) begin
+      fail($sformatf("R3: %0d packets dropped for a full buffer during short stalls", values[12]));
+    end
+    verdict($sformatf("R3: %0d stalls of 1 to 50 cycles at line rate, peak backlog %0d flits, back under 40 within %0d cycles, no drop",
+                   fabric.stalls, worst, settle));
+
+    // LONG STALL: THE PORT SENDS BUSY
+    strict_order = 0;
+    fabric.ready_mode = 2;
+    wait_core(3000);
+    fabric.ready_mode = 0;
+    wait_core(3000);
+    read_counters(values);
+    if (values[12] == 0 || pod.far_busy_seen == 0) begin
+      fail($sformatf("R6: a 3000-cycle delivery stall gave %0d busy drops and %0d busy acks", values[12], pod.far_busy_seen));
+    end
+    drain("R6 busy", 40000);
+    verdict($sformatf("R6: 3000-cycle delivery stall: %0d busy drops, %0d busy acks, every packet delivered once", values[12], pod.far_busy_seen));
+
+    // FAR END BUSY: THE PORT KEEPS A HEALTHY DESTINATION
+    begin
+      int d, path_fails;
+      d = pick_dest(1);
+      read_counters(values);
+      path_fails = int'(values[4]);
+      pod.far_busy[d] = 1;
+      for (int c = 0; c < chip_count; c++) begin
+        fabric.gen_dest[c] = c == d;
+      end
+      fabric.gen_quota = 6;
+      fabric.gen_on = 1;
+      wait_core(10 * timeout_ticks * (prescale + 1));
+      read_failed(failed);
+      read_counters(values);
+      if (failed[d]) begin
+        fail($sformatf("busy: destination %0d failed although its far end answered BUSY", d));
+      end
+      if (int'(values[4]) != path_fails) begin
+        fail($sformatf("busy: BUSY answers led to %0d path failures", int'(values[4]) - path_fails));
+      end
+      pod.far_busy[d] = 0;
+      drain("busy", 20000);
+      verdict($sformatf("busy: far end busy for %0d timeouts with RETRY_LIMIT %0d: destination kept, no path failure",
+                     10, retry_limit));
+    end
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "stall");
+    expect_counter(values, 9, 0, "stall");
+  endtask
+
+  // REGISTERS, ENABLE, CHIP ID, SESSIONS, FRAMING
+  task automatic check_registers();
+    logic [31:0] data;
+    bit error, aborted;
+    apb.expect_read(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb.expect_read(R_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset");
+    apb.expect_read(R_TIMEOUT, 32'h400, 32'hFFFF_FFFF, "TIMEOUT reset");
+    apb.expect_read(R_PRESCALE, 32'hF, 32'hFFFF_FFFF, "PRESCALE reset");
+    apb.expect_read(R_RETRY_LIMIT, 32'h4, 32'hFFFF_FFFF, "RETRY_LIMIT reset");
+    apb.expect_read(R_AM_INTERVAL, 32'h1000, 32'hFFFF_FFFF, "AM_INTERVAL reset");
+    apb.expect_read(R_ACK_CFG, 32'h0010_0004, 32'hFFFF_FFFF, "ACK_CFG reset");
+    apb.expect_read(R_FAILED_LO, 32'h0, 32'hFFFF_FFFF, "FAILED_LO reset");
+    apb.expect_read(R_FAILED_HI, 32'h0, 32'hFFFF_FFFF, "FAILED_HI reset");
+    apb.access(1'b0, 12'h050, 32'd0, data, error, aborted);
+    if (!error || data != 0) begin
+      fail("APB: unmapped address 0x050 read without pslverr or not 0");
+    end
+    apb.access(1'b0, 12'h006, 32'd0, data, error, aborted);
+    if (!error) begin
+      fail("APB: unaligned address 0x006 read without pslverr");
+    end
+    apb.access(1'b1, R_ID, 32'h1234_5678, data, error, aborted);
+    if (!error) begin
+      fail("APB: write to the read-only ID without pslverr");
+    end
+    apb.access(1'b0, R_PATH_CLEAR, 32'd0, data, error, aborted);
+    if (error || data != 0) begin
+      fail("APB: read of write-only PATH_CLEAR not 0 without error");
+    end
+    apb.write(R_AM_INTERVAL, 32'd5);
+    apb.expect_read(R_AM_INTERVAL, 32'd16, 32'hFFFF, "AM_INTERVAL below 16");
+    apb.write(R_RX_DUPLICATES, 32'hCAFE_0001);
+    apb.expect_read(R_RX_DUPLICATES, 32'hCAFE_0001, 32'hFFFF_FFFF, "counter write");
+    apb.write(R_RX_DUPLICATES, 32'd0);
+    apb.expect_read(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after errors");
+    if (apb.last_wait > 4) begin
+      fail("APB: access longer than 6 cycles");
+    end
+  endtask
+
+  task automatic test_session();
+    logic [31:0] values [COUNTERS];
+    int c, d, drops_before, dups_before, stale_before;
+    timeout_ticks = 400;
+    pod.far_timeout = 1500;
+    bring_up("session");
+    wait_apb(12);
+    check_registers();
+
+    // NOTHING BEFORE ENABLE
+    program_port();
+    traffic(6, 1, 1, 3);
+    fabric.gen_quota = 12;
+    wait_core(4000);
+    read_counters(values);
+    for (int i = 0; i < COUNTERS; i++) begin
+      expect_counter(values, i, 0, "enable: received flits before enable are not counted");
+    end
+    if (out_delivered != 0 || in_delivered != 0) begin
+      fail("enable: traffic moved before enable");
+    end
+    verdict("enable: 4000 cycles of traffic offered before enable: nothing taken, sent, delivered or counted");
+
+    // CHIP ID BEFORE ENABLE
+    chip_id = (chip_id + 17) % CHIPS;
+    program_port();
+    apb.expect_read(R_CHIP_ID, 32'(chip_id), 32'h3F, "CHIP_ID");
+    enable_port();
+    apb.write(R_CTRL, {25'd0, 3'(session + 1), 4'd1});
+    begin
+      logic [31:0] ctrl;
+      apb.read(R_CTRL, ctrl);
+      if (ctrl[6:0] != {3'(session), 4'd1}) begin
+        fail($sformatf("enable: CTRL reads 0x%08h after a write of session %0d while enabled; session %0d expected to stay",
+                       ctrl, (session + 1) % 8, session));
+      end
+    end
+    wait_running("session");
+    drain("enable", 30000);
+    verdict($sformatf("chip ID: CHIP_ID %0d written before enable is the src of every flit sent", chip_id));
+
+    // FRAMING AFTER A CORE RESET MID-PACKET
+    d = pick_dest(1);
+    for (int c2 = 0; c2 < chip_count; c2++) begin
+      fabric.gen_dest[c2] = 0;
+    end
+    fabric.queue_packet(d, 6, 3);
+    while (!fabric.held) begin
+      @(posedge core_clk);
+    end
+    wait_core(rnd_range(1, 10));
+    traffic(6, 0, 1, 20);
+    wait_core(400);
+    core_reset_pulse(CORE_RESET_NS + 5.0);
+    restart_port("framing");
+    fabric.release_cut();
+    fabric.queue_packet(d, 1);
+    fabric.queue_packet(d, 3);
+    fabric.queue_packet(d, 12);
+    fabric.queue_packet(d, 4);
+    for (int i = 0; i < 4; i++) begin
+      fabric.queue_packet(pick_dest(i), rnd_range(2, 9));
+    end
+    drain("R4 framing", 30000);
+    read_counters(values);
+    expect_counter(values, 7, 2, "framing: heads with lengths 1 and 12");
+    verdict("framing: packet cut by a core reset after 3 of 6 flits: its tail discarded, bad lengths dropped, later packets whole");
+    verdict($sformatf("R4: core reset in mid-traffic: session %0d, sequences from 0 with a sync offer, far chips re-based and resynced", session));
+
+    // STALE AND REPEATED OFFERS, NEW SESSION, HEAD BEFORE OFFER
+    // Resyncs after a far chip restarts may deliver out of order, which the protocol allows.
+    strict_order = 0;
+    traffic(6, 1, 1, -1);
+    wait_core(3000);
+    c = pick_dest(2);
+    read_counters(values);
+    drops_before = int'(values[13]);
+    dups_before = int'(values[10]);
+    stale_before = pod.far_stale_ctl;
+    pod.send_offer(c, pod.fs_session[c] - 3'd1, 12'(rnd()));
+    pod.send_offer(c, pod.fs_session[c] - 3'd4, 12'(rnd()));
+    wait_core(500);
+    begin
+      int c2;
+      c2 = pick_dest(3);
+      if (in_count[c2] > 2) begin
+        pod.send_offer(c2, pod.fs_session[c2], in_seq[c2][0]);
+        pod.resend_old(c2, 2);
+      end
+    end
+    wait_core(2000);
+    pod.far_chip_reset(pick_dest(4));
+    pod.drop_next_offer[pick_dest(5)] = 1;
+    pod.far_chip_reset(pick_dest(5));
+    wait_core(4000);
+    pod.send_ghost_to(c, (chip_id + 1) % CHIPS);
+    pod.send_control(c, 3'd5);
+    drain("sessions", 40000);
+    read_counters(values);
+    if (int'(values[13]) < drops_before + 3) begin
+      fail($sformatf("session: RX_SESSION_DROPS rose by %0d, at least 3 expected (two old offers, one head before its offer)",
+                     int'(values[13]) - drops_before));
+    end
+    if (int'(values[10]) <= dups_before) begin
+      fail("session: old packets resent after a repeated offer were not counted as duplicates");
+    end
+    verdict("session: offers of older sessions dropped, a repeated offer did not re-base, a restarted far chip re-based, a head before its offer drew SYNC_REQ");
+    show_counters(values);
+    check_tx_counters(values, "session");
+  endtask
+
+  // EACH RESET ALONE IN MID-TRAFFIC
+  task automatic test_reset_each();
+    logic [31:0] data, values [COUNTERS];
+    bit error, aborted;
+    timeout_ticks = 400;
+    pod.far_timeout = 1500;
+    bring_up("reset_each");
+    start_port("reset_each");
+    strict_order = 0;
+    traffic(12, 1, 1, -1);
+    fabric.gap_permille = 100;
+    wait_core(3000);
+
+    // CORE
+    core_reset_pulse(CORE_RESET_NS + real'(rnd_range(0, 40)));
+    @(posedge apb_clk);
+    apb.access(1'b1, R_TIMEOUT, 32'd77, data, error, aborted);
+    note($sformatf("core reset: APB write in the first cycle after release ended with pslverr %0d after %0d wait cycles", error, apb.last_wait));
+    if (aborted || apb.last_wait > 4) begin
+      fail("core reset: APB access after release hung or took more than 6 cycles");
+    end
+    restart_port("core reset");
+    apb.expect_read(R_TIMEOUT, 32'(timeout_ticks), 32'hFFFF, "core reset");
+    wait_core(4000);
+    verdict("core reset alone: fab_in held valid through the reset, traffic resumed with a new session");
+
+    // EACH LANE
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+      #(RX_RESET_NS + real'(rnd_range(0, 20)));
+      rx_rst_n[lane] = 1'b1;
+      wait_running($sformatf("lane %0d reset", lane));
+      wait_core(3000);
+      verdict($sformatf("lane %0d reset alone: lock regained, traffic resumed", lane));
+    end
+
+    // APB
+    fork
+      begin
+        logic [31:0] status;
+        apb.access(1'b0, R_STATUS, 32'd0, status, error, aborted);
+      end
+      begin
+        wait_apb(rnd_range(0, 3));
+        #(real'(rnd_range(1, 9)));
+        apb_rst_n = 1'b0;
+        #(APB_RESET_NS);
+        apb_rst_n = 1'b1;
+      end
+    join
+    @(posedge apb_clk);
+    apb.access(1'b0, R_ID, 32'd0, data, error, aborted);
+    if (error || aborted || data != ID_VALUE) begin
+      fail($sformatf("APB reset: first access after release gave 0x%08h, pslverr %0d", data, error));
+    end
+    apb.expect_read(R_TIMEOUT, 32'(timeout_ticks), 32'hFFFF, "APB reset keeps core registers");
+    wait_core(3000);
+    verdict("APB reset alone: first access after release completed normally, core registers and traffic unaffected");
+    drain("reset_each", 40000);
+    read_counters(values);
+    show_counters(values);
+  endtask
+
+  // MINIMUM-LENGTH RESETS
+  task automatic test_reset_min();
+    logic [31:0] data, values [COUNTERS];
+    bit error, aborted;
+    int pslverrs;
+    timeout_ticks = 400;
+    pod.far_timeout = 1500;
+    bring_up("reset_min");
+    start_port("reset_min");
+    strict_order = 0;
+
+    // FROM RANDOM STATES, ALONE AND TOGETHER
+    for (int round = 0; round < 6; round++) begin
+      int which;
+      traffic(8, 1, 1, -1);
+      wait_core(rnd_range(200, 1500));
+      which = round % 6;
+      fork
+        if (which == 0 || which == 5) begin
+          core_reset_pulse(CORE_RESET_NS);
+        end
+        if (which >= 1 && which <= 4) begin
+          rx_rst_n[which - 1] = 1'b0;
+          #(RX_RESET_NS);
+          rx_rst_n[which - 1] = 1'b1;
+        end
+        if (which == 5) begin
+          rx_rst_n = 4'h0;
+          #(RX_RESET_NS);
+          rx_rst_n = 4'hF;
+        end
+        if (which == 5) begin
+          apb_rst_n = 1'b0;
+          #(APB_RESET_NS);
+          apb_rst_n = 1'b1;
+        end
+      join
+      if (which == 0 || which == 5) begin
+        wait_apb(2);
+        restart_port("minimum reset");
+      end else begin
+        wait_running("minimum lane reset");
+      end
+      wait_core(1000);
+    end
+    verdict("minimum resets: core 30 ns, each lane 3.01 ns, and all together from random traffic states, all recovered");
+
+    // CORE RESET IN EACH CYCLE OF A PACKET ON EACH PORT
+    for (int port = 0; port < 3; port++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        traffic(8, 1, 1, -1);
+        fabric.gap_permille = 0;
+        case (port)
+          0: do @(posedge core_clk); while (!(fab_in_valid === 1'b1 && fab_in_ready === 1'b1 && fab_in_data[223:222] == KIND_HEAD));
+          1: do @(posedge core_clk); while (!(fab_out_valid === 1'b1 && fab_out_ready === 1'b1 && fab_out_data[223:222] == KIND_HEAD));
+          default: do @(posedge core_clk); while (!(phy_tx_valid === 1'b1 && phy_tx_ready === 1'b1 && phy_tx_data[223:222] == KIND_HEAD));
+        endcase
+        wait_core(offset);
+        core_reset_pulse(CORE_RESET_NS);
+        wait_apb(2);
+        restart_port("reset in a transfer");
+        wait_core(300);
+      end
+    end
+    verdict("R11: core reset asserted in each of 10 cycles after a head transfer on fab_in, fab_out and phy_tx: no transfer while in reset");
+
+    // CORE AND APB RESETS IN EACH CYCLE OF AN APB ACCESS
+    pslverrs = 0;
+    for (int offset = 0; offset < 70; offset++) begin
+      fork
+        apb.access(1'b1, R_TIMEOUT, 32'(100 + offset), data, error, aborted);
+        begin
+          @(posedge apb_clk);
+          #(offset * core_period);
+          core_reset_pulse(CORE_RESET_NS);
+        end
+      join
+      if (aborted) begin
+        fail($sformatf("R11: APB write hung when the core reset came %0d core cycles into it", offset));
+      end
+      pslverrs += error;
+      wait_apb(5);
+      apb.access(1'b0, R_TIMEOUT, 32'd0, data, error, aborted);
+      if (error || aborted) begin
+        wait_apb(3);
+        apb.access(1'b0, R_TIMEOUT, 32'd0, data, error, aborted);
+      end
+      if (error || aborted || data != 32'h400) begin
+        fail($sformatf("R11: after a core reset %0d cycles into a write, TIMEOUT reads 0x%08h (pslverr %0d), reset value expected",
+                       offset, data, error));
+      end
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] previous;
+      write_retry(R_TIMEOUT, 32'd200);
+      fork
+        apb.access(1'b1, R_TIMEOUT, 32'd300, data, error, aborted);
+        begin
+          wait_apb(offset);
+          #(real'(rnd_range(1, 9)));
+          apb_rst_n = 1'b0;
+          #(APB_RESET_NS);
+          apb_rst_n = 1'b1;
+        end
+      join
+      @(posedge apb_clk);
+      apb.access(1'b0, R_TIMEOUT, 32'd0, data, error, aborted);
+      if (error || aborted || (data != 32'd200 && data != 32'd300)) begin
+        fail($sformatf("R11: APB reset %0d cycles into a write left TIMEOUT 0x%08h (pslverr %0d)", offset, data, error));
+      end
+    end
+    verdict($sformatf("R11: core reset in each of 70 core cycles of an APB write (%0d answered pslverr) and APB reset in each of 8 apb cycles: no hang, no partial write",
+                   pslverrs));
+
+    // LANE RESET IN EACH CYCLE AROUND A MARKER
+    restart_port("lane sweep");
+    traffic(8, 1, 1, -1);
+    for (int offset = 0; offset < 8; offset++) begin
+      int lane;
+      lane = offset % 4;
+      do @(posedge rx_clk[lane]); while (!(lane_valid[lane] === 1'b1 && lane_data[lane] == AM_WORD));
+      repeat (offset) @(posedge rx_clk[lane]);
+      #0.2;
+      rx_rst_n[lane] = 1'b0;
+      #(RX_RESET_NS);
+      rx_rst_n[lane] = 1'b1;
+      wait_running("lane sweep");
+    end
+    verdict("lane resets at their minimum length 0 to 7 words after a marker: every lane relocked");
+    drain("reset_min", 40000);
+    read_counters(values);
+    show_counters(values);
+  endtask
+
+  // RANDOM FAULTS IN BOTH DIRECTIONS
+  task automatic test_faults();
+    logic [31:0] values [COUNTERS];
+    logic [63:0] failed;
+    timeout_ticks = 350;
+    retry_limit = 6;
+    pod.far_timeout = 1200;
+    if (seed % 2 == 0) begin
+      rx_period = 1.0003;
+      max_skew_ns = 8.0;
+    end else begin
+      rx_period = 0.9997;
+      max_skew_ns = 2.0;
+    end
+    bring_up("faults");
+    start_port("faults");
+    strict_order = 0;
+    pod.out_loss = 8;
+    pod.out_dup = 8;
+    pod.out_reorder = 8;
+    pod.out_corrupt = 5;
+    pod.in_loss = 8;
+    pod.in_dup = 8;
+    pod.in_reorder = 8;
+    pod.in_corrupt = 5;
+    pod.idle_gap_permille = 50;
+    pod.ready_mode = 2;
+    pod.ready_permille = 850;
+    fabric.gap_permille = 50;
+    fabric.ready_mode = 3;
+    fabric.ready_permille = 900;
+    traffic(16, 1, 1, -1);
+    for (int i = 0; i < 8; i++) begin
+      wait_core(1500);
+      if (i == 3) begin
+        pod.out_fail[seed % 2] = 1;
+      end
+      if (i == 5) begin
+        pod.out_fail[seed % 2] = 0;
+        pod.in_fail[1 - seed % 2] = 1;
+      end
+    end
+    pod.in_fail[1 - seed % 2] = 0;
+    pod.out_loss = 0;
+    pod.out_dup = 0;
+    pod.out_reorder = 0;
+    pod.out_corrupt = 0;
+    pod.in_loss = 0;
+    pod.in_dup = 0;
+    pod.in_reorder = 0;
+    pod.in_corrupt = 0;
+    drain("faults", 60000);
+    read_failed(failed);
+    if (failed != 0) begin
+      fail($sformatf("faults: destinations failed with one path working (FAILED 0x%016h)", failed));
+    end
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "faults");
+    expect_counter(values, 9, pod.lane_crc_injected, "faults: every corrupted flit counted");
+    expect_counter_min(values, 10, 1, "faults");
+    verdict($sformatf("faults: loss, corruption, duplication and reordering both ways, skew up to %0.1f ns at %0.4f ns: every packet delivered once",
+                   max_skew_ns, rx_period));
+  endtask
+
+  // MAIN
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    if (!$value$plusargs("verbose=%d", verbose)) begin
+      verbose = 0;
+    end
+    seed_random(32'(seed));
+    if (crc32_check_value() != 32'hCBF4_3926) begin
+      fail("bench CRC-32 does not match the standard check value");
+    end
+    chip_id = rnd_range(0, CHIPS - 1);
+    session = rnd_range(0, 7);
+    path_init = {rnd(), rnd()};
+    rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
+    case (test)
+      "workload":   test_workload();
+      "timeout":    test_timeout();
+      "paths":      test_paths();
+      "window":     test_window();
+      "stall":      test_stall();
+      "session":    test_session();
+      "reset_each": test_reset_each();
+      "reset_min":  test_reset_min();
+      "faults":     test_faults();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        clocks_go = 1;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
