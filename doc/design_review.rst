@@ -8,12 +8,16 @@ operation, limits and errors, budgets), and each finding below has its failing
 case, the fix now in the specification and what covers it. A second review of
 the revised plan followed, below the first.
 
+In the last column a bench run is named by its test (``+test=NAME``) and a
+model check by its name in ``make model``. Where a run fails at the time of
+writing, the entry says so.
+
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 35 30 22
+   :widths: 5 8 30 27 30
 
    * - id
      - severity
@@ -27,8 +31,8 @@ First review
        paths until the retry limit fails a working destination.
      - Acks carry a path bit, and a receiver acks on the path of the latest
        packet from that source.
-     - Message model (loss in one direction of one path), bench test
-       review_r1 (path broken both ways, and in the return direction only).
+     - protocol_faults (path 0 cut in either direction), run paths (path 0
+       dead both ways, and the return direction only).
    * - R2
      - high
      - The resend pointer was set to the head at the pick. Release then moved
@@ -36,29 +40,33 @@ First review
        framed old metadata over new data, so the far end accepted a wrong
        packet.
      - While a resend is active, room counts from the resend pointer, which
-       moves up to the head at each resent packet's start. (Refined in R14.)
-     - Pipeline model (resend racing release and injection), bench test
-       review_r2 (delayed ack during a resend into a full window).
+       follows each packet read back, and a packet that release has freed
+       meanwhile is not resent. (Refined in R14.)
+     - pipeline_send, pipeline_admit, run window (12 resends of a full
+       window with the delayed ack 0 to 33 cycles into the resend), failing
+       at the time of writing (injection overruns the room during a resend).
    * - R3
      - high
      - In the receive buffer's two single-port banks a backlog of 7 flits
        after a short delivery stall never drained at 20 writes in 27 cycles,
        because reads and writes met in one bank at every other gap.
      - Reads have priority, and a write that meets a read waits in a
-       two-flit register.
-     - Bench test review_r3 (delivery stalls of 1 to 50 cycles at line rate,
-       the backlog returns to zero with no drop).
+       2-entry write queue. A read yields when both queued writes wait for
+       its bank.
+     - Run stall (delivery stalls of 1 to 50 cycles at line rate, the
+       backlog drains with no drop).
    * - R4
      - high
      - After a core reset of one port its sequences restarted at 0, every peer
        took them as duplicates and the port took the peers' packets as too far
        ahead, so all 64 peers ended failed. The dedup macro was not cleared.
      - Sync after reset with a receiver re-base and a request for sync from
-       an unknown source, and a 64-entry clear walk of the bitmaps after every
+       an unknown source, and a clear walk of the bitmaps (DESTS entries) after every
        core reset. (Refined into sessions in R15.)
-     - Message model (reset of either end, stale sync packet), bench test
-       review_r4 (core reset alone in mid-traffic, traffic in the first cycle
-       after it).
+     - protocol_resets, run session (core reset in mid-traffic, sequences
+       from 0 behind an offer), run reset_each (core reset alone in
+       mid-traffic, an access right after it), failing at the time of
+       writing (a gap inside a resent packet).
    * - R5
      - high
      - A destination at its retry limit either kept its full window, so
@@ -67,8 +75,8 @@ First review
      - A failed destination's window is discarded and counted, its later
        packets are accepted, dropped and counted, and it recovers by
        resynchronization.
-     - Message model, bench test review_r5 (one destination fails and
-       recovers while the other 63 keep flowing).
+     - protocol_faults, run paths (one destination fails while the others
+       flow, and recovers by RESYNC).
    * - R6
      - high
      - A healthy receiver that sends no ack (its last ack lost, or its buffer
@@ -76,8 +84,10 @@ First review
      - Duplicates are acked at once, a full buffer answers with a busy ack
        that re-arms the deadline without a path change, and a path fails only
        on a timeout without ack progress. (Refined in R16.)
-     - Message model, bench test review_r6 (lost last ack, long delivery
-       stall).
+     - protocol_faults, run timeout (lost last ack), run stall (3000-cycle
+       delivery stall with busy acks), run faults (random loss both ways),
+       seed 10 failing at the time of writing (a gap inside a resent
+       packet).
    * - R7
      - high
      - The one-cycle table update through a 64:1 mux, compare and global
@@ -85,13 +95,15 @@ First review
        and SLVT within its 28% share could not close it.
      - Registered, replicated one-hot selects, and each entry compares its
        own fields and forms its own write enable (about 330 ps).
-     - Trial placement at SS with scan, OCV and uncertainty, worst table paths
-       in the run record.
+     - pipeline_send, pipeline_admit, run timeout (injection, release and
+       timeouts racing on one destination). Timing at SS after placement,
+       with the worst table paths in the run record.
    * - R8
      - high
      - The slot metadata column (8 x 42 um, 336 um) was taller than the core.
      - Two columns of four facing a shared channel, about 25 x 168 um.
-     - Floorplan script and its check in CI, layout picture.
+     - No bench run. The floorplan script and its check in CI, and the
+       layout picture.
    * - R9
      - medium
      - Throughput stated in core cycles per flit could not be met, because the
@@ -100,29 +112,33 @@ First review
      - Throughput is stated at the link in Gb/s (at least 256 each way) and
        counts data, resent and control flits. The fabric's payload rate is
        lower.
-     - Workload run, figures tx_gbps and rx_gbps.
+     - Run workload, figures tx_gbps and rx_gbps.
    * - R10
      - medium
      - Toggling the path on every timeout sent a destination back to a dead
        path after a single CRC error on the good one, stalling injection twice.
      - A path fails only on a timeout without ack progress, and a failed path
        is used again only when the other fails too or software clears it.
-     - Message model, bench test review_r10 (one CRC error on the alternate
-       path after a switch).
+     - protocol_faults, run paths (one CRC error on the alternate path after
+       a switch), run timeout (the first timeout after progress keeps the
+       path).
    * - R11
      - medium
      - With synchronous resets a ready or valid output could complete one more
        transfer on the edge after the reset was asserted.
      - Handshake outputs are gated directly by the synchronized reset, which
        asserts at once.
-     - Bench test review_r11 (reset asserted in every cycle of a transfer, no
-       transfer completes).
+     - Run reset_min (core reset in each cycle after a transfer on every
+       port, core and APB resets in each cycle of an APB access). Every run
+       checks that no port transfers while its domain is in reset.
    * - R12
      - medium
      - A 12-bit base and a 256-bit bitmap did not fit one 256-bit word, and
        the bit pick after the read needed about 890 ps.
      - Bases in flops, the offset registered in the macro's address cycle.
-     - Trial placement timing of the dedup read path.
+     - Run window (dedup offsets 0 to 4095 from one source), failing at the
+       time of writing (offset 2047 taken as a duplicate). Timing of the
+       dedup read path after placement.
    * - R13
      - none
      - An estimate that 380 ps of insertion delay breaks the 370 ps fabric
@@ -130,9 +146,11 @@ First review
      - No change. Port budgets count from the mean clock arrival at the
        registers, so insertion cancels. The real limit is that port registers
        lie within 30 ps of their domain's mean, now in the plan.
-     - Sign-off clock checks, the skew and insertion script.
+     - No bench run. The sign-off clock checks and the skew and insertion
+       script.
 
-Cases worked without a fault: the 9-of-12-cycle timeout path, the 16-word
+Cases worked without a fault: the 9-of-12-cycle timeout path (the design
+takes 10, or 11 with an offer first, run timeout, figure timeout_cycles), the 16-word
 deskew FIFO at 8 ns of skew (about 11 words needed), sequence and time base
 wrap at 32-flit and 64-flit windows, the memories at 32 destinations, macro
 area against a 227 x 318 um core (65.7%), pins per edge (at least 0.59 um a
@@ -144,7 +162,7 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 35 30 22
+   :widths: 5 8 30 27 30
 
    * - id
      - severity
@@ -159,7 +177,11 @@ Second review
        resend.
      - Room counts from whichever of the head and the resend pointer is
        further behind the tail. Without a resend the pointer equals the head.
-     - Pipeline model, bench test review_r14.
+       The window is written as flits are sent, so a resend never reads a
+       reused slot.
+     - pipeline_send, pipeline_admit (the variant room_from_resend fails),
+       run window (room checked at every head during resends), failing at
+       the time of writing (injection overruns the room).
    * - R15
      - high
      - Re-basing on every sync-flagged packet lost or duplicated packets after
@@ -169,14 +191,18 @@ Second review
        SYNC_OFFER and SYNC_ACCEPT, an offer with the stored session accepted
        again without change, data heads that never re-base, and senders that
        discard control flits from another session.
-     - Message model, bench test review_r15.
+     - protocol_resets (the variant rebase_every_offer fails), run session
+       (older offers dropped, a repeated offer does not re-base, a head
+       before its offer draws SYNC_REQ), run reset_each, failing at the time
+       of writing (a gap inside a resent packet).
    * - R16
      - high
      - A receiver that stayed busy made the sender count retries on every
        timeout, so a healthy destination reached the retry limit and failed.
      - A busy ack counts as progress, clears the retries and re-arms the
        deadline, without a path change.
-     - Message model, bench test review_r16.
+     - protocol_faults (busy drops), run stall (far end busy through several
+       timeouts, no path or destination failure).
    * - R17
      - high
      - After a core reset CHIP_ID read 0, and the port sent packets and acks
@@ -184,7 +210,8 @@ Second review
      - CTRL.enable, cleared by a core reset. While it is 0 nothing is sent,
        injection is not ready and received flits are ignored. Software writes
        CHIP_ID and the session first.
-     - Bench test review_r17.
+     - Run session (nothing taken, sent or counted before enable, CHIP_ID
+       written before enable is the src of every flit).
    * - R18
      - high
      - After a core reset in the middle of an injected packet, the port took
@@ -192,12 +219,18 @@ Second review
      - The fabric marks head and body in the flit's kind bits, and after a
        core reset and whenever the port starts to run, injection discards
        flits until the first head.
-     - Bench test review_r18.
+     - Run session (packet cut by a core reset after 3 of 6 flits, bad
+       lengths).
    * - R19
      - high
      - A failed destination could leave that state only by resynchronization,
        but nothing could start one, so it stayed failed until the next core
        reset.
      - The RESYNC register sends an offer at once, even with an empty window.
-       The failed flag clears on the matching accept.
-     - Message model, bench test review_r19.
+       The failed flag clears on the matching accept. An offer of the stored
+       session ahead of the receiver's base re-bases it, because the failure
+       discarded sequences that it never got.
+     - protocol_faults (failure and resync, the variant resync_keeps_base
+       fails), run paths (RESYNC after the far chip restarted, and after an
+       outage in which the far chip kept its base), failing at the time of
+       writing (the second case fails the destination again).

@@ -34,7 +34,9 @@ Clocks
 The six clocks are asynchronous to each other, and the block handles every
 crossing itself. In the shift mode every clock runs at 100 MHz on its own
 port. Every clock must run while its own reset and any reset it has to see are
-asserted (core_clk, the four rx clocks and apb_clk for ``core_rst_n``).
+asserted (core_clk, the four rx clocks and apb_clk for ``core_rst_n``). A lane
+whose clock is stopped during a core reset does not flush its elastic buffer
+and needs its own reset once its clock runs.
 
 Resets
 ======
@@ -59,12 +61,14 @@ The resets can be asserted in any order and together.
      - 30 ns
      - 3 apb_clk cycles
 
-After ``core_rst_n`` rises the core clears its dedup bitmaps in 64 cycles, and
-the port cannot run before that ends (at most 49.6 ns after release, shown in
-STATUS[9]). Core registers answer with ``apb_pslverr`` until up to 30 ns after
-the core leaves reset. A lane whose reset is released locks after two marker
-intervals of the far-end PHY. A core reset loses the packets held in the port,
-and the far ends see a new session from it.
+After ``core_rst_n`` rises the core clears its dedup bitmaps in DESTS cycles
+(32), and the port cannot run before that ends (at most 25.9 ns after release,
+shown in STATUS[9]). Registers answer with ``apb_pslverr`` until 2 core cycles
+plus 3 apb_clk cycles after ``core_rst_n`` rises. A core reset also makes
+every lane drop lock and lock again. A lane locks within two marker intervals
+of the far-end PHY, and traffic on the link counts only three marker
+intervals after the four lanes show locked. A core reset loses the packets
+held in the port, and the far ends see a new session from it.
 
 Software bring-up
 =================
@@ -72,19 +76,32 @@ Software bring-up
 1. Release ``apb_rst_n``, ``core_rst_n`` and the lane resets, each held for its
    minimum length with its clocks running.
 2. Poll STATUS until the clear walk is done (bit 9 low). An access rejected
-   with ``apb_pslverr`` in the first 30 ns is retried.
+   with ``apb_pslverr`` just after the core reset is retried. Every register
+   access takes 5 apb_clk cycles.
 3. Write CHIP_ID. Set TIMEOUT, PRESCALE, RETRY_LIMIT, ACK_CFG, PATH_INIT_LO
    and PATH_INIT_HI if the reset values do not suit, and AM_INTERVAL to the
-   far-end PHY's marker interval.
+   far-end PHY's marker interval. AM_INTERVAL and the session can be written
+   only while enable is 0.
 4. Write CTRL with enable set and the session equal to the previous session
    plus one, modulo 8. Software keeps the session across every core reset of
    the port. After power-up any value will do.
-5. Check that STATUS shows the four lanes locked and the port running.
+5. Check that STATUS shows the four lanes locked (bits 3 to 0) and enable
+   (bit 8), then wait three marker intervals before traffic on the link
+   counts.
 
 Software clears a destination's path-failed marks through PATH_CLEAR and
-brings a failed destination back through RESYNC. FAILED_LO and FAILED_HI show
-the failed destinations. Test mode pins ``scan_mode`` and ``scan_en`` are tied
-low in functional operation.
+brings a failed destination back through RESYNC. FAILED_LO shows the failed
+destinations. Enable should be cleared only while no packet is in progress,
+because it stops the PHY port and injection at once. Test mode pins
+``scan_mode`` and ``scan_en`` are tied low in functional operation.
+
+The port tracks 32 chips (DESTS). Packets injected for chips 32 to 63 are
+accepted, dropped and counted, and flits from those chips are dropped. Every
+packet is delivered exactly once, but after a loss the packets of one source
+are not delivered in sequence order, so the fabric must not rely on that
+order. The specification lists two known limits of the sync protocol (Known
+limits). A far chip that sees this port reset four times without an accepted
+offer drops its offers until the far chip itself is reset.
 
 Pins
 ====

@@ -334,7 +334,8 @@ Injection
 * A head whose length is outside 2 to 9 is dropped and counted in
   TX_DROPPED_PACKETS, and the port goes out of frame.
 * The head of a packet is accepted only when the destination's window has room
-  for the whole packet. Until then ``fab_in_ready`` stays low and every
+  for the whole packet, and the packet is admitted when the PHY port takes
+  its head. Until then ``fab_in_ready`` stays low and every
   destination waits behind it. This head-of-line blocking is intended. A gap
   between the flits of a packet holds the PHY port for that time, so the
   fabric should present a packet's flits back to back.
@@ -349,6 +350,12 @@ Delivery
 * Committed packets are delivered in commit order. Flits of one packet are
   delivered in order and never interleaved with another packet's, with
   ``fab_out_chip`` (source) and ``fab_out_len`` on every flit.
+* Every packet is delivered exactly once. The packets of one source arrive in
+  sequence order only on a link without loss or reordering. After a loss the
+  packets behind the lost one are delivered first and the resent packet
+  later.
+* A committed packet reaches ``fab_out_valid`` 3 core cycles after its
+  commit, when the delivery port is free.
 * ``fab_out_valid`` may be low between the flits of a packet.
 * Delivery goes on while the port is disabled, until the receive buffer is
   empty.
@@ -362,29 +369,38 @@ Lane words
   locks after two markers exactly AM_INTERVAL valid words apart and loses
   lock when two expected markers in a row are missing.
 * Words are dropped while the lane's domain or the core is in reset.
+* After the four lanes show locked in STATUS, the first flits can be dropped
+  for up to three marker intervals while the deskew finds its first common
+  marker. Traffic counts on the link only after that.
 
 APB
 ---
 
-* APB3 protocol, 32-bit data, byte addresses of 32-bit words.
-* An access takes at most 6 apb_clk cycles from the setup phase to the edge
-  that completes it, because core registers are reached through a toggle
-  handshake.
-* ``apb_pslverr`` is set for an unmapped or unaligned address, a write to a
-  read-only register, and any access to a core register while the APB side
-  sees the core in reset. Such an access has no effect and reads 0.
-* A read of a write-only register returns 0 without an error.
+* APB3 protocol, 32-bit data, byte addresses of 32-bit words. A transfer
+  starts on ``apb_psel`` in its setup phase.
+* An access takes 5 apb_clk cycles (3 wait states), because the registers are
+  reached through a toggle handshake. On the core side it takes 5 core cycles
+  from the request toggle to the acknowledge.
+* ``apb_pslverr`` is set for an unmapped or misaligned address and for a
+  write to ID, STATUS, FAILED_LO or FAILED_HI. Such an access changes nothing
+  and reads 0.
+* While the APB side sees the core in reset, every access completes in 2
+  apb_clk cycles with ``apb_pslverr``.
+* A read of PATH_CLEAR or RESYNC returns 0 without an error. Reserved bits
+  read 0.
 
 Enable and sessions
 ===================
 
 CTRL.enable is cleared by a core reset, and the port runs only while it is set
-and the dedup clear walk has finished (STATUS[8]). While the port does not run,
-``fab_in_ready`` and ``phy_tx_valid`` are low, received flits are ignored (not
-delivered, acked or counted) and the receive buffer still drains.
+and the dedup clear walk has finished (STATUS[8] set and STATUS[9] clear).
+While the port does not run, ``fab_in_ready`` and ``phy_tx_valid`` are low,
+received flits are ignored (not delivered, acked or counted) and the receive
+buffer still drains.
 
-When enable is cleared while traffic runs, a packet in progress on injection or
-on the PHY port is completed, and a packet being received is dropped.
+``fab_in_ready`` and ``phy_tx_valid`` are gated by enable, so clearing it
+stops both ports at once, also inside a packet, and a packet being received is
+dropped. Software should clear enable only while no packet is in progress.
 
 Software writes CHIP_ID, then CTRL with the session and enable together. The
 session is the previous one plus one, modulo 8, after every core reset. The
@@ -394,8 +410,9 @@ write, so it cannot change while the port runs.
 Registers
 =========
 
-Registers other than ID live in core_clk. Reset values are those after a core
-reset. Unlisted bits read 0 and ignore writes.
+Every register, ID included, is reached in core_clk, so none answers while
+the core is in reset. Reset values are those after a core reset. Unlisted bits
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +432,7 @@ reset. Unlisted bits read 0 and ignore writes.
      - CTRL
      - RW
      - 0x00000000
-     - [0] enable, [6:4] session (written only while enable is 0)
+     - [0] enable, [6:4] session (a write is ignored while enable is 1)
    * - 0x008
      - CHIP_ID
      - RW
@@ -435,13 +452,14 @@ reset. Unlisted bits read 0 and ignore writes.
      - RETRY_LIMIT
      - RW
      - 0x00000004
-     - [3:0] timeouts without progress before a destination fails
+     - [3:0] resends after the last progress. The next timeout fails the
+       destination
    * - 0x018
      - AM_INTERVAL
      - RW
      - 0x00001000
      - [15:0] valid words from one marker to the next, the marker included.
-       A value below 16 is stored as 16
+       A value below 16 is stored as 16. Written only while enable is 0
    * - 0x01C
      - ACK_CFG
      - RW
@@ -471,8 +489,7 @@ reset. Unlisted bits read 0 and ignore writes.
      - STATUS
      - RO
      - 0x00000200
-     - [3:0] lane locked, [8] port running (enable set and walk done),
-       [9] clear walk busy
+     - [3:0] lane locked, [8] enable, [9] clear walk busy
    * - 0x040
      - FAILED_LO
      - RO
@@ -489,17 +506,19 @@ reset. Unlisted bits read 0 and ignore writes.
      - 0x00000000
      - [31:0] event counts, listed below
 
-A register write takes effect in the core cycle in which it lands. A
-destination takes its path from PATH_INIT when it sends its first offer after
-a core reset and at a resync. TIMEOUT applies to deadlines armed after the
-write. At DESTS of 32, FAILED_HI reads 0 and PATH_INIT_HI is unused.
+A register write takes effect in the core cycle in which it lands. Every
+destination's path follows PATH_INIT while enable is 0, and a destination
+loads it again at a resync. TIMEOUT applies to deadlines armed after the
+write. At DESTS of 32, FAILED_HI reads 0 and PATH_INIT_HI is unused. PATH_CLEAR
+and RESYNC for a destination at or above DESTS are ignored.
 
 Counters
 --------
 
 Every counter is 32 bits and wraps. A write sets it. An event in the same core
-cycle as the write is added to the written value. A read returns the value
-held at one core cycle, before that cycle's events.
+cycle as the write is added to the written value. Events are registered, so a
+counter shows an event 2 core cycles after it happens. A read returns the
+value held at one core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -510,27 +529,28 @@ held at one core cycle, before that cycle's events.
      - counts
    * - 0x100
      - TX_PACKETS
-     - head flits of new packets taken by the PHY port
+     - heads of new packets taken by the PHY port
    * - 0x104
      - TX_FLITS
-     - flits of any kind taken by the PHY port (data, resent, control)
+     - every flit taken by the PHY port (new, resent, control flits and
+       offers)
    * - 0x108
      - TX_RESENT_FLITS
-     - flits of resent packets taken by the PHY port
+     - resent data flits taken by the PHY port (offers not counted)
    * - 0x10C
      - TX_TIMEOUTS
-     - timeout picks that resend or re-offer (not those that fail the
-       destination)
+     - timeout picks, including one that fails the destination (not offer
+       picks, and not picks that only disarm)
    * - 0x110
      - TX_PATH_FAILS
-     - timeouts that declare the current path failed
+     - timeout picks without progress, which declare the current path failed
    * - 0x114
      - TX_DEST_FAILS
      - destinations marked failed at the retry limit
    * - 0x118
      - TX_DISCARDED_FLITS
-     - flits discarded from windows, at a failure or a resync (up to 64 in
-       one cycle)
+     - flits discarded from a window at a failure or a resync (up to 64 in
+       one event)
    * - 0x11C
      - TX_DROPPED_PACKETS
      - packets accepted from the fabric and dropped (failed destination, chip
@@ -554,7 +574,7 @@ held at one core cycle, before that cycle's events.
      - RX_SESSION_DROPS
      - heads dropped for an unknown source or a session mismatch, offers
        with an older session, and heads and control flits from chips at or
-       above DESTS
+       above DESTS (no reply)
    * - 0x138
      - ACKS_SENT
      - ACK, BUSY, SYNC_REQ and SYNC_ACCEPT flits handed by the receive side
@@ -562,6 +582,7 @@ held at one core cycle, before that cycle's events.
    * - 0x13C
      - CTL_RECEIVED
      - control flits with a good CRC and dst equal to CHIP_ID, of any type
+       and from any chip
 
 Received flits ignored while the port does not run are not counted.
 
@@ -572,28 +593,54 @@ Destination table ports
 -----------------------
 
 Injection, release and the timer scan can update one destination in the same
-cycle. Each writes its own fields and all three updates land. Release and the
-timer both write the deadline, retries and the progress flag, and release wins.
-Every port reads the result in the next cycle, so on consecutive cycles the
-second request always sees the first.
+cycle. Each field has an owner port and all three updates land. Where a second
+port also touches a field, the rules of the specification (Destination table
+update) decide. A set of a flag wins over a clear, an arm of the deadline wins
+over a disarm, the timer's offer sequence wins over injection's, and a reload
+from PATH_INIT or a PATH_CLEAR wins over the timer's path update. Every port
+reads the result in the next cycle, so on consecutive cycles the second
+request always sees the first.
 
 * Injection with release in one cycle. Room is counted from the head before
-  the release, so the freed room can be used from the next cycle.
+  the release, so the freed room is used in a later cycle.
 * Injection with a timeout pick in one cycle. The packet admitted in that cycle
-  is not part of the resend, it goes out as a new packet.
+  is not part of the resend. It goes out as a new packet.
 * Release with a timeout pick in one cycle. The path decision uses the
-  progress flag as it was before the ack, so the path may change. The ack
-  still clears retries and sets the progress flag. Packets it frees are not
-  resent from the next packet boundary of the resend on.
+  progress flag as it was before the ack, so the path may change. The ack's
+  progress flag wins, so the next timeout counts retries from 0. Packets it
+  frees are not resent.
+* A SYNC_ACCEPT with a timeout pick in one cycle. The accept is taken if it
+  matches the offer sequence held before the pick, and the offer of the pick
+  is still sent. The far end accepts it again without a change.
+* A SYNC_REQ while the destination is unsynced (an offer pending) is ignored.
 
 Release and injection against a resend
 --------------------------------------
 
 Injection's room counts from whichever of the head and the resend pointer is
 further behind the tail, so injection never reuses a slot that a resend may
-still read. When release passes the resend pointer, the resend moves up to the
-head at the start of its next packet. A packet already being resent is sent to
-its end. New packets admitted during the resend go out as new packets.
+still read. The resend reads the slots from the head to the tail of the pick.
+Each packet read back is checked against the current head sequence, and a
+packet that release has freed is not sent. A packet already being resent is
+sent to its end without a gap. New packets admitted during the resend go out
+as new packets.
+
+Window banks
+------------
+
+A new flit is written to its bank as it is sent, and a write cannot wait. A
+resend read or a release read of the metadata that meets a write in its bank
+is refused for that cycle and retried. A resent packet starts on the PHY port
+only when it can stream to its end.
+
+Received control flits
+----------------------
+
+Control flits for the port wait for release in a queue of 8 entries. A newer
+ACK from a peer overwrites an ACK from the same peer that is still queued. A
+control flit that finds the queue full is dropped, and its sender's repeat or
+a later cumulative ack takes its place. Control flits of another session or
+of an unknown type, and those from a chip at or above DESTS, are dropped.
 
 Two packets from one source in dedup
 ------------------------------------
@@ -602,27 +649,48 @@ The second packet's check sees the first one's commit, so the outcome is that
 of handling them one at a time. The same sequence twice gives one commit and
 one duplicate (dropped, acked at once). Sequences ``n`` and ``n + 1`` give two
 commits. A first packet that is dropped leaves the state unchanged for the
-second. A head right behind a SYNC_OFFER from the same source sees the
-re-based state.
+second. A head right behind a SYNC_OFFER from the same source sees the state
+after the offer.
+
+A SYNC_OFFER against the stored state of its source:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - offer
+     - outcome
+   * - source not valid, or session newer (difference 1 to 3)
+     - re-base to the offer's session and start, bitmap cleared, SYNC_ACCEPT
+   * - stored session, start 1 to 2047 ahead of the base
+     - re-base to the start, bitmap cleared, SYNC_ACCEPT
+   * - stored session, start at or behind the base
+     - no change, SYNC_ACCEPT
+   * - session older (difference 4 to 7)
+     - dropped, counted in RX_SESSION_DROPS, no reply
+
+The SYNC_ACCEPT carries the offer's start sequence and session.
 
 Receive buffer bank
 -------------------
 
 A read and a write in one bank in the same cycle. The read goes first and the
-write waits in the two-flit register. No flit is lost, delivery never stalls
-for a write, and delivery never offers a flit before it has been written.
+write waits in the 2-entry write queue. A read yields only when both queued
+writes wait for its bank. No flit is lost, and delivery never offers a flit
+before it has been written.
 
 APB against the core
 --------------------
 
 * An APB write and a counter event in one core cycle give the written value
   plus the event.
-* An access whose setup phase starts while the APB side sees the core in
-  reset completes with ``apb_pslverr`` and no effect. The APB side sees the
-  reset within 3 apb_clk cycles after ``core_rst_n`` falls, and until at most 3
-  apb_clk cycles after the core leaves reset. In those two windows of 3 cycles
-  an access may complete either way. An access that was waiting for the core
-  when the reset came completes with ``apb_pslverr``.
+* A write to CTRL while enable is 1 leaves the session unchanged.
+* An access that starts while the APB side sees the core in reset completes in
+  2 apb_clk cycles with ``apb_pslverr`` and no effect. The APB side sees the
+  reset within 3 apb_clk cycles after ``core_rst_n`` falls, and until 2 core
+  cycles plus 3 apb_clk cycles after it rises. In those two windows an access
+  may complete either way. An access that was waiting for the core when the
+  reset came completes with ``apb_pslverr``.
 * A write that completes before the core reset is undone by it.
 
 Resets at the ports
@@ -630,12 +698,15 @@ Resets at the ports
 
 * ``core_rst_n`` low. ``fab_in_ready``, ``fab_out_valid`` and
   ``phy_tx_valid`` fall at once. After release they stay low until software
-  enables the port, apart from ``fab_out_valid``, which stays low because the
-  receive buffer is empty.
-* ``rx_rst_n<i>`` low. Lane ``i``'s words are dropped until it locks again.
-* ``apb_rst_n`` low. ``apb_pready`` falls at once. The first access after the
-  APB domain leaves reset (second rising edge of apb_clk after the input
-  rises) completes normally.
+  enables the port and the clear walk has finished, apart from
+  ``fab_out_valid``, which stays low because the receive buffer is empty.
+* ``rx_rst_n<i>`` low. The link is down and received words are dropped until
+  every lane locks again. Packets already committed are still delivered.
+* ``apb_rst_n`` low. ``apb_pready`` falls at once. An access in progress is
+  never completed to the master. It takes effect only if its request had
+  already crossed to the core, and it is never repeated. The first access
+  after the APB domain leaves reset (second rising edge of apb_clk after the
+  input rises) completes normally.
 * The minimum length of each reset is 30 ns for ``core_rst_n`` and
   ``apb_rst_n`` and 3.01 ns for ``rx_rst_n<i>``, with every clock running. The
-  specification derives them.
+  specification derives them (Clocks, resets and crossings).

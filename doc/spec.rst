@@ -7,14 +7,16 @@ The design
 
 lnk_port is one fabric link port of the accelerator die. It sends the fabric's
 packets over a PHY to a switch and receives packets from the same PHY over four
-lanes. Packets cross up to four switch hops to any of 64 chips, so the port
-keeps its own copy of every packet it sends until the far end acknowledges it.
-On a timeout it resends the packets of that destination in order (go-back-N),
-on the alternate path when the current one has stopped answering. The far end
-drops duplicates, so the fabric behind it sees each packet once.
+lanes. Packets cross up to four switch hops to the chips of the pod, so the
+port keeps its own copy of every packet it sends until the far end
+acknowledges it. On a timeout it resends the packets of that destination in
+order (go-back-N), on the alternate path when the current one has stopped
+answering. The far end drops duplicates, so the fabric behind it sees each
+packet once. The port tracks DESTS chips in each direction, 32 in this design
+(see Sizing parameter).
 
-The block is flat, on ASAP7, with a core clock of 1.35 GHz (740 ps). It holds
-about 80,000 placed instances and 33 SRAM macros.
+The block is flat, on ASAP7, with a core clock of 1.35 GHz (740 ps). It is
+sized for about 80,000 placed instances and holds 33 SRAM macros.
 
 Data flow
 ---------
@@ -23,13 +25,14 @@ Transmit runs east to west along the south half of the block:
 
 * Injection (``fab_in_*``, east edge) admits a packet when the window of its
   destination has room for all of its flits.
-* The destination table gives the packet its sequence number and slot.
-* The arbiter fills the link header, computes the CRC and drives the PHY
+* The destination table gives the packet its sequence number and slot when
+  its head is sent.
+* The egress fills the link header, computes the CRC and drives the PHY
   transmit port (``phy_tx_*``, west edge). Each flit is written into the
   retransmit window as it is sent.
 * Acks from the receive side free window slots. The timer scan picks a
   destination whose deadline has passed, and the resend unit reads its window
-  back into the arbiter.
+  back into the egress.
 
 Receive runs west to east along the north half:
 
@@ -41,13 +44,13 @@ Receive runs west to east along the north half:
   transmit side, data packets to the dedup.
 * The dedup drops duplicates and keeps a sequence bitmap per source. Good
   packets wait in the receive buffer until delivery (``fab_out_*``, east edge)
-  takes them, and the ack coalescing asks the arbiter for acks.
+  takes them, and the ack coalescing asks the egress for acks.
 
 The APB register bank (north edge) holds the chip ID, timeouts, path selects,
 status and counters.
 
 In normal operation the fabric injects packets of 2 to 9 flits for chips 0 to
-63. The port numbers them per destination, sends them on the
+DESTS - 1. The port numbers them per destination, sends them on the
 destination's current path and keeps them. The far end commits each good
 packet, acks cumulatively per source, and the ack frees the slots. Nothing
 else happens unless a flit is lost, a path breaks or a port is reset.
@@ -203,6 +206,10 @@ Sending and acks
 * Packets are numbered per destination 0, 1, 2 and so on, modulo 4096, from
   the start sequence of the destination's last sync. After a core reset every
   destination starts at 0.
+* A packet is admitted when the PHY port takes its head flit. Its sequence,
+  its slots and its slot metadata are claimed in that cycle, and every flit
+  is written into the window as it is sent. Injection looks one packet ahead,
+  so back-to-back packets of two flits leave no bubble on the PHY port.
 * A packet of ``L`` flits for destination ``d`` is admitted only if
   ``L <= WINDOW - (tail - older(head, resend))``, with the pointers modulo
   ``2 * WINDOW``. ``older`` is whichever of the head and the resend pointer is
@@ -217,60 +224,97 @@ Sending and acks
 * A duplicate is acked at once, because the earlier ack may have been lost.
 * An ACK whose seq lies after the oldest unacked sequence and not after the
   next sequence (modulo 4096) is progress. Release frees every packet with a
-  sequence below it, walking the slot metadata from the head slot. The
-  deadline is re-armed (or disarmed if the window is now empty and no offer is
-  pending), retries are cleared and the progress flag is set.
+  sequence below it, walking the slot metadata from the head slot at one
+  packet every 2 cycles, and sets the progress flag.
 * An ACK equal to the oldest unacked sequence changes nothing. Any other ACK is
   stale and ignored.
 * The sender discards every ACK, BUSY, SYNC_ACCEPT and SYNC_REQ whose session
   differs from its own current session, so acks from before a reset of either
-  end cannot free new packets.
+  end cannot free new packets. Control flits of an unknown type or from a chip
+  at or above DESTS are discarded too.
 
-The deadline is armed to ``time_now + TIMEOUT`` when the head flit of a new
-packet is taken by the PHY port while the destination's deadline is not armed.
-It is also armed when a sync offer is sent, and re-armed on progress, on BUSY,
-on SYNC_ACCEPT and at each timeout.
+Received control flits for the port wait for release in a queue of 8 entries.
+A newer ACK from a peer overwrites one from the same peer that is still
+queued. A control flit that finds the queue full is dropped. This is safe
+because acks are cumulative and the other types are repeated by their senders.
+
+Deadline
+--------
+
+The deadline of a destination is armed when the PHY port takes the head flit
+of a new packet for it (``phy_tx_valid`` and ``phy_tx_ready`` high in cycle
+``h``) while its deadline is not armed. It becomes ``time_now`` of cycle ``h``
+plus TIMEOUT and is written at the end of cycle ``h + 1``. With PRESCALE at 0,
+``time_now`` reaches it exactly TIMEOUT cycles after ``h``.
+
+* An ACK that frees packets and a BUSY re-arm it to ``time_now + TIMEOUT``, and
+  so do a timeout pick and an offer pick.
+* Resent heads and offers do not arm it.
+* It is disarmed when an ACK empties the window of a synced destination, when
+  the matching SYNC_ACCEPT arrives with the window empty, when a pick finds a
+  synced destination with an empty window, and when the destination fails.
+* An arm and a disarm in the same cycle leave it armed.
 
 Timeouts and path failure
 -------------------------
 
 A destination expires when its deadline is armed and ``time_now`` has reached
-it. The compare is wrap-safe (``(time_now - deadline) mod 65536 < 32768``). The
-timer scan picks one expired destination per cycle, round robin. At a pick:
+it. The compare is wrap-safe (``(time_now - deadline) mod 65536 < 32768``). A
+destination with an offer due asks for a pick at once, without a deadline.
+The timer scan picks one requesting destination per cycle, round robin.
 
-* If retries equal RETRY_LIMIT, the destination is marked failed (below).
-* Otherwise retries are incremented and the window is resent go-back-N from the
-  head. A pending sync offer is sent again ahead of the resend.
+At a timeout pick:
+
+* A synced destination with an empty window is only disarmed.
+* The retry count restarts from 0 if the progress flag is set and is then
+  incremented (saturating at 15). If it exceeds RETRY_LIMIT the destination
+  fails (below). A destination therefore gets RETRY_LIMIT resends after its
+  last progress, and the next timeout fails it.
+* Otherwise the window is resent go-back-N from the head. An unsynced
+  destination sends its offer again ahead of the resend, with the start
+  sequence equal to the head sequence.
 * If the progress flag is clear (no progress since the previous timeout), the
   current path is declared failed and the resend goes out on the other path.
   If the other path is marked failed too, both marks clear and the path
   toggles all the same.
-* The progress flag is then cleared. It is set after reset and sync, so the
-  first timeout after progress resends on the same path, and a single lost or
-  corrupted flit does not move a destination off a working path.
+* The progress flag is then cleared. Its reset value is 1, so the first
+  timeout after a reset or after progress resends on the same path, and a
+  single lost or corrupted flit does not move a destination off a working
+  path.
 
-The resend covers the slots from the head to the tail as it stood at the pick.
-Packets admitted later go out as new packets. At the start of each resent
-packet the resend pointer moves up to the head if release has passed it, so a
-resend never reads a slot that injection may reuse.
+An offer pick (an offer due after a SYNC_REQ or a resync command) sends the
+offer with the start sequence equal to the head sequence, then resends the
+window. It clears the retry count and re-arms the deadline, and the path
+stays.
+
+The resend reads the window from the head to the tail as they stood at the
+pick. Packets admitted later go out as new packets. Each packet read back is
+checked against the head sequence of that moment, and a packet that release
+has freed meanwhile is not sent. The resend pointer follows the slot of every
+packet read back, and room counts from it, so injection never reuses a slot
+that the resend has still to read. Because the window is written only as
+flits are sent, every slot that a resend reads holds the flit it frames.
 
 Busy acks
 ---------
 
 A receiver whose buffer cannot take a packet drops it and sends BUSY at once.
-BUSY frees slots like an ACK, re-arms the deadline, clears retries and sets
-the progress flag, and the path stays. A receiver that stays busy therefore
-does not make the sender fail a path or a destination.
+BUSY frees slots like an ACK, re-arms the deadline and sets the progress
+flag, so the next timeout counts retries from 0 and the path stays. A receiver
+that stays busy therefore does not make the sender fail a path or a
+destination.
 
 Failed destinations
 -------------------
 
-When a destination reaches the retry limit its window is discarded (the head
-moves to the tail, and the flits are counted in TX_DISCARDED_FLITS), its
-deadline is disarmed and any pending offer is dropped. Later packets for it
-are accepted from the fabric, dropped and counted in TX_DROPPED_PACKETS, so
-that they do not block injection. FAILED_LO and FAILED_HI show the flags. The
-destination leaves this state only through the resync command.
+When a destination fails, its window is discarded (the head moves to the
+tail, and the flits are counted in TX_DISCARDED_FLITS) and its deadline is
+disarmed. Later packets for it are accepted from the fabric, dropped and
+counted in TX_DROPPED_PACKETS, so that they do not block injection. FAILED_LO
+and FAILED_HI show the flags. The destination leaves this state only through
+the resync command, which makes it unsynced. Its offer then starts at the
+sender's next sequence, ahead of the receiver's base, and re-bases the
+receiver.
 
 Sessions and sync
 -----------------
@@ -281,29 +325,33 @@ plus one, modulo 8. Heads and control flits carry it.
 
 Sender side:
 
-* After a core reset every destination is unsynced. When the first packet for
-  an unsynced destination is admitted, the sender first sends SYNC_OFFER with
-  the start sequence equal to the oldest unacked sequence, then sends the data
-  without waiting. The destination's path is loaded from PATH_INIT at that
-  point.
+* After a core reset every destination is unsynced. When a packet is admitted
+  for an unsynced destination with an empty window, the sender first sends
+  SYNC_OFFER with the start sequence equal to that packet's sequence, then
+  sends the packet without waiting.
 * The offer is sent again at each timeout, ahead of the resend, until a
-  SYNC_ACCEPT arrives with the sender's session and that start sequence. The
-  destination is then synced, the deadline re-armed, retries cleared and the
-  progress flag set.
+  SYNC_ACCEPT arrives with the sender's session and the start sequence of the
+  latest offer. The destination is then synced and its failed flag clears.
 * A SYNC_REQ with the sender's current session makes a synced destination
-  unsynced. The offer is sent at once with the start sequence equal to the
-  head sequence, then the window is resent. A SYNC_REQ for a destination that
-  already has an offer pending is ignored, to avoid a burst of offers.
+  unsynced, and an offer pick follows. A SYNC_REQ for a destination that is
+  already unsynced (an offer is pending) is ignored, to avoid a burst of
+  offers.
 
 Receiver side, per source: a valid flag, the stored session, the base (next
 expected sequence) and a 256-bit bitmap.
 
 * SYNC_OFFER. If the source is not valid, or the offer's session is newer
   (``(offer - stored) mod 8`` in 1 to 3), the receiver re-bases (session and
-  base from the offer, bitmap cleared, valid set) and sends SYNC_ACCEPT. An
-  offer with the stored session is accepted again without any change, so a
-  resent offer does not re-base. An older session (difference 4 to 7) is
-  dropped and counted in RX_SESSION_DROPS.
+  base from the offer, bitmap cleared, valid set) and sends SYNC_ACCEPT.
+* An offer with the stored session whose start is 1 to 2047 ahead of the base
+  re-bases too (base from the offer, bitmap cleared). A resync needs this,
+  because the sender discarded sequences that the receiver never got. An
+  offer with the stored session at or behind the base leaves the state
+  unchanged, so a resent offer does not re-base. Both are answered with
+  SYNC_ACCEPT.
+* SYNC_ACCEPT echoes the accepted offer's start sequence and session.
+* An offer with an older session (difference 4 to 7) is dropped and counted
+  in RX_SESSION_DROPS.
 * Data head. If the source is not valid or the session differs from the
   stored one, the packet is dropped, counted in RX_SESSION_DROPS and answered
   with SYNC_REQ carrying the session seen. A data head never re-bases.
@@ -317,9 +365,29 @@ expected sequence) and a 256-bit bitmap.
 * A packet commits when its last flit arrives with a good CRC. Its bit is set
   and the base advances over the leading run of set bits. The bitmap shifts,
   so bit ``i`` always stands for sequence ``base + i``.
+* Heads and control flits from a chip at or above DESTS are dropped and
+  counted in RX_SESSION_DROPS without a reply.
 
 One ack request per source is pending at a time. A newer request for the same
 source replaces an older one that has not been sent.
+
+Every packet is delivered exactly once. On a link without loss or
+reordering, the packets of one source are delivered in sequence order. After
+a loss they are not, because the bitmap accepts packets ahead of the base and
+delivery follows the order of arrival, with the resent packet last.
+
+Known limits
+------------
+
+Two weaknesses remain in the protocol, and the design keeps them.
+
+* A receiver that is reset and then re-based by a stale offer of the sender's
+  current session, whose SYNC_ACCEPT is lost, stays apart from the sender. The
+  sender is synced and does not offer again. The next packet drives the
+  destination to failure, and software must write RESYNC.
+* A receiver that sees a sender reset four times without an accepted offer in
+  between takes the sender's session as older and drops its offers from then
+  on, until the receiver itself is reset.
 
 Framing on receive
 ------------------
@@ -337,13 +405,15 @@ Framing on receive
 Resync command
 --------------
 
-Writing a destination number to RESYNC makes it unsynced and sends an offer at
-once with the start sequence equal to its next sequence, even with an empty
-window. A window that still holds flits is discarded and counted. The failed
-flag clears when the matching SYNC_ACCEPT arrives. The offer is resent at each
-timeout and counts towards the retry limit like a resend. At the limit the
-destination is failed (again) and the offer stops. Software can then write
-RESYNC once more.
+Writing a destination number to RESYNC makes it unsynced, discards a window
+that still holds flits (counted) and makes an offer due, even with an empty
+window. The offer goes out at the next pick with the start sequence equal to
+the destination's next sequence, and the path is loaded from PATH_INIT with
+both path-failed marks cleared. The failed flag clears when the matching
+SYNC_ACCEPT arrives. The offer is resent at each timeout and counts towards
+the retry limit like a resend. At the limit the destination fails (again) and
+the offer stops. Software can then write RESYNC once more. A resync of a
+destination at or above DESTS is ignored, and so is a PATH_CLEAR.
 
 Enable
 ------
@@ -354,7 +424,8 @@ and the dedup clear walk has finished. While it does not run:
 * ``fab_in_ready`` is low,
 * nothing is sent on the PHY port,
 * every received flit is ignored (not delivered, not acked, not counted),
-* packets already in the receive buffer are still delivered.
+* packets already in the receive buffer are still delivered,
+* every destination's path follows PATH_INIT.
 
 When enable is cleared while traffic runs, a packet in progress on injection
 or on the PHY port is completed first, and a packet being received is dropped.
@@ -377,31 +448,39 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
      - job
    * - lnk_inject
      - core_clk
-     - injection framing, admission by room, destination checks
+     - injection framing, one packet of look-ahead, room and destination
+       checks, drops for failed destinations, chips at or above DESTS and
+       illegal lengths
    * - lnk_dest_table
      - core_clk
-     - 64 entries of 88 bits in flops, three read-modify-write ports
+     - DESTS entries in flops, ports for injection, release and the timer
    * - lnk_tx_window
      - core_clk
-     - retransmit data and slot metadata, cut-through writes, resend reads
+     - retransmit data and slot metadata, writes of sent flits, resend and
+       release reads
    * - lnk_timer_scan
      - core_clk
-     - time base and prescaler, 64 deadline compares, round-robin pick
+     - time base and prescaler, DESTS deadline compares, round-robin pick
    * - lnk_resend
      - core_clk
-     - go-back-N resend, path choice, retry limit
+     - sync offers, go-back-N resend, path choice, retry limit, 4-entry
+       resend queue
    * - lnk_release
      - core_clk
-     - applies received acks, frees whole packets from the head slot
+     - queue of received control flits, frees whole packets from the head
+       slot, discards and resync commands
    * - lnk_tx_arb
      - core_clk
      - picks control flits, resends and new packets, header, CRC, PHY port
    * - lnk_lane_rx (x4)
      - rx_clk<i>
      - marker search and lock, write side of the elastic buffer
+   * - lnk_lane_sync (x4)
+     - core_clk
+     - read side of a lane's elastic buffer
    * - lnk_deskew
      - core_clk
-     - read side of the elastic buffers, 16-word FIFO per lane, flit assembly
+     - 16-word FIFO per lane, alignment at the markers, flit assembly
    * - lnk_flit_check
      - core_clk
      - CRC check, kind decode, framing
@@ -422,14 +501,27 @@ The transmit units are grouped in ``lnk_tx_core`` and the core-clock receive
 units in ``lnk_rx_core``. The four ``lnk_lane_rx`` sit directly under
 ``lnk_port`` because they are placed at the west edge in their own clock.
 
-Arbitration
------------
+Egress
+------
 
-The arbiter chooses at packet boundaries. Control flits come first, then
-resends and sync offers, then new packets. After eight control flits in a row
-one new packet or resend goes out, so that no class starves. During the
-sustained workload the PHY is ready in 20 of every 27 cycles and every one of
-those cycles must carry a flit (see the throughput figures below).
+The egress chooses per packet, at packet boundaries. Control flits come first,
+then resends and sync offers, then new packets. A class that has been passed
+over 8 times goes first at the next boundary, so that no class starves.
+During the sustained workload the PHY is ready in 20 of every 27 cycles and
+every one of those cycles must carry a flit (see the throughput figures
+below).
+
+The egress has three stages:
+
+* Stage A makes the choice and fills the header. The window write of a new
+  flit is driven from this stage.
+* Stage E computes the CRC-32 as two 112-bit parity halves.
+* The output register combines the halves and drives ``phy_tx_data``. It has
+  a 3-entry skid queue behind it.
+
+Issue into the stages runs on 4 credits, so ``phy_tx_ready`` reaches only the
+output stage. ``phy_tx_valid`` is the output register's valid gated by enable
+and by the core's synchronized reset.
 
 Destination table update
 ------------------------
@@ -438,19 +530,31 @@ The update of a table entry takes one cycle and is visible to every port in
 the next cycle. Injection, ack release and the timer scan can hit the same
 destination on consecutive cycles, so it cannot be longer.
 
-Through a 64:1 read mux, the 12-bit compare and a global write enable, the
-loop would need about 760 to 820 ps at SS against about 684 ps available. The
-loop is therefore local to each entry. Each port's destination is decoded into
-a one-hot select a cycle ahead, registered and replicated. Every entry compares
-its own sequences and room with the port's broadcast inputs and forms its own
-write enable, which needs about 330 ps. The 64:1 read only feeds the ports'
-outputs.
+At DESTS of 64, through a 64:1 read mux, the 12-bit compare and a global
+write enable, the loop would need about 760 to 820 ps at SS against about 684
+ps available. The loop is therefore local to each entry (design review R7):
 
-Fields have an owner port each, so updates by two or three ports in one cycle
-merge. Release and the timer both write the deadline, retries and the
-progress flag. Release wins in the same cycle, because an ack that arrives with
-a timeout shows that the path works. Decisions taken by the timer in that
-cycle use the values read at its start.
+* Each port has a registered one-hot select, one flop per entry. The timer
+  port's select is the scan's pick register, held through the resend.
+* Every entry forms its own write enables from the selects and the ports'
+  broadcast inputs.
+* Room, the SYNC_ACCEPT sequence compare and the test whether the head reaches
+  the tail are computed inside the entry.
+* The read multiplexers are one-hot AND-OR trees with registered outputs and
+  feed only the units.
+
+Each field has an owner port, listed in the destination table below, so
+updates by two or three ports in one cycle merge. Where a second port also
+touches a field, a fixed rule decides:
+
+* For progress, offer_due and failed, a set wins over a clear.
+* For the deadline, an arm wins over a disarm. Every arm writes the same
+  broadcast value (``time_now + TIMEOUT``).
+* For offer_seq, the timer wins over injection.
+* For path and path_failed, the reload from PATH_INIT and PATH_CLEAR win over
+  the timer.
+
+Decisions taken by the timer in a cycle use the values read at its start.
 
 Timeout path
 ------------
@@ -458,7 +562,8 @@ Timeout path
 From the cycle in which ``time_now`` reaches the deadline (with PRESCALE at 0)
 to the cycle in which the first resent flit is valid on ``phy_tx_*`` with
 ``phy_tx_ready`` held high, at most 12 cycles may pass when no other flit
-competes. The plan uses 9.
+competes. The design takes 10, and 11 when an offer must go first. The bench
+measures it as the figure ``timeout_cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -468,154 +573,219 @@ competes. The plan uses 9.
      - stage
      - unit
    * - 0
-     - ``time_now`` equals the deadline
+     - ``time_now`` equals the deadline, DESTS compares, registered
      - lnk_timer_scan
    * - 1
-     - 64 deadline compares, registered
+     - round-robin pick, registered one-hot
      - lnk_timer_scan
    * - 2
-     - round-robin pick, registered
-     - lnk_timer_scan
+     - table update of the pick, timer port read
+     - lnk_dest_table
    * - 3
-     - table update (path, retries, resend pointer)
-     - lnk_dest_table, lnk_resend
+     - resend decision (offer, resend, fail)
+     - lnk_resend
    * - 4
-     - bank address register
+     - bank address to the macro pins
      - lnk_tx_window
    * - 5
-     - macro read (data and metadata)
+     - macro read and 8:1 bank mux, registered
      - lnk_tx_window
    * - 6
-     - bank mux to the egress register
-     - lnk_tx_window
+     - return check into the 4-entry resend queue
+     - lnk_resend
    * - 7
-     - header fill
+     - stage A, header filled
      - lnk_tx_arb
    * - 8
-     - CRC-32
+     - stage E, CRC halves
      - lnk_tx_arb
    * - 9
-     - output register, ``phy_tx_valid`` high
+     - CRC combined into the output register
+     - lnk_tx_arb
+   * - 10
+     - first resent head valid on ``phy_tx_*``
      - lnk_tx_arb
 
-The three spare cycles are not meant for a deeper window read. The macro read
+The two spare cycles are not meant for a deeper window read. The macro read
 into the channel register takes about 320 ps and the CRC over 224 bits about
 450 ps, both within one cycle.
+
+Lane boundary
+-------------
+
+Each ``lnk_lane_rx`` runs on its own rx_clk and meets the core side only
+through the signals below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - signal
+     - dir
+     - meaning
+   * - rx_data, rx_valid
+     - in
+     - lane word from the port
+   * - am_interval
+     - in
+     - AM_INTERVAL, static, synchronized inside
+   * - core_rst_n
+     - in
+     - level of the core's synchronized reset, synchronized inside
+   * - rd_gray[3:0]
+     - in
+     - read pointer of the core side, Gray-coded, synchronized inside
+   * - wr_gray[3:0]
+     - out
+     - write pointer, Gray-coded, from a plain register into the core-side
+       synchronizer
+   * - words[519:0]
+     - out
+     - the 8 entries of ``{marker, data}`` in rx_clk flops, each loaded
+       through a clock gate
+   * - locked
+     - out
+     - lane lock, synchronized on the core side
 
 Receive pipeline
 ----------------
 
-The dedup reads a source's base from flops in the macro's address cycle and
-registers the 8-bit offset, so the bit pick after the read has the whole next
-cycle. The bitmap is read at the head flit and written at commit. Two packets
-from one source back to back are handled by forwarding the first one's commit
-into the second one's check.
+* Lane. An input register, the marker compare, then the entry and
+  ``wr_gray`` are written at the third rx_clk edge. A lane locks after two
+  markers exactly AM_INTERVAL words apart and loses lock after two expected
+  markers in a row are missing. While locked, the marker flag follows the
+  expected position, so a single corrupted marker still aligns.
+* Lane sync. A 2-flop synchronizer of the write pointer, and the pop into the
+  word register.
+* Deskew. The FIFO write, then the flit register. The FIFOs are flushed while
+  any lane is unlocked, and markers are discarded here.
+* Flit check. Three stages: four partial CRC syndromes, the classification,
+  and the framing.
+* Dedup. E1 takes the state snapshot and drives the macro address, E2 picks
+  the bit with the registered offset (design review R12) and E3 decides. Commit
+  normalization follows in N1 (trailing ones) and N2 (coarse shift, where
+  base, session and valid are written), then the macro write. Back-to-back
+  packets from one source are handled by forwarding the first one's result
+  into the second one's check.
+* Receive buffer. An insertion register, a 2-entry write queue, the read
+  request register, the macro read, and a head register on the port with two
+  spare entries. A committed packet reaches ``fab_out_valid`` 3 cycles after
+  its commit.
+* Ack coalescing. A pick from a window of 8 sources, clear and capture, and
+  the ack request register. It makes at most one request every 2 cycles, and
+  an ack that is due by age can leave up to DESTS + 3 cycles late.
 
 The receive buffer is two banks (even and odd flit address). A packet's flits
 are written as they arrive and become visible at commit, so a dropped packet
-rewinds the write pointer. Reads have priority. A write that meets a read in
-its bank waits in a two-flit register, so a backlog drains while flits keep
+rewinds the write pointer. Reads have priority. A read yields only when both
+queued writes wait for its bank (design review R3), so a backlog drains while flits keep
 arriving at line rate.
 
 Destination table
 =================
 
-Each of the DESTS entries holds the fields below. The widths are for DESTS of
-64 (32-flit windows, 5-bit slots and 6-bit pointers with a wrap bit). The
-transmit RTL fixes the final layout of the 88 bits. The rows here follow from
-the protocol rules and are provisional until then.
+Each of the DESTS entries holds the fields below. Slots and pointers are 6
+and 7 bits at DESTS of 32 (64-flit windows) and 5 and 6 bits at 64 (32-flit
+windows). The entry is 92 bits at 32 and 88 bits at 64. All four pointers
+carry a wrap bit.
 
-.. list-table:: Destination entry (provisional)
+.. list-table:: Destination entry
    :header-rows: 1
-   :widths: 20 8 18 14 40
+   :widths: 14 7 7 52 8
 
    * - field
-     - bits
+     - bits (32)
+     - bits (64)
      - written by
      - reset
-     - meaning
    * - next_seq
      - 12
-     - injection
+     - 12
+     - injection, plus 1 when a head is sent
      - 0
-     - sequence of the next admitted packet
    * - tail
+     - 7
      - 6
-     - injection
+     - injection, plus the length when a head is sent
      - 0
-     - slot after the last admitted flit, with wrap bit
+   * - head
+     - 7
+     - 6
+     - release, at a free, and set to tail at a discard or resync
+     - 0
    * - head_seq
      - 12
-     - release
+     - 12
+     - release, at a free, and set to next_seq at a discard or resync
      - 0
-     - sequence of the oldest unacked packet
-   * - head
-     - 6
-     - release
-     - 0
-     - slot of the oldest unacked flit, with wrap bit
-   * - resend_ptr
-     - 6
-     - timer
-     - 0
-     - next slot to resend, equal to head when no resend is active
-   * - resend_active
-     - 1
-     - timer
-     - 0
-     - a go-back-N resend is in progress
-   * - deadline
-     - 16
-     - timer, release
-     - 0
-     - time base value at which the destination expires
-   * - armed
-     - 1
-     - timer, release
-     - 0
-     - the deadline is valid
-   * - retries
-     - 4
-     - timer, release
-     - 0
-     - timeouts since the last progress
-   * - progress
-     - 1
-     - timer, release
-     - 1
-     - an ack or busy ack arrived since the last timeout
-   * - path
-     - 1
-     - timer
-     - PATH_INIT
-     - current path
-   * - path_failed
-     - 2
-     - timer, command
-     - 0
-     - per-path failed marks, cleared by PATH_CLEAR
    * - synced
      - 1
-     - timer
-     - 0
-     - the far end has accepted an offer in this session
-   * - offer_pending
      - 1
-     - timer
+     - release, set by the matching SYNC_ACCEPT, cleared by a SYNC_REQ or a
+       resync
      - 0
-     - a sync offer waits for its accept
-   * - offer_seq
-     - 12
-     - timer
+   * - offer_due
+     - 1
+     - 1
+     - set by release (SYNC_REQ while synced, resync), cleared by the timer
+       at the pick
      - 0
-     - start sequence of the pending offer
+   * - progress
+     - 1
+     - 1
+     - set by release (free, BUSY), cleared by the timer at a timeout pick
+     - 1
    * - failed
      - 1
-     - timer
+     - 1
+     - set by the timer at the retry limit, cleared by release at the
+       matching SYNC_ACCEPT
      - 0
-     - retry limit reached
-
-These rows add up to 83 bits.
+   * - resend_ptr
+     - 7
+     - 6
+     - timer, set to head at the pick, to each resent head's slot, and to
+       resend_end when the resend is done
+     - 0
+   * - resend_end
+     - 7
+     - 6
+     - timer, set to tail at the pick. A resend is active while resend_ptr
+       differs from it
+     - 0
+   * - offer_seq
+     - 12
+     - 12
+     - timer at a pick with an offer (head_seq), injection at its offer
+       (next_seq)
+     - 0
+   * - deadline
+     - 16
+     - 16
+     - armed at the send handshake, by release or by the timer
+     - 0
+   * - armed
+     - 1
+     - 1
+     - as deadline
+     - 0
+   * - retries
+     - 4
+     - 4
+     - timer, at a timeout ``(progress ? 0 : retries) + 1`` saturating, and
+       0 at an offer pick
+     - 0
+   * - path
+     - 1
+     - 1
+     - timer, toggled at a timeout without progress, loaded from PATH_INIT
+       while enable is 0 and at a resync
+     - 0
+   * - path_failed
+     - 2
+     - 2
+     - timer, cleared by PATH_CLEAR and at a resync
+     - 0
 
 Memories
 ========
@@ -658,24 +828,24 @@ no model, so the project writes one.
 
 Address mapping:
 
-* Retransmit window. The address is ``{destination, slot}``, 11 bits at either
-  size of DESTS. Bits [10:8] select the bank and bits [7:0] the row. Bank
-  ``k`` is macros ``2k`` (flit bits [127:0]) and ``2k+1`` (bits [255:128]).
-  A destination's window therefore lies in one bank, which keeps a resend in
-  one pair of macros.
+* Retransmit window. A flit lives at ``{destination, slot}``, 11 bits at
+  either size of DESTS. Slot bits [2:0] select the bank, and the destination
+  with the remaining slot bits is the row. Bank ``k`` is macros ``2k`` (flit
+  bits [127:0]) and ``2k+1`` (bits [255:128]). Consecutive slots of a window
+  therefore lie in consecutive banks.
 * Slot metadata. Macro ``k`` holds bank ``k``'s slots at the same row. The word
-  is send time [31:16], length [15:12] and sequence [11:0]. Release and resend
-  use it at a packet's first slot.
+  is sequence [31:20], length [19:16] and send time [15:0]. It is written with
+  the head flit, and release reads it at a packet's first slot.
 * Dedup. The row is the source chip, and bit ``i`` stands for sequence
   ``base + i``.
 * Receive buffer. For flit address ``F`` (9 bits), bit 0 selects the bank and
   bits [8:1] the row. Macro ``4b + j`` of bank ``b`` holds flit bits
   ``[64j+63:64j]``.
 
-A window bank is written only as new flits are sent and read only to resend.
-The arbiter serializes packets, and it issues a resend's first read only after
-the last write of the packet before it, so a read and a write do not meet in one
-bank.
+A data bank is written as new flits are sent and read only to resend. A
+metadata macro is written with a head and read by release. A write cannot
+wait, so a read that meets a write in its bank is refused for that cycle and
+retried by its unit.
 
 Main sizes and margins
 ======================
@@ -688,24 +858,24 @@ Throughput
   flits per core cycle and is built for one.
 * The sustained workload holds the PHY ready in 20 of every 27 core cycles.
   20 flits in 27 x 0.74 ns give 256.26 Gb/s, 0.1% above the target, so the
-  arbiter must fill every ready cycle. Data, resent and control flits all
+  egress must fill every ready cycle. Data, resent and control flits all
   count. The fabric's payload rate is lower by the header, the CRC and the
   acks.
-* With all 64 sources active, each source sends a packet every 352 ns at an
-  average of 5.5 flits. The reset value of ACK_CFG.age (16 ticks of 16 cycles,
-  189 ns) is shorter, so nearly every packet gets its own ack, which takes
-  about one transmit slot in 6.5. A larger age lowers that share and adds to
-  the round trip.
+* With all sources active at an average of 5.5 flits a packet, each source
+  sends a packet every 176 ns at DESTS of 32 (352 ns at 64). The reset value
+  of ACK_CFG.age (16 ticks of 16 cycles, 189 ns) is of the same order, so
+  nearly every packet gets an ack of its own, which takes about one transmit
+  slot in 6.5. A larger age lowers that share and adds to the round trip.
 
 Window and round trip
 ---------------------
 
-A window of 32 flits per destination at 64 destinations (2,048 flits) lasts
-2.05 us at line rate when every destination has its share (one flit every 64
+A window of 64 flits per destination at 32 destinations (2,048 flits) lasts
+2.05 us at line rate when every destination has its share (one flit every 32
 ns). The round trip from sending a flit to its ack must stay below that, less
-the ack age, or the windows throttle. At DESTS of 32 each window is 64 flits
-and each share one flit every 32 ns, so the figure stays 2.05 us. A single
-active destination is limited to 32 flits per round trip.
+the ack age, or the windows throttle. At DESTS of 64 each window is 32 flits
+and each share one flit every 64 ns, so the figure stays 2.05 us. A single
+active destination is limited to one window (64 flits) per round trip.
 
 The reset TIMEOUT of 0x400 ticks at PRESCALE 0x000F is 16,384 cycles, 12.1 us,
 well above the round trip. The wrap-safe compare allows TIMEOUT up to 0x7FFF.
@@ -713,7 +883,7 @@ well above the round trip. The wrap-safe compare allows TIMEOUT up to 0x7FFF.
 Sequence space
 --------------
 
-At most 16 packets (32 at DESTS of 32) are in flight per destination, because
+At most 32 packets (16 at DESTS of 64) are in flight per destination, because
 packets have at least two flits. The receiver accepts offsets up to 255 and
 takes 2,048 or more as behind, so the 12-bit sequence and the 256-bit bitmap
 have a wide margin on both sides. The 16-bit time base and send times wrap
@@ -744,9 +914,9 @@ Receive buffer
 
 512 flits take a delivery stall of 512 ns (692 core cycles) at line rate
 before the first busy drop. Reads take one bank per cycle, so each bank is free
-at least once in any two cycles. Writes arrive at most 20 in 27 cycles, so a
-waiting write leaves its register within one cycle and the two-flit register
-never overflows.
+at least once in any two cycles. Writes arrive at most 20 in 27 cycles, and a
+read yields when both queued writes wait for its bank, so the 2-entry write
+queue never overflows.
 
 Clocks, resets and crossings
 ============================
@@ -775,14 +945,16 @@ All six clocks are asynchronous to each other. In the shift mode every clock is
 Crossings
 ---------
 
-* Each lane's write and read pointers, Gray-coded, through 2-stage
-  synchronizers. The FIFO words are qualified by the pointer.
-* Each lane's lock status into core_clk, through a synchronizer.
-* The APB request and acknowledge toggles, through synchronizers. The held
-  address and data are qualified by the toggle.
-* AM_INTERVAL, which reaches the rx domains as a static value. Software
-  changes it only while the port is disabled, because the lanes lose lock
-  while it changes.
+* Each lane's write and read pointers, 4-bit Gray code, through 2-stage
+  synchronizers (the read pointer inside the lane, the write pointer on the
+  core side). The FIFO words are qualified by the pointer.
+* Each lane's lock status into core_clk, and the core's reset level into
+  each lane, through synchronizers.
+* The APB request and acknowledge toggles and the core-up level, through
+  synchronizers. The held address and data are qualified by the toggle.
+* AM_INTERVAL, which reaches the rx domains as a static value. It must be
+  written only while enable is 0, because the lanes lose lock while it
+  changes.
 * Each domain's synchronized reset into every domain that shares state with
   it (below).
 
@@ -815,27 +987,37 @@ run while their resets are asserted.
      - what the other domains do
    * - core_rst_n
      - Every core register, including the registers and counters, CTRL.enable,
-       CHIP_ID and the destination table. The windows and the receive buffer
-       are emptied and the packets in them are lost. After release the dedup
-       bitmaps are cleared by a 64-entry walk, and every destination and
-       source starts unsynced.
-     - The lanes keep their lock. Each elastic buffer is flushed while the
-       lane sees the core reset, and the deskew aligns again at the next
-       marker. The APB side answers every access with ``apb_pslverr`` while it
-       sees the core in reset and abandons a pending one the same way.
+       CHIP_ID and the destination table. ``fab_out_valid`` falls at once. The
+       windows and the receive buffer are emptied and the packets in them are
+       lost, delivered or not. Every destination and every source starts
+       unsynced, so the far ends' heads get SYNC_REQ until an offer re-bases
+       them. After release the clear walk (DESTS cycles) clears the dedup
+       bitmaps, with STATUS[9] high and received flits ignored.
+     - The lanes see the core reset, flush their elastic buffers, drop lock
+       and lock again. A lane whose clock is stopped during the core reset
+       does not flush and needs its own reset once its clock runs. The APB
+       side answers every access with ``apb_pslverr`` while it sees the core
+       in reset and ends a pending one the same way.
    * - rx_rst_n<i>
-     - Lane ``i``'s marker logic, lock and write side.
-     - The core side flushes that lane's read side and its deskew FIFO. The
-       deskew stops until the lane locks again (two marker intervals, 8.2 us
-       at the reset AM_INTERVAL). The packet in progress is dropped, and flits
-       torn by the reset may count in RX_CRC_ERRORS. The other lanes and the
-       transmit side run on.
+     - Lane ``i``'s lock, marker state and write pointer.
+     - The core side clears the lane's read pointer, and the deskew flushes
+       the FIFOs of all four lanes. A packet being received is aborted and its
+       writes are rewound. The link is down until every lane locks again (two
+       marker intervals, 8.2 us at the reset AM_INTERVAL). Committed packets,
+       the dedup state and the acks are untouched, and the transmit side runs
+       on. Flits torn by the reset may count in RX_CRC_ERRORS.
    * - apb_rst_n
      - The APB slave and its half of the handshake. An access in progress is
        abandoned.
-     - The core clears its half of the handshake. Core registers keep their
-       values and traffic runs on. A write whose request had reached the core
-       may or may not have taken effect.
+     - The core side follows the request toggle until it sees the APB reset
+       released, so the handshake never sticks. The interrupted access takes
+       effect only if its request had crossed. It is never repeated, and the
+       master never sees it complete. Core registers keep their values and
+       traffic runs on.
+
+After the four lanes show locked in STATUS, three marker intervals must pass
+before traffic on the link counts, because the first flits after lock can be
+dropped while the deskew finds its first common marker.
 
 Minimum reset lengths
 ---------------------
@@ -878,10 +1060,11 @@ because the synchronizer holds the domain in reset for two more edges after
 release. The crossings set the figures.
 
 After ``core_rst_n`` rises, the core leaves reset after 2 or 3 core cycles and
-then runs the 64-cycle clear walk (47.4 ns). The port stays disabled until the
-walk ends, at most 67 cycles (49.6 ns) after release, and STATUS shows it. The
-APB side sees the core out of reset at most 3 apb_clk cycles (30 ns) after
-the core leaves reset. A second core reset during the walk restarts it.
+then runs the clear walk of DESTS cycles (32 cycles, 23.7 ns). The port
+cannot run until the walk ends, at most 35 cycles (25.9 ns) after release, and
+STATUS[9] shows the walk. APB accesses are refused with ``apb_pslverr`` until
+the core-up level has crossed, 2 core cycles plus 3 apb_clk cycles after
+``core_rst_n`` rises. A second core reset during the walk restarts it.
 
 Scan and test
 =============
@@ -1040,27 +1223,93 @@ There are six trees, built per domain.
 Sizing parameter
 ================
 
-DESTS, the number of destinations tracked, is 64 (range 32 to 64).
-``WINDOW = 2048 / DESTS`` flits per destination. Chip IDs on the link stay 6
-bits at any size.
+DESTS, the number of destinations tracked, is 32 (the default of the top
+level). It must be a power of two, so 32 and 64 are the legal values.
+``WINDOW = 2048 / DESTS`` flits per destination, 64 at 32. Chip IDs on the
+link stay 6 bits at any size.
 
-At DESTS of 32 the memories stay the same, each window doubles to 64 flits and
-the pointers grow by one bit. The destination table and the timer scan halve
-and the instance count falls by about a third. Only chips 0 to 31 are then
-reachable. Packets injected for chips 32 to 63 are accepted, dropped and
-counted in TX_DROPPED_PACKETS. Heads and control flits from those chips are
-dropped and counted in RX_SESSION_DROPS without a reply.
+We chose the value whose size lies nearest 80,000 placed instances. Trial
+synthesis of the current RTL gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - DESTS
+     - cells
+     - registers
+   * - 64
+     - 108,510
+     - 28,144
+   * - 32
+     - 82,963
+     - 23,960
+
+An earlier RTL without the clock gates on the receive side gave 115,244 cells
+at 64 and 99,336 at 32.
+
+DESTS sizes both directions alike:
+
+* Transmit. The destination table, its pointers (one bit wider at 32), the
+  timer scan's compares and pick, and the failed flags.
+* Receive. The sources tracked by the dedup (valid, session and base in
+  flops), the clear walk, and the ack coalescing state.
+* The memories stay the same. The 2,048 window slots are shared out as
+  DESTS windows, and the dedup macro uses DESTS of its 64 rows.
+
+Only chips 0 to DESTS - 1 are reachable. Packets injected for a chip at or
+above DESTS are accepted, dropped and counted in TX_DROPPED_PACKETS. Heads and
+control flits from such a chip are dropped and counted in RX_SESSION_DROPS
+without a reply, and the control flits still count in CTL_RECEIVED. PATH_CLEAR
+and RESYNC for such a destination are ignored.
 
 Protocol models
 ===============
 
-The message protocol and the destination table pipeline are model-checked
-before the transmit window RTL, at two destinations with small windows.
+We checked the message protocol and the destination table pipeline with two
+Murphi models before the transmit window RTL, at the smallest sizes at which
+requests collide. The message model has one sender and one receiver, and the
+pipeline model one destination entry with its window slots. ``make model``
+runs the four checks below in about 2 min 45 s. ``make model-negative`` runs
+eight broken variants in 47 s, and every one of them fails. The notes that
+come with the models say what each check leaves out.
 
-* The message model covers retry, dedup, acks, path switching, loss in one
-  direction of one path, duplication and reordering, busy acks, a reset of
-  either end with stale sync and control flits, and resynchronization.
-* The pipeline model covers the three table ports on one entry in consecutive
-  cycles, and a resend racing release and injection over the same slots.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-Every counterexample becomes a bench test.
+   * - check
+     - states
+     - time
+   * - protocol_faults
+     - 2,191,104
+     - 70 s
+   * - protocol_resets
+     - 692,208
+     - 16 s
+   * - pipeline_send
+     - 334,065
+     - 35 s
+   * - pipeline_admit
+     - 290,778
+     - 33 s
+
+The models settled these points of the protocol, all stated above:
+
+* An offer of the stored session whose start is 1 to 2047 ahead of the base
+  re-bases the receiver. Without it a resync after a failure never brings the
+  two ends together, and a re-base at every offer takes a packet twice.
+* SYNC_ACCEPT echoes the accepted offer. The receiver's base would also have
+  served, and we chose the echo.
+* Delivery is exactly once but follows the order of arrival after a loss.
+* A SYNC_REQ is ignored while an offer is pending.
+* The window is written as flits are sent, so a resend never reads a slot
+  that injection has reused, and the room rule needs only the head and the
+  resend pointer. With the window written at admission, that room rule lets a
+  resend read a reused slot.
+* The slot metadata is written with the head at admission, and a resend stops
+  at the tail that it saw at the pick.
+
+The first known limit is what the message model shows when it is asked for a
+synced sender that always agrees with a receiver just out of reset. The
+second lies outside the model, which resets the sender at most once.

@@ -13,7 +13,7 @@ model_protocol_faults_SET     := TX_RESETS=0 RX_RESETS=0 FAULTS=3
 model_protocol_resets_SOURCE  := lnk_protocol.m
 model_protocol_resets_SET     := FAULTS=0 CUTS=0 DUPLICATION=0
 model_pipeline_send_SOURCE    := lnk_dest_pipeline.m
-model_pipeline_send_SET       :=
+model_pipeline_send_SET       := ROOM_RULE=1
 model_pipeline_admit_SOURCE   := lnk_dest_pipeline.m
 model_pipeline_admit_SET      := DATA_AT_ADMISSION=1
 
