@@ -66,7 +66,7 @@ module lnk_ack_coalesce #(
   always_comb begin
     reply_in.peer    = result_src;
     reply_in.ctype   = req_valid ? CTL_SYNC_REQ : CTL_SYNC_ACCEPT;
-    reply_in.seq     = result_seq;
+    reply_in.seq     = req_valid ? 12'd0 : result_seq;
     reply_in.path    = result_path;
     reply_in.session = result_session;
   end

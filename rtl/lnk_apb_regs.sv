@@ -254,7 +254,9 @@ module lnk_apb_regs
       path_init_high <= '0;
     end else begin
       if (write_select[REG_CTRL]) begin
-        enable  <= capture_wdata[0];
+        enable <= capture_wdata[0];
+      end
+      if (write_select[REG_CTRL] && !enable) begin
         session <= capture_wdata[6:4];
       end
       if (write_select[REG_CHIP_ID]) begin

@@ -158,6 +158,9 @@ module lnk_dedup #(
   logic         e2_session_bad;
   logic         e2_room;
   logic         e2_rebase;
+  logic         e2_newer;
+  logic         e2_same;
+  logic         e2_moved;
   logic         e2_old;
 
   logic         e3_head;
@@ -350,12 +353,18 @@ module lnk_dedup #(
     e2_offset       <= e1_seq - snap_base;
     e2_session_bad  <= !snap_valid || (snap_session != e1_session);
     e2_room         <= room_ok;
-    e2_rebase       <= !snap_valid || ((session_step != 3'd0) && !session_step[2]);
+    e2_newer        <= !snap_valid || ((session_step != 3'd0) && !session_step[2]);
+    e2_same         <= snap_valid && (session_step == 3'd0);
+    e2_moved        <= (e1_seq != snap_base);
     e2_old          <= snap_valid && session_step[2];
   end
 
   // E2 BIT PICK
   logic [255:0] e2_bitmap;
+
+  // An offer in the stored session re-bases only when its start is 1 to 2047 ahead of the
+  // base, so a resent offer stays idempotent while a resync after discarded sequences lands.
+  assign e2_rebase = e2_newer || (e2_same && e2_moved && !e2_offset[11]);
 
   assign e2_bitmap = e2_use_ram ? ram_rdata : e2_fwd_bitmap;
 
@@ -411,6 +420,9 @@ module lnk_dedup #(
         if (e3_head && !e3_read_lost) begin
           ctx_accept <= e3_accept;
         end
+        if (own_done) begin
+          ctx_accept <= 1'b0;
+        end
         if (e2_abort) begin
           ctx_aborted <= 1'b1;
         end
@@ -438,6 +450,8 @@ module lnk_dedup #(
     end else if (refresh_ctx) begin
       ctx_offset     <= ctx_offset - ctx_advance;
       ctx_pred_valid <= 1'b0;
+    end else if (own_done) begin
+      ctx_pred_valid <= 1'b0;
     end
   end
 
@@ -457,11 +471,17 @@ module lnk_dedup #(
   assign refresh_ctx  = wr_new && ctx_loaded && ctx_pred_valid && (ctx_pred_tag == wr_tag);
   assign refresh_load = wr_new && e2_pred_valid && (e2_pred_tag == wr_tag);
 
+  // The context's own commit comes out too. Its base may have moved by up to 256, which the old
+  // base and bitmap cannot hold, so the context takes the result and its bit is no longer pending.
+  logic own_done;
+
+  assign own_done = wr_new && ctx_loaded && (ctx_tag == wr_tag) && !e2_loads_ctx;
+
   // CONTEXT BITMAP
   logic ctx_load;
   logic ctx_clk;
 
-  assign ctx_load = e2_loads_ctx || refresh_ctx;
+  assign ctx_load = e2_loads_ctx || refresh_ctx || own_done;
 
   lnk_icg u_ctx_icg (
     .clk     (clk),

@@ -2,7 +2,7 @@
 module lnk_port
   import lnk_pkg::*;
 #(
-  parameter int DESTS = 64
+  parameter int DESTS = 32
 ) (
   // LANES
   input  logic         rx_clk0,

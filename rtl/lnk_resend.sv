@@ -54,6 +54,8 @@ module lnk_resend
   output logic [223:0]          res_flit,
   output logic                  res_last,
   output logic                  res_data,          // a resent data flit, not an offer
+  output logic                  res_whole,         // the first packet is queued to its last flit, or the queue is full
+  output logic                  res_flow,          // reads already under way keep the first packet gapless
   input  logic                  res_pop,
 
   // EVENTS
@@ -275,6 +277,7 @@ module lnk_resend
   logic [1:0]         write_index;
   logic [1:0]         read_index;
   logic               push;
+  logic [2:0]         last_count;
 
   assign push = push_offer || push_data;
 
@@ -283,6 +286,7 @@ module lnk_resend
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
+      last_count  <= '0;
       queue_last  <= '0;
       queue_data  <= '0;
     end else begin
@@ -294,7 +298,43 @@ module lnk_resend
       if (res_pop) begin
         read_index <= read_index + 2'd1;
       end
-      count <= count + 3'(push) - 3'(res_pop);
+      count      <= count + 3'(push) - 3'(res_pop);
+      last_count <= last_count + 3'(push && (push_offer || push_last)) - 3'(res_pop && queue_last[read_index]);
+    end
+  end
+
+  // START FLAGS
+  // A read returns three cycles after its issue. The first packet streams without a gap when it is
+  // queued to its last flit, when the queue is full, or when the queued flits and the reads in flight
+  // cover the next three cycles, because from then on a read is issued every cycle. Both flags are
+  // registered from the next state so that the arbiter's choice stays shallow.
+  logic [2:0] count_hold;
+  logic [2:0] count_pop;
+  logic [2:0] last_hold;
+  logic [2:0] last_pop;
+  logic [1:0] in_flight_next;
+  logic       whole_hold;
+  logic       whole_pop;
+  logic       flow_hold;
+  logic       flow_pop;
+
+  assign count_hold     = count + 3'(push);
+  assign count_pop      = count_hold - 3'd1;
+  assign last_hold      = last_count + 3'(push && (push_offer || push_last));
+  assign last_pop       = last_hold - 3'(queue_last[read_index]);
+  assign in_flight_next = in_flight + 2'(issue) - 2'(win_rd_data_valid);
+  assign whole_hold     = (last_hold != 3'd0) || (count_hold == 3'(DEPTH));
+  assign whole_pop      = (last_pop != 3'd0);
+  assign flow_hold      = (count_hold != 3'd0) && ((count_hold + 3'(in_flight_next)) >= 3'd3);
+  assign flow_pop       = (count_pop != 3'd0) && ((count_pop + 3'(in_flight_next)) >= 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_whole <= 1'b0;
+      res_flow  <= 1'b0;
+    end else begin
+      res_whole <= res_pop ? whole_pop : whole_hold;
+      res_flow  <= res_pop ? flow_pop : flow_hold;
     end
   end
 

@@ -23,6 +23,8 @@ module lnk_tx_arb
   input  logic [223:0]          res_flit,
   input  logic                  res_last,
   input  logic                  res_data,
+  input  logic                  res_whole,
+  input  logic                  res_flow,
   output logic                  res_pop,
 
   // NEW PACKETS FROM INJECTION
@@ -135,6 +137,14 @@ module lnk_tx_arb
   logic       take_res;
   logic       take_new;
 
+  // A resent packet starts only when it can stream to its end. A new flit taken in the previous cycle
+  // is written to the window now and may refuse this cycle's resend read, so a start that relies on
+  // reads still to come waits for that write.
+  logic a_write;
+  logic res_start;
+
+  assign res_start = res_whole || (res_flow && !a_write);
+
   // Fixed priority control, resend, new; a class passed over eight times goes first at the next boundary.
   always_comb begin
     take_ctl = 1'b0;
@@ -147,11 +157,11 @@ module lnk_tx_arb
         default: begin
           if (new_valid && new_wait[3]) begin
             take_new = 1'b1;
-          end else if (res_valid && res_wait[3]) begin
+          end else if (res_start && res_wait[3]) begin
             take_res = 1'b1;
           end else if (ctl_valid) begin
             take_ctl = 1'b1;
-          end else if (res_valid) begin
+          end else if (res_start) begin
             take_res = 1'b1;
           end else begin
             take_new = new_valid;
@@ -180,7 +190,7 @@ module lnk_tx_arb
       if ((lock == FREE) && (take_ctl || take_res || take_new)) begin
         if (take_res) begin
           res_wait <= '0;
-        end else if (res_valid && !res_wait[3]) begin
+        end else if (res_start && !res_wait[3]) begin
           res_wait <= res_wait + 4'd1;
         end
         if (take_new) begin
@@ -234,7 +244,6 @@ module lnk_tx_arb
   // STAGE A: CHOSEN FLIT
   logic               a_valid;
   logic [223:0]       a_flit;
-  logic               a_write;
   logic               a_new_head;
   logic               a_resent;
   logic [INDEX_W-1:0] a_dest;

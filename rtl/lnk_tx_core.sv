@@ -114,6 +114,8 @@ module lnk_tx_core
   logic [223:0]        res_flit;
   logic                res_last;
   logic                res_data;
+  logic                res_whole;
+  logic                res_flow;
   logic                res_pop;
 
   // WINDOW
@@ -288,6 +290,8 @@ module lnk_tx_core
     .res_flit          (res_flit),
     .res_last          (res_last),
     .res_data          (res_data),
+    .res_whole         (res_whole),
+    .res_flow          (res_flow),
     .res_pop           (res_pop),
     .evt_timeout       (evt.tx_timeouts),
     .evt_path_fail     (evt.tx_path_fails),
@@ -369,6 +373,8 @@ module lnk_tx_core
     .res_flit        (res_flit),
     .res_last        (res_last),
     .res_data        (res_data),
+    .res_whole       (res_whole),
+    .res_flow        (res_flow),
     .res_pop         (res_pop),
     .new_valid       (new_valid),
     .new_kind        (new_kind),
