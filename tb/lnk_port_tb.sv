@@ -475,45 +475,29 @@ module lnk_port_tb;
     end
   endtask
 
-  function automatic string counter_name(int i);
-    case (i)
-      0: return "TX_PACKETS";
-      1: return "TX_FLITS";
-      2: return "TX_RESENT_FLITS";
-      3: return "TX_TIMEOUTS";
-      4: return "TX_PATH_FAILS";
-      5: return "TX_DEST_FAILS";
-      6: return "TX_DISCARDED_FLITS";
-      7: return "TX_DROPPED_PACKETS";
-      8: return "RX_PACKETS";
-      9: return "RX_CRC_ERRORS";
-      10: return "RX_DUPLICATES";
-      11: return "RX_FAR_AHEAD";
-      12: return "RX_BUSY_DROPS";
-      13: return "RX_SESSION_DROPS";
-      14: return "ACKS_SENT";
-      default: return "CTL_RECEIVED";
-    endcase
-  endfunction
+  string counter_names [COUNTERS] = '{"TX_PACKETS", "TX_FLITS", "TX_RESENT_FLITS", "TX_TIMEOUTS", "TX_PATH_FAILS",
+                                       "TX_DEST_FAILS", "TX_DISCARDED_FLITS", "TX_DROPPED_PACKETS", "RX_PACKETS",
+                                       "RX_CRC_ERRORS", "RX_DUPLICATES", "RX_FAR_AHEAD", "RX_BUSY_DROPS",
+                                       "RX_SESSION_DROPS", "ACKS_SENT", "CTL_RECEIVED"};
 
   function automatic void show_counters(logic [31:0] values [COUNTERS]);
     string line;
     line = "counters:";
     for (int i = 0; i < COUNTERS; i++) begin
-      line = {line, $sformatf(" %s=%0d", counter_name(i), values[i])};
+      line = {line, $sformatf(" %s=%0d", counter_names[i], values[i])};
     end
     note(line);
   endfunction
 
   function automatic void expect_counter(logic [31:0] values [COUNTERS], int i, int value, string rule);
     if (int'(values[i]) != value) begin
-      fail($sformatf("%s: %s reads %0d, the bench counted %0d", rule, counter_name(i), values[i], value));
+      fail($sformatf("%s: %s reads %0d, the bench counted %0d", rule, counter_names[i], values[i], value));
     end
   endfunction
 
   function automatic void expect_counter_min(logic [31:0] values [COUNTERS], int i, int value, string rule);
     if (int'(values[i]) < value) begin
-      fail($sformatf("%s: %s reads %0d, at least %0d expected", rule, counter_name(i), values[i], value));
+      fail($sformatf("%s: %s reads %0d, at least %0d expected", rule, counter_names[i], values[i], value));
     end
   endfunction
 
@@ -656,9 +640,26 @@ module lnk_port_tb;
     if (rx_gbps < 256.0) begin
       fail($sformatf("R9: rx_gbps %0.2f below 256", rx_gbps));
     end
+    // CHIPS AT OR ABOVE DESTS
+    for (int i = 0; i < 4; i++) begin
+      fabric.queue_packet(rnd_range(CHIPS, ID_SPACE - 1), rnd_range(2, 9));
+    end
+    pod.send_untracked(rnd_range(CHIPS, ID_SPACE - 1), CT_OFFER);
+    pod.send_untracked(rnd_range(CHIPS, ID_SPACE - 1), CT_ACK);
+    apb.write(R_RESYNC, 32'(CHIPS + 8));
+    apb.write(R_PATH_CLEAR, 32'(CHIPS + 8));
     drain("workload", 30000);
+    apb.expect_read(R_FAILED_HI, 32'd0, 32'hFFFF_FFFF, "untracked chips: FAILED_HI");
     read_counters(values);
     show_counters(values);
+    expect_counter(values, 6, 0, "untracked chips: RESYNC of a chip at or above DESTS ignored");
+    expect_counter(values, 7, fabric.untracked, "untracked chips: packets for chips at or above DESTS dropped and counted");
+    expect_counter(values, 13, 4, "untracked chips: two heads and two control flits from chips at or above DESTS");
+    if (int'(values[15]) < pod.lane_ctl_flits || int'(values[15]) > pod.lane_ctl_flits + 2) begin
+      fail($sformatf("workload: CTL_RECEIVED reads %0d, the far chips sent %0d control flits", values[15], pod.lane_ctl_flits));
+    end
+    verdict($sformatf("untracked chips: %0d packets for chips %0d to 63 taken and dropped, heads and control flits from them dropped without a reply, RESYNC and PATH_CLEAR of chip %0d ignored",
+                      fabric.untracked, CHIPS, CHIPS + 8));
     check_tx_counters(values, "workload");
     expect_counter(values, 3, 0, "workload");
     expect_counter(values, 4, 0, "workload");
@@ -667,7 +668,6 @@ module lnk_port_tb;
     expect_counter(values, 9, 0, "workload");
     expect_counter(values, 10, 0, "workload");
     expect_counter(values, 12, 0, "workload");
-    expect_counter(values, 15, pod.lane_ctl_flits, "workload");
     min_flits = 1 << 30;
     for (int c = 0; c < chip_count; c++) begin
       int flits;
@@ -676,8 +676,8 @@ module lnk_port_tb;
         min_flits = flits;
       end
     end
-    verdict($sformatf("R8: no bench check (floorplan); every destination got at least %0d flits, %0s its 32-flit window",
-                   min_flits, min_flits >= 32 ? "wrapping" : "not wrapping"));
+    verdict($sformatf("workload: all %0d destinations active, every one got at least %0d flits, %0s its %0d-flit window",
+                   CHIPS, min_flits, min_flits >= WINDOW ? "wrapping" : "not wrapping", WINDOW));
     $display("FIGURE cycles %0d", cycles);
   endtask
 
@@ -785,6 +785,62 @@ module lnk_port_tb;
       verdict($sformatf("R7: destination %0d with injection, release and timeouts racing: %0d resent packets, all delivered once",
                      d, pod.phy_resent_heads - before_timeouts));
     end
+    // ACK LANDING AROUND THE DEADLINE
+    // The held ack is let go one cycle later in each round, so that some round lands in the cycle of the timeout pick.
+    begin
+      int d, resends_before;
+      logic [63:0] failed;
+      d = dests[0];
+      resends_before = pod.phy_resent_heads;
+      for (int c = 0; c < chip_count; c++) begin
+        fabric.gen_dest[c] = 0;
+      end
+      for (int offset = 0; offset < 90; offset++) begin
+        pod.hold_acks[d] = 1;
+        pod.tm_active = 1;
+        pod.tm_dst = d;
+        pod.tm_head_cycle = -1;
+        pod.tm_resend_cycle = -1;
+        pod.tm_seq_known = 0;
+        fabric.queue_packet(d, 2);
+        for (int i = 0; i < 2000 && pod.tm_head_cycle < 0; i++) begin
+          wait_core(1);
+        end
+        wait_core(timeout_ticks * (prescale + 1) - 70 + offset);
+        pod.release_acks(d);
+        wait_core(150);
+        pod.tm_active = 0;
+      end
+      drain("ack at the deadline", 20000);
+      read_failed(failed);
+      if (failed[d]) begin
+        fail($sformatf("ack at the deadline: destination %0d failed", d));
+      end
+      verdict($sformatf("ack at the deadline: 90 held acks to destination %0d let go one cycle apart around its deadline, %0d resends, every packet delivered once",
+                        d, pod.phy_resent_heads - resends_before));
+    end
+
+    // RETRY LIMIT 15
+    begin
+      int d, timeouts_before;
+      d = dests[3];
+      apb.write(R_RETRY_LIMIT, 32'd15);
+      read_counters(values);
+      timeouts_before = int'(values[3]);
+      pod.out_block[d] = 1;
+      fabric.queue_packet(d, 3);
+      wait_core(20 * timeout_ticks * (prescale + 1) + 500);
+      read_failed(failed);
+      read_counters(values);
+      if (failed[d] || int'(values[3]) - timeouts_before < 17) begin
+        fail($sformatf("retry limit 15: destination %0d failed %0d after %0d timeouts", d, failed[d], int'(values[3]) - timeouts_before));
+      end
+      pod.out_block[d] = 0;
+      drain("retry limit 15", 20000);
+      apb.write(R_RETRY_LIMIT, 32'(retry_limit));
+      verdict($sformatf("retry limit 15: destination %0d kept through %0d timeouts without an answer, then delivered", d,
+                        int'(values[3]) - timeouts_before));
+    end
     read_counters(values);
     show_counters(values);
     check_tx_counters(values, "timeout");
@@ -803,6 +859,28 @@ module lnk_port_tb;
       end
       wait_core(200);
     end
+  endtask
+
+  // The far receiver's base must equal the port's next sequence, and the destination must stay quiet.
+  task automatic check_agreement(int d, string rule, output int timeouts);
+    logic [31:0] values [COUNTERS];
+    logic [63:0] failed;
+    read_counters(values);
+    timeouts = int'(values[3]);
+    wait_core(3 * timeout_ticks * (prescale + 1));
+    read_counters(values);
+    read_failed(failed);
+    if (failed[d]) begin
+      fail($sformatf("%s: destination %0d failed", rule, d));
+    end
+    if (!pod.fr_valid[d] || pod.fr_base[d] != pod.dut_front[d]) begin
+      fail($sformatf("%s: far chip %0d expects seq %0d (valid %0d), the port's next sequence is %0d", rule, d, pod.fr_base[d],
+                     pod.fr_valid[d], pod.dut_front[d]));
+    end
+    if (int'(values[3]) != timeouts) begin
+      fail($sformatf("%s: %0d timeouts after every packet to %0d was delivered", rule, int'(values[3]) - timeouts, d));
+    end
+    timeouts = int'(values[3]);
   endtask
 
   task automatic test_paths();
@@ -929,41 +1007,67 @@ module lnk_port_tb;
     drain("resync after restart", 30000);
     verdict($sformatf("resync: destination %0d back after RESYNC with a restarted far chip", d_fail));
 
-    // RESYNC AFTER A PATH OUTAGE, FAR CHIP STATE KEPT
+    // RESYNC AFTER AN OUTAGE TOWARD THE RECEIVER, FAR CHIP STATE KEPT
     begin
-      int d;
+      int d, timeouts;
       d = pick_dest(5);
       traffic(8, 1, 1, -1);
+      wait_core(1500);
       fabric.gen_dest[d] = 0;
       pod.out_block[d] = 1;
-      pod.in_block[d] = 1;
       for (int i = 0; i < 4; i++) begin
         fabric.queue_packet(d, rnd_range(2, 9));
       end
       wait_failed(d, 1, (retry_limit + 3) * timeout_ticks * (prescale + 1) + 6000, seen);
       if (!seen) begin
-        fail($sformatf("R5: destination %0d not failed after the outage", d));
+        fail($sformatf("resync_keeps_base: destination %0d not failed after the outage", d));
       end
       mark_out_lost(d);
       pod.out_block[d] = 0;
-      pod.in_block[d] = 0;
       apb.write(R_RESYNC, 32'(d));
       wait_failed(d, 0, 10000, seen);
       if (!seen) begin
-        fail($sformatf("resync: destination %0d still failed after RESYNC", d));
+        fail($sformatf("resync_keeps_base: destination %0d still failed after RESYNC", d));
       end
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 20; i++) begin
+        fabric.queue_packet(d, rnd_range(2, 9));
+      end
+      drain("resync_keeps_base", 30000);
+      check_agreement(d, "resync_keeps_base", timeouts);
+      verdict($sformatf("resync_keeps_base: far end kept its base through the outage, RESYNC moved it up %0d times, 20 packets delivered once and acked",
+                        pod.far_slides));
+    end
+
+    // STALE FIRST OFFER AFTER THE RECEIVER RESTARTED
+    begin
+      int d, timeouts, reoffers_before;
+      d = pick_dest(20);
+      traffic(8, 1, 1, -1);
+      reoffers_before = pod.phy_ctl_by_type[CT_OFFER];
+      pod.stale_offer_delay[d] = 4000;
+      for (int i = 0; i < 3; i++) begin
         fabric.queue_packet(d, 3);
       end
-      wait_core((retry_limit + 3) * timeout_ticks * (prescale + 1) + 3000);
-      read_failed(failed);
-      if (failed[d]) begin
-        fail($sformatf("resync: destination %0d failed again after RESYNC following an outage (far end kept its base)", d));
-        mark_out_lost(d);
-      end else begin
-        verdict($sformatf("resync: destination %0d back after RESYNC following an outage", d));
+      wait_core(300);
+      mark_out_lost(d);
+      apb.write(R_RESYNC, 32'(d));
+      wait_core(800);
+      if (!pod.fr_valid[d] || pod.fr_base[d] != pod.dut_front[d]) begin
+        fail($sformatf("agreement: RESYNC offer to %0d not taken (far base %0d, next sequence %0d)", d, pod.fr_base[d], pod.dut_front[d]));
       end
-      drain("resync after outage", 30000);
+      pod.far_chip_reset(d);
+      wait_core(3600);
+      if (!pod.stale_offer_taken[d]) begin
+        fail("agreement: no first offer was held back");
+      end
+      for (int i = 0; i < 10; i++) begin
+        fabric.queue_packet(d, rnd_range(2, 9));
+      end
+      drain("agreement", 30000);
+      pod.stale_offer_delay[d] = 0;
+      check_agreement(d, "agreement", timeouts);
+      verdict($sformatf("agreement: first offer (start %0d) arrived after RESYNC, sync and a far chip restart, port offered %0d times in all, 10 packets delivered once",
+                        pod.stale_offer_start[d], pod.phy_ctl_by_type[CT_OFFER] - reoffers_before));
     end
     read_counters(values);
     show_counters(values);
@@ -980,7 +1084,7 @@ module lnk_port_tb;
     start_port("window");
     pod.lanes_data_on = 1;
     d = pick_dest(2);
-    fabric.room_check = 1;
+    pod.room_check = 1;
     pod.far_ack_count = 1;
     strict_order = 0;
     for (int c2 = 0; c2 < chip_count; c2++) begin
@@ -988,9 +1092,9 @@ module lnk_port_tb;
     end
     for (int round = 0; round < 12; round++) begin
       int delay;
-      delay = round * 3;
+      delay = round * 6;
       pod.hold_acks[d] = 1;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < WINDOW / 8; i++) begin
         fabric.queue_packet(d, 8);
       end
       for (int i = 0; i < 4; i++) begin
@@ -1014,16 +1118,84 @@ module lnk_port_tb;
       pod.release_acks(d);
       drain("R2", 20000);
     end
-    fabric.room_check = 0;
-    verdict("R2: 12 resends of a full window with the delayed ack landing 0 to 33 cycles into the resend, injection waiting: every packet delivered once with its own data");
-    if (fabric.room_violations > 3) begin
-      fail($sformatf("room: %0d more heads admitted beyond the window", fabric.room_violations - 3));
+    verdict("R2: 12 resends of a full window with the delayed ack landing 0 to 66 cycles into the resend, injection waiting: every packet delivered once with its own data");
+    if (pod.room_violations > 3) begin
+      fail($sformatf("room_from_resend: %0d more heads admitted beyond the window", pod.room_violations - 3));
     end
-    if (fabric.room_violations == 0) begin
-      verdict("room: injection never exceeded 32 unacked flits while a resend ran (checked at every head)");
+    if (pod.room_violations == 0) begin
+      verdict($sformatf("room_from_resend: packets offered during each resend waited for acks, never more than %0d unacked flits", WINDOW));
     end else begin
-      verdict($sformatf("room: %0d heads admitted beyond the 32-flit window", fabric.room_violations));
+      verdict($sformatf("room_from_resend: %0d heads admitted beyond the %0d-flit window during a resend", pod.room_violations, WINDOW));
     end
+
+    // PACKET ADMITTED DURING A RESEND
+    begin
+      int first, expected, admitted;
+      string order;
+      pod.hold_acks[d] = 1;
+      pod.ready_mode = 1;
+      for (int i = 0; i < 5; i++) begin
+        fabric.queue_packet(d, 9);
+      end
+      wait_core(150);
+      first = (int'(pod.dut_front[d]) + 4096 - 5) % 4096;
+      pod.log_heads.delete();
+      pod.log_dst = d;
+      pod.log_on = 1;
+      pod.tm_active = 1;
+      pod.tm_dst = d;
+      pod.tm_head_cycle = -1;
+      pod.tm_resend_cycle = -1;
+      pod.tm_seq_known = 0;
+      for (int i = 0; i < 4 * timeout_ticks + 2000 && pod.log_heads.size() == 0; i++) begin
+        wait_core(1);
+      end
+      pod.tm_active = 0;
+      admitted = fabric.injected;
+      fabric.queue_packet(d, 2);
+      pod.ready_mode = 3;
+      wait_core(40);
+      pod.ready_mode = 1;
+      while (fabric.injected == admitted) begin
+        wait_core(1);
+      end
+      admitted = pod.log_heads.size();
+      wait_core(300);
+      pod.log_on = 0;
+      pod.ready_mode = 0;
+      pod.release_acks(d);
+      drain("resend_to_tail", 20000);
+      order = "";
+      foreach (pod.log_heads[i]) begin
+        order = {order, $sformatf(" %0d", pod.log_heads[i] % 4096)};
+        if (pod.log_heads[i] >= 4096) begin
+          order = {order, "r"};
+        end
+      end
+      expected = (first + 5) % 4096;
+      if (pod.log_heads.size() < 6 || admitted >= 5) begin
+        fail($sformatf("resend_to_tail: packet not admitted during the resend (%0d resent heads before it), heads:%s", admitted, order));
+      end else begin
+        for (int i = 0; i < 5; i++) begin
+          if (pod.log_heads[i] != 4096 + (first + i) % 4096) begin
+            fail($sformatf("resend_to_tail: resend of %0d to %0d not in order, heads:%s", first % 4096, (first + 4) % 4096, order));
+            break;
+          end
+        end
+        if (pod.log_heads[5] != expected) begin
+          fail($sformatf("resend_to_tail: packet admitted during the resend (seq %0d) not sent as new right after it, heads:%s",
+                         expected, order));
+        end
+        for (int i = 6; i < pod.log_heads.size() && pod.log_heads[i] != 4096 + first; i++) begin
+          if (pod.log_heads[i] % 4096 == expected) begin
+            fail($sformatf("resend_to_tail: seq %0d sent again before its timeout, heads:%s", expected, order));
+          end
+        end
+      end
+      verdict($sformatf("resend_to_tail: packet admitted after %0d of 5 resent heads went out as new after the resend, heads:%s",
+                        admitted, order));
+    end
+    pod.room_check = 0;
 
     // DEDUP OFFSETS FROM ONE SOURCE
     c = pick_dest(6);
@@ -1034,6 +1206,14 @@ module lnk_port_tb;
     pod.fs_credit[c] = 1;
     wait_core(2000);
     drain("R12 sync", 20000);
+    begin
+      int delivered_before;
+      delivered_before = in_delivered;
+      pod.fs_credit[c] = 60;
+      wait_core(1000);
+      drain("back to back", 20000);
+      verdict($sformatf("dedup: %0d two-flit packets from chip %0d back to back at line rate, each committed once", in_delivered - delivered_before, c));
+    end
     pod.hold_sends[c] = 1;
     for (int i = 0; i < 256; i++) begin
       pod.create_packet(c);
@@ -1225,7 +1405,7 @@ module lnk_port_tb;
     verdict("enable: 4000 cycles of traffic offered before enable: nothing taken, sent, delivered or counted");
 
     // CHIP ID BEFORE ENABLE
-    chip_id = (chip_id + 17) % CHIPS;
+    chip_id = (chip_id + 17) % ID_SPACE;
     program_port();
     apb.expect_read(R_CHIP_ID, 32'(chip_id), 32'h3F, "CHIP_ID");
     enable_port();
@@ -1296,7 +1476,8 @@ module lnk_port_tb;
     pod.drop_next_offer[pick_dest(5)] = 1;
     pod.far_chip_reset(pick_dest(5));
     wait_core(4000);
-    pod.send_ghost_to(c, (chip_id + 1) % CHIPS);
+    pod.send_ghost_to(c, (chip_id + 1) % ID_SPACE);
+    pod.send_bad_lengths(c);
     pod.send_control(c, 3'd5);
     drain("sessions", 40000);
     read_counters(values);
@@ -1308,6 +1489,55 @@ module lnk_port_tb;
       fail("session: old packets resent after a repeated offer were not counted as duplicates");
     end
     verdict("session: offers of older sessions dropped, a repeated offer did not re-base, a restarted far chip re-based, a head before its offer drew SYNC_REQ");
+
+    // OFFER RESENT AFTER THE FIRST PACKET WAS DELIVERED
+    begin
+      int c3, first, dups, timeouts_before;
+      c3 = pick_dest(9);
+      read_counters(values);
+      dups = int'(values[10]);
+      timeouts_before = pod.far_timeouts;
+      pod.far_chip_reset(c3);
+      pod.out_block[c3] = 1;
+      first = in_count[c3];
+      pod.fs_credit[c3] = 1;
+      for (int i = 0; i < 3000 && !(in_count[c3] > first && (in_state[c3][first] & 1) != 0); i++) begin
+        wait_core(1);
+      end
+      wait_core(pod.far_timeout + 600);
+      pod.out_block[c3] = 0;
+      drain("rebase_every_offer", 20000);
+      read_counters(values);
+      if (in_count[c3] <= first || (in_state[c3][first] & 1) == 0) begin
+        fail($sformatf("rebase_every_offer: first packet from chip %0d not delivered", c3));
+      end
+      if (int'(values[10]) <= dups || pod.far_timeouts == timeouts_before) begin
+        fail($sformatf("rebase_every_offer: no resend of packet 0 from chip %0d seen as a duplicate (%0d duplicates, %0d far timeouts)",
+                       c3, int'(values[10]) - dups, pod.far_timeouts - timeouts_before));
+      end
+      verdict($sformatf("rebase_every_offer: SYNC_ACCEPT to chip %0d lost past its timeout, the resent offer kept the base, the resent packet 0 counted as a duplicate and delivered once",
+                        c3));
+    end
+
+    // FAR CHIPS RESYNC IN THEIR OWN SESSION
+    begin
+      int skips [3];
+      skips = '{1, 9, 300};
+      traffic(6, 1, 1, -1);
+      wait_core(1500);
+      for (int i = 0; i < 3; i++) begin
+        pod.far_resync(pick_dest(i), skips[i]);
+        wait_core(700);
+      end
+      drain("far resync", 30000);
+      for (int i = 0; i < 3; i++) begin
+        if (!pod.fs_synced[pick_dest(i)]) begin
+          fail($sformatf("far resync: chip %0d not synced again after an offer %0d ahead of the port's base", pick_dest(i), skips[i]));
+        end
+      end
+      verdict("far resync: offers of the stored session 1, 9 and 300 ahead of the base re-based the port with packets right behind them, later packets delivered once");
+    end
+    read_counters(values);
     show_counters(values);
     check_tx_counters(values, "session");
   endtask
@@ -1346,6 +1576,28 @@ module lnk_port_tb;
       wait_running($sformatf("lane %0d reset", lane));
       wait_core(3000);
       verdict($sformatf("lane %0d reset alone: lock regained, traffic resumed", lane));
+    end
+
+    // MISSING MARKERS ON ONE LANE
+    begin
+      int lane;
+      logic [31:0] status;
+      bit lost;
+      lane = rnd_range(0, 3);
+      pod.lane_no_marker[lane] = 1;
+      lost = 0;
+      for (int i = 0; i < 40 && !lost; i++) begin
+        #(real'(am_interval) * rx_period);
+        apb.read(R_STATUS, status);
+        lost = !status[lane];
+      end
+      pod.lane_no_marker[lane] = 0;
+      if (!lost) begin
+        fail($sformatf("lane lock: lane %0d still locked without markers", lane));
+      end
+      wait_running("lane words lost");
+      wait_core(3000);
+      verdict($sformatf("lane lock: lane %0d lost lock when its markers went missing, relocked, traffic resumed", lane));
     end
 
     // APB
@@ -1574,6 +1826,83 @@ module lnk_port_tb;
                    max_skew_ns, rx_period));
   endtask
 
+  // TEST PROCESSES
+  // Each test runs in a process of its own, so that no compiled process holds every test.
+  bit test_start = 1'b0;
+  bit test_done = 1'b0;
+
+  initial begin
+    wait (test_start);
+    if (test == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "timeout") begin
+      test_timeout();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "paths") begin
+      test_paths();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "window") begin
+      test_window();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "stall") begin
+      test_stall();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "session") begin
+      test_session();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "reset_each") begin
+      test_reset_each();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "reset_min") begin
+      test_reset_min();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "faults") begin
+      test_faults();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -1593,21 +1922,16 @@ module lnk_port_tb;
     if (crc32_check_value() != 32'hCBF4_3926) begin
       fail("bench CRC-32 does not match the standard check value");
     end
-    chip_id = rnd_range(0, CHIPS - 1);
+    chip_id = rnd_range(0, ID_SPACE - 1);
     session = rnd_range(0, 7);
     path_init = {rnd(), rnd()};
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload":   test_workload();
-      "timeout":    test_timeout();
-      "paths":      test_paths();
-      "window":     test_window();
-      "stall":      test_stall();
-      "session":    test_session();
-      "reset_each": test_reset_each();
-      "reset_min":  test_reset_min();
-      "faults":     test_faults();
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults": begin
+        test_start = 1;
+        wait (test_done);
+      end
       default: begin
         fail($sformatf("unknown test %s", test));
         clocks_go = 1;

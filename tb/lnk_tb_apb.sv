@@ -82,9 +82,8 @@ module lnk_tb_apb (
   // REQUEST QUEUE
   // Callers queue their accesses for one process that drives the bus, which keeps a single copy of the
   // bus sequence in the compiled bench.
-  bit          req_write [$];
-  logic [11:0] req_addr [$];
-  logic [31:0] req_data [$];
+  // A request is {check, write, address, data}. With check set, the bus process itself reports an error or abort.
+  logic [45:0] requests [$];
   logic [31:0] resp_data = '0;
   bit          resp_error = 1'b0;
   bit          resp_aborted = 1'b0;
@@ -94,16 +93,20 @@ module lnk_tb_apb (
   event        response;
 
   initial begin
+    logic [45:0] next;
     logic [31:0] rdata;
     bit error, aborted;
     forever begin
-      while (req_addr.size() == 0) begin
+      while (requests.size() == 0) begin
         @(request);
       end
-      bus_access(req_write[0], req_addr[0], req_data[0], rdata, error, aborted);
-      void'(req_write.pop_front());
-      void'(req_addr.pop_front());
-      void'(req_data.pop_front());
+      next = requests[0];
+      bus_access(next[44], next[43:32], next[31:0], rdata, error, aborted);
+      void'(requests.pop_front());
+      if (next[45] && (error || aborted)) begin
+        fail($sformatf("APB %s 0x%03h failed (data 0x%08h, pslverr %0d, aborted %0d)", next[44] ? "write to" : "read of",
+                       next[43:32], next[44] ? next[31:0] : rdata, error, aborted));
+      end
       resp_data = rdata;
       resp_error = error;
       resp_aborted = aborted;
@@ -112,38 +115,32 @@ module lnk_tb_apb (
     end
   end
 
-  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit error, output bit aborted);
+  task automatic queue_access(input logic [45:0] item);
     int ticket;
-    req_write.push_back(write);
-    req_addr.push_back(addr);
-    req_data.push_back(wdata);
+    requests.push_back(item);
     issued++;
     ticket = issued;
     -> request;
     while (completed < ticket) begin
       @(response);
     end
+  endtask
+
+  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output bit error, output bit aborted);
+    queue_access({1'b0, write, addr, wdata});
     rdata = resp_data;
     error = resp_error;
     aborted = resp_aborted;
   endtask
 
   task automatic write(input logic [11:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    bit error, aborted;
-    access(1'b1, addr, data, rdata, error, aborted);
-    if (error || aborted) begin
-      fail($sformatf("APB write of 0x%08h to 0x%03h failed (pslverr %0d, aborted %0d)", data, addr, error, aborted));
-    end
+    queue_access({1'b1, 1'b1, addr, data});
   endtask
 
   task automatic read(input logic [11:0] addr, output logic [31:0] data);
-    bit error, aborted;
-    access(1'b0, addr, 32'd0, data, error, aborted);
-    if (error || aborted) begin
-      fail($sformatf("APB read of 0x%03h failed (pslverr %0d, aborted %0d)", addr, error, aborted));
-    end
+    queue_access({1'b1, 1'b0, addr, 32'd0});
+    data = resp_data;
   endtask
 
   task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);

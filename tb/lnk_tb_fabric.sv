@@ -25,8 +25,6 @@ module lnk_tb_fabric (
   int  ready_mode = 0;                    // 0 always, 1 stalls, 2 held low, 3 random
   int  ready_permille = 800;
   int  stall_min = 1, stall_max = 50, run_min = 20, run_max = 200;
-  bit  room_check = 1'b0;
-  int  room_violations = 0;
 
   // DIRECTED PACKETS
   int  req_dst [$];
@@ -38,6 +36,7 @@ module lnk_tb_fabric (
   int  cur_dst = 0, cur_len = 0, cur_k = 0, cur_pos = 0, cur_cut = 0;
   bit  held = 1'b0;
   int  injected = 0, injected_flits = 0;
+  int  untracked = 0;                     // packets taken for chips at or above DESTS
   int  inj_flits_to [CHIPS];
   int  delivered = 0, delivered_flits = 0;
   int  stall_left = 0, run_left = 0;
@@ -108,7 +107,7 @@ module lnk_tb_fabric (
     end else begin
       return;
     end
-    cur_k = out_count[cur_dst];
+    cur_k = cur_dst < CHIPS ? out_count[cur_dst] : 0;
     if (cur_k >= MAX_PKTS) begin
       fail("bench packet table full");
       return;
@@ -119,25 +118,29 @@ module lnk_tb_fabric (
   endfunction
 
   // FAR CHIP TO FABRIC CHECK
-  function automatic void deliver(int chip, logic [255:0] flits [9], int len);
+  function automatic void deliver(int chip, int len);
     int c, k, plen;
     logic [255:0] expected;
-    c = int'(flits[0][215:210]);
-    k = int'(flits[0][183:168]);
-    plen = int'(flits[0][167:164]);
-    if (c != chip || flits[0][163:160] != 4'h5 || int'(flits[0][189:184]) != c || k >= in_count[c] || plen != len) begin
+    c = int'(mon_flits[0][215:210]);
+    k = int'(mon_flits[0][183:168]);
+    plen = int'(mon_flits[0][167:164]);
+    if (c >= CHIPS) begin
+      fail($sformatf("fab_out delivered a packet from chip %0d, at or above DESTS", c));
+      return;
+    end
+    if (c != chip || mon_flits[0][163:160] != 4'h5 || int'(mon_flits[0][189:184]) != c || k >= in_count[c] || plen != len) begin
       fail($sformatf("fab_out delivered a packet that no far chip sent (chip %0d, src %0d, index %0d, len %0d)",
                      chip, c, k, len));
       return;
     end
-    expected = head_flit(dut_id, c, in_seq[c][k], int'(in_len[c][k]), flits[0][193], in_session[c][k],
+    expected = head_flit(dut_id, c, in_seq[c][k], int'(in_len[c][k]), mon_flits[0][193], in_session[c][k],
                        head_payload(1, c, k, int'(in_len[c][k])));
-    if (flits[0] != expected) begin
+    if (mon_flits[0] != expected) begin
       fail($sformatf("fab_out head of packet %0d from chip %0d differs from the sent one", k, c));
       return;
     end
     for (int i = 1; i < len; i++) begin
-      if (flits[i] != body_flit(body_payload(1, c, k, i))) begin
+      if (mon_flits[i] != body_flit(body_payload(1, c, k, i))) begin
         fail($sformatf("fab_out flit %0d of packet %0d from chip %0d differs from the sent one", i, k, c));
         return;
       end
@@ -175,18 +178,14 @@ module lnk_tb_fabric (
     if (handshake) begin
       handshakes_in++;
       injected_flits++;
-      if (cur_pos == 0) begin
+      if (cur_pos == 0 && cur_dst >= CHIPS) begin
+        untracked++;
+        injected++;
+      end else if (cur_pos == 0) begin
         out_len[cur_dst][cur_k] = byte'(cur_len);
         out_state[cur_dst][cur_k] = (cur_len < 2 || cur_len > 9) ? 8'd2 : 8'd0;
         out_count[cur_dst] = cur_k + 1;
         injected++;
-        if (room_check && cur_len >= 2 && cur_len <= 9 && inj_flits_to[cur_dst] - far_acked_flits[cur_dst] + cur_len > WINDOW) begin
-          room_violations++;
-        end
-        if (room_check && room_violations > 0 && room_violations <= 3 && inj_flits_to[cur_dst] - far_acked_flits[cur_dst] + cur_len > WINDOW) begin
-          fail($sformatf("injection took a %0d-flit packet for %0d with %0d flits unacked (window %0d)",
-                         cur_len, cur_dst, inj_flits_to[cur_dst] - far_acked_flits[cur_dst], WINDOW));
-        end
         inj_flits_to[cur_dst] += cur_len;
         if (verbose > 1) begin
           note($sformatf("fab_in packet %0d for %0d, %0d flits, %0d unacked before it", cur_k, cur_dst, cur_len,
@@ -251,7 +250,7 @@ module lnk_tb_fabric (
         mon_pos++;
       end
       if (mon_pos != 0 && mon_pos == mon_len) begin
-        deliver(mon_chip, mon_flits, mon_len);
+        deliver(mon_chip, mon_len);
         mon_pos = 0;
       end
     end

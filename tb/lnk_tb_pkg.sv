@@ -1,9 +1,10 @@
 package lnk_tb_pkg;
 
   // LINK CONSTANTS
-  localparam int          CHIPS    = 64;
+  localparam int          CHIPS    = 32;                // destinations the port tracks (DESTS)
+  localparam int          ID_SPACE = 64;                // chip IDs on the link
   localparam int          MAX_PKTS = 4096;              // packets per chip and direction in one run
-  localparam int          WINDOW   = 32;                // flits per destination at 64 destinations
+  localparam int          WINDOW   = 2048 / CHIPS;      // flits per destination
   localparam logic [63:0] AM_WORD  = 64'h4C4E_4B5F_414D_A55A;
 
   localparam logic [1:0] KIND_IDLE = 2'd0;

@@ -19,7 +19,8 @@ module lnk_tb_pod (
   int  dut_session  = 0;
   int  am_interval  = 64;
   real lane_start_ns [4];
-  int  ready_mode   = 0;                  // 0 always, 1 twenty in 27, 2 random
+  int  ready_mode   = 0;                  // 0 always, 1 twenty in 27, 2 random, 3 held low
+  bit  lane_no_marker [4];                // markers of the lane replaced by data words
   int  ready_permille = 700;
   int  idle_gap_permille = 0;             // idle slots left invalid instead of idle flits
   bit  lanes_data_on = 1'b0;              // far chips may send
@@ -45,6 +46,9 @@ module lnk_tb_pod (
   int  fs_credit [CHIPS];                 // new packets a far chip may still create, -1 unlimited
   bit  hold_sends [CHIPS];
   bit  drop_next_offer [CHIPS];
+  int  stale_offer_delay [CHIPS];         // first DUT offer held this long, later copies of it lost
+  bit  stale_offer_taken [CHIPS];
+  logic [11:0] stale_offer_start [CHIPS];
 
   // STATISTICS
   longint now = 0;
@@ -59,6 +63,7 @@ module lnk_tb_pod (
   int  far_dup_seen = 0, far_session_drops = 0, far_offers_seen = 0, far_rebases = 0;
   int  far_timeouts = 0, far_path_switches = 0, far_busy_seen = 0, far_stale_ctl = 0;
   int  far_sync_req_seen = 0, far_accept_seen = 0;
+  int  far_slides = 0, far_reoffers = 0;
   int  out_lost = 0;
   longint dut_reset_cycle = -1;
   bit  req_seq_reported = 1'b0;
@@ -80,6 +85,18 @@ module lnk_tb_pod (
   longint tm_head_cycle = -1, tm_resend_cycle = -1;
   bit     tm_head_path = 1'b0, tm_resend_path = 1'b0;
 
+  // ROOM AT ADMISSION
+  // Acks count from the moment a far chip sends them, so the bench never sees less room than the port.
+  bit  room_check = 1'b0;
+  int  room_violations = 0;
+  int  new_flits_to [CHIPS];
+
+  // HEAD LOG OF ONE DESTINATION
+  // Each entry is the sequence, plus 4096 for a head the monitor took as resent.
+  bit  log_on = 1'b0;
+  int  log_dst = 0;
+  int  log_heads [$];
+
   // PHY RECEIVE FRAMING
   bit           rx_in_packet = 1'b0;
   bit           rx_resent = 1'b0;
@@ -99,6 +116,7 @@ module lnk_tb_pod (
   int           net_free  [$];
   int           net_items = 0;
   longint       item_sent = 0;
+  longint       net_last_due [CHIPS];     // keeps the network in order toward each chip unless reordering is asked for
 
   // FAR CHIP RECEIVERS
   bit          fr_valid   [CHIPS];
@@ -154,6 +172,11 @@ module lnk_tb_pod (
       fs_credit[c] = 0;
       hold_sends[c] = 0;
       drop_next_offer[c] = 0;
+      stale_offer_delay[c] = 0;
+      new_flits_to[c] = 0;
+      net_last_due[c] = 0;
+      stale_offer_taken[c] = 0;
+      stale_offer_start[c] = '0;
       far_acked_flits[c] = 0;
       dut_front[c] = '0;
       dut_front_valid[c] = 0;
@@ -206,6 +229,7 @@ module lnk_tb_pod (
     end
     for (int i = 0; i < 4; i++) begin
       lane_start_ns[i] = 0.0;
+      lane_no_marker[i] = 0;
     end
   endfunction
 
@@ -233,6 +257,20 @@ module lnk_tb_pod (
         end
       end
     end
+  endfunction
+
+  // A far chip resyncs toward the port in its own session: its window is dropped and it offers a start further on.
+  function automatic void far_resync(int c, int skip);
+    for (int i = 0; i < fs_win[c].size(); i++) begin
+      in_state[c][fs_win[c][i]] = byte'(in_state[c][fs_win[c][i]] | 2);
+    end
+    fs_win[c].delete();
+    fs_send[c].delete();
+    fs_win_flits[c] = 0;
+    fs_next_seq[c] = fs_next_seq[c] + 12'(skip);
+    fs_synced[c] = 0;
+    fs_offer_sent[c] = 0;
+    fs_progress[c] = 1;
   endfunction
 
   // A far chip restarts: new session, new start sequence, its unsent and unacked packets are gone.
@@ -283,15 +321,16 @@ module lnk_tb_pod (
   endfunction
 
   // OUTBOUND NETWORK
-  function automatic void net_push(logic [255:0] flits [9], int count, int delay);
+  // The flits come from rx_flits. Passing no arrays keeps one copy loop in the compiled bench.
+  function automatic void net_push(int count, int delay);
     int slot, pos;
     if (net_free.size() == 0) begin
       fail("far-end network queue overflow");
       return;
     end
     slot = net_free.pop_front();
-    for (int i = 0; i < 9; i++) begin
-      net_flits[slot][i] = flits[i];
+    for (int i = 0; i < count; i++) begin
+      net_flits[slot][i] = rx_flits[i];
     end
     net_count[slot] = count;
     net_due[slot] = now + delay;
@@ -304,15 +343,28 @@ module lnk_tb_pod (
     net_items++;
   endfunction
 
-  function automatic void out_send(logic [255:0] flits [9], int count);
+  function automatic void out_send(int count);
     bit path;
     int dst;
-    int delay;
+    int delay, copies;
     bit is_data;
-    is_data = kind_of(flits[0]) == int'(KIND_HEAD);
-    path = flits[0][193];
-    dst = int'(flits[0][221:216]);
+    is_data = kind_of(rx_flits[0]) == int'(KIND_HEAD);
+    path = rx_flits[0][193];
+    dst = int'(rx_flits[0][221:216]);
     delay = out_latency + rnd_range(0, 3);
+    copies = 1;
+    if (!is_data && rx_flits[0][192:190] == CT_OFFER && stale_offer_delay[dst] > 0) begin
+      if (rx_flits[0][209:198] == stale_offer_start[dst] && stale_offer_taken[dst]) begin
+        out_lost++;
+        return;
+      end
+      if (!stale_offer_taken[dst]) begin
+        stale_offer_taken[dst] = 1;
+        stale_offer_start[dst] = rx_flits[0][209:198];
+        net_push(count, stale_offer_delay[dst]);
+        return;
+      end
+    end
     if (out_fail[path] || out_block[dst] || chance(out_loss)) begin
       out_lost++;
       return;
@@ -333,10 +385,17 @@ module lnk_tb_pod (
     end
     if (chance(out_reorder)) begin
       delay += rnd_range(20, 200);
+    end else begin
+      if (now + delay < net_last_due[dst]) begin
+        delay = int'(net_last_due[dst] - now);
+      end
+      net_last_due[dst] = now + delay;
     end
-    net_push(flits, count, delay);
     if (chance(out_dup)) begin
-      net_push(flits, count, delay + rnd_range(1, 100));
+      copies = 2;
+    end
+    for (int i = 0; i < copies; i++) begin
+      net_push(count, delay + (i == 0 ? 0 : rnd_range(1, 100)));
     end
   endfunction
 
@@ -397,29 +456,29 @@ module lnk_tb_pod (
   endfunction
 
   // FAR CHIP RECEIVES A PACKET FROM THE DUT
-  function automatic void fr_packet(logic [255:0] flits [9], int count);
+  function automatic void fr_packet(int item);
     int c, k, len, plen;
     logic [11:0] seq, offset;
     logic [2:0] session;
     bit path;
-    c = int'(flits[0][221:216]);
-    seq = flits[0][209:198];
-    len = int'(flits[0][197:194]);
-    path = flits[0][193];
-    session = flits[0][192:190];
-    k = int'(flits[0][183:168]);
-    plen = int'(flits[0][167:164]);
-    if (flits[0][163:160] != 4'hA || int'(flits[0][189:184]) != c || plen != len || k >= out_count[c]) begin
+    c = int'(net_flits[item][0][221:216]);
+    seq = net_flits[item][0][209:198];
+    len = int'(net_flits[item][0][197:194]);
+    path = net_flits[item][0][193];
+    session = net_flits[item][0][192:190];
+    k = int'(net_flits[item][0][183:168]);
+    plen = int'(net_flits[item][0][167:164]);
+    if (net_flits[item][0][163:160] != 4'hA || int'(net_flits[item][0][189:184]) != c || plen != len || k >= out_count[c]) begin
       fail($sformatf("far chip %0d got a packet that was never injected for it (seq %0d, len %0d, payload chip %0d index %0d)",
-                     c, seq, len, flits[0][189:184], k));
+                     c, seq, len, net_flits[item][0][189:184], k));
       return;
     end
-    if (flits[0][189:0] != head_payload(0, c, k, len)) begin
+    if (net_flits[item][0][189:0] != head_payload(0, c, k, len)) begin
       fail($sformatf("far chip %0d: head payload of packet %0d differs from the injected one", c, k));
       return;
     end
     for (int i = 1; i < len; i++) begin
-      if (flits[i][221:0] != body_payload(0, c, k, i)) begin
+      if (net_flits[item][i][221:0] != body_payload(0, c, k, i)) begin
         fail($sformatf("far chip %0d: flit %0d of packet %0d (seq %0d) differs from the injected one", c, i, k, seq));
         return;
       end
@@ -503,6 +562,13 @@ module lnk_tb_pod (
           far_rebases++;
           far_send_ctl(c, CT_ACCEPT, seq, path, session);
         end else if (diff == 3'd0) begin
+          if (seq_diff(seq, fr_base[c]) >= 1 && seq_diff(seq, fr_base[c]) < 2048) begin
+            far_slides++;
+            fr_base[c] = seq;
+            fr_bitmap[c] = '0;
+            fr_unacked[c] = 0;
+            fr_ack_due[c] = -1;
+          end
           far_send_ctl(c, CT_ACCEPT, seq, path, session);
         end
       end
@@ -538,7 +604,12 @@ module lnk_tb_pod (
           far_stale_ctl++;
           return;
         end
-        if (!fs_synced[c] && fs_offer_sent[c] && seq == fs_offer_start[c]) begin
+        if (seq_diff(seq, fs_head(c)) >= 2048) begin
+          // The DUT re-based on a stale offer, so offer the head again.
+          far_reoffers++;
+          fs_synced[c] = 0;
+          fs_offer_sent[c] = 0;
+        end else if (!fs_synced[c] && fs_offer_sent[c] && seq == fs_offer_start[c]) begin
           fs_synced[c] = 1;
           fs_progress[c] = 1;
           fs_armed[c] = fs_win[c].size() != 0;
@@ -547,6 +618,10 @@ module lnk_tb_pod (
       end
       default: fail($sformatf("DUT sent a reserved control type %0d to chip %0d", ctype, c));
     endcase
+  endfunction
+
+  function automatic logic [11:0] fs_head(int c);
+    return fs_win[c].size() != 0 ? in_seq[c][fs_win[c][0]] : fs_next_seq[c];
   endfunction
 
   // FAR CHIP SENDER TAKES AN ACK
@@ -642,6 +717,24 @@ module lnk_tb_pod (
     inject_flits.push_back(body_flit(body_payload(1, c, 16'hFFFF, 1)));
   endfunction
 
+  // A head and a control flit from a chip at or above DESTS. The port must drop both without a reply.
+  function automatic void send_untracked(int src, logic [2:0] ctype);
+    inject_flits.push_back(head_flit(dut_id, src, 12'(rnd()), 2, 1'(rnd()), 3'(rnd()), head_payload(1, src, 16'hFFFF, 2)));
+    inject_flits.push_back(body_flit(body_payload(1, src, 16'hFFFF, 1)));
+    inject_flits.push_back(ctl_flit(dut_id, src, ctype, 12'(rnd()), 1'(rnd()), 3'(rnd())));
+  endfunction
+
+  // Heads of illegal lengths, each followed by one body flit, from a known chip.
+  function automatic void send_bad_lengths(int c);
+    int lengths [3];
+    lengths = '{0, 1, 12};
+    for (int i = 0; i < 3; i++) begin
+      inject_flits.push_back(head_flit(dut_id, c, fs_next_seq[c], lengths[i], fs_path[c], fs_session[c],
+                                       head_payload(1, c, 16'hFFFF, lengths[i])));
+      inject_flits.push_back(body_flit(body_payload(1, c, 16'hFFFF, 1)));
+    end
+  endfunction
+
   function automatic void resend_old(int c, int n);
     for (int k = 0; k < n; k++) begin
       for (int i = 0; i < int'(in_len[c][k]); i++) begin
@@ -733,7 +826,7 @@ module lnk_tb_pod (
           fs_armed[c] = 1;
           fs_deadline[c] = now + far_timeout;
         end
-        rr = (c + 1) % CHIPS;
+        rr = c;
         if (in_fail[fs_path[c]] || in_block[c] || chance(in_loss) || drop_next_offer[c]) begin
           drop_next_offer[c] = 0;
           continue;
@@ -847,6 +940,9 @@ module lnk_tb_pod (
         index++;
         lane_valid[lane] <= valid;
         lane_data[lane] <= word[64*lane +: 64];
+        if (lane_no_marker[lane] && word[64*lane +: 64] == AM_WORD) begin
+          lane_data[lane] <= ~AM_WORD;
+        end
         if (lane == 0) begin
           lane_slots++;
           if (meas_on) begin
@@ -883,7 +979,7 @@ module lnk_tb_pod (
       phy_data_flits++;
       if (rx_count == rx_len) begin
         rx_in_packet = 0;
-        out_send(rx_flits, rx_count);
+        out_send(rx_count);
       end
       return;
     end
@@ -893,6 +989,11 @@ module lnk_tb_pod (
     end
     if (int'(flit[215:210]) != dut_id) begin
       fail($sformatf("DUT flit carries src %0d, CHIP_ID is %0d", flit[215:210], dut_id));
+    end
+    if (int'(flit[221:216]) >= CHIPS) begin
+      fail($sformatf("DUT sent a %s flit to chip %0d, at or above DESTS", kind == int'(KIND_HEAD) ? "head" : "control",
+                     flit[221:216]));
+      return;
     end
     if (kind == int'(KIND_CTL)) begin
       logic [2:0] ctype;
@@ -926,7 +1027,7 @@ module lnk_tb_pod (
         dut_offered[d] = 1;
       end
       rx_flits[0] = flit;
-      out_send(rx_flits, 1);
+      out_send(1);
       return;
     end
 
@@ -960,7 +1061,18 @@ module lnk_tb_pod (
         dut_front[d] = seq;
         dut_front_valid[d] = 1;
       end
+      if (log_on && d == log_dst) begin
+        log_heads.push_back(int'(seq) + (seq == dut_front[d] ? 0 : 4096));
+      end
       if (seq == dut_front[d]) begin
+        if (room_check && new_flits_to[d] - far_acked_flits[d] + len > WINDOW) begin
+          room_violations++;
+          if (room_violations <= 3) begin
+            fail($sformatf("room: packet seq %0d (%0d flits) for %0d admitted with %0d flits unacked (window %0d)",
+                           seq, len, d, new_flits_to[d] - far_acked_flits[d], WINDOW));
+          end
+        end
+        new_flits_to[d] += len;
         dut_front[d] = dut_front[d] + 12'd1;
         phy_new_heads++;
       end else if (seq_diff(dut_front[d], seq) < 2048) begin
@@ -1028,19 +1140,15 @@ module lnk_tb_pod (
     // NETWORK DELIVERY
     while (net_order.size() != 0 && net_due[net_order[0]] <= now) begin
       int i;
-      logic [255:0] flits [9];
       i = net_order.pop_front();
-      for (int f = 0; f < 9; f++) begin
-        flits[f] = net_flits[i][f];
-      end
-      net_free.push_back(i);
       net_items--;
       item_sent = net_sent[i];
-      if (kind_of(flits[0]) == int'(KIND_CTL)) begin
-        fr_control(flits[0]);
+      if (kind_of(net_flits[i][0]) == int'(KIND_CTL)) begin
+        fr_control(net_flits[i][0]);
       end else begin
-        fr_packet(flits, net_count[i]);
+        fr_packet(i);
       end
+      net_free.push_back(i);
     end
     while (ctl_wait.size() != 0 && ctl_wait_due[0] <= now) begin
       ctl_ready.push_back(ctl_wait.pop_front());
@@ -1061,7 +1169,8 @@ module lnk_tb_pod (
     case (ready_mode)
       0: phy_tx_ready <= 1'b1;
       1: phy_tx_ready <= ready_pattern(ready_phase);
-      default: phy_tx_ready <= chance(ready_permille);
+      2: phy_tx_ready <= chance(ready_permille);
+      default: phy_tx_ready <= 1'b0;
     endcase
   end
 
