@@ -316,8 +316,11 @@ Sending on the PHY
 ------------------
 
 * Packets are never interleaved. Control flits go out only between packets.
-* ``phy_tx_valid`` may be low inside a packet when injection has a gap. A
-  resent packet has no gap.
+* There is no gap inside any packet. Once the head of a packet, new or
+  resent, has been offered, ``phy_tx_valid`` stays high until the last flit
+  of that packet is taken, however ``phy_tx_ready`` and the fabric behave.
+  The only exceptions are a core reset and clearing enable (Enable and
+  sessions).
 * The port never offers idle flits.
 * While the port is disabled, ``phy_tx_valid`` stays low.
 
@@ -333,12 +336,16 @@ Injection
   being disabled.
 * A head whose length is outside 2 to 9 is dropped and counted in
   TX_DROPPED_PACKETS, and the port goes out of frame.
-* The head of a packet is accepted only when the destination's window has room
-  for the whole packet, and the packet is admitted when the PHY port takes
-  its head. Until then ``fab_in_ready`` stays low and every
-  destination waits behind it. This head-of-line blocking is intended. A gap
-  between the flits of a packet holds the PHY port for that time, so the
-  fabric should present a packet's flits back to back.
+* The port takes up to 12 flits into its injection queue before admission,
+  whatever the room, and ``fab_in_ready`` is high while the queue has space.
+* The oldest queued packet is admitted when the PHY port takes its head. The
+  head is sent only when all of the packet's flits are queued and the
+  destination's window has room for the whole packet (the room rule of the
+  specification). Until then every packet behind it waits, and
+  ``fab_in_ready`` falls once the queue is full. This head-of-line blocking
+  is intended.
+* A gap between the flits of a packet on ``fab_in`` delays that packet and
+  the ones behind it, and opens no gap on the PHY port.
 * A packet for a failed destination, or for a chip at or above DESTS, is
   accepted at full rate, dropped and counted in TX_DROPPED_PACKETS.
 * The port overwrites the header fields, the kind and the CRC. The payload is
@@ -393,7 +400,9 @@ Enable and sessions
 ===================
 
 CTRL.enable is cleared by a core reset, and the port runs only while it is set
-and the dedup clear walk has finished (STATUS[8] set and STATUS[9] clear).
+and the dedup clear walk has finished. STATUS[8] shows CTRL.enable as written
+and STATUS[9] the walk, so the port runs while STATUS[8] is set and STATUS[9]
+is clear.
 While the port does not run, ``fab_in_ready`` and ``phy_tx_valid`` are low,
 received flits are ignored (not delivered, acked or counted) and the receive
 buffer still drains.
@@ -489,7 +498,7 @@ read 0 and ignore writes.
      - STATUS
      - RO
      - 0x00000200
-     - [3:0] lane locked, [8] enable, [9] clear walk busy
+     - [3:0] lane locked, [8] CTRL.enable, [9] clear walk busy
    * - 0x040
      - FAILED_LO
      - RO
@@ -613,6 +622,11 @@ request always sees the first.
   matches the offer sequence held before the pick, and the offer of the pick
   is still sent. The far end accepts it again without a change.
 * A SYNC_REQ while the destination is unsynced (an offer pending) is ignored.
+* A SYNC_ACCEPT whose sequence differs from the latest offer's start makes
+  the destination unsynced with an offer due, whether it was synced or not.
+  Only the first one in an unsynced spell does so, and a failed synced
+  destination ignores it. Together with a timeout pick in one cycle it is
+  compared with the offer sequence held before the pick.
 
 Release and injection against a resend
 --------------------------------------
@@ -622,8 +636,8 @@ further behind the tail, so injection never reuses a slot that a resend may
 still read. The resend reads the slots from the head to the tail of the pick.
 Each packet read back is checked against the current head sequence, and a
 packet that release has freed is not sent. A packet already being resent is
-sent to its end without a gap. New packets admitted during the resend go out
-as new packets.
+sent to its end. New packets admitted during the resend go out as new
+packets.
 
 Window banks
 ------------
@@ -662,14 +676,22 @@ A SYNC_OFFER against the stored state of its source:
      - outcome
    * - source not valid, or session newer (difference 1 to 3)
      - re-base to the offer's session and start, bitmap cleared, SYNC_ACCEPT
-   * - stored session, start 1 to 2047 ahead of the base
-     - re-base to the start, bitmap cleared, SYNC_ACCEPT
+   * - stored session, start 1 to 255 ahead of the base
+     - slide: the base becomes the start, the bitmap shifts by the distance
+       and keeps its bits above the start, then the base advances over the
+       leading set bits, SYNC_ACCEPT
+   * - stored session, start 256 to 2047 ahead of the base
+     - base from the start, bitmap cleared, SYNC_ACCEPT
    * - stored session, start at or behind the base
      - no change, SYNC_ACCEPT
    * - session older (difference 4 to 7)
      - dropped, counted in RX_SESSION_DROPS, no reply
 
-The SYNC_ACCEPT carries the offer's start sequence and session.
+The SYNC_ACCEPT carries the offer's start sequence and session. A packet
+delivered before a slide and above the new base is a duplicate after it. In the
+rare case that a bitmap read is lost to waiting writes, an offer is dropped
+without a reply and a head drops its packet (lnk_port specification, Receive
+pipeline).
 
 Receive buffer bank
 -------------------

@@ -23,8 +23,9 @@ Data flow
 
 Transmit runs east to west along the south half of the block:
 
-* Injection (``fab_in_*``, east edge) admits a packet when the window of its
-  destination has room for all of its flits.
+* Injection (``fab_in_*``, east edge) takes flits into a 12-flit queue and
+  admits a packet when all of its flits are queued and the window of its
+  destination has room for them.
 * The destination table gives the packet its sequence number and slot when
   its head is sent.
 * The egress fills the link header, computes the CRC and drives the PHY
@@ -176,11 +177,11 @@ The port overwrites the header fields, the kind and the CRC of every injected
 flit and delivers received flits unchanged, header and CRC included. The
 fabric's payload is 190 bits in a head flit and 222 bits in a body flit.
 
-Packets are contiguous on the link. Control flits are sent only between
-packets. The port sends no idle flits and leaves ``phy_tx_valid`` low
-instead. A gap in the middle of a packet (``phy_tx_valid`` low) is allowed and
-is invisible to the far end's framing, because the far-end PHY does not mark
-such slots valid.
+Packets are contiguous on the link and never interleaved, and control flits
+are sent only between packets. The port sends no idle flits and leaves
+``phy_tx_valid`` low between packets instead. The rule that follows for
+``phy_tx_valid`` is given once, in the lnk_port interface (Sending on the
+PHY).
 
 Alignment markers
 -----------------
@@ -215,8 +216,13 @@ Sending and acks
   ``2 * WINDOW``. ``older`` is whichever of the head and the resend pointer is
   further behind the tail. While no resend is active the resend pointer equals
   the head.
-* A packet that cannot be admitted holds ``fab_in_ready`` low. This
-  head-of-line blocking of every destination is intended.
+* Injection takes up to 12 flits into its queue before admission, whatever
+  the room. ``fab_in_ready`` is high while the queue has space. The oldest
+  packet in the queue is the only candidate. Its head is sent once all of its
+  flits are queued and the room rule above holds at that moment, so a packet
+  that cannot be admitted holds every packet behind it, and ``fab_in_ready``
+  falls when the queue fills. This head-of-line blocking of every destination
+  is intended.
 * The receiver acks cumulatively, per source, on the path of the latest packet
   from that source. An ACK goes out after ACK_CFG.count packets have been
   committed from that source or ACK_CFG.age ticks after the first commit not
@@ -336,6 +342,17 @@ Sender side:
   unsynced, and an offer pick follows. A SYNC_REQ for a destination that is
   already unsynced (an offer is pending) is ignored, to avoid a burst of
   offers.
+* A SYNC_ACCEPT with the sender's session whose sequence differs from the
+  start of the latest offer (offer_seq) makes the destination unsynced and an
+  offer due, whether it was synced or not. The offer pick sends a new offer
+  with the start equal to the head sequence, and the receiver slides up to it
+  (below). This recovers a receiver that was reset and then re-based by a
+  delayed offer, as long as its SYNC_ACCEPT arrives.
+* Only the first such accept in an unsynced spell makes an offer due. Later
+  ones are ignored until a matching SYNC_ACCEPT or a resync, so accepts of
+  superseded offers cannot chain into one offer, and one resend, after
+  another. A destination that is failed and synced ignores them and waits for
+  a resync.
 
 Receiver side, per source: a valid flag, the stored session, the base (next
 expected sequence) and a 256-bit bitmap.
@@ -344,11 +361,16 @@ expected sequence) and a 256-bit bitmap.
   (``(offer - stored) mod 8`` in 1 to 3), the receiver re-bases (session and
   base from the offer, bitmap cleared, valid set) and sends SYNC_ACCEPT.
 * An offer with the stored session whose start is 1 to 2047 ahead of the base
-  re-bases too (base from the offer, bitmap cleared). A resync needs this,
-  because the sender discarded sequences that the receiver never got. An
-  offer with the stored session at or behind the base leaves the state
-  unchanged, so a resent offer does not re-base. Both are answered with
-  SYNC_ACCEPT.
+  slides the bitmap. The base becomes the start and the bitmap shifts by the
+  distance (``start - base``), so the bits above the start are kept. At a
+  distance of 256 or more the bitmap is cleared. The base then advances over
+  the leading run of set bits, as after a commit. A resync needs the move,
+  because the sender discarded sequences that the receiver never got. The
+  kept bits matter after a re-base on a delayed offer, because packets above
+  the sender's head may already be delivered, and the go-back-N resend must
+  find them as duplicates. An offer with the stored session at or behind the
+  base leaves the state unchanged, so a resent offer changes nothing. Both
+  are answered with SYNC_ACCEPT.
 * SYNC_ACCEPT echoes the accepted offer's start sequence and session.
 * An offer with an older session (difference 4 to 7) is dropped and counted
   in RX_SESSION_DROPS.
@@ -382,9 +404,11 @@ Known limits
 Two weaknesses remain in the protocol, and the design keeps them.
 
 * A receiver that is reset and then re-based by a stale offer of the sender's
-  current session, whose SYNC_ACCEPT is lost, stays apart from the sender. The
-  sender is synced and does not offer again. The next packet drives the
-  destination to failure, and software must write RESYNC.
+  current session stays apart from the sender if that offer's SYNC_ACCEPT is
+  lost. The sender is synced and does not offer again. The next packet drives
+  the destination to failure, and software must write RESYNC. When the
+  SYNC_ACCEPT arrives, the mismatched accept rule above brings the two ends
+  together.
 * A receiver that sees a sender reset four times without an accepted offer in
   between takes the sender's session as older and drops its offers from then
   on, until the receiver itself is reset.
@@ -562,8 +586,9 @@ Timeout path
 From the cycle in which ``time_now`` reaches the deadline (with PRESCALE at 0)
 to the cycle in which the first resent flit is valid on ``phy_tx_*`` with
 ``phy_tx_ready`` held high, at most 12 cycles may pass when no other flit
-competes. The design takes 10, and 11 when an offer must go first. The bench
-measures it as the figure ``timeout_cycles``.
+competes. The design takes 10 cycles, and 11 when an offer must go first or
+when the egress took a new flit in the cycle before. The testbench measures it
+as the figure ``timeout_cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +692,18 @@ Receive pipeline
   base, session and valid are written), then the macro write. Back-to-back
   packets from one source are handled by forwarding the first one's result
   into the second one's check.
+* Slide. An offer reads the bitmap in E1 like a head. A slide of fewer than
+  256 sets the bits below the start and passes through N1 and N2 like a
+  commit, so the same shifter moves the base to the start and on over the
+  leading set bits. A slide of 256 or more clears the bitmap as a re-base
+  does.
+* Bitmap port. The macro has one port. Reads of heads and offers go first,
+  and a write waits in a register with forwarding. A slide can follow a
+  commit in the next cycle, so a waiting write that meets a newer one while a
+  read holds the port moves to a second register and is written at the next
+  free cycle. Only a third write before then takes the port from a read. A
+  head then drops its packet, an offer is dropped without SYNC_ACCEPT, and
+  the sender repeats either at its timeout.
 * Receive buffer. An insertion register, a 2-entry write queue, the read
   request register, the macro read, and a head register on the port with two
   spare entries. A committed packet reaches ``fab_out_valid`` 3 cycles after
@@ -686,7 +723,7 @@ Destination table
 
 Each of the DESTS entries holds the fields below. Slots and pointers are 6
 and 7 bits at DESTS of 32 (64-flit windows) and 5 and 6 bits at 64 (32-flit
-windows). The entry is 92 bits at 32 and 88 bits at 64. All four pointers
+windows). The entry is 93 bits at 32 and 89 bits at 64. All four pointers
 carry a wrap bit.
 
 .. list-table:: Destination entry
@@ -721,14 +758,20 @@ carry a wrap bit.
    * - synced
      - 1
      - 1
-     - release, set by the matching SYNC_ACCEPT, cleared by a SYNC_REQ or a
-       resync
+     - release, set by the matching SYNC_ACCEPT, cleared by a SYNC_REQ, a
+       mismatched SYNC_ACCEPT or a resync
      - 0
    * - offer_due
      - 1
      - 1
-     - set by release (SYNC_REQ while synced, resync), cleared by the timer
-       at the pick
+     - set by release (SYNC_REQ while synced, resync, mismatched
+       SYNC_ACCEPT), cleared by the timer at the pick
+     - 0
+   * - reoffered
+     - 1
+     - 1
+     - release, set by a mismatched SYNC_ACCEPT that makes an offer due,
+       cleared by the matching SYNC_ACCEPT and by a resync
      - 0
    * - progress
      - 1
@@ -1297,8 +1340,9 @@ come with the models say what each check leaves out.
 The models settled these points of the protocol, all stated above:
 
 * An offer of the stored session whose start is 1 to 2047 ahead of the base
-  re-bases the receiver. Without it a resync after a failure never brings the
-  two ends together, and a re-base at every offer takes a packet twice.
+  moves the receiver's base up. Without it a resync after a failure never
+  brings the two ends together, and a re-base at every offer takes a packet
+  twice.
 * SYNC_ACCEPT echoes the accepted offer. The receiver's base would also have
   served, and we chose the echo.
 * Delivery is exactly once but follows the order of arrival after a loss.

@@ -84,6 +84,7 @@ module lnk_dedup #(
   logic         ctx_aborted;
   logic         lost_open;
   logic [2:0]   ctx_tag;
+  logic         ctx_slide;                 // slid by an offer, normalization pending
   logic         ctx_pred_valid;            // built on a commit still being normalized
   logic [2:0]   ctx_pred_tag;
   logic [2:0]   tag_next;
@@ -91,6 +92,7 @@ module lnk_dedup #(
   // NORMALIZE STAGES
   logic         n1_valid;
   logic         n1_fresh;
+  logic         n1_commit;
   logic [5:0]   n1_src;
   logic [2:0]   n1_session;
   logic [11:0]  n1_base;
@@ -98,6 +100,7 @@ module lnk_dedup #(
   logic [2:0]   n1_tag;
   logic         n2_valid;
   logic         n2_fresh;
+  logic         n2_commit;
   logic [5:0]   n2_src;
   logic [2:0]   n2_session;
   logic [11:0]  n2_base;
@@ -116,6 +119,9 @@ module lnk_dedup #(
   logic [2:0]   wr_tag;
   logic [11:0]  wr_base;
   logic [255:0] wr_bitmap;
+  logic         park_valid;               // older write moved aside for a read
+  logic [5:0]   park_src;
+  logic [255:0] park_bitmap;
 
   // PIPELINE REGISTERS
   logic         e1_head;
@@ -150,6 +156,7 @@ module lnk_dedup #(
   logic [2:0]   e2_snap_session;
   logic [11:0]  e2_snap_base;
   logic [255:0] e2_fwd_bitmap;
+  logic [255:0] e2_bitmap;
   logic         e2_pred_valid;
   logic [2:0]   e2_pred_tag;
   logic         e2_use_ram;
@@ -158,6 +165,10 @@ module lnk_dedup #(
   logic         e2_session_bad;
   logic         e2_room;
   logic         e2_rebase;
+  logic         e2_ahead;
+  logic         e2_slide;
+  logic         e2_void;
+  logic [255:0] slide_mask;
   logic         e2_newer;
   logic         e2_same;
   logic         e2_moved;
@@ -177,6 +188,8 @@ module lnk_dedup #(
   logic         e3_room;
   logic         e3_read_lost;
   logic         e3_rebase;
+  logic         e3_slide;
+  logic         e3_void;
   logic         e3_old;
 
   // CLEAR WALK
@@ -256,6 +269,7 @@ module lnk_dedup #(
   logic         snap_pred;
   logic [2:0]   snap_pred_tag;
   logic         wr_hit;
+  logic         park_hit;
   logic [2:0]   session_step;
   logic         e3_accept;
   logic         read_lost;
@@ -264,7 +278,8 @@ module lnk_dedup #(
   assign use_b  = !use_a && e1_match_b;
   assign use_n1 = !use_a && !use_b && e1_match_n1 && n1_valid;
   assign use_n2 = !use_a && !use_b && !use_n1 && e1_match_n2 && n2_valid;
-  assign wr_hit = wr_valid && (wr_src == e1_src);
+  assign wr_hit   = wr_valid && (wr_src == e1_src);
+  assign park_hit = park_valid && (park_src == e1_src);
 
   // The context head may be deciding in this very cycle
   assign pend_accept = (e3_head && !e3_read_lost) ? e3_accept : ctx_accept;
@@ -274,9 +289,12 @@ module lnk_dedup #(
     snap_use_ram   = 1'b0;
     snap_pred      = 1'b0;
     snap_pred_tag  = ctx_tag;
-    if (use_b) begin
-      snap_pred     = pend_bit || ctx_pred_valid;
-      snap_pred_tag = pend_bit ? ctx_tag : ctx_pred_tag;
+    if (use_a) begin
+      snap_pred     = e2_slide;
+      snap_pred_tag = tag_next;
+    end else if (use_b) begin
+      snap_pred     = pend_bit || ctx_slide || ctx_pred_valid;
+      snap_pred_tag = (pend_bit || ctx_slide) ? ctx_tag : ctx_pred_tag;
     end else if (use_n1) begin
       snap_pred     = !n1_fresh;
       snap_pred_tag = n1_tag;
@@ -284,7 +302,12 @@ module lnk_dedup #(
       snap_pred     = !n2_fresh;
       snap_pred_tag = n2_tag;
     end
-    if (use_a) begin
+    if (use_a && e2_slide) begin
+      snap_valid   = 1'b1;
+      snap_session = e2_session;
+      snap_base    = e2_snap_base;
+      snap_bitmap  = e2_bitmap | slide_mask;
+    end else if (use_a) begin
       snap_valid   = 1'b1;
       snap_session = e2_session;
       snap_base    = e2_seq;
@@ -315,6 +338,8 @@ module lnk_dedup #(
         snap_bitmap = '0;
       end else if (wr_hit) begin
         snap_bitmap = wr_bitmap;
+      end else if (park_hit) begin
+        snap_bitmap = park_bitmap;
       end else begin
         snap_bitmap  = '0;
         snap_use_ram = 1'b1;
@@ -360,11 +385,21 @@ module lnk_dedup #(
   end
 
   // E2 BIT PICK
-  logic [255:0] e2_bitmap;
+  // An offer in the stored session moves the base only when its start is 1 to 2047 ahead,
+  // so a resent offer stays idempotent while a resync after discarded sequences lands.
+  // Within the bitmap the offer slides: the bits below the start are set and the commit
+  // normalization advances the base over them, which keeps the packets above the start.
+  // A slide whose macro read was lost is dropped without an accept, and the sender offers again.
+  assign e2_ahead  = e2_same && e2_moved && !e2_offset[11];
+  assign e2_slide  = e2_ahead && (e2_offset[10:8] == 3'd0) && !e2_read_lost;
+  assign e2_void   = e2_ahead && (e2_offset[10:8] == 3'd0) && e2_read_lost;
+  assign e2_rebase = (e2_newer || e2_ahead) && !e2_void;
 
-  // An offer in the stored session re-bases only when its start is 1 to 2047 ahead of the
-  // base, so a resent offer stays idempotent while a resync after discarded sequences lands.
-  assign e2_rebase = e2_newer || (e2_same && e2_moved && !e2_offset[11]);
+  always_comb begin
+    for (int b = 0; b < 256; b++) begin
+      slide_mask[b] = (8'(b) < e2_offset[7:0]);
+    end
+  end
 
   assign e2_bitmap = e2_use_ram ? ram_rdata : e2_fwd_bitmap;
 
@@ -391,6 +426,8 @@ module lnk_dedup #(
     e3_room        <= e2_room;
     e3_read_lost   <= e2_read_lost;
     e3_rebase      <= e2_rebase;
+    e3_slide       <= e2_offer && e2_slide;
+    e3_void        <= e2_offer && e2_void;
     e3_old         <= e2_old;
   end
 
@@ -411,12 +448,17 @@ module lnk_dedup #(
       ctx_loaded  <= 1'b0;
       ctx_accept  <= 1'b0;
       ctx_aborted <= 1'b0;
+      ctx_slide   <= 1'b0;
     end else begin
       if (e2_loads_ctx) begin
         ctx_loaded  <= 1'b1;
         ctx_accept  <= 1'b0;
         ctx_aborted <= 1'b0;
+        ctx_slide   <= e2_offer && e2_slide;
       end else begin
+        if (own_done) begin
+          ctx_slide <= 1'b0;
+        end
         if (e3_head && !e3_read_lost) begin
           ctx_accept <= e3_accept;
         end
@@ -497,6 +539,9 @@ module lnk_dedup #(
     end else if (e2_head) begin
       ctx_base   <= e2_snap_base;
       ctx_bitmap <= e2_bitmap;
+    end else if (e2_slide) begin
+      ctx_base   <= e2_snap_base;
+      ctx_bitmap <= e2_bitmap | slide_mask;
     end else begin
       ctx_base   <= e2_seq;
       ctx_bitmap <= '0;
@@ -540,11 +585,11 @@ module lnk_dedup #(
       evt_busy_drops    <= 1'b0;
       evt_session_drops <= 1'b0;
     end else begin
-      seen_valid        <= e3_checked || (e3_offer && !e3_old);
+      seen_valid        <= e3_checked || (e3_offer && !e3_old && !e3_void);
       dup_valid         <= e3_checked && e3_dup;
       busy_valid        <= e3_checked && !e3_dup && !e3_far && !e3_room;
       req_valid         <= e3_head && !e3_read_lost && e3_session_bad;
-      accept_valid      <= e3_offer && !e3_old;
+      accept_valid      <= e3_offer && !e3_old && !e3_void;
       evt_packets       <= e3_commit;
       evt_duplicates    <= e3_checked && e3_dup;
       evt_far_ahead     <= e3_checked && !e3_dup && e3_far;
@@ -578,10 +623,17 @@ module lnk_dedup #(
     end
     n1_src     <= e3_src;
     n1_tag     <= ctx_tag;
-    n1_fresh   <= !e3_commit;
+    n1_fresh   <= !(e3_commit || e3_slide);
+    n1_commit  <= e3_commit;
     n1_session <= e3_commit ? ctx_session : e3_session;
-    n1_base    <= e3_commit ? ctx_base : e3_seq;
-    n1_bitmap  <= e3_commit ? n1_load_bitmap : '0;
+    n1_base    <= (e3_commit || e3_slide) ? ctx_base : e3_seq;
+    if (e3_commit) begin
+      n1_bitmap <= n1_load_bitmap;
+    end else if (e3_slide) begin
+      n1_bitmap <= ctx_bitmap;
+    end else begin
+      n1_bitmap <= '0;
+    end
   end
 
   always_comb begin
@@ -612,6 +664,7 @@ module lnk_dedup #(
     n2_src     <= n1_src;
     n2_tag     <= n1_tag;
     n2_fresh   <= n1_fresh;
+    n2_commit  <= n1_commit;
     n2_session <= n1_session;
     n2_base    <= n1_base;
     n2_bitmap  <= n1_bitmap;
@@ -642,7 +695,7 @@ module lnk_dedup #(
     if (!rst_n) begin
       commit_valid <= 1'b0;
     end else begin
-      commit_valid <= n2_valid && !n2_fresh;
+      commit_valid <= n2_valid && n2_commit;
     end
     commit_src <= n2_src;
   end
@@ -655,15 +708,25 @@ module lnk_dedup #(
   end
 
   // MACRO PORT
-  // Every head reads in E1, whether or not it takes the data, and the pending write waits.
-  // Heads in two consecutive cycles only follow a truncated packet; if a second write then
-  // arrives, the write takes the port and that head is dropped.
+  // Every head and offer reads in E1, whether or not it takes the data, and a pending write
+  // waits. A write that meets a newer one while a read holds the port is parked, and the
+  // parked write goes first at the next free cycle. Only a third write before then takes the
+  // port from a read: a head then drops its packet and an offer is dropped without a reply,
+  // and the sender repeats either.
   logic wr_load;
   logic wr_write;
+  logic park_write;
+  logic park_load;
+  logic conflict;
+  logic e1_read;
 
-  assign wr_load   = n2_valid && !n2_fresh;
-  assign read_lost = wr_valid && wr_load && (wr_src != n2_src);
-  assign wr_write  = wr_valid && (!e1_head || read_lost);
+  assign wr_load    = n2_valid && !n2_fresh;
+  assign e1_read    = e1_head || e1_offer;
+  assign conflict   = wr_valid && wr_load && (wr_src != n2_src);
+  assign read_lost  = park_valid && conflict;
+  assign park_write = park_valid && (!e1_read || conflict);
+  assign park_load  = conflict && (park_valid || e1_read);
+  assign wr_write   = !park_valid && wr_valid && !e1_read;
 
   always_comb begin
     ram_ce    = 1'b0;
@@ -675,12 +738,34 @@ module lnk_dedup #(
       ram_we    = 1'b1;
       ram_addr  = 6'(walk);
       ram_wdata = '0;
+    end else if (park_write) begin
+      ram_ce    = 1'b1;
+      ram_we    = 1'b1;
+      ram_addr  = park_src;
+      ram_wdata = park_bitmap;
     end else if (wr_write) begin
       ram_ce   = 1'b1;
       ram_we   = 1'b1;
       ram_addr = wr_src;
-    end else if (e1_head) begin
+    end else if (e1_read) begin
       ram_ce = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else if (park_load) begin
+      park_valid <= 1'b1;
+    end else if (park_write) begin
+      park_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_load) begin
+      park_src    <= wr_src;
+      park_bitmap <= wr_bitmap;
     end
   end
 

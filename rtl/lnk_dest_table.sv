@@ -90,6 +90,7 @@ module lnk_dest_table
   logic [DESTS-1:0]     path;
   logic [DESTS-1:0]     progress;
   logic [DESTS-1:0]     synced;
+  logic [DESTS-1:0]     reoffered;           // offer made for a mismatched accept, not yet matched
 
   // REGISTERED PORT SELECTS
   logic [DESTS-1:0] inj_sel;
@@ -131,6 +132,7 @@ module lnk_dest_table
     logic [3:0]       retries_next;
     logic             give_up;
     logic             accept_match;
+    logic             accept_other;
     logic             arm;
     logic             disarm;
     logic             progress_set;
@@ -164,6 +166,14 @@ module lnk_dest_table
 
     assign accept_match = rel_on && rel_accept && !synced[i] && (offer_seq[i] == rel_seq);
 
+    // An accept of another start means the receiver took an older offer, for example a
+    // delayed one after its own reset, so a new offer from the head moves it up again.
+    // Only the first such accept of an unsynced spell offers, so accepts of superseded
+    // offers cannot chain into one offer and resend after another. A failed synced
+    // destination waits for software.
+    assign accept_other = rel_on && rel_accept && (offer_seq[i] != rel_seq)
+                        && !(synced[i] && failed[i]) && !(!synced[i] && reoffered[i]);
+
     // DEADLINE REQUESTS
     assign arm = (send_arm && (send_dest == INDEX_W'(i)) && !armed[i])
                || (rel_on && rel_free && !((rel_head == tail[i]) && synced[i]))
@@ -178,7 +188,7 @@ module lnk_dest_table
     // FLAG REQUESTS
     assign progress_set   = rel_on && (rel_free || rel_busy);
     assign progress_clear = timeout_pick;
-    assign offer_set      = rel_on && ((rel_sync_req && synced[i]) || rel_resync);
+    assign offer_set      = (rel_on && ((rel_sync_req && synced[i]) || rel_resync)) || accept_other;
     assign failed_set     = timeout_pick && give_up;
     assign failed_clear   = accept_match;
     assign reload_path    = !enable || (rel_on && rel_resync);
@@ -199,6 +209,7 @@ module lnk_dest_table
         path_failed[i] <= '0;
         progress[i]    <= 1'b1;
         synced[i]      <= 1'b0;
+        reoffered[i]   <= 1'b0;
         offer_due[i]   <= 1'b0;
         failed[i]      <= 1'b0;
       end else begin
@@ -222,6 +233,13 @@ module lnk_dest_table
         end
         if (rel_on && (rel_sync_req || rel_resync)) begin
           synced[i] <= 1'b0;
+        end
+        if (accept_other) begin
+          synced[i]    <= 1'b0;
+          reoffered[i] <= 1'b1;
+        end
+        if (accept_match || (rel_on && rel_resync)) begin
+          reoffered[i] <= 1'b0;
         end
 
         // timer fields

@@ -110,6 +110,7 @@ module lnk_inject
   logic [FLIT_AW-1:0] flit_read;
   logic [FLIT_AW:0]   flit_count;
   logic               pop_flit;
+  logic [FLIT_AW:0]   flit_count_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,12 +125,13 @@ module lnk_inject
       if (pop_flit) begin
         flit_read <= (flit_read == FLIT_AW'(FLITS - 1)) ? '0 : flit_read + 1'b1;
       end
-      flit_count <= flit_count + (FLIT_AW + 1)'(push_flit) - (FLIT_AW + 1)'(pop_flit);
+      flit_count <= flit_count_next;
       // Every ready cycle is counted as an accepted flit, which keeps fab_in_valid off this path.
-      ready      <= (flit_count + (FLIT_AW + 1)'(push_flit) - (FLIT_AW + 1)'(pop_flit)
-                     + (FLIT_AW + 1)'(ready)) < (FLIT_AW + 1)'(FLITS);
+      ready      <= (flit_count_next + (FLIT_AW + 1)'(ready)) < (FLIT_AW + 1)'(FLITS);
     end
   end
+
+  assign flit_count_next = flit_count + (FLIT_AW + 1)'(push_flit) - (FLIT_AW + 1)'(pop_flit);
 
   always_ff @(posedge clk) begin
     if (push_flit) begin
@@ -187,6 +189,7 @@ module lnk_inject
   logic               cand_wait;
   logic               offer_done;
   logic               release_cand;
+  logic               cand_whole;            // every flit of the candidate is queued
   packet_t            next_packet;
 
   assign next_packet = packet_data[packet_read];
@@ -206,7 +209,11 @@ module lnk_inject
   logic               show_offer;
   logic               show_head;
 
-  assign head_ready = cand_valid && !streaming && (drop_left == 4'd0) && (flit_count != '0);
+  // A head goes out only with its whole packet queued, so a fabric stall never leaves a gap
+  // inside a packet on the PHY port. A dropped packet may be longer than the queue and
+  // drains as it comes.
+  assign head_ready = cand_valid && !streaming && (drop_left == 4'd0)
+                   && (cand_drop ? (flit_count != '0) : cand_whole);
   assign do_drop    = head_ready && (cand_drop || (!cand_wait && inj_failed));
   assign show_offer = head_ready && !do_drop && !cand_wait && inj_need_offer && !offer_done;
   assign show_head  = head_ready && !do_drop && !cand_wait && !show_offer && inj_room;
@@ -233,6 +240,7 @@ module lnk_inject
       cand_len    <= '0;
       cand_drop   <= 1'b0;
       cand_wait   <= 1'b0;
+      cand_whole  <= 1'b0;
       offer_done  <= 1'b0;
       streaming   <= 1'b0;
       stream_left <= '0;
@@ -243,6 +251,7 @@ module lnk_inject
     end else begin
       cand_wait   <= 1'b0;
       evt_dropped <= do_drop;
+      cand_whole  <= flit_count_next >= (FLIT_AW + 1)'(take_packet ? next_packet.len : cand_len);
 
       if (take_packet) begin
         cand_valid <= 1'b1;
