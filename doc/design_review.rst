@@ -150,7 +150,8 @@ First review
        script.
 
 Cases worked without a fault: the 9-of-12-cycle timeout path (the design
-takes 10, or 11 with an offer first, run timeout, figure timeout_cycles), the 16-word
+takes 10, or 11 when an offer goes first or a new flit left the cycle
+before, run timeout, figure timeout_cycles), the 16-word
 deskew FIFO at 8 ns of skew (about 11 words needed), sequence and time base
 wrap at 32-flit and 64-flit windows, the memories at 32 destinations, macro
 area against a 227 x 318 um core (65.7%), pins per edge (at least 0.59 um a

@@ -451,8 +451,11 @@ and the dedup clear walk has finished. While it does not run:
 * packets already in the receive buffer are still delivered,
 * every destination's path follows PATH_INIT.
 
-When enable is cleared while traffic runs, a packet in progress on injection
-or on the PHY port is completed first, and a packet being received is dropped.
+Clearing enable stops both ports at once, inside a packet too, and a packet
+being received is dropped. A packet cut on the PHY port reaches the far end
+without its tail and is recovered by the resend. Software should therefore
+clear enable only while the port is idle. This is a known limit, not a
+checked case.
 After a core reset and whenever the port starts to run, injection accepts and
 discards flits until the first flit marked head (kind 1 in
 ``fab_in_data[223:222]``).
