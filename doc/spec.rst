@@ -1316,9 +1316,10 @@ We checked the message protocol and the destination table pipeline with two
 Murphi models before the transmit window RTL, at the smallest sizes at which
 requests collide. The message model has one sender and one receiver, and the
 pipeline model one destination entry with its window slots. ``make model``
-runs the four checks below in about 2 min 45 s. ``make model-negative`` runs
-eight broken variants in 47 s, and every one of them fails. The notes that
-come with the models say what each check leaves out.
+runs the four checks below in about 3 min 30 s, compilation included.
+``make model-negative`` runs ten broken variants in about the same time, and
+every one of them fails. The notes that come with the models say what each
+check leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -1328,26 +1329,34 @@ come with the models say what each check leaves out.
      - states
      - time
    * - protocol_faults
-     - 2,191,104
-     - 70 s
+     - 2,968,339
+     - 97 s
    * - protocol_resets
-     - 692,208
-     - 16 s
+     - 852,329
+     - 20 s
    * - pipeline_send
      - 334,065
-     - 35 s
+     - 38 s
    * - pipeline_admit
      - 290,778
-     - 33 s
+     - 36 s
 
-The models settled these points of the protocol, all stated above:
+The models settled these points of the protocol:
 
 * An offer of the stored session whose start is 1 to 2047 ahead of the base
   moves the receiver's base up. Without it a resync after a failure never
   brings the two ends together, and a re-base at every offer takes a packet
   twice.
-* SYNC_ACCEPT echoes the accepted offer. The receiver's base would also have
-  served, and we chose the echo.
+* SYNC_ACCEPT echoes the accepted offer's start. The receiver's base in its
+  place would also expose a receiver re-based by a delayed copy of the
+  sender's latest offer, which the echo leaves as the first known limit.
+* An accept of another start makes the destination unsynced and offers from
+  the head, once in an unsynced spell. Without it a receiver that is reset and
+  re-based by a stale offer stays apart from a synced sender.
+* An accept matches only while the head sequence still equals the start of
+  the latest offer. Otherwise an accept of an offer sent before a resync or a
+  failure discarded the window syncs the destination and clears its failed
+  flag, although the receiver waits for sequences that were discarded.
 * Delivery is exactly once but follows the order of arrival after a loss.
 * A SYNC_REQ is ignored while an offer is pending.
 * The window is written as flits are sent, so a resend never reads a slot
@@ -1357,6 +1366,8 @@ The models settled these points of the protocol, all stated above:
 * The slot metadata is written with the head at admission, and a resend stops
   at the tail that it saw at the pick.
 
-The first known limit is what the message model shows when it is asked for a
-synced sender that always agrees with a receiver just out of reset. The
-second lies outside the model, which resets the sender at most once.
+The first known limit is the only state in which the message model lets a
+synced sender and its receiver stay apart, with the receiver at the start of
+the sender's latest offer and behind the head. The model does not combine a
+receiver reset with a lost accept, and the second limit lies outside the
+model, which resets the sender at most once.

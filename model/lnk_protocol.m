@@ -21,6 +21,8 @@ const
 -- RULE SWITCHES
   REBASE_AHEAD: 1;      -- an offer of the stored session moves the base up to its start
   REBASE_ALWAYS: 0;     -- broken: every offer of the stored session re-bases
+  REOFFER_ON_MISMATCH: 1; -- an accept of another start makes the sender offer again
+  MATCH_AT_HEAD: 1;     -- an accept matches only while the head is at the offer's start
   CHECK_ORDER: 0;       -- delivery in sequence order
   CHECK_AGREEMENT: 0;   -- a synced sender always finds the receiver between its head and sent pointers
 
@@ -62,8 +64,10 @@ type
     resending: boolean;
     resend: index_t;            -- resend pointer
     sync: sync_t;
-    start: index_t;             -- start of the outstanding offer
+    offer: seq_t;               -- start of the latest offer
     offer_due: boolean;
+    reoffered: boolean;         -- offer made for an accept of another start
+    armed: boolean;             -- deadline of a failed destination
     failed: boolean;
     resynced: boolean;          -- software resync of a healthy destination, once per session
     retries: 0..RETRY_LIMIT;
@@ -85,7 +89,7 @@ type
     request_due: boolean;
     request_session: session_t;
     accept_due: boolean;
-    accept_base: seq_t;
+    accept_start: seq_t;
     accept_session: session_t;
   end;
 
@@ -217,9 +221,13 @@ begin
   if !tx.resending then
     undefine tx.resend;
   end;
-  if tx.sync != OFFERING then
-    undefine tx.start;
+  if tx.sync = UNSYNCED then
+    undefine tx.offer;
     tx.offer_due := false;
+    tx.reoffered := false;
+  end;
+  if !tx.failed then
+    undefine tx.armed;
   end;
   for t: session_t do
     for k: packet_t do
@@ -273,7 +281,7 @@ begin
     undefine rx.request_session;
   end;
   if !rx.accept_due then
-    undefine rx.accept_base;
+    undefine rx.accept_start;
     undefine rx.accept_session;
   end;
 end;
@@ -288,11 +296,10 @@ begin
   end;
 end;
 
--- The accept carries the base after the offer, which is at or after the start.
-procedure accept_offer(session: session_t);
+procedure accept_offer(start: seq_t; session: session_t);
 begin
   rx.accept_due := true;
-  rx.accept_base := rx.base;
+  rx.accept_start := start;
   rx.accept_session := session;
 end;
 
@@ -356,7 +363,7 @@ end;
 function quiet(): boolean;
 begin
   return forward[1] = 0 & backward[1] = 0
-       & tx.head = tx.tail & !tx.resending & tx.sync != OFFERING
+       & tx.head = tx.tail & !tx.resending & tx.sync != OFFERING & !tx.offer_due
        & !rx.ack_due & !rx.busy_due & !rx.request_due & !rx.accept_due;
 end;
 
@@ -374,6 +381,7 @@ begin
   tx.resending := false;
   tx.sync := UNSYNCED;
   tx.offer_due := false;
+  tx.reoffered := false;
   tx.failed := false;
   tx.resynced := false;
   tx.retries := 0;
@@ -415,7 +423,7 @@ ruleset l: length_t do
     tx.length[tx.tail] := l;
     if tx.sync = UNSYNCED then
       tx.sync := OFFERING;
-      tx.start := tx.head;
+      tx.offer := seq_of(tx.head);
       tx.offer_due := true;
     end;
     tx.tail := tx.tail + 1;
@@ -423,12 +431,15 @@ ruleset l: length_t do
 end;
 
 rule "tx sends a sync offer"
-  tx.enabled & tx.sync = OFFERING & tx.offer_due & forward[CAP] = 0
+  tx.enabled & tx.offer_due & forward[CAP] = 0
 ==>
 begin
-  tx.start := tx.head;
-  send_forward(OFFER, seq_of(tx.start));
+  tx.offer := seq_of(tx.head);
+  send_forward(OFFER, tx.offer);
   tx.offer_due := false;
+  if tx.failed then
+    tx.armed := true;
+  end;
 end;
 
 rule "tx resends a packet"
@@ -458,7 +469,7 @@ end;
 
 -- SENDER: TIMEOUT
 rule "tx timeout"
-  tx.enabled & ((!tx.failed & tx.head < tx.sent) | (tx.sync = OFFERING & !tx.offer_due))
+  tx.enabled & !tx.offer_due & (tx.failed -> tx.armed) & (tx.head < tx.sent | tx.sync = OFFERING)
   & (!in_flight() | faults < FAULTS)
 ==>
 begin
@@ -471,8 +482,8 @@ begin
   tx.progress := false;
   if tx.retries = RETRY_LIMIT then
     tx.failed := true;
+    tx.armed := false;
     tx.retries := 0;
-    tx.sync := UNSYNCED;
     discard_window();
   else
     tx.retries := tx.retries + 1;
@@ -520,27 +531,33 @@ ruleset i: slot_t do
           tx.retries := 0;
         end;
       case SYNC_REQ:
-        if !tx.failed & tx.sync != OFFERING then
+        if tx.sync = SYNCED then
           tx.sync := OFFERING;
-          tx.start := tx.head;
           tx.offer_due := true;
           start_resend();
         end;
       case ACCEPT:
+        assert tx.sync != UNSYNCED "accept before any offer";
         d := distance(seq, seq_of(tx.head));
-        if d >= SEQS / 2 then
-          -- The receiver re-based on a stale offer after its own reset, so offer the head again.
-          if !tx.failed | tx.sync = OFFERING then
-            tx.sync := OFFERING;
-            tx.offer_due := true;
-          end;
-        elsif d > tx.sent - tx.head then
+        if d < SEQS / 2 & d > tx.sent - tx.head then
           error "accept beyond the packets sent";
-        elsif tx.sync = OFFERING & !tx.offer_due then
-          tx.sync := SYNCED;
-          tx.failed := false;
-          tx.progress := true;
-          tx.retries := 0;
+        end;
+        if seq = tx.offer & (tx.sync = SYNCED | seq = seq_of(tx.head) | MATCH_AT_HEAD = 0) then
+          if tx.sync = OFFERING then
+            tx.sync := SYNCED;
+            tx.reoffered := false;
+            tx.failed := false;
+            tx.progress := true;
+            tx.retries := 0;
+          end;
+        elsif REOFFER_ON_MISMATCH = 1
+              & !(tx.sync = SYNCED & tx.failed) & !(tx.sync = OFFERING & tx.reoffered) then
+          -- The receiver took an older offer, for example a stale one after its own reset, or
+          -- the head moved past the start since the offer, so an offer from the head moves it up.
+          tx.sync := OFFERING;
+          tx.reoffered := true;
+          tx.offer_due := true;
+          start_resend();
         end;
       else
         error "data flit at the sender";
@@ -561,7 +578,7 @@ begin
   discard_window();
   tx.retries := 0;
   tx.sync := OFFERING;
-  tx.start := tx.tail;
+  tx.reoffered := false;
   tx.offer_due := true;
   tidy_tx();
 end;
@@ -577,6 +594,7 @@ begin
   tx.tail := 0;
   tx.resending := false;
   tx.sync := UNSYNCED;
+  tx.reoffered := false;
   tx.failed := false;
   tx.resynced := false;
   tx.retries := 0;
@@ -639,10 +657,10 @@ ruleset i: slot_t; full: boolean do
       case OFFER:
         if !rx.valid then
           rebase(seq, session);
-          accept_offer(session);
+          accept_offer(seq, session);
         elsif newer(session, rx.session) then
           rebase(seq, session);
-          accept_offer(session);
+          accept_offer(seq, session);
         elsif session = rx.session then
           d := distance(seq, rx.base);
           if REBASE_ALWAYS = 1 then
@@ -650,7 +668,7 @@ ruleset i: slot_t; full: boolean do
           elsif REBASE_AHEAD = 1 & d >= 1 & d < SEQS / 2 then
             slide(seq);
           end;
-          accept_offer(session);
+          accept_offer(seq, session);
         end;
       else
         error "control flit at the receiver";
@@ -689,7 +707,7 @@ rule "rx sends a sync accept"
   rx.enabled & rx.accept_due & backward[BACK_CAP] = 0
 ==>
 begin
-  send_backward(ACCEPT, rx.accept_base, rx.accept_session);
+  send_backward(ACCEPT, rx.accept_start, rx.accept_session);
   rx.accept_due := false;
   tidy_rx();
 end;
@@ -777,7 +795,9 @@ invariant "synced sender agrees with the receiver"
       -> distance(rx.base, seq_of(tx.head)) <= tx.sent - tx.head);
 
 -- A receiver without state for the sender's session is fine here, because the next packet
--- draws a sync request.
+-- draws a sync request. A receiver left at the start of the latest offer is the known limit,
+-- from which the next packet drives the destination to failure.
 liveness "sender and receiver can always agree again"
   tx.enabled & rx.enabled & quiet() & !tx.failed
-  & (tx.sync = SYNCED -> !(rx.valid & rx.session = tx.session & rx.base != seq_of(tx.tail)));
+  & (tx.sync = SYNCED -> !(rx.valid & rx.session = tx.session & rx.base != seq_of(tx.tail)
+                           & rx.base != tx.offer));

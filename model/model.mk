@@ -24,6 +24,10 @@ model_rebase_every_offer_SOURCE   := lnk_protocol.m
 model_rebase_every_offer_SET      := TX_RESETS=0 RX_RESETS=0 REBASE_ALWAYS=1
 model_resync_keeps_base_SOURCE    := lnk_protocol.m
 model_resync_keeps_base_SET       := TX_RESETS=0 RX_RESETS=0 REBASE_AHEAD=0
+model_keep_mismatched_accept_SOURCE := lnk_protocol.m
+model_keep_mismatched_accept_SET  := FAULTS=0 CUTS=0 DUPLICATION=0 REOFFER_ON_MISMATCH=0
+model_match_moved_head_SOURCE     := lnk_protocol.m
+model_match_moved_head_SET        := TX_RESETS=0 RX_RESETS=0 FAULTS=3 MATCH_AT_HEAD=0
 model_room_from_resend_SOURCE     := lnk_dest_pipeline.m
 model_room_from_resend_SET        := ROOM_RULE=3
 model_room_without_reads_SOURCE   := lnk_dest_pipeline.m
@@ -40,7 +44,7 @@ model_order_SET                   := TX_RESETS=0 RX_RESETS=0 CHECK_ORDER=1
 model_agreement_SOURCE            := lnk_protocol.m
 model_agreement_SET               := FAULTS=0 CUTS=0 DUPLICATION=0 CHECK_AGREEMENT=1
 
-MODEL_NEGATIVE := rebase_every_offer resync_keeps_base room_from_resend room_without_reads \
+MODEL_NEGATIVE := rebase_every_offer resync_keeps_base keep_mismatched_accept match_moved_head room_from_resend room_without_reads \
                   metadata_at_send resend_to_tail order agreement
 
 # Every NAME=VALUE must match one constant line, so a renamed constant fails the build.
