@@ -618,15 +618,25 @@ request always sees the first.
   progress flag as it was before the ack, so the path may change. The ack's
   progress flag wins, so the next timeout counts retries from 0. Packets it
   frees are not resent.
+* A SYNC_ACCEPT matches an unsynced destination when its sequence equals
+  both the latest offer's start (offer_seq) and the head sequence. The entry
+  compares with its own fields, so a free or a discard applied by release in
+  an earlier cycle is seen.
 * A SYNC_ACCEPT with a timeout pick in one cycle. The accept is taken if it
   matches the offer sequence held before the pick, and the offer of the pick
-  is still sent. The far end accepts it again without a change.
+  is still sent. The far end accepts it again without a change. If the pick
+  reaches the retry limit, the failed flag stays set (a set wins) and the
+  destination is failed and synced until a resync or a SYNC_REQ.
+* At the retry limit offer_seq is set to next_seq in the same cycle, so an
+  accept that release applies after the give-up, but before the discard has
+  moved the head, does not match.
 * A SYNC_REQ while the destination is unsynced (an offer pending) is ignored.
-* A SYNC_ACCEPT whose sequence differs from the latest offer's start makes
-  the destination unsynced with an offer due, whether it was synced or not.
-  Only the first one in an unsynced spell does so, and a failed synced
-  destination ignores it. Together with a timeout pick in one cycle it is
-  compared with the offer sequence held before the pick.
+* Any other SYNC_ACCEPT of the sender's session is mismatched and makes the
+  destination unsynced with an offer due. For a synced destination only a
+  sequence other than offer_seq counts. Only the first one in an unsynced
+  spell does so, and a failed synced destination ignores it. Together with a
+  timeout pick in one cycle it is compared with the offer sequence held
+  before the pick.
 
 Release and injection against a resend
 --------------------------------------

@@ -317,10 +317,21 @@ When a destination fails, its window is discarded (the head moves to the
 tail, and the flits are counted in TX_DISCARDED_FLITS) and its deadline is
 disarmed. Later packets for it are accepted from the fabric, dropped and
 counted in TX_DROPPED_PACKETS, so that they do not block injection. FAILED_LO
-and FAILED_HI show the flags. The destination leaves this state only through
-the resync command, which makes it unsynced. Its offer then starts at the
-sender's next sequence, ahead of the receiver's base, and re-bases the
-receiver.
+and FAILED_HI show the flags. At the failure offer_seq is set to the next
+sequence at once, because the discard reaches the head a few cycles later and
+an accept of the discarded window must not match in between.
+
+A failed destination keeps its sync state and leaves the failed state on a
+matching SYNC_ACCEPT (below). Because the head has moved, such an accept only
+follows an offer sent after the failure. An offer is sent:
+
+* after the resync command, the usual way back,
+* after a SYNC_REQ, which makes a failed, synced destination unsynced,
+* after the first mismatched SYNC_ACCEPT of an unsynced spell, for example a
+  late accept of an offer that the failure discarded.
+
+Each of these offers starts at the head sequence, which after the discard is
+the sender's next sequence. The receiver re-bases or slides up to it.
 
 Sessions and sync
 -----------------
@@ -336,23 +347,30 @@ Sender side:
   SYNC_OFFER with the start sequence equal to that packet's sequence, then
   sends the packet without waiting.
 * The offer is sent again at each timeout, ahead of the resend, until a
-  SYNC_ACCEPT arrives with the sender's session and the start sequence of the
-  latest offer. The destination is then synced and its failed flag clears.
+  matching SYNC_ACCEPT arrives. The destination is then synced and its failed
+  flag clears.
+* A SYNC_ACCEPT matches when it carries the sender's session, its sequence
+  equals the start of the latest offer (offer_seq) and the head sequence still
+  equals that start. A failure or a resync discards the window and moves the
+  head, so a late accept of an offer made before it never matches. The
+  receiver that sent it is waiting for sequences that are gone.
 * A SYNC_REQ with the sender's current session makes a synced destination
   unsynced, and an offer pick follows. A SYNC_REQ for a destination that is
   already unsynced (an offer is pending) is ignored, to avoid a burst of
   offers.
-* A SYNC_ACCEPT with the sender's session whose sequence differs from the
-  start of the latest offer (offer_seq) makes the destination unsynced and an
-  offer due, whether it was synced or not. The offer pick sends a new offer
-  with the start equal to the head sequence, and the receiver slides up to it
-  (below). This recovers a receiver that was reset and then re-based by a
-  delayed offer, as long as its SYNC_ACCEPT arrives.
+* Any other SYNC_ACCEPT with the sender's session is a mismatched accept. It
+  makes the destination unsynced and an offer due. For a synced destination
+  only a sequence other than offer_seq counts, because acks move the head on
+  and a repeated accept of the latest offer is harmless. The offer pick sends
+  a new offer with the start equal to the head sequence, and the receiver
+  slides up to it (below). This recovers a receiver that was reset and then
+  re-based by a delayed older offer, and one that took an offer whose window
+  was then discarded, as long as its SYNC_ACCEPT arrives.
 * Only the first such accept in an unsynced spell makes an offer due. Later
   ones are ignored until a matching SYNC_ACCEPT or a resync, so accepts of
   superseded offers cannot chain into one offer, and one resend, after
   another. A destination that is failed and synced ignores them and waits for
-  a resync.
+  a resync or a SYNC_REQ.
 
 Receiver side, per source: a valid flag, the stored session, the base (next
 expected sequence) and a 256-bit bitmap.
@@ -403,12 +421,14 @@ Known limits
 
 Two weaknesses remain in the protocol, and the design keeps them.
 
-* A receiver that is reset and then re-based by a stale offer of the sender's
-  current session stays apart from the sender if that offer's SYNC_ACCEPT is
-  lost. The sender is synced and does not offer again. The next packet drives
-  the destination to failure, and software must write RESYNC. When the
-  SYNC_ACCEPT arrives, the mismatched accept rule above brings the two ends
-  together.
+* A receiver that is reset and then re-based by a delayed offer of the
+  sender's current session can stay apart from the sender. If the offer is a
+  copy of the sender's latest offer, its SYNC_ACCEPT echoes offer_seq and the
+  synced sender takes it as a duplicate. If the offer is an older one and its
+  SYNC_ACCEPT is lost, the sender does not offer again either. In both cases
+  the ends stay apart until the next packet drives the destination to failure
+  and software writes RESYNC. An accept of an older offer that does arrive
+  brings the ends together through the mismatched accept rule above.
 * A receiver that sees a sender reset four times without an accepted offer in
   between takes the sender's session as older and drops its offers from then
   on, until the receiver itself is reset.
@@ -565,8 +585,10 @@ ps available. The loop is therefore local to each entry (design review R7):
   port's select is the scan's pick register, held through the resend.
 * Every entry forms its own write enables from the selects and the ports'
   broadcast inputs.
-* Room, the SYNC_ACCEPT sequence compare and the test whether the head reaches
-  the tail are computed inside the entry.
+* Room, the compares of a SYNC_ACCEPT's sequence with offer_seq and head_seq,
+  and the test whether the head reaches the tail are computed inside the
+  entry. The head sequence compared is the entry's own flop, so a free in the
+  previous cycle is already seen.
 * The read multiplexers are one-hot AND-OR trees with registered outputs and
   feed only the units.
 
@@ -802,8 +824,8 @@ carry a wrap bit.
    * - offer_seq
      - 12
      - 12
-     - timer at a pick with an offer (head_seq), injection at its offer
-       (next_seq)
+     - timer at a pick with an offer (head_seq) and at the retry limit
+       (next_seq), injection at its offer (next_seq)
      - 0
    * - deadline
      - 16

@@ -131,6 +131,8 @@ module lnk_dest_table
     logic [3:0]       retries_base;
     logic [3:0]       retries_next;
     logic             give_up;
+    logic             offer_hit;
+    logic             head_hit;
     logic             accept_match;
     logic             accept_other;
     logic             arm;
@@ -164,14 +166,19 @@ module lnk_dest_table
     assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
     assign give_up      = (retries_next > retry_limit);
 
-    assign accept_match = rel_on && rel_accept && !synced[i] && (offer_seq[i] == rel_seq);
+    // An accept matches only while the head still sits at the offered start. A late accept
+    // of an offer whose window a failure or resync has since discarded must not sync the
+    // destination, because the far end would then wait for sequences that are gone.
+    assign offer_hit    = (offer_seq[i] == rel_seq);
+    assign head_hit     = (head_seq[i] == rel_seq);
+    assign accept_match = rel_on && rel_accept && !synced[i] && offer_hit && head_hit;
 
     // An accept of another start means the receiver took an older offer, for example a
     // delayed one after its own reset, so a new offer from the head moves it up again.
     // Only the first such accept of an unsynced spell offers, so accepts of superseded
     // offers cannot chain into one offer and resend after another. A failed synced
     // destination waits for software.
-    assign accept_other = rel_on && rel_accept && (offer_seq[i] != rel_seq)
+    assign accept_other = rel_on && rel_accept && !(offer_hit && (synced[i] || head_hit))
                         && !(synced[i] && failed[i]) && !(!synced[i] && reoffered[i]);
 
     // DEADLINE REQUESTS
@@ -274,6 +281,11 @@ module lnk_dest_table
         end
         if (offer_pick || (timeout_pick && !give_up && !synced[i])) begin
           offer_seq[i] <= head_seq[i];
+        end
+        // The discard reaches the head a few cycles after the give-up, so the start moves
+        // on at once to keep an accept of the discarded window from matching meanwhile.
+        if (failed_set) begin
+          offer_seq[i] <= next_seq[i];
         end
 
         // shared flags, set wins
