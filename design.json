@@ -115,7 +115,8 @@
       "+test=reset_each +seed=7",
       "+test=reset_min +seed=8",
       "+test=faults +seed=9",
-      "+test=faults +seed=10"
+      "+test=faults +seed=10",
+      "+test=corners +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

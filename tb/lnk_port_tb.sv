@@ -1826,6 +1826,167 @@ module lnk_port_tb;
                    max_skew_ns, rx_period));
   endtask
 
+  // ACK COUNTS, PICKS AND LOST OFFERS
+  task automatic test_corners();
+    logic [31:0] values [COUNTERS];
+    logic [31:0] timeouts_before, timeouts_after;
+    logic [63:0] failed;
+    int source;
+    chip_id = 40;
+    am_interval = 256;
+    ack_count = 2;
+    ack_age = 8000;
+    timeout_ticks = 600;
+    pod.far_timeout = 20000;
+    bring_up("corners");
+    start_port("corners");
+    traffic(0, 0, 0, 0);
+
+    // ACK AFTER COUNT PACKETS
+    // Every far chip sends one packet per round. The age is far off and no packet is lost or
+    // duplicated, so only the count can send an ACK. The first round is spread out so that the
+    // SYNC_ACCEPT replies do not pile up.
+    for (int count = 2; count <= 3; count++) begin
+      int acks_before [CHIPS];
+      apb.write(R_ACK_CFG, {16'(ack_age), 12'd0, 4'(count)});
+      for (int round = 1; round <= count; round++) begin
+        for (int c = 0; c < CHIPS; c++) begin
+          acks_before[c] = pod.acks_to[c];
+          pod.fs_credit[c] = 1;
+          if (count == 2 && round == 1) begin
+            wait_core(30);
+          end
+        end
+        wait_core(900);
+        for (int c = 0; c < CHIPS; c++) begin
+          if (round < count && pod.acks_to[c] != acks_before[c]) begin
+            fail($sformatf("ack count %0d: ACK to chip %0d after %0d packets", count, c, round));
+          end
+          if (round == count && (pod.acks_to[c] != acks_before[c] + 1 || pod.ack_seq_to[c] != pod.fs_next_seq[c])) begin
+            fail($sformatf("ack count %0d: %0d ACKs to chip %0d after %0d packets, last seq %0d, one with seq %0d expected",
+                           count, pod.acks_to[c] - acks_before[c], c, round, pod.ack_seq_to[c], pod.fs_next_seq[c]));
+          end
+        end
+      end
+    end
+    verdict("ack count: with ACK_CFG.count 2 and 3 every source was acked after exactly that many packets, with the next sequence");
+
+    // TIMEOUT OF DESTINATION 30 ALONE
+    apb.read(R_TX_TIMEOUTS, timeouts_before);
+    pod.drop_next_out[30] = 1;
+    fabric.queue_packet(30, 4);
+    drain("destination 30", 20000);
+    apb.read(R_TX_TIMEOUTS, timeouts_after);
+    if (timeouts_after - timeouts_before != 1) begin
+      fail($sformatf("destination 30: TX_TIMEOUTS rose by %0d for one lost packet", timeouts_after - timeouts_before));
+    end
+    verdict("destination 30: the only expired destination was picked and its lost packet resent once");
+
+    // FIRST OFFER LOST
+    // The far chip answers the data with SYNC_REQ, which an unsynced sender ignores, so only the offer of the timeout can sync it.
+    pod.drop_dut_offer[12] = 1;
+    fabric.queue_packet(12, 3);
+    drain("lost offer", 20000);
+    read_failed(failed);
+    if (failed != 0) begin
+      fail($sformatf("lost offer: FAILED 0x%016h", failed));
+    end
+    verdict("lost offer: the timeout sent the offer again ahead of the resend and the packet was delivered");
+
+    // LONG RUN AHEAD OF THE BASE
+    // The first packet of a far chip is lost and 100 follow, so the resent one moves the base over
+    // 101 set bits at once, a run that ends inside the seventh group of 16.
+    source = 19;
+    strict_order = 0;
+    pod.far_window = 1024;
+    pod.far_fixed_len = 2;
+    pod.far_timeout = 1500;
+    pod.drop_next_in[source] = 1;
+    pod.fs_credit[source] = 101;
+    wait_core(3000);
+    pod.fs_credit[source] = 2;
+    drain("long run", 20000);
+    pod.far_window = 64;
+    pod.far_fixed_len = 0;
+    verdict("long run: the base moved over 101 packets at the resend and the next packets were taken as new");
+
+    // DUPLICATES AGAINST A DELIVERY BACKLOG
+    // Every dropped duplicate rewinds the receive buffer while delivery works through a backlog.
+    pod.in_dup = 300;
+    pod.far_fixed_len = 3;
+    fabric.ready_mode = 3;
+    fabric.ready_permille = 700;
+    for (int c = 0; c < CHIPS; c++) begin
+      pod.fs_credit[c] = -1;
+    end
+    wait_core(4000);
+    pod.in_dup = 0;
+    pod.far_fixed_len = 0;
+    fabric.ready_mode = 0;
+    drain("duplicates", 20000);
+    verdict("duplicates: every packet delivered once while dropped duplicates rewound the receive buffer");
+
+    // SYNC REPLIES DURING A PHY STALL
+    // Sixteen far chips resync while the PHY takes nothing, so more replies wait than the port can hold.
+    pod.ready_mode = 3;
+    wait_core(20);
+    for (int c = 0; c < 16; c++) begin
+      pod.far_resync(c, 5);
+      pod.fs_credit[c] = 1;
+    end
+    wait_core(400);
+    pod.ready_mode = 0;
+    drain("replies", 20000);
+    verdict("sync replies: no offer was answered twice after a PHY stall");
+
+    // CORE RESET WITH ACKS PENDING
+    ack_count = 8;
+    apb.write(R_ACK_CFG, {16'(ack_age), 12'd0, 4'(ack_count)});
+    source = 7;
+    pod.fs_credit[source] = 2;
+    wait_core(800);
+    core_reset_pulse(CORE_RESET_NS);
+    restart_port("core reset with acks pending");
+    wait_core(1500);
+    verdict("core reset with acks pending: no ACK to a chip before its offer after the reset");
+
+    // LANE 0 RESET RELEASE
+    // The reset rises so that the second rx_clk0 edge after it samples a marker. The lane is still in
+    // reset at that edge, so lock needs the next two markers and cannot show before the second of them.
+    begin
+      logic [31:0] status;
+      @(posedge rx_clk[0]);
+      #0.01;
+      while (!(lane_valid[0] === 1'b1 && lane_data[0] == AM_WORD)) begin
+        @(posedge rx_clk[0]);
+        #0.01;
+      end
+      repeat (am_interval - 11) @(posedge rx_clk[0]);
+      #0.2;
+      rx_rst_n[0] = 1'b0;
+      repeat (10) @(posedge rx_clk[0]);
+      #(rx_period / 4.0);
+      rx_rst_n[0] = 1'b1;
+      @(posedge rx_clk[0]);
+      #0.01;
+      if (!(lane_valid[0] === 1'b1 && lane_data[0] == AM_WORD)) begin
+        fail("lane 0 reset: the bench lost track of the marker position");
+      end
+      #(1.5 * real'(am_interval) * rx_period);
+      apb.read(R_STATUS, status);
+      if (status[0]) begin
+        fail("lane 0 reset: lane 0 locked one marker interval after release, so it used the marker taken at the second edge");
+      end
+      wait_running("lane 0 reset");
+    end
+    verdict("lane 0 reset: the marker sampled at the release edge was dropped and lock came two intervals later");
+
+    drain("corners", 30000);
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "corners");
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, so that no compiled process holds every test.
   bit test_start = 1'b0;
@@ -1903,6 +2064,14 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test == "corners") begin
+      test_corners();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -1928,7 +2097,7 @@ module lnk_port_tb;
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults": begin
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners": begin
         test_start = 1;
         wait (test_done);
       end

@@ -46,6 +46,8 @@ module lnk_tb_pod (
   int  fs_credit [CHIPS];                 // new packets a far chip may still create, -1 unlimited
   bit  hold_sends [CHIPS];
   bit  drop_next_offer [CHIPS];
+  bit  drop_dut_offer [CHIPS];            // next offer from the DUT to the chip lost
+  int  drop_next_in [CHIPS];              // new packets from the chip to lose on purpose
   int  stale_offer_delay [CHIPS];         // first DUT offer held this long, later copies of it lost
   bit  stale_offer_taken [CHIPS];
   logic [11:0] stale_offer_start [CHIPS];
@@ -67,6 +69,13 @@ module lnk_tb_pod (
   int  out_lost = 0;
   longint dut_reset_cycle = -1;
   bit  req_seq_reported = 1'b0;
+  int  acks_to [CHIPS];                   // ACK flits from the DUT per chip, and the last one's seq
+  logic [11:0] ack_seq_to [CHIPS];
+  bit  far_offered [CHIPS];               // chip put an offer on the lanes since the DUT's last core reset
+  int  early_acks = 0;
+  int  offers_put [int];                  // offers put on the lanes, by {chip, session, start}
+  int  accepts_got [int];                 // SYNC_ACCEPTs from the DUT, by the same key
+  int  extra_accepts = 0;
   int  session_errors = 0;
 
   // MEASUREMENT WINDOWS
@@ -172,6 +181,11 @@ module lnk_tb_pod (
       fs_credit[c] = 0;
       hold_sends[c] = 0;
       drop_next_offer[c] = 0;
+      drop_dut_offer[c] = 0;
+      drop_next_in[c] = 0;
+      acks_to[c] = 0;
+      ack_seq_to[c] = '0;
+      far_offered[c] = 0;
       stale_offer_delay[c] = 0;
       new_flits_to[c] = 0;
       net_last_due[c] = 0;
@@ -246,6 +260,7 @@ module lnk_tb_pod (
     for (int c = 0; c < chip_count; c++) begin
       dut_front_valid[c] = 0;
       dut_offered[c] = 0;
+      far_offered[c] = 0;
       for (int k = 0; k < out_count[c]; k++) begin
         if ((out_state[c][k] & 1) == 0) begin
           out_state[c][k] = byte'(out_state[c][k] | 2);
@@ -364,6 +379,11 @@ module lnk_tb_pod (
         net_push(count, stale_offer_delay[dst]);
         return;
       end
+    end
+    if (!is_data && rx_flits[0][192:190] == CT_OFFER && drop_dut_offer[dst]) begin
+      drop_dut_offer[dst] = 0;
+      out_lost++;
+      return;
     end
     if (out_fail[path] || out_block[dst] || chance(out_loss)) begin
       out_lost++;
@@ -863,6 +883,10 @@ module lnk_tb_pod (
         if (in_fail[path] || in_block[c] || chance(in_loss)) begin
           continue;
         end
+        if (drop_next_in[c] > 0 && !in_acked[c][k]) begin
+          drop_next_in[c]--;
+          continue;
+        end
         if (chance(in_dup)) begin
           fs_send[c].push_front(k);
         end
@@ -897,6 +921,12 @@ module lnk_tb_pod (
     end
     if (next_content(word)) begin
       valid = 1;
+      if (kind_of(word) == int'(KIND_CTL) && word[192:190] == CT_OFFER && int'(word[215:210]) < CHIPS) begin
+        int key;
+        far_offered[word[215:210]] = 1;
+        key = int'({word[215:210], word[189:187], word[209:198]});
+        offers_put[key] = offers_put.exists(key) ? offers_put[key] + 1 : 1;
+      end
     end else if (chance(idle_gap_permille)) begin
       valid = 0;
       word = '0;
@@ -1006,6 +1036,31 @@ module lnk_tb_pod (
       end
       if (flit[197:194] != 4'd0 || flit[186:0] != '0) begin
         fail("DUT control flit has non-zero spare bits");
+      end
+      // A source becomes valid only through an offer, and a core reset clears every source.
+      if ((ctype == CT_ACK || ctype == CT_BUSY) && !far_offered[flit[221:216]]) begin
+        early_acks++;
+        if (early_acks <= 3) begin
+          fail($sformatf("DUT sent %s to chip %0d, which has sent no offer since the DUT's core reset", ctype_name(ctype),
+                         flit[221:216]));
+        end
+      end
+      // Each offer is answered at most once.
+      if (ctype == CT_ACCEPT) begin
+        int key;
+        key = int'({flit[221:216], flit[189:187], flit[209:198]});
+        accepts_got[key] = accepts_got.exists(key) ? accepts_got[key] + 1 : 1;
+        if (accepts_got[key] > (offers_put.exists(key) ? offers_put[key] : 0)) begin
+          extra_accepts++;
+          if (extra_accepts <= 3) begin
+            fail($sformatf("DUT sent SYNC_ACCEPT %0d of start %0d session %0d to chip %0d, more than the offers it got",
+                           accepts_got[key], flit[209:198], flit[189:187], flit[221:216]));
+          end
+        end
+      end
+      if (ctype == CT_ACK) begin
+        acks_to[flit[221:216]]++;
+        ack_seq_to[flit[221:216]] = flit[209:198];
       end
       if (ctype == CT_REQ && flit[209:198] != 12'd0 && !req_seq_reported) begin
         req_seq_reported = 1;
