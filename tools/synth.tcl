@@ -19,6 +19,10 @@ foreach lef $env(CELL_LEFS) {
 }
 
 # SOURCES
+# Registers keep their RTL names and are neither joined nor dropped when constant, so that sign-off's
+# comparison with the RTL can follow every one of them.
+set_register_policy keep
+set_keep_registers
 read_rtl -top $env(TOP) {*}$env(RTL_FILES)
 set_design_rules -same_polarity -rebuild parities
 
@@ -29,7 +33,8 @@ read_sdc -read_dir $env(SIGNOFF_DIR) $env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
 # BUILD
-synthesize -effort medium
+# The stages only guide the equivalence check: the netlist is the same with or without them.
+synthesize -effort medium -stages $env(SYNTH_OUT)/stages
 
 # RESULTS
 write_netlist -flat $env(SYNTH_OUT)/$env(TOP).v
