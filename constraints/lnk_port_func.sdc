@@ -103,8 +103,8 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 apb_clk} {
 }
 
 # Elastic buffer words are read in core_clk only after the write pointer has crossed, two lane clocks after the write
-set_max_delay 500 -ignore_clock_latency -from [get_cells {*.words[*}] -to [get_clocks core_clk]
-set_false_path -hold -from [get_cells {*.words[*}] -to [get_clocks core_clk]
+set_max_delay 500 -ignore_clock_latency -from [get_cells {*.u_lane_rx.g_entry[*].entry[*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {*.u_lane_rx.g_entry[*].entry[*}] -to [get_clocks core_clk]
 
 # The APB request is held from the toggle until the acknowledge has come back
 set apb_request [get_cells {*.request_address[* *.request_write* *.request_wdata[*}]
