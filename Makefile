@@ -4,10 +4,12 @@ TOP       := lnk_port
 BUILD_DIR ?= build
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
+VIEWS_DIR := $(FLOW_DIR)/views
 RUNS_DIR  := runs
 
 RTL_FILES ?= rtl/lnk_pkg.sv $(filter-out rtl/lnk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE  := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 
 # PLATFORM
@@ -48,6 +50,10 @@ floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/$(TOP).def
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.done
+views: $(VIEWS_DIR)/views.done
+gds: $(FLOW_DIR)/$(TOP).gds
+layout: gds final views
 timing: $(FLOW_DIR)/timing.done
 picture: $(RUNS_DIR)/$(TOP)_placed.png
 
@@ -87,9 +93,47 @@ $(eval $(call flow_step,place_detail,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call flow_step,cts,$(FLOW_DIR)/place_detail.odb,flow/clock_report.tcl))
 $(eval $(call flow_step,route,$(FLOW_DIR)/cts.odb))
 
-# the latest layout, as sign-off reads it
+# the placed layout, for the early sign-off check; the full check reads route.def and the GDS
 $(FLOW_DIR)/$(TOP).def: $(FLOW_DIR)/place_detail.odb
 	cp $(FLOW_DIR)/place_detail.def $@
+
+# SIGN-OFF TIMING, NETLIST AND SPEF
+# The functional session extracts the routed layout and writes the netlist and SPEF, and the shift session
+# reads them back.
+$(FLOW_DIR)/final.sum: FORCE $(FLOW_DIR)/route.odb
+	$(call sums,final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/route.odb)
+
+$(FLOW_DIR)/final.done: $(FLOW_DIR)/final.sum
+	STEP=final MODE=func INPUT=$(FLOW_DIR)/route.odb $(PNR_RUN) -log $(FLOW_DIR)/final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_func.log; exit 1; }
+	STEP=final MODE=shift SDC_FILE=$(SHIFT_SDC) INPUT=$(FLOW_DIR)/route.odb $(PNR_RUN) -log $(FLOW_DIR)/final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_shift.log; exit 1; }
+	@cat $(FLOW_DIR)/final/summary_func.rpt $(FLOW_DIR)/final/summary_shift.rpt
+	@touch $@
+
+# HAND-OFF VIEWS
+# Timing models one corner a session, from a copy of the functional constraints without set_driving_cell.
+$(FLOW_DIR)/views.sum: FORCE $(FLOW_DIR)/final.done
+	$(call sums,views,flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/route.odb $(FLOW_DIR)/$(TOP)_slow.spef)
+
+$(VIEWS_DIR)/views.done: $(FLOW_DIR)/views.sum
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/$(TOP)_models.sdc
+	for corner in slow fast; do \
+	  STEP=views CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/$(TOP)_models.sdc INPUT=$(FLOW_DIR)/route.odb \
+	    $(PNR_RUN) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/$(TOP)_final.v $(FLOW_DIR)/$(TOP)_slow.spef $(FLOW_DIR)/$(TOP)_fast.spef $(VIEWS_DIR)/
+	@touch $@
+
+# GDS
+# KLayout merges the routed DEF with the cells' layouts; the SRAMs have none and stay empty cells.
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/gds.sum: FORCE $(FLOW_DIR)/route.odb
+	$(call sums,gds,flow/gds.py $(FLOW_DIR)/route.def)
+
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.sum
+	python3 flow/gds.py --def $(FLOW_DIR)/route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --output $@
 
 $(FLOW_DIR)/timing.sum: FORCE $(FLOW_DIR)/place_detail.odb
 	$(call sums,timing,flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(FLOW_DIR)/place_detail.odb)
@@ -117,21 +161,78 @@ include tools/scan_shift.mk
 include tools/xcheck.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off groups that need only the sources, then the flow at full size as far as it goes, the early
-# sign-off run on the placed layout and the floorplan and scan check.
+# The flow at full size through the final timing, the gate on its logs, the equivalence check, the
+# sign-off groups that need only the sources, the early sign-off run on the placed layout and the
+# floorplan check. A step after the flow is skipped when the flow fails, so it is not rebuilt for each.
 SIGNOFF       := signoff
 SIGNOFF_CFG   := signoff/$(TOP).toml
-CI_CHECKS     ?= lock,design,bench
+CI_CHECKS     ?= lock,design,bench,mutants,coverage
+CI_JOBS       ?= $(THREADS)
 
-.PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+.PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases
+ci:
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci ci-flow +flow_gate +eqcheck ci-function +ci-early +check_floorplan
+
+ci-flow: final place
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_function
 
-ci-layout: place
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early
-	$(MAKE) check_floorplan
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early
+
+flow_gate:
+	python3 scripts/flow_gate.py --flow-dir $(FLOW_DIR) --pending signoff/pending --top $(TOP)
+
+# The clean set passes, and each case script breaks a copy of it in one way that the gate must name.
+flow_gate_cases:
+	@status=0; out=$(BUILD_DIR)/checks/cases/flow_gate; rm -rf $$out; mkdir -p $$out; \
+	cp -r tests/cases/flow_gate/clean $$out/clean; \
+	python3 scripts/flow_gate.py --flow-dir $$out/clean --pending /dev/null > $$out/clean.log || { echo "clean: FAILED"; status=1; }; \
+	for case in tests/cases/flow_gate/*.sh; do \
+	  name=$$(basename $$case .sh); expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  rm -rf $$out/$$name; cp -r tests/cases/flow_gate/clean $$out/$$name; \
+	  CASE_DIR=$$out/$$name sh $$case; \
+	  if python3 scripts/flow_gate.py --flow-dir $$out/$$name --pending /dev/null > $$out/$$name.log; then \
+	    echo "$$name: PASSED, but must fail"; status=1; \
+	  elif line=$$(grep -m1 "^FAIL.*$$expected" $$out/$$name.log); then echo "$$name: fails as it must: $$line"; \
+	  else echo "$$name: failed, but not on '$$expected'"; status=1; fi; \
+	done; exit $$status
 
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
+
+# SIGN-OFF
+# Everything is built to GDS first. Then the sign-off command and the project's own checks all run, on the
+# routed database and the final netlist, and each prints one line of the summary; any failure fails the target.
+include tools/eqcheck.mk
+
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+ROUTED_DB   := $(FLOW_DIR)/route.odb
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks signoff-scan_shift \
+                 signoff-xcheck eqcheck
+
+.PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
+signoff: synth floorplan place cts route final views gds
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps $(SIGNOFF_STEPS)
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)
+
+signoff-floorplan:
+	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ROUTED_DB)
+
+signoff-vt_util:
+	$(MAKE) --no-print-directory check_vt_util PLACED_DB=$(ROUTED_DB)
+
+signoff-gray:
+	$(MAKE) --no-print-directory gray_report GRAY_DB=$(ROUTED_DB)
+
+signoff-clocks:
+	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(ROUTED_DB)
+
+signoff-scan_shift:
+	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(ROUTED_DB) SCAN_OUT=$(BUILD_DIR)/scan_shift
+
+signoff-xcheck:
+	XCHECK_OUT=$(BUILD_DIR)/xcheck scripts/xcheck/run.sh

@@ -1,9 +1,10 @@
 source flow/settings.tcl
 
 # OUTLINE
-# Core from the area estimate: macros plus an estimate of the standard cells at 66% utilization, aspect 1.4
-# (taller than wide, long edges west and east), rounded to whole sites and rows.
-set cell_area_estimate 15000.0
+# Core at 66% utilization, aspect 1.4 (taller than wide, long edges west and east), rounded to whole sites
+# and rows. The standard-cell area is frozen with the RTL: 16,949 um2 of routed cells and 415 um2 of taps
+# in the first routed layout at 32 destinations, where the plan had estimated 15,000.
+set cell_area_estimate 17364.0
 set utilization 0.66
 set aspect 1.4
 set site_width 0.054
@@ -39,6 +40,16 @@ puts "core [format %.3f $core_width] x [format %.3f $core_height] um, macros [fo
 proc place_macro_at {inst x y orient} {
   set x [expr {floor($x / $::site_width + 1e-6) * $::site_width + $::core_x}]
   set y [expr {round($y / $::row_height) * $::row_height + $::core_y}]
+  # The SRAMs' signal pins lie on the M4 track pitch counted from the macro's origin. The origin is moved up
+  # onto a multiple of that pitch (down where the core's top edge is in the way), or the router finds no
+  # access to any of the pins.
+  set pitch 0.048
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set top [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
+  set y [expr {ceil($y / $pitch - 1e-6) * $pitch}]
+  if {$y + $height > $top + 1e-6} {
+    set y [expr {$y - $pitch}]
+  }
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
@@ -62,10 +73,12 @@ proc bank_of {inst} {
   join [lrange [split [$inst getName] .] 0 end-2] .
 }
 
-# Width rounded up to whole sites, so that macros placed back to back never overlap
+# Width rounded up to whole sites, so that macros placed back to back never overlap. The SRAMs' M4 supply
+# pins run to their side edges, so back to back they need the wide-metal spacing of M4 (0.072 um) between them.
 proc macro_size {inst} {
   set master [$inst getMaster]
-  list [snap_up [ord::dbu_to_microns [$master getWidth]] $::site_width] [ord::dbu_to_microns [$master getHeight]]
+  set width [expr {[ord::dbu_to_microns [$master getWidth]] + 0.072}]
+  list [snap_up $width $::site_width] [ord::dbu_to_microns [$master getHeight]]
 }
 
 # SOUTH FIELD

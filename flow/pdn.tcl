@@ -7,31 +7,36 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, sparse M5 straps that carry the rails up, and the mesh on M8 and M9, whose M9 straps
-# are the block's supply pins. M6 and M7 see only the via stacks from M5 to M8, and keep their tracks for signals.
+# Rails on M1 and M2, sparse M5 and M7 straps with M6 straps across them, and the mesh on M8 and M9, whose M9
+# straps are the block's supply pins. Each connect joins neighbouring layers only: a stack from M5 straight to
+# M8 leaves an M6 piece as tall as the M8 strap, over the M6 width limit of 0.64 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 10.8 -offset 8.1
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 8.1
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Default via arrays in the stacks break the cut spacing rules above M6, so the cuts get explicit pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays break the cut spacing rules from V6 up, so these cuts get explicit pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
 # The SRAMs' supply pins are M4 straps across their whole width. M5 straps over each macro pick them up and
-# join the M8 mesh.
+# join the core's M6 straps, which run over the macros.
 set sram_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 0.0 1.0 0.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

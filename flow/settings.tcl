@@ -3,8 +3,19 @@ read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $env(SLOW_LIBS) {
-  read_liberty $lib
+# From the clock tree on, a stage names its corners before it sources this file: the SS Liberty then goes to
+# the corner slow and the FF Liberty to fast, and repair and timing see both.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN

@@ -36,6 +36,29 @@ synth = "build/synth/lnk_port.v"
 def = "build/flow/route.def"
 gds = "build/flow/lnk_port.gds"
 
+# SUPPLY
+# The die's bumps feed the grid, every 50 um for each net. flow/bump_sources.py writes this table from the
+# routed DEF.
+[power]
+sources.VDD = [
+  ["M9", 27.980, 25.0], ["M9", 71.180, 25.0], ["M9", 125.180, 25.0], ["M9", 179.180, 25.0],
+  ["M9", 222.380, 25.0], ["M9", 27.980, 75.0], ["M9", 71.180, 75.0], ["M9", 125.180, 75.0],
+  ["M9", 179.180, 75.0], ["M9", 222.380, 75.0], ["M9", 27.980, 125.0], ["M9", 71.180, 125.0],
+  ["M9", 125.180, 125.0], ["M9", 179.180, 125.0], ["M9", 222.380, 125.0], ["M9", 27.980, 175.0],
+  ["M9", 71.180, 175.0], ["M9", 125.180, 175.0], ["M9", 179.180, 175.0], ["M9", 222.380, 175.0],
+  ["M9", 27.980, 225.0], ["M9", 71.180, 225.0], ["M9", 125.180, 225.0], ["M9", 179.180, 225.0],
+  ["M9", 222.380, 225.0], ["M9", 27.980, 275.0], ["M9", 71.180, 275.0], ["M9", 125.180, 275.0],
+  ["M9", 179.180, 275.0], ["M9", 222.380, 275.0],
+]
+sources.VSS = [
+  ["M9", 46.980, 50.0], ["M9", 100.980, 50.0], ["M9", 154.980, 50.0], ["M9", 198.180, 50.0],
+  ["M9", 46.980, 100.0], ["M9", 100.980, 100.0], ["M9", 154.980, 100.0], ["M9", 198.180, 100.0],
+  ["M9", 46.980, 150.0], ["M9", 100.980, 150.0], ["M9", 154.980, 150.0], ["M9", 198.180, 150.0],
+  ["M9", 46.980, 200.0], ["M9", 100.980, 200.0], ["M9", 154.980, 200.0], ["M9", 198.180, 200.0],
+  ["M9", 46.980, 250.0], ["M9", 100.980, 250.0], ["M9", 154.980, 250.0], ["M9", 198.180, 250.0],
+  ["M9", 46.980, 300.0], ["M9", 100.980, 300.0], ["M9", 154.980, 300.0], ["M9", 198.180, 300.0],
+]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

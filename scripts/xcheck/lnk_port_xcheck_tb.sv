@@ -1,4 +1,3 @@
-// Four-state check that no control output of lnk_port is unknown once reset has acted.
 `timescale 1ns/1ps
 module lnk_port_xcheck_tb;
 

@@ -1,12 +1,11 @@
 #!/bin/sh
-# Usage: scripts/xcheck/run.sh [FILE...]
-# Each FILE stands in for the design file of the same name, to try a patched copy.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 
+# A file given as an argument stands in for the design file of its name, to try a patched copy
 python3 - "$out/files.f" "$@" <<'PY'
 import json, pathlib, sys
 listing, replacements = sys.argv[1], [pathlib.Path(name).resolve() for name in sys.argv[2:]]
