@@ -42,7 +42,7 @@ export FAST_LIBS = $(call fast_libs,L R SL) $(MACRO_LIBS)
 
 FLOW_SCRIPTS := flow/settings.tcl
 
-.PHONY: all synth floorplan place cts route final gds views layout timing picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds views layout timing picture picture-routed clean FORCE
 all: timing picture
 
 synth: $(NETLIST)
@@ -56,6 +56,7 @@ gds: $(FLOW_DIR)/$(TOP).gds
 layout: gds final views
 timing: $(FLOW_DIR)/timing.done
 picture: $(RUNS_DIR)/$(TOP)_placed.png
+picture-routed: $(RUNS_DIR)/$(TOP)_routed.png
 
 # A stage runs again when the checksum of its inputs changes, not when a date does.
 # $(call sums,NAME,FILES) writes build/.../NAME.sum only where its content differs.
@@ -236,3 +237,8 @@ signoff-scan_shift:
 
 signoff-xcheck:
 	XCHECK_OUT=$(BUILD_DIR)/xcheck scripts/xcheck/run.sh
+
+# PICTURE OF THE ROUTED LAYOUT
+$(RUNS_DIR)/$(TOP)_routed.png: $(FLOW_DIR)/route.odb
+	@mkdir -p $(RUNS_DIR)
+	INPUT=$(FLOW_DIR)/route.def IMAGE=$@ $(VIEW_RUN) -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }

@@ -735,7 +735,9 @@ Receive pipeline
   its commit.
 * Ack coalescing. A pick from a window of 8 sources, clear and capture, and
   the ack request register. It makes at most one request every 2 cycles, and
-  an ack that is due by age can leave up to DESTS + 3 cycles late.
+  an ack that is due by age can leave up to DESTS + 3 cycles late. SYNC_REQ
+  and SYNC_ACCEPT replies wait in a 4-entry queue. A reply that finds the
+  queue full is dropped, and the far end repeats its offer or its head.
 
 The receive buffer is two banks (even and odd flit address). A packet's flits
 are written as they arrive and become visible at commit, so a dropped packet
@@ -1037,7 +1039,10 @@ Each domain has an asynchronous active-low reset input (``core_rst_n``,
 ``rx_rst_n0`` to ``rx_rst_n3``, ``apb_rst_n``). ``lnk_reset_sync`` asserts its
 output at once and releases it at the second rising edge of its clock after the
 input rises (the third if the first sample is metastable). All other flops
-reset synchronously from that output. The handshake outputs
+reset synchronously from that output. A lane takes words again only from the
+fourth edge of its clock after ``rx_rst_n<i>`` rises, because its own
+synchronizers of the core reset level and of AM_INTERVAL release two edges
+later. The handshake outputs
 (``fab_in_ready``, ``fab_out_valid``, ``phy_tx_valid``, ``apb_pready``) are
 gated directly by it, so they fall in the cycle the reset is asserted. No port
 accepts a transfer while the logic behind it is in reset.

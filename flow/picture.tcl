@@ -17,4 +17,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 800 $env(IMAGE)
+save_image -width 600 $env(IMAGE)
