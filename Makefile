@@ -35,14 +35,14 @@ fast_libs     = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_2111
 SIGNOFF_DIR  := /opt/signoff
 
 export TOP RTL_FILES SDC_FILE NETLIST THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
-export SYNTH_LIBS SIGNOFF_DIR FLOW_DIR
+export SYNTH_LIBS SIGNOFF_DIR FLOW_DIR SHIFT_SDC
 export SYNTH_OUT = $(SYNTH_DIR)
 export SLOW_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
 export FAST_LIBS = $(call fast_libs,L R SL) $(MACRO_LIBS)
 
 FLOW_SCRIPTS := flow/settings.tcl
 
-.PHONY: all synth floorplan place cts route final gds views layout timing picture picture-routed clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views layout timing picture picture-routed clean FORCE
 all: timing picture
 
 synth: $(NETLIST)
@@ -50,6 +50,7 @@ floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/$(TOP).def
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.done
 views: $(VIEWS_DIR)/views.done
 gds: $(FLOW_DIR)/$(TOP).gds
@@ -94,46 +95,49 @@ $(eval $(call flow_step,place_detail,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call flow_step,cts,$(FLOW_DIR)/place_detail.odb,flow/clock_report.tcl))
 $(eval $(call flow_step,route,$(FLOW_DIR)/cts.odb))
 
-# the placed layout, for the early sign-off check; the full check reads route.def and the GDS
+# The timing ECO repairs the routed layout in both modes, and every later stage reads its database.
+$(eval $(call flow_step,eco,$(FLOW_DIR)/route.odb,$(SHIFT_SDC)))
+
+# the placed layout, for the early sign-off check; the full check reads eco.def and the GDS
 $(FLOW_DIR)/$(TOP).def: $(FLOW_DIR)/place_detail.odb
 	cp $(FLOW_DIR)/place_detail.def $@
 
 # SIGN-OFF TIMING, NETLIST AND SPEF
-# The functional session extracts the routed layout and writes the netlist and SPEF, and the shift session
-# reads them back.
-$(FLOW_DIR)/final.sum: FORCE $(FLOW_DIR)/route.odb
-	$(call sums,final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/route.odb)
+# The functional session extracts the layout after the ECO and writes the netlist and SPEF, and the shift
+# session reads them back.
+$(FLOW_DIR)/final.sum: FORCE $(FLOW_DIR)/eco.odb
+	$(call sums,final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/eco.odb)
 
 $(FLOW_DIR)/final.done: $(FLOW_DIR)/final.sum
-	STEP=final MODE=func INPUT=$(FLOW_DIR)/route.odb $(PNR_RUN) -log $(FLOW_DIR)/final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_func.log; exit 1; }
-	STEP=final MODE=shift SDC_FILE=$(SHIFT_SDC) INPUT=$(FLOW_DIR)/route.odb $(PNR_RUN) -log $(FLOW_DIR)/final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_shift.log; exit 1; }
+	STEP=final MODE=func INPUT=$(FLOW_DIR)/eco.odb $(PNR_RUN) -log $(FLOW_DIR)/final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_func.log; exit 1; }
+	STEP=final MODE=shift SDC_FILE=$(SHIFT_SDC) INPUT=$(FLOW_DIR)/eco.odb $(PNR_RUN) -log $(FLOW_DIR)/final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_shift.log; exit 1; }
 	@cat $(FLOW_DIR)/final/summary_func.rpt $(FLOW_DIR)/final/summary_shift.rpt
 	@touch $@
 
 # HAND-OFF VIEWS
 # Timing models one corner a session, from a copy of the functional constraints without set_driving_cell.
 $(FLOW_DIR)/views.sum: FORCE $(FLOW_DIR)/final.done
-	$(call sums,views,flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/route.odb $(FLOW_DIR)/$(TOP)_slow.spef)
+	$(call sums,views,flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/eco.odb $(FLOW_DIR)/$(TOP)_slow.spef)
 
 $(VIEWS_DIR)/views.done: $(FLOW_DIR)/views.sum
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/$(TOP)_models.sdc
 	for corner in slow fast; do \
-	  STEP=views CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/$(TOP)_models.sdc INPUT=$(FLOW_DIR)/route.odb \
+	  STEP=views CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/$(TOP)_models.sdc INPUT=$(FLOW_DIR)/eco.odb \
 	    $(PNR_RUN) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/$(TOP)_final.v $(FLOW_DIR)/$(TOP)_slow.spef $(FLOW_DIR)/$(TOP)_fast.spef $(VIEWS_DIR)/
 	@touch $@
 
 # GDS
-# KLayout merges the routed DEF with the cells' layouts; the SRAMs have none and stay empty cells.
+# KLayout merges the DEF after the ECO with the cells' layouts; the SRAMs have none and stay empty cells.
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/gds.sum: FORCE $(FLOW_DIR)/route.odb
-	$(call sums,gds,flow/gds.py $(FLOW_DIR)/route.def)
+$(FLOW_DIR)/gds.sum: FORCE $(FLOW_DIR)/eco.odb
+	$(call sums,gds,flow/gds.py $(FLOW_DIR)/eco.def)
 
 $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.sum
-	python3 flow/gds.py --def $(FLOW_DIR)/route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	python3 flow/gds.py --def $(FLOW_DIR)/eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --output $@
 
 $(FLOW_DIR)/timing.sum: FORCE $(FLOW_DIR)/place_detail.odb
@@ -209,12 +213,12 @@ include model/model.mk
 include tools/eqcheck.mk
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
-ROUTED_DB   := $(FLOW_DIR)/route.odb
+ROUTED_DB   := $(FLOW_DIR)/eco.odb
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks signoff-scan_shift \
                  signoff-xcheck eqcheck
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
-signoff: synth floorplan place cts route final views gds
+signoff: synth floorplan place cts route eco final views gds
 	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps $(SIGNOFF_STEPS)
 
 signoff-run:
@@ -239,6 +243,6 @@ signoff-xcheck:
 	XCHECK_OUT=$(BUILD_DIR)/xcheck scripts/xcheck/run.sh
 
 # PICTURE OF THE ROUTED LAYOUT
-$(RUNS_DIR)/$(TOP)_routed.png: $(FLOW_DIR)/route.odb
+$(RUNS_DIR)/$(TOP)_routed.png: $(FLOW_DIR)/eco.odb
 	@mkdir -p $(RUNS_DIR)
-	INPUT=$(FLOW_DIR)/route.def IMAGE=$@ $(VIEW_RUN) -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+	INPUT=$(FLOW_DIR)/eco.def IMAGE=$@ $(VIEW_RUN) -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }

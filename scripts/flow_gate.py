@@ -64,8 +64,10 @@ def main():
 
     # LOGS
     route_log = read(flow / "route.log", faults)
+    # The ECO stage reroutes last, so its log and report are held to the same rules.
+    eco_log = read(flow / "eco.log", faults)
     final_logs = {mode: read(flow / f"final_{mode}.log", faults) for mode in modes}
-    logs = {"route.log": route_log}
+    logs = {"route.log": route_log, "eco.log": eco_log}
     logs.update({f"final_{mode}.log": lines for mode, lines in final_logs.items()})
 
     # CONSTRAINTS
@@ -91,15 +93,16 @@ def main():
     faults += [f"supply not connected: {path}" for path in grid_faults if path.stat().st_size]
 
     # ROUTING
-    faults += [f"unrouted net: {line}" for line in grep(route_log, UNROUTED, "route.log")[:5]]
-    counts = [int(match.group(1)) for line in route_log for match in [VIOLATIONS.search(line)] if match]
-    if not counts:
-        faults.append("router: no violation count in route.log")
-    elif counts[-1]:
-        faults.append(f"router: {counts[-1]} DRC violations after the last iteration")
-    drc = flow / "route" / "drc.rpt"
-    if drc.is_file() and drc.stat().st_size:
-        faults.append(f"router: {drc} is not empty")
+    for name, lines, folder in (("route.log", route_log, "route"), ("eco.log", eco_log, "eco")):
+        faults += [f"unrouted net: {line}" for line in grep(lines, UNROUTED, name)[:5]]
+        counts = [int(match.group(1)) for line in lines for match in [VIOLATIONS.search(line)] if match]
+        if not counts:
+            faults.append(f"router: no violation count in {name}")
+        elif counts[-1]:
+            faults.append(f"router: {counts[-1]} DRC violations after the last iteration of {name}")
+        drc = flow / folder / "drc.rpt"
+        if drc.is_file() and drc.stat().st_size:
+            faults.append(f"router: {drc} is not empty")
 
     # SLACK
     rows = pending_rows(args.pending)

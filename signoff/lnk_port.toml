@@ -33,7 +33,7 @@ model = ["models/fakeram_256x64.v"]
 
 [files]
 synth = "build/synth/lnk_port.v"
-def = "build/flow/route.def"
+def = "build/flow/eco.def"
 gds = "build/flow/lnk_port.gds"
 
 # SUPPLY
