@@ -7,7 +7,7 @@ EQ_BUDGET   ?= 1800
 EQ_CLOCKS   := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 apb_clk
 EQ_RESETS   := core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 apb_rst_n
 EQ_FINAL    := $(FLOW_DIR)/$(TOP)_final.v
-EQ_DB       ?= $(firstword $(wildcard $(addprefix $(FLOW_DIR)/,route.odb cts.odb place_detail.odb scan_stitch.odb)) \
+EQ_DB       ?= $(firstword $(wildcard $(addprefix $(FLOW_DIR)/,eco.odb route.odb cts.odb place_detail.odb scan_stitch.odb)) \
                  $(FLOW_DIR)/place_detail.odb)
 EQ_NETLIST  ?= $(if $(wildcard $(EQ_FINAL)),$(EQ_FINAL),$(EQ_OUT)/layout.v)
 EQ_STAGES   := $(SYNTH_DIR)/stages
