@@ -1,14 +1,16 @@
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each in a layout tool session of its own. The gray and clock
 # reports run themselves once for each corner. GRAY_DB moves to the clock tree's database once the flow
-# builds one, and clock_report fails on any database without a tree. check_cases runs every bad input
+# builds one, and clock_report fails on any database without a tree. On a routed database both read the
+# final stage's SPEF from SPEF_DIR, by default the database's own folder. check_cases runs every bad input
 # under tests/cases and passes only when each of them fails.
 CHECK_RUN    = $(PNR_TOOL) -threads 4 -no_init -no_splash -exit
 PLACED_DB   ?= $(FLOW_DIR)/place_detail.odb
 CLOCKED_DB  ?= $(FLOW_DIR)/cts.odb
 GRAY_DB     ?= $(PLACED_DB)
 CHECK_OUT   ?= $(BUILD_DIR)/checks
-CHECK_ENV    = FLOW_HOME=$(FLOW_HOME) SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(SDC_FILE)
+SPEF_DIR    ?=
+CHECK_ENV    = FLOW_HOME=$(FLOW_HOME) SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(SDC_FILE) SPEF_DIR=$(SPEF_DIR)
 
 .PHONY: check_floorplan check_vt_util gray_report clock_report check_cases
 

@@ -23,7 +23,7 @@ EQ_RESETLIST = $(subst @, ,$(subst $(eval) ,$(comma) ,$(addsuffix :@0,$(EQ_RESET
 EQ_STRIP = perl -0777 -pe 's/,\s*scan_out\s*([,)])/$$1/; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(1) \
              | grep -Ev '^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\);\s*$$'
 
-.PHONY: eqcheck eqcheck_cases
+.PHONY: equivalence equivalence_cases
 
 $(EQ_OUT)/layout.v: $(EQ_DB)
 	@mkdir -p $(EQ_OUT)
@@ -35,7 +35,7 @@ $(EQ_OUT)/ref.v: $(RTL_FILES)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --findings $(EQ_OUT)/findings.txt \
 	  -o $@ $(RTL_FILES) > $(EQ_OUT)/ref.log 2>&1 || { tail -20 $(EQ_OUT)/ref.log; exit 1; }
 
-eqcheck: $(EQ_OUT)/ref.v $(EQ_NETLIST)
+equivalence: $(EQ_OUT)/ref.v $(EQ_NETLIST)
 	@test -d $(EQ_STAGES) || { echo "no synthesis stages in $(EQ_STAGES)"; exit 1; }
 	@run=$$(readlink -f $(EQ_OUT))/run$(if $(EQ_EDIT),_$(basename $(notdir $(EQ_EDIT)))); \
 	rm -rf $$run; mkdir -p $$run/in; \
@@ -50,11 +50,11 @@ eqcheck: $(EQ_OUT)/ref.v $(EQ_NETLIST)
 
 # Each case edits the netlist copy with a sed script and must end as not equivalent (exit 1): no answer or a
 # refused input does not count as caught.
-eqcheck_cases: $(EQ_OUT)/ref.v $(EQ_NETLIST)
+equivalence_cases: $(EQ_OUT)/ref.v $(EQ_NETLIST)
 	@status=0; \
 	for edit in tests/cases/eqcheck/*.sed; do \
 	  name=$$(basename $$edit .sed); \
-	  $(MAKE) --no-print-directory eqcheck EQ_EDIT=$$edit > $(EQ_OUT)/$$name.log 2>&1; \
+	  $(MAKE) --no-print-directory equivalence EQ_EDIT=$$edit > $(EQ_OUT)/$$name.log 2>&1; \
 	  result=$$(sed -n 's/^eqcheck exit //p' $(EQ_OUT)/$$name.log); \
 	  if [ "$$result" = 1 ]; then echo "$$name: not equivalent, as it must be"; grep -m3 -i 'differ\|not equiv' $(EQ_OUT)/$$name.log; \
 	  else echo "$$name: exit $${result:-none}, but must be 1 (see $(EQ_OUT)/$$name.log)"; status=1; fi; \
