@@ -176,7 +176,7 @@ CI_JOBS       ?= $(THREADS)
 
 .PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases
 ci:
-	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci ci-flow +flow_gate +eqcheck ci-function +ci-early +check_floorplan
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci ci-flow +flow_gate +equivalence ci-function +ci-early +check_floorplan
 
 ci-flow: final place
 
@@ -210,12 +210,12 @@ include model/model.mk
 # SIGN-OFF
 # Everything is built to GDS first. Then the sign-off command and the project's own checks all run, on the
 # routed database and the final netlist, and each prints one line of the summary; any failure fails the target.
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
 ROUTED_DB   := $(FLOW_DIR)/eco.odb
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks signoff-scan_shift \
-                 signoff-xcheck eqcheck
+                 signoff-xcheck equivalence
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
 signoff: synth floorplan place cts route eco final views gds
