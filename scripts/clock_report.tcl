@@ -36,8 +36,8 @@ proc clock_latency {clock} {
 # CHECKS
 run_checks "$title $corner" {
   set block [load_design]
-  load_timing $corner
-  puts "$title $corner: $env(INPUT), placement parasitics"
+  set parasitics [load_timing $corner]
+  puts "$title $corner: $env(INPUT), $parasitics"
 
   set unbuilt [propagate_built_clocks]
   if {[llength $unbuilt]} {

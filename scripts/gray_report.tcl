@@ -77,10 +77,10 @@ proc clock_names {pin} {
 # CHECKS
 run_checks "$title $corner" {
   set block [load_design]
-  load_timing $corner
+  set parasitics [load_timing $corner]
   set unbuilt [propagate_built_clocks]
   set clocking [expr {[llength $unbuilt] ? "ideal clocks (no clock tree)" : "propagated clocks"}]
-  puts "$title $corner: $env(INPUT), placement parasitics, $clocking"
+  puts "$title $corner: $env(INPUT), $parasitics, $clocking"
   puts [format "  delay from the launch clock pin to the first synchronizer D under %.0f ps, arrival spread under %.0f ps" $delay_limit $spread_limit]
 
   set buses [gray_buses]

@@ -247,7 +247,26 @@ proc for_each_corner {title} {
   exit 0
 }
 
-# Reads the corner's Liberty, the constraints and placement parasitics
+# PARASITICS
+# The final stage writes one SPEF per corner next to the routed database, or in SPEF_DIR when that is set.
+set ::spef_names {ss slow ff fast}
+
+proc is_routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc corner_spef {block corner} {
+  set folder [expr {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne "" ? $::env(SPEF_DIR) : [file dirname [require_env INPUT]]}]
+  file join $folder [$block getName]_[dict get $::spef_names $corner].spef
+}
+
+# Reads the corner's Liberty, the constraints and the parasitics, and names the parasitics it used.
+# A routed database takes its corner's extracted SPEF, a placed one the placement estimate.
 proc load_timing {corner} {
   if {![dict exists $::corners $corner]} {
     error "unknown corner $corner"
@@ -258,7 +277,18 @@ proc load_timing {corner} {
   require_env SIGNOFF_DIR
   read_sdc [require_env SDC_FILE]
   source [file join [require_env FLOW_HOME] platforms asap7 setRC.tcl]
-  estimate_parasitics -placement
+
+  set block [ord::get_db_block]
+  if {![is_routed $block]} {
+    estimate_parasitics -placement
+    return "placement parasitics"
+  }
+  set spef [corner_spef $block $corner]
+  if {![file readable $spef]} {
+    error "the database is routed, but $spef is missing: run the final stage first"
+  }
+  read_spef $spef
+  return "extracted parasitics from $spef"
 }
 
 # CLOCK TREES
@@ -342,10 +372,30 @@ proc clock_arrival {pin clock} {
 }
 
 # SCAN CHAINS
-# A chain is followed from scan_in[k] through buffers and inverters to a flop's SI, and from that flop's
-# output on, until it reaches scan_out[k].
+# A chain is followed from scan_in[k] through any cell with one signal input and one signal output
+# (buffers, inverters, hold buffers, clock inverters the repair steps pick) to a flop's SI, and from that
+# flop's output on, until it reaches scan_out[k].
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+      default {return 0}
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
+# Polarity goes by the cell name, because the layout checks run without Liberty.
+proc is_inverting {inst} {
+  regexp {^(CK)?INV} [[$inst getMaster] getName]
 }
 
 # Scan loads behind a net, as {kind object inversions}: a flop's SI or the chain's scan_out
@@ -369,7 +419,7 @@ proc scan_sinks {net chain} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend sinks [list flop $inst $inversions]
       } elseif {[is_repeater $inst]} {
-        set inverting [string match INV* [[$inst getMaster] getName]]
+        set inverting [is_inverting $inst]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [list [$output getNet] [expr {$inversions + $inverting}]]

@@ -7,6 +7,14 @@ run_checks write_netlist {
   set output_dir [require_env OUTPUT_DIR]
   set block [load_design]
   file mkdir $output_dir
+
+  # The routed layout holds filler cells, which have no simulation model. They are dropped from this
+  # session's copy only, and the database is never written back.
+  foreach inst [$block getInsts] {
+    if {[cell_kind [$inst getMaster]] eq "filler"} {
+      odb::dbInst_destroy $inst
+    }
+  }
   write_verilog [file join $output_dir lnk_port.v]
 
   set lengths {}

@@ -1,28 +1,10 @@
 # fails: chain 3\b
 # The scan enable of the hundredth flop of chain 3 is taken off the scan_en tree and tied low by a new
 # TIELO cell, so that flop loads its functional input while the chain shifts. The stitching is unchanged.
+source scripts/lib.tcl
 read_db $env(INPUT)
 set block [ord::get_db_block]
-set net [[$block findBTerm {scan_in[3]}] getNet]
-set flop ""
-for {set count 0} {$count < 100} {} {
-  set next ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set flop $inst
-      set next [[$inst findITerm QN] getNet]
-      incr count
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      set next [[$inst findITerm Y] getNet]
-    }
-  }
-  if {$next eq ""} {
-    error "chain 3 ends before its hundredth flop"
-  }
-  set net $next
-}
+set flop [lindex [lindex [trace_chain $block 3] 0] 99]
 
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_case_tie]
 set low [odb::dbNet_create $block scan_case_low]
