@@ -85,6 +85,16 @@ foreach net [signal_nets $block] {
 # Cells that stay put keep their wires, and the clock tree stays as routed. Without -hold_missed_only the
 # hold repair also pads every end that meets the margin narrowly, some 380 buffers where five ends miss.
 global_route -start_incremental
+
+# TEST-MODE NETS
+# scan_mode and scan_en are held by case analysis in both modes, so repair passes over the nets that they
+# drive, yet the slew there is judged against the library's limit. One design repair runs with the holds
+# lifted, and they are set again before timing repair.
+set_mode func
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 10 -case_ports
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
 
