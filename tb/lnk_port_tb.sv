@@ -1826,6 +1826,168 @@ module lnk_port_tb;
                    max_skew_ns, rx_period));
   endtask
 
+  // LATE SYNC_ACCEPTS
+  // The far chip's SYNC_ACCEPTs are held and let go after the port's head has moved past the offered start.
+  task automatic wait_offer(int d, int offers, int limit_cycles);
+    longint limit;
+    limit = pod.now + limit_cycles;
+    while (pod.offers_to[d] == offers && pod.now < limit) begin
+      wait_core(1);
+    end
+  endtask
+
+  task automatic late_accept(int d);
+    logic [31:0] earlier [COUNTERS];
+    logic [31:0] values [COUNTERS];
+    logic [63:0] failed;
+    logic [11:0] start;
+    int saved_timeout, saved_retry_limit, len, offers, k, timeouts, latency;
+    longint limit, released;
+    bit seen;
+
+    saved_timeout = timeout_ticks;
+    saved_retry_limit = retry_limit;
+    timeout_ticks = 400;
+    retry_limit = 1;
+    apb.write(R_TIMEOUT, 32'(timeout_ticks));
+    apb.write(R_RETRY_LIMIT, 32'(retry_limit));
+
+    // FAILURE WITH THE ACCEPTS HELD
+    // The far chip re-bases on the first offer and loses the packet and every resent copy of it.
+    read_counters(earlier);
+    pod.hold_accepts[d] = 1;
+    pod.drop_next_out[d] = 1000;
+    pod.tm_active = 1;
+    pod.tm_dst = d;
+    pod.tm_head_cycle = -1;
+    pod.tm_seq_known = 0;
+    len = rnd_range(2, 9);
+    fabric.queue_packet(d, len);
+
+    limit = pod.now + 2000;
+    while (pod.tm_head_cycle < 0 && pod.now < limit) begin
+      wait_core(1);
+    end
+    pod.tm_active = 0;
+    start = pod.tm_seq;
+    if (pod.tm_head_cycle < 0) begin
+      fail($sformatf("late_accept: no packet to %0d on the PHY port", d));
+    end
+
+    while (pod.now <= pod.tm_head_cycle + 3 * timeout_ticks * (prescale + 1) + 100) begin
+      wait_core(1);
+    end
+    if (!pod.fr_valid[d] || pod.fr_base[d] != start) begin
+      fail($sformatf("late_accept: far chip %0d did not re-base to %0d on the first offer", d, start));
+    end
+    read_failed(failed);
+    read_counters(values);
+    if (!failed[d]) begin
+      fail($sformatf("late_accept: destination %0d not failed after three timeouts with retry limit 1", d));
+    end
+    expect_counter(values, 5, int'(earlier[5]) + 1, "late_accept failure");
+    expect_counter(values, 6, int'(earlier[6]) + len, "late_accept failure");
+    if (pod.ctl_held[d].size() == 0) begin
+      fail($sformatf("late_accept: far chip %0d sent no SYNC_ACCEPT to hold", d));
+    end
+    mark_out_lost(d);
+    pod.drop_next_out[d] = 0;
+
+    // ACCEPT OF THE DISCARDED OFFER
+    // It must not clear FAILED, and exactly one offer from the new head follows. The accept of that offer
+    // is held while FAILED is read, which takes far less than TIMEOUT, so no timeout fails the destination again.
+    offers = pod.offers_to[d];
+    pod.release_held(d);
+    wait_offer(d, offers, 600);
+    read_failed(failed);
+    if (pod.offers_to[d] == offers || pod.offer_start_to[d] != start + 12'd1) begin
+      fail($sformatf("late_accept: no SYNC_OFFER with start %0d after the accept of discarded start %0d (%0d offers, last start %0d)",
+                     start + 12'd1, start, pod.offers_to[d] - offers, pod.offer_start_to[d]));
+    end
+    if (!failed[d]) begin
+      fail($sformatf("late_accept: the accept of discarded start %0d cleared FAILED of %0d", start, d));
+    end
+
+    pod.hold_accepts[d] = 0;
+    pod.release_held(d);
+    wait_failed(d, 0, 3000, seen);
+    if (!seen) begin
+      fail($sformatf("late_accept: destination %0d still failed after the accept of start %0d", d, start + 12'd1));
+    end
+    if (pod.offers_to[d] != offers + 1) begin
+      fail($sformatf("late_accept: %0d offers to %0d after the late accept, one expected", pod.offers_to[d] - offers, d));
+    end
+
+    // NEXT PACKET
+    k = out_count[d];
+    fabric.queue_packet(d, rnd_range(2, 9));
+    drain("late_accept", 20000);
+    check_agreement(d, "late_accept", timeouts);
+    if (k >= out_count[d] || (out_state[d][k] & 1) == 0) begin
+      fail($sformatf("late_accept: the packet after the recovery of %0d was not delivered", d));
+    end
+    if (pod.fr_base[d] != start + 12'd2) begin
+      fail($sformatf("late_accept: far chip %0d expects seq %0d, %0d expected", d, pod.fr_base[d], start + 12'd2));
+    end
+    read_counters(values);
+    expect_counter(values, 5, int'(earlier[5]) + 1, "late_accept");
+    verdict($sformatf("late_accept: destination %0d failed with the accepts of start %0d held, the late accept left it failed and drew one offer of start %0d, then seq %0d delivered once",
+                      d, start, start + 12'd1, start + 12'd1));
+
+    // ACCEPT OF THE LATEST OFFER AFTER AN ACK
+    // After RESYNC the accepts are held while one packet is delivered and acked, so the head moves past the offered start.
+    // The accept then matches offer_seq but not the head, and a new offer must follow at once, well before the deadline.
+    read_counters(earlier);
+    pod.hold_accepts[d] = 1;
+    offers = pod.offers_to[d];
+    apb.write(R_RESYNC, 32'(d));
+    wait_offer(d, offers, 600);
+    start = pod.offer_start_to[d];
+    if (pod.offers_to[d] == offers) begin
+      fail($sformatf("late_accept: no offer to %0d after RESYNC", d));
+    end
+
+    k = out_count[d];
+    fabric.queue_packet(d, rnd_range(2, 9));
+    limit = pod.now + 3000;
+    while (!(pod.fr_base[d] == start + 12'd1 && pod.fr_unacked[d] == 0) && pod.now < limit) begin
+      wait_core(1);
+    end
+    if (pod.fr_base[d] != start + 12'd1) begin
+      fail($sformatf("late_accept: seq %0d not taken by far chip %0d after RESYNC", start, d));
+    end
+
+    // let the ack reach the port
+    wait_core(pod.in_latency + 120);
+    offers = pod.offers_to[d];
+    released = pod.now;
+    pod.hold_accepts[d] = 0;
+    pod.release_held(d);
+    wait_offer(d, offers, 200);
+    latency = int'(pod.now - released);
+    if (pod.offers_to[d] == offers || pod.offer_start_to[d] != start + 12'd1) begin
+      fail($sformatf("late_accept: the accept of start %0d let go after the head moved to %0d drew no offer of start %0d within 200 cycles",
+                     start, start + 12'd1, start + 12'd1));
+    end
+
+    drain("late_accept after RESYNC", 20000);
+    check_agreement(d, "late_accept after RESYNC", timeouts);
+    if (k >= out_count[d] || (out_state[d][k] & 1) == 0) begin
+      fail($sformatf("late_accept: the packet after RESYNC to %0d was not delivered", d));
+    end
+    read_counters(values);
+    expect_counter(values, 3, int'(earlier[3]), "late_accept after RESYNC");
+    expect_counter(values, 5, int'(earlier[5]), "late_accept after RESYNC");
+    verdict($sformatf("late_accept: accept of start %0d let go after the ack moved the head to %0d, new offer %0d cycles later, no timeout",
+                      start, start + 12'd1, latency));
+
+    // SETTINGS BACK
+    timeout_ticks = saved_timeout;
+    retry_limit = saved_retry_limit;
+    apb.write(R_TIMEOUT, 32'(timeout_ticks));
+    apb.write(R_RETRY_LIMIT, 32'(retry_limit));
+  endtask
+
   // ACK COUNTS, PICKS AND LOST OFFERS
   task automatic test_corners();
     logic [31:0] values [COUNTERS];
@@ -1949,6 +2111,8 @@ module lnk_port_tb;
     restart_port("core reset with acks pending");
     wait_core(1500);
     verdict("core reset with acks pending: no ACK to a chip before its offer after the reset");
+
+    late_accept(20);
 
     // LANE 0 RESET RELEASE
     // The reset rises so that the second rx_clk0 edge after it samples a marker. The lane is still in

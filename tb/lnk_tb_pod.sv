@@ -40,6 +40,7 @@ module lnk_tb_pod (
   bit  in_block  [CHIPS];
   bit  far_busy  [CHIPS];
   bit  hold_acks [CHIPS];
+  bit  hold_accepts [CHIPS];              // SYNC_ACCEPTs of the chip held, other control flits pass
   int  drop_next_out [CHIPS];             // packets from the DUT to lose on purpose
   int  drop_next_ack [CHIPS];             // acks from far chips to lose on purpose
   int  corrupt_next_out [CHIPS];
@@ -71,6 +72,8 @@ module lnk_tb_pod (
   bit  req_seq_reported = 1'b0;
   int  acks_to [CHIPS];                   // ACK flits from the DUT per chip, and the last one's seq
   logic [11:0] ack_seq_to [CHIPS];
+  int  offers_to [CHIPS];                 // SYNC_OFFERs from the DUT per chip, and the last one's start
+  logic [11:0] offer_start_to [CHIPS];
   bit  far_offered [CHIPS];               // chip put an offer on the lanes since the DUT's last core reset
   int  early_acks = 0;
   int  offers_put [int];                  // offers put on the lanes, by {chip, session, start}
@@ -175,6 +178,7 @@ module lnk_tb_pod (
       in_block[c] = 0;
       far_busy[c] = 0;
       hold_acks[c] = 0;
+      hold_accepts[c] = 0;
       drop_next_out[c] = 0;
       drop_next_ack[c] = 0;
       corrupt_next_out[c] = 0;
@@ -185,6 +189,8 @@ module lnk_tb_pod (
       drop_next_in[c] = 0;
       acks_to[c] = 0;
       ack_seq_to[c] = '0;
+      offers_to[c] = 0;
+      offer_start_to[c] = '0;
       far_offered[c] = 0;
       stale_offer_delay[c] = 0;
       new_flits_to[c] = 0;
@@ -434,7 +440,7 @@ module lnk_tb_pod (
       drop_next_ack[c]--;
       return;
     end
-    if (hold_acks[c]) begin
+    if (hold_acks[c] || (hold_accepts[c] && flit[192:190] == CT_ACCEPT)) begin
       ctl_held[c].push_back(flit);
       return;
     end
@@ -446,14 +452,19 @@ module lnk_tb_pod (
     end
   endfunction
 
-  function automatic void release_acks(int c);
-    hold_acks[c] = 0;
-    fr_acked_flits[c] = fr_base_flits[c];
-    far_acked_flits[c] = fr_base_flits[c];
+  // Held flits go out at once, and later ones are still held while a hold is on.
+  function automatic void release_held(int c);
     for (int i = 0; i < ctl_held[c].size(); i++) begin
       ctl_ready.push_back(ctl_held[c][i]);
     end
     ctl_held[c].delete();
+  endfunction
+
+  function automatic void release_acks(int c);
+    hold_acks[c] = 0;
+    fr_acked_flits[c] = fr_base_flits[c];
+    far_acked_flits[c] = fr_base_flits[c];
+    release_held(c);
   endfunction
 
   function automatic void far_send_ctl(int c, logic [2:0] ctype, logic [11:0] seq, bit path, logic [2:0] session);
@@ -1080,6 +1091,8 @@ module lnk_tb_pod (
         end
         dut_front_valid[d] = 1;
         dut_offered[d] = 1;
+        offers_to[d]++;
+        offer_start_to[d] = flit[209:198];
       end
       rx_flits[0] = flit;
       out_send(1);
