@@ -2,20 +2,30 @@
 import re
 import sys
 
+# BUMP ARRAY
+# Each net has a bump every 50 um in x and y, and the other net's bumps sit 25 um off in both. The joint
+# array is centred on the die, so both nets see the same gap at opposite edges.
 PITCH = 50.0
-# Each net has a bump every 50 um in x and y, and the other net's bumps sit 25 um off in both. A bump is
-# moved sideways onto the centre of the nearest M9 strap of its net.
-NETS = {"VDD": 25.0, "VSS": 50.0}  # first bump in x and y, um
+NETS = {"VDD": 0.0, "VSS": 25.0}  # offset from the array origin in x and y, um
+
+# A bump is a 16 um pad on M9. It touches every strap of its net whose centre lies under it, so the grid is
+# fed at points 2 um apart along each of those straps, as far as the pad reaches and the strap runs.
+PAD = 16.0
+STEP = 2.0
 
 
-def m9_straps(def_path):
+def read_def(def_path):
     straps = {net: [] for net in NETS}
+    die = None
     net = None
     in_special = False
     units = 1000.0
     for line in open(def_path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            values = [int(v) / units for v in re.findall(r"-?\d+", line)]
+            die = (values[2] - values[0], values[3] - values[1])
         elif line.startswith("SPECIALNETS"):
             in_special = True
         elif line.startswith("END SPECIALNETS"):
@@ -28,25 +38,34 @@ def m9_straps(def_path):
             if wire and net in straps:
                 x, y0, y1 = (int(v) / units for v in wire.group(1, 2, 4))
                 straps[net].append((x, min(y0, y1), max(y0, y1)))
-    return straps
+    return die, straps
+
+
+def array_origin(size):
+    span = (size // (PITCH / 2)) * (PITCH / 2)
+    return (size - span) / 2
 
 
 def main(def_path):
-    straps = m9_straps(def_path)
-    top = max(y1 for wires in straps.values() for _, _, y1 in wires)
-    right = max(x for wires in straps.values() for x, _, _ in wires)
+    (width, height), straps = read_def(def_path)
+    x_origin = array_origin(width)
+    y_origin = array_origin(height)
     print("[power]")
-    for net, first in NETS.items():
+    for net, offset in NETS.items():
         points = []
-        y = first
-        while y < top:
-            x = first
-            while x < right + PITCH / 2:
-                strap = min(straps[net], key=lambda s: abs(s[0] - x))
-                if strap[1] <= y <= strap[2]:
-                    points.append(f'["M9", {strap[0]:.3f}, {y:.1f}]')
-                x += PITCH
-            y += PITCH
+        y_bump = y_origin + offset
+        while y_bump <= height:
+            x_bump = x_origin + offset
+            while x_bump <= width:
+                for x, y0, y1 in sorted(straps[net]):
+                    if abs(x - x_bump) > PAD / 2:
+                        continue
+                    for k in range(int(PAD / STEP) + 1):
+                        y = y_bump - PAD / 2 + k * STEP
+                        if y0 <= y <= y1:
+                            points.append(f'["M9", {x:.3f}, {y:.2f}]')
+                x_bump += PITCH
+            y_bump += PITCH
         rows = [", ".join(points[i:i + 4]) for i in range(0, len(points), 4)]
         print(f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]")
 
