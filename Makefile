@@ -187,7 +187,7 @@ ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early
 
 flow_gate:
-	python3 scripts/flow_gate.py --flow-dir $(FLOW_DIR) --pending signoff/pending --top $(TOP)
+	python3 scripts/flow_gate.py --flow-dir $(FLOW_DIR) --pending signoff/pending --top $(TOP) --config $(SIGNOFF_CFG)
 
 # The clean set passes, and each case script breaks a copy of it in one way that the gate must name.
 flow_gate_cases:

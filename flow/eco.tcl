@@ -84,6 +84,8 @@ foreach net [signal_nets $block] {
 # TIMING REPAIR
 # Cells that stay put keep their wires, and the clock tree stays as routed. Without -hold_missed_only the
 # hold repair also pads every end that meets the margin narrowly, some 380 buffers where five ends miss.
+# The hold margin is 12 ps because the estimate here keeps the old extraction on untouched nets, and one
+# shift-mode hold end read 6 ps worse once the whole layout was extracted again.
 global_route -start_incremental
 
 # TEST-MODE NETS
@@ -96,7 +98,7 @@ repair_design -slew_margin 10 -case_ports
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin 12 -hold_missed_only -skip_cell_moves
 
 # LEGALIZATION
 # Only new and resized cells may move: the rest are locked for the placer and released after it.

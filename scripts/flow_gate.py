@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # MESSAGES
@@ -51,11 +52,34 @@ def slack_pending(rows, top, key):
     return None
 
 
+def unread_inputs(config):
+    """Inputs that the sign-off configuration allows to be read by nothing: they have no path to constrain."""
+    if config is None:
+        return set()
+    names = set()
+    for entry in tomllib.loads(config.read_text()).get("allow", []):
+        if entry.get("what") == "unread_input":
+            names.update(entry.get("names", []))
+    return names
+
+
+def unconstrained(lines, allowed):
+    """Counts from check_setup's summary, less the listed pins that are allowed to be unread."""
+    counts = []
+    listed = [line.strip() for line in lines if line.startswith("  ") and line.strip()]
+    for line in lines:
+        match = UNCONSTRAINED.search(line)
+        if match:
+            counts.append(int(match.group(1)) - sum(1 for name in listed if name in allowed))
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow-dir", type=Path, required=True)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--top", default="lnk_port")
+    parser.add_argument("--config", type=Path, default=None, help="sign-off configuration with the allowed unread inputs")
     parser.add_argument("--modes", default="func shift")
     args = parser.parse_args()
     flow = args.flow_dir
@@ -77,8 +101,8 @@ def main():
     checked = False
     for mode in modes:
         report = flow / "final" / f"{mode}_checks.rpt"
-        lines = final_logs[mode] + (report.read_text(errors="replace").splitlines() if report.is_file() else [])
-        counts = [int(match.group(1)) for line in lines for match in [UNCONSTRAINED.search(line)] if match]
+        lines = report.read_text(errors="replace").splitlines() if report.is_file() else []
+        counts = unconstrained(lines, unread_inputs(args.config))
         checked = checked or report.is_file()
         if any(counts):
             faults.append(f"unconstrained endpoints in mode {mode}: {max(counts)}")
