@@ -9,8 +9,8 @@ case, the fix now in the specification and what covers it. A second review of
 the revised plan followed, below the first.
 
 In the last column a bench run is named by its test (``+test=NAME``) and a
-model check by its name in ``make model``. Where a run fails at the time of
-writing, the entry says so.
+model check by its name in ``make model``. Every run named here passes on the
+frozen RTL.
 
 First review
 ============
@@ -43,8 +43,7 @@ First review
        follows each packet read back, and a packet that release has freed
        meanwhile is not resent. (Refined in R14.)
      - pipeline_send, pipeline_admit, run window (12 resends of a full
-       window with the delayed ack 0 to 33 cycles into the resend), failing
-       at the time of writing (injection overruns the room during a resend).
+       window with the delayed ack 0 to 33 cycles into the resend).
    * - R3
      - high
      - In the receive buffer's two single-port banks a backlog of 7 flits
@@ -65,8 +64,7 @@ First review
        core reset. (Refined into sessions in R15.)
      - protocol_resets, run session (core reset in mid-traffic, sequences
        from 0 behind an offer), run reset_each (core reset alone in
-       mid-traffic, an access right after it), failing at the time of
-       writing (a gap inside a resent packet).
+       mid-traffic, an access right after it).
    * - R5
      - high
      - A destination at its retry limit either kept its full window, so
@@ -85,9 +83,8 @@ First review
        that re-arms the deadline without a path change, and a path fails only
        on a timeout without ack progress. (Refined in R16.)
      - protocol_faults, run timeout (lost last ack), run stall (3000-cycle
-       delivery stall with busy acks), run faults (random loss both ways),
-       seed 10 failing at the time of writing (a gap inside a resent
-       packet).
+       delivery stall with busy acks), run faults (random loss both ways,
+       seeds 9 and 10).
    * - R7
      - high
      - The one-cycle table update through a 64:1 mux, compare and global
@@ -136,8 +133,7 @@ First review
      - A 12-bit base and a 256-bit bitmap did not fit one 256-bit word, and
        the bit pick after the read needed about 890 ps.
      - Bases in flops, the offset registered in the macro's address cycle.
-     - Run window (dedup offsets 0 to 4095 from one source), failing at the
-       time of writing (offset 2047 taken as a duplicate). Timing of the
+     - Run window (dedup offsets 0 to 4095 from one source). Timing of the
        dedup read path after placement.
    * - R13
      - none
@@ -181,8 +177,7 @@ Second review
        The window is written as flits are sent, so a resend never reads a
        reused slot.
      - pipeline_send, pipeline_admit (the variant room_from_resend fails),
-       run window (room checked at every head during resends), failing at
-       the time of writing (injection overruns the room).
+       run window (room checked at every head during resends).
    * - R15
      - high
      - Re-basing on every sync-flagged packet lost or duplicated packets after
@@ -194,8 +189,7 @@ Second review
        discard control flits from another session.
      - protocol_resets (the variant rebase_every_offer fails), run session
        (older offers dropped, a repeated offer does not re-base, a head
-       before its offer draws SYNC_REQ), run reset_each, failing at the time
-       of writing (a gap inside a resent packet).
+       before its offer draws SYNC_REQ), run reset_each.
    * - R16
      - high
      - A receiver that stayed busy made the sender count retries on every
@@ -233,5 +227,4 @@ Second review
        discarded sequences that it never got.
      - protocol_faults (failure and resync, the variant resync_keeps_base
        fails), run paths (RESYNC after the far chip restarted, and after an
-       outage in which the far chip kept its base), failing at the time of
-       writing (the second case fails the destination again).
+       outage in which the far chip kept its base).

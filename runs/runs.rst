@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has its record beside this table. Slack is
+at SS with 5% OCV and the locked uncertainty, in ps; hold is the worst of
+both modes and both corners; overflow counts global-route edges short of
+tracks; DRC is the router's own count unless the sign-off deck is named.
+
+===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
+run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC      area                  record
+===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
+01    placement, 64 dest.  +32.7 (ideal clocks) 0         +28.9  0 (trial)  n/a      128,712 cells, 73.9%  01_first_place_64.rst
+02    synthesis only       n/a                  n/a       n/a    n/a        n/a      82,963 cells at 32    02_sizing.rst
+03    GDS, 32 dest.        -42.9 (+28.8 with    -6,702    -159.2 0          0        103,221 cells, 69.2%  03_first_route_32.rst
+                           corrected SDC)
+05    GDS, frozen outline  -4.4                 -4.4      -0.9   0          0        103,008 cells, 66.0%  05_freeze_and_eco.rst
+05e   ECO                  +7.8                 0         +5.8   0          0        +7 cells changed      05_freeze_and_eco.rst
+06    sign-off (killed)    hold -2.5 (shift FF) n/a       -2.5   n/a        deck 0   66.0%                 06_signoff_first_pass.rst
+07    GDS, grid for IR,    +4.7                 0         +5.6   0          0, deck  102,439 cells, 65.9%  07_signoff_eco.rst
+      ECO, sign-off                                                         0
+===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
