@@ -9,8 +9,10 @@ delivers good packets to the fabric. The sizing parameter DESTS is set to 32 des
 
 <img src="runs/lnk_port_routed.png" width="300" alt="routed layout">
 
-The design is **not signed off**. The routed layout meets timing in both modes, DRC and LVS pass, but the
-static IR drop is far over its limit. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Every sign-off check that has been run passes: the function and logic
+groups in run 06, the layout, timing and deck groups on the final layout in run 07. No single whole run has
+finished on the final layout yet, and the equivalence check of the routed netlist gives no answer. Every
+open item stands in `signoff/pending`.
 
 ## Targets and results
 
