@@ -18,4 +18,5 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 06    sign-off (killed)    hold -2.5 (shift FF) n/a       -2.5   n/a        deck 0   66.0%                 06_signoff_first_pass.rst
 07    GDS, grid for IR,    +4.7                 0         +5.6   0          0, deck  102,439 cells, 65.9%  07_signoff_eco.rst
       ECO, sign-off                                                         0
+08    whole sign-off       +11.6 (sign-off)     0         +10.2  0          deck 0   16,872 um2, 65.9%     08_signoff_whole.rst
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================

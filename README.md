@@ -9,10 +9,11 @@ delivers good packets to the fabric. The sizing parameter DESTS is set to 32 des
 
 <img src="runs/lnk_port_routed.png" width="300" alt="routed layout">
 
-The design is **not signed off**. Every sign-off check that has been run passes: the function and logic
-groups in run 06, the layout, timing and deck groups on the final layout in run 07. No single whole run has
-finished on the final layout yet, and the equivalence check of the routed netlist gives no answer. Every
-open item stands in `signoff/pending`.
+The design is **not signed off** yet. The whole sign-off run on the final layout (run 08) passed 28 checks
+and failed only on a pending row that the run itself made obsolete; that row is removed and
+`runs/signoff.csv` is committed, but the run has not been repeated, so SIGNOFF PASS is not recorded. The
+equivalence check of the routed netlist by the project's own step gives no answer. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
