@@ -99,3 +99,8 @@ min = 256
 [[goal]]
 figure = "bench_max_timeout_cycles"
 max = 12
+
+# Frozen outline, 234.36 x 327.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 76700
