@@ -196,7 +196,8 @@ proc check_outline {block} {
 
 # CORNERS
 # A session times one corner, so that every arrival it reads is that corner's. Without CORNER the script
-# runs itself once for each corner and passes when both runs pass.
+# runs itself once for each corner and passes when both runs pass. Each corner's output is kept as
+# TITLE_CORNER.rpt in REPORT_DIR, or in CASE_DIR while a bad case runs, so a case never overwrites a report.
 set ::corners {ss SS ff FF}
 
 proc corner_libraries {tag} {
@@ -221,24 +222,48 @@ proc corner_libraries {tag} {
   return $files
 }
 
+proc report_dir {} {
+  foreach name {CASE_DIR REPORT_DIR} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      file mkdir $::env($name)
+      return $::env($name)
+    }
+  }
+  error "REPORT_DIR is not set"
+}
+
 proc for_each_corner {title} {
   if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
     return $::env(CORNER)
   }
+  if {[catch {report_dir} folder]} {
+    puts "$title: FAIL ($folder)"
+    exit 1
+  }
   set failed 0
+  set reports {}
   foreach {corner tag} $::corners {
     set ::env(CORNER) $corner
+    set report [file join $folder ${title}_$corner.rpt]
+    file delete $report
     set status [catch {exec [info nameofexecutable] -threads 4 -no_init -no_splash -exit [info script] 2>@1} output]
-    foreach line [split $output \n] {
-      if {![regexp {^(read |generated-by|\[|child process exited)} $line]} {
-        puts $line
-      }
+    set lines [lmap line [split [string trimright $output] \n] {
+      expr {[regexp {^(read |generated-by|\[|child process exited)} $line] ? [continue] : $line}
+    }]
+    if {$status && ![string match "$title $corner: FAIL*" [lindex $lines end]]} {
+      lappend lines "$title $corner: FAIL (the session ended without a verdict)"
     }
+    puts [join $lines \n]
+    set handle [open $report w]
+    puts $handle [join $lines \n]
+    close $handle
+    lappend reports $report
     if {$status} {
       incr failed
     }
   }
   unset ::env(CORNER)
+  puts "$title: reports [join $reports {, }]"
   if {$failed} {
     puts "$title: FAIL ($failed of [expr {[llength $::corners] / 2}] corners)"
     exit 1
@@ -360,6 +385,20 @@ proc late_arrival {pin clock} {
     error "no late arrival of $clock at [get_full_name $pin]"
   }
   tcl::mathfunc::max {*}$times
+}
+
+# Early arrival at a pin of what the clock's rising edge launched, the earlier of its rise and fall
+proc early_arrival {pin clock} {
+  set arrivals [pin_arrivals $pin]
+  if {![dict exists $arrivals [list $clock rise]]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  lassign [dict get $arrivals [list $clock rise]] rise_early rise_late fall_early fall_late
+  set times [lmap time [list $rise_early $fall_early] {expr {$time eq "" ? [continue] : $time}}]
+  if {![llength $times]} {
+    error "no early arrival of $clock at [get_full_name $pin]"
+  }
+  tcl::mathfunc::min {*}$times
 }
 
 # Late arrival of the clock's rising edge at a register clock pin

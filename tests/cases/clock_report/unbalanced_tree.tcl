@@ -1,6 +1,6 @@
 # fails: core_clk
-# A clock tree is built on the placed database with stock settings and no balancing of the SRAM clock
-# pins against the registers, which leaves core_clk's SRAMs about 140 ps apart from its flops at SS.
+# A clock tree is built on the placed database with stock settings and none of the flow's own balancing,
+# which puts core_clk's latest register at about 400 ps at SS, beyond the insertion delay limit.
 source scripts/lib.tcl
 load_design
 foreach path [corner_libraries SS] {
