@@ -6,11 +6,12 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it (ordinary
 operation, limits and errors, budgets), and each finding below has its failing
 case, the fix now in the specification and what covers it. A second review of
-the revised plan followed, below the first.
+the revised plan followed, below the first, and a third of the revised
+protocol alone, below the second.
 
 In the last column a bench run is named by its test (``+test=NAME``) and a
 model check by its name in ``make model``. Every run named here passes on the
-frozen RTL.
+current RTL.
 
 First review
 ============
@@ -172,10 +173,10 @@ Second review
        during a resend injection overwrote slots between the head and the
        resend pointer that were still unacked and would be read by the next
        resend.
-     - Room counts from whichever of the head and the resend pointer is
-       further behind the tail. Without a resend the pointer equals the head.
-       The window is written as flits are sent, so a resend never reads a
-       reused slot.
+     - While a resend is active, room counts from whichever of the head and
+       the resend pointer is further behind the tail, and otherwise from the
+       head (R24). The window is written as flits are sent, so a resend never
+       reads a reused slot.
      - pipeline_send, pipeline_admit (the variant room_from_resend fails),
        run window (room checked at every head during resends).
    * - R15
@@ -228,3 +229,95 @@ Second review
      - protocol_faults (failure and resync, the variant resync_keeps_base
        fails), run paths (RESYNC after the far chip restarted, and after an
        outage in which the far chip kept its base).
+
+Review of the revised protocol
+==============================
+
+This review read the protocol of the specification against the requirements
+and worked each case on the RTL with a directed bench check. In the last
+column, the reference model's self-test is ``python3 model/lnk_ref.py
+--selftest``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R20
+     - high
+     - RETRY_LIMIT = 15 is legal. With chip 7 dead, timeouts 1 to 15 took the
+       retry count to 15. From timeout 16 on, the saturated count was never
+       above the limit, so the port resent the window for ever. Chip 7 never
+       failed, and its full window held ``fab_in_ready`` low for every
+       destination.
+     - The destination fails when the count before the increment has reached
+       RETRY_LIMIT, in the destination table and the resend unit. Every limit
+       from 0 to 15 gives RETRY_LIMIT resends and fails at the next timeout,
+       as 0 to 14 did before.
+     - Run timeout (a dead destination at limits 0, 4 and 15 fails at timeout
+       1, 5 and 16 after 0, 4 and 15 resends), the reference model's
+       self-test. The message model's count stops at the limit and has the
+       same rule.
+   * - R21
+     - medium
+     - Chip B's fabric held ``fab_out_ready`` low for good. Every packet from
+       A drew BUSY, which counts as progress, so A resent its full window to B
+       at every timeout and never failed B. A's next packet for B never got
+       room, so ``fab_in_ready`` stayed low for every destination, and every
+       chip with a packet for B stopped.
+     - None in the RTL. The backpressure is intended, as on a lossless link
+       with credits. The specification now says what each side sees and that
+       B's software clears CTRL.enable on its port. The senders then fail B
+       after RETRY_LIMIT + 1 timeouts without BUSY and go on.
+     - Run stall (far end busy behind a full window: timeouts and resends
+       without a failure, ``fab_in_ready`` low and a packet for another chip
+       held, then the far port answers nothing and the destination fails
+       after RETRY_LIMIT + 1 timeouts and the other chip's packets are
+       delivered), the reference model's self-test.
+   * - R22
+     - medium
+     - With the reset ACK_CFG, B committed and delivered A's packets 40 to 42
+       with no ack due yet, and then took a core reset. A's head stayed at 40.
+       Its next head drew SYNC_REQ, B re-based at 40, and the resend of 40 to
+       42 was delivered again.
+     - None. No receiver state survives the reset. The specification and the
+       interface state the duplicates as a known limit, in the reset table and
+       beside the exactly-once rule.
+     - Run reset_each (three packets delivered without an ack, core reset,
+       exactly those three delivered again). In both reset runs a packet may
+       be delivered once more only after a core reset that found it delivered
+       and not acked, and any other duplicate fails. The reference model's
+       self-test.
+   * - R23
+     - low
+     - The specification claimed sequence, slots and metadata when the PHY
+       port took the head. Destination 5 with next sequence 100 and tail at
+       slot 10 got two 2-flit packets back to back. With the claim at the PHY
+       handshake in cycle 3, the second head in stage A in cycle 2 would have
+       read sequence 100 and slot 10 again. The RTL claims at the issue into
+       stage A, so only the text, and a bench written from it, were wrong.
+     - The specification and the interface claim sequence and slots when the
+       head issues into stage A, and keep only the deadline arm at the PHY
+       handshake.
+     - Run window, checked at the ports: three packets back to back with the
+       PHY ready carry consecutive sequences without a gap, two packets queued
+       while the PHY is not ready leave with consecutive sequences, and the
+       resend of all five brings each one's own data to the far chip.
+   * - R24
+     - low
+     - The specification said the resend pointer equals the head outside a
+       resend, but only the timer writes it. Destination 3 timed out with head
+       0 and tail 20, and its resend ended with the pointer at 20. With the
+       tail at 84 and the head at 80, room counted from the older of the two
+       would be 0, no deadline would be armed, and the destination would
+       block injection for good.
+     - None in the RTL. The RTL and the pipeline model count from the resend
+       pointer only while a resend is active. The specification, the
+       interface and R14 now say so.
+     - Run window (a resend, then three windows of traffic to the same
+       destination with acks flowing, no timeout, then packets to another
+       destination), pipeline_send, pipeline_admit.

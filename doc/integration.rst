@@ -96,12 +96,23 @@ because it stops the PHY port and injection at once. Test mode pins
 ``scan_mode`` and ``scan_en`` are tied low in functional operation.
 
 The port tracks 32 chips (DESTS). Packets injected for chips 32 to 63 are
-accepted, dropped and counted, and flits from those chips are dropped. Every
-packet is delivered exactly once, but after a loss the packets of one source
-are not delivered in sequence order, so the fabric must not rely on that
-order. The specification lists two known limits of the sync protocol (Known
-limits). A far chip that sees this port reset four times without an accepted
-offer drops its offers until the far chip itself is reset.
+accepted, dropped and counted, and flits from those chips are dropped. After
+a loss the packets of one source are not delivered in sequence order, so the
+fabric must not rely on that order. The specification lists the known limits
+of the protocol (Known limits). Those that the chip and its software must
+handle are these:
+
+* A core reset of this port delivers again the packets that it delivered but
+  whose ack had not yet reached their senders. The fabric must tolerate these
+  duplicates or reset the port only when its traffic is acked.
+* A consumer behind ``fab_out`` that stops for good stops, through BUSY and
+  head-of-line blocking, every chip that has a packet for this one. The
+  software that owns the consumer clears CTRL.enable on this port. Every
+  sender then fails this chip after RETRY_LIMIT + 1 timeouts and goes on with
+  its other destinations. RESYNC brings the chip back once its port runs
+  again.
+* A far chip that sees this port reset four times without an accepted offer
+  drops its offers until the far chip itself is reset.
 
 Pins
 ====

@@ -338,12 +338,15 @@ Injection
   TX_DROPPED_PACKETS, and the port goes out of frame.
 * The port takes up to 12 flits into its injection queue before admission,
   whatever the room, and ``fab_in_ready`` is high while the queue has space.
-* The oldest queued packet is admitted when the PHY port takes its head. The
-  head is sent only when all of the packet's flits are queued and the
-  destination's window has room for the whole packet (the room rule of the
-  specification). Until then every packet behind it waits, and
-  ``fab_in_ready`` falls once the queue is full. This head-of-line blocking
-  is intended.
+* The oldest queued packet is admitted when its head issues into the egress,
+  and it takes its sequence and slots in that cycle. The head issues only
+  when all of the packet's flits are queued and the destination's window has
+  room for the whole packet (the room rule of the specification). Until then
+  every packet behind it waits, and ``fab_in_ready`` falls once the queue is
+  full. This head-of-line blocking is intended.
+* The PHY port takes a head three or more cycles after its issue. The next
+  packet for the same destination can issue before that, and it carries the
+  next sequence.
 * A gap between the flits of a packet on ``fab_in`` delays that packet and
   the ones behind it, and opens no gap on the PHY port.
 * A packet for a failed destination, or for a chip at or above DESTS, is
@@ -357,15 +360,22 @@ Delivery
 * Committed packets are delivered in commit order. Flits of one packet are
   delivered in order and never interleaved with another packet's, with
   ``fab_out_chip`` (source) and ``fab_out_len`` on every flit.
-* Every packet is delivered exactly once. The packets of one source arrive in
-  sequence order only on a link without loss or reordering. After a loss the
-  packets behind the lost one are delivered first and the resent packet
-  later.
+* Every packet is delivered exactly once, except across a core reset of this
+  port. Packets that it delivered before the reset, and whose ack had not
+  reached their sender, are delivered again after it, and no others.
+* The packets of one source arrive in sequence order only on a link without
+  loss or reordering. After a loss the packets behind the lost one are
+  delivered first and the resent packet later.
 * A committed packet reaches ``fab_out_valid`` 3 core cycles after its
   commit, when the delivery port is free.
 * ``fab_out_valid`` may be low between the flits of a packet.
 * Delivery goes on while the port is disabled, until the receive buffer is
   empty.
+* While ``fab_out_ready`` stays low the receive buffer fills. A packet that
+  does not fit is dropped, counted in RX_BUSY_DROPS and answered with BUSY,
+  and its sender keeps it and resends it without a limit. A consumer that
+  never takes its packets therefore holds its senders until software clears
+  CTRL.enable on this port (lnk_port specification, Busy acks).
 
 Lane words
 ----------
@@ -461,8 +471,8 @@ read 0 and ignore writes.
      - RETRY_LIMIT
      - RW
      - 0x00000004
-     - [3:0] resends after the last progress. The next timeout fails the
-       destination
+     - [3:0] resends after the last progress, 0 to 15. Timeout RETRY_LIMIT + 1
+       after the last progress fails the destination
    * - 0x018
      - AM_INTERVAL
      - RW
@@ -641,11 +651,12 @@ request always sees the first.
 Release and injection against a resend
 --------------------------------------
 
-Injection's room counts from whichever of the head and the resend pointer is
-further behind the tail, so injection never reuses a slot that a resend may
-still read. The resend reads the slots from the head to the tail of the pick.
-Each packet read back is checked against the current head sequence, and a
-packet that release has freed is not sent. A packet already being resent is
+While a resend is active, injection's room counts from whichever of the head
+and the resend pointer is further behind the tail, so injection never reuses
+a slot that the resend may still read. Otherwise it counts from the head.
+The resend reads the slots from the head to the tail of the pick. Each packet
+read back is checked against the current head sequence, and a packet that
+release has freed is not sent. A packet already being resent is
 sent to its end. New packets admitted during the resend go out as new
 packets.
 

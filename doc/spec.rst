@@ -15,8 +15,11 @@ answering. The far end drops duplicates, so the fabric behind it sees each
 packet once. The port tracks DESTS chips in each direction, 32 in this design
 (see Sizing parameter).
 
-The block is flat, on ASAP7, with a core clock of 1.35 GHz (740 ps). It is
-sized for about 80,000 placed instances and holds 33 SRAM macros.
+The block is flat, on ASAP7, with a core clock of 1.35 GHz (740 ps), and
+holds 33 SRAM macros. The requirements estimate about 80,000 placed
+instances. At DESTS = 32 the layout has 93,157 placed standard cells (run 05)
+and 102,439 after the clock trees, repair and routing (run 07), taps and
+fillers not counted (see Sizing parameter).
 
 Data flow
 ---------
@@ -26,8 +29,8 @@ Transmit runs east to west along the south half of the block:
 * Injection (``fab_in_*``, east edge) takes flits into a 12-flit queue and
   admits a packet when all of its flits are queued and the window of its
   destination has room for them.
-* The destination table gives the packet its sequence number and slot when
-  its head is sent.
+* The destination table gives the packet its sequence number and slots when
+  its head enters the egress.
 * The egress fills the link header, computes the CRC and drives the PHY
   transmit port (``phy_tx_*``, west edge). Each flit is written into the
   retransmit window as it is sent.
@@ -207,18 +210,24 @@ Sending and acks
 * Packets are numbered per destination 0, 1, 2 and so on, modulo 4096, from
   the start sequence of the destination's last sync. After a core reset every
   destination starts at 0.
-* A packet is admitted when the PHY port takes its head flit. Its sequence,
-  its slots and its slot metadata are claimed in that cycle, and every flit
-  is written into the window as it is sent. Injection looks one packet ahead,
-  so back-to-back packets of two flits leave no bubble on the PHY port.
+* A packet is admitted in the cycle in which its head issues into stage A of
+  the egress (Egress, below). Its sequence and its slots are claimed in that
+  cycle, and the next head already sees the claim, so a second packet for the
+  same destination right behind it gets the next sequence and the slots after
+  it. The head and its slot metadata are written into the window from stage A
+  in the next cycle, and each body flit as it passes stage A. The PHY port
+  takes the head three or more cycles after the issue, and only the deadline
+  waits for that handshake. Injection looks one packet ahead, so back-to-back
+  packets of two flits leave no bubble on the PHY port.
 * A packet of ``L`` flits for destination ``d`` is admitted only if
-  ``L <= WINDOW - (tail - older(head, resend))``, with the pointers modulo
-  ``2 * WINDOW``. ``older`` is whichever of the head and the resend pointer is
-  further behind the tail. While no resend is active the resend pointer equals
-  the head.
+  ``L <= WINDOW - (tail - base)``, with the pointers modulo ``2 * WINDOW``.
+  While a resend is active the base is whichever of the head and the resend
+  pointer is further behind the tail, and otherwise it is the head. Outside a
+  resend the resend pointer keeps the slot where the last resend ended, which
+  acks leave behind, so it must not count then.
 * Injection takes up to 12 flits into its queue before admission, whatever
   the room. ``fab_in_ready`` is high while the queue has space. The oldest
-  packet in the queue is the only candidate. Its head is sent once all of its
+  packet in the queue is the only candidate. Its head issues once all of its
   flits are queued and the room rule above holds at that moment, so a packet
   that cannot be admitted holds every packet behind it, and ``fab_in_ready``
   falls when the queue fills. This head-of-line blocking of every destination
@@ -272,10 +281,12 @@ The timer scan picks one requesting destination per cycle, round robin.
 At a timeout pick:
 
 * A synced destination with an empty window is only disarmed.
-* The retry count restarts from 0 if the progress flag is set and is then
-  incremented (saturating at 15). If it exceeds RETRY_LIMIT the destination
-  fails (below). A destination therefore gets RETRY_LIMIT resends after its
-  last progress, and the next timeout fails it.
+* The retry count is taken as 0 if the progress flag is set. If the count has
+  reached RETRY_LIMIT, the destination fails (below). Otherwise it is
+  incremented. A destination therefore gets RETRY_LIMIT resends after its
+  last progress and fails at the next timeout, for every limit from 0 to 15.
+  The 4-bit count saturates at 15, so the test is made on the count before
+  the increment.
 * Otherwise the window is resent go-back-N from the head. An unsynced
   destination sends its offer again ahead of the resend, with the start
   sequence equal to the head sequence.
@@ -297,9 +308,10 @@ The resend reads the window from the head to the tail as they stood at the
 pick. Packets admitted later go out as new packets. Each packet read back is
 checked against the head sequence of that moment, and a packet that release
 has freed meanwhile is not sent. The resend pointer follows the slot of every
-packet read back, and room counts from it, so injection never reuses a slot
-that the resend has still to read. Because the window is written only as
-flits are sent, every slot that a resend reads holds the flit it frames.
+packet read back, and room counts from it while the resend is active, so
+injection never reuses a slot that the resend has still to read. Because the
+window is written only as flits are sent, every slot that a resend reads holds
+the flit it frames.
 
 Busy acks
 ---------
@@ -309,6 +321,24 @@ BUSY frees slots like an ACK, re-arms the deadline and sets the progress
 flag, so the next timeout counts retries from 0 and the path stays. A receiver
 that stays busy therefore does not make the sender fail a path or a
 destination.
+
+This backpressure is intended. The link is lossless, so a consumer that stops
+taking packets stops its senders, as credit flow control would. When the
+fabric behind a port holds ``fab_out_ready`` low for good, each side sees the
+following:
+
+* The receiving port keeps ``fab_out_valid`` high with ``fab_out_ready`` low,
+  and RX_BUSY_DROPS climbs.
+* Each sender keeps its window for that chip full and resends it at every
+  timeout. TX_TIMEOUTS and TX_RESENT_FLITS climb, TX_DEST_FAILS does not, and
+  the next packet for that chip holds its injection queue, so ``fab_in_ready``
+  stays low for every destination.
+
+The software of the receiving chip owns the stalled consumer, and it clears
+CTRL.enable on that port (or holds its core reset). The port then answers
+nothing, so every sender fails the destination RETRY_LIMIT + 1 timeouts after
+the last BUSY, discards its window, drops and counts later packets for it, and
+injection to the other destinations resumes.
 
 Failed destinations
 -------------------
@@ -411,7 +441,8 @@ expected sequence) and a 256-bit bitmap.
 One ack request per source is pending at a time. A newer request for the same
 source replaces an older one that has not been sent.
 
-Every packet is delivered exactly once. On a link without loss or
+Every packet is delivered exactly once, except across a core reset of the
+receiver (Known limits). On a link without loss or
 reordering, the packets of one source are delivered in sequence order. After
 a loss they are not, because the bitmap accepts packets ahead of the base and
 delivery follows the order of arrival, with the resent packet last.
@@ -419,7 +450,7 @@ delivery follows the order of arrival, with the resent packet last.
 Known limits
 ------------
 
-Two weaknesses remain in the protocol, and the design keeps them.
+Four limits remain in the protocol, and the design keeps them.
 
 * A receiver that is reset and then re-based by a delayed offer of the
   sender's current session can stay apart from the sender. If the offer is a
@@ -432,6 +463,16 @@ Two weaknesses remain in the protocol, and the design keeps them.
 * A receiver that sees a sender reset four times without an accepted offer in
   between takes the sender's session as older and drops its offers from then
   on, until the receiver itself is reset.
+* A core reset of the receiver delivers some packets twice. The receiver
+  keeps no state across the reset, so packets that it delivered before the
+  reset, and whose ack had not reached the sender, stay in the sender's
+  window. After the sync the sender resends them and they are delivered
+  again. No other packet is delivered twice. With the reset ACK_CFG these are
+  at most 3 packets per source, plus any whose ack was still on its way or
+  lost. For this reason the message model checks single delivery only between
+  two resets of the receiver.
+* A consumer that stalls for good stops every sender that has a packet for
+  its chip, until software disables its port (Busy acks).
 
 Framing on receive
 ------------------
@@ -560,8 +601,9 @@ below).
 
 The egress has three stages:
 
-* Stage A makes the choice and fills the header. The window write of a new
-  flit is driven from this stage.
+* Stage A makes the choice and fills the header. A new head claims its
+  sequence and slots in the destination table in the cycle it issues into
+  this stage, and the window write of every new flit is driven from it.
 * Stage E computes the CRC-32 as two 112-bit parity halves.
 * The output register combines the halves and drives ``phy_tx_data``. It has
   a 3-entry skid queue behind it.
@@ -815,7 +857,7 @@ carry a wrap bit.
      - 7
      - 6
      - timer, set to head at the pick, to each resent head's slot, and to
-       resend_end when the resend is done
+       resend_end when the resend is done, where it stays until the next pick
      - 0
    * - resend_end
      - 7
@@ -1062,7 +1104,9 @@ run while their resets are asserted.
      - Every core register, including the registers and counters, CTRL.enable,
        CHIP_ID and the destination table. ``fab_out_valid`` falls at once. The
        windows and the receive buffer are emptied and the packets in them are
-       lost, delivered or not. Every destination and every source starts
+       lost, delivered or not. Packets already delivered whose ack had not
+       reached the sender are resent and delivered again (Known limits).
+       Every destination and every source starts
        unsynced, so the far ends' heads get SYNC_REQ until an offer re-bases
        them. After release the clear walk (DESTS cycles) clears the dedup
        bitmaps, with STATUS[9] high and received flits ignored.
@@ -1320,6 +1364,28 @@ synthesis of the current RTL gives:
 
 An earlier RTL without the clock gates on the receive side gave 115,244 cells
 at 64 and 99,336 at 32.
+
+Placement adds the scan flops, the tie and repair buffers, and the layout
+counts are higher than the synthesis counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - DESTS
+     - placed standard cells
+     - after routing
+   * - 64
+     - 128,712 (run 01)
+     - not routed
+   * - 32
+     - 93,157 (run 05)
+     - 102,439 (run 07)
+
+Both values lie above the estimate, and 32 is the nearer one, 16% over it
+when placed, where 64 is 61% over. 32 is also the lowest legal value, so no
+setting comes closer. We neither pad nor cut the design to meet the
+estimate, because every cell serves the function at the chosen size.
 
 DESTS sizes both directions alike:
 

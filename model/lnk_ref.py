@@ -916,6 +916,9 @@ class SelfTest:
         self.failed_destination()
         self.receiver_reset()
         self.sender_reset()
+        self.retry_limits()
+        self.busy_receiver_holds()
+        self.unacked_before_receiver_reset()
         print(f"{self.passed} passed, {self.failed} failed")
         return self.failed == 0
 
@@ -1102,6 +1105,88 @@ class SelfTest:
                    f"{len(new_got)} of {len(new_sent)}")
         self.check("sender reset: receiver on the new session",
                    bench.ports[2].receive.sources[1].session == bench.sessions[1])
+
+    # A dead destination gets RETRY_LIMIT resends after its last progress and fails at the next
+    # timeout, up to the largest limit the register holds.
+    def retry_limits(self):
+        for limit in (0, 4, 15):
+            bench = Bench(seed=14)
+            port = bench.ports[1]
+            port.regs.write(REG_RETRY_LIMIT, limit)
+            bench.offer_packets(1, 2, 1)
+            self.check(f"retry limit {limit}: link up", bench.settle())
+            bench.links[(1, 2)].dead_paths = {0, 1}
+            counters = dict(port.regs.counters)
+            bench.offer_packets(1, 2, 1)
+            length = bench.pending[1][0][1]
+            bench.run(64 * (limit + 4))
+            timeouts = port.regs.counters["TX_TIMEOUTS"] - counters["TX_TIMEOUTS"]
+            resent = port.regs.counters["TX_RESENT_FLITS"] - counters["TX_RESENT_FLITS"]
+            self.check(f"retry limit {limit}: failed after {limit + 1} timeouts and {limit} resends",
+                       port.tx.failed_flags() == 1 << 2 and timeouts == limit + 1
+                       and resent == limit * len(length), f"{timeouts} timeouts, {resent} flits resent")
+
+    # A receiver that stays busy holds its senders, and through head-of-line blocking every other
+    # destination of theirs, until its own port is disabled. The sender then fails it after
+    # RETRY_LIMIT + 1 timeouts that bring no BUSY.
+    def busy_receiver_holds(self):
+        bench = Bench(seed=15, chips=(1, 2, 3))
+        sender = bench.ports[1]
+        bench.ports[2].buffer_limit = 20
+        bench.deliver_ready[2] = False
+        since_busy = {"timeouts": 0}
+        control = sender.tx.control
+        timeout = sender.tx.timeout
+
+        def watch_control(flit):
+            if flit.ctype == CTL_BUSY and flit.session == sender.regs.session:
+                since_busy["timeouts"] = 0
+            control(flit)
+
+        def watch_timeout(state):
+            if state is sender.tx.dests[2]:
+                since_busy["timeouts"] += 1
+            timeout(state)
+
+        sender.tx.control = watch_control
+        sender.tx.timeout = watch_timeout
+        bench.offer_packets(1, 2, 30)
+        bench.offer_packets(1, 3, 5)
+        bench.run(3000)
+        counters = sender.regs.counters
+        self.check("busy hold: sender resends without a failure", counters["TX_TIMEOUTS"] >= 5
+                   and counters["TX_RESENT_FLITS"] > 0 and counters["TX_DEST_FAILS"] == 0, str(counters))
+        self.check("busy hold: receiver drops for a full buffer", bench.ports[2].regs.counters["RX_BUSY_DROPS"] > 0)
+        self.check("busy hold: other destination held", not bench.tags_delivered(3, 1) and bench.pending[1])
+        bench.ports[2].regs.write(REG_CTRL, bench.sessions[2] << 4)
+        bench.run(64 * (sender.regs.retry_limit + 4))
+        timeouts = since_busy["timeouts"]
+        self.check("busy hold: disabled receiver fails after RETRY_LIMIT + 1 timeouts",
+                   sender.tx.failed_flags() == 1 << 2 and timeouts == sender.regs.retry_limit + 1,
+                   f"{timeouts} timeouts after the last BUSY")
+        bench.deliver_ready[2] = True
+        self.check("busy hold: injection resumes", bench.settle())
+        self.check("busy hold: other destination delivered", len(bench.tags_delivered(3, 1)) == 5)
+
+    # Packets that a receiver delivered but had not acked when it was reset are resent and
+    # delivered again, and no other packet is.
+    def unacked_before_receiver_reset(self):
+        bench = Bench(seed=16)
+        bench.ports[1].regs.write(REG_TIMEOUT, 400)
+        bench.ports[2].regs.write(REG_ACK_CFG, (60000 << 16) | 4)
+        bench.offer_packets(1, 2, 3)
+        bench.run(100)
+        first = bench.tags_delivered(2, 1)
+        self.check("unacked: three packets delivered without an ack", len(first) == 3
+                   and bench.ports[2].regs.counters["ACKS_SENT"] == 0 and len(bench.ports[1].tx.dests[2].window) == 3)
+        self.reset_port(bench, 2)
+        bench.offer_packets(1, 2, 10)
+        self.check("unacked: settles", bench.settle())
+        got = bench.tags_delivered(2, 1)
+        twice = sorted(tag for tag in set(got) if got.count(tag) > 1)
+        self.check("unacked: exactly the unacked packets delivered again", twice == sorted(first)
+                   and all(got.count(tag) == 2 for tag in first) and len(set(got)) == 13,
+                   f"delivered again {twice}, first {first}")
 
 
 def main():

@@ -164,7 +164,7 @@ module lnk_dest_table
 
     assign retries_base = progress[i] ? 4'd0 : retries[i];
     assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
-    assign give_up      = (retries_next > retry_limit);
+    assign give_up      = (retries_base >= retry_limit);
 
     // An accept matches only while the head still sits at the offered start. A late accept
     // of an offer whose window a failure or resync has since discarded must not sync the

@@ -98,7 +98,7 @@ module lnk_resend
   assign spurious     = !rd_offer_due && rd_synced && empty;
   assign retries_base = rd_progress ? 4'd0 : rd_retries;
   assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
-  assign give_up      = !rd_offer_due && !spurious && (retries_next > retry_limit);
+  assign give_up      = !rd_offer_due && !spurious && (retries_base >= retry_limit);
   assign toggle       = !rd_offer_due && !spurious && !rd_progress;
   assign need_offer   = rd_offer_due || !rd_synced;
 

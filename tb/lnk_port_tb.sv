@@ -579,8 +579,8 @@ module lnk_port_tb;
         end
       end
     end
-    note($sformatf("summary: %0d packets to far chips delivered (%0d lost to resets or failures), %0d packets to fab_out (%0d lost to resets)",
-                   out_delivered, lost_out, in_delivered, lost_in));
+    note($sformatf("summary: %0d packets to far chips delivered (%0d lost to resets or failures), %0d packets to fab_out (%0d lost to resets, %0d delivered again after a core reset)",
+                   out_delivered, lost_out, in_delivered, lost_in, fabric.repeats));
     note($sformatf("summary: PHY %0d flits, %0d new heads, %0d resent heads, %0d control; lanes %0d data and %0d control flits, %0d markers, %0d corrupted",
                    pod.phy_flits, pod.phy_new_heads, pod.phy_resent_heads, pod.phy_ctl_flits,
                    pod.lane_data_flits, pod.lane_ctl_flits, pod.lane_markers, pod.lane_crc_injected));
@@ -820,31 +820,52 @@ module lnk_port_tb;
                         d, pod.phy_resent_heads - resends_before));
     end
 
-    // RETRY LIMIT 15
+    // RETRY LIMIT AT 0, 4 AND 15
+    // A dead destination gets RETRY_LIMIT resends and fails at the next timeout. At 15 the count
+    // saturates, so a rule that compares the incremented count never fires there.
     begin
-      int d, timeouts_before;
+      int d, limits [3], timeouts_before, fails_before, discarded_before, resent_before, timeouts, resends;
+      bit seen;
       d = dests[3];
-      apb.write(R_RETRY_LIMIT, 32'd15);
-      read_counters(values);
-      timeouts_before = int'(values[3]);
-      pod.out_block[d] = 1;
-      fabric.queue_packet(d, 3);
-      wait_core(20 * timeout_ticks * (prescale + 1) + 500);
-      read_failed(failed);
-      read_counters(values);
-      if (failed[d] || int'(values[3]) - timeouts_before < 17) begin
-        fail($sformatf("retry limit 15: destination %0d failed %0d after %0d timeouts", d, failed[d], int'(values[3]) - timeouts_before));
+      limits = '{0, 4, 15};
+      foreach (limits[i]) begin
+        apb.write(R_RETRY_LIMIT, 32'(limits[i]));
+        read_counters(values);
+        timeouts_before = int'(values[3]);
+        fails_before = int'(values[5]);
+        discarded_before = int'(values[6]);
+        resent_before = pod.phy_resent_heads;
+        pod.out_block[d] = 1;
+        fabric.queue_packet(d, 3);
+        wait_failed(d, 1, (limits[i] + 3) * timeout_ticks * (prescale + 1) + 2000, seen);
+        wait_core(2 * timeout_ticks * (prescale + 1));
+        read_counters(values);
+        timeouts = int'(values[3]) - timeouts_before;
+        resends = pod.phy_resent_heads - resent_before;
+        if (!seen || timeouts != limits[i] + 1 || resends != limits[i]) begin
+          fail($sformatf("retry limit %0d: destination %0d failed %0d after %0d timeouts and %0d resends, %0d and %0d expected",
+                         limits[i], d, seen, timeouts, resends, limits[i] + 1, limits[i]));
+        end
+        expect_counter(values, 5, fails_before + 1, $sformatf("retry limit %0d", limits[i]));
+        expect_counter(values, 6, discarded_before + 3, $sformatf("retry limit %0d", limits[i]));
+        mark_out_lost(d);
+        pod.out_block[d] = 0;
+        apb.write(R_RESYNC, 32'(d));
+        wait_failed(d, 0, 10000, seen);
+        if (!seen) begin
+          fail($sformatf("retry limit %0d: destination %0d still failed after RESYNC", limits[i], d));
+        end
+        fabric.queue_packet(d, 3);
+        drain($sformatf("retry limit %0d", limits[i]), 20000);
+        verdict($sformatf("retry limit %0d: dead destination %0d resent %0d times and failed at timeout %0d, back after RESYNC",
+                          limits[i], d, resends, timeouts));
       end
-      pod.out_block[d] = 0;
-      drain("retry limit 15", 20000);
       apb.write(R_RETRY_LIMIT, 32'(retry_limit));
-      verdict($sformatf("retry limit 15: destination %0d kept through %0d timeouts without an answer, then delivered", d,
-                        int'(values[3]) - timeouts_before));
     end
     read_counters(values);
     show_counters(values);
     check_tx_counters(values, "timeout");
-    expect_counter(values, 5, 0, "timeout");
+    expect_counter(values, 5, 3, "timeout");
   endtask
 
   // PATH FAILURES AND FAILED DESTINATIONS
@@ -1195,6 +1216,103 @@ module lnk_port_tb;
       verdict($sformatf("resend_to_tail: packet admitted after %0d of 5 resent heads went out as new after the resend, heads:%s",
                         admitted, order));
     end
+
+    // BACK-TO-BACK CLAIMS
+    // A head claims its sequence and slots as it issues into the egress, three stages before the PHY
+    // port takes it, so the next packet to the same destination already sees the claim. The packets
+    // are lost once, and the resend reads each one back from its own slots.
+    begin
+      int heads, flits, resent_before;
+      longint head_at [3], flit_at [4], ready_at;
+      logic [11:0] head_seq [3], first;
+      logic [255:0] flit_data [4];
+      first = pod.dut_front[d];
+      resent_before = pod.phy_resent_heads;
+      pod.drop_next_out[d] = 3;
+      fabric.queue_packet(d, 9);
+      fabric.queue_packet(d, 2);
+      fabric.queue_packet(d, 2);
+      heads = 0;
+      for (int i = 0; i < 2000 && heads < 3; i++) begin
+        @(posedge core_clk);
+        if (phy_tx_valid === 1'b1 && phy_tx_ready === 1'b1 && phy_tx_data[223:222] == KIND_HEAD && int'(phy_tx_data[221:216]) == d) begin
+          head_at[heads] = cycles;
+          head_seq[heads] = phy_tx_data[209:198];
+          heads++;
+        end
+      end
+      if (heads < 3 || head_seq[0] != first || head_seq[1] != first + 12'd1 || head_seq[2] != first + 12'd2 ||
+          head_at[1] - head_at[0] != 9 || head_at[2] - head_at[1] != 2) begin
+        fail($sformatf("claims: heads to %0d with PHY ready carried seq %0d %0d %0d at cycles +0 +%0d +%0d, %0d %0d %0d at +0 +9 +11 expected",
+                       d, head_seq[0], head_seq[1], head_seq[2], head_at[1] - head_at[0], head_at[2] - head_at[0],
+                       first, first + 12'd1, first + 12'd2));
+      end
+      drain("claims, ready", 20000);
+
+      // Both packets issue while the PHY port is not ready, so the second head is claimed before the
+      // first one is taken.
+      pod.ready_mode = 3;
+      wait_core(2);
+      first = pod.dut_front[d];
+      pod.drop_next_out[d] = 2;
+      fabric.queue_packet(d, 2);
+      fabric.queue_packet(d, 2);
+      wait_core(60);
+      ready_at = cycles;
+      pod.ready_mode = 0;
+      flits = 0;
+      for (int i = 0; i < 200 && flits < 4; i++) begin
+        @(posedge core_clk);
+        if (phy_tx_valid === 1'b1 && phy_tx_ready === 1'b1) begin
+          flit_at[flits] = cycles;
+          flit_data[flits] = phy_tx_data;
+          flits++;
+        end
+      end
+      if (flits < 4 || flit_at[0] - ready_at > 3 || flit_at[3] - flit_at[0] != 3 ||
+          flit_data[0][223:222] != KIND_HEAD || flit_data[2][223:222] != KIND_HEAD ||
+          flit_data[0][209:198] != first || flit_data[2][209:198] != first + 12'd1) begin
+        fail($sformatf("claims: two packets to %0d queued behind a PHY port not ready left with seq %0d and %0d, %0d cycles after ready and %0d cycles apart",
+                       d, flit_data[0][209:198], flit_data[2][209:198], flit_at[0] - ready_at, flit_at[2] - flit_at[0]));
+      end
+      drain("claims, not ready", 20000);
+      if (pod.phy_resent_heads - resent_before < 5) begin
+        fail($sformatf("claims: %0d resent heads after 5 packets to %0d were lost", pod.phy_resent_heads - resent_before, d));
+      end
+      verdict($sformatf("claims: packets to %0d back to back with the PHY ready, and two behind a PHY not ready, got consecutive sequences and their own slots on the resend",
+                        d));
+    end
+
+    // TRAFFIC AFTER A RESEND
+    // The resend pointer keeps the slot where the last resend ended. Room counts from it only
+    // during a resend, or three windows of traffic after it would find no room and stop.
+    begin
+      int e, first_e, delivered_e, timeouts_before;
+      e = pick_dest(7);
+      pod.drop_next_out[d] = 1;
+      fabric.queue_packet(d, 4);
+      drain("after a resend, lost packet", 20000);
+      read_counters(values);
+      timeouts_before = int'(values[3]);
+      first_e = out_count[e];
+      for (int i = 0; i < 3 * WINDOW / 8; i++) begin
+        fabric.queue_packet(d, 8);
+      end
+      fabric.queue_packet(e, 3);
+      fabric.queue_packet(e, 3);
+      drain("after a resend", 30000);
+      read_counters(values);
+      delivered_e = 0;
+      for (int k = first_e; k < out_count[e]; k++) begin
+        delivered_e += (out_state[e][k] & 1);
+      end
+      if (int'(values[3]) != timeouts_before || delivered_e != 2) begin
+        fail($sformatf("after a resend: %0d timeouts and %0d of 2 packets to %0d delivered behind %0d flits to %0d",
+                       int'(values[3]) - timeouts_before, delivered_e, e, 3 * WINDOW, d));
+      end
+      verdict($sformatf("after a resend: %0d flits to %0d with acks flowing, no timeout, then 2 packets to %0d",
+                        3 * WINDOW, d, e));
+    end
     pod.room_check = 0;
 
     // DEDUP OFFSETS FROM ONE SOURCE
@@ -1334,6 +1452,90 @@ module lnk_port_tb;
       drain("busy", 20000);
       verdict($sformatf("busy: far end busy for %0d timeouts with RETRY_LIMIT %0d: destination kept, no path failure",
                      10, retry_limit));
+    end
+
+    // A BUSY FAR END HOLDS EVERY DESTINATION UNTIL ITS PORT IS DISABLED
+    // The window of d fills and its next packet blocks injection for e as well. The far port is then
+    // disabled and answers nothing, so d fails RETRY_LIMIT + 1 timeouts after the last BUSY.
+    begin
+      int d, e, first_e, delivered_e, ready_cycles, busy_sent, timeouts, dropped, discarded;
+      logic [31:0] start_values [COUNTERS];
+      bit seen;
+      d = pick_dest(2);
+      e = pick_dest(3);
+      pod.far_busy[d] = 1;
+      first_e = out_count[e];
+      read_counters(start_values);
+      for (int i = 0; i < WINDOW / 8 + 1; i++) begin
+        fabric.queue_packet(d, 8);
+      end
+      for (int i = 0; i < 3; i++) begin
+        fabric.queue_packet(e, 4);
+      end
+      wait_core(6 * timeout_ticks * (prescale + 1));
+      ready_cycles = 0;
+      for (int i = 0; i < 2 * timeout_ticks * (prescale + 1); i++) begin
+        @(posedge core_clk);
+        ready_cycles += (fab_in_ready === 1'b1);
+      end
+      read_failed(failed);
+      read_counters(values);
+      delivered_e = 0;
+      for (int k = first_e; k < out_count[e]; k++) begin
+        delivered_e += (out_state[e][k] & 1);
+      end
+      if (failed[d] || int'(values[5]) != int'(start_values[5]) || int'(values[4]) != int'(start_values[4])) begin
+        fail($sformatf("busy hold: destination %0d failed %0d, %0d destination and %0d path failures while its far end answered BUSY",
+                       d, failed[d], values[5] - start_values[5], values[4] - start_values[4]));
+      end
+      if (int'(values[3]) - int'(start_values[3]) < 4 || int'(values[2]) == int'(start_values[2])) begin
+        fail($sformatf("busy hold: %0d timeouts and %0d resent flits while destination %0d answered BUSY", values[3] - start_values[3],
+                       values[2] - start_values[2], d));
+      end
+      if (ready_cycles != 0 || delivered_e != 0) begin
+        fail($sformatf("busy hold: fab_in_ready high in %0d cycles and %0d packets to %0d delivered behind a full window to %0d",
+                       ready_cycles, delivered_e, e, d));
+      end
+      verdict($sformatf("busy hold: far end %0d busy, %0d timeouts and %0d resent flits without a failure, fab_in_ready low and destination %0d held",
+                        d, values[3] - start_values[3], values[2] - start_values[2], e));
+
+      // The block waits until the BUSYs of one resend have landed, well start_values the next deadline.
+      busy_sent = pod.far_busy_sent;
+      while (pod.far_busy_sent == busy_sent) begin
+        @(posedge core_clk);
+      end
+      wait_core(200);
+      pod.out_block[d] = 1;
+      pod.in_block[d] = 1;
+      read_counters(start_values);
+      wait_failed(d, 1, (retry_limit + 3) * (timeout_ticks * (prescale + 1) + 200) + 2000, seen);
+      mark_out_lost(d);
+      drain("busy hold", 20000);
+      read_counters(values);
+      timeouts = int'(values[3]) - int'(start_values[3]);
+      discarded = int'(values[6]) - int'(start_values[6]);
+      dropped = int'(values[7]) - int'(start_values[7]);
+      delivered_e = 0;
+      for (int k = first_e; k < out_count[e]; k++) begin
+        delivered_e += (out_state[e][k] & 1);
+      end
+      if (!seen || timeouts != retry_limit + 1 || int'(values[5]) != int'(start_values[5]) + 1) begin
+        fail($sformatf("busy hold: destination %0d failed %0d after %0d timeouts once its far port answered nothing, %0d expected",
+                       d, seen, timeouts, retry_limit + 1));
+      end
+      if (discarded != WINDOW || dropped != 1 || delivered_e != 3) begin
+        fail($sformatf("busy hold: %0d flits discarded, %0d packets dropped and %0d of 3 packets to %0d delivered after the failure",
+                       discarded, dropped, delivered_e, e));
+      end
+      verdict($sformatf("busy hold: far port %0d disabled, failed after %0d timeouts with RETRY_LIMIT %0d, %0d flits discarded, injection to %0d resumed",
+                        d, timeouts, retry_limit, discarded, e));
+      pod.far_busy[d] = 0;
+      pod.out_block[d] = 0;
+      pod.in_block[d] = 0;
+      apb.write(R_RESYNC, 32'(d));
+      wait_failed(d, 0, 10000, seen);
+      fabric.queue_packet(d, 4);
+      drain("busy hold resync", 20000);
     end
     read_counters(values);
     show_counters(values);
@@ -1567,6 +1769,52 @@ module lnk_port_tb;
     apb.expect_read(R_TIMEOUT, 32'(timeout_ticks), 32'hFFFF, "core reset");
     wait_core(4000);
     verdict("core reset alone: fab_in held valid through the reset, traffic resumed with a new session");
+
+    // DELIVERED BUT NOT ACKED BEFORE A CORE RESET
+    // The ack age is set far beyond the test, so three packets from c are delivered and none is acked.
+    // The reset clears the receive state, c resends them after the sync, and they come again.
+    begin
+      int c, first, acks_before, repeats_before, normal_age, waited;
+      bit done;
+      drain("unacked warm-up", 40000);
+      c = pick_dest(20);
+      normal_age = ack_age;
+      apb.write(R_ACK_CFG, {16'd8000, 12'd0, 4'(ack_count)});
+      first = in_count[c];
+      acks_before = pod.acks_to[c];
+      repeats_before = fabric.repeats;
+      pod.fs_credit[c] = 3;
+      done = 0;
+      for (waited = 0; waited < 1000 && !done; waited++) begin
+        wait_core(1);
+        done = in_count[c] == first + 3;
+        for (int k = first; k < in_count[c]; k++) begin
+          done &= (in_state[c][k] & 1) != 0;
+        end
+      end
+      if (!done || pod.acks_to[c] != acks_before) begin
+        fail($sformatf("unacked: %0d packets from chip %0d delivered and %0d acks sent before the reset, 3 and 0 expected",
+                       in_count[c] - first, c, pod.acks_to[c] - acks_before));
+      end
+      core_reset_pulse(CORE_RESET_NS);
+      wait_apb(2);
+      ack_age = normal_age;
+      restart_port("unacked");
+      drain("unacked", 40000);
+      for (int k = first; k < first + 3; k++) begin
+        if ((in_state[c][k] & 8) == 0) begin
+          fail($sformatf("unacked: packet %0d from chip %0d (seq %0d) not delivered again after the core reset", k, c, in_seq[c][k]));
+        end
+      end
+      if (fabric.repeats - repeats_before != 3) begin
+        fail($sformatf("unacked: %0d packets delivered again after the core reset, the 3 unacked ones expected",
+                       fabric.repeats - repeats_before));
+      end
+      verdict($sformatf("unacked: 3 packets from chip %0d delivered without an ack, core reset, delivered again after the sync and nothing else",
+                        c));
+      traffic(12, 1, 1, -1);
+      wait_core(3000);
+    end
 
     // EACH LANE
     for (int lane = 0; lane < 4; lane++) begin

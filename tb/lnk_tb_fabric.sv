@@ -39,6 +39,7 @@ module lnk_tb_fabric (
   int  untracked = 0;                     // packets taken for chips at or above DESTS
   int  inj_flits_to [CHIPS];
   int  delivered = 0, delivered_flits = 0;
+  int  repeats = 0;                       // packets delivered again after a core reset
   int  stall_left = 0, run_left = 0;
   int  stalls = 0;
   longint handshakes_in = 0, handshakes_out = 0;
@@ -120,6 +121,7 @@ module lnk_tb_fabric (
   // FAR CHIP TO FABRIC CHECK
   function automatic void deliver(int chip, int len);
     int c, k, plen;
+    bit again;
     logic [255:0] expected;
     c = int'(mon_flits[0][215:210]);
     k = int'(mon_flits[0][183:168]);
@@ -145,13 +147,19 @@ module lnk_tb_fabric (
         return;
       end
     end
-    if ((in_state[c][k] & 1) != 0 && (in_state[c][k] & 4) == 0) begin
+    // A packet may come again once for each core reset that found it delivered and not acked.
+    again = (in_state[c][k] & 5) == 5;
+    if ((in_state[c][k] & 1) != 0 && !again) begin
       fail($sformatf("fab_out delivered packet %0d from chip %0d (seq %0d) twice", k, c, in_seq[c][k]));
     end
-    if (strict_order && !in_order_free[c] && (in_state[c][k] & 4) == 0 && k < in_last[c]) begin
+    if (strict_order && !in_order_free[c] && !again && k < in_last[c]) begin
       fail($sformatf("fab_out delivered packet %0d from chip %0d after packet %0d", k, c, in_last[c]));
     end
     in_state[c][k] = byte'(in_state[c][k] | 1);
+    if (again) begin
+      in_state[c][k] = byte'((in_state[c][k] & 8'hFB) | 8);
+      repeats++;
+    end
     if (k > in_last[c]) begin
       in_last[c] = k;
     end

@@ -71,7 +71,7 @@ package lnk_tb_pkg;
   longint unsigned run_salt  = 64'h0;
 
   // SCOREBOARD, FABRIC TO FAR CHIPS
-  // State bits per packet: 1 delivered, 2 may be lost, 4 may be delivered twice.
+  // State bits per packet: 1 delivered, 2 may be lost, 4 may be delivered once more, 8 delivered again.
   int         out_count [CHIPS];                        // packets injected per destination
   byte        out_len   [CHIPS][MAX_PKTS];
   byte        out_state [CHIPS][MAX_PKTS];

@@ -275,6 +275,8 @@ module lnk_tb_pod (
       for (int k = 0; k < in_count[c]; k++) begin
         if ((in_state[c][k] & 1) != 0 && !in_acked[c][k]) begin
           in_state[c][k] = byte'(in_state[c][k] | 4);
+        end else begin
+          in_state[c][k] = byte'(in_state[c][k] & 8'hFB);
         end
       end
     end
