@@ -2,10 +2,119 @@
 Integration notes
 ==================
 
-lnk_port is a flat hard block with 33 SRAM macros. It sits with its west edge
-against the PHY and its east edge across a channel from the fabric switch.
-The ports and registers are specified in the interface document, and the
-reasons for the figures below in the specification.
+lnk_port is a flat hard block of 234.36 x 327.24 um with 33 SRAM macros. Its
+west edge abuts the PHY, its east edge faces the fabric switch across a
+channel, and the APB, core clock and test ports are on the north edge. The
+south edge has no pins. The ports and registers are specified in the lnk_port
+interface, and the reasons for the figures below in the lnk_port
+specification.
+
+Every figure in these notes comes from the routed layout of run 08 (the
+layout of runs 07 and 08 in the run table) unless its table says otherwise.
+
+Outline and pins
+================
+
+The LEF abstract blocks M1 to M7 over the whole outline, and M8 and M9 hold
+the block's own supply mesh, so the chip routes no signal across the block.
+Signal pins are on M4 on the west and east edges and on M5 on the north edge.
+Each pin is a 0.024 x 0.084 um shape at the edge. The pins of a group sit on
+every second track (0.096 um pitch) in one short run inside the group's
+region, rather than spread over the edge.
+
+The pin script fixes each group's edge, its region on that edge and the order
+of its pins. The pin placement step chooses where the group sits inside its
+region, so a group can move by a few um when the netlist changes. The table is
+therefore made again from the release LEF, and the chip takes the positions
+from that LEF.
+
+Groups are listed from south to north on the west and east edges and from
+west to east on the north edge. A bus range such as ``[0:255]`` gives its bits
+in that order, so bit 0 is the southern or western pin. Positions are pin
+centres along the edge, measured from the south-west corner.
+
+.. Made by scripts/pin_map.py from the release LEF (make pin_map), which fails
+   while this table differs.
+
+.. list-table:: lnk_port, 234.36 x 327.24 um
+   :header-rows: 1
+   :widths: 9 51 7 8 9 8 8
+
+   * - edge
+     - ports, in order
+     - pins
+     - layer
+     - pitch (um)
+     - from (um)
+     - to (um)
+   * - west
+     - ``phy_tx_data[0:255]``, ``phy_tx_valid``, ``phy_tx_ready``
+     - 258
+     - M4
+     - 0.096
+     - 45.61
+     - 70.28
+   * - west
+     - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 177.13
+     - 183.47
+   * - west
+     - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 217.93
+     - 224.27
+   * - west
+     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 262.09
+     - 268.43
+   * - west
+     - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 285.52
+     - 291.85
+   * - north
+     - ``scan_mode``, ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
+     - 113
+     - M5
+     - 0.096
+     - 63.85
+     - 74.60
+   * - east
+     - ``fab_in_data[0:255]``, ``fab_in_chip[0:5]``, ``fab_in_len[0:3]``, ``fab_in_valid``, ``fab_in_ready``
+     - 268
+     - M4
+     - 0.096
+     - 170.51
+     - 196.14
+   * - east
+     - ``fab_out_data[0:255]``, ``fab_out_chip[0:5]``, ``fab_out_len[0:3]``, ``fab_out_valid``, ``fab_out_ready``
+     - 268
+     - M4
+     - 0.096
+     - 240.68
+     - 266.32
+
+The regions follow the data flow and stay fixed:
+
+* West edge, north half: the four lanes, lane 0 at the top, each in its own
+  quarter. A lane's group runs ``rx_data<i>[0:31]``, ``rx_clk<i>``,
+  ``rx_rst_n<i>``, ``rx_valid<i>``, ``rx_data<i>[32:63]``, so its clock is in
+  the middle.
+* West edge, south half: the PHY transmit port, beside the egress.
+* East edge: injection in front of the spine, delivery above it in front of
+  the receive buffer.
+* North edge, west of the dedup macro: the test ports, ``core_clk`` and
+  ``core_rst_n``, then the APB ports.
 
 Clocks
 ======
@@ -25,7 +134,7 @@ Clocks
    * - rx_clk0 to rx_clk3
      - 1.0 GHz +/-300 ppm
      - PHY lane CDRs
-     - west edge, each in the middle of its lane's pins
+     - west edge, in the middle of its lane's group
    * - apb_clk
      - 100 MHz
      - system management
@@ -33,42 +142,364 @@ Clocks
 
 The six clocks are asynchronous to each other, and the block handles every
 crossing itself. In the shift mode every clock runs at 100 MHz on its own
-port. Every clock must run while its own reset and any reset it has to see are
-asserted (core_clk, the four rx clocks and apb_clk for ``core_rst_n``). A lane
-whose clock is stopped during a core reset does not flush its elastic buffer
-and needs its own reset once its clock runs.
+port.
+
+Insertion delay
+---------------
+
+The Liberty models give each clock pin's insertion delay as a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` table over the input
+slew at the pin, from 0 up to the pin's maximum transition of 305 to 318 ps.
+The functional and shift models carry the same tables, and the table below
+quotes them at 20 ps. The chip's clock tree balances the block's clock pins
+against its other sinks with these delays.
+
+The clock report times every register and SRAM clock pin of a domain from the
+driver that the constraints put at the port (BUFx4), without the OCV derates,
+and its figures lie above the model's at 20 ps. The mean is the sign-off
+command's mean arrival at the domain's registers in the functional mode,
+which the port budgets count from. In the shift mode only apb_clk differs
+(81.7 ps at SS, 47.6 ps at FF). Every domain must stay within 380 ps of
+insertion delay and 60 ps of skew at SS and FF.
+
+.. list-table:: Clock insertion delay in ps, run 08
+   :header-rows: 1
+   :widths: 16 8 12 12 12 12 12 16
+
+   * - clock
+     - corner
+     - model min
+     - model max
+     - report min
+     - report max
+     - skew
+     - mean
+   * - core_clk
+     - SS
+     - 248.0
+     - 306.0
+     - 266.2
+     - 325.1
+     - 58.9
+     - 286.2
+   * - rx_clk0
+     - SS
+     - 126.3
+     - 140.6
+     - 131.4
+     - 147.0
+     - 15.7
+     - 138.3
+   * - rx_clk1
+     - SS
+     - 109.9
+     - 126.3
+     - 120.9
+     - 138.4
+     - 17.5
+     - 130.9
+   * - rx_clk2
+     - SS
+     - 96.9
+     - 115.3
+     - 101.3
+     - 121.1
+     - 19.9
+     - 111.9
+   * - rx_clk3
+     - SS
+     - 127.2
+     - 140.2
+     - 136.3
+     - 150.5
+     - 14.2
+     - 143.0
+   * - apb_clk
+     - SS
+     - 59.0
+     - 63.4
+     - 97.4
+     - 102.6
+     - 5.3
+     - 100.8
+   * - core_clk
+     - FF
+     - 150.6
+     - 190.2
+     - 156.9
+     - 196.9
+     - 39.9
+     - 170.4
+   * - rx_clk0
+     - FF
+     - 76.5
+     - 85.4
+     - 77.4
+     - 86.9
+     - 9.5
+     - 81.8
+   * - rx_clk1
+     - FF
+     - 67.5
+     - 79.5
+     - 71.1
+     - 83.6
+     - 12.5
+     - 77.7
+   * - rx_clk2
+     - FF
+     - 58.9
+     - 70.1
+     - 59.6
+     - 71.4
+     - 11.9
+     - 66.1
+   * - rx_clk3
+     - FF
+     - 75.1
+     - 85.3
+     - 77.8
+     - 88.6
+     - 10.8
+     - 83.4
+   * - apb_clk
+     - FF
+     - 38.9
+     - 41.9
+     - 54.6
+     - 57.9
+     - 3.3
+     - 56.7
+
+Port timing
+===========
+
+The constraints time every port against the mean clock arrival at the
+registers of its domain, so the block's insertion delay is not part of any
+budget. An input delay is the time that the chip's side takes from that clock
+edge to the pin. An output delay is the time that the chip's side needs from
+the pin to the next edge. The chip's side gets these budgets when its own
+registers on these paths see the clock at the block's mean arrival, which the
+model's insertion delay provides for. Every register on a port path lies
+within 30 ps of its domain's mean.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 40 16 14 14 16
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+     - load (fF)
+   * - ``rx_data<i>``, ``rx_valid<i>``
+     - rx_clk<i>
+     - 350
+     -
+     -
+   * - ``phy_tx_ready``
+     - core_clk
+     - 300
+     -
+     -
+   * - ``phy_tx_data``, ``phy_tx_valid``
+     - core_clk
+     -
+     - 300
+     - 4
+   * - ``fab_in_data``, ``fab_in_chip``, ``fab_in_len``, ``fab_in_valid``,
+       ``fab_out_ready``
+     - core_clk
+     - 370
+     -
+     -
+   * - ``fab_out_data``, ``fab_out_chip``, ``fab_out_len``,
+       ``fab_out_valid``, ``fab_in_ready``
+     - core_clk
+     -
+     - 370
+     - 12
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - apb_clk
+     - 5,000
+     -
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - apb_clk
+     -
+     - 5,000
+     - 10
+   * - ``scan_in``, ``scan_out`` (chains 0 to 7, 8 to 11, 12)
+     - core_clk, rx_clk<i>, apb_clk
+     - 370
+     - 370
+     - 10
+
+The constraints take the rx clocks at 999.7 ps, the fast end of their band.
+The setup uncertainty is 22 ps on core_clk, 30 ps on the rx clocks and 50 ps
+on apb_clk, and the hold uncertainty 8 ps on each. The minimum external delay
+is 0 on every port. The constraints drive every input from a
+BUFx4_ASAP7_75t_L. The Liberty models leave that driver out, so the chip's own
+driver takes its place. ``scan_mode`` and ``scan_en`` are held at 0.
+
+In the shift mode every clock is 10 ns, every port has 3,000 ps of input or
+output delay against its domain's clock, every output drives 10 fF, and
+``scan_mode`` and ``scan_en`` are held at 1. The uncertainty is 30 ps for
+setup and 8 ps for hold.
+
+The resets are asynchronous. In both modes each one has an input delay of 0
+against its own domain's clock and a maximum delay of 500 ps to its reset
+synchronizer, with no hold check.
+
+.. list-table:: Sign-off timing, run 08 (estimates where a path meets an SRAM)
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - mode
+     - corner
+     - setup slack (ps)
+     - hold slack (ps)
+     - port registers from the mean (ps)
+   * - func
+     - SS
+     - 11.6
+     - 38.1
+     - 24.9, one figure for every mode and corner
+   * - func
+     - FF
+     - 148.3
+     - 11.3
+     -
+   * - shift
+     - SS
+     - 199.8
+     - 21.9
+     -
+   * - shift
+     - FF
+     - 359.0
+     - 10.2
+     -
+
+Power
+=====
+
+The block has its own VDD and VSS mesh on M8 and M9. The M9 straps are the
+supply pins that the chip connects to from above, and the LEF lists the M8
+straps as pin shapes too. Below the mesh are M7 and M6 straps every 5.4 um,
+sparse M5 straps and the M1 and M2 rails, and the SRAMs join the M6 straps
+from their M4 supply pins through M5 straps over each macro.
+
+.. list-table:: Supply straps, run 08
+   :header-rows: 1
+   :widths: 10 16 12 18 22 22
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch per net (um)
+     - VDD straps
+     - VSS straps
+   * - M9
+     - vertical
+     - 1.8
+     - 5.6
+     - 41, the first centred at x 4.88
+     - 42, the first centred at x 2.08
+   * - M8
+     - horizontal
+     - 1.8
+     - 5.6
+     - 58, the first centred at y 4.88
+     - 58, the first centred at y 2.08
+
+VDD and VSS straps alternate, 2.8 um apart centre to centre (1 um of space).
+The M9 straps run from y 1.07 to y 326.17.
+
+In the IR analysis an array of the die's bumps stands for the chip's supply.
+Each net has a 16 um pad every 50 um in x and y, the VSS array sits 25 um off
+the VDD array in both, and the joint array is centred on the die. A pad feeds
+every M9 strap of its net under it at points 2 um apart. The analysis is
+static, at the typical corner (0.7 V), with the power of the sustained
+workload.
+
+.. list-table:: Power and static IR drop, run 08 (estimates, see below)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - total power at the workload
+     - 302.4 mW
+   * - SRAM macros
+     - 239.6 mW (114 mW stated, 125.6 mW from their Liberty views)
+   * - standard cells (clock, sequential, combinational)
+     - 62.8 mW (13.6, 32.7, 16.5)
+   * - feed points per net
+     - 826
+   * - worst drop on VDD
+     - 13.5 mV, 1.92% (limit 2%)
+   * - worst drop on VSS
+     - 12.8 mV, 1.82% (limit 2%)
+
+The stated macro power is 5 mW for each fakeram_256x128 and 2 mW for each
+smaller macro, as the requirements count them, added to every instance (16 x 5
++ 17 x 2 = 114 mW).
+
+The block's drop counts from the feed points down. The chip's own drop from
+its supply down to those points adds to it, so the chip's budget for this
+supply must leave the block's own drop (above) below the feed points. The
+figures
+hold only while the chip feeds the M9 straps at least as densely as the bump
+array above. A sparser feed, or one from the block's edges only, needs a new
+analysis.
 
 Resets
 ======
 
 Each domain has its own asynchronous active-low reset, synchronized inside.
-The resets can be asserted in any order and together.
+The resets can be asserted in any order and together, and every clock that a
+reset must reach has to run while it is asserted. A lane whose clock is
+stopped during a core reset does not flush its elastic buffer and needs its
+own reset once its clock runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 14 22 12 52
 
    * - reset
+     - clocks that must see it
      - minimum length
-     - note
+     - clears
    * - core_rst_n
-     - 30 ns
-     - seen by apb_clk and every rx_clk, 41 core_clk cycles
+     - core_clk, rx_clk0 to rx_clk3, apb_clk
+     - 30 ns (3 apb_clk, 41 core_clk)
+     - every core register, including the registers and counters,
+       CTRL.enable, CHIP_ID and the destination table. The windows and the
+       receive buffer are emptied and their packets lost. The lanes flush
+       their elastic buffers and lock again, and the APB side answers every
+       access with ``apb_pslverr``.
    * - rx_rst_n0 to rx_rst_n3
-     - 3.01 ns
-     - 3 rx_clk cycles at the slow end of the ppm band, 5 core_clk cycles
+     - rx_clk<i>, core_clk
+     - 3.01 ns (3 rx_clk, 5 core_clk)
+     - lane ``i``'s lock, marker state and write pointer. The core side clears
+       the lane's read pointer, the deskew flushes all four lanes and a
+       packet being received is dropped. The link is down until every lane
+       locks again (two marker intervals, 8.2 us at the reset AM_INTERVAL).
    * - apb_rst_n
-     - 30 ns
-     - 3 apb_clk cycles
+     - apb_clk, core_clk
+     - 30 ns (3 apb_clk, 41 core_clk)
+     - the APB slave and its half of the handshake. An access in progress is
+       abandoned, and the core registers keep their values.
 
 After ``core_rst_n`` rises the core clears its dedup bitmaps in DESTS cycles
 (32), and the port cannot run before that ends (at most 25.9 ns after release,
 shown in STATUS[9]). Registers answer with ``apb_pslverr`` until 2 core cycles
-plus 3 apb_clk cycles after ``core_rst_n`` rises. A core reset also makes
-every lane drop lock and lock again. A lane locks within two marker intervals
-of the far-end PHY, and traffic on the link counts only three marker
-intervals after the four lanes show locked. A core reset loses the packets
-held in the port, and the far ends see a new session from it.
+plus 3 apb_clk cycles after ``core_rst_n`` rises. A lane locks within two
+marker intervals of the far-end PHY, and traffic on the link counts only three
+marker intervals after the four lanes show locked. A core reset loses the
+packets held in the port, and the far ends see a new session from it.
 
 Software bring-up
 =================
@@ -78,13 +509,15 @@ Software bring-up
 2. Poll STATUS until the clear walk is done (bit 9 low). An access rejected
    with ``apb_pslverr`` just after the core reset is retried. Every register
    access takes 5 apb_clk cycles.
-3. Write CHIP_ID. Set TIMEOUT, PRESCALE, RETRY_LIMIT, ACK_CFG, PATH_INIT_LO
-   and PATH_INIT_HI if the reset values do not suit, and AM_INTERVAL to the
-   far-end PHY's marker interval. AM_INTERVAL and the session can be written
-   only while enable is 0.
+3. Write CHIP_ID. Set TIMEOUT, PRESCALE, RETRY_LIMIT, ACK_CFG and PATH_INIT_LO
+   if the reset values do not suit, and AM_INTERVAL to the far-end PHY's
+   marker interval. AM_INTERVAL is written only while enable is 0.
+   PATH_INIT_HI is unused at DESTS = 32.
 4. Write CTRL with enable set and the session equal to the previous session
-   plus one, modulo 8. Software keeps the session across every core reset of
-   the port. After power-up any value will do.
+   plus one, modulo 8. A write changes the session only when enable was 0
+   before it, so the session goes in with the write that sets enable.
+   Software keeps the session across every core reset of the port, and after
+   power-up any value will do.
 5. Check that STATUS shows the four lanes locked (bits 3 to 0) and enable
    (bit 8), then wait three marker intervals before traffic on the link
    counts.
@@ -92,54 +525,97 @@ Software bring-up
 Software clears a destination's path-failed marks through PATH_CLEAR and
 brings a failed destination back through RESYNC. FAILED_LO shows the failed
 destinations. Enable should be cleared only while no packet is in progress,
-because it stops the PHY port and injection at once. Test mode pins
-``scan_mode`` and ``scan_en`` are tied low in functional operation.
+because it stops the PHY port and injection at once. A packet cut on the PHY
+port is recovered only by its resend after a timeout.
+
+Scan
+====
+
+The flow swaps every flop without an asynchronous clear for an SDFH scan flop
+after the floorplan, and stitches 13 chains by location after global
+placement. No chain crosses a domain. The flops of the synchronizers and reset
+synchronizers have an asynchronous clear and stay out of the chains.
+``scan_mode`` high forces every synchronized reset inactive, and
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate. Both are tied low in functional operation. Shifting runs every clock at
+100 MHz on its own port.
+
+.. list-table:: Scan chains, run 08
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - chains
+     - clock
+     - flops per chain
+     - data at ``scan_out``
+   * - 0 to 7
+     - core_clk
+     - 2,654
+     - as shifted in
+   * - 8 to 11
+     - rx_clk0 to rx_clk3
+     - 694
+     - as shifted in
+   * - 12
+     - apb_clk
+     - 81
+     - inverted
+   * - none
+     - all
+     - 234 in all
+     - synchronizer flops
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's SDFH has only
+an inverted output, so every flop inverts the data that it shifts, and a
+chain with an odd number of inverting stages comes out inverted. The scan
+shift simulation of run 08 drove 128 bits through every chain of the routed
+netlist and found none wrong with the polarities above. The stitching follows
+the placement, so lengths and polarities are taken again from the release
+netlist for the test program.
+
+Protocol limits
+===============
 
 The port tracks 32 chips (DESTS). Packets injected for chips 32 to 63 are
-accepted, dropped and counted, and flits from those chips are dropped. After
-a loss the packets of one source are not delivered in sequence order, so the
-fabric must not rely on that order. The specification lists the known limits
-of the protocol (Known limits). Those that the chip and its software must
-handle are these:
+accepted, dropped and counted, and flits from those chips are dropped. After a
+loss the packets of one source are not delivered in sequence order, so the
+fabric must not rely on that order.
 
-* A core reset of this port delivers again the packets that it delivered but
-  whose ack had not yet reached their senders. The fabric must tolerate these
-  duplicates or reset the port only when its traffic is acked.
+The lnk_port specification (Known limits) lists four limits that the protocol
+keeps. The chip and its software handle them as follows:
+
+* A core reset of this port delivers again the packets that it had delivered
+  but whose ack had not yet reached their senders (at most 3 per source with
+  the reset ACK_CFG, plus those whose ack was in flight or lost). The fabric
+  must tolerate these duplicates or reset the port only when its traffic is
+  acked.
+* After a far chip's port is reset, a delayed offer from this port can
+  re-base the far end so that the two ends stay apart. The next packet for
+  that chip drives the destination to failure, and the ends come together
+  again only when software writes RESYNC for it. Software that watches
+  FAILED_LO handles this case with the others.
+* A far chip that sees this port reset four times without an accepted offer
+  drops its offers until the far chip itself is reset.
 * A consumer behind ``fab_out`` that stops for good stops, through BUSY and
   head-of-line blocking, every chip that has a packet for this one. The
   software that owns the consumer clears CTRL.enable on this port. Every
   sender then fails this chip after RETRY_LIMIT + 1 timeouts and goes on with
   its other destinations. RESYNC brings the chip back once its port runs
   again.
-* A far chip that sees this port reset four times without an accepted offer
-  drops its offers until the far chip itself is reset.
 
-Pins
-====
+What rests on estimates
+=======================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - edge
-     - ports
-   * - west, north half
-     - ``rx_clk<i>``, ``rx_rst_n<i>``, ``rx_data<i>``, ``rx_valid<i>``
-   * - west, south half
-     - ``phy_tx_data``, ``phy_tx_valid``, ``phy_tx_ready``
-   * - east, north half
-     - ``fab_out_*``
-   * - east, south half
-     - ``fab_in_*``
-   * - north
-     - ``apb_*``, ``core_clk``, ``core_rst_n``, ``scan_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-   * - south
-     - none
-
-The outline is a rectangle of aspect 1.4, taller than wide, near 227 x 318 um,
-fixed at RTL freeze from the measured area. Pins of one lane are grouped,
-and every edge has a pin pitch of at least 0.59 um.
+* The SRAMs have a typical Liberty view only. The constraints derate them by
+  10% early and late, twice the 5% of the cells, and every timing figure on a
+  path to or from an SRAM is an estimate, in the reports and in the block's
+  Liberty models alike.
+* The SRAMs' power is what their Liberty views and the stated figures above
+  give, so the power and the IR drop are estimates.
+* The activity comes from a simulation without cell delays, so glitch power
+  is left out.
+* One set of RC rules serves the slow and the fast corner, because the kit
+  has only one.
 
 Hand-off views
 ==============
@@ -153,56 +629,33 @@ The Makefile builds every view from a checkout and the installed tools.
    * - view
      - contents
    * - GDS
-     - merged layout, macros included
+     - merged layout, the SRAMs as empty cells
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the M8 and M9 power
-       straps
+     - abstract with the signal pins, M1 to M7 blocked over the outline, and
+       the M8 and M9 straps as VDD and VSS pins
    * - Liberty
-     - timing model at SS and FF, one per corner
+     - timing model for each mode at SS and FF
    * - netlist
      - final Verilog netlist with scan
    * - SPEF
      - extracted parasitics at each corner
    * - SDC
      - constraints for the functional and shift modes
-   * - Gray report
-     - delay and spread of every Gray pointer bus at both corners
+   * - reports
+     - delay and spread of every Gray pointer bus, and the clock report, at
+       both corners
+   * - manifest
+     - size and checksum of each file, and the commit that made it
 
-Constraints by mode
-===================
+Open items
+==========
 
-Functional mode (``func``):
+.. The release run's open items replace this list.
 
-* core_clk 740 ps, rx_clk0 to rx_clk3 999.7 ps, apb_clk 10 ns, all in
-  asynchronous groups.
-* Setup uncertainty 22 ps on core_clk, 30 ps on the rx clocks, hold 8 ps.
-* Input delay 350 ps on each lane against its own rx_clk, 300 ps on the PHY
-  transmit port, 370 ps in and out on the fabric ports, 5 ns on APB.
-* Every crossing has a maximum delay of 500 ps with the hold check cut.
-* ``scan_mode`` and ``scan_en`` held at 0.
-
-Shift mode (``shift``):
-
-* Every clock 10 ns on its own port.
-* ``scan_mode`` and ``scan_en`` held at 1.
-* 3 ns input and output delay on every port.
-
-Port budgets count from the mean clock arrival at the block's registers, so
-the block's insertion delay (at most 380 ps) does not enter them. The chip
-balances its own clock arrival at the block's clock pins against its
-registers with the block's insertion delay from the Liberty view. Every
-register on a port path lies within 30 ps of its domain's mean arrival.
-
-Power
-=====
-
-* The block has a VDD and VSS mesh on M8 and M9. The chip connects to the M9
-  straps.
-* The block's IR analysis feeds each net at points on the M9 straps on a 50 um
-  pitch, standing for the die's bumps, and holds the static drop to 2% of the
-  supply from those points down.
-* The chip's own drop down to those points adds to the block's, so the chip's
-  budget must leave room for it.
-* Each active fakeram_256x128 counts 5 mW and each smaller macro 2 mW in the
-  analysis. The cells' power comes from the sustained workload's activity.
-* M1 to M7 carry signals only, and M8 and M9 power only.
+* The equivalence proof of the routed netlist against the RTL is open. The
+  project's own equivalence step ends without an answer after 1,337 s. The
+  sign-off command's equivalence checks pass on the routed netlist, with 188
+  of 76,961 compare points resting on random cycles.
+* The whole sign-off run of run 08 failed only on a pending row that the run
+  itself made obsolete. No whole run has passed since, so the block is not
+  signed off.

@@ -1278,41 +1278,50 @@ Pins
    * - west, north half
      - lanes 0 to 3
      - 268
-     - 0.59 um over 159 um
+     - 0.096 um, 67 pins in 6.3 um for each lane
    * - west, south half
      - PHY transmit
      - 258
-     - 0.62 um over 159 um
+     - 0.096 um, in 24.7 um
    * - east, north half
      - delivery
      - 268
-     - 0.59 um over 159 um
+     - 0.096 um, in 25.6 um
    * - east, south half
      - injection
      - 268
-     - 0.59 um over 159 um
+     - 0.096 um, in 25.6 um
    * - north
      - APB, core_clk, core_rst_n, scan
      - 113
-     - 2.0 um over 227 um
+     - 0.096 um, in 10.8 um
    * - south
      - none
      - 0
      -
 
 Each lane's pins are grouped together, with its clock in the middle of its
-group.
+group. The pin placer packs each group on every M4 (west and east) or M5
+(north) track, in bit order, somewhere inside the group's region of the edge,
+so a group can move by a few um from one layout to the next. The plan first
+spread each group over its whole region at about 0.6 um. The packed groups
+meet the port budgets, and the PHY abuts the west edge, but the fabric side
+must fan its buses out in the channel. The integration notes give the pin map
+of the released layout.
 
 Power grid
 ----------
 
 * Rails on M1 and M2 along the rows.
-* A mesh on M8 and M9. Intermediate straps are kept sparse, and M1 to M7 carry
-  signals only.
-* Macros connect from their M4 supply pins up to the mesh where it crosses
-  them.
-* For IR analysis the grid is fed at points on the M9 straps on a 50 um pitch
-  for each net, standing for the die's bumps.
+* Straps on M5 every 10.8 um, and on M6 and M7 every 5.4 um, which carry the
+  SRAMs' current up to the mesh. Signals route between them on M2 to M7.
+* A mesh on M8 and M9, straps 1.8 um wide every 5.6 um, which carries power
+  only. The M9 straps are the block's supply pins.
+* Macros connect from their M4 supply pins through M5 straps over each macro
+  to the M6 straps.
+* For IR analysis each net is fed from bumps on a 50 um pitch, the two nets
+  25 um apart. A bump is a 16 um pad that feeds every strap of its net under
+  it, and stands for the die's bumps.
 * Static IR drop is at most 2% of the supply on each net. Each active
   fakeram_256x128 counts 5 mW and each smaller macro 2 mW, 114 mW with all 33
   active. The cells' power comes from the workload run's activity.
