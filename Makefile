@@ -56,8 +56,6 @@ views: $(VIEWS_DIR)/views.done
 gds: $(FLOW_DIR)/$(TOP).gds
 layout: gds final views
 timing: $(FLOW_DIR)/timing.done
-picture: $(RUNS_DIR)/$(TOP)_placed.png
-picture-routed: $(RUNS_DIR)/$(TOP)_routed.png
 
 # A stage runs again when the checksum of its inputs changes, not when a date does.
 # $(call sums,NAME,FILES) writes build/.../NAME.sum only where its content differs.
@@ -115,19 +113,104 @@ $(FLOW_DIR)/final.done: $(FLOW_DIR)/final.sum
 	@touch $@
 
 # HAND-OFF VIEWS
-# Timing models one corner a session, from a copy of the functional constraints without set_driving_cell.
+# The LEF abstract and a timing model for each mode at SS and FF, one session each, from copies of the
+# constraints without set_driving_cell.
+HANDOFF_DIR  := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+ABSTRACT_OUT ?= $(HANDOFF_WORK)/abstract
+MODES        := func shift
+CORNERS      := slow fast
+VIEW_FILES    = $(TOP).lef $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TOP)_$(mode)_$(corner).lib))
+FLOW_RESULTS := $(FLOW_DIR)/eco.odb $(FLOW_DIR)/$(TOP)_slow.spef $(FLOW_DIR)/$(TOP)_fast.spef
+
 $(FLOW_DIR)/views.sum: FORCE $(FLOW_DIR)/final.done
-	$(call sums,views,flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/eco.odb $(FLOW_DIR)/$(TOP)_slow.spef)
+	$(call sums,views,flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_RESULTS))
 
 $(VIEWS_DIR)/views.done: $(FLOW_DIR)/views.sum
 	@mkdir -p $(VIEWS_DIR)
-	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/$(TOP)_models.sdc
-	for corner in slow fast; do \
-	  STEP=views CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/$(TOP)_models.sdc INPUT=$(FLOW_DIR)/eco.odb \
-	    $(PNR_RUN) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/views_$$corner.log; exit 1; }; \
+	rm -f $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.lef
+	for mode in $(MODES); do \
+	  grep -v '^ *set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(VIEWS_DIR)/$(TOP)_$${mode}_models.sdc; \
+	  for corner in $(CORNERS); do \
+	    STEP=views MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) MODE_SDC=constraints/$(TOP)_$$mode.sdc \
+	      SDC_FILE=$(VIEWS_DIR)/$(TOP)_$${mode}_models.sdc INPUT=$(FLOW_DIR)/eco.odb \
+	      $(PNR_RUN) -log $(VIEWS_DIR)/views_$${mode}_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	      || { tail -30 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	cp $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/$(TOP)_final.v $(FLOW_DIR)/$(TOP)_slow.spef $(FLOW_DIR)/$(TOP)_fast.spef $(VIEWS_DIR)/
 	@touch $@
+
+# views/ holds the committed copies, which sign-off's rebuilt check compares with a new build.
+.PHONY: views_commit
+views_commit: $(VIEWS_DIR)/views.done
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+
+# Each mode's constraints as the final stage timed them, written out whole, with the port delays' reference
+# pins resolved.
+$(FLOW_DIR)/handoff_sdc.sum: FORCE $(FLOW_DIR)/final.done
+	$(call sums,handoff_sdc,flow/handoff_sdc.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_RESULTS))
+
+$(HANDOFF_WORK)/sdc.done: $(FLOW_DIR)/handoff_sdc.sum
+	@mkdir -p $(HANDOFF_WORK)
+	for mode in $(MODES); do \
+	  STEP=handoff_sdc MODE=$$mode SDC_FILE=constraints/$(TOP)_$$mode.sdc HANDOFF_DIR=$(HANDOFF_DIR) INPUT=$(FLOW_DIR)/eco.odb \
+	    $(PNR_RUN) -log $(HANDOFF_WORK)/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+
+# THE ABSTRACT, CHECKED
+# For each mode and corner: the SDC reads cleanly on the final netlist and times as the final stage did
+# (sdc), flat timing gives every port's slack (flat), and a wrapper around the LEF and the model gives the
+# same slacks (wrapper). abstract_cases runs the damaged copies in tests/cases/abstract, each of which must fail.
+ABSTRACT_ENV = HANDOFF_DIR=$(HANDOFF_DIR) ABSTRACT_OUT=$(ABSTRACT_OUT) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: handoff abstract_check abstract_cases
+abstract_check: $(VIEWS_DIR)/views.done $(HANDOFF_WORK)/sdc.done
+	@mkdir -p $(HANDOFF_DIR) $(ABSTRACT_OUT)
+	@cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(HANDOFF_DIR)/
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do for role in sdc flat wrapper; do \
+	  log=$(ABSTRACT_OUT)/$${role}_$${mode}_$$corner.log; \
+	  ROLE=$$role MODE=$$mode CORNER=$$corner $(ABSTRACT_ENV) $(PNR_RUN) scripts/abstract_check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^  (ok|FAIL)|^    |^largest|^abstract_check' $$log || { echo "$$log: no verdict"; status=1; }; \
+	done; done; done; exit $$status
+
+abstract_cases: $(VIEWS_DIR)/views.done $(HANDOFF_WORK)/sdc.done
+	$(ABSTRACT_ENV) CHECK_RUN="$(PNR_RUN)" INPUT=$(FLOW_DIR)/eco.odb VIEWS_DIR=$(VIEWS_DIR) \
+	  CASE_OUT=$(BUILD_DIR)/checks/cases/abstract scripts/abstract_cases.sh tests/cases/abstract
+
+# HAND-OFF
+# The views above, the GDS, the final netlist and SPEF, the Gray and clock reports of the routed layout, and
+# a manifest with each file's size and checksum and the commit that made it.
+handoff: final views gds abstract_check
+	$(MAKE) --no-print-directory gray_report GRAY_DB=$(FLOW_DIR)/eco.odb CHECK_OUT=$(HANDOFF_DIR)/reports
+	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(FLOW_DIR)/eco.odb CHECK_OUT=$(HANDOFF_DIR)/reports
+	cp $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/$(TOP)_final.v $(FLOW_DIR)/$(TOP)_slow.spef $(FLOW_DIR)/$(TOP)_fast.spef $(HANDOFF_DIR)/
+	mkdir -p $(HANDOFF_DIR)/reports
+	cp $(ABSTRACT_OUT)/abstract_*.rpt $(HANDOFF_DIR)/reports/
+	python3 scripts/manifest.py --folder $(HANDOFF_DIR) --flow-dir $(FLOW_DIR) --tools "$(TOOL_VERSIONS)" \
+	  --output $(HANDOFF_DIR)/MANIFEST.rst
+
+# PIN MAP
+# The pin table of the integration notes, made again from the LEF. It fails when a port of the final netlist
+# has no pin, a pin lies off the outline, or the table differs from the notes.
+PIN_MAP_CHECKS = --netlist $(FLOW_DIR)/$(TOP)_final.v --check doc/integration.rst
+
+.PHONY: pin_map pin_map_cases
+pin_map: $(VIEWS_DIR)/views.done
+	python3 scripts/pin_map.py $(VIEWS_DIR)/$(TOP).lef $(PIN_MAP_CHECKS)
+
+pin_map_cases: $(VIEWS_DIR)/views.done
+	@status=0; out=$(BUILD_DIR)/checks/cases/pin_map; rm -rf $$out; mkdir -p $$out; \
+	for case in tests/cases/pin_map/*.sh; do \
+	  name=$$(basename $$case .sh); expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  mkdir -p $$out/$$name; cp $(VIEWS_DIR)/$(TOP).lef $$out/$$name/; \
+	  CASE_DIR=$$out/$$name sh $$case; \
+	  if python3 scripts/pin_map.py $$out/$$name/$(TOP).lef $(PIN_MAP_CHECKS) > $$out/$$name.log 2>&1; then \
+	    echo "$$name: PASSED, but must fail"; status=1; \
+	  elif line=$$(grep -m1 "FAIL.*$$expected" $$out/$$name.log); then echo "$$name: fails as it must: $$line"; \
+	  else echo "$$name: failed, but not on '$$expected'"; status=1; fi; \
+	done; exit $$status
 
 # GDS
 # KLayout merges the DEF after the ECO with the cells' layouts; the SRAMs have none and stay empty cells.
@@ -148,12 +231,31 @@ $(FLOW_DIR)/timing.done: $(FLOW_DIR)/timing.sum
 	@grep -E '^(wns|tns|clock)' $(FLOW_DIR)/timing/summary.rpt || true
 	@touch $@
 
-$(FLOW_DIR)/picture.sum: FORCE $(FLOW_DIR)/place_detail.odb
-	$(call sums,picture,flow/picture.tcl $(FLOW_DIR)/place_detail.def)
+# PICTURES
+# The README shows the placed floorplan with its cells coloured by unit, and runs/ keeps a routed picture too.
+# Each reads its stage's DEF from FLOW_DIR and builds that stage only when the DEF is missing, so FLOW_DIR can
+# name any flow folder, and its checksum lives under BUILD_DIR, never in FLOW_DIR.
+PICTURE_DIR  := $(BUILD_DIR)/pictures
+PLACED_IMAGE ?= $(RUNS_DIR)/$(TOP)_placed.png
+ROUTED_IMAGE ?= $(RUNS_DIR)/$(TOP)_routed.png
+stage_def     = $(or $(wildcard $(FLOW_DIR)/$(1).def),$(FLOW_DIR)/$(1).odb)
 
-$(RUNS_DIR)/$(TOP)_placed.png: $(FLOW_DIR)/picture.sum
-	@mkdir -p $(RUNS_DIR)
-	INPUT=$(FLOW_DIR)/place_detail.def IMAGE=$@ $(VIEW_RUN) -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+picture: $(PLACED_IMAGE)
+picture-routed: $(ROUTED_IMAGE)
+
+$(PICTURE_DIR)/placed.sum: FORCE $(call stage_def,place_detail)
+	$(call sums,placed picture,flow/picture.py $(FLOW_DIR)/place_detail.def)
+
+$(PLACED_IMAGE): $(PICTURE_DIR)/placed.sum
+	@mkdir -p $(dir $@)
+	python3 flow/picture.py --def $(FLOW_DIR)/place_detail.def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --output $@
+
+$(PICTURE_DIR)/routed.sum: FORCE $(call stage_def,eco)
+	$(call sums,routed picture,flow/picture.tcl $(FLOW_DIR)/eco.def)
+
+$(ROUTED_IMAGE): $(PICTURE_DIR)/routed.sum
+	@mkdir -p $(dir $@)
+	INPUT=$(FLOW_DIR)/eco.def IMAGE=$@ $(VIEW_RUN) -log $(PICTURE_DIR)/routed.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -242,7 +344,3 @@ signoff-scan_shift:
 signoff-xcheck:
 	XCHECK_OUT=$(BUILD_DIR)/xcheck scripts/xcheck/run.sh
 
-# PICTURE OF THE ROUTED LAYOUT
-$(RUNS_DIR)/$(TOP)_routed.png: $(FLOW_DIR)/eco.odb
-	@mkdir -p $(RUNS_DIR)
-	INPUT=$(FLOW_DIR)/eco.def IMAGE=$@ $(VIEW_RUN) -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }

@@ -36,6 +36,16 @@ synth = "build/synth/lnk_port.v"
 def = "build/flow/eco.def"
 gds = "build/flow/lnk_port.gds"
 
+# HAND-OFF VIEWS
+# The committed LEF and timing models equal those that make views builds from the routed layout.
+[[rebuilt]]
+committed = "views/lnk_port.lef"
+built = "build/flow/views/lnk_port.lef"
+
+[[rebuilt]]
+committed = "views/lnk_port_*.lib"
+built = "build/flow/views/lnk_port_*.lib"
+
 # SUPPLY
 # The die's bumps feed the grid, every 50 um for each net. flow/bump_sources.py writes this table from the
 # routed DEF.
