@@ -315,16 +315,18 @@ include model/model.mk
 include tools/equivalence.mk
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+# --record for a run whose figures are to be committed in runs/signoff.csv
+SIGNOFF_ARGS ?=
 ROUTED_DB   := $(FLOW_DIR)/eco.odb
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks signoff-scan_shift \
-                 signoff-xcheck equivalence
+                 signoff-xcheck equivalence handoff pin_map
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
 signoff: synth floorplan place cts route eco final views gds
 	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps $(SIGNOFF_STEPS)
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ROUTED_DB)
