@@ -116,7 +116,8 @@
       "+test=reset_min +seed=8",
       "+test=faults +seed=9",
       "+test=faults +seed=10",
-      "+test=corners +seed=11"
+      "+test=corners +seed=11",
+      "+test=edges +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

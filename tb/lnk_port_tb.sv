@@ -2399,6 +2399,252 @@ module lnk_port_tb;
     check_tx_counters(values, "corners");
   endtask
 
+  // EDGE CASES
+  // Directed cases at the edges that the other runs reach only by chance.
+
+  // RECEIVE BUFFER WRITE QUEUE
+  // A head cut short by the next head sends that head to the same slot, so a train of them keeps
+  // one bank busy with writes while delivery reads a backlog at a flit a cycle. Two queued writes
+  // then wait for the bank under the read, and the flit behind them must still land.
+  task automatic edge_rx_queue(int trains);
+    int c, k, cuts;
+    traffic(12, 0, 1, 4);
+    drain("write queue set-up", 20000);
+    fabric.ready_mode = 2;
+    for (int i = 0; i < 12; i++) begin
+      pod.fs_credit[pick_dest(i)] = 5;
+    end
+    wait_core(500);
+    for (int i = 0; i < 12; i++) begin
+      pod.fs_credit[pick_dest(i)] = 0;
+    end
+    wait_core(200);
+    for (int t = 0; t < trains; t++) begin
+      c = pick_dest(t % 12);
+      cuts = 1 + t % 6;
+      for (int i = 0; i < cuts; i++) begin
+        pod.inject_flits.push_back(head_flit(chip_id, c, pod.fs_next_seq[c], 4, pod.fs_path[c], pod.fs_session[c],
+                                             head_payload(1, c, 16'hFFFF, 4)));
+      end
+      // The packet behind the cut heads is taken off the far chip's send list and queued here, so
+      // that nothing comes between them.
+      pod.fs_credit[c] = 1;
+      pod.create_packet(c);
+      k = in_count[c] - 1;
+      void'(pod.fs_send[c].pop_back());
+      if (!pod.fs_armed[c]) begin
+        pod.fs_armed[c] = 1;
+        pod.fs_deadline[c] = pod.now + pod.far_timeout;
+      end
+      for (int i = 0; i < int'(in_len[c][k]); i++) begin
+        pod.inject_flits.push_back(pod.packet_flit(c, k, i, pod.fs_path[c]));
+      end
+    end
+    fabric.ready_mode = 0;
+    drain("write queue", 30000);
+    verdict($sformatf("write queue: %0d trains of cut heads against a draining backlog, every packet delivered whole", trains));
+  endtask
+
+  // LANE RESET RELEASE
+  // A minimum-length lane reset rises so that the marker reaches the lane's input register at the
+  // third rx_clk edge after the release. The lane takes words only from the fourth edge, so that
+  // marker must not count and lock needs the next two markers.
+  task automatic edge_lane_release(int lane, real phase);
+    logic [31:0] status;
+    @(posedge rx_clk[lane]);
+    #0.01;
+    while (!(lane_valid[lane] === 1'b1 && lane_data[lane] == AM_WORD)) begin
+      @(posedge rx_clk[lane]);
+      #0.01;
+    end
+    repeat (am_interval - 5) @(posedge rx_clk[lane]);
+    #((3.0 + phase) * rx_period - RX_RESET_NS);
+    rx_rst_n[lane] = 1'b0;
+    #(RX_RESET_NS);
+    rx_rst_n[lane] = 1'b1;
+    repeat (2) @(posedge rx_clk[lane]);
+    #0.01;
+    if (!(lane_valid[lane] === 1'b1 && lane_data[lane] == AM_WORD)) begin
+      fail($sformatf("lane %0d release: the bench lost track of the marker position", lane));
+    end
+    #(1.5 * real'(am_interval) * rx_period);
+    apb.read(R_STATUS, status);
+    if (status[lane]) begin
+      fail($sformatf("lane %0d release at %0.1f of a period: locked one marker interval after the marker of the third edge",
+                     lane, phase));
+    end
+    wait_running($sformatf("lane %0d release", lane));
+  endtask
+
+  // TIMEOUT OF EVERY DESTINATION
+  // One packet to each destination is lost, so each destination must time out once and resend once.
+  task automatic edge_every_timeout();
+    logic [31:0] counts_before [COUNTERS];
+    logic [31:0] counts_after [COUNTERS];
+    int resent;
+    traffic(0, 0, 0, 0);
+    read_counters(counts_before);
+    resent = pod.phy_resent_heads;
+    for (int d = 0; d < CHIPS; d++) begin
+      pod.drop_next_out[d] = 1;
+      fabric.queue_packet(d, 2);
+    end
+    drain("every timeout", 20000);
+    read_counters(counts_after);
+    if (counts_after[3] - counts_before[3] != CHIPS || pod.phy_resent_heads - resent != CHIPS) begin
+      fail($sformatf("every timeout: %0d lost packets gave %0d timeouts and %0d resent heads, %0d of each expected",
+                     CHIPS, counts_after[3] - counts_before[3], pod.phy_resent_heads - resent, CHIPS));
+    end
+    verdict($sformatf("every timeout: one lost packet to each of the %0d destinations, one timeout and one resend each", CHIPS));
+  endtask
+
+  // ACK AGE AFTER A CLEAR
+  // With ACK_CFG.count 2 a source sends one packet, then two back to back after a pause. The second
+  // sends the ACK, and the third can commit in the cycle that the ACK clears the source. Its commit
+  // must then restart the age, so no further ACK may come within the age of the third packet. Four
+  // sources, one in each group of eight that the ACK pick looks at together, repeat this with
+  // pauses and lengths that vary, because the meeting depends on the cycle.
+  task automatic edge_age_after_clear(int trials, int age, int pause);
+    int acks_before [4];
+    longint third [4];
+    apb.write(R_ACK_CFG, {16'(age), 12'd0, 4'd2});
+    for (int trial = 0; trial < trials; trial++) begin
+      pod.far_fixed_len = 2 + trial % 2;
+      for (int i = 0; i < 4; i++) begin
+        acks_before[i] = pod.acks_to[pick_dest(i)];
+        pod.fs_credit[pick_dest(i)] = 1;
+      end
+      wait_core(pause + 7 * trial);
+      for (int i = 0; i < 4; i++) begin
+        int c, count;
+        c = pick_dest(i);
+        count = in_count[c];
+        pod.fs_credit[c] = 2;
+        while (in_count[c] < count + 2) begin
+          @(posedge core_clk);
+        end
+        third[i] = cycles;
+        wait_core(2 * pod.far_fixed_len + 2);
+      end
+      for (int i = 0; i < 4; i++) begin
+        while (cycles < third[i] + age - 2) begin
+          @(posedge core_clk);
+        end
+        if (pod.acks_to[pick_dest(i)] - acks_before[i] > 1) begin
+          fail($sformatf("ack age: %0d ACKs to chip %0d within %0d cycles of its last packet, ACK_CFG.age %0d",
+                         pod.acks_to[pick_dest(i)] - acks_before[i], pick_dest(i), cycles - third[i], age));
+        end
+      end
+      wait_core(age);
+      for (int i = 0; i < 4; i++) begin
+        if (pod.ack_seq_to[pick_dest(i)] != pod.fs_next_seq[pick_dest(i)]) begin
+          fail($sformatf("ack age: last ACK to chip %0d has seq %0d, %0d expected", pick_dest(i),
+                         pod.ack_seq_to[pick_dest(i)], pod.fs_next_seq[pick_dest(i)]));
+        end
+      end
+    end
+    pod.far_fixed_len = 0;
+    apb.write(R_ACK_CFG, {16'(ack_age), 12'd0, 4'(ack_count)});
+    verdict($sformatf("ack age: %0d rounds of one packet, a pause and two more from 4 sources, no ACK within %0d ticks of the last commit but the one of the count",
+                      trials, age));
+  endtask
+
+  // ACK BURST
+  // Far chips let their held ACKs go at once, so several wait in the release queue behind each other.
+  task automatic edge_ack_burst(int chips);
+    logic [31:0] counts_before [COUNTERS];
+    logic [31:0] counts_after [COUNTERS];
+    read_counters(counts_before);
+    for (int i = 0; i < chips; i++) begin
+      pod.hold_acks[pick_dest(i)] = 1;
+      for (int k = 0; k <= i; k++) begin
+        fabric.queue_packet(pick_dest(i), 2);
+      end
+    end
+    wait_core(300);
+    for (int i = 0; i < chips; i++) begin
+      pod.release_acks(pick_dest(i));
+    end
+    drain("ack burst", 20000);
+    read_counters(counts_after);
+    if (counts_after[3] != counts_before[3] || counts_after[2] != counts_before[2]) begin
+      fail($sformatf("ack burst: %0d timeouts and %0d resent flits after %0d ACKs let go together on a lossless link",
+                     counts_after[3] - counts_before[3], counts_after[2] - counts_before[2], chips));
+    end
+    verdict($sformatf("ack burst: %0d held ACKs of different sequences let go together, every one applied, no timeout", chips));
+  endtask
+
+  // CORE RESET AMONG CUT HEADS AND COMMITS
+  // A minimum core reset falls while chip 2 sends heads that cut each other short and then short
+  // packets, each acked at once, so that aborts, commits and ACK clears meet the first edges of the
+  // reset. After each restart the first ACK to chip 2 must wait the full age of a commit made after
+  // the restart.
+  task automatic edge_core_reset_frame(int offsets [], int age);
+    int c, acks_before;
+    longint offered;
+    c = 2;
+    for (int i = 0; i < $size(offsets); i++) begin
+      apb.write(R_ACK_CFG, {16'(age), 12'd0, 4'd1});
+      pod.far_fixed_len = 2;
+      for (int k = 0; k < 10; k++) begin
+        pod.inject_flits.push_back(head_flit(chip_id, c, pod.fs_next_seq[c], 4, pod.fs_path[c], pod.fs_session[c],
+                                             head_payload(1, c, 16'hFFFF, 4)));
+      end
+      pod.fs_credit[c] = 6;
+      wait_core(offsets[i]);
+      core_reset_pulse(CORE_RESET_NS);
+      pod.fs_credit[c] = 0;
+      wait_apb(2);
+      session = (session + 1) % 8;
+      program_port();
+      apb.write(R_ACK_CFG, {16'(age), 12'd0, 4'd15});
+      acks_before = pod.acks_to[c];
+      enable_port();
+      pod.fs_credit[c] = 1;
+      while (!pod.far_offered[c]) begin
+        @(posedge core_clk);
+      end
+      offered = cycles;
+      while (pod.acks_to[c] == acks_before && cycles - offered < 4 * age + 2000) begin
+        @(posedge core_clk);
+      end
+      if (cycles - offered < age) begin
+        fail($sformatf("core reset among cut heads: ACK to chip %0d %0d cycles after its offer, ACK_CFG.age %0d",
+                       c, cycles - offered, age));
+      end
+    end
+    pod.far_fixed_len = 0;
+    apb.write(R_ACK_CFG, {16'(ack_age), 12'd0, 4'(ack_count)});
+    verdict($sformatf("core reset among cut heads: minimum core resets at %0d points, no transfer in reset, first ACK to chip %0d a full age after its offer",
+                      $size(offsets), c));
+  endtask
+
+  task automatic test_edges();
+    logic [31:0] values [COUNTERS];
+    chip_id = 45;
+    timeout_ticks = 400;
+    am_interval = 64;
+    ack_count = 4;
+    ack_age = 64;
+    pod.far_timeout = 1500;
+    bring_up("edges");
+    start_port("edges");
+    strict_order = 0;
+    edge_rx_queue(60);
+    for (int i = 0; i < 4; i++) begin
+      edge_lane_release(i, 0.1 + 0.8 * real'(i) / 3.0);
+    end
+    verdict("lane release: minimum lane resets released 0.1 to 0.9 of a period before the first edge, marker of the third edge never counted");
+    edge_every_timeout();
+    edge_age_after_clear(16, 300, 150);
+    edge_ack_burst(6);
+    edge_core_reset_frame('{20, 24, 28, 40, 42, 44, 46, 48, 50, 52, 54}, 300);
+    drain("edges", 20000);
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "edges");
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, so that no compiled process holds every test.
   bit test_start = 1'b0;
@@ -2484,6 +2730,14 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test == "edges") begin
+      test_edges();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -2509,7 +2763,7 @@ module lnk_port_tb;
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners": begin
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges": begin
         test_start = 1;
         wait (test_done);
       end
