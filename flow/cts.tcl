@@ -10,79 +10,16 @@ file mkdir $report_dir
 # their typical layer.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers that
-# they talk to. Their clock pins come off the net here and join the register tree once it stands.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  lappend sram_clocks [list $iterm [$net getName]]
-  $iterm disconnect
-}
-
-# Registers on each net that an SRAM clock pin left
-set neighbours [dict create]
-foreach entry $sram_clocks {
-  lassign $entry iterm net_name
-  if {[dict exists $neighbours $net_name]} continue
-  set registers {}
-  foreach other [[$block findNet $net_name] getITerms] {
-    set inst [$other getInst]
-    if {[[$other getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend registers $inst
-    }
-  }
-  dict set neighbours $net_name $registers
-}
-
 # TREES
 # One tree per clock port, built with large buffers so that each domain's insertion stays short. The skew
 # bound keeps the builder from trading skew for slack, which the port budgets would not see.
+# SRAM clock pins stay on their nets, so that the builder balances each SRAM on a leaf buffer of its own.
+# Hung on the finished tree instead, they loaded mid-level nets and came up to 36 ps after the register mean.
+# Leaves of at most 32 pins, half the builder's own choice, spread the arrivals less for one or two more
+# buffer levels and up to 30 ps more insertion delay.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 50
-
-# SRAMS ONTO THE LEAVES
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds the leaf buffer of its
-# nearest register, so it sits at the registers' depth of the tree without loading their leaf. The SRAM's
-# clock pin is 25 fF, which a BUFx12 drives in about the time that a leaf buffer takes for its registers.
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry iterm net_name
-  set pin_box [$iterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach register [dict get $neighbours $net_name] {
-    lassign [$register getLocation] register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $register
-      set best_distance $distance
-    }
-  }
-  set leaf [[$best findITerm CLK] getNet]
-  set leaf_buffer ""
-  foreach other [$leaf getITerms] {
-    if {[$other isOutputSignal]} {
-      set leaf_buffer [$other getInst]
-    }
-  }
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr index
-}
+  -max_skew 50 -sink_clustering_size 32
 
 # SMALL CLOCKS
 # A net that feeds register clock pins straight from a port or a clock gate has no tree, which sign-off
