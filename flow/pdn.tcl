@@ -7,16 +7,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, sparse M5 straps, M6 and M7 straps every 5.4 um, and the mesh on M8 and M9, whose M9
-# straps are the block's supply pins. Each connect joins neighbouring layers only: a stack from M5 straight to
+# Rails on M1 and M2, M5, M6 and M7 straps every 5.4 um, and the mesh on M8 and M9, whose M9 straps are the
+# block's supply pins. Each connect joins neighbouring layers only: a stack from M5 straight to
 # M8 leaves an M6 piece as tall as the M8 strap, over the M6 width limit of 0.64 um.
 # M8 and M9 carry no signals, so their straps are 1.8 um wide, under the 2 um width limit, and 1 um apart,
 # the spacing for wide metal. The SRAMs draw their current through the M6 and M7 straps: with those every
-# 10.8 um, the macros on the east edge saw 3.4% of drop.
+# 10.8 um, the macros on the east edge saw 3.4% of drop. A row between two macros reaches the grid only
+# through the M5 straps that cross it: with those every 10.8 um, two root clock buffers at the end of such a
+# row between the receive buffer's SRAMs saw 2.03% of drop on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 8.1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 8.1
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
