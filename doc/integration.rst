@@ -52,36 +52,36 @@ centres along the edge, measured from the south-west corner.
      - 258
      - M4
      - 0.096
-     - 45.61
-     - 70.28
+     - 53.96
+     - 78.64
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
      - M4
      - 0.096
-     - 177.13
-     - 183.47
+     - 182.51
+     - 188.84
    * - west
      - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
      - 67
      - M4
      - 0.096
-     - 217.93
-     - 224.27
+     - 221.00
+     - 227.34
    * - west
      - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
      - 67
      - M4
      - 0.096
-     - 262.09
-     - 268.43
+     - 259.88
+     - 266.22
    * - west
      - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
      - 67
      - M4
      - 0.096
-     - 285.52
-     - 291.85
+     - 286.09
+     - 292.43
    * - north
      - ``scan_mode``, ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
      - 113
