@@ -1,0 +1,47 @@
+Continuous integration end to end
+=================================
+
+We ran ``.ci/run`` once on a fresh clone of commit c5f0dd9, with an empty
+``build/``, an empty ``HOME`` and a bare environment (only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set). It passed in 21 minutes
+10 seconds of wall time, with a peak of 5.1 GB in one process. Other jobs ran
+on the machine at the same time, so the steps may be a little slower than on
+an idle host.
+
+.. code-block:: text
+
+   PASS     ci-flow                   374 s
+   PASS     flow_gate                   0 s
+   PASS     equivalence                37 s
+   PASS     ci-function               540 s
+   PASS     ci-early                  316 s
+   PASS     check_floorplan             3 s
+
+============================= ======== =============================================================
+step                          wall (s) what it runs
+============================= ======== =============================================================
+ci-flow                       374      synthesis, floorplan to routing, ECO and final timing (8 threads)
+flow_gate                     0        the gate on the flow's logs and reports
+equivalence                   37       the two-step proof of the final netlist against the RTL
+ci-function                   540      sign-off lock, design, bench, mutants and coverage
+ci-early                      316      sign-off early run on the placed DEF
+check_floorplan               3        the floorplan and scan check on the placed layout
+total                         1,270
+============================= ======== =============================================================
+
+The flow through detailed routing takes six minutes, so CI stays under the
+30 minutes that we aim at. The commit ran the bench with eleven runs and
+before the new clock tree and grid. Later commits add the twelfth bench run,
+which adds a few seconds to each mutant, and change the layout but not the
+steps.
+
+What CI leaves out
+------------------
+
+- The whole sign-off command (about an hour and 36 GB), the GDS and the deck
+  checks. ``make signoff`` runs these.
+- The hand-off build, the abstract check and their bad inputs
+  (``make handoff``, ``make abstract_cases``), and the bad inputs of the other
+  own checks (``make check_cases``, ``make flow_gate_cases``,
+  ``make equivalence_cases``, ``make pin_map_cases``).
+- The protocol models (``make model``), which need the rumur package.
