@@ -17,8 +17,8 @@ packet once. The port tracks DESTS chips in each direction, 32 in this design
 
 The block is flat, on ASAP7, with a core clock of 1.35 GHz (740 ps), and
 holds 33 SRAM macros. The requirements estimate about 80,000 placed
-instances. At DESTS = 32 the layout has 93,157 placed standard cells (run 05)
-and 102,439 after the clock trees, repair and routing (run 07), taps and
+instances. At DESTS = 32 the released layout has 94,019 placed standard cells
+and 102,809 after the clock trees, repair and routing (run 14), taps and
 fillers not counted (see Sizing parameter).
 
 Data flow
@@ -1388,11 +1388,11 @@ counts are higher than the synthesis counts:
      - 128,712 (run 01)
      - not routed
    * - 32
-     - 93,157 (run 05)
-     - 102,439 (run 07)
+     - 93,157 (run 05), 94,019 (run 14)
+     - 102,439 (run 07), 102,809 (run 14)
 
-Both values lie above the estimate, and 32 is the nearer one, 16% over it
-when placed, where 64 is 61% over. 32 is also the lowest legal value, so no
+Both values lie above the estimate, and 32 is the nearer one, 16% to 18%
+over it when placed, where 64 is 61% over. 32 is also the lowest legal value, so no
 setting comes closer. We neither pad nor cut the design to meet the
 estimate, because every cell serves the function at the chosen size.
 

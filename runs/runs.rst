@@ -19,4 +19,11 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 07    GDS, grid for IR,    +4.7                 0         +5.6   0          0, deck  102,439 cells, 65.9%  07_signoff_eco.rst
       ECO, sign-off                                                         0
 08    whole sign-off       +11.6 (sign-off)     0         +10.2  0          deck 0   16,872 um2, 65.9%     08_signoff_whole.rst
+09    bench, mutants       n/a                  n/a       n/a    n/a        n/a      28 of 30, 20 of 20    09_mutants.rst
+10    equivalence          n/a                  n/a       n/a    n/a        n/a      two-step proof, 40 s  10_equivalence.rst
+11    clock trees, routed  +8.7 (rebuild)       0         +3.3   0          0        core_clk skew 38.0    11_clock_skew.rst
+12    hand-off views       n/a                  n/a       n/a    n/a        n/a      abstract within 0.6   12_handoff.rst
+13    CI end to end        n/a                  n/a       n/a    n/a        n/a      21 min 10 s           13_ci.rst
+14    release sign-off,    +7.3 (sign-off)      0         +8.8   0          deck 0   102,809 cells, 66.0%  14_release_signoff.rst
+      clean checkout
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
