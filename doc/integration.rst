@@ -9,8 +9,10 @@ south edge has no pins. The ports and registers are specified in the lnk_port
 interface, and the reasons for the figures below in the lnk_port
 specification.
 
-Every figure in these notes comes from the routed layout of run 08 (the
-layout of runs 07 and 08 in the run table) unless its table says otherwise.
+Every figure in these notes comes from the released layout of record 14
+unless its table says otherwise. That layout was built from a clean checkout
+by ``make signoff``, and it passed the sign-off command and every project
+check.
 
 Outline and pins
 ================
@@ -149,20 +151,28 @@ Insertion delay
 
 The Liberty models give each clock pin's insertion delay as a
 ``min_clock_tree_path`` and a ``max_clock_tree_path`` table over the input
-slew at the pin, from 0 up to the pin's maximum transition of 305 to 318 ps.
-The functional and shift models carry the same tables, and the table below
-quotes them at 20 ps. The chip's clock tree balances the block's clock pins
-against its other sinks with these delays.
+slew at the pin, from 0 up to the pin's maximum transition of 299 to 319 ps.
+The functional and shift models carry the same tables to within 0.3 ps, and
+the table below quotes the rising edge at 20 ps. The chip's clock tree
+balances the block's clock pins against its other sinks with these delays.
+
+Inside the block the tree builder balances the SRAM clock pins together with
+the registers, each SRAM on a leaf buffer of its own, and no leaf drives more
+than 32 clock pins. The 33 SRAMs see core_clk between 286.1 and 316.0 ps at
+SS and between 169.0 and 199.3 ps at FF.
 
 The clock report times every register and SRAM clock pin of a domain from the
-driver that the constraints put at the port (BUFx4), without the OCV derates,
-and its figures lie above the model's at 20 ps. The mean is the sign-off
-command's mean arrival at the domain's registers in the functional mode,
-which the port budgets count from. In the shift mode only apb_clk differs
-(81.7 ps at SS, 47.6 ps at FF). Every domain must stay within 380 ps of
-insertion delay and 60 ps of skew at SS and FF.
+driver that the constraints put at the port (BUFx4), without the OCV derates.
+Its figures lie at or above the model's at 20 ps, except the FF minimum of
+core_clk and rx_clk0, which lie 0.7 and 0.4 ps below. The mean is the
+sign-off command's mean arrival at the domain's registers in the functional
+mode, which the port budgets count from. It comes from a separate timing
+run, so it can lie a little outside the report's range (apb_clk at FF). In
+the shift mode only apb_clk differs (91.7 ps at SS, 54.0 ps at FF). Every
+domain must stay within 380 ps of insertion delay and 60 ps of skew at SS and
+FF.
 
-.. list-table:: Clock insertion delay in ps, run 08
+.. list-table:: Clock insertion delay in ps, record 14
    :header-rows: 1
    :widths: 16 8 12 12 12 12 12 16
 
@@ -176,100 +186,100 @@ insertion delay and 60 ps of skew at SS and FF.
      - mean
    * - core_clk
      - SS
-     - 248.0
-     - 306.0
-     - 266.2
-     - 325.1
-     - 58.9
-     - 286.2
+     - 271.4
+     - 320.4
+     - 272.6
+     - 323.1
+     - 50.4
+     - 291.6
    * - rx_clk0
      - SS
-     - 126.3
-     - 140.6
-     - 131.4
-     - 147.0
-     - 15.7
-     - 138.3
+     - 134.1
+     - 146.7
+     - 136.3
+     - 150.3
+     - 14.0
+     - 142.7
    * - rx_clk1
      - SS
-     - 109.9
-     - 126.3
-     - 120.9
-     - 138.4
-     - 17.5
-     - 130.9
+     - 110.7
+     - 126.6
+     - 123.3
+     - 140.4
+     - 17.0
+     - 131.8
    * - rx_clk2
      - SS
-     - 96.9
-     - 115.3
-     - 101.3
-     - 121.1
-     - 19.9
-     - 111.9
+     - 113.3
+     - 132.2
+     - 116.2
+     - 136.7
+     - 20.4
+     - 125.9
    * - rx_clk3
      - SS
-     - 127.2
-     - 140.2
-     - 136.3
-     - 150.5
-     - 14.2
-     - 143.0
+     - 105.2
+     - 124.9
+     - 114.2
+     - 135.1
+     - 20.9
+     - 125.7
    * - apb_clk
      - SS
-     - 59.0
-     - 63.4
-     - 97.4
-     - 102.6
-     - 5.3
-     - 100.8
+     - 64.0
+     - 68.2
+     - 106.1
+     - 111.2
+     - 5.0
+     - 110.6
    * - core_clk
      - FF
-     - 150.6
-     - 190.2
-     - 156.9
-     - 196.9
-     - 39.9
-     - 170.4
+     - 160.6
+     - 201.5
+     - 159.9
+     - 201.5
+     - 41.6
+     - 175.9
    * - rx_clk0
      - FF
-     - 76.5
-     - 85.4
-     - 77.4
-     - 86.9
-     - 9.5
-     - 81.8
+     - 78.7
+     - 88.2
+     - 78.3
+     - 88.5
+     - 10.2
+     - 83.7
    * - rx_clk1
      - FF
-     - 67.5
-     - 79.5
-     - 71.1
-     - 83.6
-     - 12.5
-     - 77.7
+     - 68.2
+     - 79.7
+     - 72.5
+     - 84.5
+     - 12.0
+     - 78.5
    * - rx_clk2
      - FF
-     - 58.9
-     - 70.1
-     - 59.6
-     - 71.4
-     - 11.9
-     - 66.1
+     - 68.1
+     - 80.0
+     - 68.2
+     - 80.7
+     - 12.5
+     - 74.4
    * - rx_clk3
      - FF
-     - 75.1
-     - 85.3
-     - 77.8
-     - 88.6
-     - 10.8
-     - 83.4
+     - 65.2
+     - 76.4
+     - 67.8
+     - 79.6
+     - 11.8
+     - 74.3
    * - apb_clk
      - FF
-     - 38.9
-     - 41.9
-     - 54.6
-     - 57.9
-     - 3.3
-     - 56.7
+     - 42.5
+     - 45.3
+     - 59.6
+     - 62.7
+     - 3.1
+     - 62.8
 
 Port timing
 ===========
@@ -352,7 +362,7 @@ The resets are asynchronous. In both modes each one has an input delay of 0
 against its own domain's clock and a maximum delay of 500 ps to its reset
 synchronizer, with no hold check.
 
-.. list-table:: Sign-off timing, run 08 (estimates where a path meets an SRAM)
+.. list-table:: Sign-off timing, record 14 (estimates where a path meets an SRAM)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -363,35 +373,37 @@ synchronizer, with no hold check.
      - port registers from the mean (ps)
    * - func
      - SS
-     - 11.6
-     - 38.1
-     - 24.9, one figure for every mode and corner
+     - 7.3
+     - 34.4
+     - 24.1
    * - func
      - FF
-     - 148.3
+     - 130.6
      - 11.3
-     -
+     - 19.9
    * - shift
      - SS
-     - 199.8
-     - 21.9
-     -
+     - 172.4
+     - 14.3
+     - 24.1
    * - shift
      - FF
-     - 359.0
-     - 10.2
-     -
+     - 344.8
+     - 8.8
+     - 19.9
 
 Power
 =====
 
 The block has its own VDD and VSS mesh on M8 and M9. The M9 straps are the
 supply pins that the chip connects to from above, and the LEF lists the M8
-straps as pin shapes too. Below the mesh are M7 and M6 straps every 5.4 um,
-sparse M5 straps and the M1 and M2 rails, and the SRAMs join the M6 straps
-from their M4 supply pins through M5 straps over each macro.
+straps as pin shapes too. Below the mesh are M7, M6 and M5 straps every
+5.4 um and the M1 and M2 rails, and the SRAMs join the M6 straps from their M4
+supply pins through M5 straps over each macro. The M5 straps are this dense
+because a row of cells between two SRAMs reaches the grid only through the M5
+straps that cross it.
 
-.. list-table:: Supply straps, run 08
+.. list-table:: Supply straps, record 14
    :header-rows: 1
    :widths: 10 16 12 18 22 22
 
@@ -424,24 +436,24 @@ every M9 strap of its net under it at points 2 um apart. The analysis is
 static, at the typical corner (0.7 V), with the power of the sustained
 workload.
 
-.. list-table:: Power and static IR drop, run 08 (estimates, see below)
+.. list-table:: Power and static IR drop, record 14 (estimates, see below)
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - total power at the workload
-     - 302.4 mW
+     - 302.6 mW
    * - SRAM macros
      - 239.6 mW (114 mW stated, 125.6 mW from their Liberty views)
    * - standard cells (clock, sequential, combinational)
-     - 62.8 mW (13.6, 32.7, 16.5)
+     - 62.9 mW (14.0, 32.7, 16.3)
    * - feed points per net
      - 826
    * - worst drop on VDD
-     - 13.5 mV, 1.92% (limit 2%)
+     - 9.8 mV, 1.40% (limit 2%)
    * - worst drop on VSS
-     - 12.8 mV, 1.82% (limit 2%)
+     - 7.8 mV, 1.12% (limit 2%)
 
 The stated macro power is 5 mW for each fakeram_256x128 and 2 mW for each
 smaller macro, as the requirements count them, added to every instance (16 x 5
@@ -450,10 +462,9 @@ smaller macro, as the requirements count them, added to every instance (16 x 5
 The block's drop counts from the feed points down. The chip's own drop from
 its supply down to those points adds to it, so the chip's budget for this
 supply must leave the block's own drop (above) below the feed points. The
-figures
-hold only while the chip feeds the M9 straps at least as densely as the bump
-array above. A sparser feed, or one from the block's edges only, needs a new
-analysis.
+figures hold only while the chip feeds the M9 straps at least as densely as
+the bump array above. A sparser feed, or one from the block's edges only,
+needs a new analysis.
 
 Resets
 ======
@@ -540,7 +551,7 @@ synchronizers have an asynchronous clear and stay out of the chains.
 gate. Both are tied low in functional operation. Shifting runs every clock at
 100 MHz on its own port.
 
-.. list-table:: Scan chains, run 08
+.. list-table:: Scan chains, record 14
    :header-rows: 1
    :widths: 16 24 20 40
 
@@ -568,10 +579,10 @@ gate. Both are tied low in functional operation. Shifting runs every clock at
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's SDFH has only
 an inverted output, so every flop inverts the data that it shifts, and a
 chain with an odd number of inverting stages comes out inverted. The scan
-shift simulation of run 08 drove 128 bits through every chain of the routed
-netlist and found none wrong with the polarities above. The stitching follows
-the placement, so lengths and polarities are taken again from the release
-netlist for the test program.
+shift simulation of record 14 drove 128 bits through every chain of the
+routed netlist and found none wrong with the polarities above. The stitching
+follows the placement, so lengths and polarities are taken again from the
+release netlist for the test program.
 
 Protocol limits
 ===============
@@ -636,26 +647,42 @@ The Makefile builds every view from a checkout and the installed tools.
    * - Liberty
      - timing model for each mode at SS and FF
    * - netlist
-     - final Verilog netlist with scan
+     - final Verilog netlist with scan, proved equal to the RTL with scan held
+       off
    * - SPEF
      - extracted parasitics at each corner
    * - SDC
      - constraints for the functional and shift modes
    * - reports
      - delay and spread of every Gray pointer bus, and the clock report, at
-       both corners
+       both corners, and the slack of every port by the Liberty and LEF
+       models against flat timing, for each mode and corner
    * - manifest
      - size and checksum of each file, and the commit that made it
+
+The netlist is proved equal to the RTL in two steps, the synthesized netlist
+against the RTL and then the routed netlist against the synthesized one
+register by register, with ``scan_mode`` and ``scan_en`` held at 0. The
+method is in record 10, and both steps passed on the release in record 14.
 
 Open items
 ==========
 
-.. The release run's open items replace this list.
-
-* The equivalence proof of the routed netlist against the RTL is open. The
-  project's own equivalence step ends without an answer after 1,337 s. The
-  sign-off command's equivalence checks pass on the routed netlist, with 188
-  of 76,961 compare points resting on random cycles.
-* The whole sign-off run of run 08 failed only on a pending row that the run
-  itself made obsolete. No whole run has passed since, so the block is not
-  signed off.
+* core_clk has 50.4 ps of skew at SS by the clock report, against the limit of
+  60 ps (record 14). The sign-off command's own skew figure is 36.5 ps. The
+  margin of 9.6 ps is just under the 10 ps that we aimed at, and the skew has
+  moved by about 12 ps from one placement to the next (record 11), so every
+  new layout must be measured again.
+* Shift-mode hold at FF is the thinnest slack of the block, +8.8 ps at
+  sign-off (record 14). The path runs from ``fab_in_data[162]`` to its
+  injection register, so it holds only while the chip keeps the minimum
+  input delay of 0 in the shift mode.
+* SRAM timing and power rest on typical-only views and the stated macro
+  power, so those figures are estimates (What rests on estimates).
+* The timing models were checked against flat timing in a wrapper, and the
+  slack of every timed port, the asynchronous resets aside, agreed within
+  0.8 ps (record 14). No top has been routed to the LEF, so pin access
+  through the M1 to M7 obstruction has not been shown.
+* The protocol keeps the four limits of the lnk_port specification (Known
+  limits), handled as in Protocol limits above.
+* The verdict of the release run of the sign-off command is in record 15.
