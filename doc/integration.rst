@@ -685,4 +685,5 @@ Open items
   through the M1 to M7 obstruction has not been shown.
 * The protocol keeps the four limits of the lnk_port specification (Known
   limits), handled as in Protocol limits above.
-* The verdict of the release run of the sign-off command is in record 15.
+* None of these is a sign-off item: the release run of the sign-off command
+  passed every check that applies (record 15).

@@ -26,4 +26,5 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 13    CI end to end        n/a                  n/a       n/a    n/a        n/a      21 min 10 s           13_ci.rst
 14    release sign-off,    +7.3 (sign-off)      0         +8.8   0          deck 0   102,809 cells, 66.0%  14_release_signoff.rst
       clean checkout
+15    release bars         +7.3 (sign-off)      0         +8.8   n/a        deck 0   SIGNOFF PASS          15_release_bars.rst
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
