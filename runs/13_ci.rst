@@ -45,3 +45,22 @@ What CI leaves out
   own checks (``make check_cases``, ``make flow_gate_cases``,
   ``make equivalence_cases``, ``make pin_map_cases``).
 - The protocol models (``make model``), which need the rumur package.
+
+Second run, on the release
+--------------------------
+
+We repeated the run the same way on commit bd31d29, which holds release 1.0,
+with the machine otherwise idle. It passed in 14 minutes 33 seconds, with a
+peak of 5.3 GB in one process:
+
+.. code-block:: text
+
+   PASS     ci-flow                   270 s
+   PASS     flow_gate                   0 s
+   PASS     equivalence                26 s
+   PASS     ci-function               274 s
+   PASS     ci-early                  301 s
+   PASS     check_floorplan             2 s
+
+The first run was slower mostly in ci-function (540 s against 274 s), while
+other jobs shared the cores.

@@ -23,7 +23,7 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 10    equivalence          n/a                  n/a       n/a    n/a        n/a      two-step proof, 40 s  10_equivalence.rst
 11    clock trees, routed  +8.7 (rebuild)       0         +3.3   0          0        core_clk skew 38.0    11_clock_skew.rst
 12    hand-off views       n/a                  n/a       n/a    n/a        n/a      abstract within 0.6   12_handoff.rst
-13    CI end to end        n/a                  n/a       n/a    n/a        n/a      21 min 10 s           13_ci.rst
+13    CI end to end        n/a                  n/a       n/a    n/a        n/a      14 min 33 s           13_ci.rst
 14    release sign-off,    +7.3 (sign-off)      0         +8.8   0          deck 0   102,809 cells, 66.0%  14_release_signoff.rst
       clean checkout
 15    release bars         +7.3 (sign-off)      0         +8.8   n/a        deck 0   SIGNOFF PASS          15_release_bars.rst

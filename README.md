@@ -37,7 +37,7 @@ timing view or on the stated macro power are estimates and are marked so.
 | equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 |
 | bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 |
 | timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 21 min 10 s | 13 |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 |
 
 ## Layout of the repository
 
@@ -66,7 +66,7 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 21 minutes, record 13): the flow at full size through routing, ECO and final timing, the gate on the flow's reports, the equivalence proof, `signoff run --only lock,design,bench,mutants,coverage`, `signoff run --early` on the placed DEF, and the floorplan and scan check |
+| `make ci` | the test command of CI (about 15 minutes, record 13): the flow at full size through routing, ECO and final timing, the gate on the flow's reports, the equivalence proof, `signoff run --only lock,design,bench,mutants,coverage`, `signoff run --early` on the placed DEF, and the floorplan and scan check |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
 | `make signoff` | everything to GDS, then the whole sign-off command (`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`) and every project check, the hand-off build included |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest |
