@@ -257,6 +257,34 @@ $(ROUTED_IMAGE): $(PICTURE_DIR)/routed.sum
 	@mkdir -p $(dir $@)
 	INPUT=$(FLOW_DIR)/eco.def IMAGE=$@ $(VIEW_RUN) -log $(PICTURE_DIR)/routed.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
 
+# TRIAL TOP
+# The committed LEF abstract alone in a die with a channel on each side, each signal pin wired to a top pin on
+# its own edge and routed on M1 to M7. The layout step fails on any router violation or open net.
+TRIAL_DIR   := $(BUILD_DIR)/trial_top
+TRIAL_LEF   := views/$(TOP).lef
+TRIAL_IMAGE ?= $(RUNS_DIR)/$(TOP)_trial_top.png
+
+.PHONY: trial_top
+trial_top: $(TRIAL_IMAGE)
+
+$(TRIAL_DIR)/trial_top.sum: FORCE
+	$(call sums,trial top,scripts/trial_top.py flow/trial_top.tcl $(TRIAL_LEF))
+
+$(TRIAL_DIR)/trial_top.done: $(TRIAL_DIR)/trial_top.sum
+	rm -f $@
+	python3 scripts/trial_top.py $(TRIAL_LEF) --output $(TRIAL_DIR)/lnk_trial_top.v
+	TRIAL_DIR=$(TRIAL_DIR) BLOCK_LEF=$(TRIAL_LEF) INPUT=$(TRIAL_DIR)/lnk_trial_top.v \
+	  $(PNR_RUN) -log $(TRIAL_DIR)/trial_top.log flow/trial_top.tcl > /dev/null 2>&1 || { tail -30 $(TRIAL_DIR)/trial_top.log; exit 1; }
+	@cat $(TRIAL_DIR)/summary.rpt
+	@touch $@
+
+$(TRIAL_DIR)/picture.sum: FORCE $(TRIAL_DIR)/trial_top.done
+	$(call sums,trial top picture,flow/picture.tcl $(TRIAL_DIR)/lnk_trial_top.def)
+
+$(TRIAL_IMAGE): $(TRIAL_DIR)/picture.sum
+	CELL_LEFS= MACRO_LEFS=$(TRIAL_LEF) INPUT=$(TRIAL_DIR)/lnk_trial_top.def IMAGE=$@ \
+	  $(VIEW_RUN) -log $(TRIAL_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(TRIAL_DIR)/picture.log; exit 1; }
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
