@@ -285,6 +285,62 @@ $(TRIAL_IMAGE): $(TRIAL_DIR)/picture.sum
 	CELL_LEFS= MACRO_LEFS=$(TRIAL_LEF) INPUT=$(TRIAL_DIR)/lnk_trial_top.def IMAGE=$@ \
 	  $(VIEW_RUN) -log $(TRIAL_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(TRIAL_DIR)/picture.log; exit 1; }
 
+# BUSY-LIMIT ECO, RELEASE 1.1
+# rtl/ and tb/ stay at release 1.0. Patched copies go to build/busy_limit; their synthesis by the block's own
+# script is the equivalence reference, and the layout gets only the patch module, joined at its cut points.
+ECO_DIR       := $(BUILD_DIR)/busy_limit
+ECO_COPY      := $(ECO_DIR)/copy
+ECO_RTL_FILES  = $(ECO_COPY)/rtl/lnk_pkg.sv $(filter-out $(ECO_COPY)/rtl/lnk_pkg.sv,$(sort $(wildcard $(ECO_COPY)/rtl/*.sv)))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_DESIGN    := $(ECO_DIR)/design.json
+LIB_SLOW_DIR  := $(LIB_DIR)
+
+.PHONY: eco_sources eco_synth eco_patch
+eco_sources: $(ECO_DIR)/sources.done
+eco_synth: $(ECO_NETLIST)
+eco_patch: $(ECO_PATCH_DIR)/check.done
+
+$(ECO_DIR)/sources.sum: FORCE
+	$(call sums,patched sources,$(sort $(wildcard rtl/*.sv tb/*.sv)) design.json eco/rtl.patch $(wildcard eco/tb.patch) eco/bench_runs.txt scripts/eco_design.py)
+
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.sum
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY) && cp -r rtl tb $(ECO_COPY)/
+	patch -s -p1 -d $(ECO_COPY) < eco/rtl.patch
+	if [ -s eco/tb.patch ]; then patch -s -p1 -d $(ECO_COPY) < eco/tb.patch; fi
+	python3 scripts/eco_design.py --copies $(ECO_COPY) --runs eco/bench_runs.txt --out $(ECO_DESIGN)
+	@touch $@
+
+$(ECO_SYNTH_DIR)/synth.sum: FORCE $(ECO_DIR)/sources.done
+	$(call sums,ECO synth,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.sum
+	@mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_OUT=$(ECO_SYNTH_DIR) $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@tail -8 $(ECO_SYNTH_DIR)/synth.log
+
+# the patch module alone, mapped to the same cells
+$(ECO_PATCH_DIR)/module.sum: FORCE
+	$(call sums,patch module,eco/lnk_busy_limit_patch.sv eco/lnk_busy_limit_patch.sdc tools/synth_patch.tcl)
+
+$(ECO_PATCH_DIR)/lnk_busy_limit_patch.v: $(ECO_PATCH_DIR)/module.sum
+	PATCH_RTL=eco/lnk_busy_limit_patch.sv PATCH_SDC=eco/lnk_busy_limit_patch.sdc PATCH_OUT=$(ECO_PATCH_DIR) \
+	  $(PATCH_RUN) > $(ECO_PATCH_DIR)/module.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/module.log; exit 1; }
+
+# patch records against the routed netlist of 1.0, then a comparison with the reference by simulation
+$(ECO_PATCH_DIR)/patch.sum: FORCE $(FLOW_DIR)/final.done $(ECO_NETLIST) $(ECO_PATCH_DIR)/lnk_busy_limit_patch.v
+	$(call sums,patch records,flow/busy_limit_patch.py flow/busy_limit_check.py flow/netsim.py $(FLOW_DIR)/$(TOP)_final.v $(ECO_NETLIST) $(ECO_PATCH_DIR)/lnk_busy_limit_patch.v)
+
+$(ECO_PATCH_DIR)/check.done: $(ECO_PATCH_DIR)/patch.sum
+	rm -f $@
+	python3 flow/busy_limit_patch.py --layout $(FLOW_DIR)/$(TOP)_final.v --patch $(ECO_PATCH_DIR)/lnk_busy_limit_patch.v \
+	  --reference $(ECO_NETLIST) --lib-dir $(LIB_SLOW_DIR) --out $(ECO_PATCH_DIR)
+	python3 flow/busy_limit_check.py --layout $(FLOW_DIR)/$(TOP)_final.v --patch-records $(ECO_PATCH_DIR)/patch.txt \
+	  --reference $(ECO_NETLIST) --lib-dir $(LIB_SLOW_DIR) > $(ECO_PATCH_DIR)/check.rpt || { cat $(ECO_PATCH_DIR)/check.rpt; exit 1; }
+	@cat $(ECO_PATCH_DIR)/check.rpt
+	@touch $@
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 

@@ -1,0 +1,980 @@
+diff -ruN a/rtl/lnk_ack_coalesce.sv b/rtl/lnk_ack_coalesce.sv
+--- a/rtl/lnk_ack_coalesce.sv	2026-12-24 14:55:40.348641912 +0000
++++ b/rtl/lnk_ack_coalesce.sv	2026-12-24 14:57:41.870397279 +0000
+@@ -7,6 +7,7 @@
+   input  logic [3:0]           ack_count,
+   input  logic [15:0]          ack_age,
+   input  logic [15:0]          time_now,
++  input  logic                 stalled,          // the consumer is stalled, from the receive buffer
+ 
+   // results from the dedup
+   input  logic                 seen_valid,
+@@ -28,6 +29,7 @@
+   // requests to the transmit side
+   output logic                 ack_req_valid,
+   output lnk_pkg::ctl_t        ack_req,
++  output logic                 ack_req_stalled,
+   input  logic                 ack_req_ready,
+ 
+   output logic                 evt_acks_sent
+@@ -148,6 +150,7 @@
+   logic        p_clear;
+   logic        p_advance;
+   ctl_t        p_req;
++  logic        p_req_stalled;
+   logic        out_free;
+ 
+   assign due        = ack_due | busy_due;
+@@ -198,6 +201,7 @@
+       p_req.seq     <= base_table[12*p_idx +: 12];
+       p_req.path    <= path_q[p_idx];
+       p_req.session <= session_table[3*p_idx +: 3];
++      p_req_stalled <= busy_due[p_idx] && stalled;
+     end
+   end
+ 
+@@ -279,9 +283,11 @@
+       ack_req_valid <= 1'b0;
+     end
+     if (reply_pop) begin
+-      ack_req <= reply[reply_head];
++      ack_req         <= reply[reply_head];
++      ack_req_stalled <= 1'b0;
+     end else if (p_advance) begin
+-      ack_req <= p_req;
++      ack_req         <= p_req;
++      ack_req_stalled <= p_req_stalled;
+     end
+   end
+ 
+diff -ruN a/rtl/lnk_apb_regs.sv b/rtl/lnk_apb_regs.sv
+--- a/rtl/lnk_apb_regs.sv	2026-12-24 14:55:40.349024640 +0000
++++ b/rtl/lnk_apb_regs.sv	2026-12-24 15:01:23.120421062 +0000
+@@ -23,6 +23,7 @@
+   input  rx_evt_t     rx_evt,
+   input  logic [3:0]  lane_locked,
+   input  logic [63:0] failed,
++  input  logic [63:0] busy_failed,
+   input  logic        clear_busy
+ );
+ 
+@@ -46,6 +47,14 @@
+   localparam int COUNTERS         = 16;
+   localparam int ENTRIES          = REG_COUNTER + COUNTERS;
+ 
++  // registers of release 1.1, decoded beside the table of release 1.0
++  localparam int EXT_STALL_TIME     = 0;
++  localparam int EXT_BUSY_FAILED_LO = 1;
++  localparam int EXT_BUSY_FAILED_HI = 2;
++  localparam int EXT_BUSY_FAILS     = 3;
++  localparam int EXTRAS             = 4;
++  localparam logic [EXTRAS-1:0] EXT_WRITABLE = 4'b1001;
++
+   localparam logic [31:0] ID_VALUE         = 32'h4C4E_4B01;
+   localparam logic [15:0] AM_INTERVAL_MIN  = 16'd16;
+ 
+@@ -162,6 +171,8 @@
+   logic               decode_error;
+   logic [ENTRIES-1:0] write_select;
+   logic [ENTRIES-1:0] read_select;
++  logic [EXTRAS-1:0]  write_select_ext;
++  logic [EXTRAS-1:0]  read_select_ext;
+   logic        capture_valid;
+   logic        capture_toggle;
+   logic [11:0] capture_address;
+@@ -191,8 +202,10 @@
+ 
+   // DECODE
+   logic [ENTRIES-1:0] hit;
++  logic [EXTRAS-1:0]  hit_ext;
+   logic [9:0]         word;
+   logic               access_error;
++  logic               access_error_old;
+ 
+   assign word = capture_address[11:2];
+ 
+@@ -210,7 +223,18 @@
+     end
+   end
+ 
+-  assign access_error = (hit == '0) || (capture_write && ((hit & WRITABLE) == '0));
++  always_comb begin
++    hit_ext = '0;
++    if (capture_address[1:0] == 2'b00) begin
++      hit_ext[EXT_STALL_TIME]     = (word == 10'h00D);
++      hit_ext[EXT_BUSY_FAILED_LO] = (word == 10'h012);
++      hit_ext[EXT_BUSY_FAILED_HI] = (word == 10'h013);
++      hit_ext[EXT_BUSY_FAILS]     = (word == 10'h050);
++    end
++  end
++
++  assign access_error_old = (hit == '0) || (capture_write && ((hit & WRITABLE) == '0));
++  assign access_error     = (hit_ext != '0) ? (capture_write && ((hit_ext & EXT_WRITABLE) == '0)) : access_error_old;
+ 
+   always_ff @(posedge core_clk) begin
+     if (follow) begin
+@@ -218,11 +242,15 @@
+       decode_error <= 1'b0;
+       write_select <= '0;
+       read_select  <= '0;
++      write_select_ext <= '0;
++      read_select_ext  <= '0;
+     end else begin
+       decode_valid <= capture_valid;
+       decode_error <= capture_valid && access_error;
+       write_select <= (capture_valid && capture_write && !access_error) ? hit : '0;
+       read_select  <= (capture_valid && !capture_write) ? hit : '0;
++      write_select_ext <= (capture_valid && capture_write && !access_error) ? hit_ext : '0;
++      read_select_ext  <= (capture_valid && !capture_write) ? hit_ext : '0;
+     end
+   end
+ 
+@@ -238,6 +266,8 @@
+   logic [15:0] ack_age;
+   logic [31:0] path_init_low;
+   logic [31:0] path_init_high;
++  logic [3:0]  busy_limit;
++  logic [15:0] stall_time;
+ 
+   always_ff @(posedge core_clk) begin
+     if (!core_rst_n) begin
+@@ -252,6 +282,8 @@
+       ack_age        <= 16'h0010;
+       path_init_low  <= '0;
+       path_init_high <= '0;
++      busy_limit     <= '0;
++      stall_time     <= '0;
+     end else begin
+       if (write_select[REG_CTRL]) begin
+         enable <= capture_wdata[0];
+@@ -270,6 +302,10 @@
+       end
+       if (write_select[REG_RETRY_LIMIT]) begin
+         retry_limit <= capture_wdata[3:0];
++        busy_limit  <= capture_wdata[11:8];
++      end
++      if (write_select_ext[EXT_STALL_TIME]) begin
++        stall_time <= capture_wdata[15:0];
+       end
+       if (write_select[REG_AM_INTERVAL]) begin
+         am_interval <= (capture_wdata[15:4] == '0) ? AM_INTERVAL_MIN : capture_wdata[15:0];
+@@ -298,6 +334,8 @@
+     cfg.ack_count   = ack_count;
+     cfg.ack_age     = ack_age;
+     cfg.path_init   = {path_init_high, path_init_low};
++    cfg.busy_limit  = busy_limit;
++    cfg.stall_time  = stall_time;
+   end
+ 
+   // COMMANDS
+@@ -369,6 +407,20 @@
+     end
+   end
+ 
++  // BUSY FAILURE COUNTER
++  logic [31:0] busy_fails;
++  logic [31:0] busy_fails_base;
++
++  assign busy_fails_base = write_select_ext[EXT_BUSY_FAILS] ? capture_wdata : busy_fails;
++
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n) begin
++      busy_fails <= '0;
++    end else begin
++      busy_fails <= busy_fails_base + {31'b0, tx_event.tx_busy_fails};
++    end
++  end
++
+   // READ MUX
+   logic [31:0] entry_value [ENTRIES];
+   logic [31:0] read_value;
+@@ -395,6 +447,8 @@
+     end
+   end
+ 
++  logic [31:0] read_value_ext;
++
+   always_comb begin
+     read_value = '0;
+     for (int i = 0; i < ENTRIES; i++) begin
+@@ -402,6 +456,18 @@
+     end
+   end
+ 
++  // BUSY_LIMIT reads back through RETRY_LIMIT, the other fields of 1.1 through their own selects
++  always_comb begin
++    read_value_ext = '0;
++    if (read_select[REG_RETRY_LIMIT]) begin
++      read_value_ext[11:8] = busy_limit;
++    end
++    read_value_ext = read_value_ext | ({16'b0, stall_time} & {32{read_select_ext[EXT_STALL_TIME]}});
++    read_value_ext = read_value_ext | (busy_failed[31:0] & {32{read_select_ext[EXT_BUSY_FAILED_LO]}});
++    read_value_ext = read_value_ext | (busy_failed[63:32] & {32{read_select_ext[EXT_BUSY_FAILED_HI]}});
++    read_value_ext = read_value_ext | (busy_fails & {32{read_select_ext[EXT_BUSY_FAILS]}});
++  end
++
+   // RESPONSE AND ACKNOWLEDGE
+   // These take no reset value. While the core or the APB domain is in reset they follow the request
+   // toggle, and a request taken that way is answered with an error. The response thus changes only
+@@ -416,7 +482,7 @@
+     end else if (decode_valid) begin
+       acknowledge    <= capture_toggle;
+       response_error <= decode_error;
+-      response_data  <= read_value;
++      response_data  <= read_value | read_value_ext;
+     end
+   end
+ 
+diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
+--- a/rtl/lnk_dest_table.sv	2026-12-24 14:55:40.349482909 +0000
++++ b/rtl/lnk_dest_table.sv	2026-12-24 14:55:59.326574870 +0000
+@@ -12,6 +12,7 @@
+   input  logic                     enable,
+   input  logic [DESTS-1:0]         path_init,
+   input  logic [3:0]               retry_limit,
++  input  logic [3:0]               busy_limit,
+   input  logic [TIME_W-1:0]        arm_time,          // time_now of the previous cycle plus the timeout
+ 
+   // INJECTION PORT
+@@ -34,6 +35,7 @@
+   input  logic [PTR_W-1:0]         rel_head,
+   input  logic [SEQ_W-1:0]         rel_head_seq,
+   input  logic                     rel_busy,
++  input  logic                     rel_stalled,       // the busy flit carried the stalled flag
+   input  logic                     rel_accept,
+   input  logic [SEQ_W-1:0]         rel_seq,
+   input  logic                     rel_sync_req,
+@@ -54,10 +56,11 @@
+   output logic [PTR_W-1:0]         tmr_rd_tail,
+   output logic [SEQ_W-1:0]         tmr_rd_head_seq,
+   output logic                     tmr_rd_path,
+-  output logic [3:0]               tmr_rd_retries,
+   output logic                     tmr_rd_progress,
+   output logic                     tmr_rd_synced,
+   output logic                     tmr_rd_offer_due,
++  output logic                     tmr_rd_give_up,    // the pick's give-up decision, from the limits of the entry's cycle
++  output logic                     tmr_rd_busy,       // the give-up came from the busy limit
+ 
+   // ARMING AT THE PHY HANDSHAKE
+   input  logic                     send_arm,
+@@ -71,7 +74,8 @@
+   output logic [DESTS-1:0]         armed,
+   output logic [DESTS*TIME_W-1:0]  deadlines,
+   output logic [DESTS-1:0]         offer_due,
+-  output logic [DESTS-1:0]         failed
++  output logic [DESTS-1:0]         failed,
++  output logic [DESTS-1:0]         busy_failed
+ );
+ 
+   localparam logic [PTR_W-1:0] WRAP = PTR_W'(1) << SLOT_W;
+@@ -91,6 +95,10 @@
+   logic [DESTS-1:0]     progress;
+   logic [DESTS-1:0]     synced;
+   logic [DESTS-1:0]     reoffered;           // offer made for a mismatched accept, not yet matched
++  logic [DESTS-1:0][3:0] busy_count;
++  logic [DESTS-1:0]     busy_stalled;        // a stalled busy that freed nothing came since the last pick
++  logic [DESTS-1:0]     busy_other;          // any other answer came since the last pick
++  logic [DESTS-1:0]     busy_give_up;
+ 
+   // REGISTERED PORT SELECTS
+   logic [DESTS-1:0] inj_sel;
+@@ -143,6 +151,9 @@
+     logic             failed_set;
+     logic             failed_clear;
+     logic             reload_path;
++    logic             busy_pick;
++    logic             busy_qualify;
++    logic             busy_clear;
+ 
+     assign empty     = (head[i] == tail[i]);
+     assign resending = (resend_ptr[i] != resend_end[i]);
+@@ -164,7 +175,15 @@
+ 
+     assign retries_base = progress[i] ? 4'd0 : retries[i];
+     assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
+-    assign give_up      = (retries_base >= retry_limit);
++    assign give_up      = busy_give_up[i] || (retries_base >= retry_limit);
++
++    // BUSY LIMIT
++    // A spurious pick never qualifies, since an empty window after a stalled busy needs a free, a
++    // discard or a resync, and each of these clears the flags or the count first.
++    assign busy_pick       = pick_on && !offer_due[i];
++    assign busy_qualify    = busy_stalled[i] && !busy_other[i];
++    assign busy_give_up[i] = busy_qualify && (busy_limit != 4'd0) && (busy_count[i] >= busy_limit);
++    assign busy_clear      = (rel_on && (rel_free || rel_resync)) || (pick_on && offer_due[i]);
+ 
+     // An accept matches only while the head still sits at the offered start. A late accept
+     // of an offer whose window a failure or resync has since discarded must not sync the
+@@ -219,6 +238,10 @@
+         reoffered[i]   <= 1'b0;
+         offer_due[i]   <= 1'b0;
+         failed[i]      <= 1'b0;
++        busy_count[i]  <= '0;
++        busy_stalled[i] <= 1'b0;
++        busy_other[i]  <= 1'b0;
++        busy_failed[i] <= 1'b0;
+       end else begin
+         // injection fields
+         if (inj_on && inj_grant) begin
+@@ -321,6 +344,33 @@
+         if (path_clear && (path_clear_dest == INDEX_W'(i))) begin
+           path_failed[i] <= 2'b00;
+         end
++
++        // busy limit fields, clears win over the count and set wins over the pick
++        if (busy_pick && busy_qualify) begin
++          if (busy_give_up[i]) begin
++            busy_count[i] <= '0;
++          end else if (busy_count[i] != 4'hF) begin
++            busy_count[i] <= busy_count[i] + 4'd1;
++          end
++        end
++        if (busy_clear) begin
++          busy_count[i] <= '0;
++        end
++        if (pick_on) begin
++          busy_stalled[i] <= 1'b0;
++          busy_other[i]   <= 1'b0;
++        end
++        if (rel_on && rel_busy && rel_stalled) begin
++          busy_stalled[i] <= 1'b1;
++        end
++        if (rel_on && (rel_free || (rel_busy && !rel_stalled))) begin
++          busy_other[i] <= 1'b1;
++        end
++        if (busy_pick && busy_give_up[i]) begin
++          busy_failed[i] <= 1'b1;
++        end else if (rel_on && rel_resync) begin
++          busy_failed[i] <= 1'b0;
++        end
+       end
+     end
+   end
+@@ -349,6 +399,9 @@
+   logic             tmr_progress_c;
+   logic             tmr_synced_c;
+   logic             tmr_offer_due_c;
++  logic             tmr_busy_c;
++  logic [3:0]       tmr_retries_base_c;
++  logic             tmr_give_up_c;
+ 
+   always_comb begin
+     inj_room_c        = 1'b0;
+@@ -369,6 +422,7 @@
+     tmr_progress_c    = 1'b0;
+     tmr_synced_c      = 1'b0;
+     tmr_offer_due_c   = 1'b0;
++    tmr_busy_c        = 1'b0;
+     for (int i = 0; i < DESTS; i++) begin
+       inj_room_c        |= inj_sel[i] & room_ok[i];
+       inj_failed_c      |= inj_sel[i] & failed[i];
+@@ -388,9 +442,15 @@
+       tmr_progress_c    |= tmr_sel[i] & progress[i];
+       tmr_synced_c      |= tmr_sel[i] & synced[i];
+       tmr_offer_due_c   |= tmr_sel[i] & offer_due[i];
++      tmr_busy_c        |= tmr_sel[i] & busy_give_up[i];
+     end
+   end
+ 
++  // The resend unit takes the give-up from here rather than comparing again a cycle later, so a
++  // limit written between the two cycles cannot split the decision.
++  assign tmr_retries_base_c = tmr_progress_c ? 4'd0 : tmr_retries_c;
++  assign tmr_give_up_c      = tmr_busy_c || (tmr_retries_base_c >= retry_limit);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       inj_room           <= 1'b0;
+@@ -407,10 +467,11 @@
+       tmr_rd_tail        <= '0;
+       tmr_rd_head_seq    <= '0;
+       tmr_rd_path        <= 1'b0;
+-      tmr_rd_retries     <= '0;
+       tmr_rd_progress    <= 1'b0;
+       tmr_rd_synced      <= 1'b0;
+       tmr_rd_offer_due   <= 1'b0;
++      tmr_rd_give_up     <= 1'b0;
++      tmr_rd_busy        <= 1'b0;
+     end else begin
+       inj_room           <= inj_room_c;
+       inj_failed         <= inj_failed_c;
+@@ -426,10 +487,11 @@
+       tmr_rd_tail        <= tmr_tail_c;
+       tmr_rd_head_seq    <= tmr_head_seq_c;
+       tmr_rd_path        <= tmr_path_c;
+-      tmr_rd_retries     <= tmr_retries_c;
+       tmr_rd_progress    <= tmr_progress_c;
+       tmr_rd_synced      <= tmr_synced_c;
+       tmr_rd_offer_due   <= tmr_offer_due_c;
++      tmr_rd_give_up     <= tmr_give_up_c;
++      tmr_rd_busy        <= tmr_busy_c;
+     end
+   end
+ 
+diff -ruN a/rtl/lnk_flit_check.sv b/rtl/lnk_flit_check.sv
+--- a/rtl/lnk_flit_check.sv	2026-12-24 14:55:40.349622281 +0000
++++ b/rtl/lnk_flit_check.sv	2026-12-24 14:57:41.869988052 +0000
+@@ -27,6 +27,7 @@
+   // control flits for the transmit side
+   output logic                 ctl_valid,
+   output lnk_pkg::ctl_t        ctl,
++  output logic                 ctl_stalled,
+ 
+   output logic                 crc_error,
+   output logic                 ctl_received
+@@ -48,6 +49,7 @@
+   import lnk_pkg::SESSION_LSB;
+   import lnk_pkg::CTYPE_LSB;
+   import lnk_pkg::CTL_SESSION_LSB;
++  import lnk_pkg::CTL_STALLED_BIT;
+ 
+   // CRC MATRIX
+   typedef logic [31:0][223:0] crc_matrix_t;
+@@ -247,6 +249,7 @@
+     ctl.seq     <= s2_flit[SEQ_LSB +: 12];
+     ctl.path    <= s2_flit[PATH_BIT];
+     ctl.session <= s2_flit[CTL_SESSION_LSB +: 3];
++    ctl_stalled <= s2_flit[CTL_STALLED_BIT];
+   end
+ 
+ endmodule
+diff -ruN a/rtl/lnk_pkg.sv b/rtl/lnk_pkg.sv
+--- a/rtl/lnk_pkg.sv	2026-12-24 14:55:40.350293219 +0000
++++ b/rtl/lnk_pkg.sv	2026-12-24 14:55:49.200606154 +0000
+@@ -38,9 +38,13 @@
+   localparam int SESSION_LSB = 190;
+   localparam int CTYPE_LSB   = 190;
+   localparam int CTL_SESSION_LSB = 187;
++  localparam int CTL_STALLED_BIT = 186;             // BUSY sent while the receiver's consumer is stalled
+ 
+   // CONFIGURATION FROM THE REGISTER BANK
++  // New fields lead each struct, so that registers of the older fields keep their bit numbers.
+   typedef struct packed {
++    logic [3:0]           busy_limit;
++    logic [TIME_W-1:0]    stall_time;
+     logic                 enable;
+     logic [SESSION_W-1:0] session;
+     logic [DEST_W-1:0]    chip_id;
+@@ -63,6 +67,7 @@
+ 
+   // COUNTER EVENTS, ONE CYCLE EACH
+   typedef struct packed {
++    logic       tx_busy_fails;
+     logic       tx_packets;
+     logic       tx_flits;
+     logic       tx_resent_flits;
+diff -ruN a/rtl/lnk_port.sv b/rtl/lnk_port.sv
+--- a/rtl/lnk_port.sv	2026-12-24 14:55:40.350412984 +0000
++++ b/rtl/lnk_port.sv	2026-12-24 15:01:08.383598371 +0000
+@@ -128,8 +128,11 @@
+   // RECEIVE
+   logic          rx_ctl_valid;
+   ctl_t          rx_ctl;
++  logic          rx_ctl_stalled;
+   logic          ack_req_valid;
+   ctl_t          ack_req;
++  logic          ack_req_stalled;
++  logic          inject_waiting;
+   logic          ack_req_ready;
+   logic [15:0]   time_now;
+   logic [3:0]    lane_locked_core;
+@@ -149,10 +152,13 @@
+     .lane_rd_gray     (lane_read_gray),
+     .cfg              (cfg),
+     .time_now         (time_now),
++    .inject_waiting   (inject_waiting),
+     .rx_ctl_valid     (rx_ctl_valid),
+     .rx_ctl           (rx_ctl),
++    .rx_ctl_stalled   (rx_ctl_stalled),
+     .ack_req_valid    (ack_req_valid),
+     .ack_req          (ack_req),
++    .ack_req_stalled  (ack_req_stalled),
+     .ack_req_ready    (ack_req_ready),
+     .fab_out_data     (fab_out_data),
+     .fab_out_chip     (fab_out_chip),
+@@ -167,8 +173,11 @@
+   // TRANSMIT
+   cmd_t          cmd;
+   logic [63:0]   failed;
++  logic [63:0]   busy_failed;
+   tx_evt_t       tx_evt;
+ 
++  assign inject_waiting = fab_in_valid && !fab_in_ready;
++
+   lnk_tx_core #(
+     .DESTS (DESTS)
+   ) u_tx_core (
+@@ -179,10 +188,13 @@
+     .evt           (tx_evt),
+     .time_now      (time_now),
+     .failed        (failed),
++    .busy_failed   (busy_failed),
+     .rx_ctl_valid  (rx_ctl_valid),
+     .rx_ctl        (rx_ctl),
++    .rx_ctl_stalled (rx_ctl_stalled),
+     .ack_req_valid (ack_req_valid),
+     .ack_req       (ack_req),
++    .ack_req_stalled (ack_req_stalled),
+     .ack_req_ready (ack_req_ready),
+     .phy_tx_data   (phy_tx_data),
+     .phy_tx_valid  (phy_tx_valid),
+@@ -214,6 +226,7 @@
+     .rx_evt      (rx_evt),
+     .lane_locked (lane_locked_core),
+     .failed      (failed),
++    .busy_failed (busy_failed),
+     .clear_busy  (clear_busy)
+   );
+ 
+diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
+--- a/rtl/lnk_release.sv	2026-12-24 14:55:40.350552115 +0000
++++ b/rtl/lnk_release.sv	2026-12-24 14:57:31.997029246 +0000
+@@ -17,6 +17,7 @@
+   /* verilator lint_off UNUSEDSIGNAL */
+   input  ctl_t                  rx_ctl,
+   /* verilator lint_on UNUSEDSIGNAL */
++  input  logic                  rx_ctl_stalled,
+   input  logic                  resync_valid,
+   input  logic [DEST_W-1:0]     resync_dest,
+   input  logic                  discard_valid,
+@@ -29,6 +30,7 @@
+   output logic [PTR_W-1:0]      rel_head,
+   output logic [SEQ_W-1:0]      rel_head_seq,
+   output logic                  rel_busy,
++  output logic                  rel_stalled,
+   output logic                  rel_accept,
+   output logic [SEQ_W-1:0]      rel_seq,
+   output logic                  rel_sync_req,
+@@ -66,6 +68,7 @@
+   } entry_t;
+ 
+   entry_t              queue [QUEUE];
++  logic [QUEUE-1:0]    queue_stalled;
+   logic [QUEUE_AW-1:0] queue_write;
+   logic [QUEUE_AW-1:0] queue_read;
+   logic [QUEUE_AW:0]   queue_count;
+@@ -121,6 +124,7 @@
+       ahead = rx_ctl.seq - queue[j].seq;
+       if (queue_push && (queue_write == QUEUE_AW'(j))) begin
+         queue[j] <= '{peer: rx_ctl.peer, ctype: rx_ctl.ctype, seq: rx_ctl.seq};
++        queue_stalled[j] <= rx_ctl_stalled;
+       end else if (merge && merge_hit[j] && (ahead != '0) && !ahead[SEQ_W-1]) begin
+         queue[j].seq <= rx_ctl.seq;
+       end
+@@ -230,6 +234,8 @@
+   logic [SEQ_W-1:0]   walk_seq;
+   logic [SEQ_W-1:0]   walk_left;
+   logic               busy_pending;
++  logic               op_stalled;
++  logic               busy_pending_stalled;
+   entry_t             queue_head;
+   op_t                queue_op;
+ 
+@@ -307,6 +313,7 @@
+   assign rel_head_seq = walk_seq + SEQ_W'(1);
+   // A busy flit that frees nothing is applied in the following idle cycle, off the range compare.
+   assign rel_busy     = busy_pending;
++  assign rel_stalled  = busy_pending_stalled;
+   assign rel_accept   = (state == EVAL) && (op == OP_ACCEPT);
+   assign rel_seq      = op_seq;
+   assign rel_sync_req = (state == EVAL) && (op == OP_SYNC_REQ);
+@@ -323,10 +330,13 @@
+       walk_seq      <= '0;
+       walk_left     <= '0;
+       busy_pending  <= 1'b0;
++      busy_pending_stalled <= 1'b0;
++      op_stalled    <= 1'b0;
+       evt_discarded <= '0;
+     end else begin
+       evt_discarded <= '0;
+       busy_pending  <= (state == EVAL) && (op == OP_BUSY) && !ack_frees;
++      busy_pending_stalled <= (state == EVAL) && (op == OP_BUSY) && !ack_frees && op_stalled;
+ 
+       case (state)
+         LOOK: begin
+@@ -383,8 +393,9 @@
+         end else if (take_resync) begin
+           op <= OP_RESYNC;
+         end else begin
+-          op     <= queue_op;
+-          op_seq <= queue_head.seq;
++          op         <= queue_op;
++          op_seq     <= queue_head.seq;
++          op_stalled <= queue_stalled[queue_read];
+         end
+       end
+     end
+diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
+--- a/rtl/lnk_resend.sv	2026-12-24 14:55:40.350704040 +0000
++++ b/rtl/lnk_resend.sv	2026-12-24 14:57:25.052268600 +0000
+@@ -11,7 +11,6 @@
+   input  logic                  rst_n,
+   input  logic [SESSION_W-1:0]  session,
+   input  logic [DEST_W-1:0]     chip_id,
+-  input  logic [3:0]            retry_limit,
+ 
+   // PICK FROM THE TIMER SCAN
+   input  logic                  pick_valid,
+@@ -23,10 +22,11 @@
+   input  logic [PTR_W-1:0]      rd_tail,
+   input  logic [SEQ_W-1:0]      rd_head_seq,
+   input  logic                  rd_path,
+-  input  logic [3:0]            rd_retries,
+   input  logic                  rd_progress,
+   input  logic                  rd_synced,
+   input  logic                  rd_offer_due,
++  input  logic                  rd_give_up,       // decided by the table with the pick's limits
++  input  logic                  rd_busy,
+ 
+   // TABLE UPDATES THROUGH THE TIMER PORT
+   output logic                  tmr_advance,
+@@ -61,7 +61,8 @@
+   // EVENTS
+   output logic                  evt_timeout,
+   output logic                  evt_path_fail,
+-  output logic                  evt_dest_fail
++  output logic                  evt_dest_fail,
++  output logic                  evt_busy_fail
+ );
+ 
+   localparam int DEPTH = 4;
+@@ -88,17 +89,13 @@
+   // PICK DECISION, SAME RULES AS THE TABLE ENTRY
+   logic       empty;
+   logic       spurious;
+-  logic [3:0] retries_base;
+-  logic [3:0] retries_next;
+   logic       give_up;
+   logic       toggle;
+   logic       need_offer;
+ 
+   assign empty        = (rd_head == rd_tail);
+   assign spurious     = !rd_offer_due && rd_synced && empty;
+-  assign retries_base = rd_progress ? 4'd0 : rd_retries;
+-  assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
+-  assign give_up      = !rd_offer_due && !spurious && (retries_base >= retry_limit);
++  assign give_up      = !rd_offer_due && !spurious && rd_give_up;
+   assign toggle       = !rd_offer_due && !spurious && !rd_progress;
+   assign need_offer   = rd_offer_due || !rd_synced;
+ 
+@@ -188,6 +185,7 @@
+       evt_timeout   <= 1'b0;
+       evt_path_fail <= 1'b0;
+       evt_dest_fail <= 1'b0;
++      evt_busy_fail <= 1'b0;
+     end else begin
+       tmr_advance   <= 1'b0;
+       tmr_done      <= 1'b0;
+@@ -195,6 +193,7 @@
+       evt_timeout   <= 1'b0;
+       evt_path_fail <= 1'b0;
+       evt_dest_fail <= 1'b0;
++      evt_busy_fail <= 1'b0;
+       in_flight     <= in_flight + 2'(issue) - 2'(win_rd_data_valid);
+ 
+       if (issue) begin
+@@ -227,6 +226,7 @@
+           evt_timeout   <= !rd_offer_due && !spurious;
+           evt_path_fail <= toggle;
+           evt_dest_fail <= give_up;
++          evt_busy_fail <= give_up && rd_busy;
+           path          <= toggle ? !rd_path : rd_path;
+           start_seq     <= rd_head_seq;
+           read_ptr      <= rd_head;
+diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
+--- a/rtl/lnk_rx_buffer.sv	2026-12-24 14:55:40.350968746 +0000
++++ b/rtl/lnk_rx_buffer.sv	2026-12-24 15:00:52.589437652 +0000
+@@ -22,7 +22,13 @@
+   output logic [5:0]   fab_out_chip,
+   output logic [3:0]   fab_out_len,
+   output logic         fab_out_valid,
+-  input  logic         fab_out_ready
++  input  logic         fab_out_ready,
++
++  // stall detection
++  input  logic [15:0]  time_now,
++  input  logic [15:0]  stall_time,
++  input  logic         inject_waiting,  // the chip's own injection port holds a packet back
++  output logic         stalled
+ );
+ 
+   import lnk_pkg::KIND_LSB;
+@@ -381,4 +387,27 @@
+   assign fab_out_chip  = head_chip;
+   assign fab_out_len   = head_len;
+ 
++  // STALL DETECTION
++  // The timer does not run while the chip's own injection waits, because its consumer may be waiting
++  // on that injection for a stall further along. Such a stall clears once this chip fails the stalled
++  // destination, so this chip must not be counted out first.
++  logic        waiting;
++  logic [15:0] stall_since;
++  logic [15:0] stall_elapsed;
++
++  assign waiting       = fab_out_valid && !fab_out_ready && !inject_waiting;
++  assign stall_elapsed = time_now - stall_since;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      stall_since <= '0;
++      stalled     <= 1'b0;
++    end else begin
++      if (!waiting) begin
++        stall_since <= time_now;
++      end
++      stalled <= waiting && (stalled || ((stall_time != 16'd0) && (stall_elapsed >= stall_time)));
++    end
++  end
++
+ endmodule
+diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
+--- a/rtl/lnk_rx_core.sv	2026-12-24 14:55:40.351112977 +0000
++++ b/rtl/lnk_rx_core.sv	2026-12-24 15:00:59.364252433 +0000
+@@ -16,12 +16,15 @@
+   // configuration and time base
+   input  lnk_pkg::cfg_t        cfg,
+   input  logic [15:0]          time_now,
++  input  logic                 inject_waiting,     // fab_in_valid held without fab_in_ready
+ 
+   // transmit side
+   output logic                 rx_ctl_valid,
+   output lnk_pkg::ctl_t        rx_ctl,
++  output logic                 rx_ctl_stalled,
+   output logic                 ack_req_valid,
+   output lnk_pkg::ctl_t        ack_req,
++  output logic                 ack_req_stalled,
+   input  logic                 ack_req_ready,
+ 
+   // delivery
+@@ -116,6 +119,7 @@
+     .ev_foreign   (ev_foreign),
+     .ctl_valid    (rx_ctl_valid),
+     .ctl          (rx_ctl),
++    .ctl_stalled  (rx_ctl_stalled),
+     .crc_error    (evt_crc_errors),
+     .ctl_received (evt_ctl_received)
+   );
+@@ -188,6 +192,8 @@
+   );
+ 
+   // RECEIVE BUFFER
++  logic          stalled;
++
+   lnk_rx_buffer u_rx_buffer (
+     .clk           (clk),
+     .rst_n         (rst_n),
+@@ -205,7 +211,11 @@
+     .fab_out_chip  (fab_out_chip),
+     .fab_out_len   (fab_out_len),
+     .fab_out_valid (fab_out_valid),
+-    .fab_out_ready (fab_out_ready)
++    .fab_out_ready (fab_out_ready),
++    .time_now       (time_now),
++    .stall_time     (cfg.stall_time),
++    .inject_waiting (inject_waiting),
++    .stalled        (stalled)
+   );
+ 
+   // ACK COALESCING
+@@ -217,6 +227,7 @@
+     .ack_count      (cfg.ack_count),
+     .ack_age        (cfg.ack_age),
+     .time_now       (time_now),
++    .stalled        (stalled),
+     .seen_valid     (seen_valid),
+     .seen_src       (seen_src),
+     .seen_path      (seen_path),
+@@ -234,6 +245,7 @@
+     .session_table  (session_table),
+     .ack_req_valid  (ack_req_valid),
+     .ack_req        (ack_req),
++    .ack_req_stalled (ack_req_stalled),
+     .ack_req_ready  (ack_req_ready),
+     .evt_acks_sent  (evt_acks_sent)
+   );
+diff -ruN a/rtl/lnk_tx_arb.sv b/rtl/lnk_tx_arb.sv
+--- a/rtl/lnk_tx_arb.sv	2026-12-24 14:55:40.351967971 +0000
++++ b/rtl/lnk_tx_arb.sv	2026-12-24 14:59:38.226893696 +0000
+@@ -16,6 +16,7 @@
+   // CONTROL FLIT REQUESTS FROM RECEIVE
+   input  logic                  ack_req_valid,
+   input  ctl_t                  ack_req,
++  input  logic                  ack_req_stalled,
+   output logic                  ack_req_ready,
+ 
+   // RESEND QUEUE
+@@ -90,6 +91,7 @@
+ 
+   // CONTROL REQUEST QUEUE
+   ctl_t       ctl_queue [2];
++  logic [1:0] ctl_queue_stalled;
+   logic       ctl_write;
+   logic       ctl_read;
+   logic [1:0] ctl_count;
+@@ -118,7 +120,8 @@
+ 
+   always_ff @(posedge clk) begin
+     if (ack_req_valid && ack_req_ready) begin
+-      ctl_queue[ctl_write] <= ack_req;
++      ctl_queue[ctl_write]         <= ack_req;
++      ctl_queue_stalled[ctl_write] <= ack_req_stalled;
+     end
+   end
+ 
+@@ -218,6 +221,7 @@
+     ctl_flit[PATH_BIT]                       = ctl_head.path;
+     ctl_flit[CTYPE_LSB +: 3]                 = ctl_head.ctype;
+     ctl_flit[CTL_SESSION_LSB +: SESSION_W]   = ctl_head.session;
++    ctl_flit[CTL_STALLED_BIT]                = ctl_queue_stalled[ctl_read];
+   end
+ 
+   always_comb begin
+diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
+--- a/rtl/lnk_tx_core.sv	2026-12-24 14:55:40.352128091 +0000
++++ b/rtl/lnk_tx_core.sv	2026-12-24 15:01:13.021528767 +0000
+@@ -16,12 +16,15 @@
+   output tx_evt_t             evt,
+   output logic [TIME_W-1:0]   time_now,
+   output logic [63:0]         failed,
++  output logic [63:0]         busy_failed,
+ 
+   // FROM RECEIVE
+   input  logic                rx_ctl_valid,
+   input  ctl_t                rx_ctl,
++  input  logic                rx_ctl_stalled,
+   input  logic                ack_req_valid,
+   input  ctl_t                ack_req,
++  input  logic                ack_req_stalled,
+   output logic                ack_req_ready,
+ 
+   // PHY TRANSMIT
+@@ -61,6 +64,7 @@
+   logic [PTR_W-1:0]   rel_head;
+   logic [SEQ_W-1:0]   rel_head_seq;
+   logic               rel_busy;
++  logic               rel_stalled;
+   logic               rel_accept;
+   logic [SEQ_W-1:0]   rel_seq;
+   logic               rel_sync_req;
+@@ -79,16 +83,18 @@
+   logic [PTR_W-1:0]   tmr_rd_tail;
+   logic [SEQ_W-1:0]   tmr_rd_head_seq;
+   logic               tmr_rd_path;
+-  logic [3:0]         tmr_rd_retries;
+   logic               tmr_rd_progress;
+   logic               tmr_rd_synced;
+   logic               tmr_rd_offer_due;
++  logic               tmr_rd_give_up;
++  logic               tmr_rd_busy;
+ 
+   // TIMER SCAN
+   logic [DESTS-1:0]        armed;
+   logic [DESTS*TIME_W-1:0] deadlines;
+   logic [DESTS-1:0]        offer_due;
+   logic [DESTS-1:0]        dest_failed;
++  logic [DESTS-1:0]        dest_busy_failed;
+   logic [TIME_W-1:0]       arm_time;
+   logic                    pick_valid;
+   logic [DESTS-1:0]        pick_sel;
+@@ -190,6 +196,7 @@
+     .enable             (cfg.enable),
+     .path_init          (cfg.path_init[DESTS-1:0]),
+     .retry_limit        (cfg.retry_limit),
++    .busy_limit         (cfg.busy_limit),
+     .arm_time           (arm_time),
+     .inj_load           (inj_load),
+     .inj_dest           (inj_dest),
+@@ -208,6 +215,7 @@
+     .rel_head           (rel_head),
+     .rel_head_seq       (rel_head_seq),
+     .rel_busy           (rel_busy),
++    .rel_stalled        (rel_stalled),
+     .rel_accept         (rel_accept),
+     .rel_seq            (rel_seq),
+     .rel_sync_req       (rel_sync_req),
+@@ -226,10 +234,11 @@
+     .tmr_rd_tail        (tmr_rd_tail),
+     .tmr_rd_head_seq    (tmr_rd_head_seq),
+     .tmr_rd_path        (tmr_rd_path),
+-    .tmr_rd_retries     (tmr_rd_retries),
+     .tmr_rd_progress    (tmr_rd_progress),
+     .tmr_rd_synced      (tmr_rd_synced),
+     .tmr_rd_offer_due   (tmr_rd_offer_due),
++    .tmr_rd_give_up     (tmr_rd_give_up),
++    .tmr_rd_busy        (tmr_rd_busy),
+     .send_arm           (send_arm),
+     .send_dest          (send_dest),
+     .path_clear         (path_clear),
+@@ -237,7 +246,8 @@
+     .armed              (armed),
+     .deadlines          (deadlines),
+     .offer_due          (offer_due),
+-    .failed             (dest_failed)
++    .failed             (dest_failed),
++    .busy_failed        (dest_busy_failed)
+   );
+ 
+   lnk_timer_scan #(.DESTS(DESTS)) u_timer (
+@@ -261,7 +271,6 @@
+     .rst_n             (rst_n),
+     .session           (cfg.session),
+     .chip_id           (cfg.chip_id),
+-    .retry_limit       (cfg.retry_limit),
+     .pick_valid        (pick_valid),
+     .pick_dest         (pick_dest),
+     .ready             (resend_ready),
+@@ -269,10 +278,11 @@
+     .rd_tail           (tmr_rd_tail),
+     .rd_head_seq       (tmr_rd_head_seq),
+     .rd_path           (tmr_rd_path),
+-    .rd_retries        (tmr_rd_retries),
+     .rd_progress       (tmr_rd_progress),
+     .rd_synced         (tmr_rd_synced),
+     .rd_offer_due      (tmr_rd_offer_due),
++    .rd_give_up        (tmr_rd_give_up),
++    .rd_busy           (tmr_rd_busy),
+     .tmr_advance       (tmr_advance),
+     .tmr_slot          (tmr_slot),
+     .tmr_done          (tmr_done),
+@@ -295,7 +305,8 @@
+     .res_pop           (res_pop),
+     .evt_timeout       (evt.tx_timeouts),
+     .evt_path_fail     (evt.tx_path_fails),
+-    .evt_dest_fail     (evt.tx_dest_fails)
++    .evt_dest_fail     (evt.tx_dest_fails),
++    .evt_busy_fail     (evt.tx_busy_fails)
+   );
+ 
+   lnk_release #(.DESTS(DESTS)) u_release (
+@@ -304,6 +315,7 @@
+     .session         (cfg.session),
+     .rx_ctl_valid    (rx_ctl_valid),
+     .rx_ctl          (rx_ctl),
++    .rx_ctl_stalled  (rx_ctl_stalled),
+     .resync_valid    (cmd.resync_valid),
+     .resync_dest     (cmd.resync_dest),
+     .discard_valid   (discard_valid),
+@@ -314,6 +326,7 @@
+     .rel_head        (rel_head),
+     .rel_head_seq    (rel_head_seq),
+     .rel_busy        (rel_busy),
++    .rel_stalled     (rel_stalled),
+     .rel_accept      (rel_accept),
+     .rel_seq         (rel_seq),
+     .rel_sync_req    (rel_sync_req),
+@@ -368,6 +381,7 @@
+     .time_now        (time_now),
+     .ack_req_valid   (ack_req_valid),
+     .ack_req         (ack_req),
++    .ack_req_stalled (ack_req_stalled),
+     .ack_req_ready   (ack_req_ready),
+     .res_valid       (res_valid),
+     .res_flit        (res_flit),
+@@ -406,6 +420,7 @@
+     .evt_resent_flit (evt.tx_resent_flits)
+   );
+ 
+-  assign failed = 64'(dest_failed);
++  assign failed      = 64'(dest_failed);
++  assign busy_failed = 64'(dest_busy_failed);
+ 
+ endmodule
