@@ -341,6 +341,20 @@ $(ECO_PATCH_DIR)/check.done: $(ECO_PATCH_DIR)/patch.sum
 	@cat $(ECO_PATCH_DIR)/check.rpt
 	@touch $@
 
+# Each case edits the records, and the comparison must then fail with the text of its "# fails:" line.
+.PHONY: eco_patch_cases
+eco_patch_cases: $(ECO_PATCH_DIR)/check.done
+	@status=0; for case in tests/cases/busy_limit_check/*.sed; do \
+	  name=$$(basename $$case .sed); expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  sed -f $$case $(ECO_PATCH_DIR)/patch.txt > $(ECO_PATCH_DIR)/case_$$name.txt; \
+	  if python3 flow/busy_limit_check.py --layout $(FLOW_DIR)/$(TOP)_final.v --patch-records $(ECO_PATCH_DIR)/case_$$name.txt \
+	       --reference $(ECO_NETLIST) --lib-dir $(LIB_SLOW_DIR) --seeds 1 > $(ECO_PATCH_DIR)/case_$$name.rpt 2>&1; then \
+	    echo "$$name: PASSED, but must fail"; status=1; \
+	  elif line=$$(grep -m1 -e "$$expected" $(ECO_PATCH_DIR)/case_$$name.rpt); then \
+	    echo "$$name: fails as it must: $$line"; \
+	  else echo "$$name: failed without '$$expected'"; status=1; fi; \
+	done; exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
