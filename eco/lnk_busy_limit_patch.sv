@@ -11,11 +11,8 @@ module lnk_busy_limit_patch #(
   input  logic [DESTS-1:0]       offer_due,
   input  logic                   pick_valid,
   input  logic [3:0]             retry_limit,
-  input  logic                   tmr_progress_next,       // D of the timer port's progress register
-  input  logic [3:0]             tmr_retries_next,        // D of the timer port's retries register
   output logic [DESTS-1:0][3:0]  entry_limit,             // retry limit as each entry's compare sees it
-  output logic                   give_up_low,             // the resend unit's compare reads this as its limit
-  output logic                   tie_low,
+  output logic [3:0]             resend_limit,            // and as the resend unit's compare sees it
 
   // RELEASE
   input  logic [2:0]             release_state,
@@ -25,7 +22,6 @@ module lnk_busy_limit_patch #(
   input  logic [11:0]            walk_seq,
   input  logic [3:0]             meta_len,
   input  logic                   busy_pending,
-  input  logic                   busy_pending_next,       // D of busy_pending
   input  logic [7:0]             queue_write_enable,      // the write enable of each queue entry's type field
   input  logic                   op_load,                 // the enable of op_seq
   input  logic [2:0]             queue_read,
@@ -116,6 +112,7 @@ module lnk_busy_limit_patch #(
 
   // RECEIVE BUFFER
   logic        rx_stalled;
+  logic        rx_waiting_seen;
   logic [15:0] rx_stall_since;
   logic        waiting;
   logic [15:0] stall_elapsed;
@@ -125,13 +122,15 @@ module lnk_busy_limit_patch #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_stall_since <= '0;
-      rx_stalled     <= 1'b0;
+      rx_waiting_seen <= 1'b0;
+      rx_stall_since  <= '0;
+      rx_stalled      <= 1'b0;
     end else begin
-      if (!waiting) begin
+      rx_waiting_seen <= waiting;
+      if (!rx_waiting_seen) begin
         rx_stall_since <= time_now;
       end
-      rx_stalled <= waiting && (rx_stalled || ((apb_stall_time != 16'd0) && (stall_elapsed >= apb_stall_time)));
+      rx_stalled <= rx_waiting_seen && (rx_stalled || ((apb_stall_time != 16'd0) && (stall_elapsed >= apb_stall_time)));
     end
   end
 
@@ -169,7 +168,6 @@ module lnk_busy_limit_patch #(
   logic       check_ctl_stalled;
   logic [7:0] release_queue_stalled;
   logic       release_op_stalled;
-  logic       release_busy_stalled;
 
   always_ff @(posedge clk) begin
     check_ctl_stalled <= flit_stalled_bit;
@@ -182,13 +180,9 @@ module lnk_busy_limit_patch #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_op_stalled   <= 1'b0;
-      release_busy_stalled <= 1'b0;
-    end else begin
-      if (op_load) begin
-        release_op_stalled <= release_queue_stalled[queue_read];
-      end
-      release_busy_stalled <= busy_pending_next && release_op_stalled;
+      release_op_stalled <= 1'b0;
+    end else if (op_load) begin
+      release_op_stalled <= release_queue_stalled[queue_read];
     end
   end
 
@@ -204,6 +198,7 @@ module lnk_busy_limit_patch #(
   logic [DESTS-1:0]      table_busy_stalled;
   logic [DESTS-1:0]      table_busy_other;
   logic [DESTS-1:0]      table_busy_failed;
+  logic [DESTS-1:0]      table_busy_at_limit;
   logic [DESTS-1:0]      busy_give_up;
 
   for (genvar i = 0; i < DESTS; i++) begin : g_entry
@@ -215,7 +210,7 @@ module lnk_busy_limit_patch #(
     assign pick_on         = pick_valid && pick_sel[i];
     assign busy_pick       = pick_on && !offer_due[i];
     assign busy_qualify    = table_busy_stalled[i] && !table_busy_other[i];
-    assign busy_give_up[i] = busy_qualify && (apb_busy_limit != 4'd0) && (table_busy_count[i] >= apb_busy_limit);
+    assign busy_give_up[i] = busy_qualify && table_busy_at_limit[i];
     assign busy_clear      = (rel_sel[i] && (rel_free || rel_resync)) || (pick_on && offer_due[i]);
 
     // A zero limit makes the entry's own compare give up, which is how the busy rule joins it.
@@ -224,10 +219,12 @@ module lnk_busy_limit_patch #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         table_busy_count[i]   <= '0;
+        table_busy_at_limit[i] <= 1'b0;
         table_busy_stalled[i] <= 1'b0;
         table_busy_other[i]   <= 1'b0;
         table_busy_failed[i]  <= 1'b0;
       end else begin
+        table_busy_at_limit[i] <= (apb_busy_limit != 4'd0) && (table_busy_count[i] >= apb_busy_limit);
         if (busy_pick && busy_qualify) begin
           if (busy_give_up[i]) begin
             table_busy_count[i] <= '0;
@@ -242,10 +239,10 @@ module lnk_busy_limit_patch #(
           table_busy_stalled[i] <= 1'b0;
           table_busy_other[i]   <= 1'b0;
         end
-        if (rel_sel[i] && busy_pending && release_busy_stalled) begin
+        if (rel_sel[i] && busy_pending && release_op_stalled) begin
           table_busy_stalled[i] <= 1'b1;
         end
-        if (rel_sel[i] && (rel_free || (busy_pending && !release_busy_stalled))) begin
+        if (rel_sel[i] && (rel_free || (busy_pending && !release_op_stalled))) begin
           table_busy_other[i] <= 1'b1;
         end
         if (busy_pick && busy_give_up[i]) begin
@@ -258,27 +255,21 @@ module lnk_busy_limit_patch #(
   end
 
   // TIMER PORT DECISION
-  logic       table_tmr_rd_give_up;
+  logic [3:0] table_tmr_rd_limit;
   logic       table_tmr_rd_busy;
-  logic       tmr_busy;
-  logic [3:0] tmr_retries_base;
-
-  assign tmr_busy         = |(pick_sel & busy_give_up);
-  assign tmr_retries_base = tmr_progress_next ? 4'd0 : tmr_retries_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_tmr_rd_give_up <= 1'b0;
-      table_tmr_rd_busy    <= 1'b0;
+      table_tmr_rd_limit <= '0;
+      table_tmr_rd_busy  <= 1'b0;
     end else begin
-      table_tmr_rd_give_up <= tmr_busy || (tmr_retries_base >= retry_limit);
-      table_tmr_rd_busy    <= tmr_busy;
+      table_tmr_rd_limit <= retry_limit;
+      table_tmr_rd_busy  <= |(pick_sel & busy_give_up);
     end
   end
 
-  // The resend unit compares a zero count with this limit, which gives up exactly when the table did.
-  assign give_up_low = !table_tmr_rd_give_up;
-  assign tie_low     = 1'b0;
+  // A zero limit makes the resend unit's own compare give up, as the entry did.
+  assign resend_limit = table_tmr_rd_busy ? 4'd0 : table_tmr_rd_limit;
 
   // RESEND EVENT AND COUNTER
   logic resend_evt_busy_fail;

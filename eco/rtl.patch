@@ -227,7 +227,7 @@ diff -ruN a/rtl/lnk_apb_regs.sv b/rtl/lnk_apb_regs.sv
  
 diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
 --- a/rtl/lnk_dest_table.sv	2026-12-24 14:55:40.349482909 +0000
-+++ b/rtl/lnk_dest_table.sv	2026-12-24 14:55:59.326574870 +0000
++++ b/rtl/lnk_dest_table.sv	2026-12-24 15:40:48.117879939 +0000
 @@ -12,6 +12,7 @@
    input  logic                     enable,
    input  logic [DESTS-1:0]         path_init,
@@ -244,20 +244,16 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
    input  logic                     rel_accept,
    input  logic [SEQ_W-1:0]         rel_seq,
    input  logic                     rel_sync_req,
-@@ -54,10 +56,11 @@
-   output logic [PTR_W-1:0]         tmr_rd_tail,
-   output logic [SEQ_W-1:0]         tmr_rd_head_seq,
-   output logic                     tmr_rd_path,
--  output logic [3:0]               tmr_rd_retries,
+@@ -58,6 +60,8 @@
    output logic                     tmr_rd_progress,
    output logic                     tmr_rd_synced,
    output logic                     tmr_rd_offer_due,
-+  output logic                     tmr_rd_give_up,    // the pick's give-up decision, from the limits of the entry's cycle
-+  output logic                     tmr_rd_busy,       // the give-up came from the busy limit
++  output logic [3:0]               tmr_rd_limit,      // RETRY_LIMIT as the entry saw it at the pick
++  output logic                     tmr_rd_busy,       // the entry gave up by the busy limit
  
    // ARMING AT THE PHY HANDSHAKE
    input  logic                     send_arm,
-@@ -71,7 +74,8 @@
+@@ -71,7 +75,8 @@
    output logic [DESTS-1:0]         armed,
    output logic [DESTS*TIME_W-1:0]  deadlines,
    output logic [DESTS-1:0]         offer_due,
@@ -267,18 +263,19 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  );
  
    localparam logic [PTR_W-1:0] WRAP = PTR_W'(1) << SLOT_W;
-@@ -91,6 +95,10 @@
+@@ -91,6 +96,11 @@
    logic [DESTS-1:0]     progress;
    logic [DESTS-1:0]     synced;
    logic [DESTS-1:0]     reoffered;           // offer made for a mismatched accept, not yet matched
 +  logic [DESTS-1:0][3:0] busy_count;
 +  logic [DESTS-1:0]     busy_stalled;        // a stalled busy that freed nothing came since the last pick
 +  logic [DESTS-1:0]     busy_other;          // any other answer came since the last pick
++  logic [DESTS-1:0]     busy_at_limit;       // the count has reached BUSY_LIMIT, one cycle old
 +  logic [DESTS-1:0]     busy_give_up;
  
    // REGISTERED PORT SELECTS
    logic [DESTS-1:0] inj_sel;
-@@ -143,6 +151,9 @@
+@@ -143,6 +153,9 @@
      logic             failed_set;
      logic             failed_clear;
      logic             reload_path;
@@ -288,7 +285,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  
      assign empty     = (head[i] == tail[i]);
      assign resending = (resend_ptr[i] != resend_end[i]);
-@@ -164,7 +175,15 @@
+@@ -164,7 +177,18 @@
  
      assign retries_base = progress[i] ? 4'd0 : retries[i];
      assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
@@ -297,31 +294,36 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
 +
 +    // BUSY LIMIT
 +    // A spurious pick never qualifies, since an empty window after a stalled busy needs a free, a
-+    // discard or a resync, and each of these clears the flags or the count first.
++    // discard or a resync, and each of these clears the flags or the count first. The compare with
++    // BUSY_LIMIT is registered so that the give-up stays one gate deep beside the retry compare; the
++    // count never changes in the cycle before a qualifying pick, since a clear also sets a flag or an
++    // offer, and picks of one entry lie many cycles apart.
 +    assign busy_pick       = pick_on && !offer_due[i];
 +    assign busy_qualify    = busy_stalled[i] && !busy_other[i];
-+    assign busy_give_up[i] = busy_qualify && (busy_limit != 4'd0) && (busy_count[i] >= busy_limit);
++    assign busy_give_up[i] = busy_qualify && busy_at_limit[i];
 +    assign busy_clear      = (rel_on && (rel_free || rel_resync)) || (pick_on && offer_due[i]);
  
      // An accept matches only while the head still sits at the offered start. A late accept
      // of an offer whose window a failure or resync has since discarded must not sync the
-@@ -219,6 +238,10 @@
+@@ -219,6 +243,11 @@
          reoffered[i]   <= 1'b0;
          offer_due[i]   <= 1'b0;
          failed[i]      <= 1'b0;
 +        busy_count[i]  <= '0;
++        busy_at_limit[i] <= 1'b0;
 +        busy_stalled[i] <= 1'b0;
 +        busy_other[i]  <= 1'b0;
 +        busy_failed[i] <= 1'b0;
        end else begin
          // injection fields
          if (inj_on && inj_grant) begin
-@@ -321,6 +344,33 @@
+@@ -321,6 +350,34 @@
          if (path_clear && (path_clear_dest == INDEX_W'(i))) begin
            path_failed[i] <= 2'b00;
          end
 +
 +        // busy limit fields, clears win over the count and set wins over the pick
++        busy_at_limit[i] <= (busy_limit != 4'd0) && (busy_count[i] >= busy_limit);
 +        if (busy_pick && busy_qualify) begin
 +          if (busy_give_up[i]) begin
 +            busy_count[i] <= '0;
@@ -350,17 +352,15 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
        end
      end
    end
-@@ -349,6 +399,9 @@
+@@ -349,6 +406,7 @@
    logic             tmr_progress_c;
    logic             tmr_synced_c;
    logic             tmr_offer_due_c;
 +  logic             tmr_busy_c;
-+  logic [3:0]       tmr_retries_base_c;
-+  logic             tmr_give_up_c;
  
    always_comb begin
      inj_room_c        = 1'b0;
-@@ -369,6 +422,7 @@
+@@ -369,6 +427,7 @@
      tmr_progress_c    = 1'b0;
      tmr_synced_c      = 1'b0;
      tmr_offer_due_c   = 1'b0;
@@ -368,7 +368,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
      for (int i = 0; i < DESTS; i++) begin
        inj_room_c        |= inj_sel[i] & room_ok[i];
        inj_failed_c      |= inj_sel[i] & failed[i];
-@@ -388,9 +442,15 @@
+@@ -388,9 +447,11 @@
        tmr_progress_c    |= tmr_sel[i] & progress[i];
        tmr_synced_c      |= tmr_sel[i] & synced[i];
        tmr_offer_due_c   |= tmr_sel[i] & offer_due[i];
@@ -376,36 +376,25 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
      end
    end
  
-+  // The resend unit takes the give-up from here rather than comparing again a cycle later, so a
-+  // limit written between the two cycles cannot split the decision.
-+  assign tmr_retries_base_c = tmr_progress_c ? 4'd0 : tmr_retries_c;
-+  assign tmr_give_up_c      = tmr_busy_c || (tmr_retries_base_c >= retry_limit);
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        inj_room           <= 1'b0;
-@@ -407,10 +467,11 @@
-       tmr_rd_tail        <= '0;
-       tmr_rd_head_seq    <= '0;
-       tmr_rd_path        <= 1'b0;
--      tmr_rd_retries     <= '0;
+@@ -411,6 +472,8 @@
        tmr_rd_progress    <= 1'b0;
        tmr_rd_synced      <= 1'b0;
        tmr_rd_offer_due   <= 1'b0;
-+      tmr_rd_give_up     <= 1'b0;
++      tmr_rd_limit       <= '0;
 +      tmr_rd_busy        <= 1'b0;
      end else begin
        inj_room           <= inj_room_c;
        inj_failed         <= inj_failed_c;
-@@ -426,10 +487,11 @@
-       tmr_rd_tail        <= tmr_tail_c;
-       tmr_rd_head_seq    <= tmr_head_seq_c;
-       tmr_rd_path        <= tmr_path_c;
--      tmr_rd_retries     <= tmr_retries_c;
+@@ -430,6 +493,9 @@
        tmr_rd_progress    <= tmr_progress_c;
        tmr_rd_synced      <= tmr_synced_c;
        tmr_rd_offer_due   <= tmr_offer_due_c;
-+      tmr_rd_give_up     <= tmr_give_up_c;
++      // the limit of the entry's cycle goes with the read, so that a later write cannot split the decision
++      tmr_rd_limit       <= retry_limit;
 +      tmr_rd_busy        <= tmr_busy_c;
      end
    end
@@ -527,7 +516,7 @@ diff -ruN a/rtl/lnk_port.sv b/rtl/lnk_port.sv
  
 diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
 --- a/rtl/lnk_release.sv	2026-12-24 14:55:40.350552115 +0000
-+++ b/rtl/lnk_release.sv	2026-12-24 14:57:31.997029246 +0000
++++ b/rtl/lnk_release.sv	2026-12-24 15:40:48.114671912 +0000
 @@ -17,6 +17,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  ctl_t                  rx_ctl,
@@ -560,38 +549,32 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
        end else if (merge && merge_hit[j] && (ahead != '0) && !ahead[SEQ_W-1]) begin
          queue[j].seq <= rx_ctl.seq;
        end
-@@ -230,6 +234,8 @@
+@@ -230,6 +234,7 @@
    logic [SEQ_W-1:0]   walk_seq;
    logic [SEQ_W-1:0]   walk_left;
    logic               busy_pending;
 +  logic               op_stalled;
-+  logic               busy_pending_stalled;
    entry_t             queue_head;
    op_t                queue_op;
  
-@@ -307,6 +313,7 @@
+@@ -307,6 +312,8 @@
    assign rel_head_seq = walk_seq + SEQ_W'(1);
    // A busy flit that frees nothing is applied in the following idle cycle, off the range compare.
    assign rel_busy     = busy_pending;
-+  assign rel_stalled  = busy_pending_stalled;
++  // op_stalled holds until the next operation loads, which is after the busy cycle at the earliest
++  assign rel_stalled  = op_stalled;
    assign rel_accept   = (state == EVAL) && (op == OP_ACCEPT);
    assign rel_seq      = op_seq;
    assign rel_sync_req = (state == EVAL) && (op == OP_SYNC_REQ);
-@@ -323,10 +330,13 @@
+@@ -323,6 +330,7 @@
        walk_seq      <= '0;
        walk_left     <= '0;
        busy_pending  <= 1'b0;
-+      busy_pending_stalled <= 1'b0;
 +      op_stalled    <= 1'b0;
        evt_discarded <= '0;
      end else begin
        evt_discarded <= '0;
-       busy_pending  <= (state == EVAL) && (op == OP_BUSY) && !ack_frees;
-+      busy_pending_stalled <= (state == EVAL) && (op == OP_BUSY) && !ack_frees && op_stalled;
- 
-       case (state)
-         LOOK: begin
-@@ -383,8 +393,9 @@
+@@ -383,8 +391,9 @@
          end else if (take_resync) begin
            op <= OP_RESYNC;
          end else begin
@@ -605,7 +588,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
      end
 diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
 --- a/rtl/lnk_resend.sv	2026-12-24 14:55:40.350704040 +0000
-+++ b/rtl/lnk_resend.sv	2026-12-24 14:57:25.052268600 +0000
++++ b/rtl/lnk_resend.sv	2026-12-24 15:40:48.121051419 +0000
 @@ -11,7 +11,6 @@
    input  logic                  rst_n,
    input  logic [SESSION_W-1:0]  session,
@@ -614,20 +597,16 @@ diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
  
    // PICK FROM THE TIMER SCAN
    input  logic                  pick_valid,
-@@ -23,10 +22,11 @@
-   input  logic [PTR_W-1:0]      rd_tail,
-   input  logic [SEQ_W-1:0]      rd_head_seq,
-   input  logic                  rd_path,
--  input  logic [3:0]            rd_retries,
+@@ -27,6 +26,8 @@
    input  logic                  rd_progress,
    input  logic                  rd_synced,
    input  logic                  rd_offer_due,
-+  input  logic                  rd_give_up,       // decided by the table with the pick's limits
-+  input  logic                  rd_busy,
++  input  logic [3:0]            rd_limit,         // RETRY_LIMIT as the table entry saw it at the pick
++  input  logic                  rd_busy,          // the entry gave up by the busy limit
  
    // TABLE UPDATES THROUGH THE TIMER PORT
    output logic                  tmr_advance,
-@@ -61,7 +61,8 @@
+@@ -61,7 +62,8 @@
    // EVENTS
    output logic                  evt_timeout,
    output logic                  evt_path_fail,
@@ -637,26 +616,25 @@ diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
  );
  
    localparam int DEPTH = 4;
-@@ -88,17 +89,13 @@
-   // PICK DECISION, SAME RULES AS THE TABLE ENTRY
+@@ -89,7 +91,6 @@
    logic       empty;
    logic       spurious;
--  logic [3:0] retries_base;
+   logic [3:0] retries_base;
 -  logic [3:0] retries_next;
    logic       give_up;
    logic       toggle;
    logic       need_offer;
- 
+@@ -97,8 +98,7 @@
    assign empty        = (rd_head == rd_tail);
    assign spurious     = !rd_offer_due && rd_synced && empty;
--  assign retries_base = rd_progress ? 4'd0 : rd_retries;
+   assign retries_base = rd_progress ? 4'd0 : rd_retries;
 -  assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
 -  assign give_up      = !rd_offer_due && !spurious && (retries_base >= retry_limit);
-+  assign give_up      = !rd_offer_due && !spurious && rd_give_up;
++  assign give_up      = !rd_offer_due && !spurious && (rd_busy || (retries_base >= rd_limit));
    assign toggle       = !rd_offer_due && !spurious && !rd_progress;
    assign need_offer   = rd_offer_due || !rd_synced;
  
-@@ -188,6 +185,7 @@
+@@ -188,6 +188,7 @@
        evt_timeout   <= 1'b0;
        evt_path_fail <= 1'b0;
        evt_dest_fail <= 1'b0;
@@ -664,7 +642,7 @@ diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
      end else begin
        tmr_advance   <= 1'b0;
        tmr_done      <= 1'b0;
-@@ -195,6 +193,7 @@
+@@ -195,6 +196,7 @@
        evt_timeout   <= 1'b0;
        evt_path_fail <= 1'b0;
        evt_dest_fail <= 1'b0;
@@ -672,7 +650,7 @@ diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
        in_flight     <= in_flight + 2'(issue) - 2'(win_rd_data_valid);
  
        if (issue) begin
-@@ -227,6 +226,7 @@
+@@ -227,6 +229,7 @@
            evt_timeout   <= !rd_offer_due && !spurious;
            evt_path_fail <= toggle;
            evt_dest_fail <= give_up;
@@ -682,7 +660,7 @@ diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
            read_ptr      <= rd_head;
 diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
 --- a/rtl/lnk_rx_buffer.sv	2026-12-24 14:55:40.350968746 +0000
-+++ b/rtl/lnk_rx_buffer.sv	2026-12-24 15:00:52.589437652 +0000
++++ b/rtl/lnk_rx_buffer.sv	2026-12-24 15:40:48.113165756 +0000
 @@ -22,7 +22,13 @@
    output logic [5:0]   fab_out_chip,
    output logic [3:0]   fab_out_len,
@@ -698,7 +676,7 @@ diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
  );
  
    import lnk_pkg::KIND_LSB;
-@@ -381,4 +387,27 @@
+@@ -381,4 +387,30 @@
    assign fab_out_chip  = head_chip;
    assign fab_out_len   = head_len;
  
@@ -707,6 +685,7 @@ diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
 +  // on that injection for a stall further along. Such a stall clears once this chip fails the stalled
 +  // destination, so this chip must not be counted out first.
 +  logic        waiting;
++  logic        waiting_seen;            // registered, which keeps the fabric ports off the timer's paths
 +  logic [15:0] stall_since;
 +  logic [15:0] stall_elapsed;
 +
@@ -715,13 +694,15 @@ diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      stall_since <= '0;
-+      stalled     <= 1'b0;
++      waiting_seen <= 1'b0;
++      stall_since  <= '0;
++      stalled      <= 1'b0;
 +    end else begin
-+      if (!waiting) begin
++      waiting_seen <= waiting;
++      if (!waiting_seen) begin
 +        stall_since <= time_now;
 +      end
-+      stalled <= waiting && (stalled || ((stall_time != 16'd0) && (stall_elapsed >= stall_time)));
++      stalled <= waiting_seen && (stalled || ((stall_time != 16'd0) && (stall_elapsed >= stall_time)));
 +    end
 +  end
 +
@@ -830,7 +811,7 @@ diff -ruN a/rtl/lnk_tx_arb.sv b/rtl/lnk_tx_arb.sv
    always_comb begin
 diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
 --- a/rtl/lnk_tx_core.sv	2026-12-24 14:55:40.352128091 +0000
-+++ b/rtl/lnk_tx_core.sv	2026-12-24 15:01:13.021528767 +0000
++++ b/rtl/lnk_tx_core.sv	2026-12-24 15:40:48.121957278 +0000
 @@ -16,12 +16,15 @@
    output tx_evt_t             evt,
    output logic [TIME_W-1:0]   time_now,
@@ -855,15 +836,11 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
    logic               rel_accept;
    logic [SEQ_W-1:0]   rel_seq;
    logic               rel_sync_req;
-@@ -79,16 +83,18 @@
-   logic [PTR_W-1:0]   tmr_rd_tail;
-   logic [SEQ_W-1:0]   tmr_rd_head_seq;
-   logic               tmr_rd_path;
--  logic [3:0]         tmr_rd_retries;
+@@ -83,12 +87,15 @@
    logic               tmr_rd_progress;
    logic               tmr_rd_synced;
    logic               tmr_rd_offer_due;
-+  logic               tmr_rd_give_up;
++  logic [3:0]         tmr_rd_limit;
 +  logic               tmr_rd_busy;
  
    // TIMER SCAN
@@ -875,7 +852,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
    logic [TIME_W-1:0]       arm_time;
    logic                    pick_valid;
    logic [DESTS-1:0]        pick_sel;
-@@ -190,6 +196,7 @@
+@@ -190,6 +197,7 @@
      .enable             (cfg.enable),
      .path_init          (cfg.path_init[DESTS-1:0]),
      .retry_limit        (cfg.retry_limit),
@@ -883,7 +860,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .arm_time           (arm_time),
      .inj_load           (inj_load),
      .inj_dest           (inj_dest),
-@@ -208,6 +215,7 @@
+@@ -208,6 +216,7 @@
      .rel_head           (rel_head),
      .rel_head_seq       (rel_head_seq),
      .rel_busy           (rel_busy),
@@ -891,7 +868,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .rel_accept         (rel_accept),
      .rel_seq            (rel_seq),
      .rel_sync_req       (rel_sync_req),
-@@ -226,10 +234,11 @@
+@@ -226,10 +235,12 @@
      .tmr_rd_tail        (tmr_rd_tail),
      .tmr_rd_head_seq    (tmr_rd_head_seq),
      .tmr_rd_path        (tmr_rd_path),
@@ -899,12 +876,13 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .tmr_rd_progress    (tmr_rd_progress),
      .tmr_rd_synced      (tmr_rd_synced),
      .tmr_rd_offer_due   (tmr_rd_offer_due),
-+    .tmr_rd_give_up     (tmr_rd_give_up),
++    .tmr_rd_retries     (tmr_rd_retries),
++    .tmr_rd_limit       (tmr_rd_limit),
 +    .tmr_rd_busy        (tmr_rd_busy),
      .send_arm           (send_arm),
      .send_dest          (send_dest),
      .path_clear         (path_clear),
-@@ -237,7 +246,8 @@
+@@ -237,7 +248,8 @@
      .armed              (armed),
      .deadlines          (deadlines),
      .offer_due          (offer_due),
@@ -914,7 +892,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
    );
  
    lnk_timer_scan #(.DESTS(DESTS)) u_timer (
-@@ -261,7 +271,6 @@
+@@ -261,7 +273,6 @@
      .rst_n             (rst_n),
      .session           (cfg.session),
      .chip_id           (cfg.chip_id),
@@ -922,7 +900,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .pick_valid        (pick_valid),
      .pick_dest         (pick_dest),
      .ready             (resend_ready),
-@@ -269,10 +278,11 @@
+@@ -269,10 +280,12 @@
      .rd_tail           (tmr_rd_tail),
      .rd_head_seq       (tmr_rd_head_seq),
      .rd_path           (tmr_rd_path),
@@ -930,12 +908,13 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .rd_progress       (tmr_rd_progress),
      .rd_synced         (tmr_rd_synced),
      .rd_offer_due      (tmr_rd_offer_due),
-+    .rd_give_up        (tmr_rd_give_up),
++    .rd_retries        (tmr_rd_retries),
++    .rd_limit          (tmr_rd_limit),
 +    .rd_busy           (tmr_rd_busy),
      .tmr_advance       (tmr_advance),
      .tmr_slot          (tmr_slot),
      .tmr_done          (tmr_done),
-@@ -295,7 +305,8 @@
+@@ -295,7 +308,8 @@
      .res_pop           (res_pop),
      .evt_timeout       (evt.tx_timeouts),
      .evt_path_fail     (evt.tx_path_fails),
@@ -945,7 +924,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
    );
  
    lnk_release #(.DESTS(DESTS)) u_release (
-@@ -304,6 +315,7 @@
+@@ -304,6 +318,7 @@
      .session         (cfg.session),
      .rx_ctl_valid    (rx_ctl_valid),
      .rx_ctl          (rx_ctl),
@@ -953,7 +932,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .resync_valid    (cmd.resync_valid),
      .resync_dest     (cmd.resync_dest),
      .discard_valid   (discard_valid),
-@@ -314,6 +326,7 @@
+@@ -314,6 +329,7 @@
      .rel_head        (rel_head),
      .rel_head_seq    (rel_head_seq),
      .rel_busy        (rel_busy),
@@ -961,7 +940,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .rel_accept      (rel_accept),
      .rel_seq         (rel_seq),
      .rel_sync_req    (rel_sync_req),
-@@ -368,6 +381,7 @@
+@@ -368,6 +384,7 @@
      .time_now        (time_now),
      .ack_req_valid   (ack_req_valid),
      .ack_req         (ack_req),
@@ -969,7 +948,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
      .ack_req_ready   (ack_req_ready),
      .res_valid       (res_valid),
      .res_flit        (res_flit),
-@@ -406,6 +420,7 @@
+@@ -406,6 +423,7 @@
      .evt_resent_flit (evt.tx_resent_flits)
    );
  

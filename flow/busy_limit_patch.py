@@ -11,11 +11,11 @@ PREFIXES = [
     ('apb_', 'u_apb_regs.'),
     ('rx_stall_since', 'u_rx_core.u_rx_buffer.stall_since'),
     ('rx_stalled', 'u_rx_core.u_rx_buffer.stalled'),
+    ('rx_waiting_seen', 'u_rx_core.u_rx_buffer.waiting_seen'),
     ('ack_p_req_stalled', 'u_rx_core.u_ack_coalesce.p_req_stalled'),
     ('ack_req_stalled', 'u_rx_core.u_ack_coalesce.ack_req_stalled'),
     ('arb_', 'u_tx_core.u_arb.'),
     ('check_', 'u_rx_core.u_flit_check.'),
-    ('release_busy_stalled', 'u_tx_core.u_release.busy_pending_stalled'),
     ('release_', 'u_tx_core.u_release.'),
     ('table_', 'u_tx_core.u_table.'),
     ('resend_', 'u_tx_core.u_resend.'),
@@ -208,10 +208,8 @@ def main():
 
     # CUT POINTS
     inputs = {'clk': 'core_clk', 'rst_n': rst_n, 'pick_valid': q('u_tx_core.u_timer.pick_valid'),
-              'tmr_progress_next': lay.d('u_tx_core.u_table.tmr_rd_progress'),
               'meta_data_valid': q('u_tx_core.u_window.meta_data_valid'),
               'busy_pending': q('u_tx_core.u_release.busy_pending'),
-              'busy_pending_next': lay.d('u_tx_core.u_release.busy_pending'),
               'op_load': op_load,
               'dest_fail_next': lay.d('u_tx_core.u_resend.evt_dest_fail'),
               'flit_stalled_bit': q('u_rx_core.u_flit_check.s2_flit[186]'),
@@ -236,7 +234,6 @@ def main():
         inputs['offer_due[%d]' % i] = q('u_tx_core.u_table.offer_due[%d]' % i)
     for k in range(4):
         inputs['retry_limit[%d]' % k] = q('u_apb_regs.retry_limit[%d]' % k)
-        inputs['tmr_retries_next[%d]' % k] = lay.d('u_tx_core.u_table.tmr_rd_retries[%d]' % k)
         inputs['meta_len[%d]' % k] = q('u_tx_core.u_window.meta_len[%d]' % k)
     for k in range(3):
         inputs['release_state[%d]' % k] = q('u_tx_core.u_release.state[%d]' % k)
@@ -339,19 +336,10 @@ def main():
                 i = entries.pop()
                 moves.append((cell, pin, polarity(net_of('entry_limit[%d]' % (4 * i + k)), pos)))
             elif regs and all(r.startswith('u_tx_core.u_resend.') for r in regs):
-                moves.append((cell, pin, polarity(net_of('give_up_low'), pos)))
+                moves.append((cell, pin, polarity(net_of('resend_limit[%d]' % k), pos)))
             else:
                 raise SystemExit('retry limit bit %d reaches %s through %s, which the patch does not cover' % (k, sorted(regs)[:6], cell))
     removed = []
-    for k in range(4):
-        flop = lay.flop('u_tx_core.u_table.tmr_rd_retries[%d]' % k)
-        net, positive = lay.output('u_tx_core.u_table.tmr_rd_retries[%d]' % k)
-        for cell, pin, pos in loads_through(net, positive):
-            regs = cone_registers(cell)
-            if not all(r.startswith('u_tx_core.u_resend.') for r in regs):
-                raise SystemExit('the timer port retries reach %s' % sorted(regs)[:6])
-            moves.append((cell, pin, polarity(net_of('tie_low'), pos)))
-        removed.append(flop)
     moves.append((lay.flop('u_tx_core.u_arb.a_flit[186]'), 'D', net_of('flit_186_next_patched')))
     moves.append((lay.flop('u_apb_regs.decode_error'), 'D', net_of('decode_error_next_patched')))
     for k in range(32):
