@@ -37,7 +37,7 @@ module lnk_busy_limit_patch #(
   input  logic                   fab_out_ready,
   input  logic                   fab_in_valid,
   input  logic                   fab_in_ready,
-  input  logic [15:0]            time_now,
+  input  logic [0:0]             time_now,                // bit 0 of the time base
 
   // ACK COALESCING
   input  logic                   p_valid,
@@ -113,24 +113,30 @@ module lnk_busy_limit_patch #(
   // RECEIVE BUFFER
   logic        rx_stalled;
   logic        rx_waiting_seen;
-  logic [15:0] rx_stall_since;
-  logic        waiting;
-  logic [15:0] stall_elapsed;
+  logic        rx_inject_seen;
+  logic        rx_time_bit;
+  logic [15:0] rx_stall_ticks;
+  logic        tick;
 
-  assign waiting       = fab_out_valid && !fab_out_ready && !(fab_in_valid && !fab_in_ready);
-  assign stall_elapsed = time_now - rx_stall_since;
+  assign tick = (time_now[0] != rx_time_bit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_waiting_seen <= 1'b0;
-      rx_stall_since  <= '0;
+      rx_inject_seen  <= 1'b0;
+      rx_time_bit     <= 1'b0;
+      rx_stall_ticks  <= '0;
       rx_stalled      <= 1'b0;
     end else begin
-      rx_waiting_seen <= waiting;
+      rx_waiting_seen <= fab_out_valid && !fab_out_ready;
+      rx_inject_seen  <= fab_in_valid && !fab_in_ready;
+      rx_time_bit     <= time_now[0];
       if (!rx_waiting_seen) begin
-        rx_stall_since <= time_now;
+        rx_stall_ticks <= '0;
+      end else if (tick && !rx_inject_seen && (rx_stall_ticks != 16'hFFFF)) begin
+        rx_stall_ticks <= rx_stall_ticks + 16'd1;
       end
-      rx_stalled <= rx_waiting_seen && (rx_stalled || ((apb_stall_time != 16'd0) && (stall_elapsed >= apb_stall_time)));
+      rx_stalled <= rx_waiting_seen && (rx_stalled || ((apb_stall_time != 16'd0) && (rx_stall_ticks >= apb_stall_time)));
     end
   end
 

@@ -660,7 +660,7 @@ diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
            read_ptr      <= rd_head;
 diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
 --- a/rtl/lnk_rx_buffer.sv	2026-12-24 14:55:40.350968746 +0000
-+++ b/rtl/lnk_rx_buffer.sv	2026-12-24 15:40:48.113165756 +0000
++++ b/rtl/lnk_rx_buffer.sv	2026-12-24 15:50:41.333371464 +0000
 @@ -22,7 +22,13 @@
    output logic [5:0]   fab_out_chip,
    output logic [3:0]   fab_out_len,
@@ -669,47 +669,54 @@ diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
 +  input  logic         fab_out_ready,
 +
 +  // stall detection
-+  input  logic [15:0]  time_now,
++  input  logic         time_lsb,        // bit 0 of the time base, which toggles at each tick
 +  input  logic [15:0]  stall_time,
 +  input  logic         inject_waiting,  // the chip's own injection port holds a packet back
 +  output logic         stalled
  );
  
    import lnk_pkg::KIND_LSB;
-@@ -381,4 +387,30 @@
+@@ -381,4 +387,37 @@
    assign fab_out_chip  = head_chip;
    assign fab_out_len   = head_len;
  
 +  // STALL DETECTION
-+  // The timer does not run while the chip's own injection waits, because its consumer may be waiting
-+  // on that injection for a stall further along. Such a stall clears once this chip fails the stalled
-+  // destination, so this chip must not be counted out first.
-+  logic        waiting;
-+  logic        waiting_seen;            // registered, which keeps the fabric ports off the timer's paths
-+  logic [15:0] stall_since;
-+  logic [15:0] stall_elapsed;
++  // The count holds while the chip's own injection waits, because its consumer may be waiting on that
++  // injection for a stall further along, which clears once this chip fails the stalled destination.
++  // It holds rather than restarts, so that plain backpressure at the injection port cannot hide a
++  // consumer that has stopped.
++  logic        waiting_seen;            // registered, which keeps the fabric ports off the count
++  logic        inject_seen;
++  logic        time_bit;
++  logic        tick;
++  logic [15:0] stall_ticks;
 +
-+  assign waiting       = fab_out_valid && !fab_out_ready && !inject_waiting;
-+  assign stall_elapsed = time_now - stall_since;
++  assign tick = (time_lsb != time_bit);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      waiting_seen <= 1'b0;
-+      stall_since  <= '0;
++      inject_seen  <= 1'b0;
++      time_bit     <= 1'b0;
++      stall_ticks  <= '0;
 +      stalled      <= 1'b0;
 +    end else begin
-+      waiting_seen <= waiting;
++      waiting_seen <= fab_out_valid && !fab_out_ready;
++      inject_seen  <= inject_waiting;
++      time_bit     <= time_lsb;
 +      if (!waiting_seen) begin
-+        stall_since <= time_now;
++        stall_ticks <= '0;
++      end else if (tick && !inject_seen && (stall_ticks != 16'hFFFF)) begin
++        stall_ticks <= stall_ticks + 16'd1;
 +      end
-+      stalled <= waiting_seen && (stalled || ((stall_time != 16'd0) && (stall_elapsed >= stall_time)));
++      stalled <= waiting_seen && (stalled || ((stall_time != 16'd0) && (stall_ticks >= stall_time)));
 +    end
 +  end
 +
  endmodule
 diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
 --- a/rtl/lnk_rx_core.sv	2026-12-24 14:55:40.351112977 +0000
-+++ b/rtl/lnk_rx_core.sv	2026-12-24 15:00:59.364252433 +0000
++++ b/rtl/lnk_rx_core.sv	2026-12-24 15:50:41.334039397 +0000
 @@ -16,12 +16,15 @@
    // configuration and time base
    input  lnk_pkg::cfg_t        cfg,
@@ -749,7 +756,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
      .fab_out_valid (fab_out_valid),
 -    .fab_out_ready (fab_out_ready)
 +    .fab_out_ready (fab_out_ready),
-+    .time_now       (time_now),
++    .time_lsb       (time_now[0]),
 +    .stall_time     (cfg.stall_time),
 +    .inject_waiting (inject_waiting),
 +    .stalled        (stalled)

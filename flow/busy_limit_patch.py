@@ -12,6 +12,9 @@ PREFIXES = [
     ('rx_stall_since', 'u_rx_core.u_rx_buffer.stall_since'),
     ('rx_stalled', 'u_rx_core.u_rx_buffer.stalled'),
     ('rx_waiting_seen', 'u_rx_core.u_rx_buffer.waiting_seen'),
+    ('rx_inject_seen', 'u_rx_core.u_rx_buffer.inject_seen'),
+    ('rx_time_bit', 'u_rx_core.u_rx_buffer.time_bit'),
+    ('rx_stall_ticks', 'u_rx_core.u_rx_buffer.stall_ticks'),
     ('ack_p_req_stalled', 'u_rx_core.u_ack_coalesce.p_req_stalled'),
     ('ack_req_stalled', 'u_rx_core.u_ack_coalesce.ack_req_stalled'),
     ('arb_', 'u_tx_core.u_arb.'),
@@ -246,8 +249,7 @@ def main():
         inputs['capture_address[%d]' % k] = q('u_apb_regs.capture_address[%d]' % k)
     for j in range(8):
         inputs['queue_write_enable[%d]' % j] = queue_enable[j]
-    for k in range(16):
-        inputs['time_now[%d]' % k] = q('u_tx_core.u_timer.time_now[%d]' % k)
+    inputs['time_now[0]'] = q('u_tx_core.u_timer.time_now[0]')
     for k in range(32):
         inputs['capture_wdata[%d]' % k] = q('u_apb_regs.capture_wdata[%d]' % k)
         inputs['response_data_next[%d]' % k] = lay.d('u_apb_regs.response_data[%d]' % k)
