@@ -1,7 +1,9 @@
-# Model checks of the retry protocol and of the destination table pipeline.
-# Each check is one model with some of its constants changed, given as NAME=VALUE.
+# Model checks of the retry protocol and of the destination table pipeline, release 1.0 from this
+# folder and release 1.1 from the ECO's. Each check is one model with some of its constants changed,
+# given as NAME=VALUE, and reads its source from MODEL_DIR unless it names its own folder.
 
 MODEL_DIR    ?= model
+ECO_MODEL_DIR ?= eco/model
 MODEL_BUILD  ?= build/model
 MODEL_CC     ?= cc
 MODEL_CFLAGS := -O2 -mcx16
@@ -17,7 +19,19 @@ model_pipeline_send_SET       := ROOM_RULE=1
 model_pipeline_admit_SOURCE   := lnk_dest_pipeline.m
 model_pipeline_admit_SET      := DATA_AT_ADMISSION=1
 
-MODEL_CHECKS := protocol_faults protocol_resets pipeline_send pipeline_admit
+# release 1.1: the pair with the busy limit, and three chips with a stalled and a chained consumer
+model_eco_protocol_faults_DIR    := $(ECO_MODEL_DIR)
+model_eco_protocol_faults_SOURCE := lnk_protocol.m
+model_eco_protocol_faults_SET    := TX_RESETS=0 RX_RESETS=0 FAULTS=2
+model_eco_protocol_resets_DIR    := $(ECO_MODEL_DIR)
+model_eco_protocol_resets_SOURCE := lnk_protocol.m
+model_eco_protocol_resets_SET    := FAULTS=0 CUTS=0 DUPLICATION=0
+model_eco_pod_DIR                := $(ECO_MODEL_DIR)
+model_eco_pod_SOURCE             := lnk_busy_pod.m
+model_eco_pod_SET                :=
+
+MODEL_CHECKS := protocol_faults protocol_resets pipeline_send pipeline_admit \
+                eco_protocol_faults eco_protocol_resets eco_pod
 
 # BROKEN VARIANTS THAT MUST FAIL
 model_rebase_every_offer_SOURCE   := lnk_protocol.m
@@ -44,13 +58,39 @@ model_order_SET                   := TX_RESETS=0 RX_RESETS=0 CHECK_ORDER=1
 model_agreement_SOURCE            := lnk_protocol.m
 model_agreement_SET               := FAULTS=0 CUTS=0 DUPLICATION=0 CHECK_AGREEMENT=1
 
+# Release 1.1: the busy limit off (release 1.0), the plan's stall rule without the injection term,
+# every BUSY counted, and the known limit of a stalled chip whose own injection waits on a chip that
+# waits on it.
+model_eco_limit_off_DIR              := $(ECO_MODEL_DIR)
+model_eco_limit_off_SOURCE           := lnk_protocol.m
+model_eco_limit_off_SET              := TX_RESETS=0 RX_RESETS=0 FAULTS=0 CUTS=0 DUPLICATION=0 BUSY_LIMIT=0
+model_eco_count_every_busy_DIR       := $(ECO_MODEL_DIR)
+model_eco_count_every_busy_SOURCE    := lnk_protocol.m
+model_eco_count_every_busy_SET       := TX_RESETS=0 RX_RESETS=0 FAULTS=2 FLAGGED_ONLY=0
+model_eco_pod_limit_off_DIR          := $(ECO_MODEL_DIR)
+model_eco_pod_limit_off_SOURCE       := lnk_busy_pod.m
+model_eco_pod_limit_off_SET          := BUSY_LIMIT=0
+model_eco_pod_plan_rule_DIR          := $(ECO_MODEL_DIR)
+model_eco_pod_plan_rule_SOURCE       := lnk_busy_pod.m
+model_eco_pod_plan_rule_SET          := INJECTION_TERM=0
+model_eco_pod_count_every_busy_DIR   := $(ECO_MODEL_DIR)
+model_eco_pod_count_every_busy_SOURCE := lnk_busy_pod.m
+model_eco_pod_count_every_busy_SET   := FLAGGED_ONLY=0
+model_eco_pod_cycle_DIR              := $(ECO_MODEL_DIR)
+model_eco_pod_cycle_SOURCE           := lnk_busy_pod.m
+model_eco_pod_cycle_SET              := CYCLE=1 RESYNCS=0
+
 MODEL_NEGATIVE := rebase_every_offer resync_keeps_base keep_mismatched_accept match_moved_head room_from_resend room_without_reads \
-                  metadata_at_send resend_to_tail order agreement
+                  metadata_at_send resend_to_tail order agreement \
+                  eco_limit_off eco_count_every_busy eco_pod_limit_off eco_pod_plan_rule eco_pod_count_every_busy eco_pod_cycle
+
+MODEL_SOURCES := $(MODEL_DIR)/lnk_protocol.m $(MODEL_DIR)/lnk_dest_pipeline.m \
+                 $(ECO_MODEL_DIR)/lnk_protocol.m $(ECO_MODEL_DIR)/lnk_busy_pod.m
 
 # Every NAME=VALUE must match one constant line, so a renamed constant fails the build.
-$(MODEL_BUILD)/%.m: $(MODEL_DIR)/lnk_protocol.m $(MODEL_DIR)/lnk_dest_pipeline.m $(MODEL_DIR)/model.mk
+$(MODEL_BUILD)/%.m: $(MODEL_SOURCES) $(MODEL_DIR)/model.mk
 	@mkdir -p $(MODEL_BUILD)
-	cp $(MODEL_DIR)/$(model_$*_SOURCE) $@.tmp
+	cp $(or $(model_$*_DIR),$(MODEL_DIR))/$(model_$*_SOURCE) $@.tmp
 	@for setting in $(model_$*_SET); do \
 	  name=$${setting%%=*}; value=$${setting#*=}; \
 	  grep -q "^  $$name: [0-9]*;" $@.tmp || { echo "model: no constant $$name"; exit 1; }; \
