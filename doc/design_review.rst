@@ -6,12 +6,13 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it (ordinary
 operation, limits and errors, budgets), and each finding below has its failing
 case, the fix now in the specification and what covers it. A second review of
-the revised plan followed, below the first, and a third of the revised
-protocol alone, below the second.
+the revised plan followed, below the first, a third of the revised protocol
+alone, below the second, and a fourth of the plan for release 1.1, last.
 
 In the last column a bench run is named by its test (``+test=NAME``) and a
-model check by its name in ``make model``. Every run named here passes on the
-current RTL.
+model check by its name in ``make model`` or ``make model-negative``. Every
+run named in the first three sections passes on the release 1.0 RTL. The last
+section says what has run.
 
 First review
 ============
@@ -321,3 +322,127 @@ column, the reference model's self-test is ``python3 model/lnk_ref.py
      - Run window (a resend, then three windows of traffic to the same
        destination with acks flowing, no timeout, then packets to another
        destination), pipeline_send, pipeline_admit.
+
+Review of the busy-limit ECO
+============================
+
+The plan for release 1.1, the busy limit and the single retry decision as a
+functional ECO on the routed layout of release 1.0, was read against the
+requirements, the released specification and register map, and the RTL of
+the destination table and the resend unit. Each of the five cases changed the
+plan.
+
+The release 1.1 model checks named below pass, and the variants named pass
+only as failures (``make model``, ``make model-negative``). The three-chip
+model clears the stall flag when the chip's injection waits, where the port
+holds its count and keeps a flag already set (lnk_port specification,
+Protocol models). The bench runs are those of the patched RTL, and
+``+test=limit_write`` runs on the release 1.0 RTL as well, where it must fail
+(record 17). The other bench runs, the ECO layout's reports (record 18) and
+its sign-off (record 19) had not run when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - E1
+     - high
+     - A healthy but oversubscribed receiver. 2-flit packets from eight
+       senders take each flit of space as it frees, so a 9-flit packet from
+       A draws BUSY at every resend and frees nothing. A count of such
+       timeouts fails the receiver at pick BUSY_LIMIT + 1 although its
+       consumer keeps delivering. The same befalls a chip whose consumer
+       waits on its own injection, held behind a packet for a stalled chip.
+     - The receiver flags a BUSY only after its delivery port has waited
+       for STALL_TIME ticks, and only flagged BUSYs are counted. A tick
+       after a cycle in which the injection port held a flit back is not
+       counted, and the count holds over it. The plan's setting rule,
+       STALL_TIME above the time to fail a destination behind which the
+       chip waits, was dropped, because no single value meets it on every
+       chip. The injection term removes the race instead, since the chained
+       chip's count holds while its injection waits, and STALL_TIME need
+       only exceed a healthy consumer's longest pause. The count holds
+       rather than restarts, so that backpressure at the injection port
+       cannot hide a consumer that has stopped.
+     - eco_pod (only a chip whose consumer stalled is failed, the chained
+       chip resumes, traffic to the other chips is delivered),
+       eco_protocol_faults and eco_protocol_resets (a receiver that keeps
+       taking is never failed), with the variants eco_pod_plan_rule,
+       eco_pod_count_every_busy and eco_count_every_busy. Runs
+       ``+test=busy_oversubscribed`` (mixed lengths from eight senders, never
+       failed), ``+test=busy_chained`` (only the stalled chip fails),
+       ``+test=busy_brief`` (a stall shorter than the time to fail, no
+       failure and the count cleared by the next free) and
+       ``+test=busy_limit`` (failure at the (BUSY_LIMIT + 1)-th qualifying
+       pick for several limits, including 15, and release 1.0 behaviour with
+       STALL_TIME or BUSY_LIMIT at 0).
+   * - E2
+     - high (fault of release 1.0)
+     - The entry decides give-up in cycle 2 and lnk_resend again in cycle 3,
+       each against RETRY_LIMIT as it stands. With retries 3 and the limit
+       written from 4 to 3 at the end of cycle 2, the entry arms a resend and
+       lnk_resend discards the window. The entry stays resending with room
+       from a stale pointer, nothing is admitted for it again, and
+       ``fab_in_ready`` stays low for every destination, while FAILED shows
+       nothing.
+     - One decision from one sample of each limit. BUSY_LIMIT is compared
+       with the count in the cycle before the pick, RETRY_LIMIT is taken in
+       the entry's cycle 2 and registered with the timer port's read
+       together with the entry's busy give-up, and lnk_resend decides in
+       cycle 3 from these samples. It no longer reads RETRY_LIMIT.
+     - Run ``+test=limit_write`` (a write of RETRY_LIMIT, and of BUSY_LIMIT,
+       landing in each cycle of a pick), which must fail on the release 1.0
+       RTL (record 17) and pass on the patched RTL. The message models do
+       not cover the pipeline cycles.
+   * - E3
+     - high
+     - Copying the changed registers' whole fan-in cones into the routed
+       database. The give-up decision drives about 44 flops per entry, whose
+       cones reach back through release's compare and pointer adder. They
+       would arrive unrepaired, duplicate logic that release 1.0 keeps, and
+       double the load on paths that closed at +7 ps.
+     - The database is patched at cut points: new flops, their logic and new
+       decision gates, with the loads of the old decision nets moved onto
+       the new ones. The resynthesized netlist is only the reference of the
+       equivalence check.
+     - Run record 18 (busy-limit ECO): cells added, removed and resized, nets
+       rerouted, and the worst paths through the patch. The sign-off
+       record 19, with the equivalence of the patched layout and the
+       patched RTL.
+   * - E4
+     - high
+     - New flops connected by net name land on the clock root at about 0 ps
+       of insertion, against 266 to 325 ps at the existing sinks, and on no
+       scan chain. Setup loses about 300 ps on paths from the table, skew
+       misses 60 ps by over 200 ps, and the chain check still passes because
+       it counts only scan flops.
+     - The ECO swaps the new flops for scan flops, stitches them into a
+       core_clk chain of their region, connects their clocks to the nearest
+       leaf buffers, and measures skew and insertion before routing.
+     - The clock report and the scan shift simulation on the ECO layout, the
+       added flops listed under the frozen clock tree's exceptions, run
+       record 18 and the sign-off record 19.
+   * - E5
+     - medium
+     - After a busy failure FAILED and TX_DEST_FAILS read as for a dead chip,
+       so software resyncs. The stalled chip's dedup answers the offer, the
+       window refills in under 100 cycles, and injection to every
+       destination blocks again for BUSY_LIMIT + 1 timeouts.
+     - BUSY_FAILED flags (set by the busy limit, cleared by RESYNC) in two
+       new read-only registers, and the counter TX_BUSY_FAILS. A resync while
+       the consumer is still stalled stays a known limit of the
+       specification.
+     - eco_pod (one resync of the failed chip, stalled or resumed, after
+       which every packet still ends delivered or dropped),
+       eco_protocol_faults and eco_protocol_resets (failure and resync with
+       a stopped consumer). Run ``+test=busy_resync`` (busy failure, flags
+       and counters read, resync with the consumer still stalled and after
+       it resumes), and the reset runs ``+test=reset_each`` and
+       ``+test=reset_min`` (the stall count and flag, busy counts, BUSY_FAILED,
+       STALL_TIME and BUSY_LIMIT after a core reset, and an access to the new
+       registers in the first cycle after each reset).

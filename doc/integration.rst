@@ -14,6 +14,12 @@ unless its table says otherwise. That layout was built from a clean checkout
 by ``make signoff``, and it passed the sign-off command and every project
 check.
 
+Release 1.1 is a functional ECO of that layout. It adds the busy limit, with
+which the senders of a chip whose consumer has stalled fail that chip, and it
+fixes the split retry decision of release 1.0 (Known fault of release 1.0).
+It adds no port or pin and moves no register, and its layout figures are
+listed apart (Release 1.1 figures).
+
 Outline and pins
 ================
 
@@ -23,6 +29,14 @@ Signal pins are on M4 on the west and east edges and on M5 on the north edge.
 Each pin is a 0.024 x 0.084 um shape at the edge. The pins of a group sit on
 every second track (0.096 um pitch) in one short run inside the group's
 region, rather than spread over the edge.
+
+A chip must approach each pin from outside the outline on the pin's own
+layer, because the obstruction on M1 to M7 blocks a via down onto a pin and a
+wire from above. A trial top routed that way to the release LEF reached all
+1,175 signal pins on M1 to M7 with no router violation and no open net
+(record 16). Its top pins sat at twice the block's pitch, so most wires had
+to turn and drop vias right beside the packed pins, and the block was placed
+at R0.
 
 The pin script fixes each group's edge, its region on that edge and the order
 of its pins. The pin placement step chooses where the group sits inside its
@@ -523,7 +537,9 @@ Software bring-up
 3. Write CHIP_ID. Set TIMEOUT, PRESCALE, RETRY_LIMIT, ACK_CFG and PATH_INIT_LO
    if the reset values do not suit, and AM_INTERVAL to the far-end PHY's
    marker interval. AM_INTERVAL is written only while enable is 0.
-   PATH_INIT_HI is unused at DESTS = 32.
+   PATH_INIT_HI is unused at DESTS = 32. In release 1.1 set STALL_TIME and
+   BUSY_LIMIT (RETRY_LIMIT[11:8]) here too. In release 1.0 RETRY_LIMIT is
+   written in this step only (Known fault of release 1.0).
 4. Write CTRL with enable set and the session equal to the previous session
    plus one, modulo 8. A write changes the session only when enable was 0
    before it, so the session goes in with the write that sets enable.
@@ -538,6 +554,44 @@ brings a failed destination back through RESYNC. FAILED_LO shows the failed
 destinations. Enable should be cleared only while no packet is in progress,
 because it stops the PHY port and injection at once. A packet cut on the PHY
 port is recovered only by its resend after a timeout.
+
+Busy limit settings
+-------------------
+
+The busy limit of release 1.1 acts between a sending chip with BUSY_LIMIT set
+and a receiving chip with STALL_TIME set. At the reset values, both 0, it is
+off and the port waits for a stalled consumer as release 1.0 does. STALL_TIME
+is set above the longest pause of a healthy consumer behind ``fab_out``,
+counted in ticks, and BUSY_LIMIT from how long a stalled consumer may hold
+its senders. One setting serves every chip of the pod. The lnk_port
+specification gives the condition and the time to fail (Busy limit
+settings).
+
+Busy failures
+-------------
+
+A busy failure shows as a failure at the retry limit does, in FAILED_LO and
+TX_DEST_FAILS, and also in BUSY_FAILED_LO and TX_BUSY_FAILS. BUSY_FAILED means
+that the far chip's port still answers but its consumer has stopped taking
+packets, where FAILED alone points at a dead chip or link. Software handles a
+busy failure in this order:
+
+1. Read BUSY_FAILED_LO for the destinations that the busy limit failed.
+   TX_BUSY_FAILS counts every such failure, also one where the retry limit
+   was reached at the same pick.
+2. Have the stalled consumer fixed by the software that owns that chip. Until
+   then the destination stays failed, its packets are dropped and counted in
+   TX_DROPPED_PACKETS, and injection to the other destinations runs on.
+3. Write RESYNC for the destination once its consumer takes packets again.
+   The resync clears BUSY_FAILED, and FAILED clears at the matching
+   SYNC_ACCEPT.
+
+A RESYNC while the consumer is still stalled refills the window, because the
+stalled chip still answers the offer. Injection to every destination then
+blocks again until the senders fail the chip once more, which is a known
+limit (lnk_port specification, Known limits, and design review E5).
+BUSY_FAILED can also stay set alone after the destination has come back
+through a SYNC_REQ, since only a RESYNC clears it.
 
 Scan
 ====
@@ -608,11 +662,49 @@ keeps. The chip and its software handle them as follows:
 * A far chip that sees this port reset four times without an accepted offer
   drops its offers until the far chip itself is reset.
 * A consumer behind ``fab_out`` that stops for good stops, through BUSY and
-  head-of-line blocking, every chip that has a packet for this one. The
-  software that owns the consumer clears CTRL.enable on this port. Every
-  sender then fails this chip after RETRY_LIMIT + 1 timeouts and goes on with
-  its other destinations. RESYNC brings the chip back once its port runs
-  again.
+  head-of-line blocking, every chip that has a packet for this one. In
+  release 1.0, and in release 1.1 while the busy limit is off, the software
+  that owns the consumer clears CTRL.enable on this port. Every sender then
+  fails this chip after RETRY_LIMIT + 1 timeouts and goes on with its other
+  destinations. RESYNC brings the chip back once its port runs again. With
+  the busy limit set, the senders fail the chip by themselves (Busy
+  failures).
+
+Release 1.1 adds the limits of its busy limit (Known limits):
+
+* A RESYNC while the consumer is still stalled blocks injection again for a
+  while (Busy failures).
+* A release 1.0 chip neither sets nor reads the stall flag, so the busy limit
+  acts only between release 1.1 chips.
+* A cycle of chips whose consumers wait on their own injection stays blocked
+  as in release 1.0, until software disables one of the ports. This holds
+  for a consumer that stalls for good inside such a cycle too, unless its
+  chip was flagged before its own injection began to wait.
+* A chip whose consumer waits on its own injection is kept from the stall
+  count only while its fabric keeps the refused flit offered. The fabric
+  should hold ``fab_in_valid`` high with a flit that ``fab_in_ready`` has
+  refused until the port takes it.
+
+Known fault of release 1.0
+==========================
+
+At a timeout pick the entry of the destination table and the resend unit each
+decide whether the destination fails, one cycle apart and each against
+RETRY_LIMIT as it stands in its own cycle. A write that changes RETRY_LIMIT
+between the two can split the decision (design review E2). When it lowers the
+limit to the destination's retry count, the entry arms a resend while the
+resend unit discards the window. The destination is then wedged. Nothing is
+admitted for it again, FAILED shows nothing, and its queued packet holds
+``fab_in_ready`` low for every destination. The bench run
+``+test=limit_write`` on the release 1.0 RTL shows it (record 17). Release 1.1
+fixes it, because both units decide from one sample of the limit.
+
+On release 1.0 software avoids the fault by writing RETRY_LIMIT only while no
+pick can come, that is after a core reset and before CTRL.enable is first
+set, with no RESYNC written in between (step 3 of Software bring-up).
+Clearing CTRL.enable is not enough, because the timer scan keeps running
+while the port is disabled and a destination whose deadline passes is still
+picked (lnk_port specification, Enable).
 
 What rests on estimates
 =======================
@@ -665,6 +757,11 @@ against the RTL and then the routed netlist against the synthesized one
 register by register, with ``scan_mode`` and ``scan_en`` held at 0. The
 method is in record 10, and both steps passed on the release in record 14.
 
+Release 1.1 figures
+===================
+
+to be filled from record 19
+
 Open items
 ==========
 
@@ -681,9 +778,12 @@ Open items
   power, so those figures are estimates (What rests on estimates).
 * The timing models were checked against flat timing in a wrapper, and the
   slack of every timed port, the asynchronous resets aside, agreed within
-  0.8 ps (record 14). No top has been routed to the LEF, so pin access
-  through the M1 to M7 obstruction has not been shown.
+  0.8 ps (record 14). Pin access through the M1 to M7 obstruction was shown
+  by the trial top of record 16 (Outline and pins). That top was checked by
+  the router's rules only, with the block at R0, so no DRC deck, antenna
+  check or mirrored placement has run on it.
 * The protocol keeps the four limits of the lnk_port specification (Known
-  limits), handled as in Protocol limits above.
+  limits), and release 1.1 those of its busy limit, handled as in Protocol
+  limits above.
 * None of these is a sign-off item: the release run of the sign-off command
   passed every check that applies (record 15).

@@ -8,6 +8,12 @@ one reset per clock domain and the scan ports. Every output comes from a
 register. No path runs combinationally from an input port to an output port,
 apart from the reset gating of the handshake outputs.
 
+Release 1.1 adds no port or pin and moves no register address or field. It
+adds the stall flag in BUSY flits, STALL_TIME, BUSY_LIMIT in a free field of
+RETRY_LIMIT, two read-only registers of busy failures and one counter.
+Where release 1.1 differs, the text below says so, and the text marked as
+release 1.0 describes the released layout.
+
 Ports
 =====
 
@@ -323,6 +329,9 @@ Sending on the PHY
   sessions).
 * The port never offers idle flits.
 * While the port is disabled, ``phy_tx_valid`` stays low.
+* In release 1.1 bit 186 of a BUSY flit carries the receiver's stall flag
+  (lnk_port specification, Link format and Busy limit). It is 0 in every
+  other flit, and in every flit of release 1.0.
 
 Injection
 ---------
@@ -373,9 +382,20 @@ Delivery
   empty.
 * While ``fab_out_ready`` stays low the receive buffer fills. A packet that
   does not fit is dropped, counted in RX_BUSY_DROPS and answered with BUSY,
-  and its sender keeps it and resends it without a limit. A consumer that
-  never takes its packets therefore holds its senders until software clears
-  CTRL.enable on this port (lnk_port specification, Busy acks).
+  and its sender keeps it and resends it. In release 1.0 it does so without
+  a limit, so a consumer that never takes its packets holds its senders
+  until software clears CTRL.enable on this port (lnk_port specification,
+  Busy acks).
+* In release 1.1 the port counts the ticks in which ``fab_out_valid`` stays
+  high without a transfer, and once the count reaches STALL_TIME every BUSY
+  that it sends carries the stall flag. A tick after a cycle in which
+  ``fab_in`` held a flit back (``fab_in_valid`` high, ``fab_in_ready`` low) is
+  not counted, and the count holds over it. A transfer at ``fab_out``, or
+  ``fab_out_valid`` low, clears the count and the flag. A sender whose
+  BUSY_LIMIT is set fails this chip at its (BUSY_LIMIT + 1)-th timeout since
+  its last free at which flagged BUSYs were the only answers. The exact
+  rule, with the number of cycles that a wait needs, is in the lnk_port
+  specification (Busy limit).
 
 Lane words
 ----------
@@ -399,8 +419,9 @@ APB
   reached through a toggle handshake. On the core side it takes 5 core cycles
   from the request toggle to the acknowledge.
 * ``apb_pslverr`` is set for an unmapped or misaligned address and for a
-  write to ID, STATUS, FAILED_LO or FAILED_HI. Such an access changes nothing
-  and reads 0.
+  write to ID, STATUS, FAILED_LO or FAILED_HI, and in release 1.1 to
+  BUSY_FAILED_LO or BUSY_FAILED_HI. Such an access changes nothing and reads
+  0. In release 1.0 the addresses 0x034, 0x048, 0x04C and 0x140 are unmapped.
 * While the APB side sees the core in reset, every access completes in 2
   apb_clk cycles with ``apb_pslverr``.
 * A read of PATH_CLEAR or RESYNC returns 0 without an error. Reserved bits
@@ -472,7 +493,10 @@ read 0 and ignore writes.
      - RW
      - 0x00000004
      - [3:0] resends after the last progress, 0 to 15. Timeout RETRY_LIMIT + 1
-       after the last progress fails the destination
+       after the last progress fails the destination. [11:8] BUSY_LIMIT in
+       release 1.1, 0 to 15: qualifying timeouts counted before a busy
+       failure, 0 turns the busy limit off (read 0 and ignored in release
+       1.0)
    * - 0x018
      - AM_INTERVAL
      - RW
@@ -509,6 +533,13 @@ read 0 and ignore writes.
      - RO
      - 0x00000200
      - [3:0] lane locked, [8] CTRL.enable, [9] clear walk busy
+   * - 0x034
+     - STALL_TIME
+     - RW
+     - 0x00000000
+     - release 1.1: [15:0] ticks that the delivery port waits before its
+       BUSYs carry the stall flag, not counting ticks after a cycle in which
+       injection held a flit back. 0 turns the flag off
    * - 0x040
      - FAILED_LO
      - RO
@@ -519,17 +550,32 @@ read 0 and ignore writes.
      - RO
      - 0x00000000
      - [31:0] failed flags of destinations 32 to 63
+   * - 0x048
+     - BUSY_FAILED_LO
+     - RO
+     - 0x00000000
+     - release 1.1: [31:0] busy failure flags of destinations 0 to 31
+   * - 0x04C
+     - BUSY_FAILED_HI
+     - RO
+     - 0x00000000
+     - release 1.1: [31:0] busy failure flags of destinations 32 to 63
    * - 0x100 to 0x13C
      - counters
      - RW
      - 0x00000000
-     - [31:0] event counts, listed below
+     - [31:0] event counts, listed below (to 0x140 in release 1.1)
 
 A register write takes effect in the core cycle in which it lands. Every
 destination's path follows PATH_INIT while enable is 0, and a destination
 loads it again at a resync. TIMEOUT applies to deadlines armed after the
-write. At DESTS of 32, FAILED_HI reads 0 and PATH_INIT_HI is unused. PATH_CLEAR
-and RESYNC for a destination at or above DESTS are ignored.
+write. At DESTS of 32, FAILED_HI and BUSY_FAILED_HI read 0 and PATH_INIT_HI is
+unused. PATH_CLEAR and RESYNC for a destination at or above DESTS are ignored.
+
+In release 1.1 a RESYNC also clears the destination's BUSY_FAILED flag and
+busy count. A BUSY_FAILED flag is set together with FAILED when the busy
+limit fails the destination. It stays set after FAILED has cleared at a
+matching SYNC_ACCEPT, until a RESYNC of the destination or a core reset.
 
 Counters
 --------
@@ -565,7 +611,8 @@ value held at one core cycle.
      - timeout picks without progress, which declare the current path failed
    * - 0x114
      - TX_DEST_FAILS
-     - destinations marked failed at the retry limit
+     - destinations marked failed at the retry limit, and in release 1.1
+       also at the busy limit
    * - 0x118
      - TX_DISCARDED_FLITS
      - flits discarded from a window at a failure or a resync (up to 64 in
@@ -602,6 +649,10 @@ value held at one core cycle.
      - CTL_RECEIVED
      - control flits with a good CRC and dst equal to CHIP_ID, of any type
        and from any chip
+   * - 0x140
+     - TX_BUSY_FAILS
+     - release 1.1: destinations marked failed at the busy limit, also where
+       the retry limit is reached at the same pick
 
 Received flits ignored while the port does not run are not counted.
 
@@ -647,6 +698,47 @@ request always sees the first.
   spell does so, and a failed synced destination ignores it. Together with a
   timeout pick in one cycle it is compared with the offer sequence held
   before the pick.
+
+Busy limit and retry decision
+-----------------------------
+
+These hold in release 1.1 on one destination.
+
+* A pick and an answer in one cycle. The pick decides with the busy flags
+  and count as they were before the answer. A free, or a BUSY that frees
+  nothing, applied in the cycle of the pick counts for the next pick, and a
+  free's clear of the count wins over the pick's increment.
+* A pick and a RESYNC in one cycle. The count clears. If the pick fails the
+  destination by the busy limit, FAILED and BUSY_FAILED are set, since a set
+  wins, and TX_DEST_FAILS and TX_BUSY_FAILS count it. The resync's offer then
+  goes out, and its matching accept clears FAILED. BUSY_FAILED stays until
+  the next RESYNC.
+* A write of RETRY_LIMIT or BUSY_LIMIT and a pick. Cycles are those of the
+  timeout path in the lnk_port specification, where cycle 2 is the cycle in
+  which the table applies the pick. The pick uses BUSY_LIMIT as the register
+  holds it in cycle 1 and RETRY_LIMIT as it holds it in cycle 2, for the
+  destination's update and for lnk_resend's decision alike. A write that
+  reaches the register later applies from the next pick.
+* In release 1.0 a write of RETRY_LIMIT that changes the limit between cycles
+  2 and 3 of a pick can split the decision. When the write lowers the limit
+  to the retry count, the destination stays wedged with FAILED clear, and
+  ``fab_in_ready`` stays low for every destination (design review E2).
+* A write of a BUSY_LIMIT other than 0 at or below a destination's current
+  count. The destination fails at its next qualifying pick whose cycle 1 sees
+  the new value. The count runs while BUSY_LIMIT is 0 too, up to 15.
+* A write of STALL_TIME during a wait. The compare uses the new value from
+  the cycle in which the register holds it, so a value at or below the ticks
+  already counted sets the flag at the end of that cycle. Writing 0 sets no
+  new flag and leaves one that is already set until the wait ends.
+* A flagged BUSY that arrives after the window is empty, for example late
+  after a failure, frees nothing. It sets busy_stalled and re-arms the
+  deadline as every BUSY does, and the pick that follows finds the window
+  empty. For a synced destination that pick only disarms the deadline, but
+  it qualifies unless another answer came since the previous pick. It then
+  increments the busy count, or, if the count had reached a BUSY_LIMIT other
+  than 0 in cycle 1, clears the count and sets BUSY_FAILED, with no failure
+  and no count in TX_DEST_FAILS or TX_BUSY_FAILS (lnk_port specification,
+  Busy limit).
 
 Release and injection against a resend
 --------------------------------------
@@ -742,7 +834,10 @@ Resets at the ports
 * ``core_rst_n`` low. ``fab_in_ready``, ``fab_out_valid`` and
   ``phy_tx_valid`` fall at once. After release they stay low until software
   enables the port and the clear walk has finished, apart from
-  ``fab_out_valid``, which stays low because the receive buffer is empty.
+  ``fab_out_valid``, which stays low because the receive buffer is empty. In
+  release 1.1 the reset also clears the stall count and flag, every busy
+  count and flag and BUSY_FAILED, and STALL_TIME and BUSY_LIMIT read 0 after
+  it.
 * ``rx_rst_n<i>`` low. The link is down and received words are dropped until
   every lane locks again. Packets already committed are still delivered.
 * ``apb_rst_n`` low. ``apb_pready`` falls at once. An access in progress is

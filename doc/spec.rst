@@ -21,6 +21,14 @@ instances. At DESTS = 32 the released layout has 94,019 placed standard cells
 and 102,809 after the clock trees, repair and routing (run 14), taps and
 fillers not counted (see Sizing parameter).
 
+Release 1.1 is a functional ECO of the released layout. It adds the busy
+limit, with which the senders of a chip whose consumer has stalled for good
+fail that chip instead of waiting for it, and it fixes the split retry
+decision of release 1.0 (Timeout path). Where release 1.1 differs, this
+specification says so, and the text marked as release 1.0 still describes the
+released layout. No existing register address or field moves, and no port or
+pin is added.
+
 Data flow
 ---------
 
@@ -138,7 +146,12 @@ port. Lane ``i`` carries flit bits ``[64i+63:64i]``.
    * - [189:187]
      - session
      - session, meaning by type (below)
-   * - [197:194], [186:0]
+   * - [186]
+     - stalled
+     - release 1.1 only: set in a BUSY whose receiver had its stall flag
+       set (Busy limit), zero in every other flit. Zero in release 1.0,
+       which ignores it on receipt
+   * - [197:194], [185:0]
      - zero
      -
 
@@ -299,6 +312,10 @@ At a timeout pick:
   single lost or corrupted flit does not move a destination off a working
   path.
 
+In release 1.1 a timeout pick can also fail the destination by the busy limit
+(Busy limit). The pick's decision for both rules rests on one sample of each
+limit, which the entry and lnk_resend share (Timeout path).
+
 An offer pick (an offer due after a SYNC_REQ or a resync command) sends the
 offer with the start sequence equal to the head sequence, then resends the
 window. It clears the retry count and re-arms the deadline, and the path
@@ -319,13 +336,13 @@ Busy acks
 A receiver whose buffer cannot take a packet drops it and sends BUSY at once.
 BUSY frees slots like an ACK, re-arms the deadline and sets the progress
 flag, so the next timeout counts retries from 0 and the path stays. A receiver
-that stays busy therefore does not make the sender fail a path or a
-destination.
+that stays busy therefore does not make the sender fail a path, nor in release
+1.0 a destination.
 
-This backpressure is intended. The link is lossless, so a consumer that stops
-taking packets stops its senders, as credit flow control would. When the
-fabric behind a port holds ``fab_out_ready`` low for good, each side sees the
-following:
+In release 1.0 this backpressure is intended. The link is lossless, so a
+consumer that stops taking packets stops its senders, as credit flow control
+would. When the fabric behind a port holds ``fab_out_ready`` low for good,
+each side sees the following:
 
 * The receiving port keeps ``fab_out_valid`` high with ``fab_out_ready`` low,
   and RX_BUSY_DROPS climbs.
@@ -340,6 +357,134 @@ nothing, so every sender fails the destination RETRY_LIMIT + 1 timeouts after
 the last BUSY, discards its window, drops and counts later packets for it, and
 injection to the other destinations resumes.
 
+Release 1.1 behaves the same way while the receiving chip's STALL_TIME or the
+sending chip's BUSY_LIMIT is 0, and bounds the wait with the busy limit
+otherwise.
+
+Busy limit
+----------
+
+Release 1.1 lets a sender tell a consumer that has stalled from one that is
+only busy, and fail the first. The receiver flags its BUSY flits once its
+consumer has taken nothing for STALL_TIME ticks, and the sender fails a
+destination at the (BUSY_LIMIT + 1)-th timeout since its last free at which
+flagged BUSYs were the only answers. A BUSY without the flag keeps its release
+1.0 meaning.
+
+The receiver forms the flag in lnk_rx_buffer from registered samples of its
+two fabric ports, so the flag is off the port timing paths:
+
+* waiting_seen samples whether the delivery port waits (``fab_out_valid``
+  high, ``fab_out_ready`` low), and inject_seen whether the injection port
+  holds a flit back (``fab_in_valid`` high, ``fab_in_ready`` low). Both
+  show the previous cycle.
+* A tick is seen in the first cycle of each new value of ``time_now``, as a
+  change of its bit 0 against a copy registered one cycle earlier.
+* stall_ticks (16 bits) clears in every cycle in which waiting_seen is low.
+  While waiting_seen is high, it adds one at each tick at which inject_seen
+  is low, saturating at 0xFFFF, and holds at a tick at which inject_seen is
+  high.
+* The stall flag is set at the end of a cycle in which waiting_seen is high,
+  STALL_TIME is not 0 and stall_ticks has reached STALL_TIME. It stays set
+  while waiting_seen stays high, whatever the injection port does. After the
+  first cycle without a wait (a transfer at ``fab_out``, or
+  ``fab_out_valid`` low) the flag still reads set for one more cycle and is
+  clear from the cycle after that.
+* Writing STALL_TIME = 0 stops new flags. A flag that is already set stays
+  until the wait ends.
+* The ack coalescing samples the flag when it takes a BUSY for sending, and
+  the flag travels with the request into bit 186 of the BUSY flit. ACK,
+  SYNC_REQ and SYNC_ACCEPT never carry it.
+
+Take a wait of W cycles, numbered 1 to W, with the injection port free
+throughout. Only the ticks seen in cycles 2 to W count towards the flag. The
+one of cycle 1 meets a waiting_seen that still shows the cycle before the
+wait, and one seen in cycle W + 1 raises the count too late, because in the
+next cycle waiting_seen shows cycle W + 1, the first without a wait. Ticks
+are PRESCALE + 1 cycles apart, so these W - 1 cycles hold either
+floor((W - 1) / (PRESCALE + 1)) or ceil((W - 1) / (PRESCALE + 1)) of them,
+depending on where the wait starts against the time base. Hence:
+
+* a wait of at most (STALL_TIME - 1) x (PRESCALE + 1) + 1 cycles never sets
+  the flag,
+* a wait of STALL_TIME x (PRESCALE + 1) + 1 cycles or more always sets it,
+  at the latest STALL_TIME x (PRESCALE + 1) + 2 cycles after the wait's
+  first cycle,
+* with PRESCALE at 0 these are STALL_TIME and STALL_TIME + 1 cycles.
+
+A tick at which inject_seen is high is not counted, so backpressure at the
+injection port can only lengthen the time to the flag. It never sets a flag
+that the bounds above would not set.
+
+The injection term keeps a chip whose consumer waits on its own injection
+from being flagged. In the chained case chip B's consumer takes nothing
+while B's injection is held behind a packet for a stalled chip C. B's count
+holds at every tick while its injection waits, so B is not flagged while C
+holds it. Once B fails C, B's injection drops the packets for C and moves,
+B's consumer resumes, and its first transfer clears the count (Busy limit
+settings).
+
+The count holds rather than restarts. With a restart, a chip whose fabric
+keeps its injection queue full, for example by injecting faster than the
+link carries, would clear the count at every flit held back, and a consumer
+that stops for good at such a chip would never be flagged. With the hold,
+such backpressure only slows the count, while a chip whose injection waits
+at every tick, as in the chained case, still never counts.
+
+The sender counts per destination in lnk_dest_table:
+
+* A BUSY with the flag that frees nothing sets busy_stalled. Any other answer
+  sets busy_other: a free by ACK or BUSY, flagged or not, and a BUSY without
+  the flag. An ACK that frees nothing sets neither.
+* Every pick of the destination clears busy_stalled and busy_other. An answer
+  applied in the cycle of a pick counts for the next pick.
+* In every cycle busy_at_limit registers whether BUSY_LIMIT is not 0 and
+  busy_count has reached it.
+* A timeout pick of a destination that has not failed qualifies when
+  busy_stalled is set and busy_other is clear.
+  At a qualifying pick the destination fails if busy_at_limit is set, so the
+  count is tested before the increment, against BUSY_LIMIT as it stood in
+  the cycle before the pick. Otherwise busy_count is incremented, saturating
+  at 15. With BUSY_LIMIT = N the destination therefore fails at the (N +
+  1)-th qualifying pick since the count was last cleared, for every N from 1
+  to 15.
+* The compare is registered so that the give-up stays one gate deep beside
+  the retry compare in the entry update. It still sees the count of the
+  pick, because the count never changes in the cycle before a qualifying
+  pick. A clear by a free or a resync also sets busy_other or offer_due,
+  either of which keeps that pick from qualifying, and a destination is
+  never picked in two consecutive cycles.
+* busy_count clears at a free by ACK or BUSY, an offer pick, a resync and a
+  busy failure. A failure at the retry limit leaves it, and the resync or
+  offer pick that ends that failure clears it.
+* The count runs whatever BUSY_LIMIT is, also while BUSY_LIMIT is 0, where it
+  saturates at 15. A limit written while a destination is being counted applies
+  to its count so far, from the first pick whose previous cycle sees the new
+  value.
+* A failed destination is not counted. Flagged BUSYs that arrive after a
+  failure has discarded the window still re-arm the deadline, and the picks
+  that follow find an empty window. Without this rule such a pick could
+  raise the count or set BUSY_FAILED on a destination that the retry limit
+  failed. Any other pick that finds a synced destination with an empty
+  window never qualifies, because the free that emptied the window set
+  busy_other.
+* A busy failure is a failure as at the retry limit (Failed destinations),
+  counted in TX_DEST_FAILS. It also sets the destination's BUSY_FAILED flag
+  and counts in TX_BUSY_FAILS, also when the retry limit is reached at the
+  same pick.
+* BUSY_FAILED is cleared by a resync of the destination and by a core reset.
+  FAILED still clears at the matching SYNC_ACCEPT, so BUSY_FAILED can stand
+  alone after a destination has recovered through a SYNC_REQ.
+* Apart from the count, a flagged BUSY acts as in release 1.0. It re-arms
+  the deadline and sets progress, and the path stays. Timeouts without any
+  answer follow the retry rule.
+
+A sender with BUSY_LIMIT = 0 fails no destination by the busy rule, and a
+receiver with STALL_TIME = 0 never flags a BUSY. The busy limit acts between a
+sender with BUSY_LIMIT set and a receiver with STALL_TIME set. At the reset
+values, both 0, the port behaves as release 1.0 apart from the single retry
+decision.
+
 Failed destinations
 -------------------
 
@@ -347,9 +492,11 @@ When a destination fails, its window is discarded (the head moves to the
 tail, and the flits are counted in TX_DISCARDED_FLITS) and its deadline is
 disarmed. Later packets for it are accepted from the fabric, dropped and
 counted in TX_DROPPED_PACKETS, so that they do not block injection. FAILED_LO
-and FAILED_HI show the flags. At the failure offer_seq is set to the next
-sequence at once, because the discard reaches the head a few cycles later and
-an accept of the discarded window must not match in between.
+and FAILED_HI show the flags, and in release 1.1 BUSY_FAILED_LO and
+BUSY_FAILED_HI show which of the failures the busy limit made. At the failure
+offer_seq is set to the next sequence at once, because the discard reaches the
+head a few cycles later and an accept of the discarded window must not match
+in between.
 
 A failed destination keeps its sync state and leaves the failed state on a
 matching SYNC_ACCEPT (below). Because the head has moved, such an accept only
@@ -471,8 +618,37 @@ Four limits remain in the protocol, and the design keeps them.
   at most 3 packets per source, plus any whose ack was still on its way or
   lost. For this reason the message model checks single delivery only between
   two resets of the receiver.
-* A consumer that stalls for good stops every sender that has a packet for
-  its chip, until software disables its port (Busy acks).
+* In release 1.0 a consumer that stalls for good stops every sender that has
+  a packet for its chip, until software disables its port (Busy acks).
+  Release 1.1 bounds that time where the ports are set for the busy limit.
+
+Release 1.1 adds these limits of the busy limit:
+
+* A resync of a destination whose consumer is still stalled refills its
+  window, because the stalled chip's dedup still answers the offer, and
+  injection blocks again until the senders fail the destination once more.
+  The stall flag is still set, so this takes at most (BUSY_LIMIT + 2) x
+  (TIMEOUT + R) ticks (Busy limit settings). BUSY_FAILED tells software to fix
+  the consumer before it resyncs (design review E5).
+* A release 1.0 chip ignores bit 186 and never sets it. A 1.0 sender waits
+  for a stalled 1.1 chip as before, and a 1.1 sender never fails a stalled
+  1.0 chip by the busy rule.
+* A chip whose injection port holds a flit back at every tick gains no stall
+  time, whatever its consumer does. A cycle of chips, each with its consumer
+  waiting on its own injection and the injection held behind a packet for
+  the next chip of the cycle, therefore stays blocked as in release 1.0
+  until software disables one of the ports. A consumer that stalls for good
+  inside such a cycle stays blocked in the same way, unless its chip had
+  counted STALL_TIME ticks by the time its own injection began to hold a
+  flit back at every tick. A flag set by then stays while the injection
+  waits, the senders fail the chip, and the cycle opens. The message model
+  shows the blocked case (Protocol models).
+* The chained chip (Busy limit) is kept from the count only while its fabric
+  keeps the refused flit offered. A tick after a cycle with ``fab_in_valid``
+  low is counted, so a fabric that withdraws a refused flit and offers it
+  again lets the chip gather stall time while it waits behind another chip.
+  The chip can then be flagged and failed by its senders before it fails the
+  chip that holds it (Busy limit settings).
 
 Framing on receive
 ------------------
@@ -498,7 +674,8 @@ both path-failed marks cleared. The failed flag clears when the matching
 SYNC_ACCEPT arrives. The offer is resent at each timeout and counts towards
 the retry limit like a resend. At the limit the destination fails (again) and
 the offer stops. Software can then write RESYNC once more. A resync of a
-destination at or above DESTS is ignored, and so is a PATH_CLEAR.
+destination at or above DESTS is ignored, and so is a PATH_CLEAR. In release
+1.1 a resync also clears the destination's busy count and BUSY_FAILED flag.
 
 Enable
 ------
@@ -510,7 +687,11 @@ and the dedup clear walk has finished. While it does not run:
 * nothing is sent on the PHY port,
 * every received flit is ignored (not delivered, not acked, not counted),
 * packets already in the receive buffer are still delivered,
-* every destination's path follows PATH_INIT.
+* every destination's path follows PATH_INIT,
+* the time base and the timer scan keep running, so a destination whose
+  deadline passes is still picked and its pick decided (Timeout path). Its
+  resend waits until the port runs again once the resend queue is full, and
+  later picks wait behind it.
 
 Clearing enable stops both ports at once, inside a packet too, and a packet
 being received is dropped. A packet cut on the PHY port reaches the far end
@@ -541,7 +722,8 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
        illegal lengths
    * - lnk_dest_table
      - core_clk
-     - DESTS entries in flops, ports for injection, release and the timer
+     - DESTS entries in flops, ports for injection, release and the timer,
+       and in release 1.1 the busy count and the give-up decision of a pick
    * - lnk_tx_window
      - core_clk
      - retransmit data and slot metadata, writes of sent flits, resend and
@@ -551,12 +733,14 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
      - time base and prescaler, DESTS deadline compares, round-robin pick
    * - lnk_resend
      - core_clk
-     - sync offers, go-back-N resend, path choice, retry limit, 4-entry
+     - sync offers, go-back-N resend, path choice, retry limit (in release
+       1.1 from the limit and busy give-up sampled by the table), 4-entry
        resend queue
    * - lnk_release
      - core_clk
      - queue of received control flits, frees whole packets from the head
-       slot, discards and resync commands
+       slot, discards and resync commands, and in release 1.1 the flag of a
+       received BUSY
    * - lnk_tx_arb
      - core_clk
      - picks control flits, resends and new packets, header, CRC, PHY port
@@ -577,10 +761,12 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
      - per-source base and session in flops, bitmaps in the macro, clear walk
    * - lnk_rx_buffer
      - core_clk
-     - 512-flit buffer, commit and rewind, delivery port
+     - 512-flit buffer, commit and rewind, delivery port, and in release 1.1
+       the stall flag
    * - lnk_ack_coalesce
      - core_clk
-     - per-source ack state and requests to the arbiter
+     - per-source ack state and requests to the arbiter, and in release 1.1
+       the stall flag of a BUSY request
    * - lnk_apb_regs
      - apb_clk, core_clk
      - APB slave, toggle handshake, registers and counters
@@ -645,6 +831,23 @@ touches a field, a fixed rule decides:
 * For path and path_failed, the reload from PATH_INIT and PATH_CLEAR win over
   the timer.
 
+Release 1.1 adds these rules for its fields, where a pick, an update of the
+release port (a free, a BUSY or a resync) and injection meet on one
+destination in one cycle:
+
+* busy_stalled and busy_other are set by release and cleared by the timer at
+  every pick. A set wins, so an answer applied in the cycle of a pick counts
+  for the next pick.
+* busy_count is incremented by the timer at a qualifying pick and cleared by
+  the timer (an offer pick, a busy failure) and by release (a free, a
+  resync). A clear wins over the increment. busy_at_limit follows the count
+  one cycle later.
+* busy_failed is set by the timer at a busy failure and cleared by release
+  at a resync. A set wins, as for failed, so a busy failure in the cycle of
+  a resync leaves BUSY_FAILED and FAILED set and is counted. The resync's
+  offer and its matching accept then clear FAILED only.
+* Injection touches none of them.
+
 Decisions taken by the timer in a cycle use the values read at its start.
 
 Timeout path
@@ -701,6 +904,35 @@ as the figure ``timeout_cycles``.
 The two spare cycles are not meant for a deeper window read. The macro read
 into the channel register takes about 320 ps and the CRC over 224 bits about
 450 ps, both within one cycle.
+
+Release 1.1 makes one give-up decision from one sample of each limit:
+
+* In cycle 1 every entry registers busy_at_limit from BUSY_LIMIT and its
+  busy count (Busy limit).
+* In cycle 2 the entry of the pick decides with busy_at_limit, its busy
+  flags, its retry count and RETRY_LIMIT as the register holds it in that
+  cycle. The table registers that RETRY_LIMIT (tmr_rd_limit) and the entry's
+  busy give-up (tmr_rd_busy) with the rest of the timer port's read.
+* In cycle 3 lnk_resend decides from the read alone. It gives up when the
+  pick has no offer due, is not spurious, and either tmr_rd_busy is set or
+  the retry count (0 after progress) has reached tmr_rd_limit. It no longer
+  reads RETRY_LIMIT.
+
+Both units thus decide alike, whatever is written to RETRY_LIMIT or
+BUSY_LIMIT meanwhile. A write of BUSY_LIMIT applies to a pick if the register
+holds the new value in cycle 1, and a write of RETRY_LIMIT if it holds it in
+cycle 2. A later write applies from the next pick. The timeout path keeps its
+length.
+
+In release 1.0 the entry decides in cycle 2 and lnk_resend again in cycle 3,
+each against RETRY_LIMIT as it stands in its own cycle, so a write that
+changes the limit between the two splits the decision (design review E2).
+With retries at 3, progress clear and the limit written from 4 to 3 at the
+end of cycle 2, the entry arms a resend while lnk_resend discards the window.
+The entry then stays resending with room counted from a stale resend
+pointer, nothing is admitted for it again, no deadline is armed, FAILED shows
+nothing, and its queued packet holds ``fab_in_ready`` low for every
+destination.
 
 Lane boundary
 -------------
@@ -792,7 +1024,8 @@ Destination table
 
 Each of the DESTS entries holds the fields below. Slots and pointers are 6
 and 7 bits at DESTS of 32 (64-flit windows) and 5 and 6 bits at 64 (32-flit
-windows). The entry is 93 bits at 32 and 89 bits at 64. All four pointers
+windows). The entry is 93 bits at 32 and 89 bits at 64 in release 1.0, and
+release 1.1 adds the last five fields, 8 bits (101 and 97). All four pointers
 carry a wrap bit.
 
 .. list-table:: Destination entry
@@ -850,8 +1083,8 @@ carry a wrap bit.
    * - failed
      - 1
      - 1
-     - set by the timer at the retry limit, cleared by release at the
-       matching SYNC_ACCEPT
+     - set by the timer at the retry limit (in release 1.1 also at the busy
+       limit), cleared by release at the matching SYNC_ACCEPT
      - 0
    * - resend_ptr
      - 7
@@ -897,6 +1130,86 @@ carry a wrap bit.
      - 2
      - 2
      - timer, cleared by PATH_CLEAR and at a resync
+     - 0
+   * - busy_count
+     - 4
+     - 4
+     - release 1.1: timer, plus 1 at a qualifying pick, saturating, and 0 at
+       an offer pick and a busy failure. Release clears it at a free and a
+       resync
+     - 0
+   * - busy_at_limit
+     - 1
+     - 1
+     - release 1.1: timer, in every cycle BUSY_LIMIT not 0 and busy_count at
+       or above it
+     - 0
+   * - busy_stalled
+     - 1
+     - 1
+     - release 1.1: set by release at a flagged BUSY that frees nothing,
+       cleared by the timer at every pick
+     - 0
+   * - busy_other
+     - 1
+     - 1
+     - release 1.1: set by release at a free and at a BUSY without the flag,
+       cleared by the timer at every pick
+     - 0
+   * - busy_failed
+     - 1
+     - 1
+     - release 1.1: set by the timer at a qualifying pick with busy_at_limit
+       set (Busy limit), cleared by release at a resync
+     - 0
+
+Release 1.1 adds state outside the table too:
+
+.. list-table:: Release 1.1 state outside the destination table
+   :header-rows: 1
+   :widths: 22 20 48 10
+
+   * - state
+     - unit
+     - written by
+     - reset
+   * - waiting_seen, inject_seen
+     - lnk_rx_buffer
+     - the waits of the delivery and injection ports in the previous cycle
+     - 0
+   * - time bit
+     - lnk_rx_buffer
+     - bit 0 of ``time_now`` in the previous cycle
+     - 0
+   * - stall_ticks (16 bits)
+     - lnk_rx_buffer
+     - the stall count (Busy limit)
+     - 0
+   * - stall flag
+     - lnk_rx_buffer
+     - the stall rule (Busy limit)
+     - 0
+   * - stalled bit of a BUSY request
+     - lnk_ack_coalesce
+     - the stall flag, sampled when a BUSY is taken for sending, then held
+       with the request into the arbiter's control queue (lnk_tx_arb), which
+       drives bit 186
+     - none, held with a valid request
+   * - stalled bit of a received BUSY
+     - lnk_release
+     - bit 186 of the received flit, held beside its control queue entry,
+       then in op_stalled from the load of its operation until the next
+       operation loads. The table reads op_stalled as rel_stalled with the
+       BUSY, which release applies in the cycle after the evaluation
+     - none in the queue, 0 for op_stalled
+   * - tmr_rd_limit (4 bits), tmr_rd_busy
+     - lnk_dest_table
+     - RETRY_LIMIT and the picked entry's busy give-up, registered with the
+       timer port's read in cycle 2 of a pick and read by lnk_resend in cycle 3
+     - 0
+   * - STALL_TIME, BUSY_LIMIT, TX_BUSY_FAILS
+     - lnk_apb_regs
+     - software, and the busy failure event of lnk_resend
      - 0
 
 Memories
@@ -1029,6 +1342,86 @@ before the first busy drop. Reads take one bank per cycle, so each bank is free
 at least once in any two cycles. Writes arrive at most 20 in 27 cycles, and a
 read yields when both queued writes wait for its bank, so the 2-entry write
 queue never overflows.
+
+Busy limit settings
+-------------------
+
+The busy limit of release 1.1 is set by STALL_TIME on the receiving chip and
+by BUSY_LIMIT and TIMEOUT on the sending chip. We count in ticks of PRESCALE +
+1 core cycles and write S for STALL_TIME, N for BUSY_LIMIT, T for TIMEOUT and
+R for the resend round trip. R runs from the expiry of a deadline to the
+arrival of the last BUSY that answers the resend of the pick that follows,
+and includes any wait of that pick behind the resends of other
+destinations.
+
+A consumer that keeps taking packets must never be flagged. Let it pause for
+at most W cycles, that is, W cycles in a row with ``fab_out_valid`` high and
+``fab_out_ready`` low. By the bounds of Busy limit such a pause never sets the
+flag if W <= (S - 1) x (PRESCALE + 1) + 1, so the condition is
+
+  S >= ceil((W - 1) / (PRESCALE + 1)) + 1.
+
+Backpressure at the injection port only removes ticks from the count, so the
+condition holds whatever the injection port does. It is the only condition on
+S. A receiver that only has more traffic than its consumer takes, for example
+one that keeps refusing a 9-flit packet while 2-flit packets take the space
+that frees, still transfers, so its BUSYs carry no flag and it is never
+counted against (design review E1).
+
+The time to fail a consumer that stalls for good follows step by step. Let
+the consumer of chip C stop at time 0 with a flit offered, C's injection not
+waiting and C's buffer refusing every packet in sender A's window for C.
+
+* C's flag is set at a time t_s of at most S ticks and 2 cycles (Busy limit).
+  Each tick at which C's injection port holds a flit back would move it one
+  tick later.
+* A's picks of C come at most T + R apart, because every BUSY re-arms the
+  deadline T ahead.
+* A pick qualifies only if the answers since the previous pick were flagged
+  BUSYs alone. The interval that contains t_s can hold BUSYs taken for
+  sending before t_s, so the first pick after t_s may not qualify, and the
+  one after it does. This is one interval of alignment.
+* A fails C at its (N + 1)-th qualifying pick.
+
+A therefore fails C at most S + (N + 2) x (T + R) ticks and 2 cycles after C's
+consumer stopped, and at least N x T after its first qualifying pick. Every
+sender with a packet for C fails it in the same way, and its injection to the
+other destinations resumes at its own failure of C.
+
+The plan first asked for S above the time in which a chip fails a
+destination behind which its own fabric waits, that destination's S plus N +
+1 timeouts. This cannot hold with one setting on every chip. In the chained
+case chip B's consumer waits on its own injection, which is held behind a
+packet for C. B's delivery starts to wait within about a round trip of C's
+stall, so without the injection term B's flag would be set about S after
+C's. For B never to be flagged, B's S would have to exceed the time in which
+B fails C, which is C's S plus at least (N + 1) x T. With one S on every chip
+that reads S > S + (N + 1) x T, which no value meets, and B and C are counted
+out in about the same time. Whether B fails C first, or B's senders, C among
+them, fail B first, is then a race.
+
+The injection term removes the race. B's count advances only at ticks before
+which B's injection port did not hold a flit back. In the chained case B's
+injection holds one back for as long as its packet for C is refused, so B's
+count holds until B fails C. B's injection then drops the packets for C and
+moves, B's consumer resumes, and its first transfer clears the count. B counts
+only the ticks of the part of its wait in which its injection is free, before
+the injection is held and after it moves again, and these must together stay
+below S, as a healthy pause does. B is then never flagged by a stall passed on
+from C, whatever S, N and T are, as long as B's fabric keeps the refused flit
+offered (Known limits), and the same holds for a chip that waits behind B.
+The rule that remains is the condition on S above. TIMEOUT keeps its release
+1.0 condition, well above the round trip, and N is chosen from how long the
+pod may stay blocked.
+
+For example, at the reset PRESCALE (16 cycles a tick) and TIMEOUT (0x400
+ticks, 12.1 us), with the round trip below 2.05 us (Window and round trip)
+plus a 64-flit resend and no other resend ahead of the pick, R is at most
+about 180 ticks. With S = 0x100 a consumer may pause for up to 255 x 16 + 1 =
+4,081 cycles (3.02 us), and a wait of 4,097 cycles or more with the injection
+port free is always flagged. With N = 2 a consumer that stalls for good is
+failed within 256 + 4 x (1024 + 180) = 5,072 ticks and 2 cycles, 81,154
+cycles or 60 us. The reset values S = 0 and N = 0 turn the busy limit off.
 
 Clocks, resets and crossings
 ============================
@@ -1418,9 +1811,9 @@ We checked the message protocol and the destination table pipeline with two
 Murphi models before the transmit window RTL, at the smallest sizes at which
 requests collide. The message model has one sender and one receiver, and the
 pipeline model one destination entry with its window slots. ``make model``
-runs the four checks below in about 3 min 30 s, compilation included.
-``make model-negative`` runs ten broken variants in about the same time, and
-every one of them fails. The notes that come with the models say what each
+runs the four checks below in about 3 min 30 s, compilation included, before
+those of release 1.1. ``make model-negative`` runs ten broken variants of
+release 1.0 in about the same time, and every one of them fails. The notes that come with the models say what each
 check leaves out.
 
 .. list-table::
@@ -1473,3 +1866,57 @@ synced sender and its receiver stay apart, with the receiver at the start of
 the sender's latest offer and behind the head. The model does not combine a
 receiver reset with a lost accept, and the second limit lies outside the
 model, which resets the sender at most once.
+
+For release 1.1 we checked the busy limit with two more message models before
+its RTL. One is the release 1.0 model of the pair with the stall flag and the
+busy count added, in which the receiver's consumer may stop for good. The
+other has three chips (A, B and C) with head-of-line blocked injection, in
+which C's consumer stalls for good or for a while and B's consumer waits on
+its own injection. ``make model`` runs their three checks after the four
+above, all seven in 11 min 7 s with compilation, and ``make model-negative``
+runs six more broken variants, sixteen in 6 min 47 s, every one of which
+fails. The notes of the release 1.1 models say what each leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - states
+     - time
+   * - eco_protocol_faults
+     - 4,782,272
+     - 213 s
+   * - eco_protocol_resets
+     - 4,387,196
+     - 189 s
+   * - eco_pod
+     - 403,879
+     - 37 s
+
+The release 1.1 models settled these points:
+
+* Only flagged BUSYs may be counted. When every BUSY that frees nothing is
+  counted, a receiver that keeps taking is failed after a few busy drops, in
+  the pair and among the three chips.
+* The stall flag needs the injection term. Without it B is flagged while its
+  consumer waits behind C, and C fails B.
+* With the injection term only a chip whose consumer has stalled is ever
+  failed. B resumes once it has failed C, and every packet for A and B is
+  delivered, with or without a resync of C while it is still stalled.
+* With BUSY_LIMIT = 0 a stall of C blocks A and B for good, as in release
+  1.0.
+* In the three chips, a stalled chip whose own injection is held by a chip
+  that waits on it is not flagged, and nothing moves (Known limits).
+* In the pair a timeout while a resend is still going out counts as a fault,
+  because TIMEOUT is longer than a window's resend. Two such timeouts in a
+  row would fail a stopped consumer by the retry rule and hide whether the
+  busy limit works.
+
+The three-chip model sets a stall flag only in a state in which the port can
+set one, but it clears the flag as soon as the chip's injection waits, where
+the port holds its count and keeps a flag that is already set. The model
+therefore leaves out the port's way out of the blocked cycle, a flag set
+before the injection began to wait. Neither model counts time, so the stall
+count, its hold and the bounds of Busy limit rest on the derivation there and
+on the bench.

@@ -9,6 +9,7 @@ module lnk_busy_limit_patch #(
   input  logic [DESTS-1:0]       rel_sel,
   input  logic [DESTS-1:0]       pick_sel,
   input  logic [DESTS-1:0]       offer_due,
+  input  logic [DESTS-1:0]       failed,
   input  logic                   pick_valid,
   input  logic [3:0]             retry_limit,
   output logic [DESTS-1:0][3:0]  entry_limit,             // retry limit as each entry's compare sees it
@@ -214,7 +215,7 @@ module lnk_busy_limit_patch #(
     logic busy_clear;
 
     assign pick_on         = pick_valid && pick_sel[i];
-    assign busy_pick       = pick_on && !offer_due[i];
+    assign busy_pick       = pick_on && !offer_due[i] && !failed[i];
     assign busy_qualify    = table_busy_stalled[i] && !table_busy_other[i];
     assign busy_give_up[i] = busy_qualify && table_busy_at_limit[i];
     assign busy_clear      = (rel_sel[i] && (rel_free || rel_resync)) || (pick_on && offer_due[i]);

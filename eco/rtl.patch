@@ -227,7 +227,7 @@ diff -ruN a/rtl/lnk_apb_regs.sv b/rtl/lnk_apb_regs.sv
  
 diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
 --- a/rtl/lnk_dest_table.sv	2026-12-24 14:55:40.349482909 +0000
-+++ b/rtl/lnk_dest_table.sv	2026-12-24 15:40:48.117879939 +0000
++++ b/rtl/lnk_dest_table.sv	2026-12-24 16:11:52.565099240 +0000
 @@ -12,6 +12,7 @@
    input  logic                     enable,
    input  logic [DESTS-1:0]         path_init,
@@ -285,7 +285,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  
      assign empty     = (head[i] == tail[i]);
      assign resending = (resend_ptr[i] != resend_end[i]);
-@@ -164,7 +177,18 @@
+@@ -164,7 +177,19 @@
  
      assign retries_base = progress[i] ? 4'd0 : retries[i];
      assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
@@ -293,19 +293,20 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
 +    assign give_up      = busy_give_up[i] || (retries_base >= retry_limit);
 +
 +    // BUSY LIMIT
-+    // A spurious pick never qualifies, since an empty window after a stalled busy needs a free, a
-+    // discard or a resync, and each of these clears the flags or the count first. The compare with
++    // A failed destination is not counted: busy answers that arrive after its window was discarded
++    // still re-arm it, and their picks must not fail it a second time. Otherwise a spurious pick never
++    // qualifies, since its empty window needs a free, which sets busy_other. The compare with
 +    // BUSY_LIMIT is registered so that the give-up stays one gate deep beside the retry compare; the
 +    // count never changes in the cycle before a qualifying pick, since a clear also sets a flag or an
 +    // offer, and picks of one entry lie many cycles apart.
-+    assign busy_pick       = pick_on && !offer_due[i];
++    assign busy_pick       = pick_on && !offer_due[i] && !failed[i];
 +    assign busy_qualify    = busy_stalled[i] && !busy_other[i];
 +    assign busy_give_up[i] = busy_qualify && busy_at_limit[i];
 +    assign busy_clear      = (rel_on && (rel_free || rel_resync)) || (pick_on && offer_due[i]);
  
      // An accept matches only while the head still sits at the offered start. A late accept
      // of an offer whose window a failure or resync has since discarded must not sync the
-@@ -219,6 +243,11 @@
+@@ -219,6 +244,11 @@
          reoffered[i]   <= 1'b0;
          offer_due[i]   <= 1'b0;
          failed[i]      <= 1'b0;
@@ -317,7 +318,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
        end else begin
          // injection fields
          if (inj_on && inj_grant) begin
-@@ -321,6 +350,34 @@
+@@ -321,6 +351,34 @@
          if (path_clear && (path_clear_dest == INDEX_W'(i))) begin
            path_failed[i] <= 2'b00;
          end
@@ -352,7 +353,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
        end
      end
    end
-@@ -349,6 +406,7 @@
+@@ -349,6 +407,7 @@
    logic             tmr_progress_c;
    logic             tmr_synced_c;
    logic             tmr_offer_due_c;
@@ -360,7 +361,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  
    always_comb begin
      inj_room_c        = 1'b0;
-@@ -369,6 +427,7 @@
+@@ -369,6 +428,7 @@
      tmr_progress_c    = 1'b0;
      tmr_synced_c      = 1'b0;
      tmr_offer_due_c   = 1'b0;
@@ -368,7 +369,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
      for (int i = 0; i < DESTS; i++) begin
        inj_room_c        |= inj_sel[i] & room_ok[i];
        inj_failed_c      |= inj_sel[i] & failed[i];
-@@ -388,9 +447,11 @@
+@@ -388,9 +448,11 @@
        tmr_progress_c    |= tmr_sel[i] & progress[i];
        tmr_synced_c      |= tmr_sel[i] & synced[i];
        tmr_offer_due_c   |= tmr_sel[i] & offer_due[i];
@@ -380,7 +381,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        inj_room           <= 1'b0;
-@@ -411,6 +472,8 @@
+@@ -411,6 +473,8 @@
        tmr_rd_progress    <= 1'b0;
        tmr_rd_synced      <= 1'b0;
        tmr_rd_offer_due   <= 1'b0;
@@ -389,7 +390,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
      end else begin
        inj_room           <= inj_room_c;
        inj_failed         <= inj_failed_c;
-@@ -430,6 +493,9 @@
+@@ -430,6 +494,9 @@
        tmr_rd_progress    <= tmr_progress_c;
        tmr_rd_synced      <= tmr_synced_c;
        tmr_rd_offer_due   <= tmr_offer_due_c;

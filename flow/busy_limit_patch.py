@@ -235,6 +235,7 @@ def main():
         inputs['rel_sel[%d]' % i] = q('u_tx_core.u_table.rel_sel[%d]' % i)
         inputs['pick_sel[%d]' % i] = q('u_tx_core.u_timer.pick_sel[%d]' % i)
         inputs['offer_due[%d]' % i] = q('u_tx_core.u_table.offer_due[%d]' % i)
+        inputs['failed[%d]' % i] = q('u_tx_core.u_table.failed[%d]' % i)
     for k in range(4):
         inputs['retry_limit[%d]' % k] = q('u_apb_regs.retry_limit[%d]' % k)
         inputs['meta_len[%d]' % k] = q('u_tx_core.u_window.meta_len[%d]' % k)

@@ -70,10 +70,15 @@ offered behind it.
 * B's consumer waits on its own injection: it takes nothing while B's
   injection waits. Behind C's stall this is the chained case, in which B's
   injection holds a packet for C.
-* The stall flag of a chip sets only while its delivery waits, its consumer
-  takes nothing and its injection does not wait, and clears when any of
-  these ends. A consumer that keeps taking pauses for less than STALL_TIME,
-  so it never sets the flag.
+* The stall flag of a chip can set only while its delivery waits, its
+  consumer takes nothing and its injection does not wait, and it clears when
+  any of these ends. A consumer that keeps taking pauses for less than
+  STALL_TIME, so it never sets the flag.
+* The port differs in the last point. Its count holds while the injection
+  waits, and a flag that is already set stays until the delivery wait ends.
+  The model's flag is therefore set in fewer states than the port's. This
+  does not flag B, whose consumer waits only while its injection waits, but
+  it leaves out the port's way out of the cycle variant below.
 * The busy rule is that of the port, and a failed destination's window is
   discarded and its later packets dropped. Software may resync one failed
   destination once, with the consumer still stalled or not.
@@ -96,9 +101,10 @@ It leaves out:
 * packet lengths and a buffer with room for a short packet but not a long
   one. Two senders to C, and A and C to B, meet in a buffer of one packet
   instead,
-* waits of the injection port for link bandwidth. In the port every waiting
-  cycle restarts the stall timer, so a stalled consumer at a chip whose fabric
-  keeps the injection queue full is not flagged. The model has no such wait,
+* waits of the injection port for link bandwidth, which in the port only
+  slow the count. The model has no such wait,
+* a flag that stays set while the chip's own injection waits, as the port's
+  does (above),
 * saturation of the count at 15, because the count never passes the limit,
 * the offer and accept of a resync, which the model takes as one step.
 
@@ -147,5 +153,6 @@ Broken variants
      - C is failed before its consumer stalls
    * - eco_pod_cycle
      - C's fabric also sends to A behind its packets for B, without resync
-     - C's injection waits on B and B waits on C, so C is never flagged and
-       nothing moves (a known limit)
+     - C's injection waits on B and B waits on C, so C is not flagged and
+       nothing moves (a known limit). In the port C can still be failed if
+       its flag was set before its injection began to wait

@@ -10,7 +10,7 @@ const
   RESYNCS: 1;           -- software resyncs of a failed destination in one run
 
 -- RULE SWITCHES
-  INJECTION_TERM: 1;    -- a chip whose injection waits is never flagged
+  INJECTION_TERM: 1;    -- no stall time passes while the chip's injection waits
   FLAGGED_ONLY: 1;      -- only BUSYs with the stalled flag are counted
   CYCLE: 0;             -- C also sends to A behind its packets for B, so its own injection can wait on B
 
@@ -100,6 +100,8 @@ begin
   return x != CHAINED | stalled_once;
 end;
 
+-- The flag clears here also when the chip's injection waits. The port holds its count then and keeps a
+-- flag that is already set, so this flag is set in fewer states than the port's.
 procedure settle();
 begin
   for x: chip_t do
