@@ -181,7 +181,8 @@ abstract_cases: $(VIEWS_DIR)/views.done $(HANDOFF_WORK)/sdc.done
 
 # HAND-OFF
 # The views above, the GDS, the final netlist and SPEF, the Gray and clock reports of the routed layout, and
-# a manifest with each file's size and checksum and the commit that made it.
+# a manifest with each file's size and checksum and the commit that made it; then the same set of release
+# 1.1 in its own folder (handoff_busy_limit, below).
 handoff: final views gds abstract_check
 	$(MAKE) --no-print-directory gray_report GRAY_DB=$(FLOW_DIR)/eco.odb CHECK_OUT=$(HANDOFF_DIR)/reports
 	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(FLOW_DIR)/eco.odb CHECK_OUT=$(HANDOFF_DIR)/reports
@@ -190,6 +191,7 @@ handoff: final views gds abstract_check
 	cp $(ABSTRACT_OUT)/abstract_*.rpt $(HANDOFF_DIR)/reports/
 	python3 scripts/manifest.py --folder $(HANDOFF_DIR) --flow-dir $(FLOW_DIR) --tools "$(TOOL_VERSIONS)" \
 	  --output $(HANDOFF_DIR)/MANIFEST.rst
+	$(MAKE) --no-print-directory handoff_busy_limit
 
 # PIN MAP
 # The pin table of the integration notes, made again from the LEF. It fails when a port of the final netlist
@@ -355,10 +357,138 @@ eco_patch_cases: $(ECO_PATCH_DIR)/check.done
 	  else echo "$$name: failed without '$$expected'"; status=1; fi; \
 	done; exit $$status
 
+include tools/bench.mk
+
+# RELEASE 1.0 BENCH ON THE PATCHED RTL
+# The bench of release 1.0, unpatched, built against the ECO's copy of the RTL and run with the twelve runs
+# of the block's design file. A run fails on a BENCH FAIL line, or when its last line before the
+# simulator's own is not BENCH PASS.
+BENCH_1_0_DIR    := $(ECO_DIR)/bench_1_0
+design_field      = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_1_0_TOP     = $(call design_field,d["bench"]["top"])
+BENCH_1_0_FILES   = $(call design_field," ".join(d["bench"]["files"]))
+BENCH_1_0_PERIOD  = $(call design_field,d["clocks"][0]["period_ns"])
+
+.PHONY: bench_1_0_on_busy_limit
+bench_1_0_on_busy_limit: $(ECO_DIR)/sources.done
+	rm -rf $(BENCH_1_0_DIR) && mkdir -p $(BENCH_1_0_DIR)
+	$(BENCH_BUILD) --Mdir $(BENCH_1_0_DIR)/obj --top-module $(BENCH_1_0_TOP) -Itb -I$(ECO_COPY)/rtl \
+	  $(sort $(wildcard models/*.v)) $(ECO_RTL_FILES) $(BENCH_1_0_FILES) > $(BENCH_1_0_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_1_0_DIR)/build.log; exit 1; }
+	$(BENCH_COMPILE) -C $(BENCH_1_0_DIR)/obj > $(BENCH_1_0_DIR)/compile.log 2>&1 || { tail -20 $(BENCH_1_0_DIR)/compile.log; exit 1; }
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_1_0_DIR)/runs.txt
+	@status=0; number=0; \
+	while read -r run; do \
+	  number=$$((number + 1)); log=$(BENCH_1_0_DIR)/run_$$number.log; \
+	  $(BENCH_RUN) $(BENCH_1_0_DIR)/obj/bench $(BENCH_RUN_SEED) $$run +period_ns=$(BENCH_1_0_PERIOD) > $$log 2>&1 < /dev/null; \
+	  last=$$(grep -a -v -e '$(BENCH_OWN_LINES)' $$log | tail -n 1); \
+	  if grep -a -q "BENCH FAIL" $$log || [ "$$last" != "BENCH PASS" ]; then \
+	    echo "FAIL $$run: $$last ($$log)"; status=1; \
+	  else echo "pass $$run"; fi; \
+	done < $(BENCH_1_0_DIR)/runs.txt; exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+
+# BUSY-LIMIT ECO LAYOUT
+# The patch records go into the routed 1.0 database, and each stage after that keeps its own database in
+# ECO_DIR: scan and clock leaves for the new flops, placement of the new cells alone, an incremental route
+# and timing repair. The final stage, the views and the GDS of 1.0 then run on the ECO's folder.
+ECO_RECORDS ?= $(ECO_PATCH_DIR)/patch.txt
+ECO_VIEWS   := $(ECO_DIR)/views
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/busy_limit_lib.tcl $(SDC_FILE) $(SHIFT_SDC) $(ECO_RECORDS)
+ECO_ENV      = FLOW_DIR=$(ECO_DIR) PATCH=$(ECO_RECORDS)
+
+.PHONY: eco_layout eco_route eco_final eco_views eco_gds eco_clocks eco_report
+eco_layout: eco_final eco_views eco_gds eco_clocks eco_report
+eco_route: $(ECO_DIR)/route.odb
+
+# the records as the patch step writes and checks them
+$(ECO_PATCH_DIR)/patch.txt: $(ECO_PATCH_DIR)/check.done
+
+define busy_limit_step
+$(ECO_DIR)/$(1).sum: FORCE $(2) $(ECO_RECORDS)
+	$$(call sums,busy limit $(1),flow/busy_limit_$(1).tcl $(ECO_SCRIPTS) $(2))
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).sum
+	STEP=busy_limit_$(1) INPUT=$(2) $(ECO_ENV) $$(PNR_RUN) -log $(ECO_DIR)/$(1).log flow/busy_limit_$(1).tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call busy_limit_step,apply,$(FLOW_DIR)/eco.odb))
+$(eval $(call busy_limit_step,scan,$(ECO_DIR)/apply.odb))
+$(eval $(call busy_limit_step,place,$(ECO_DIR)/scan.odb))
+$(eval $(call busy_limit_step,route,$(ECO_DIR)/place.odb))
+$(eval $(call busy_limit_step,repair,$(ECO_DIR)/route.odb))
+
+# Both modes, as for 1.0: the functional session writes the netlist and SPEF into the ECO's folder.
+$(ECO_DIR)/final.sum: FORCE $(ECO_DIR)/repair.odb
+	$(call sums,busy limit final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(ECO_DIR)/repair.odb)
+
+$(ECO_DIR)/final.done: $(ECO_DIR)/final.sum
+	STEP=final MODE=func INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/final_func.log; exit 1; }
+	STEP=final MODE=shift SDC_FILE=$(SHIFT_SDC) INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/final_shift.log; exit 1; }
+	@cat $(ECO_DIR)/final/summary_func.rpt $(ECO_DIR)/final/summary_shift.rpt
+	@touch $@
+
+eco_final: $(ECO_DIR)/final.done
+
+ECO_RESULTS := $(ECO_DIR)/repair.odb $(ECO_DIR)/$(TOP)_slow.spef $(ECO_DIR)/$(TOP)_fast.spef
+
+$(ECO_DIR)/views.sum: FORCE $(ECO_DIR)/final.done
+	$(call sums,busy limit views,flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(ECO_RESULTS))
+
+$(ECO_VIEWS)/views.done: $(ECO_DIR)/views.sum
+	@mkdir -p $(ECO_VIEWS)
+	rm -f $(ECO_VIEWS)/*.lib $(ECO_VIEWS)/*.lef
+	for mode in $(MODES); do \
+	  grep -v '^ *set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(ECO_VIEWS)/$(TOP)_$${mode}_models.sdc; \
+	  for corner in $(CORNERS); do \
+	    STEP=views MODE=$$mode CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) MODE_SDC=constraints/$(TOP)_$$mode.sdc \
+	      SDC_FILE=$(ECO_VIEWS)/$(TOP)_$${mode}_models.sdc INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) \
+	      $(PNR_RUN) -log $(ECO_VIEWS)/views_$${mode}_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	      || { tail -30 $(ECO_VIEWS)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@touch $@
+
+eco_views: $(ECO_VIEWS)/views.done
+
+$(ECO_DIR)/gds.sum: FORCE $(ECO_DIR)/repair.odb
+	$(call sums,busy limit gds,flow/gds.py $(ECO_DIR)/repair.def)
+
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/gds.sum
+	python3 flow/gds.py --def $(ECO_DIR)/repair.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --output $@
+
+eco_gds: $(ECO_DIR)/$(TOP).gds
+
+# CLOCK FIGURES
+# Before routing, the placed patch and the 1.0 layout are both estimated from placement and measured by the
+# clock report; after the final stage, the report reads its extracted SPEF. The reports take the layouts
+# as the prerequisites built them, so their sub-makes do not walk the stages again.
+ECO_BUILT := -o $(FLOW_DIR)/eco.odb -o $(ECO_DIR)/place.odb -o $(ECO_DIR)/repair.odb
+
+eco_clocks: $(ECO_DIR)/place.odb $(ECO_DIR)/final.done
+	for layout in base:$(FLOW_DIR)/eco.odb patch:$(ECO_DIR)/place.odb; do \
+	  name=$${layout%%:*}; \
+	  STEP=busy_limit_estimate INPUT=$${layout#*:} ESTIMATE_DIR=$(ECO_DIR)/estimate_$$name $(ECO_ENV) \
+	    $(PNR_RUN) -log $(ECO_DIR)/estimate_$$name.log flow/busy_limit_estimate.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(ECO_DIR)/estimate_$$name.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory $(ECO_BUILT) clock_report CLOCKED_DB=$(FLOW_DIR)/eco.odb SPEF_DIR=$(ECO_DIR)/estimate_base \
+	  CHECK_OUT=$(ECO_REPORTS)/clock_estimate_base
+	$(MAKE) --no-print-directory $(ECO_BUILT) clock_report CLOCKED_DB=$(ECO_DIR)/place.odb SPEF_DIR=$(ECO_DIR)/estimate_patch \
+	  CHECK_OUT=$(ECO_REPORTS)/clock_estimate_patch
+	$(MAKE) --no-print-directory $(ECO_BUILT) clock_report CLOCKED_DB=$(ECO_DIR)/repair.odb CHECK_OUT=$(ECO_REPORTS)/clock_routed
+
+# size of the change and the worst paths through the patch before and after repair
+eco_report: $(ECO_DIR)/final.done
+	STEP=busy_limit_report INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/report.log \
+	  flow/busy_limit_report.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/report.log; exit 1; }
+	@cat $(ECO_REPORTS)/change.rpt
 
 # PROJECT CHECKS
 include tools/checks.mk
@@ -374,14 +504,25 @@ SIGNOFF_CFG   := signoff/$(TOP).toml
 CI_CHECKS     ?= lock,design,bench,mutants,coverage
 CI_JOBS       ?= $(THREADS)
 
-.PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases
+.PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases ci-eco flow_gate_busy_limit ci-eco-bench
 ci:
-	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci ci-flow +flow_gate +equivalence ci-function +ci-early +check_floorplan
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci ci-flow +flow_gate +equivalence ci-function +ci-early +check_floorplan \
+	  +ci-eco +flow_gate_busy_limit +equivalence_busy_limit ci-eco-bench
 
 ci-flow: final place
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_function
+
+# release 1.1: the ECO through repair and final timing, its gate, its two-step proof and its bench
+ci-eco: eco_patch_cases eco_final
+
+flow_gate_busy_limit:
+	python3 scripts/flow_gate.py --flow-dir $(ECO_DIR) --repair-stage repair --pending signoff/pending --top $(TOP)_busy_limit \
+	  --config $(BUSY_LIMIT_CFG)
+
+ci-eco-bench: $(ECO_DIR)/sources.done
+	$(SIGNOFF) run $(BUSY_LIMIT_CFG) -j $(CI_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_busy_limit
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early
@@ -415,16 +556,20 @@ include tools/equivalence.mk
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
 # --record for a run whose figures are to be committed in runs/signoff.csv
 SIGNOFF_ARGS ?=
+# the sign-off command's default job count doubles its time on this block
+SIGNOFF_JOBS ?= 12
 ROUTED_DB   := $(FLOW_DIR)/eco.odb
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks signoff-scan_shift \
-                 signoff-xcheck equivalence handoff pin_map
+# The hand-off runs first, so that its manifest names the commit before --record rewrites runs/signoff.csv.
+SIGNOFF_STEPS := handoff pin_map signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks \
+                 signoff-scan_shift signoff-xcheck equivalence
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
-signoff: synth floorplan place cts route eco final views gds
-	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps $(SIGNOFF_STEPS)
+# Both releases: 1.0 as it was released, then the busy-limit ECO on its routed database.
+signoff: synth floorplan place cts route eco final views gds eco_layout
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps $(SIGNOFF_STEPS) $(BUSY_LIMIT_STEPS)
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ROUTED_DB)
@@ -444,3 +589,73 @@ signoff-scan_shift:
 signoff-xcheck:
 	XCHECK_OUT=$(BUILD_DIR)/xcheck scripts/xcheck/run.sh
 
+
+# SIGN-OFF OF RELEASE 1.1
+# The ECO's layout gets the same sign-off and the same project checks as release 1.0, from its own
+# configuration, databases and folders.
+BUSY_LIMIT_CFG := signoff/$(TOP)_busy_limit.toml
+BUSY_LIMIT_OUT := $(BUILD_DIR)/signoff/$(TOP)_busy_limit
+BUSY_LIMIT_DB  := $(ECO_DIR)/repair.odb
+BUSY_LIMIT_CHECKS := $(ECO_DIR)/checks
+BUSY_LIMIT_STEPS := pin_map_busy_limit signoff_busy_limit-run signoff_busy_limit-floorplan \
+                    signoff_busy_limit-vt_util signoff_busy_limit-gray signoff_busy_limit-clocks \
+                    signoff_busy_limit-scan_shift signoff_busy_limit-xcheck equivalence_busy_limit
+EQ_BUSY_LIMIT  = EQ_OUT=$(ECO_DIR)/eqcheck RTL_FILES="$(ECO_RTL_FILES)" EQ_SYNTH=$(ECO_NETLIST) \
+                 EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_NETLIST=$(ECO_DIR)/$(TOP)_final.v EQ_SYNTH_SUM=$(ECO_PATCH_DIR)/patch.sum
+
+.PHONY: signoff_busy_limit equivalence_busy_limit pin_map_busy_limit handoff_busy_limit $(filter signoff_busy_limit-%,$(BUSY_LIMIT_STEPS))
+signoff_busy_limit: eco_layout
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps_busy_limit $(BUSY_LIMIT_STEPS)
+
+signoff_busy_limit-run:
+	$(SIGNOFF) run $(BUSY_LIMIT_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUSY_LIMIT_OUT)
+
+signoff_busy_limit-floorplan:
+	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(BUSY_LIMIT_DB)
+
+signoff_busy_limit-vt_util:
+	$(MAKE) --no-print-directory check_vt_util PLACED_DB=$(BUSY_LIMIT_DB)
+
+signoff_busy_limit-gray:
+	$(MAKE) --no-print-directory gray_report GRAY_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(BUSY_LIMIT_CHECKS)
+
+signoff_busy_limit-clocks:
+	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(BUSY_LIMIT_CHECKS)
+
+signoff_busy_limit-scan_shift:
+	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(BUSY_LIMIT_DB) SCAN_OUT=$(BUILD_DIR)/scan_shift_busy_limit
+
+signoff_busy_limit-xcheck: $(ECO_DIR)/sources.done
+	XCHECK_OUT=$(BUILD_DIR)/xcheck_busy_limit scripts/xcheck/run.sh $(ECO_RTL_FILES)
+
+equivalence_busy_limit: $(ECO_PATCH_DIR)/check.done $(ECO_DIR)/final.done
+	$(MAKE) --no-print-directory equivalence $(EQ_BUSY_LIMIT)
+
+pin_map_busy_limit: $(ECO_VIEWS)/views.done
+	python3 scripts/pin_map.py $(ECO_VIEWS)/$(TOP).lef --netlist $(ECO_DIR)/$(TOP)_final.v --check doc/integration.rst
+
+# The 1.1 set beside the 1.0 one. Its LEF must equal release 1.0's, since no pin, outline or obstruction moves.
+HANDOFF_BUSY_LIMIT := $(BUILD_DIR)/handoff_busy_limit
+ABSTRACT_BUSY_LIMIT := $(HANDOFF_BUSY_LIMIT)/work/abstract
+
+handoff_busy_limit: eco_layout
+	@mkdir -p $(HANDOFF_BUSY_LIMIT)/work $(HANDOFF_BUSY_LIMIT)/reports $(ABSTRACT_BUSY_LIMIT)
+	cmp $(ECO_VIEWS)/$(TOP).lef views/$(TOP).lef && echo "LEF of release 1.1 equals views/$(TOP).lef of release 1.0"
+	for mode in $(MODES); do \
+	  STEP=handoff_sdc MODE=$$mode SDC_FILE=constraints/$(TOP)_$$mode.sdc HANDOFF_DIR=$(HANDOFF_BUSY_LIMIT) INPUT=$(BUSY_LIMIT_DB) \
+	    $(PNR_RUN) -log $(HANDOFF_BUSY_LIMIT)/work/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(HANDOFF_BUSY_LIMIT)/work/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES)) $(HANDOFF_BUSY_LIMIT)/
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do for role in sdc flat wrapper; do \
+	  log=$(ABSTRACT_BUSY_LIMIT)/$${role}_$${mode}_$$corner.log; \
+	  ROLE=$$role MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_BUSY_LIMIT) FLOW_DIR=$(ECO_DIR) \
+	    ABSTRACT_OUT=$(ABSTRACT_BUSY_LIMIT) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/abstract_check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^largest|^abstract_check' $$log || { echo "$$log: no verdict"; status=1; }; \
+	done; done; done; exit $$status
+	$(MAKE) --no-print-directory gray_report GRAY_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(HANDOFF_BUSY_LIMIT)/reports
+	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(HANDOFF_BUSY_LIMIT)/reports
+	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP)_final.v $(ECO_DIR)/$(TOP)_slow.spef $(ECO_DIR)/$(TOP)_fast.spef $(HANDOFF_BUSY_LIMIT)/
+	cp $(ABSTRACT_BUSY_LIMIT)/abstract_*.rpt $(HANDOFF_BUSY_LIMIT)/reports/
+	python3 scripts/manifest.py --folder $(HANDOFF_BUSY_LIMIT) --flow-dir $(ECO_DIR) --database repair.odb \
+	  --tools "$(TOOL_VERSIONS)" --output $(HANDOFF_BUSY_LIMIT)/MANIFEST.rst

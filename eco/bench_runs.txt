@@ -4,9 +4,9 @@
 +test=window +seed=4
 +test=stall +seed=5
 +test=session +seed=6
-+test=reset_each +seed=7
-+test=reset_min +seed=8
-+test=faults +seed=9
-+test=faults +seed=10
++test=reset_each +seed=7 +busy=1
++test=reset_min +seed=8 +busy=1
++test=faults+faults +seed=9
 +test=corners +seed=11
 +test=edges +seed=12
++test=busy_limit+busy_stall+limit_write +seed=13

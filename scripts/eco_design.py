@@ -13,8 +13,29 @@ design = json.load(open(args.design))
 design['files'] = [os.path.join(args.copies, f) for f in design['files']]
 design['bench']['files'] = [os.path.join(args.copies, f) for f in design['bench']['files']]
 runs = [line.strip() for line in open(args.runs) if line.strip() and not line.startswith('#')]
-if runs[:len(design['bench']['plusargs'])] != design['bench']['plusargs']:
-    raise SystemExit('the bench runs of the ECO must begin with the runs of release 1.0')
+
+
+# A run's tests, each with its seed and the other plusargs: +test=a+b runs a, then b with the next seed.
+def tests_of(run):
+    options = dict(word[1:].split('=', 1) for word in run.split())
+    names = options.pop('test', 'workload').split('+')
+    seed = int(options.pop('seed', '1'))
+    return [(name, seed + index, options) for index, name in enumerate(names)]
+
+
+# The ECO may join runs of release 1.0 and add state to them, but each of them must still run with its
+# own seed and plusargs, and the workload run stays first.
+released = design['bench']['plusargs']
+if len(runs) > 12:
+    raise SystemExit(f'the bench of the ECO has {len(runs)} runs, twelve at most')
+if runs[0] != released[0]:
+    raise SystemExit(f'the first bench run of the ECO must be {released[0]!r}')
+run_tests = [test for run in runs for test in tests_of(run)]
+for run in released:
+    for name, seed, options in tests_of(run):
+        if not any(name == other_name and seed == other_seed and options.items() <= other_options.items()
+                   for other_name, other_seed, other_options in run_tests):
+            raise SystemExit(f'release 1.0 run {run!r} is not in the bench runs of the ECO')
 design['bench']['plusargs'] = runs
 with open(args.out, 'w') as f:
     json.dump(design, f, indent=2)

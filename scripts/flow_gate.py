@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--top", default="lnk_port")
     parser.add_argument("--config", type=Path, default=None, help="sign-off configuration with the allowed unread inputs")
     parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--repair-stage", default="eco", help="the stage that repairs and reroutes last (repair for the busy-limit ECO)")
     args = parser.parse_args()
     flow = args.flow_dir
     modes = args.modes.split()
@@ -89,9 +90,10 @@ def main():
     # LOGS
     route_log = read(flow / "route.log", faults)
     # The ECO stage reroutes last, so its log and report are held to the same rules.
-    eco_log = read(flow / "eco.log", faults)
+    repair = args.repair_stage
+    eco_log = read(flow / f"{repair}.log", faults)
     final_logs = {mode: read(flow / f"final_{mode}.log", faults) for mode in modes}
-    logs = {"route.log": route_log, "eco.log": eco_log}
+    logs = {"route.log": route_log, f"{repair}.log": eco_log}
     logs.update({f"final_{mode}.log": lines for mode, lines in final_logs.items()})
 
     # CONSTRAINTS
@@ -117,7 +119,7 @@ def main():
     faults += [f"supply not connected: {path}" for path in grid_faults if path.stat().st_size]
 
     # ROUTING
-    for name, lines, folder in (("route.log", route_log, "route"), ("eco.log", eco_log, "eco")):
+    for name, lines, folder in (("route.log", route_log, "route"), (f"{repair}.log", eco_log, repair)):
         faults += [f"unrouted net: {line}" for line in grep(lines, UNROUTED, name)[:5]]
         counts = [int(match.group(1)) for line in lines for match in [VIOLATIONS.search(line)] if match]
         if not counts:

@@ -43,16 +43,16 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def routed_database(flow_dir):
+def routed_database(flow_dir, name):
     """The routed database's checksum, as the final stage recorded it."""
     summary = flow_dir / "final.sum"
     if not summary.is_file():
         sys.exit(f"manifest: {summary} is missing, so the run cannot be named")
     for line in summary.read_text().splitlines():
         fields = line.split()
-        if len(fields) == 2 and fields[1].endswith("eco.odb"):
+        if len(fields) == 2 and fields[1].endswith("/" + name):
             return fields[0]
-    sys.exit(f"manifest: {summary} names no eco.odb")
+    sys.exit(f"manifest: {summary} names no {name}")
 
 
 def main():
@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--flow-dir", required=True, type=pathlib.Path)
     parser.add_argument("--tools", required=True)
     parser.add_argument("--output", required=True, type=pathlib.Path)
+    parser.add_argument("--database", default="eco.odb", help="the routed database named in final.sum")
     options = parser.parse_args()
 
     files = sorted(path for path in options.folder.rglob("*")
@@ -78,8 +79,8 @@ def main():
         "=================",
         "",
         f"- Commit: {git('rev-parse', 'HEAD')} ({git('describe', '--always', '--dirty', '--abbrev=12')})",
-        f"- Run: make handoff on the flow folder {options.flow_dir}, whose routed database eco.odb has the MD5 "
-        f"{routed_database(options.flow_dir)}",
+        f"- Run: make handoff on the flow folder {options.flow_dir}, whose routed database {options.database} has the MD5 "
+        f"{routed_database(options.flow_dir, options.database)}",
         f"- Tools: {options.tools}",
         f"- Written: {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
         "",
