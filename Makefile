@@ -600,7 +600,7 @@ BUSY_LIMIT_CHECKS := $(ECO_DIR)/checks
 BUSY_LIMIT_STEPS := pin_map_busy_limit signoff_busy_limit-run signoff_busy_limit-floorplan \
                     signoff_busy_limit-vt_util signoff_busy_limit-gray signoff_busy_limit-clocks \
                     signoff_busy_limit-scan_shift signoff_busy_limit-xcheck equivalence_busy_limit
-EQ_BUSY_LIMIT  = EQ_OUT=$(ECO_DIR)/eqcheck RTL_FILES="$(ECO_RTL_FILES)" EQ_SYNTH=$(ECO_NETLIST) \
+EQ_BUSY_LIMIT  = EQ_OUT=$(ECO_DIR)/equivalence RTL_FILES="$(ECO_RTL_FILES)" EQ_SYNTH=$(ECO_NETLIST) \
                  EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_NETLIST=$(ECO_DIR)/$(TOP)_final.v EQ_SYNTH_SUM=$(ECO_PATCH_DIR)/patch.sum
 
 .PHONY: signoff_busy_limit equivalence_busy_limit pin_map_busy_limit handoff_busy_limit $(filter signoff_busy_limit-%,$(BUSY_LIMIT_STEPS))
