@@ -373,14 +373,18 @@ its sign-off (record 19) had not run when this table was written.
        chip resumes, traffic to the other chips is delivered),
        eco_protocol_faults and eco_protocol_resets (a receiver that keeps
        taking is never failed), with the variants eco_pod_plan_rule,
-       eco_pod_count_every_busy and eco_count_every_busy. Runs
-       ``+test=busy_oversubscribed`` (mixed lengths from eight senders, never
-       failed), ``+test=busy_chained`` (only the stalled chip fails),
-       ``+test=busy_brief`` (a stall shorter than the time to fail, no
-       failure and the count cleared by the next free) and
-       ``+test=busy_limit`` (failure at the (BUSY_LIMIT + 1)-th qualifying
-       pick for several limits, including 15, and release 1.0 behaviour with
-       STALL_TIME or BUSY_LIMIT at 0).
+       eco_pod_count_every_busy and eco_count_every_busy. Run
+       ``+test=busy_limit+busy_stall+limit_write +seed=13``: in its
+       busy_stall test an oversubscribed receiver (2- and 9-flit packets
+       from sixteen senders, no BUSY flagged), a far receiver that refuses
+       9-flit packets with plain BUSYs (never failed), the chained stall
+       (only the stalled chip fails), a delivery stall shorter than
+       STALL_TIME and STALL_TIME 0 (no flag); in its busy_limit test failure
+       at the (BUSY_LIMIT + 1)-th qualifying pick for limits 1, 4 and 15 and
+       for all 32 destinations at once, and two stalls one counted timeout
+       short of the limit (no failure, the count cleared by the next free).
+       The twelve runs of the release 1.0 bench pass on the patched RTL at
+       the reset values (``make bench_1_0_on_busy_limit``).
    * - E2
      - high (fault of release 1.0)
      - The entry decides give-up in cycle 2 and lnk_resend again in cycle 3,
@@ -395,10 +399,12 @@ its sign-off (record 19) had not run when this table was written.
        the entry's cycle 2 and registered with the timer port's read
        together with the entry's busy give-up, and lnk_resend decides in
        cycle 3 from these samples. It no longer reads RETRY_LIMIT.
-     - Run ``+test=limit_write`` (a write of RETRY_LIMIT, and of BUSY_LIMIT,
-       landing in each cycle of a pick), which must fail on the release 1.0
-       RTL (record 17) and pass on the patched RTL. The message models do
-       not cover the pipeline cycles.
+     - The limit_write test (a write of RETRY_LIMIT, and of BUSY_LIMIT,
+       landing in each cycle of a pick) in run
+       ``+test=busy_limit+busy_stall+limit_write +seed=13`` on the patched
+       RTL, and ``+test=limit_write +seed=15`` alone on the release 1.0 RTL,
+       where it must fail (record 17). The message models do not cover the
+       pipeline cycles.
    * - E3
      - high
      - Copying the changed registers' whole fan-in cones into the routed
@@ -440,9 +446,11 @@ its sign-off (record 19) had not run when this table was written.
      - eco_pod (one resync of the failed chip, stalled or resumed, after
        which every packet still ends delivered or dropped),
        eco_protocol_faults and eco_protocol_resets (failure and resync with
-       a stopped consumer). Run ``+test=busy_resync`` (busy failure, flags
-       and counters read, resync with the consumer still stalled and after
-       it resumes), and the reset runs ``+test=reset_each`` and
-       ``+test=reset_min`` (the stall count and flag, busy counts, BUSY_FAILED,
-       STALL_TIME and BUSY_LIMIT after a core reset, and an access to the new
-       registers in the first cycle after each reset).
+       a stopped consumer). The busy_limit test in run
+       ``+test=busy_limit+busy_stall+limit_write +seed=13`` (busy failure,
+       flags and counters read, resync with the consumer still stalled and
+       after it resumes), and the reset runs ``+test=reset_each +seed=7
+       +busy=1`` and ``+test=reset_min +seed=8 +busy=1`` (the stall flag,
+       busy failure, BUSY_FAILED, STALL_TIME and BUSY_LIMIT after a core
+       reset, and an access to the new registers in the first cycle after
+       each reset).
