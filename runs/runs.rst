@@ -27,4 +27,8 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 14    release sign-off,    +7.3 (sign-off)      0         +8.8   0          deck 0   102,809 cells, 66.0%  14_release_signoff.rst
       clean checkout
 15    release bars         +7.3 (sign-off)      0         +8.8   n/a        deck 0   SIGNOFF PASS          15_release_bars.rst
+16    trial top, routed    n/a                  n/a       n/a    0          0        1,175 pins, 0 opens   16_trial_top.rst
+17    bench of 1.1         n/a                  n/a       n/a    n/a        n/a      28 of 30, 20 of 20    17_busy_limit_bench.rst
+18    busy-limit ECO,      +5.3                 0         +12.1  n/a        0        +2,227 cells, 354     18_busy_limit_eco.rst
+      routed                                                                         flops, none moved
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
