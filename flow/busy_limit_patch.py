@@ -210,14 +210,26 @@ def main():
     op_load = identify('op_load', lay.d('u_tx_core.u_release.op_seq[0]'), 6, op_test)
 
     # CUT POINTS
+    def port_side(port):
+        """The net behind the port's own buffer, so that no new load sits on the port itself."""
+        if n.ports.get(port) == 'input':
+            buffers = [c for c, pin in n.loads.get(port, []) if BUFFERS.match(n.cells[c][0]) and pin == 'A']
+            if len(buffers) != 1 or len(n.loads[port]) != 1:
+                raise SystemExit('input %s has no single port buffer' % port)
+            return n.cells[buffers[0]][1]['Y']
+        cell, _pin = n.drv.get(port, (None, None))
+        if cell is None or not BUFFERS.match(n.cells[cell][0]):
+            raise SystemExit('output %s has no port buffer' % port)
+        return n.cells[cell][1]['A']
+
     inputs = {'clk': 'core_clk', 'rst_n': rst_n, 'pick_valid': q('u_tx_core.u_timer.pick_valid'),
               'meta_data_valid': q('u_tx_core.u_window.meta_data_valid'),
               'busy_pending': q('u_tx_core.u_release.busy_pending'),
               'op_load': op_load,
               'dest_fail_next': lay.d('u_tx_core.u_resend.evt_dest_fail'),
               'flit_stalled_bit': q('u_rx_core.u_flit_check.s2_flit[186]'),
-              'fab_out_valid': 'fab_out_valid', 'fab_out_ready': 'fab_out_ready',
-              'fab_in_valid': 'fab_in_valid', 'fab_in_ready': 'fab_in_ready',
+              'fab_out_valid': port_side('fab_out_valid'), 'fab_out_ready': port_side('fab_out_ready'),
+              'fab_in_valid': port_side('fab_in_valid'), 'fab_in_ready': port_side('fab_in_ready'),
               'p_valid': q('u_rx_core.u_ack_coalesce.p_valid'),
               'p_cleared': q('u_rx_core.u_ack_coalesce.p_cleared'),
               'p_busy_next': lay.d('u_rx_core.u_ack_coalesce.p_req[16]'),
