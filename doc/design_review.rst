@@ -338,8 +338,8 @@ model clears the stall flag when the chip's injection waits, where the port
 holds its count and keeps a flag already set (lnk_port specification,
 Protocol models). The bench runs are those of the patched RTL, and
 ``+test=limit_write`` runs on the release 1.0 RTL as well, where it must fail
-(record 17). The other bench runs, the ECO layout's reports (record 18) and
-its sign-off (record 19) had not run when this table was written.
+(record 17). The ECO layout's reports are in record 18 and its sign-off in
+record 19.
 
 .. list-table::
    :header-rows: 1

@@ -760,7 +760,27 @@ method is in record 10, and both steps passed on the release in record 14.
 Release 1.1 figures
 ===================
 
-to be filled from record 19
+The views of release 1.1 come from the ECO's layout (``make handoff`` puts
+them in ``build/handoff_busy_limit``). Its LEF is the LEF of release 1.0,
+byte for byte, so a chip placed against 1.0 needs no change of floorplan or
+routing. The timing models change only where the patch adds logic behind
+the fabric ports, and the abstract check found 0.8 ps at most between each
+model and flat timing. Figures of the layout of bb5dc04 (records 18 and 19):
+
+======================================== ===================================
+figure                                   release 1.1
+======================================== ===================================
+setup, functional / shift, SS            +7.5 ps / +169.8 ps (flow)
+hold, worst of modes and corners         +12.1 ps (flow)
+core_clk skew, SS / FF                   50.4 ps / 41.6 ps
+core_clk insertion, SS / FF              323.1 ps / 201.5 ps
+Gray buses, latest arrival SS / FF       452.7 ps / 250.4 ps
+Gray buses, widest spread SS / FF        73.6 ps / 34.5 ps
+SLVT share, utilization                  3.1% of 105,032 cells, 66.4%
+cells added / removed / resized          2,224 / 1 / 99, none of 1.0 moved
+======================================== ===================================
+
+The sign-off of this layout is in record 19.
 
 Open items
 ==========
