@@ -770,8 +770,11 @@ model and flat timing. Figures of the layout of bb5dc04 (records 18 and 19):
 ======================================== ===================================
 figure                                   release 1.1
 ======================================== ===================================
-setup, functional / shift, SS            +7.5 ps / +169.8 ps (flow)
-hold, worst of modes and corners         +12.1 ps (flow)
+setup, sign-off                          +17.7 ps
+hold, sign-off, worst                    +8.4 ps
+port skew, sign-off                      23.3 ps
+static IR drop, VDD / VSS                1.40% / 1.12% (estimate)
+power with the workload                  303.4 mW (estimate)
 core_clk skew, SS / FF                   50.4 ps / 41.6 ps
 core_clk insertion, SS / FF              323.1 ps / 201.5 ps
 Gray buses, latest arrival SS / FF       452.7 ps / 250.4 ps
@@ -780,7 +783,7 @@ SLVT share, utilization                  3.1% of 105,032 cells, 66.4%
 cells added / removed / resized          2,224 / 1 / 99, none of 1.0 moved
 ======================================== ===================================
 
-The sign-off of this layout is in record 19.
+The sign-off of this layout gave SIGNOFF PASS (record 19).
 
 Open items
 ==========

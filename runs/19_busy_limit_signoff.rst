@@ -64,9 +64,54 @@ Release 1.1, after the fix
 --------------------------
 
 The same clone, pulled to bb5dc04, rebuilt the ECO's stages (release 1.0's
-inputs are unchanged, so its stages stayed) and ran ``make handoff_busy_limit``
-and ``make signoff_busy_limit SIGNOFF_ARGS=--record``. That run had not
-finished when this record was written.
+inputs are unchanged by content, so its stages stayed) and ran ``make
+handoff_busy_limit`` (10 min 35 s) and ``make signoff_busy_limit
+SIGNOFF_ARGS=--record`` (59 min 15 s, 55 of them in the sign-off command at
+``-j 12``).
+
+.. code-block:: text
+
+   SIGNOFF PASS lnk_port_busy_limit: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_tx_gbps=256.26 bench_rx_gbps=256.08 bench_cycles=26769 bench_timeout_cycles=11
+     synth_cells=85549 die_area_um2=76692 cell_area_um2=17224 power_mw=303.45 setup_slack_ns=0.017731
+     hold_slack_ns=0.00838
+
+   PASS     pin_map_busy_limit         10 s
+   PASS     signoff_busy_limit-run   3336 s
+   PASS     signoff_busy_limit-floorplan      8 s
+   PASS     signoff_busy_limit-vt_util      8 s
+   PASS     signoff_busy_limit-gray     13 s
+   PASS     signoff_busy_limit-clocks     15 s
+   PASS     signoff_busy_limit-scan_shift      9 s
+   PASS     signoff_busy_limit-xcheck      1 s
+   PASS     equivalence_busy_limit     40 s
+
+========================================= =============================== ===============================
+figure                                    release 1.0                     release 1.1
+========================================= =============================== ===============================
+setup slack, sign-off                     +7.3 ps                         +17.7 ps
+hold slack, sign-off                      +8.8 ps                         +8.4 ps
+port skew, sign-off                       24.1 ps                         23.3 ps
+static IR drop, VDD / VSS (estimate)      1.40% / 1.12%                   1.40% / 1.12%
+power with the workload (estimate)        302.6 mW                        303.4 mW
+frozen: ports, pins, order, outline,      n/a                             0 changes each
+placement
+goals: cells added / removed / resized /  n/a                             2,224 / 1 / 99 / 0 / 4,882
+moved / nets rerouted                                                     (bounds 2,800 / 10 / 300 / 0 /
+                                                                          6,000)
+abstract against flat timing, worst       0.8 ps                          0.8 ps
+synthesized cells                         83,523                          85,549
+========================================= =============================== ===============================
+
+The hand-off manifest of 1.1 names ``bb5dc045dfaa``, a clean commit. The
+sign-off's setup slack is 10 ps better than the flow's final stage gave
+(+7.5 ps): repair buffered the new paths, and the release 1.0 path that
+bounded the flow's figure lies behind a moved load of the patch. The 1.1
+figures are now in ``runs/signoff.csv`` under ``lnk_port_busy_limit``.
+
+Not run here: the whole ``make signoff`` of both releases in one
+invocation on bb5dc04. Release 1.0 was signed off in this clone at 9c63f57,
+and nothing that its build reads changed up to bb5dc04.
 
 The project's own reports on the layout of bb5dc04, built by ``make
 eco_layout`` in the working tree from the same inputs:

@@ -31,4 +31,6 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 17    bench of 1.1         n/a                  n/a       n/a    n/a        n/a      28 of 30, 20 of 20    17_busy_limit_bench.rst
 18    busy-limit ECO,      +5.3                 0         +12.1  n/a        0        +2,227 cells, 354     18_busy_limit_eco.rst
       routed                                                                         flops, none moved
+19    sign-off of both,    1.0 +7.3, 1.1 +17.7  0         +8.4   n/a        deck 0   SIGNOFF PASS for      19_busy_limit_signoff.rst
+      clean checkout       (sign-off)                                                lnk_port and 1.1
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================

@@ -16,7 +16,7 @@ layout of release 1.0 (`eco/`, records 17 to 19).
 
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
-**Release 1.1**: commit bb5dc04 (records 17 to 19). **Not yet signed off**: on a clean checkout of 9c63f57, `make signoff` gave SIGNOFF PASS for release 1.0, while the sign-off of release 1.1 failed one item (`electrical:port_buffers`: the patch loaded `fab_in_valid` ahead of its port buffer) and passed every other check that it reached, and we stopped it there. Commit bb5dc04 fixes it; the sign-off of 1.1 on that commit was still running when this line was written (record 19).
+**Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -25,9 +25,9 @@ timing view or on the stated macro power are estimates and are marked so.
 
 | target (specification) | limit | release 1.0 | record | release 1.1 | record |
 |---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.3 ps (functional); +172.4 ps (shift); estimate where a path meets an SRAM | 14 | +7.5 ps functional, +169.8 ps shift (flow, record 18) | 19 |
-| hold at SS, TT and FF, both modes | slack >= 0 | +8.8 ps worst (shift, FF) | 14 | +12.1 ps worst (flow, record 18) | 19 |
-| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sign-off sdc, constrained, exceptions and clocks pass; port skew 24.1 ps | 14 | sdc, constrained, exceptions and clocks passed on the first run of 9c63f57 | 19 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.3 ps (functional); +172.4 ps (shift); estimate where a path meets an SRAM | 14 | +17.7 ps (sign-off); +169.8 ps shift (flow) | 19 |
+| hold at SS, TT and FF, both modes | slack >= 0 | +8.8 ps worst (shift, FF) | 14 | +8.4 ps worst (sign-off) | 19 |
+| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sign-off sdc, constrained, exceptions and clocks pass; port skew 24.1 ps | 14 | sdc, constrained, exceptions and clocks pass; port skew 23.3 ps | 19 |
 | Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 452.7 ps worst (SS), 250.4 ps (FF); flop to synchronizer 156.7 ps (SS) | 14 | 452.7 ps worst (SS), 250.4 ps (FF) | 19 |
 | Gray pointer arrival spread within each bus | under 120 ps | 73.6 ps worst (SS), 34.5 ps (FF) | 14 | 73.6 ps worst (SS), 34.5 ps (FF) | 19 |
 | clock skew, every domain, register and SRAM pins | 60 ps | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 14 | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 19 |
@@ -37,11 +37,11 @@ timing view or on the stated macro power are estimates and are marked so.
 | utilization (cells, taps and macros over the core) | 66% | 66.0% | 14 | 66.4% | 19 |
 | outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um | 14 | unchanged, LEF equal to release 1.0's | 19 |
 | SLVT share of instances | at most 28% | 2.9% of 102,809 cells | 14 | 3.1% of 105,032 cells | 19 |
-| static IR drop per rail | 2% | VDD 1.40%, VSS 1.12% (estimate: SRAM power as the requirements state it) | 14 | passed on the first run of 9c63f57 (estimate) | 19 |
-| power | reported | 302.6 mW with the sustained workload, 239.6 mW of it in the SRAMs (estimate) | 14 | reported by the sign-off run (record 19) | 19 |
-| DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | passed on the first run of 9c63f57 | 19 |
-| placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,582 synthesized (patched RTL) | 19 |
-| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain, against the patched RTL (record 18), and equiv passed on the first run of 9c63f57 | 19 |
+| static IR drop per rail | 2% | VDD 1.40%, VSS 1.12% (estimate: SRAM power as the requirements state it) | 14 | VDD 1.40%, VSS 1.12% (estimate) | 19 |
+| power | reported | 302.6 mW with the sustained workload, 239.6 mW of it in the SRAMs (estimate) | 14 | 303.4 mW with the sustained workload (estimate) | 19 |
+| DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | pass | 19 |
+| placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,549 synthesized (patched RTL) | 19 |
+| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 |
 | bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 |
 | timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 |
 | CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | not yet run with the ECO steps | - |
@@ -76,7 +76,7 @@ stage runs again only when the content of its inputs changes.
 |---|---|
 | `make ci` | the test command of CI (about 15 minutes for release 1.0 alone, record 13; the ECO steps add about 20): the flow at full size through routing, ECO and final timing, the gate on the flow's reports, the equivalence proof, `signoff run --only lock,design,bench,mutants,coverage`, `signoff run --early` on the placed DEF, and the floorplan and scan check; then the busy-limit ECO through routing, repair and final timing, its gate, its two-step proof and its bench |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
-| `make signoff` | both releases: release 1.0 to GDS and the busy-limit ECO on its routed database, then the hand-off of both, the whole sign-off command on each configuration at `-j 12` (`SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and every project check on each layout; on a clean checkout release 1.0 took 80 minutes to its last step, 53 of them in the sign-off command (record 19) |
+| `make signoff` | both releases: release 1.0 to GDS and the busy-limit ECO on its routed database, then the hand-off of both, the whole sign-off command on each configuration at `-j 12` (`SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and every project check on each layout; on a clean checkout release 1.0 took 80 minutes to its last step, 53 of them in the sign-off command, and release 1.1 about 70 more, 55 in the command (record 19) |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest; then the set of release 1.1 in `build/handoff_busy_limit`, whose LEF must equal release 1.0's |
 | `make eco_patch`, `make eco_layout` | release 1.1: the patched copies of RTL and bench, the patch records on the routed 1.0 netlist with their check by simulation, then the ECO's layout stages to final timing, views and GDS in `build/busy_limit` (about 9 minutes, record 18) |
 | `make trial_top` | the block's LEF in a wrapper die, every signal pin routed to the die's edge on M1 to M7 (record 16) |
