@@ -33,4 +33,5 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
       routed                                                                         flops, none moved
 19    sign-off of both,    1.0 +7.3, 1.1 +17.7  0         +8.4   n/a        deck 0   SIGNOFF PASS for      19_busy_limit_signoff.rst
       clean checkout       (sign-off)                                                lnk_port and 1.1
+20    CI with the ECO      n/a                  n/a       n/a    n/a        n/a      23 min 55 s           20_ci_busy_limit.rst
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================

@@ -44,7 +44,7 @@ timing view or on the stated macro power are estimates and are marked so.
 | equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 |
 | bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 |
 | timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | not yet run with the ECO steps | - |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 |
 
 ## Layout of the repository
 
@@ -74,7 +74,7 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 15 minutes for release 1.0 alone, record 13; the ECO steps add about 20): the flow at full size through routing, ECO and final timing, the gate on the flow's reports, the equivalence proof, `signoff run --only lock,design,bench,mutants,coverage`, `signoff run --early` on the placed DEF, and the floorplan and scan check; then the busy-limit ECO through routing, repair and final timing, its gate, its two-step proof and its bench |
+| `make ci` | the test command of CI (about 24 minutes, record 20): the flow at full size through routing, ECO and final timing, the gate on the flow's reports, the equivalence proof, `signoff run --only lock,design,bench,mutants,coverage`, `signoff run --early` on the placed DEF, and the floorplan and scan check; then the busy-limit ECO through routing, repair and final timing, its gate, its two-step proof and its bench |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
 | `make signoff` | both releases: release 1.0 to GDS and the busy-limit ECO on its routed database, then the hand-off of both, the whole sign-off command on each configuration at `-j 12` (`SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and every project check on each layout; on a clean checkout release 1.0 took 80 minutes to its last step, 53 of them in the sign-off command, and release 1.1 about 70 more, 55 in the command (record 19) |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest; then the set of release 1.1 in `build/handoff_busy_limit`, whose LEF must equal release 1.0's |
