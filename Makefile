@@ -2,12 +2,32 @@ include tools/tools.mk
 
 TOP       := lnk_port
 BUILD_DIR ?= build
+RUNS_DIR  := runs
+RELEASE_RTL := rtl/lnk_pkg.sv $(filter-out rtl/lnk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# RELEASES
+# Releases 1.0 and 1.1 build in BUILD_DIR. RELEASE=pod64 points the same stages at the 64-destination
+# derivative: its patched copy of the sources, its own folders and its layout settings file.
+RELEASE   ?= 1.0
+POD64_DIR := $(BUILD_DIR)/pod64
+POD64_COPY := $(POD64_DIR)/copy
+POD64_RTL_FILES := $(patsubst rtl/%,$(POD64_COPY)/rtl/%,$(RELEASE_RTL))
+ifeq ($(RELEASE),pod64)
+SYNTH_DIR := $(POD64_DIR)/synth
+FLOW_DIR  := $(POD64_DIR)/flow
+RTL_FILES := $(POD64_RTL_FILES)
+SOURCES_DONE := $(POD64_DIR)/sources.done
+LAYOUT_SETTINGS := pod64/layout.tcl
+else ifeq ($(RELEASE),1.0)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
+RTL_FILES ?= $(RELEASE_RTL)
+SOURCES_DONE :=
+LAYOUT_SETTINGS :=
+else
+$(error RELEASE is 1.0 or pod64, not $(RELEASE))
+endif
 VIEWS_DIR := $(FLOW_DIR)/views
-RUNS_DIR  := runs
-
-RTL_FILES ?= rtl/lnk_pkg.sv $(filter-out rtl/lnk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE  := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
@@ -34,13 +54,13 @@ fast_libs     = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_2111
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
 SIGNOFF_DIR  := /opt/signoff
 
-export TOP RTL_FILES SDC_FILE NETLIST THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
+export TOP RTL_FILES SDC_FILE NETLIST THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_SETTINGS
 export SYNTH_LIBS SIGNOFF_DIR FLOW_DIR SHIFT_SDC
 export SYNTH_OUT = $(SYNTH_DIR)
 export SLOW_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
 export FAST_LIBS = $(call fast_libs,L R SL) $(MACRO_LIBS)
 
-FLOW_SCRIPTS := flow/settings.tcl
+FLOW_SCRIPTS := flow/settings.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: all synth floorplan place cts route eco final gds views layout timing picture picture-routed clean FORCE
 all: timing picture
@@ -65,7 +85,7 @@ define sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(1) changed"; fi
 endef
 
-$(SYNTH_DIR)/synth.sum: FORCE
+$(SYNTH_DIR)/synth.sum: FORCE $(SOURCES_DONE)
 	$(call sums,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
 
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -87,7 +107,12 @@ $(eval $(call flow_step,floorplan,$(NETLIST)))
 $(eval $(call flow_step,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call flow_step,pins,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call flow_step,pdn,$(FLOW_DIR)/pins.odb))
+ifeq ($(RELEASE),pod64)
+$(eval $(call flow_step,spares,$(FLOW_DIR)/pdn.odb))
+$(eval $(call flow_step,place_global,$(FLOW_DIR)/spares.odb))
+else
 $(eval $(call flow_step,place_global,$(FLOW_DIR)/pdn.odb))
+endif
 $(eval $(call flow_step,scan_stitch,$(FLOW_DIR)/place_global.odb))
 $(eval $(call flow_step,place_detail,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call flow_step,cts,$(FLOW_DIR)/place_detail.odb,flow/clock_report.tcl))
@@ -659,3 +684,23 @@ handoff_busy_limit: eco_layout
 	cp $(ABSTRACT_BUSY_LIMIT)/abstract_*.rpt $(HANDOFF_BUSY_LIMIT)/reports/
 	python3 scripts/manifest.py --folder $(HANDOFF_BUSY_LIMIT) --flow-dir $(ECO_DIR) --database repair.odb \
 	  --tools "$(TOOL_VERSIONS)" --output $(HANDOFF_BUSY_LIMIT)/MANIFEST.rst
+
+# RELEASE 2.0, LNK_PORT_POD64
+# The derivative's sources: rtl/ and tb/ with release 1.1's patches and then its own, which sets DESTS = 64.
+# Its stages are those above, run with RELEASE=pod64 (make pod64_STAGE does that).
+$(POD64_DIR)/sources.sum: FORCE
+	$(call sums,derivative sources,$(sort $(wildcard rtl/*.sv tb/*.sv)) design.json eco/rtl.patch eco/tb.patch pod64/rtl.patch pod64/tb.patch pod64/bench_runs.txt scripts/eco_design.py)
+
+$(POD64_DIR)/sources.done: $(POD64_DIR)/sources.sum
+	rm -rf $(POD64_COPY) && mkdir -p $(POD64_COPY) && cp -r rtl tb $(POD64_COPY)/
+	for patch in eco/rtl.patch eco/tb.patch pod64/rtl.patch pod64/tb.patch; do \
+	  patch -s -p1 -d $(POD64_COPY) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --copies $(POD64_COPY) --runs pod64/bench_runs.txt --out $(POD64_DIR)/design.json
+	@touch $@
+
+.PHONY: pod64_sources
+pod64_sources: $(POD64_DIR)/sources.done
+
+pod64_%: FORCE
+	$(MAKE) --no-print-directory RELEASE=pod64 $*

@@ -17,9 +17,11 @@ set_wire_rc -clock -layer M5
 # Hung on the finished tree instead, they loaded mid-level nets and came up to 36 ps after the register mean.
 # Leaves of at most 32 pins, half the builder's own choice, spread the arrivals less for one or two more
 # buffer levels and up to 30 ps more insertion delay.
+setting clock_max_skew 50
+setting clock_leaf_size 32
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 50 -sink_clustering_size 32
+  -max_skew $clock_max_skew -sink_clustering_size $clock_leaf_size
 
 # SMALL CLOCKS
 # A net that feeds register clock pins straight from a port or a clock gate has no tree, which sign-off

@@ -4,7 +4,7 @@ source flow/settings.tcl
 # Core at 66% utilization, aspect 1.4 (taller than wide, long edges west and east), rounded to whole sites
 # and rows. The standard-cell area is frozen with the RTL: 16,949 um2 of routed cells and 415 um2 of taps
 # in the first routed layout at 32 destinations, where the plan had estimated 15,000.
-set cell_area_estimate 17364.0
+setting cell_area_estimate 17364.0
 set utilization 0.66
 set aspect 1.4
 set site_width 0.054
@@ -85,7 +85,7 @@ proc macro_size {inst} {
 # Slot metadata: two columns of four facing a shared channel, flush with the east edge
 set metadata [macros_of fakeram7_256x32]
 lassign [macro_size [lindex $metadata 0]] meta_width meta_height
-set meta_channel 8.3
+setting meta_channel 8.3
 set meta_row_pitch [snap_up $meta_height $row_height]
 set east_column [expr {$core_width - [ord::dbu_to_microns [[[lindex $metadata 0] getMaster] getWidth]]}]
 set east_column [expr {floor($east_column / $site_width) * $site_width}]
@@ -106,7 +106,7 @@ foreach inst $metadata {
 # west of the field, and the channels share what is left up to the metadata.
 set retransmit [macros_of fakeram_256x128]
 lassign [macro_size [lindex $retransmit 0]] data_width data_height
-set egress_width 28.0
+setting egress_width 28.0
 set bank_channel [expr {floor(($west_column - $egress_width - 8 * $data_width) / 4 / $site_width) * $site_width}]
 set bank_pitch [expr {2 * $data_width + $bank_channel}]
 set data_row_pitch [snap_up $data_height $row_height]
@@ -128,8 +128,8 @@ set field_top [expr {2 * $data_row_pitch}]
 # east edge by the delivery registers' strip. The dedup bitmap stands west of it, pins toward the deskew.
 set buffer [macros_of fakeram_256x64]
 lassign [macro_size [lindex $buffer 0]] buffer_width buffer_height
-set buffer_channel 10.0
-set delivery_width 16.0
+setting buffer_channel 10.0
+setting delivery_width 16.0
 set buffer_row_pitch [snap_up $buffer_height $row_height]
 set buffer_top [expr {floor(($core_height - $buffer_height) / $row_height) * $row_height}]
 set buffer_pair [expr {2 * $buffer_width + $buffer_channel}]
@@ -147,7 +147,7 @@ set band_bottom [expr {$buffer_top - $buffer_row_pitch}]
 
 set dedup [lindex [macros_of fakeram7_64x256] 0]
 lassign [macro_size $dedup] dedup_width dedup_height
-set dedup_gap 20.0
+setting dedup_gap 20.0
 place_macro_at $dedup [expr {$buffer_west - $dedup_gap - $dedup_width}] \
   [expr {floor(($core_height - $dedup_height) / $row_height) * $row_height}] R0
 

@@ -46,7 +46,8 @@ set_io_pin_constraint -pin_names $phy -group -order
 lassign [macro_box fakeram7_256x32] meta_left meta_bottom meta_right meta_top
 lassign [macro_box fakeram_256x64] buffer_left buffer_bottom buffer_right buffer_top
 set spine_bottom [expr {$meta_top + 1.0}]
-set band_bottom [expr {$die_height - 2.0 - ($die_height - 2.0 - $spine_bottom) * 0.55}]
+setting delivery_share 0.55
+set band_bottom [expr {$die_height - 2.0 - ($die_height - 2.0 - $spine_bottom) * $delivery_share}]
 
 set injection [concat [port_names fab_in_data*] [port_names fab_in_chip*] [port_names fab_in_len*] fab_in_valid fab_in_ready]
 set_io_pin_constraint -pin_names $injection -region [region right $spine_bottom $band_bottom]

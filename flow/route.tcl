@@ -10,7 +10,8 @@ set_wire_rc -clock -layer M5
 # Signals keep to M2 to M7 as the settings give them, and a quarter of each layer's tracks is held back for
 # the detailed router. Without -allow_congestion a route with overflow ends the stage with an error, so
 # detailed routing never starts on it.
-set_global_routing_layer_adjustment M2-M7 0.25
+setting routing_adjustment 0.25
+set_global_routing_layer_adjustment M2-M7 $routing_adjustment
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES

@@ -51,6 +51,22 @@ set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 set buffer_cell BUFx4_ASAP7_75t_R
 set tap_cell TAPCELL_ASAP7_75t_R
 
+# DERIVATIVES
+# A derivative's layout keeps these scripts. Its own settings file sets derivative(NAME) for each value that
+# differs from this layout's, and the scripts take their values through setting.
+array set derivative {}
+if {[info exists env(LAYOUT_SETTINGS)] && $env(LAYOUT_SETTINGS) ne ""} {
+  source $env(LAYOUT_SETTINGS)
+}
+
+proc setting {name value} {
+  upvar 1 $name variable
+  if {[info exists ::derivative($name)]} {
+    set value $::derivative($name)
+  }
+  set variable $value
+}
+
 proc save_step {name} {
   write_db $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
