@@ -18,12 +18,27 @@ FLOW_DIR  := $(POD64_DIR)/flow
 RTL_FILES := $(POD64_RTL_FILES)
 SOURCES_DONE := $(POD64_DIR)/sources.done
 LAYOUT_SETTINGS := pod64/layout.tcl
+PLACED_IMAGE := $(RUNS_DIR)/pod64_placed.png
+ROUTED_IMAGE := $(RUNS_DIR)/pod64_routed.png
+CONFIG    := $(TOP)_pod64
+CHECK_OUT := $(POD64_DIR)/checks
+SCAN_OUT  := $(POD64_DIR)/scan_shift
+EQ_OUT    := $(POD64_DIR)/eqcheck
+XCHECK_OUT := $(POD64_DIR)/xcheck
+XCHECK_RTL := $(POD64_RTL_FILES)
+HANDOFF_DIR := $(BUILD_DIR)/handoff_pod64
+VIEWS_COMMITTED := views/pod64
 else ifeq ($(RELEASE),1.0)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
 RTL_FILES ?= $(RELEASE_RTL)
 SOURCES_DONE :=
 LAYOUT_SETTINGS :=
+CONFIG    := $(TOP)
+XCHECK_OUT := $(BUILD_DIR)/xcheck
+XCHECK_RTL :=
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+VIEWS_COMMITTED := views
 else
 $(error RELEASE is 1.0 or pod64, not $(RELEASE))
 endif
@@ -140,7 +155,6 @@ $(FLOW_DIR)/final.done: $(FLOW_DIR)/final.sum
 # HAND-OFF VIEWS
 # The LEF abstract and a timing model for each mode at SS and FF, one session each, from copies of the
 # constraints without set_driving_cell.
-HANDOFF_DIR  := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 ABSTRACT_OUT ?= $(HANDOFF_WORK)/abstract
 MODES        := func shift
@@ -168,7 +182,8 @@ $(VIEWS_DIR)/views.done: $(FLOW_DIR)/views.sum
 # views/ holds the committed copies, which sign-off's rebuilt check compares with a new build.
 .PHONY: views_commit
 views_commit: $(VIEWS_DIR)/views.done
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_COMMITTED)/
 
 # Each mode's constraints as the final stage timed them, written out whole, with the port delays' reference
 # pins resolved.
@@ -216,7 +231,7 @@ handoff: final views gds abstract_check
 	cp $(ABSTRACT_OUT)/abstract_*.rpt $(HANDOFF_DIR)/reports/
 	python3 scripts/manifest.py --folder $(HANDOFF_DIR) --flow-dir $(FLOW_DIR) --tools "$(TOOL_VERSIONS)" \
 	  --output $(HANDOFF_DIR)/MANIFEST.rst
-	$(MAKE) --no-print-directory handoff_busy_limit
+	$(if $(filter 1.0,$(RELEASE)),$(MAKE) --no-print-directory handoff_busy_limit)
 
 # PIN MAP
 # The pin table of the integration notes, made again from the LEF. It fails when a port of the final netlist
@@ -525,7 +540,7 @@ include tools/xcheck.mk
 # sign-off groups that need only the sources, the early sign-off run on the placed layout and the
 # floorplan check. A step after the flow is skipped when the flow fails, so it is not rebuilt for each.
 SIGNOFF       := signoff
-SIGNOFF_CFG   := signoff/$(TOP).toml
+SIGNOFF_CFG   := signoff/$(CONFIG).toml
 CI_CHECKS     ?= lock,design,bench,mutants,coverage
 CI_JOBS       ?= $(THREADS)
 
@@ -578,7 +593,7 @@ include model/model.mk
 # routed database and the final netlist, and each prints one line of the summary; any failure fails the target.
 include tools/equivalence.mk
 
-SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(CONFIG)
 # --record for a run whose figures are to be committed in runs/signoff.csv
 SIGNOFF_ARGS ?=
 # the sign-off command's default job count doubles its time on this block
@@ -609,10 +624,10 @@ signoff-clocks:
 	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(ROUTED_DB)
 
 signoff-scan_shift:
-	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(ROUTED_DB) SCAN_OUT=$(BUILD_DIR)/scan_shift
+	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(ROUTED_DB)
 
 signoff-xcheck:
-	XCHECK_OUT=$(BUILD_DIR)/xcheck scripts/xcheck/run.sh
+	XCHECK_OUT=$(XCHECK_OUT) scripts/xcheck/run.sh $(XCHECK_RTL)
 
 
 # SIGN-OFF OF RELEASE 1.1

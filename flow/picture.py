@@ -25,6 +25,7 @@ UNITS = [
     ("lane 2 receive and sync", r"(u_rx_core\.)?g_lane\[2\]\.", 0xB08CE0),
     ("lane 3 receive and sync", r"(u_rx_core\.)?g_lane\[3\]\.", 0x000075),
     ("APB registers", r"u_apb_regs\.", 0x808000),
+    ("spare cells", r"spare\d+_", 0x000000),
 ]
 OTHER = ("resets, scan and repair buffers", 0xA9A9A9)
 MACRO_FILL = 0xE0E0E0
@@ -239,7 +240,7 @@ def main():
         region = generator.text(text, layout.dbu, 0.55 * line * layout.dbu / generator.dheight())
         shapes("text", TEXT).insert(region.moved(x, y))
 
-    entries = [(name, colour, counts[index]) for index, (name, _, colour) in enumerate(UNITS)]
+    entries = [(name, colour, counts[index]) for index, (name, _, colour) in enumerate(UNITS) if counts[index]]
     entries.append((OTHER[0], OTHER[1], counts[None]))
     write("standard cells by unit", left, top_y)
     for row, (name, colour, count) in enumerate(entries, start=1):
