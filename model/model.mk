@@ -59,8 +59,8 @@ model_agreement_SOURCE            := lnk_protocol.m
 model_agreement_SET               := FAULTS=0 CUTS=0 DUPLICATION=0 CHECK_AGREEMENT=1
 
 # Release 1.1: the busy limit off (release 1.0), the plan's stall rule without the injection term,
-# every BUSY counted, and the known limit of a stalled chip whose own injection waits on a chip that
-# waits on it.
+# every BUSY counted, a stall count that outlives the delivery wait, and the known limit of a stalled
+# chip whose own injection waits on a chip that waits on it.
 model_eco_limit_off_DIR              := $(ECO_MODEL_DIR)
 model_eco_limit_off_SOURCE           := lnk_protocol.m
 model_eco_limit_off_SET              := TX_RESETS=0 RX_RESETS=0 FAULTS=0 CUTS=0 DUPLICATION=0 BUSY_LIMIT=0
@@ -76,13 +76,17 @@ model_eco_pod_plan_rule_SET          := INJECTION_TERM=0
 model_eco_pod_count_every_busy_DIR   := $(ECO_MODEL_DIR)
 model_eco_pod_count_every_busy_SOURCE := lnk_busy_pod.m
 model_eco_pod_count_every_busy_SET   := FLAGGED_ONLY=0
+model_eco_pod_count_kept_DIR         := $(ECO_MODEL_DIR)
+model_eco_pod_count_kept_SOURCE      := lnk_busy_pod.m
+model_eco_pod_count_kept_SET         := COUNT_CLEARS=0
 model_eco_pod_cycle_DIR              := $(ECO_MODEL_DIR)
 model_eco_pod_cycle_SOURCE           := lnk_busy_pod.m
 model_eco_pod_cycle_SET              := CYCLE=1 RESYNCS=0
 
 MODEL_NEGATIVE := rebase_every_offer resync_keeps_base keep_mismatched_accept match_moved_head room_from_resend room_without_reads \
                   metadata_at_send resend_to_tail order agreement \
-                  eco_limit_off eco_count_every_busy eco_pod_limit_off eco_pod_plan_rule eco_pod_count_every_busy eco_pod_cycle
+                  eco_limit_off eco_count_every_busy eco_pod_limit_off eco_pod_plan_rule eco_pod_count_every_busy eco_pod_count_kept \
+                  eco_pod_cycle
 
 MODEL_SOURCES := $(MODEL_DIR)/lnk_protocol.m $(MODEL_DIR)/lnk_dest_pipeline.m \
                  $(ECO_MODEL_DIR)/lnk_protocol.m $(ECO_MODEL_DIR)/lnk_busy_pod.m

@@ -70,42 +70,47 @@ offered behind it.
 * B's consumer waits on its own injection: it takes nothing while B's
   injection waits. Behind C's stall this is the chained case, in which B's
   injection holds a packet for C.
-* The stall flag of a chip can set only while its delivery waits, its
-  consumer takes nothing and its injection does not wait, and it clears when
-  any of these ends. A consumer that keeps taking pauses for less than
-  STALL_TIME, so it never sets the flag.
-* The port differs in the last point. Its count holds while the injection
-  waits, and a flag that is already set stays until the delivery wait ends.
-  The model's flag is therefore set in fewer states than the port's. This
-  does not flag B, whose consumer waits only while its injection waits, but
-  it leaves out the port's way out of the cycle variant below.
+* Every chip keeps the port's stall count, with STALL_TIME = 2 so that a
+  count can hold part way. The delivery waits while the buffer holds a
+  packet that the consumer does not take. A tick is counted while the
+  delivery waits and the chip's own injection does not, the count holds
+  while the injection waits, and it clears when the delivery wait ends. The
+  flag is set while the count stands at STALL_TIME, so a flag that is set
+  stays while the injection waits. A consumer that keeps taking pauses for
+  less than STALL_TIME, so its delivery never waits here.
 * The busy rule is that of the port, and a failed destination's window is
   discarded and its later packets dropped. Software may resync one failed
   destination once, with the consumer still stalled or not.
 
 The model checks that only a destination whose consumer has stalled is ever
-failed, that a stall flag stands only while its receiver waits, and that from
+failed, that a stall count stands only while its delivery waits, and that from
 every state all injected packets can end delivered or dropped for a failed
 destination, with no window left holding a packet. With C stalled for good
 this means that A and B fail C, B's consumer resumes, and the packets for A
 and B are delivered.
+
+In this traffic the hold of the count does not arise. C's queue holds only
+its two packets for B, so C's injection never waits, and B's delivery waits
+only while its injection waits, so B never counts a tick. The hold acts in
+the cycle variant below, in which C can keep a flag that was set before its
+injection began to wait.
 
 It leaves out:
 
 * sessions, the sync exchange, paths, losses and resets, which the pair
   model covers with the busy rule,
 * time: a packet and its answer cross in one step, a timeout may come at any
-  moment after the answer, and a BUSY takes the flag as it stands when the
-  packet arrives,
+  moment after the answer, a tick at any moment while the count runs, and a
+  BUSY takes the flag as it stands when the packet arrives,
+* the ticks of a short pause, which the port's count can gather before and
+  after a wait of its injection,
 * the retry rule, because every packet is answered,
 * packet lengths and a buffer with room for a short packet but not a long
   one. Two senders to C, and A and C to B, meet in a buffer of one packet
   instead,
 * waits of the injection port for link bandwidth, which in the port only
   slow the count. The model has no such wait,
-* a flag that stays set while the chip's own injection waits, as the port's
-  does (above),
-* saturation of the count at 15, because the count never passes the limit,
+* saturation of busy_count at 15, because busy_count never passes the limit,
 * the offer and accept of a resync, which the model takes as one step.
 
 Results
@@ -124,7 +129,7 @@ Results
      - 4,387,196
      - 189 s
    * - eco_pod
-     - 403,879
+     - 422,271
      - 37 s
 
 Broken variants
@@ -151,8 +156,11 @@ Broken variants
    * - eco_pod_count_every_busy
      - every BUSY that frees nothing is counted
      - C is failed before its consumer stalls
+   * - eco_pod_count_kept
+     - the stall count does not clear when the delivery wait ends
+     - C's count stays after its consumer resumes
    * - eco_pod_cycle
      - C's fabric also sends to A behind its packets for B, without resync
-     - C's injection waits on B and B waits on C, so C is not flagged and
-       nothing moves (a known limit). In the port C can still be failed if
-       its flag was set before its injection began to wait
+     - C's injection waits on B and B waits on C. If C's injection begins to
+       wait before C counts a tick, C is never flagged and nothing moves (a
+       known limit)

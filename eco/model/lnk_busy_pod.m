@@ -7,10 +7,12 @@ const
   CHAINED: 1;           -- chip B, whose consumer waits on its own injection
   MAXLIST: 3;           -- packets injected per chip
   BUSY_LIMIT: 1;        -- RETRY_LIMIT[11:8]
+  STALL_TIME: 2;        -- ticks of the stall count that set the flag
   RESYNCS: 1;           -- software resyncs of a failed destination in one run
 
 -- RULE SWITCHES
-  INJECTION_TERM: 1;    -- no stall time passes while the chip's injection waits
+  INJECTION_TERM: 1;    -- the stall count holds while the chip's injection waits
+  COUNT_CLEARS: 1;      -- the stall count clears when the delivery wait ends
   FLAGGED_ONLY: 1;      -- only BUSYs with the stalled flag are counted
   CYCLE: 0;             -- C also sends to A behind its packets for B, so its own injection can wait on B
 
@@ -19,6 +21,7 @@ type
   index_t: 0..MAXLIST;
   packet_t: 0..MAXLIST-1;
   count_t: 0..BUSY_LIMIT;
+  ticks_t: 0..STALL_TIME;
   consumer_t: enum { TAKING, PAUSED, STOPPED };
 
   -- sender's state for one destination, the window holding at most one packet
@@ -39,7 +42,7 @@ type
     buffered: boolean;          -- receive buffer of one packet
     buffer_source: chip_t;
     buffer_packet: packet_t;
-    stalled: boolean;           -- receiver's stall flag
+    stall_ticks: ticks_t;       -- receiver's stall count, saturating where it sets the flag
     consumer: consumer_t;
   end;
 
@@ -86,12 +89,22 @@ begin
   return chip[x].consumer != TAKING | (x = CHAINED & injection_waits(x));
 end;
 
--- A consumer that keeps taking pauses for less than STALL_TIME, so it is never waiting here.
+-- A consumer that keeps taking pauses for less than STALL_TIME, so its delivery never waits here.
+function delivery_waits(x: chip_t): boolean;
+begin
+  return chip[x].buffered & consumer_blocked(x);
+end;
+
+function stalled(x: chip_t): boolean;
+begin
+  return chip[x].stall_ticks = STALL_TIME;
+end;
+
 -- Without the injection term, the chained consumer is taken to pause past STALL_TIME only once C
 -- has stalled, which is the race of the plan's rule.
-function waiting(x: chip_t): boolean;
+function counting(x: chip_t): boolean;
 begin
-  if !chip[x].buffered | !consumer_blocked(x) then
+  if !delivery_waits(x) | stalled(x) then
     return false;
   end;
   if INJECTION_TERM = 1 then
@@ -100,13 +113,11 @@ begin
   return x != CHAINED | stalled_once;
 end;
 
--- The flag clears here also when the chip's injection waits. The port holds its count then and keeps a
--- flag that is already set, so this flag is set in fewer states than the port's.
 procedure settle();
 begin
   for x: chip_t do
-    if !waiting(x) then
-      chip[x].stalled := false;
+    if !delivery_waits(x) & COUNT_CLEARS = 1 then
+      chip[x].stall_ticks := 0;
     end;
     if !chip[x].buffered then
       undefine chip[x].buffer_source;
@@ -145,7 +156,7 @@ begin
   for x: chip_t do
     chip[x].next := 0;
     chip[x].buffered := false;
-    chip[x].stalled := false;
+    chip[x].stall_ticks := 0;
     chip[x].consumer := TAKING;
     for d: chip_t do
       chip[x].entry[d].holding := false;
@@ -200,7 +211,7 @@ ruleset s: chip_t; d: chip_t do
       chip[s].entry[d].holding := false;
       chip[s].entry[d].busy_other := true;
       chip[s].entry[d].busy_count := 0;
-    elsif chip[d].stalled | FLAGGED_ONLY = 0 then
+    elsif stalled(d) | FLAGGED_ONLY = 0 then
       chip[s].entry[d].busy_stalled := true;
     else
       chip[s].entry[d].busy_other := true;
@@ -256,11 +267,11 @@ ruleset x: chip_t do
     settle();
   end;
 
-  rule "stall time passes"
-    waiting(x) & !chip[x].stalled
+  rule "a tick is counted"
+    counting(x)
   ==>
   begin
-    chip[x].stalled := true;
+    chip[x].stall_ticks := chip[x].stall_ticks + 1;
   end;
 end;
 
@@ -299,8 +310,8 @@ invariant "only a consumer that stalled is failed"
     (chip[s].entry[d].failed | chip[s].entry[d].busy_failed) -> (d = STALLING & stalled_once)
   end end;
 
-invariant "the stall flag stands only while the receiver waits"
-  forall x: chip_t do chip[x].stalled -> waiting(x) end;
+invariant "the stall count stands only while the delivery waits"
+  forall x: chip_t do chip[x].stall_ticks != 0 -> delivery_waits(x) end;
 
 liveness "every packet is delivered or its destination failed"
   done();
