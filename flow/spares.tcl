@@ -145,8 +145,8 @@ for {set ty [expr {[$core yMin] + $pitch / 2}]} {$ty < [$core yMax]} {incr ty $p
     lassign $spot cost row x
     set y [[$row getBBox] yMin]
     set name [format spare%03d $index]
-    set tie_hi [odb::dbNet_create $block ${name}_tie_hi]
-    set tie_lo [odb::dbNet_create $block ${name}_tie_lo]
+    set tie_hi [odb::dbNet_create $block ${name}_high]
+    set tie_lo [odb::dbNet_create $block ${name}_low]
     foreach {role master_name} $cluster {
       set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$role]
       $inst setOrient [$row getOrient]
