@@ -29,14 +29,14 @@ EQ_RESETLIST = $(subst @, ,$(subst $(eval) ,$(comma) ,$(addsuffix :@0,$(EQ_RESET
 EQ_STRIP = perl -0777 -pe 's/,\s*scan_out\s*([,)])/$$1/; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(1) \
              | grep -Ev '^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\);\s*$$'
 
-# $(call eq_job,RUN,TEMPLATE,GOLDEN,CANDIDATE,EDIT) fills in the job, copies the reference, the golden netlist
+# $(call eq_job,RUN,TEMPLATE,GOLDEN,CANDIDATE,EDIT,FILTER) fills in the job, copies the reference, the golden netlist
 # (if any) and the candidate into RUN/in and runs eqcheck there. The last line it prints is "eqcheck RUN exit N".
 define eq_job
 	@run=$$(readlink -f $(EQ_OUT))/$(1); \
 	rm -rf $$run; mkdir -p $$run/in; \
 	cp $(EQ_OUT)/ref.v $(EQ_OUT)/ref.v.boxes $$run/in/; \
 	$(if $(3),$(call EQ_STRIP,$(3)) > $$run/in/golden.v;) \
-	$(call EQ_STRIP,$(4)) $(if $(5),| sed -f $(5)) > $$run/in/net.v; \
+	$(call EQ_STRIP,$(4)) $(if $(6),| $(6)) $(if $(5),| sed -f $(5)) > $$run/in/net.v; \
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CLOCKS@|$(EQ_CLOCKLIST)|" -e "s|@RESETS@|$(EQ_RESETLIST)|" \
 	    -e "s|@HINTS@|$$(readlink -f $(EQ_STAGES))|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" \
 	    $(2) > $$run/job.yaml; \
@@ -72,7 +72,7 @@ equivalence_layout: $(EQ_OUT)/ref.v $(EQ_NETLIST)
 	@test -f $(EQ_SYNTH_SUM) || { echo "no $(EQ_SYNTH_SUM) to tell which netlist the layout was built from"; exit 1; }
 	@grep -q "^$$(md5sum < $(EQ_SYNTH) | cut -c1-32) " $(EQ_SYNTH_SUM) \
 	  || { echo "the layout was not built from $(EQ_SYNTH) (see $(EQ_SYNTH_SUM))"; exit 1; }
-	$(call eq_job,layout$(EQ_SUFFIX),tools/eqcheck_layout.yaml.in,$(EQ_SYNTH),$(EQ_NETLIST),$(EQ_EDIT))
+	$(call eq_job,layout$(EQ_SUFFIX),tools/eqcheck_layout.yaml.in,$(EQ_SYNTH),$(EQ_NETLIST),$(EQ_EDIT),$(EQ_LAYOUT_FILTER))
 
 # Both steps run even when the first fails. Each step's result is read from its last line, since make itself
 # exits 2 for any failed recipe. A difference that either step proves (exit 1) outranks no answer, and a step

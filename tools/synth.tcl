@@ -12,6 +12,10 @@ foreach lib $env(MACRO_LIBS) {
 }
 # SLVT, capped at 28% of instances, is left to logic gates on late paths: its buffers and inverters are barred.
 set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+# derivative's own bars, empty for 1.0 and 1.1
+if {[info exists env(SYNTH_EXTRA_DONT_USE)] && $env(SYNTH_EXTRA_DONT_USE) ne ""} {
+  set_dont_use $env(SYNTH_EXTRA_DONT_USE)
+}
 
 read_lef $env(TECH_LEF)
 foreach lef $env(CELL_LEFS) {
