@@ -21,11 +21,15 @@ LAYOUT_SETTINGS := pod64/layout.tcl
 PLACED_IMAGE := $(RUNS_DIR)/pod64_placed.png
 ROUTED_IMAGE := $(RUNS_DIR)/pod64_routed.png
 CONFIG    := $(TOP)_pod64
+SIGNOFF_JOBS ?= 4
+# Synthesis built many enable registers from an inverter and an AO32 or AO22 where one cell does.
+SYNTH_EXTRA_DONT_USE := AO32x1_* AO22x1_*
 CHECK_OUT := $(POD64_DIR)/checks
 SCAN_OUT  := $(POD64_DIR)/scan_shift
 EQ_OUT    := $(POD64_DIR)/eqcheck
 XCHECK_OUT := $(POD64_DIR)/xcheck
 XCHECK_RTL := $(POD64_RTL_FILES)
+EQ_LAYOUT_FILTER := python3 scripts/spare_strip.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff_pod64
 VIEWS_COMMITTED := views/pod64
 else ifeq ($(RELEASE),1.0)
@@ -35,6 +39,7 @@ RTL_FILES ?= $(RELEASE_RTL)
 SOURCES_DONE :=
 LAYOUT_SETTINGS :=
 CONFIG    := $(TOP)
+SYNTH_EXTRA_DONT_USE :=
 XCHECK_OUT := $(BUILD_DIR)/xcheck
 XCHECK_RTL :=
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -70,7 +75,7 @@ fast_libs     = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_2111
 SIGNOFF_DIR  := /opt/signoff
 
 export TOP RTL_FILES SDC_FILE NETLIST THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_SETTINGS
-export SYNTH_LIBS SIGNOFF_DIR FLOW_DIR SHIFT_SDC
+export SYNTH_LIBS SYNTH_EXTRA_DONT_USE SIGNOFF_DIR FLOW_DIR SHIFT_SDC
 export SYNTH_OUT = $(SYNTH_DIR)
 export SLOW_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
 export FAST_LIBS = $(call fast_libs,L R SL) $(MACRO_LIBS)
@@ -93,15 +98,16 @@ layout: gds final views
 timing: $(FLOW_DIR)/timing.done
 
 # A stage runs again when the checksum of its inputs changes, not when a date does.
-# $(call sums,NAME,FILES) writes build/.../NAME.sum only where its content differs.
+# $(call sums,NAME,FILES,SETTINGS) writes build/.../NAME.sum only where its content differs. SETTINGS, a line
+# of make variables, is left out when empty.
 define sums
 	@mkdir -p $(dir $@)
-	@{ echo "$(TOOL_VERSIONS)"; md5sum $(2); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; $(if $(3),echo "$(3)";) md5sum $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(1) changed"; fi
 endef
 
 $(SYNTH_DIR)/synth.sum: FORCE $(SOURCES_DONE)
-	$(call sums,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+	$(call sums,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(if $(SYNTH_EXTRA_DONT_USE),SYNTH_EXTRA_DONT_USE=$(SYNTH_EXTRA_DONT_USE)))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
@@ -534,6 +540,7 @@ eco_report: $(ECO_DIR)/final.done
 include tools/checks.mk
 include tools/scan_shift.mk
 include tools/xcheck.mk
+include release.mk
 
 # CONTINUOUS INTEGRATION
 # The flow at full size through the final timing, the gate on its logs, the equivalence check, the
@@ -545,14 +552,20 @@ CI_CHECKS     ?= lock,design,bench,mutants,coverage
 CI_JOBS       ?= $(THREADS)
 
 .PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases ci-eco flow_gate_busy_limit ci-eco-bench
+# Release 2.0 comes first: its flow through the final stage, its gate, its two-step proof, its floorplan check
+# and its bench. The flows of 1.0 and 1.1 and their checks follow only when their inputs differ from the
+# released ones (ci-released says which); the sign-off groups of 1.0 and the bench of 1.1 always run.
 ci:
-	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci ci-flow +flow_gate +equivalence ci-function +ci-early +check_floorplan \
-	  +ci-eco +flow_gate_busy_limit +equivalence_busy_limit ci-eco-bench
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci pod64_ci-flow +pod64_flow_gate +pod64_equivalence \
+	  +pod64_check_floorplan pod64_ci-bench ci-released ci-function ci-eco-bench
+
+pod64_ci-bench:
+	$(MAKE) --no-print-directory RELEASE=pod64 ci-function CI_CHECKS=lock,design,bench
 
 ci-flow: final place
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_$(CONFIG)
 
 # release 1.1: the ECO through repair and final timing, its gate, its two-step proof and its bench
 ci-eco: eco_patch_cases eco_final
@@ -568,7 +581,7 @@ ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early
 
 flow_gate:
-	python3 scripts/flow_gate.py --flow-dir $(FLOW_DIR) --pending signoff/pending --top $(TOP) --config $(SIGNOFF_CFG)
+	python3 scripts/flow_gate.py --flow-dir $(FLOW_DIR) --pending signoff/pending --top $(CONFIG) --config $(SIGNOFF_CFG)
 
 # The clean set passes, and each case script breaks a copy of it in one way that the gate must name.
 flow_gate_cases:
@@ -599,14 +612,25 @@ SIGNOFF_ARGS ?=
 # the sign-off command's default job count doubles its time on this block
 SIGNOFF_JOBS ?= 12
 ROUTED_DB   := $(FLOW_DIR)/eco.odb
-# The hand-off runs first, so that its manifest names the commit before --record rewrites runs/signoff.csv.
-SIGNOFF_STEPS := handoff pin_map signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks \
+SIGNOFF_STEPS := pin_map signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks \
                  signoff-scan_shift signoff-xcheck equivalence
 
+# All three releases: 1.0 as it was released, the busy-limit ECO on its routed database, the checksums of
+# both against the released ones, and release 2.0 on its own outline. SIGNOFF_RELEASES picks some while
+# working. The hand-offs run first, so that their manifests name the commit before --record rewrites
+# runs/signoff.csv.
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0
+SIGNOFF_BUILDS := $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),synth floorplan place cts route eco final views gds) \
+                  $(if $(filter 1.1,$(SIGNOFF_RELEASES)),eco_layout) $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_layout)
+SIGNOFF_ALL := $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),handoff) $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_handoff) \
+               $(if $(filter 1.0,$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS)) \
+               $(if $(filter 1.1,$(SIGNOFF_RELEASES)),$(BUSY_LIMIT_STEPS)) \
+               $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),released_check) \
+               $(if $(filter 2.0,$(SIGNOFF_RELEASES)),$(addprefix pod64_,$(SIGNOFF_STEPS)))
+
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
-# Both releases: 1.0 as it was released, then the busy-limit ECO on its routed database.
-signoff: synth floorplan place cts route eco final views gds eco_layout
-	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps $(SIGNOFF_STEPS) $(BUSY_LIMIT_STEPS)
+signoff: $(SIGNOFF_BUILDS)
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps $(SIGNOFF_ALL)
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)

@@ -68,11 +68,17 @@ def main():
     regions = collections.OrderedDict((name, collections.Counter()) for name in ("north band", "spine", "south field"))
     clusters = collections.defaultdict(set)
     for name, master, x, y in spares:
-        match = re.match(r"(spare\d+)_([a-z_]+?)\d*$", name)
+        # Repair gives every tied input a tie cell of its own, named after the input's cell.
+        match = re.match(r"(spare\d+)_([a-z_]+?)\d*(_\d+)?$", name)
         if not match or match.group(2) not in KINDS:
             raise SystemExit(f"spare cell {name} ({master}) has no known kind")
+        kind = KINDS[match.group(2)]
+        if master.startswith("TIELO"):
+            kind = KINDS["tie_lo"]
+        elif master.startswith("TIEHI"):
+            kind = KINDS["tie_hi"]
         region = "south field" if y < field_top else "north band" if y >= band_bottom else "spine"
-        regions[region][KINDS[match.group(2)]] += 1
+        regions[region][kind] += 1
         clusters[region].add(match.group(1))
 
     kinds = list(dict.fromkeys(KINDS.values()))
