@@ -1,8 +1,7 @@
 # OUTLINE
-# Release 1.1's RTL at 64 destinations synthesizes to 16,381 um2 of standard cells, against 12,751 for
-# release 1.0, whose routed layout grew by the ratio of its estimate below (1.36). The spare cells add about
-# 250 um2.
-set derivative(cell_area_estimate) 22560.0
+# The routed standard-cell area of the derivative's first layout at its final netlist: 20,942 um2 of cells,
+# spares included, and 453 um2 of taps.
+set derivative(cell_area_estimate) 21395.0
 
 # ROUTING
 # With a quarter of each layer held back, global routing after repair left an overflow of 6,666 at the
