@@ -7,12 +7,14 @@ requirements and the plan. They worked concrete cases through it (ordinary
 operation, limits and errors, budgets), and each finding below has its failing
 case, the fix now in the specification and what covers it. A second review of
 the revised plan followed, below the first, a third of the revised protocol
-alone, below the second, and a fourth of the plan for release 1.1, last.
+alone, below the second, a fourth of the plan for release 1.1, and a fifth of
+the plan for release 2.0, last.
 
-In the last column a bench run is named by its test (``+test=NAME``) and a
-model check by its name in ``make model`` or ``make model-negative``. Every
-run named in the first three sections passes on the release 1.0 RTL. The last
-section says what has run.
+In the column of what covers a case, a bench run is named by its test
+(``+test=NAME``) and a model check by its name in ``make model`` or ``make
+model-negative``. Every run named in the first three sections passes on the
+release 1.0 RTL. The section of release 1.1 says what has run, and that of
+release 2.0 gives the status of each case.
 
 First review
 ============
@@ -454,3 +456,113 @@ record 19.
        busy failure, BUSY_FAILED, STALL_TIME and BUSY_LIMIT after a core
        reset, and an access to the new registers in the first cycle after
        each reset).
+
+Review of the 64-destination derivative
+=======================================
+
+The plan for release 2.0 (lnk_port_pod64, the function of release 1.1 at
+DESTS = 64 on a new outline with spare cells) was read against the
+requirements, the released specification, the run records, the bench of
+release 1.1 and the locked limits. Each of the five cases changed the plan,
+D4 in another way than the reviewer proposed.
+
+A case is open until the test or run that covers it has passed on release
+2.0, and is then marked fixed with the record of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 26 26 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - D1
+     - high
+     - The bench of release 1.1 reads only FAILED_LO and BUSY_FAILED_LO, into
+       32-bit values. With 64 chips, ``pick_dest(1)`` is 32 or above for
+       about half the seeds, so a correct failure of that destination reads
+       as 0 and the run reports the split decision of release 1.0 on correct
+       RTL. In the reset runs ``32'd1 << busy_chip`` is 0 for chips 32 to 63,
+       so the check passes without looking, and BUSY_FAILED_HI is never read
+       with a flag set.
+     - Every read of a flag pair (FAILED, BUSY_FAILED) takes both halves as
+       one 64-bit value. The directed runs choose their chips so that both
+       halves see a failure, a busy failure and a path set through
+       PATH_INIT_HI. The runs about untracked chips apply only below 64 and
+       print at 64 that they are skipped, with the reason.
+     - The bench at DESTS = 64, reading both halves in every run. The
+       directed failure, busy and path runs with chips in both halves.
+       Mutants over FAILED_HI, BUSY_FAILED_HI and PATH_INIT_HI.
+     - open
+   * - D2
+     - high
+     - Injection admits whole packets of up to 9 flits, so a 32-flit window
+       stalls once more than 23 of its flits are unacked. With all 64
+       destinations at line rate each gets a flit every 64 ns, so 23 flits
+       last 1.47 us, and less the ack age (189 ns) and the age scan (67
+       cycles) full rate needs a round trip under about 1.23 us (1.54 us at
+       32), not the 2.05 us that the specification stated. A pod round trip
+       of 1.4 us keeps release 1.0 at 256 Gb/s and stalls release 2.0, and
+       the bench's far end, which answers in about 150 ns, cannot show it.
+     - The specification derives the bound at both sizes and no longer
+       states 2.05 us (Window and round trip). The integration notes ask it
+       of the pod for every release (Round trip in the pod).
+     - The workload run at DESTS = 64 with the far end's latency at the
+       bound: tx_gbps and rx_gbps at least 256.
+     - open
+   * - D3
+     - high
+     - A settings change for the derivative, such as a band height rounded
+       one row differently or a spare-cell step that is not gated by the
+       configuration, moves cells of release 1.0. Every check still passes.
+       The rebuilt check compares the LEF and Liberty within 1%, the frozen
+       table of release 1.1 starts from the 1.0 layout of the same run, and
+       the record check allows 2%. Views named ``lnk_port_pod64_*`` would
+       also match the glob ``lnk_port_*`` of release 1.0.
+     - The settings of release 1.0 stay where and as they are, and those of
+       the derivative go in a file of their own. Checksums of the released
+       1.0 and 1.1 final netlists and DEFs are committed with their
+       generator, and ``make signoff`` fails on any difference. The
+       derivative's views get names that no glob of release 1.0 or 1.1
+       matches.
+     - The checksum comparison in ``make signoff``
+       (``scripts/release_sums.py``), seen to fail once on a changed
+       setting.
+     - open
+   * - D4
+     - high
+     - Spare scan flops with tied inputs sit on no chain, so the project's
+       floorplan and scan check fails on the derivative, and an unclocked
+       spare flop fails the sign-off command's constrained check.
+     - The reviewer proposed leaving the spares out. They stay, because
+       after tapeout a change in metal alone has no other cells to use.
+       Spare flops are clocked from the nearest leaf of their region's tree
+       and stitched into the region's chain with D tied, gate inputs are
+       tied through tie cells, and what the structure check reports of the
+       spares is listed in the configuration with its reason.
+     - The floorplan and scan check and the scan shift simulation on the
+       derivative's layout with the spares in. The sign-off command's
+       constrained and structure checks.
+     - open
+   * - D5
+     - high (fit), medium (CI)
+     - Record 02's 108,510 cells at 64 came before 560 cells of fixes to
+       release 1.0, and release 1.1 adds about 3,500 at 64, so the
+       derivative lands near 112,600 to 113,000 synthesized cells, above the
+       110,000 that the sign-off command fits on one level on this machine.
+       The whole sign-off of release 1.0 peaked near 36 GB at 12 jobs, which
+       scales to about 48 GB against 48 GiB. CI run in series grows from 24
+       to about 45 minutes.
+     - The first synthesis is counted by unit, and area spent for nothing is
+       recovered without cutting function. An early whole sign-off run shows
+       the fit, with its time, peak memory and job count. If no whole run
+       completes, the derivative becomes two levels, planned and reviewed
+       first. CI may leave out the flows of releases 1.0 and 1.1 when the
+       checksums of their inputs equal the released ones, and says so.
+       ``make signoff`` always builds all three.
+     - The record of the first synthesis, the record of the early whole
+       sign-off run and the record of CI's time.
+     - open

@@ -20,6 +20,12 @@ fixes the split retry decision of release 1.0 (Known fault of release 1.0).
 It adds no port or pin and moves no register, and its layout figures are
 listed apart (Release 1.1 figures).
 
+Release 2.0 (lnk_port_pod64) is a new tapeout with the function of release
+1.1 at DESTS = 64, so that the port reaches all 64 chips of a pod. It has the
+ports, pins, constraints and register map of release 1.1, on an outline of
+its own with spare cells for metal-only changes. It is in its first pass to
+RTL freeze, and what differs for the chip is listed apart (Release 2.0).
+
 Outline and pins
 ================
 
@@ -519,11 +525,12 @@ own reset once its clock runs.
        abandoned, and the core registers keep their values.
 
 After ``core_rst_n`` rises the core clears its dedup bitmaps in DESTS cycles
-(32), and the port cannot run before that ends (at most 25.9 ns after release,
-shown in STATUS[9]). Registers answer with ``apb_pslverr`` until 2 core cycles
-plus 3 apb_clk cycles after ``core_rst_n`` rises. A lane locks within two
-marker intervals of the far-end PHY, and traffic on the link counts only three
-marker intervals after the four lanes show locked. A core reset loses the
+(32, or 64 in release 2.0), and the port cannot run before that ends (at most
+25.9 ns after release, or 49.6 ns in release 2.0, shown in STATUS[9]).
+Registers answer with ``apb_pslverr`` until 2 core cycles plus 3 apb_clk
+cycles after ``core_rst_n`` rises. A lane locks within two marker intervals
+of the far-end PHY, and traffic on the link counts only three marker
+intervals after the four lanes show locked. A core reset loses the
 packets held in the port, and the far ends see a new session from it.
 
 Software bring-up
@@ -537,7 +544,8 @@ Software bring-up
 3. Write CHIP_ID. Set TIMEOUT, PRESCALE, RETRY_LIMIT, ACK_CFG and PATH_INIT_LO
    if the reset values do not suit, and AM_INTERVAL to the far-end PHY's
    marker interval. AM_INTERVAL is written only while enable is 0.
-   PATH_INIT_HI is unused at DESTS = 32. In release 1.1 set STALL_TIME and
+   PATH_INIT_HI is unused at DESTS = 32 and sets the paths of destinations 32
+   to 63 in release 2.0. In release 1.1 set STALL_TIME and
    BUSY_LIMIT (RETRY_LIMIT[11:8]) here too. In release 1.0 RETRY_LIMIT is
    written in this step only (Known fault of release 1.0).
 4. Write CTRL with enable set and the session equal to the previous session
@@ -551,8 +559,10 @@ Software bring-up
 
 Software clears a destination's path-failed marks through PATH_CLEAR and
 brings a failed destination back through RESYNC. FAILED_LO shows the failed
-destinations. Enable should be cleared only while no packet is in progress,
-because it stops the PHY port and injection at once. A packet cut on the PHY
+destinations, and in release 2.0 FAILED_HI shows those from 32 to 63. The two
+halves are read by separate accesses, so a flag can change between them.
+Enable should be cleared only while no packet is in progress, because it
+stops the PHY port and injection at once. A packet cut on the PHY
 port is recovered only by its resend after a timeout.
 
 Busy limit settings
@@ -571,12 +581,14 @@ Busy failures
 -------------
 
 A busy failure shows as a failure at the retry limit does, in FAILED_LO and
-TX_DEST_FAILS, and also in BUSY_FAILED_LO and TX_BUSY_FAILS. BUSY_FAILED means
+TX_DEST_FAILS, and also in BUSY_FAILED_LO and TX_BUSY_FAILS. In release 2.0
+destinations 32 to 63 show in FAILED_HI and BUSY_FAILED_HI. BUSY_FAILED means
 that the far chip's port still answers but its consumer has stopped taking
 packets, where FAILED alone points at a dead chip or link. Software handles a
 busy failure in this order:
 
-1. Read BUSY_FAILED_LO for the destinations that the busy limit failed.
+1. Read BUSY_FAILED_LO, and in release 2.0 BUSY_FAILED_HI, for the
+   destinations that the busy limit failed.
    TX_BUSY_FAILS counts every such failure, also one where the retry limit
    was reached at the same pick.
 2. Have the stalled consumer fixed by the software that owns that chip. Until
@@ -638,11 +650,50 @@ routed netlist and found none wrong with the polarities above. The stitching
 follows the placement, so lengths and polarities are taken again from the
 release netlist for the test program.
 
+Release 2.0 keeps the 13 chains. Its spare flops sit on the chain of their
+region like any other flop, with D tied, so the chain lengths taken from its
+release netlist count them.
+
+Round trip in the pod
+=====================
+
+Each destination has a window of 64 flits in releases 1.0 and 1.1 and of 32
+flits in release 2.0, and a packet of up to 9 flits is admitted only when it
+fits. With every destination active at 256 Gb/s, each window therefore
+stalls once its flits stay unacked longer than a bound, and head-of-line
+blocking then slows every destination. The pod must keep the round trip
+within that bound for the port to reach full rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - release
+     - longest round trip for 256 Gb/s with every destination active
+     - longest round trip plus the far end's ack wait
+   * - 1.0 and 1.1 (DESTS = 32)
+     - 1.54 us
+     - 1.76 us
+   * - 2.0 (DESTS = 64)
+     - 1.23 us
+     - 1.47 us
+
+The round trip runs from the admission of a packet at this port to the
+release of its slots after the ack, and leaves out the far end's wait to
+coalesce the ack. It holds the links and switches of both directions and the
+pipelines of both ports. The bound assumes the reset ACK_CFG and PRESCALE on
+the far chips (an ack wait of at most 189.4 ns plus the age scan of DESTS + 3
+cycles). A longer ack age on the far chips shortens the allowed round trip
+by the same time, since only the sum in the last column is fixed. The lnk_port
+specification derives the figures (Window and round trip). A longer round
+trip does not lose packets, but it lowers the rate of every destination.
+
 Protocol limits
 ===============
 
-The port tracks 32 chips (DESTS). Packets injected for chips 32 to 63 are
-accepted, dropped and counted, and flits from those chips are dropped. After a
+Releases 1.0 and 1.1 track 32 chips (DESTS). Packets injected for chips 32 to
+63 are accepted, dropped and counted, and flits from those chips are dropped.
+Release 2.0 tracks all 64, so it drops no chip for being untracked. After a
 loss the packets of one source are not delivered in sequence order, so the
 fabric must not rely on that order.
 
@@ -658,7 +709,7 @@ keeps. The chip and its software handle them as follows:
   re-base the far end so that the two ends stay apart. The next packet for
   that chip drives the destination to failure, and the ends come together
   again only when software writes RESYNC for it. Software that watches
-  FAILED_LO handles this case with the others.
+  FAILED_LO (and FAILED_HI in release 2.0) handles this case with the others.
 * A far chip that sees this port reset four times without an accepted offer
   drops its offers until the far chip itself is reset.
 * A consumer behind ``fab_out`` that stops for good stops, through BUSY and
@@ -696,8 +747,8 @@ limit to the destination's retry count, the entry arms a resend while the
 resend unit discards the window. The destination is then wedged. Nothing is
 admitted for it again, FAILED shows nothing, and its queued packet holds
 ``fab_in_ready`` low for every destination. The bench run
-``+test=limit_write`` on the release 1.0 RTL shows it (record 17). Release 1.1
-fixes it, because both units decide from one sample of the limit.
+``+test=limit_write`` on the release 1.0 RTL shows it (record 17). Releases
+1.1 and 2.0 fix it, because both units decide from one sample of the limit.
 
 On release 1.0 software avoids the fault by writing RETRY_LIMIT only while no
 pick can come, that is after a core reset and before CTRL.enable is first
@@ -785,6 +836,129 @@ cells added / removed / resized          2,224 / 1 / 99, none of 1.0 moved
 
 The sign-off of this layout gave SIGNOFF PASS (record 19).
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.1 at DESTS = 64, hardened again. Its ports, port
+budgets, constraints, clocks, resets, modes and register map are those of
+release 1.1, and the notes above hold for it apart from the points below.
+It is in its first pass to RTL freeze, so these notes give no figure of its
+layout yet.
+
+Outline and pins
+----------------
+
+The outline is a new rectangle of aspect 1.4, taller than wide, with the long
+edges west and east, at 66% utilization, frozen with the RTL of release 2.0.
+The die is 243.594 x 340.200 um (82,869 um2), and the core 241.434 x 338.040
+um (81,614 um2) with 1.08 um on each side. The routed standard cells, spares
+included, take 21,051 um2 and the taps 446 um2, so the core is at 66.1%
+(record 22). The LEF therefore differs from that of releases 1.0 and 1.1,
+and a chip planned against them must be floorplanned again. Every interface
+keeps its edge, its layer, its pitch and the order of its pins, and the
+regions are placed again along the new edges. ``make pod64_pin_map`` makes
+the table below again from the LEF in ``views/pod64`` and compares it with
+these notes.
+
+.. list-table:: lnk_port, 243.594 x 340.2 um
+   :header-rows: 1
+   :widths: 9 51 7 8 9 8 8
+
+   * - edge
+     - ports, in order
+     - pins
+     - layer
+     - pitch (um)
+     - from (um)
+     - to (um)
+   * - west
+     - ``phy_tx_data[0:255]``, ``phy_tx_valid``, ``phy_tx_ready``
+     - 258
+     - M4
+     - 0.096
+     - 51.37
+     - 76.04
+   * - west
+     - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 197.87
+     - 204.20
+   * - west
+     - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 247.79
+     - 254.12
+   * - west
+     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 263.63
+     - 269.96
+   * - west
+     - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 305.58
+     - 311.92
+   * - north
+     - ``scan_mode``, ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
+     - 113
+     - M5
+     - 0.096
+     - 73.07
+     - 83.82
+   * - east
+     - ``fab_in_data[0:255]``, ``fab_in_chip[0:5]``, ``fab_in_len[0:3]``, ``fab_in_valid``, ``fab_in_ready``
+     - 268
+     - M4
+     - 0.096
+     - 170.51
+     - 196.14
+   * - east
+     - ``fab_out_data[0:255]``, ``fab_out_chip[0:5]``, ``fab_out_len[0:3]``, ``fab_out_valid``, ``fab_out_ready``
+     - 268
+     - M4
+     - 0.096
+     - 246.44
+     - 272.08
+
+
+Function
+--------
+
+* Every chip of a 64-chip pod is reachable. FAILED_HI, BUSY_FAILED_HI and
+  PATH_INIT_HI serve destinations 32 to 63 (Software bring-up, Busy
+  failures).
+* Each window holds 32 flits, so the pod must keep the round trip within
+  1.23 us instead of 1.54 us for full rate (Round trip in the pod).
+* The dedup clear walk after a core reset takes 64 cycles (Resets).
+* The function is that of release 1.1, including the busy limit and the fix
+  of the known fault of release 1.0.
+
+Spare cells
+-----------
+
+About 1% of the cells of release 2.0 are spares for a change in metal alone
+after tapeout: two-input gates, inverters, buffers, a multiplexer made of an
+AO22 with a spare inverter on its select, and scan flops. They are spread
+over every region of standard cells, placed before the other cells and
+fixed, and they count in the utilization. Every gate input is tied through a
+tie cell. Each spare flop takes its clock from the nearest leaf of its
+region's clock tree and sits on its region's scan chain with D tied (Scan).
+
+Hand-off
+--------
+
+Release 2.0 gets a hand-off set of its own beside those of releases 1.0 and
+1.1, with its own LEF, timing models, SDC by mode and Gray and clock reports,
+under names that no file of release 1.0 or 1.1 shares.
+
 Open items
 ==========
 
@@ -810,3 +984,7 @@ Open items
   limits above.
 * None of these is a sign-off item: the release run of the sign-off command
   passed every check that applies (record 15).
+
+Release 2.0 is in its first pass to RTL freeze. Whether its whole sign-off
+fits this machine on one level stays open until an early whole sign-off run
+of its first routed layout (lnk_port specification, Sizing parameter).

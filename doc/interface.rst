@@ -14,6 +14,13 @@ RETRY_LIMIT, two read-only registers of busy failures and one counter.
 Where release 1.1 differs, the text below says so, and the text marked as
 release 1.0 describes the released layout.
 
+Release 2.0 (lnk_port_pod64) has the ports, pins, timing budgets and register
+map of release 1.1, and wherever the text below names release 1.1, release
+2.0 behaves the same. It tracks DESTS = 64 chips where releases 1.0 and 1.1
+track 32, so every chip ID of the link is reachable, each window holds 32
+flits instead of 64, and FAILED_HI, BUSY_FAILED_HI and PATH_INIT_HI serve
+destinations 32 to 63.
+
 Ports
 =====
 
@@ -571,6 +578,12 @@ destination's path follows PATH_INIT while enable is 0, and a destination
 loads it again at a resync. TIMEOUT applies to deadlines armed after the
 write. At DESTS of 32, FAILED_HI and BUSY_FAILED_HI read 0 and PATH_INIT_HI is
 unused. PATH_CLEAR and RESYNC for a destination at or above DESTS are ignored.
+In release 2.0 all three registers are live. FAILED_HI and BUSY_FAILED_HI
+show destinations 32 to 63, and PATH_INIT_HI sets their initial path.
+Software takes each flag pair as one 64-bit value, the LO half for
+destinations 0 to 31 and the HI half for 32 to 63. The two halves are
+separate accesses, each sampled in its own core cycle, so a flag that
+changes between them shows in one read only.
 
 In release 1.1 a RESYNC also clears the destination's BUSY_FAILED flag and
 busy count. A BUSY_FAILED flag is set together with FAILED when the busy
@@ -615,8 +628,8 @@ value held at one core cycle.
        also at the busy limit
    * - 0x118
      - TX_DISCARDED_FLITS
-     - flits discarded from a window at a failure or a resync (up to 64 in
-       one event)
+     - flits discarded from a window at a failure or a resync (up to one
+       window in one event, 64 flits at DESTS of 32 and 32 at 64)
    * - 0x11C
      - TX_DROPPED_PACKETS
      - packets accepted from the fabric and dropped (failed destination, chip

@@ -12,8 +12,8 @@ port keeps its own copy of every packet it sends until the far end
 acknowledges it. On a timeout it resends the packets of that destination in
 order (go-back-N), on the alternate path when the current one has stopped
 answering. The far end drops duplicates, so the fabric behind it sees each
-packet once. The port tracks DESTS chips in each direction, 32 in this design
-(see Sizing parameter).
+packet once. The port tracks DESTS chips in each direction, 32 in releases
+1.0 and 1.1 and 64 in release 2.0 (see Sizing parameter).
 
 The block is flat, on ASAP7, with a core clock of 1.35 GHz (740 ps), and
 holds 33 SRAM macros. The requirements estimate about 80,000 placed
@@ -28,6 +28,14 @@ decision of release 1.0 (Timeout path). Where release 1.1 differs, this
 specification says so, and the text marked as release 1.0 still describes the
 released layout. No existing register address or field moves, and no port or
 pin is added.
+
+Release 2.0 (lnk_port_pod64) is a new tapeout of the block that tracks all 64
+chips of a pod. It has the function of release 1.1 at DESTS = 64, on an
+outline of its own, with spare cells for metal-only changes after tapeout
+(Floorplan). Its top module, ports, clocks, modes and register map are those
+of release 1.1, and wherever this specification names release 1.1, release
+2.0 behaves the same. Where a size or a figure depends on DESTS, both values
+are given, and Sizing parameter lists what grows at 64.
 
 Data flow
 ---------
@@ -820,6 +828,11 @@ ps available. The loop is therefore local to each entry (design review R7):
 * The read multiplexers are one-hot AND-OR trees with registered outputs and
   feed only the units.
 
+In release 2.0 the loop stays inside each of the 64 entries. The broadcast
+inputs of the three ports reach twice as many entries as at 32. Layout
+repair buffers them as trees over the entries, and the 64:1 reads stay
+registered.
+
 Each field has an owner port, listed in the destination table below, so
 updates by two or three ports in one cycle merge. Where a second port also
 touches a field, a fixed rule decides:
@@ -857,8 +870,9 @@ From the cycle in which ``time_now`` reaches the deadline (with PRESCALE at 0)
 to the cycle in which the first resent flit is valid on ``phy_tx_*`` with
 ``phy_tx_ready`` held high, at most 12 cycles may pass when no other flit
 competes. The design takes 10 cycles, and 11 when an offer must go first or
-when the egress took a new flit in the cycle before. The testbench measures it
-as the figure ``timeout_cycles``.
+when the egress took a new flit in the cycle before, at either size of DESTS,
+because the 64 compares and the 64-way pick of release 2.0 stay in cycles 0
+and 1. The testbench measures it as the figure ``timeout_cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -1026,7 +1040,10 @@ Each of the DESTS entries holds the fields below. Slots and pointers are 6
 and 7 bits at DESTS of 32 (64-flit windows) and 5 and 6 bits at 64 (32-flit
 windows). The entry is 93 bits at 32 and 89 bits at 64 in release 1.0, and
 release 1.1 adds the last five fields, 8 bits (101 and 97). All four pointers
-carry a wrap bit.
+carry a wrap bit. Release 2.0 holds 64 entries of 97 bits (6,208 flops)
+where release 1.1 holds 32 of 101 (3,232). The entry is 4 bits
+narrower at 64 because tail, head, resend_ptr and resend_end each lose a bit
+with the halved window, and no field widens with DESTS.
 
 .. list-table:: Destination entry
    :header-rows: 1
@@ -1295,12 +1312,70 @@ Throughput
 Window and round trip
 ---------------------
 
-A window of 64 flits per destination at 32 destinations (2,048 flits) lasts
-2.05 us at line rate when every destination has its share (one flit every 32
-ns). The round trip from sending a flit to its ack must stay below that, less
-the ack age, or the windows throttle. At DESTS of 64 each window is 32 flits
-and each share one flit every 64 ns, so the figure stays 2.05 us. A single
-active destination is limited to one window (64 flits) per round trip.
+Injection admits a packet only when the whole packet fits in its window,
+and packets are up to 9 flits long. A destination therefore takes every
+packet without a stall only while at most WINDOW - 9 of its flits are
+unacked, 55 of 64 at DESTS of 32 and 23 of 32 at 64.
+
+At 256 Gb/s the link carries one flit per ns. With every destination active
+at an equal share, each destination gets one flit every DESTS ns (32 ns at
+32, 64 ns at 64). A flit stays unacked for the round trip and for the far
+end's wait before it sends the ack:
+
+* The round trip runs from the admission of a packet to the release of its
+  slots, without that wait. It holds both ports' pipelines, the links and the
+  switches of both directions.
+* The far end's wait is at most the ack age, ACK_CFG.age ticks after the
+  commit (16 ticks of 16 cycles, 189.4 ns at reset), plus the age scan,
+  which can send an aged ack DESTS + 3 cycles late (Receive pipeline).
+
+With the reset ACK_CFG the age always comes before the count at this traffic
+(Throughput), so full rate with every destination active needs
+
+  round trip + ack age + age scan <= (WINDOW - 9) x DESTS ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 16 14 16 20
+
+   * - DESTS
+     - WINDOW
+     - unacked flits without a stall
+     - time they last
+     - ack age
+     - age scan
+     - longest round trip
+   * - 32
+     - 64
+     - 55
+     - 1,760 ns
+     - 189.4 ns
+     - 35 cycles, 25.9 ns
+     - 1,545 ns, 1.54 us
+   * - 64
+     - 32
+     - 23
+     - 1,472 ns
+     - 189.4 ns
+     - 67 cycles, 49.6 ns
+     - 1,233 ns, 1.23 us
+
+The integration notes ask these round trips of the pod. A longer ACK_CFG.age
+on the far chips, or a longer tick, shortens the bound by the same time. The
+9 flits that admission keeps free cost more of a 32-flit window, and the age
+scan takes twice as long at 64, so the bound of release 2.0 is the shorter
+one. We count every link flit as data here. Acks take about one transmit
+slot in 6.5, so a destination's data share is a little lower than assumed,
+which leaves some margin for the spread of a random workload around its mean.
+
+Before release 2.0 this section gave 2.05 us at both sizes. That figure took
+the whole window (64 flits at 32 ns, or 32 at 64 ns) and left out the 9 flits
+that must stay free for the next packet and the far end's wait, so it
+overstated the bound at both sizes.
+
+A single active destination can have at most one window of flits unacked, so
+it sends at most WINDOW flits (64 at DESTS of 32, 32 at 64) per round trip
+and ack wait.
 
 The reset TIMEOUT of 0x400 ticks at PRESCALE 0x000F is 16,384 cycles, 12.1 us,
 well above the round trip. The wrap-safe compare allows TIMEOUT up to 0x7FFF.
@@ -1415,13 +1490,17 @@ The rule that remains is the condition on S above. TIMEOUT keeps its release
 pod may stay blocked.
 
 For example, at the reset PRESCALE (16 cycles a tick) and TIMEOUT (0x400
-ticks, 12.1 us), with the round trip below 2.05 us (Window and round trip)
-plus a 64-flit resend and no other resend ahead of the pick, R is at most
-about 180 ticks. With S = 0x100 a consumer may pause for up to 255 x 16 + 1 =
-4,081 cycles (3.02 us), and a wait of 4,097 cycles or more with the injection
-port free is always flagged. With N = 2 a consumer that stalls for good is
-failed within 256 + 4 x (1024 + 180) = 5,072 ticks and 2 cycles, 81,154
-cycles or 60 us. The reset values S = 0 and N = 0 turn the busy limit off.
+ticks, 12.1 us), take DESTS of 32 with the round trip within its bound of
+1.54 us (Window and round trip), a 64-flit resend and no other resend ahead
+of the pick. A BUSY is sent without the ack wait, so R is at most about 140
+ticks. With S = 0x100 a consumer may pause for up to 255 x 16 + 1 = 4,081
+cycles (3.02 us), and a wait of 4,097 cycles or more with the injection port
+free is always flagged. With N = 2 a consumer that stalls for good is failed
+within 256 + 4 x (1024 + 140) = 4,912 ticks and 2 cycles, 78,594 cycles or
+58 us. At DESTS of 64 (round trip within 1.23 us, a 32-flit resend) R is at
+most about 110 ticks, and the same settings fail the consumer within 4,792
+ticks and 2 cycles, 76,674 cycles or 57 us. The reset values S = 0 and N = 0
+turn the busy limit off.
 
 Clocks, resets and crossings
 ============================
@@ -1570,8 +1649,9 @@ because the synchronizer holds the domain in reset for two more edges after
 release. The crossings set the figures.
 
 After ``core_rst_n`` rises, the core leaves reset after 2 or 3 core cycles and
-then runs the clear walk of DESTS cycles (32 cycles, 23.7 ns). The port
-cannot run until the walk ends, at most 35 cycles (25.9 ns) after release, and
+then runs the clear walk of DESTS cycles (32 cycles, 23.7 ns, and 64 cycles,
+47.4 ns, in release 2.0). The port cannot run until the walk ends, at most 35
+cycles (25.9 ns) after release, or 67 cycles (49.6 ns) in release 2.0, and
 STATUS[9] shows the walk. APB accesses are refused with ``apb_pslverr`` until
 the core-up level has crossed, 2 core cycles plus 3 apb_clk cycles after
 ``core_rst_n`` rises. A second core reset during the walk restarts it.
@@ -1611,6 +1691,11 @@ chain.
   of every clock gate (``lnk_icg``), so every gated register shifts.
 * In the shift mode all clocks run at 100 MHz on their own ports.
 
+Release 2.0 keeps these chains. Its spare flops (Spare cells) are scan flops
+placed before the stitching, and each is stitched into the chain of its
+region like any other flop, with its D input tied. No spare flop is
+therefore off a chain or without a clock.
+
 Floorplan
 =========
 
@@ -1621,6 +1706,16 @@ Macros take 32,455 um2 and standard cells an estimated 15,000 um2. At 66%
 utilization the core needs 71,900 um2. With an aspect of 1.4, taller than
 wide, that gives a core near 227 x 318 um (65.7%), with the long edges west and
 east. RTL freeze fixes the outline from the measured area.
+
+Release 2.0 gets a new outline of the same form, a rectangle of aspect 1.4
+with the long edges west and east, at 66% utilization. We estimate its cells
+from release 1.1, whose routed layout has 17,224 um2 of standard cells for
+85,549 synthesized cells (record 19). Grown with the synthesized count
+expected at 64, about 112,600 to 113,000 cells (Sizing parameter), that gives
+about 22,700 um2. With the macros, the taps and the spare cells the core
+needs about 84,500 um2 at 66%, near 246 x 344 um. This is an estimate. The
+first placement of release 2.0 measures the area, and its RTL freeze fixes
+the outline from that measurement.
 
 Bands
 -----
@@ -1656,6 +1751,15 @@ Macros are placed by script, found by query, with their pins facing their
 logic. Each is flush with the core edge or at least 14 um from it, so that
 every row gets taps. Every macro has a 2 um halo, which keeps the rows beside
 it free for taps and for the hold buffers of its pins.
+
+Release 2.0 keeps these bands and the edge of every interface. The spine
+grows most, with the 6,208 flops of the destination table's entries, and the
+dedup and ack coalescing state grows in the north band. Band heights, macro
+positions and pin regions are derived again from the data flow and from the
+first placement's congestion map and worst paths, by the same scripts that
+find their objects by query. The lanes stay beside their pins, so that the
+Gray buses keep their delay and spread. The settings of release 2.0 are kept
+apart from those of release 1.0, which stay as they are.
 
 Pins
 ----
@@ -1700,7 +1804,8 @@ so a group can move by a few um from one layout to the next. The plan first
 spread each group over its whole region at about 0.6 um. The packed groups
 meet the port budgets, and the PHY abuts the west edge, but the fabric side
 must fan its buses out in the channel. The integration notes give the pin map
-of the released layout.
+of the released layout. Release 2.0 keeps every group on its edge and layer
+and in its order, and places the regions again on its own outline.
 
 Power grid
 ----------
@@ -1739,16 +1844,47 @@ There are six trees, built per domain.
   must spread by less than 120 ps, at both corners. The arrival counts from the
   source clock at its root, so the source clock's own skew is included.
 
+Release 2.0 has about 4,400 more registers on core_clk than release 1.1,
+most of them in the spine, and the spare flops besides. The figure adds the
+difference of record 02's register counts at 64 and 32 (4,184) and the busy
+fields of 32 more entries (256). Its core tree is built for the
+larger spine and must meet the same 60 ps of skew and 380 ps of insertion at
+SS and FF. Release 1.0 met the skew limit with 9.6 ps to spare (record 14).
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, because after tapeout a change in metal
+alone can use only cells that are already on the die. A small set of spares
+is spread over every region of standard cells, about 1% of the cell count in
+all: two-input gates, inverters, buffers, a multiplexer and scan flops. The
+library has no 2:1 multiplexer cell, so an AO22 with a spare inverter on its
+select serves as one.
+
+* The spares are placed by script before the rest of the cells, on the grid,
+  and fixed. They count in the utilization.
+* The inputs of every spare gate are tied through tie cells.
+* Each spare flop is clocked from the nearest leaf of its region's clock
+  tree and stitched into its region's scan chain like any other flop, with
+  D tied (Scan and test). The project's scan check then holds with no
+  exception.
+* What the sign-off structure check reports of the spares is listed in the
+  sign-off configuration of release 2.0, each with its reason.
+
+The integration notes describe the spares for the chip.
+
 Sizing parameter
 ================
 
-DESTS, the number of destinations tracked, is 32 (the default of the top
-level). It must be a power of two, so 32 and 64 are the legal values.
-``WINDOW = 2048 / DESTS`` flits per destination, 64 at 32. Chip IDs on the
-link stay 6 bits at any size.
+DESTS, the number of destinations tracked, is 32 in releases 1.0 and 1.1 (the
+default of the top level) and 64 in release 2.0, whose sources are those of
+release 1.1 with the default changed by a patch applied to a copy. It must be
+a power of two, so 32 and 64 are the legal values. ``WINDOW = 2048 / DESTS``
+flits per destination, 64 at 32 and 32 at 64. Chip IDs on the link stay 6
+bits at any size.
 
-We chose the value whose size lies nearest 80,000 placed instances. Trial
-synthesis of the current RTL gives:
+For releases 1.0 and 1.1 we chose the value whose size lies nearest 80,000
+placed instances. Trial synthesis of the RTL of record 02 gives:
 
 .. list-table::
    :header-rows: 1
@@ -1789,6 +1925,25 @@ over it when placed, where 64 is 61% over. 32 is also the lowest legal value, so
 setting comes closer. We neither pad nor cut the design to meet the
 estimate, because every cell serves the function at the chosen size.
 
+Release 2.0 takes the planned size of the requirements, so that a port
+reaches every chip of a 64-chip pod. It is also the size at which the
+throughput target is stated, with all 64 destinations active. Record 02
+gave 108,510 cells at 64. The later fixes of release 1.0 added 560 cells at
+32, and release 1.1 added 2,026 at 32, most of them per destination, which
+makes about 3,500 at 64. Release 2.0 should therefore synthesize to about
+112,600 to 113,000 cells, a little above the 110,000 that the sign-off
+command fits on one level on this machine. We handle the fit in three steps
+(design review D5):
+
+* The first synthesis is counted by unit. Area that the report shows to be
+  spent for nothing is recovered in synthesis or in the structure of the
+  RTL, and function is never cut to reach a figure.
+* An early whole sign-off run of the first routed layout shows the fit, with
+  its time, peak memory and job count.
+* If no whole run completes on this machine, release 2.0 is hardened as two
+  levels. That is a change of architecture, planned and reviewed before the
+  work goes on.
+
 DESTS sizes both directions alike:
 
 * Transmit. The destination table, its pointers (one bit wider at 32), the
@@ -1798,11 +1953,53 @@ DESTS sizes both directions alike:
 * The memories stay the same. The 2,048 window slots are shared out as
   DESTS windows, and the dedup macro uses DESTS of its 64 rows.
 
-Only chips 0 to DESTS - 1 are reachable. Packets injected for a chip at or
-above DESTS are accepted, dropped and counted in TX_DROPPED_PACKETS. Heads and
-control flits from such a chip are dropped and counted in RX_SESSION_DROPS
-without a reply, and the control flits still count in CTL_RECEIVED. PATH_CLEAR
-and RESYNC for such a destination are ignored.
+With the function of release 1.1 on both sides, the units grow as follows
+from 32 to 64:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - unit
+     - DESTS = 32 (release 1.1)
+     - DESTS = 64 (release 2.0)
+   * - destination table
+     - 32 entries of 101 bits (93 in release 1.0), 3,232 flops, slots of 6
+       bits and pointers of 7
+     - 64 entries of 97 bits, 6,208 flops, slots of 5 bits and pointers of 6
+   * - busy limit fields of each entry (busy_count, busy_at_limit,
+       busy_stalled, busy_other, busy_failed)
+     - 8 bits in each of 32 entries
+     - 8 bits in each of 64 entries
+   * - retransmit window
+     - 64 flits a destination
+     - 32 flits a destination, in the same 16 data and 8 metadata macros,
+       with the same 11-bit flit address
+   * - timer scan
+     - 32 deadline compares, 32-way round-robin pick
+     - 64 compares, 64-way round-robin pick, in the same cycles 0 and 1
+   * - dedup
+     - 32 sources of 17 bits in flops (base, session, valid and a fresh
+       flag), 32 of the macro's 64 rows, a clear walk of 32 cycles
+     - 64 sources, 1,088 flops, the whole 64x256 macro, a walk of 64 cycles
+   * - ack coalescing
+     - 32 sources of 24 bits (count, first commit time, path and three
+       flags), picked in 4 windows of 8, age scan of 32 cycles
+     - 64 sources, 1,536 flops, 8 windows of 8, age scan of 64 cycles
+   * - release
+     - discard and resync pending flags for 32 destinations
+     - for 64 destinations
+   * - registers
+     - FAILED_HI and BUSY_FAILED_HI read 0, PATH_INIT_HI is held but unused
+     - all three live, for destinations 32 to 63
+
+Below 64, only chips 0 to DESTS - 1 are reachable. Packets injected for a
+chip at or above DESTS are accepted, dropped and counted in
+TX_DROPPED_PACKETS. Heads and control flits from such a chip are dropped and
+counted in RX_SESSION_DROPS without a reply, and the control flits still
+count in CTL_RECEIVED. PATH_CLEAR and RESYNC for such a destination are
+ignored. Release 2.0 tracks every chip ID of the link, so none of this
+applies to it.
 
 Protocol models
 ===============

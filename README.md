@@ -5,10 +5,10 @@ lnk_port is one fabric link port of a multi-chip accelerator die: a flat block o
 chips it tracks, keeps every flit in a per-destination retransmit window until the far end acknowledges it,
 and resends go-back-N on timeout over the alternate path. On the receive side it locks four 64-bit lanes on
 their alignment markers, deskews them, checks CRC-32, drops duplicates against a per-source bitmap and
-delivers good packets to the fabric. The sizing parameter DESTS is set to 32 destinations. Release 1.1
-adds a busy limit, which fails a destination whose consumer has stalled for good instead of blocking the
-pod behind it, and fixes the split retry decision of release 1.0; it is a functional ECO on the routed
-layout of release 1.0 (`eco/`, records 17 to 19).
+delivers good packets to the fabric. The sizing parameter DESTS is set to 32 destinations in releases 1.0
+and 1.1. Release 1.1 adds a busy limit, which fails a destination whose consumer has stalled for good
+instead of blocking the pod behind it, and fixes the split retry decision of release 1.0; it is a
+functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 <img src="runs/lnk_port_placed.png" width="520" alt="floorplan: SRAM macros in grey, standard cells coloured by unit, pins by edge">
 
@@ -17,6 +17,8 @@ layout of release 1.0 (`eco/`, records 17 to 19).
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
 **Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). `signoff/pending` is empty.
+
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with spare cells for metal-only changes. **In progress**: first full pass to RTL freeze. It is not signed off and has no figures yet.
 
 ## Targets and results
 
