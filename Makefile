@@ -735,7 +735,8 @@ $(POD64_DIR)/sources.done: $(POD64_DIR)/sources.sum
 	for patch in eco/rtl.patch eco/tb.patch pod64/rtl.patch pod64/tb.patch; do \
 	  patch -s -p1 -d $(POD64_COPY) < $$patch || exit 1; \
 	done
-	python3 scripts/eco_design.py --copies $(POD64_COPY) --runs pod64/bench_runs.txt --out $(POD64_DIR)/design.json
+	python3 scripts/eco_design.py --copies $(POD64_COPY) --runs pod64/bench_runs.txt --keep eco/bench_runs.txt \
+	  --seconds 44 --out $(POD64_DIR)/design.json
 	@touch $@
 
 .PHONY: pod64_sources
