@@ -688,6 +688,13 @@ by the same time, since only the sum in the last column is fixed. The lnk_port
 specification derives the figures (Window and round trip). A longer round
 trip does not lose packets, but it lowers the rate of every destination.
 
+These bounds hold only where the traffic keeps every destination near its
+equal share over each round trip. With uniformly random destinations the
+bench of release 2.0 reached 256 Gb/s only up to a round trip of about 30 ns
+(430 ns at DESTS = 32), and at the bound of 1.23 us it carried 114.4 Gb/s
+(record 23). A pod that needs full rate with random traffic must spread it
+over the destinations at the source, or keep the round trip far shorter.
+
 Protocol limits
 ===============
 
@@ -876,15 +883,15 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 51.37
-     - 76.04
+     - 42.06
+     - 66.73
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
      - M4
      - 0.096
-     - 197.87
-     - 204.20
+     - 202.38
+     - 208.72
    * - west
      - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
      - 67
@@ -893,19 +900,12 @@ these notes.
      - 247.79
      - 254.12
    * - west
-     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
-     - 67
+     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``, ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
+     - 134
      - M4
-     - 0.096
-     - 263.63
-     - 269.96
-   * - west
-     - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
-     - 67
-     - M4
-     - 0.096
-     - 305.58
-     - 311.92
+     - 0.096 to 0.576
+     - 289.84
+     - 303.08
    * - north
      - ``scan_mode``, ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
      - 113

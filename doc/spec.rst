@@ -1364,9 +1364,24 @@ The integration notes ask these round trips of the pod. A longer ACK_CFG.age
 on the far chips, or a longer tick, shortens the bound by the same time. The
 9 flits that admission keeps free cost more of a 32-flit window, and the age
 scan takes twice as long at 64, so the bound of release 2.0 is the shorter
-one. We count every link flit as data here. Acks take about one transmit
-slot in 6.5, so a destination's data share is a little lower than assumed,
-which leaves some margin for the spread of a random workload around its mean.
+one. We count every link flit as data here.
+
+The bound holds only for traffic that keeps every destination at its equal
+share over each round trip, and the bench shows that even then it is
+optimistic. At 64, with destinations taken in turn, 9-flit packets reach 256
+Gb/s at a round trip of 1,431 ns, but packets of random length stay at 256 only
+up to about 930 ns and give 253 to 255 Gb/s at 980 to 1,030 ns. With uniformly
+random destinations, one destination often draws more than 23 flits within a
+round trip, its packet at the head of injection waits for room, and every
+other destination waits behind it. The workload run at the bound (``+test=
+round_trip``, far end 1,202 ns after the port's own 31 ns) then carries only
+114.4 Gb/s toward the fabric of the far chips, against 256 Gb/s for the
+target. Random destinations reached 256 Gb/s only up to a round trip of about
+30 ns at 64 and 430 ns at 32. The bound above is therefore not a full-rate
+guarantee for random traffic, in release 2.0 or in 1.0 and 1.1. Keeping full
+rate at a pod's round trip with random destinations would need injection
+queues per destination or admission by flit, an architecture change that is
+not in release 2.0.
 
 Before release 2.0 this section gave 2.05 us at both sizes. That figure took
 the whole window (64 flits at 32 ns, or 32 at 64 ns) and left out the 9 flits
