@@ -496,7 +496,7 @@ A case is open until the test or run that covers it has passed on release
      - The bench at DESTS = 64, reading both halves in every run. The
        directed failure, busy and path runs with chips in both halves.
        Mutants over FAILED_HI, BUSY_FAILED_HI and PATH_INIT_HI.
-     - open
+     - fixed, record 23
    * - D2
      - high
      - Injection admits whole packets of up to 9 flits, so a 32-flit window
@@ -512,7 +512,7 @@ A case is open until the test or run that covers it has passed on release
        of the pod for every release (Round trip in the pod).
      - The workload run at DESTS = 64 with the far end's latency at the
        bound: tx_gbps and rx_gbps at least 256.
-     - open
+     - open: the run carries 114.4 Gb/s at the bound (record 23)
    * - D3
      - high
      - A settings change for the derivative, such as a band height rounded
@@ -531,7 +531,7 @@ A case is open until the test or run that covers it has passed on release
      - The checksum comparison in ``make signoff``
        (``scripts/release_sums.py``), seen to fail once on a changed
        setting.
-     - open
+     - fixed, record 24
    * - D4
      - high
      - Spare scan flops with tied inputs sit on no chain, so the project's
@@ -546,7 +546,7 @@ A case is open until the test or run that covers it has passed on release
      - The floorplan and scan check and the scan shift simulation on the
        derivative's layout with the spares in. The sign-off command's
        constrained and structure checks.
-     - open
+     - fixed, records 22 and 24
    * - D5
      - high (fit), medium (CI)
      - Record 02's 108,510 cells at 64 came before 560 cells of fixes to
@@ -565,4 +565,4 @@ A case is open until the test or run that covers it has passed on release
        ``make signoff`` always builds all three.
      - The record of the first synthesis, the record of the early whole
        sign-off run and the record of CI's time.
-     - open
+     - fixed, records 21, 24 and 25

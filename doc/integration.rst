@@ -952,6 +952,72 @@ fixed, and they count in the utilization. Every gate input is tied through a
 tie cell. Each spare flop takes its clock from the nearest leaf of its
 region's clock tree and sits on its region's scan chain with D tied (Scan).
 
+There are 94 clusters of 12 cells, 1,128 cells in all, and placement repair
+gave each tied input a tie-low cell of its own. Instance names start with
+``spareNNN_`` (``spare017_nand1``, ``spare017_flop0``), and the positions are
+in the DEF of the hand-off. ``scripts/spare_report.py`` counts them by region
+from the routed DEF (record 22). The south field ends at y = 169.44 um and the
+north band starts at y = 254.88 um, both from the die's lower edge.
+
+.. list-table:: Spare cells by region
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - tie high
+     - tie low
+     - inverter
+     - buffer
+     - NAND2
+     - NOR2
+     - AO22
+     - scan flop
+     - cells
+   * - north band
+     - 26
+     - 26
+     - 286
+     - 52
+     - 26
+     - 52
+     - 52
+     - 26
+     - 52
+     - 572
+   * - spine
+     - 40
+     - 40
+     - 440
+     - 80
+     - 40
+     - 80
+     - 80
+     - 40
+     - 80
+     - 880
+   * - south field
+     - 28
+     - 28
+     - 308
+     - 56
+     - 28
+     - 56
+     - 56
+     - 28
+     - 56
+     - 616
+   * - all
+     - 94
+     - 94
+     - 1034
+     - 188
+     - 94
+     - 188
+     - 188
+     - 94
+     - 188
+     - 2068
+
 Hand-off
 --------
 

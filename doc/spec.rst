@@ -1671,6 +1671,11 @@ STATUS[9] shows the walk. APB accesses are refused with ``apb_pslverr`` until
 the core-up level has crossed, 2 core cycles plus 3 apb_clk cycles after
 ``core_rst_n`` rises. A second core reset during the walk restarts it.
 
+In releases 1.0 and 1.1 only the receive side waits for the walk, which ends
+before the first APB write can set CTRL.enable. At 64 sources the walk
+outlasts that write, so in release 2.0 the transmit side also sees
+CTRL.enable only once the walk has ended (record 23).
+
 Scan and test
 =============
 
@@ -1731,6 +1736,21 @@ about 22,700 um2. With the macros, the taps and the spare cells the core
 needs about 84,500 um2 at 66%, near 246 x 344 um. This is an estimate. The
 first placement of release 2.0 measures the area, and its RTL freeze fixes
 the outline from that measurement.
+
+The RTL of release 2.0 is frozen at commit 5845e76 (``pod64/rtl.patch``),
+with this outline (record 22). The routed layout of the first frozen netlist
+measured 21,395 um2 of standard cells, spares included, and taps, so the core
+was sized for 66% from that figure:
+
+================= ================================= ===========
+                  width x height                    area
+================= ================================= ===========
+die               243.594 x 340.200 um              82,869 um2
+core              241.434 x 338.040 um              81,614 um2
+================= ================================= ===========
+
+The core's aspect is 1.401 and its utilization 66.0% in the layout of record
+(20,971 um2 of cells, 446 um2 of taps, 32,455 um2 of macros).
 
 Bands
 -----
@@ -1865,6 +1885,9 @@ difference of record 02's register counts at 64 and 32 (4,184) and the busy
 fields of 32 more entries (256). Its core tree is built for the
 larger spine and must meet the same 60 ps of skew and 380 ps of insertion at
 SS and FF. Release 1.0 met the skew limit with 9.6 ps to spare (record 14).
+The first layouts of release 2.0 met it at 35.4 and 45.9 ps, but the layout
+of record misses it on one branch in the south field: 81.5 ps at SS and 66.5
+ps at FF, insertion 386.4 ps at SS (record 22).
 
 Spare cells
 -----------
@@ -1958,6 +1981,14 @@ command fits on one level on this machine. We handle the fit in three steps
 * If no whole run completes on this machine, release 2.0 is hardened as two
   levels. That is a change of architecture, planned and reviewed before the
   work goes on.
+
+The first synthesis gave 112,691 cells and 29,153 registers (record 21).
+Synthesis had built many enable registers from an inverter and an AO32, and
+the table computed the room for injection in all 64 entries; with both
+recovered, release 2.0 synthesizes to 102,801 cells at RTL freeze. The whole
+sign-off run of the first routed layout completed on one level in 93 minutes
+at 4 jobs, with its largest process at 19.6 GB (record 24), so release 2.0
+stays one level.
 
 DESTS sizes both directions alike:
 

@@ -21,7 +21,7 @@ record:
 die                      243.594 x 340.200 um, 82,869 um2
 core                     241.434 x 338.040 um, 81,614 um2
 aspect (core)            1.401, long edges west and east
-utilization              66.1% (cells 21,051, taps 446, SRAMs 32,455 um2)
+utilization              66.0% (cells 20,971, taps 446, SRAMs 32,455 um2)
 south field, north band  to y = 168.48 um, from y = 253.80 um (core)
 bank channels            13.45 um (11.12 in release 1.0)
 ======================== ===================================
@@ -73,20 +73,31 @@ and the same layout closed at +9.7 ps with detailed routing still clean. A
 trial with a placement density of 0.58 instead reached -34.5 ps and was
 dropped.
 
-Timing through the stages of the layout of record (ps):
+The layout of record is the RTL of commit 5845e76 (102,801 synthesized
+cells) on the frozen outline. Timing through its stages (ps):
 
 ==================================== ========= ========= ==========
 stage                                setup SS  setup FF  hold worst
 ==================================== ========= ========= ==========
-placement, ideal clocks              +7.0      n/a       +28.9
-clock trees                          +13.0     +154.3    +12.7
-global route, after repair           -61.7     +107.6    +15.0
-extracted, before the ECO            +16.6     +160.0    -1.1 shift
-final, both modes                    +16.6     +160.0    +8.3 shift
+placement, ideal clocks              +22.2     n/a       +28.8
+clock trees                          +9.3      +161.9    +13.1
+global route, after repair           -124.9    +73.1     +14.7
+extracted, before the ECO            -18.5     +102.6    +2.2 shift
+final, both modes                    +0.5      +120.0    +12.2
 ==================================== ========= ========= ==========
 
-The ECO added or changed 35 cells and rerouted 54 nets. Detailed routing
-ended with 0 violations, and the incremental global route left no overflow.
+The ECO added or changed 64 cells and rerouted 161 nets, and detailed
+routing ended with 0 violations. The worst path at the final stage is the
+retransmit read again (``rd_pending_bank[1]`` to ``rd_data[33]``, +0.5 ps),
+then the egress CRC (+5.5 ps). The incremental global route after repair
+left an overflow of 4,314 at the same channel mouths, more than the 1,519 of
+the first layout at the same setting: the congestion there is what limits
+this floorplan, and it moves by some thousands of edges from one netlist to
+the next. Two further trials on this netlist changed one setting each and
+were dropped: a tenth less held back on each layer (0.15) ended at -142.4 ps,
+a placement density of 0.60 at -69.3 ps. A third with leaves of 24 sinks
+instead of 32 held core_clk to 36.5 ps of skew in the final stage's report
+but missed setup by 20.3 ps (TNS -319 ps).
 
 Project checks on the routed layout
 -----------------------------------
@@ -94,12 +105,13 @@ Project checks on the routed layout
 ================================ ====================================================
 check                            result
 ================================ ====================================================
-floorplan and scan               PASS, 13 chains over 29,107 flops, 188 spare flops included
-Vt share                         PASS, SLVT 3.9% of 126,720 cells
-Gray report                      PASS, latest 473.9 ps SS and 266.7 ps FF, spread
-                                 76.6 ps SS and 38.5 ps FF (lane 2 read)
-clock report                     PASS, core_clk skew 45.9 ps SS, 29.9 ps FF,
-                                 insertion 330.7 ps SS, 202.2 ps FF
+floorplan and scan               PASS, 13 chains over 29,107 flops, 188 spare flops
+                                 included
+Vt share                         PASS, SLVT 3.2% of 126,147 cells
+Gray report                      PASS, latest 496.9 ps SS and 276.8 ps FF, spread
+                                 80.1 ps SS and 34.7 ps FF
+clock report                     **FAIL**, core_clk skew 81.5 ps SS and 66.5 ps FF,
+                                 insertion 386.4 ps SS (limits 60 and 380 ps)
 scan shift simulation            PASS, 13 chains, 128 bits each, no bit wrong
 four-state check                 PASS, 2,719 core cycles
 two-step equivalence             PASS, synthesized netlist against the RTL exit 0,
@@ -113,13 +125,23 @@ Skew and insertion by domain, by the project's clock report (ps):
 clock       sinks   skew SS       skew FF       insertion  insertion
                                                 SS         FF
 =========== ======= ============= ============= ========== ==========
-core_clk    26,335  45.9          29.9          330.7      202.2
-rx_clk0     738     15.2          9.2           142.6      83.7
-rx_clk1     738     13.8          9.8           133.4      79.6
-rx_clk2     738     22.3          12.9          125.6      74.1
-rx_clk3     738     22.6          13.7          155.7      92.2
-apb_clk     87      5.8           3.9           107.1      60.7
+core_clk    26,335  **81.5**      **66.5**      **386.4**  247.1
+rx_clk0     738     18.0          11.6          126.8      74.9
+rx_clk1     738     15.1          9.1           153.5      90.5
+rx_clk2     738     16.1          10.5          137.6      81.7
+rx_clk3     738     16.8          10.6          120.7      71.8
+apb_clk     87      5.1           3.0           111.8      63.1
 =========== ======= ============= ============= ========== ==========
+
+The core_clk miss sits on one branch of the tree in the south field. Of the
+26,335 sinks, 26,155 arrive between 305 and 350 ps at SS, 21 between 360 and
+370, one at 370 and 44 from 380 to 386.4 ps: the 23 sinks of
+``clkbuf_leaf_29_core_clk`` (arbiter and resend registers in a bank channel,
+and one spare flop) and their neighbours. The tree builder put 17.9 ps of
+skew into the branch on its estimate, but the routed nets from
+``clkbuf_4_0_0`` down to that leaf carry 42 fF each over the SRAMs, and the
+leaf's own stage takes 87.8 ps. The layout of the earlier netlist on the same
+outline had 45.9 ps at SS. This miss stands in ``signoff/pending``.
 
 The register-by-register proof holds each spare flop's output at 0
 (``scripts/spare_strip.py``). The filter first follows each spare output
@@ -129,5 +151,5 @@ inconclusive on the 218 spare flops of the first layout, which have no
 partner. On a copy with one spare output moved onto an AO32 input the filter
 fails.
 
-Placed cells were 117,080 standard cells and 15,299 taps, routed 126,720
+Placed cells were 116,667 standard cells and 15,299 taps, routed 126,147
 standard cells.
