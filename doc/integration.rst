@@ -849,8 +849,8 @@ Release 2.0
 Release 2.0 is release 1.1 at DESTS = 64, hardened again. Its ports, port
 budgets, constraints, clocks, resets, modes and register map are those of
 release 1.1, and the notes above hold for it apart from the points below.
-It is in its first pass to RTL freeze, so these notes give no figure of its
-layout yet.
+Its RTL is frozen, and its first full pass is not signed off: the misses are
+in the open items below.
 
 Outline and pins
 ----------------
@@ -1023,7 +1023,11 @@ Hand-off
 
 Release 2.0 gets a hand-off set of its own beside those of releases 1.0 and
 1.1, with its own LEF, timing models, SDC by mode and Gray and clock reports,
-under names that no file of release 1.0 or 1.1 shares.
+under names that no file of release 1.0 or 1.1 shares (``build/handoff_pod64``,
+committed views in ``views/pod64``). The abstract agrees with flat timing
+within 0.7 ps. While core_clk misses its skew limit, ``make pod64_handoff``
+stops at the clock report and leaves out the GDS, netlist, SPEF and manifest
+(record 24).
 
 Open items
 ==========
@@ -1051,6 +1055,16 @@ Open items
 * None of these is a sign-off item: the release run of the sign-off command
   passed every check that applies (record 15).
 
-Release 2.0 is in its first pass to RTL freeze. Whether its whole sign-off
-fits this machine on one level stays open until an early whole sign-off run
-of its first routed layout (lnk_port specification, Sizing parameter).
+Release 2.0 is not signed off. Its whole sign-off fits this machine on one
+level (93 minutes at 4 jobs, 19.6 GB for the largest process, record 24),
+and these items of its first full pass stay open:
+
+* Its bench run at the round-trip bound carries 114.4 Gb/s (Round trip in
+  the pod), so the sign-off command cannot run mutants or coverage.
+* core_clk has 81.5 ps of skew at SS and 386.4 ps of insertion on one branch
+  of the tree in the south field, by the clock report (record 22). The sign-off
+  command's clock check passes, with a port skew of 18.8 ps.
+* Static drop on VDD is 2.09% at one metadata SRAM on the east edge, against
+  2% (record 24).
+* Setup holds by 1.6 ps at sign-off, on the retransmit read, so every new
+  layout of release 2.0 must be timed again before its views are used.

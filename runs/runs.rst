@@ -34,4 +34,12 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 19    sign-off of both,    1.0 +7.3, 1.1 +17.7  0         +8.4   n/a        deck 0   SIGNOFF PASS for      19_busy_limit_signoff.rst
       clean checkout       (sign-off)                                                lnk_port and 1.1
 20    CI with the ECO      n/a                  n/a       n/a    n/a        n/a      23 min 55 s           20_ci_busy_limit.rst
+21    synthesis, 2.0       n/a                  n/a       n/a    n/a        n/a      112,691 -> 102,335    21_pod64_synthesis.rst
+                                                                                     cells at 64
+22    GDS, 2.0, frozen     +0.5                 0         +12.2  4,314 (GR) 0        126,147 cells, 66.0%  22_pod64_layout.rst
+      outline
+23    bench at 64          n/a                  n/a       n/a    n/a        n/a      11 of 12 runs pass    23_pod64_bench.rst
+24    sign-off of 2.0      +1.6 (sign-off)      0         +11.1  n/a        deck 0   24 passed, 5 in       24_pod64_signoff.rst
+                                                                                     pending
+25    CI with 2.0          n/a                  n/a       n/a    n/a        n/a      13 min 14 s           25_ci_pod64.rst
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================

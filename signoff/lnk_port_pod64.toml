@@ -477,6 +477,8 @@ sources.VSS = [
 ]
 
 # STRUCTURE
+# The spare cells add no finding: their inputs are tied, their open outputs drive nothing, and their flops
+# are on the chains (record 24).
 [[allow]]
 what = "unread_input"
 names = ["fab_in_data[224]", "fab_in_data[225]", "fab_in_data[226]", "fab_in_data[227]", "fab_in_data[228]", "fab_in_data[229]", "fab_in_data[230]", "fab_in_data[231]", "fab_in_data[232]", "fab_in_data[233]", "fab_in_data[234]", "fab_in_data[235]", "fab_in_data[236]", "fab_in_data[237]", "fab_in_data[238]", "fab_in_data[239]", "fab_in_data[240]", "fab_in_data[241]", "fab_in_data[242]", "fab_in_data[243]", "fab_in_data[244]", "fab_in_data[245]", "fab_in_data[246]", "fab_in_data[247]", "fab_in_data[248]", "fab_in_data[249]", "fab_in_data[250]", "fab_in_data[251]", "fab_in_data[252]", "fab_in_data[253]", "fab_in_data[254]", "fab_in_data[255]"]

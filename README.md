@@ -6,47 +6,47 @@ chips it tracks, keeps every flit in a per-destination retransmit window until t
 and resends go-back-N on timeout over the alternate path. On the receive side it locks four 64-bit lanes on
 their alignment markers, deskews them, checks CRC-32, drops duplicates against a per-source bitmap and
 delivers good packets to the fabric. The sizing parameter DESTS is set to 32 destinations in releases 1.0
-and 1.1. Release 1.1 adds a busy limit, which fails a destination whose consumer has stalled for good
+and 1.1, and to 64 in release 2.0. Release 1.1 adds a busy limit, which fails a destination whose consumer has stalled for good
 instead of blocking the pod behind it, and fixes the split retry decision of release 1.0; it is a
 functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 <img src="runs/lnk_port_placed.png" width="520" alt="floorplan: SRAM macros in grey, standard cells coloured by unit, pins by edge">
 
-**Release 1.0**, figures from commit 7eb974a (record 14). **Signed off**: `make signoff` on a clean checkout of that commit gave SIGNOFF PASS and passed every project check. `signoff run --release` on the same clone also gave SIGNOFF PASS (record 15). `make signoff` on a clean checkout of 9c63f57, which rebuilds release 1.0 unchanged, gave the same verdict and figures (record 19). Known limits and open items are listed in the integration notes, under Open items, and `signoff/pending` is empty.
+**Release 1.0**, figures from commit 7eb974a (record 14). **Signed off**: `make signoff` on a clean checkout of that commit gave SIGNOFF PASS and passed every project check. `signoff run --release` on the same clone also gave SIGNOFF PASS (record 15). `make signoff` on a clean checkout of 9c63f57, which rebuilds release 1.0 unchanged, gave the same verdict and figures (record 19). Known limits and open items are listed in the integration notes, under Open items, and `signoff/pending` holds no row of release 1.0.
 
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
-**Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). `signoff/pending` is empty.
+**Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). `signoff/pending` holds no row of release 1.1.
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with spare cells for metal-only changes. **In progress**: first full pass to RTL freeze. It is not signed off and has no figures yet.
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,128 spare cells for metal-only changes (`pod64/`, records 21 to 25). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,869 um2), core 241.434 x 338.040 um (81,614 um2), utilization 66.0% (record 22). **Not signed off**: the first full pass ran the whole sign-off command on its routed layout (record 24), and its misses stand in `signoff/pending` with their figures. The bench run at the derived round-trip bound carries 114.4 Gb/s, because the bound holds only for traffic spread evenly over the destinations (design review D2, record 23), and mutants and coverage cannot run while it fails. core_clk misses its skew limit on one branch of the tree (81.5 ps at SS, record 22), and VDD drops 2.09% at one SRAM on the east edge (record 24). Setup and hold meet at sign-off (+1.6 ps, +11.1 ps), DRC and LVS are clean, and CI passes with its steps (record 25). `make signoff` also compares the final netlists and DEFs of releases 1.0 and 1.1 with their released checksums (`signoff/released.md5`).
 
 ## Targets and results
 
 Each figure names its record in `runs/` (`runs/runs.rst`). Figures that rest on the SRAMs' typical-only
 timing view or on the stated macro power are estimates and are marked so.
 
-| target (specification) | limit | release 1.0 | record | release 1.1 | record |
-|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.3 ps (functional); +172.4 ps (shift); estimate where a path meets an SRAM | 14 | +17.7 ps (sign-off); +169.8 ps shift (flow) | 19 |
-| hold at SS, TT and FF, both modes | slack >= 0 | +8.8 ps worst (shift, FF) | 14 | +8.4 ps worst (sign-off) | 19 |
-| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sign-off sdc, constrained, exceptions and clocks pass; port skew 24.1 ps | 14 | sdc, constrained, exceptions and clocks pass; port skew 23.3 ps | 19 |
-| Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 452.7 ps worst (SS), 250.4 ps (FF); flop to synchronizer 156.7 ps (SS) | 14 | 452.7 ps worst (SS), 250.4 ps (FF) | 19 |
-| Gray pointer arrival spread within each bus | under 120 ps | 73.6 ps worst (SS), 34.5 ps (FF) | 14 | 73.6 ps worst (SS), 34.5 ps (FF) | 19 |
-| clock skew, every domain, register and SRAM pins | 60 ps | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 14 | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 19 |
-| insertion delay, every domain | 380 ps | core_clk 323.1 ps (SS); others at most 150.3 ps | 14 | core_clk 323.1 ps (SS); others at most 150.3 ps | 19 |
-| timeout to first resent flit at the PHY port | at most 12 cycles | 11 cycles | 14 (bench) | 11 cycles | 17 (bench) |
-| throughput, each way | 256 Gb/s | tx 256.26 Gb/s, rx 256.08 Gb/s | 14 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s | 17 (bench) |
-| utilization (cells, taps and macros over the core) | 66% | 66.0% | 14 | 66.4% | 19 |
-| outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um | 14 | unchanged, LEF equal to release 1.0's | 19 |
-| SLVT share of instances | at most 28% | 2.9% of 102,809 cells | 14 | 3.1% of 105,032 cells | 19 |
-| static IR drop per rail | 2% | VDD 1.40%, VSS 1.12% (estimate: SRAM power as the requirements state it) | 14 | VDD 1.40%, VSS 1.12% (estimate) | 19 |
-| power | reported | 302.6 mW with the sustained workload, 239.6 mW of it in the SRAMs (estimate) | 14 | 303.4 mW with the sustained workload (estimate) | 19 |
-| DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | pass | 19 |
-| placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,549 synthesized (patched RTL) | 19 |
-| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 |
-| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 |
-| timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 |
+| target (specification) | limit | release 1.0 | record | release 1.1 | record | release 2.0 | record |
+|---|---|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.3 ps (functional); +172.4 ps (shift); estimate where a path meets an SRAM | 14 | +17.7 ps (sign-off); +169.8 ps shift (flow) | 19 | +1.6 ps (sign-off); +156.5 ps shift (flow) | 24 |
+| hold at SS, TT and FF, both modes | slack >= 0 | +8.8 ps worst (shift, FF) | 14 | +8.4 ps worst (sign-off) | 19 | +11.1 ps worst (sign-off) | 24 |
+| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sign-off sdc, constrained, exceptions and clocks pass; port skew 24.1 ps | 14 | sdc, constrained, exceptions and clocks pass; port skew 23.3 ps | 19 | sdc, constrained, exceptions and clocks pass; port skew 18.8 ps | 24 |
+| Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 452.7 ps worst (SS), 250.4 ps (FF); flop to synchronizer 156.7 ps (SS) | 14 | 452.7 ps worst (SS), 250.4 ps (FF) | 19 | 496.9 ps worst (SS), 276.8 ps (FF) | 22 |
+| Gray pointer arrival spread within each bus | under 120 ps | 73.6 ps worst (SS), 34.5 ps (FF) | 14 | 73.6 ps worst (SS), 34.5 ps (FF) | 19 | 80.1 ps worst (SS), 34.7 ps (FF) | 22 |
+| clock skew, every domain, register and SRAM pins | 60 ps | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 14 | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 19 | **missed**: core_clk 81.5 ps (SS), 66.5 ps (FF) on one branch; lane and APB clocks at most 18.0 ps; the sign-off command's clock check passes | 22, 24 |
+| insertion delay, every domain | 380 ps | core_clk 323.1 ps (SS); others at most 150.3 ps | 14 | core_clk 323.1 ps (SS); others at most 150.3 ps | 19 | **missed**: core_clk 386.4 ps (SS), 247.1 ps (FF); others at most 153.5 ps | 22 |
+| timeout to first resent flit at the PHY port | at most 12 cycles | 11 cycles | 14 (bench) | 11 cycles | 17 (bench) | 11 cycles | 23 (bench) |
+| throughput, each way | 256 Gb/s | tx 256.26 Gb/s, rx 256.08 Gb/s | 14 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s | 17 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s with all 64 active; **at the derived round-trip bound tx 114.4 Gb/s** (D2) | 23 (bench) |
+| utilization (cells, taps and macros over the core) | 66% | 66.0% | 14 | 66.4% | 19 | 66.0% | 22 |
+| outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um | 14 | unchanged, LEF equal to release 1.0's | 19 | own outline, frozen with the RTL: die 243.594 x 340.200 um = 82,869 um2 (aspect 1.397), core 241.434 x 338.040 um | 22 |
+| SLVT share of instances | at most 28% | 2.9% of 102,809 cells | 14 | 3.1% of 105,032 cells | 19 | 3.2% of 126,147 cells | 22 |
+| static IR drop per rail | 2% | VDD 1.40%, VSS 1.12% (estimate: SRAM power as the requirements state it) | 14 | VDD 1.40%, VSS 1.12% (estimate) | 19 | **VDD 2.09%** (one SRAM on the east edge), VSS 1.36% (estimate) | 24 |
+| power | reported | 302.6 mW with the sustained workload, 239.6 mW of it in the SRAMs (estimate) | 14 | 303.4 mW with the sustained workload (estimate) | 19 | 314.9 mW with the sustained workload (estimate) | 24 |
+| DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | pass | 19 | pass | 24 |
+| placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,549 synthesized (patched RTL) | 19 | 116,667 placed standard cells, 126,147 after routing, 1,128 of them spares; 102,801 synthesized (112,691 first) | 21, 22 |
+| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 | proved as the same chain, spare flops held at 0; equiv passes | 22, 24 |
+| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | not run by sign-off while the round-trip run fails; without it 27 of 30, 19 of 20; lines 99.11%, branches 98.34% | 24 |
+| timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 | 0.7 ps worst | 24 |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 13 min 14 s with release 2.0 first and 1.0 and 1.1 flows left out by checksum | 25 |
 
 ## Layout of the repository
 
@@ -56,10 +56,11 @@ timing view or on the stated macro power are estimates and are marked so.
 | `models/` | behavioural models of the four SRAM macros and of the clock-gate cell, for simulation |
 | `tb/` | the self-checking top-level testbench with its far-end pod model (twelve runs, listed in `design.json`) |
 | `eco/` | release 1.1: the RTL and bench patches, the bench runs, the patch module with its constraints, and the message models |
+| `pod64/` | release 2.0: its RTL and bench patches on top of release 1.1's, its bench runs and its layout settings |
 | `model/` | two Murphi models of the protocol and of the destination-table pipeline, and a Python reference model |
 | `constraints/` | SDC for the functional and the scan shift mode |
 | `flow/` | one Tcl script per layout stage, from floorplan to ECO, views, hand-off SDC, GDS and pictures |
-| `views/` | the LEF abstract and the four timing models of the released layout, generated by `make views_commit` |
+| `views/` | the LEF abstract and the four timing models of the released layout, generated by `make views_commit`; those of release 2.0 in `views/pod64` (`make pod64_views_commit`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -76,9 +77,11 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 24 minutes, record 20): the flow at full size through routing, ECO and final timing, the gate on the flow's reports, the equivalence proof, `signoff run --only lock,design,bench,mutants,coverage`, `signoff run --early` on the placed DEF, and the floorplan and scan check; then the busy-limit ECO through routing, repair and final timing, its gate, its two-step proof and its bench |
+| `make ci` | the test command of CI (13 min 14 s, record 25): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
-| `make signoff` | both releases: release 1.0 to GDS and the busy-limit ECO on its routed database, then the hand-off of both, the whole sign-off command on each configuration at `-j 12` (`SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and every project check on each layout; on a clean checkout release 1.0 took 80 minutes to its last step, 53 of them in the sign-off command, and release 1.1 about 70 more, 55 in the command (record 19) |
+| `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout release 1.0 took 80 minutes to its last step, 53 of them in the sign-off command, and release 1.1 about 70 more, 55 in the command (record 19); the sign-off command alone took 93 minutes on the first layout of release 2.0 at 4 jobs, and 103 on the layout of record at 6 jobs with CI beside it (record 24) |
+| `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
+| `make released_check`, `make released_inputs` | the final netlists and DEFs of releases 1.0 and 1.1, or their inputs, against `signoff/released.md5` (record 24); `make released_cases` runs its bad inputs |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest; then the set of release 1.1 in `build/handoff_busy_limit`, whose LEF must equal release 1.0's |
 | `make eco_patch`, `make eco_layout` | release 1.1: the patched copies of RTL and bench, the patch records on the routed 1.0 netlist with their check by simulation, then the ECO's layout stages to final timing, views and GDS in `build/busy_limit` (about 9 minutes, record 18) |
 | `make trial_top` | the block's LEF in a wrapper die, every signal pin routed to the die's edge on M1 to M7 (record 16) |
