@@ -336,9 +336,8 @@ plan.
 
 The release 1.1 model checks named below pass, and the variants named pass
 only as failures (``make model``, ``make model-negative``). The three-chip
-model clears the stall flag when the chip's injection waits, where the port
-holds its count and keeps a flag already set (lnk_port specification,
-Protocol models). The bench runs are those of the patched RTL, and
+model holds the stall count while the chip's injection waits, as the port
+does (lnk_port specification, Protocol models). The bench runs are those of the patched RTL, and
 ``+test=limit_write`` runs on the release 1.0 RTL as well, where it must fail
 (record 17). The ECO layout's reports are in record 18 and its sign-off in
 record 19.

@@ -2117,7 +2117,7 @@ other has three chips (A, B and C) with head-of-line blocked injection, in
 which C's consumer stalls for good or for a while and B's consumer waits on
 its own injection. ``make model`` runs their three checks after the four
 above, all seven in 11 min 7 s with compilation, and ``make model-negative``
-runs six more broken variants, sixteen in 6 min 47 s, every one of which
+runs seven more broken variants, seventeen in 5 min 53 s, every one of which
 fails. The notes of the release 1.1 models say what each leaves out.
 
 .. list-table::
@@ -2134,7 +2134,7 @@ fails. The notes of the release 1.1 models say what each leaves out.
      - 4,387,196
      - 189 s
    * - eco_pod
-     - 403,879
+     - 422,271
      - 37 s
 
 The release 1.1 models settled these points:
@@ -2156,10 +2156,15 @@ The release 1.1 models settled these points:
   row would fail a stopped consumer by the retry rule and hide whether the
   busy limit works.
 
-The three-chip model sets a stall flag only in a state in which the port can
-set one, but it clears the flag as soon as the chip's injection waits, where
-the port holds its count and keeps a flag that is already set. The model
-therefore leaves out the port's way out of the blocked cycle, a flag set
-before the injection began to wait. Neither model counts time, so the stall
-count, its hold and the bounds of Busy limit rest on the derivation there and
-on the bench.
+The three-chip model keeps a stall count of up to STALL_TIME ticks, set to 2
+there, as the port does: a tick counts only while the delivery waits and the
+chip's own injection does not, the count holds while the injection waits, and
+it clears only when the delivery wait ends. The broken variant
+``eco_pod_count_kept``, whose count never clears, fails. In the model's own
+traffic the hold never comes into play, because no chip's injection waits
+while its delivery does. In the cycle variant a flag set before the
+injection began to wait stays set, and a scratch check with a marker for that
+case found every later state able to deliver or drop every packet (1,486,827
+states), which is the port's way out of the blocked cycle. Neither model
+counts time, so the bounds of Busy limit rest on the derivation there and on
+the bench.
