@@ -40,3 +40,8 @@ The run before it, on ac8c183 without the pending rows, failed only in
 differ from the released ones, ``ci-released`` runs their flows too, with
 ``released_check`` last; that path was not timed here, and record 20 gives
 23 min 55 s for it alone.
+
+CI ran again on 0076246, after the pending list, records and documents of
+this pass had landed, alone on the machine: the same eight steps passed in 15
+min 36 s (pod64_ci-flow 435 s, ci-function 307 s), with ``ci-released``
+again leaving out the flows of 1.0 and 1.1.
