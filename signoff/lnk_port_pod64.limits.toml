@@ -99,3 +99,21 @@ min = 256
 [[goal]]
 figure = "bench_max_timeout_cycles"
 max = 12
+
+# Frozen outline, 243.594 x 340.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 82900
+
+# Workload with every destination active and the far end at the round-trip bound derived for 64 destinations
+[[goal]]
+figure = "bench_round_trip_ns"
+min = 1232
+
+[[goal]]
+figure = "bench_round_trip_tx_gbps"
+min = 256
+
+[[goal]]
+figure = "bench_round_trip_rx_gbps"
+min = 256
