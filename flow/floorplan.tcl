@@ -43,10 +43,12 @@ proc place_macro_at {inst x y orient} {
   # The SRAMs' signal pins lie on the M4 track pitch counted from the macro's origin. The origin is moved up
   # onto a multiple of that pitch (down where the core's top edge is in the way), or the router finds no
   # access to any of the pins.
+  # Flipped upside down (MX, R180), the pins sit half a pitch off, so the origin goes half a pitch up too.
   set pitch 0.048
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   set top [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
-  set y [expr {ceil($y / $pitch - 1e-6) * $pitch}]
+  set shift [expr {$orient in {MX R180} ? $pitch / 2 : 0.0}]
+  set y [expr {ceil(($y - $shift) / $pitch - 1e-6) * $pitch + $shift}]
   if {$y + $height > $top + 1e-6} {
     set y [expr {$y - $pitch}]
   }
@@ -104,9 +106,14 @@ foreach inst $metadata {
 # Retransmit data: eight banks of two macros, as two rows of four facing pairs. A bank's address, write data
 # and read mux registers sit in its pair's channel, and the pairs stand back to back. The PHY egress strip is
 # west of the field, and the channels share what is left up to the metadata.
+# A derivative may open a street between the two rows and turn the lower row upside down. The read pins
+# (the lower 37 um of each macro) of both rows then face the street, where the read multiplexer gathers
+# one bit from all eight banks.
 set retransmit [macros_of fakeram_256x128]
 lassign [macro_size [lindex $retransmit 0]] data_width data_height
 setting egress_width 28.0
+setting bank_street 0.0
+setting bank_lower_flip 0
 set bank_channel [expr {floor(($west_column - $egress_width - 8 * $data_width) / 4 / $site_width) * $site_width}]
 set bank_pitch [expr {2 * $data_width + $bank_channel}]
 set data_row_pitch [snap_up $data_height $row_height]
@@ -116,12 +123,16 @@ foreach {low high} $retransmit {
     error "[$low getName] and [$high getName] are not one bank"
   }
   set x [expr {$egress_width + ($bank % 4) * $bank_pitch}]
-  set y [expr {($bank / 4) * $data_row_pitch}]
-  place_macro_at $low $x $y MY
-  place_macro_at $high [expr {$x + $data_width + $bank_channel}] $y R0
+  set y [expr {($bank / 4) * ($data_row_pitch + $bank_street)}]
+  set orients {MY R0}
+  if {$bank < 4 && $bank_lower_flip} {
+    set orients {R180 MX}
+  }
+  place_macro_at $low $x $y [lindex $orients 0]
+  place_macro_at $high [expr {$x + $data_width + $bank_channel}] $y [lindex $orients 1]
   incr bank
 }
-set field_top [expr {2 * $data_row_pitch}]
+set field_top [expr {2 * $data_row_pitch + $bank_street}]
 
 # NORTH BAND
 # Receive buffer: two banks, each a 2 x 2 block of facing pairs, flush with the north edge and short of the
@@ -186,7 +197,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set reach [ord::microns_to_dbu 3.0]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
   } else {
     set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]

@@ -38,10 +38,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 set sram_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
+setting dense_macros {}
+set sram_masters [lmap master $sram_masters {expr {$master in $dense_macros ? [continue] : $master}}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 0.0 1.0 0.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Macros that draw more current for their area get wider and denser M5 straps, because most of their drop
+# lies in the M5 pieces between the macro's M4 pins and the first M6 strap.
+if {[llength $dense_macros]} {
+  setting dense_strap_width 0.216
+  setting dense_strap_pitch 1.8
+  define_pdn_grid -name dense -voltage_domains CORE -macro -cells $dense_macros -halo {1.0 0.0 1.0 0.0}
+  add_pdn_stripe -grid dense -layer M5 -width $dense_strap_width -spacing 0.6 -pitch $dense_strap_pitch -offset 1.35
+  add_pdn_connect -grid dense -layers {M4 M5}
+  add_pdn_connect -grid dense -layers {M5 M6}
+}
 
 pdngen
 
