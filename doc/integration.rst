@@ -694,6 +694,17 @@ bench of release 2.0 reached 256 Gb/s only up to a round trip of about 30 ns
 (430 ns at DESTS = 32), and at the bound of 1.23 us it carried 114.4 Gb/s
 (record 23). A pod that needs full rate with random traffic must spread it
 over the destinations at the source, or keep the round trip far shorter.
+Releases 1.0 and 1.1 have the same limit at their own size: full rate with
+random destinations only up to about 430 ns of round trip.
+
+The wait is at the head of the one injection stream. The specification names
+the two changes that would remove it, each with what it changes in the
+requirements (Window and round trip): injection queues per destination in
+the window memory, which lets packets of different destinations leave out of
+their arrival order, or a room vector of DESTS bits to the fabric, whose
+injection then chooses a packet whose destination has room. Neither is in
+release 2.0, so its run at the bound stays a goal that the sign-off command
+reports as missed.
 
 Protocol limits
 ===============
@@ -883,15 +894,15 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 42.06
-     - 66.73
+     - 77.00
+     - 101.68
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
      - M4
      - 0.096
-     - 202.38
-     - 208.72
+     - 198.83
+     - 205.16
    * - west
      - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
      - 67
@@ -918,8 +929,8 @@ these notes.
      - 268
      - M4
      - 0.096
-     - 170.51
-     - 196.14
+     - 171.28
+     - 196.91
    * - east
      - ``fab_out_data[0:255]``, ``fab_out_chip[0:5]``, ``fab_out_len[0:3]``, ``fab_out_valid``, ``fab_out_ready``
      - 268
