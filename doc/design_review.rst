@@ -510,8 +510,18 @@ A case is open until the test or run that covers it has passed on release
        states 2.05 us (Window and round trip). The integration notes ask it
        of the pod for every release (Round trip in the pod).
      - The workload run at DESTS = 64 with the far end's latency at the
-       bound: tx_gbps and rx_gbps at least 256.
-     - open: the run carries 114.4 Gb/s at the bound (record 23)
+       bound, judged by the sign-off command's goals
+       bench_round_trip_tx_gbps and bench_round_trip_rx_gbps (at least 256)
+       and bench_round_trip_ns (at least 1,232). The run keeps its data,
+       FAILED and counter checks, so the bench passes and coverage, mutants
+       and the gate-level runs take it in.
+     - open: 114.38 Gb/s sent and 256.08 received at 1,233 ns (records 23,
+       26). The cause is the wait at the head of the one injection stream
+       with random destinations, which the requirements fix together with
+       the 32-flit window. The specification names the two changes that
+       would remove it (queues per destination in the window memory, or a
+       room vector to the fabric), and releases 1.0 and 1.1 have the same
+       limit above about 430 ns.
    * - D3
      - high
      - A settings change for the derivative, such as a band height rounded

@@ -1378,10 +1378,31 @@ round_trip``, far end 1,202 ns after the port's own 31 ns) then carries only
 114.4 Gb/s toward the fabric of the far chips, against 256 Gb/s for the
 target. Random destinations reached 256 Gb/s only up to a round trip of about
 30 ns at 64 and 430 ns at 32. The bound above is therefore not a full-rate
-guarantee for random traffic, in release 2.0 or in 1.0 and 1.1. Keeping full
-rate at a pod's round trip with random destinations would need injection
-queues per destination or admission by flit, an architecture change that is
-not in release 2.0.
+guarantee for random traffic, in release 2.0 or in 1.0 and 1.1. The bench
+keeps the run with its traffic and every functional check, and the sign-off
+command judges its two rates against 256 Gb/s as goals of release 2.0, which
+stays open on them.
+
+The cause is the wait at the head of the one injection stream, and either of
+two changes would remove it:
+
+* Injection queues per destination, kept in the window memory. The fabric
+  still offers one valid/ready stream, but injection takes every packet into
+  the queue of its destination and sends from any queue whose window has
+  room. The requirements would have to give the window memory a second role
+  as a queue (about one packet more per destination, 2,048 + 576 flits at 64)
+  and allow packets of different destinations to leave in another order than
+  they came in. Order per destination stays as it is.
+* A room vector to the fabric. The port drives one bit per destination that
+  says whether a 9-flit packet fits, and the fabric's injection chooses a
+  packet whose destination has room. The requirements would have to add that
+  vector (DESTS bits) to the injection interface and oblige the fabric to
+  choose by it, so the single valid/ready stream would no longer be the whole
+  interface.
+
+Admission by flit, where a packet enters as soon as its first flit fits,
+raises the threshold from 23 to 32 flits at 64 but keeps the wait at the
+head, so it is not a fix on its own, and no run here has shown otherwise.
 
 Before release 2.0 this section gave 2.05 us at both sizes. That figure took
 the whole window (64 flits at 32 ns, or 32 at 64 ns) and left out the 9 flits
