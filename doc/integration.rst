@@ -963,11 +963,13 @@ fixed, and they count in the utilization. Every gate input is tied through a
 tie cell. Each spare flop takes its clock from the nearest leaf of its
 region's clock tree and sits on its region's scan chain with D tied (Scan).
 
-There are 94 clusters of 12 cells, 1,128 cells in all, and placement repair
-gave each tied input a tie-low cell of its own. Instance names start with
+There are 99 clusters of 12 cells, 1,188 cells in all, and placement repair
+gave each tied input a tie-low cell of its own. The street between the two
+rows of retransmit banks holds clusters too, so there are more than the 86
+that the cluster pitch of 23.1 um asks for. Instance names start with
 ``spareNNN_`` (``spare017_nand1``, ``spare017_flop0``), and the positions are
 in the DEF of the hand-off. ``scripts/spare_report.py`` counts them by region
-from the routed DEF (record 22). The south field ends at y = 169.44 um and the
+from the routed DEF (record 27). The south field ends at y = 180.14 um and the
 north band starts at y = 254.88 um, both from the die's lower edge.
 
 .. list-table:: Spare cells by region
@@ -996,38 +998,38 @@ north band starts at y = 254.88 um, both from the die's lower edge.
      - 52
      - 572
    * - spine
-     - 40
-     - 40
-     - 440
-     - 80
-     - 40
-     - 80
-     - 80
-     - 40
-     - 80
-     - 880
+     - 36
+     - 36
+     - 396
+     - 72
+     - 36
+     - 72
+     - 72
+     - 36
+     - 72
+     - 792
    * - south field
-     - 28
-     - 28
-     - 308
-     - 56
-     - 28
-     - 56
-     - 56
-     - 28
-     - 56
-     - 616
+     - 37
+     - 37
+     - 407
+     - 74
+     - 37
+     - 74
+     - 74
+     - 37
+     - 74
+     - 814
    * - all
-     - 94
-     - 94
-     - 1034
-     - 188
-     - 94
-     - 188
-     - 188
-     - 94
-     - 188
-     - 2068
+     - 99
+     - 99
+     - 1089
+     - 198
+     - 99
+     - 198
+     - 198
+     - 99
+     - 198
+     - 2178
 
 Hand-off
 --------
