@@ -122,13 +122,19 @@ at it, both under ``build/``, gave (``--only lock,design,bench,mutants,
 coverage``, 11 min 18 s at 4 jobs):
 
 =================== ============ ===================================
-figure              release 2.0  bar of release 1.0
-=================== ============ ===================================
-mutants, all        27 of 30     26 of 30
-mutants, control    19 of 20     16 of 20
-lines               99.11%       98.95%
-branches            98.34%       98.25%
-=================== ============ ===================================
+figure              release 2.0  release 1.0 (records 09, 14) locked bar
+=================== ============ ============================= ============
+mutants, all        27 of 30     28 of 30                      85% (26)
+mutants, control    19 of 20     20 of 20                      70% (14)
+lines               99.11%       98.95%                        90%
+branches            98.34%       98.25%                        90%
+=================== ============ ============================= ============
+
+An earlier version of this table gave 26 of 30 and 16 of 20 as "the bar of
+release 1.0". Those were release 1.0's figures at its RTL freeze (record
+04), before the tests of record 09. The locked bars are 85% and 70% of the
+mutants, and release 1.0 signed off with 28 of 30 and 20 of 20, as the README
+gives.
 
 Survivors: 5 (ack count of 1 against 0 on the commit-clear path), 15 (lost
 reset of the flit check's register block) and 26 (lost reset of the dedup
