@@ -619,10 +619,12 @@ SIGNOFF_STEPS := pin_map signoff-run signoff-floorplan signoff-vt_util signoff-g
 # both against the released ones, and release 2.0 on its own outline. SIGNOFF_RELEASES picks some while
 # working. The hand-offs run first, so that their manifests name the commit before --record rewrites
 # runs/signoff.csv. Release 2.0, the longest, comes next, so that its verdict is in while 1.0 and 1.1 run.
+# The list is expanded where the recipe uses it, because the steps of release 1.1 are defined further down.
 SIGNOFF_RELEASES ?= 1.0 1.1 2.0
 SIGNOFF_BUILDS := $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),synth floorplan place cts route eco final views gds) \
                   $(if $(filter 1.1,$(SIGNOFF_RELEASES)),eco_layout) $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_layout)
-SIGNOFF_ALL := $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),handoff) $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_handoff) \
+SIGNOFF_ALL  = $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),handoff) $(if $(filter 1.1,$(SIGNOFF_RELEASES)),handoff_busy_limit) \
+               $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_handoff) \
                $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),released_check) \
                $(if $(filter 2.0,$(SIGNOFF_RELEASES)),$(addprefix pod64_,$(SIGNOFF_STEPS))) \
                $(if $(filter 1.0,$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS)) \
