@@ -860,8 +860,9 @@ Release 2.0
 Release 2.0 is release 1.1 at DESTS = 64, hardened again. Its ports, port
 budgets, constraints, clocks, resets, modes and register map are those of
 release 1.1, and the notes above hold for it apart from the points below.
-Its RTL is frozen, and its first full pass is not signed off: the misses are
-in the open items below.
+Its RTL is frozen. It is not signed off: the sign-off command passes every
+check on it but one goal, the throughput at the round-trip bound (Open
+items).
 
 Outline and pins
 ----------------
@@ -870,8 +871,8 @@ The outline is a new rectangle of aspect 1.4, taller than wide, with the long
 edges west and east, at 66% utilization, frozen with the RTL of release 2.0.
 The die is 243.594 x 340.200 um (82,869 um2), and the core 241.434 x 338.040
 um (81,614 um2) with 1.08 um on each side. The routed standard cells, spares
-included, take 21,051 um2 and the taps 446 um2, so the core is at 66.1%
-(record 22). The LEF therefore differs from that of releases 1.0 and 1.1,
+included, take 21,042 um2 and the taps 448 um2, so the core is at 66.1%
+(record 27). The LEF therefore differs from that of releases 1.0 and 1.1,
 and a chip planned against them must be floorplanned again. Every interface
 keeps its edge, its layer, its pitch and the order of its pins, and the
 regions are placed again along the new edges. ``make pod64_pin_map`` makes
@@ -1037,10 +1038,30 @@ Hand-off
 Release 2.0 gets a hand-off set of its own beside those of releases 1.0 and
 1.1, with its own LEF, timing models, SDC by mode and Gray and clock reports,
 under names that no file of release 1.0 or 1.1 shares (``build/handoff_pod64``,
-committed views in ``views/pod64``). The abstract agrees with flat timing
-within 0.7 ps. While core_clk misses its skew limit, ``make pod64_handoff``
-stops at the clock report and leaves out the GDS, netlist, SPEF and manifest
-(record 24).
+committed views in ``views/pod64``). ``make pod64_handoff`` builds the whole
+set: GDS, LEF, the four timing models, netlist, SPEF at both corners, SDC by
+mode, the Gray, clock and abstract reports and the manifest. The abstract
+agrees with flat timing within 0.7 ps, and the manifest of the release run
+names the clean commit 0b6a929 (record 28). Figures of that layout:
+
+======================================== ===================================
+figure                                   release 2.0
+======================================== ===================================
+setup, sign-off                          +11.6 ps
+hold, sign-off, worst                    +12.3 ps
+port skew, sign-off                      17.8 ps (core_clk)
+static IR drop, VDD / VSS                1.95% / 1.25% (estimate)
+power with the workload                  315.9 mW (estimate)
+core_clk skew, SS / FF                   45.8 ps / 36.0 ps
+core_clk insertion, SS / FF              326.5 ps / 198.6 ps
+Gray buses, latest arrival SS / FF       478.6 ps / 261.0 ps
+Gray buses, widest spread SS / FF        74.5 ps / 35.2 ps
+SLVT share, utilization                  4.5% of 126,440 cells, 66.1%
+synthesized cells, registers             102,768, 29,153
+======================================== ===================================
+
+The sign-off figures are from record 28, the clock and Gray figures from the
+project's reports on the same layout (record 27).
 
 Open items
 ==========
@@ -1068,16 +1089,18 @@ Open items
 * None of these is a sign-off item: the release run of the sign-off command
   passed every check that applies (record 15).
 
-Release 2.0 is not signed off. Its whole sign-off fits this machine on one
-level (93 minutes at 4 jobs, 19.6 GB for the largest process, record 24),
-and these items of its first full pass stay open:
+Release 2.0 is not signed off. Its whole sign-off runs on one level here
+(91.5 minutes at 4 jobs, record 28). It gives SIGNOFF OPEN with one open
+item, and two weak points pass with little to spare:
 
-* Its bench run at the round-trip bound carries 114.4 Gb/s (Round trip in
-  the pod), so the sign-off command cannot run mutants or coverage.
-* core_clk has 81.5 ps of skew at SS and 386.4 ps of insertion on one branch
-  of the tree in the south field, by the clock report (record 22). The sign-off
-  command's clock check passes, with a port skew of 18.8 ps.
-* Static drop on VDD is 2.09% at one metadata SRAM on the east edge, against
-  2% (record 24).
-* Setup holds by 1.6 ps at sign-off, on the retransmit read, so every new
-  layout of release 2.0 must be timed again before its views are used.
+* Its bench run at the round-trip bound carries 114.38 Gb/s toward the far
+  chips, against the goal of 256 (Round trip in the pod). The cause is the
+  wait at the head of the one injection stream, so it stays open until the
+  architecture changes.
+* The VDD drop is 1.95% against 2%, at the standard
+  cells between the two columns of metadata SRAMs on the east edge, and
+  setup holds by 11.6 ps (record 27).
+* Global routing of the layout leaves 339 edges over the capacity that it
+  keeps back for the detailed router, all within their real tracks, in the
+  read street of the retransmit banks. The detailed router ends with no
+  violation (record 27).

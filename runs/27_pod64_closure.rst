@@ -157,7 +157,30 @@ metadata M5 straps 0.216 um every 1.8 um 16.2        13.8
 
 The last variant is in the derivative's settings (``dense_macros``; release
 1.0 keeps one macro grid). On the layout of record the same estimate reads
-16.1 and 13.3 mV. The sign-off figure is in record 28.
+16.1 and 13.3 mV. The sign-off command on the layout of record (record 28):
+
+=========== ======================================= =======================================
+rail        before (record 24)                      layout of record (record 28)
+=========== ======================================= =======================================
+VDD         2.09%, 14.7 mV at g_bank[5].u_meta      1.95%, 13.6 mV at clkbuf_leaf_414_core_clk
+            (238.3, 64.4)                           (227.3, 84.5)
+VSS         1.36%                                   1.25%, 8.75 mV at (188.5, 1.6)
+=========== ======================================= =======================================
+
+.. image:: pod64_vdd_drop_after.png
+   :width: 45%
+
+The metadata SRAMs themselves dropped from 14.7 mV to under 12, but the
+worst point moved to the standard cells in the 8.3 um channel between the two
+metadata columns, which the denser macro straps do not reach. The rail now
+passes by 0.05% (0.35 mV), so the margin is thin: the next grid change is to
+carry the dense straps over that channel (a wider halo on the metadata grid,
+which pdngen refused with the settings tried here) or to move the column of
+VDD bumps nearer the edge at chip level. The map uses the same scale as the
+one before (0 to 15 mV)::
+
+   python3 scripts/heat_map.py --voltage <sign-off ir folder>/VDD.voltage.csv --supply 0.7 \
+     --def FLOW/eco.def --lef <the four SRAM LEFs> --max 15 --output PNG
 
 Gray buses
 ----------
@@ -190,6 +213,11 @@ Releases 1.0 and 1.1 are unchanged: with the new settings at their defaults,
 a rebuild gave all four released files byte for byte (``make
 released_check``), and ``make released_record`` wrote the new input sums.
 
+The sign-off command on this layout (record 28): setup +11.6 ps (func SS,
+``fab_out_ready`` to ``head_data[235]``), hold +12.3 ps (FF, a lane entry's
+scan path), port skew of core_clk 17.8 ps against 37, every port register
+within its budget, DRC and LVS clean, power 315.9 mW (estimate).
+
 Not done here: the fifth floorplan above was not signed off, and no layout
 here met the aim of global routing without any edge over its adjusted
-capacity.
+capacity. The VDD margin is 0.05%.

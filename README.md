@@ -18,7 +18,7 @@ functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 **Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). `signoff/pending` holds no row of release 1.1.
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,128 spare cells for metal-only changes (`pod64/`, records 21 to 25). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,869 um2), core 241.434 x 338.040 um (81,614 um2), utilization 66.0% (record 22). **Not signed off**: the first full pass ran the whole sign-off command on its routed layout (record 24), and its misses stand in `signoff/pending` with their figures. The bench run at the derived round-trip bound carries 114.4 Gb/s, because the bound holds only for traffic spread evenly over the destinations (design review D2, record 23), and mutants and coverage cannot run while it fails. core_clk misses its skew limit on one branch of the tree (81.5 ps at SS, record 22), and VDD drops 2.09% at one SRAM on the east edge (record 24). Setup and hold meet at sign-off (+1.6 ps, +11.1 ps), DRC and LVS are clean, and CI passes with its steps (record 25). `make signoff` also compares the final netlists and DEFs of releases 1.0 and 1.1 with their released checksums (`signoff/released.md5`).
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,188 spare cells for metal-only changes (`pod64/`, records 21 to 28). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,871 um2 by the sign-off command), core 241.434 x 338.040 um, utilization 66.1% (record 27). **Not signed off**: `make signoff` on a clean checkout of commit 0b6a929 built and checked all three releases (record 28), and release 2.0 gave SIGNOFF OPEN lnk_port_pod64: 28 passed, open: goals, with every project check of 2.0 passing and its hand-off set built. The open goal is the run at the derived round-trip bound, which carries 114.38 Gb/s toward the far chips against 256 (design review D2, record 26). Releases 1.0 and 1.1 have the same limit at their size: with uniformly random destinations they keep 256 Gb/s only up to about 430 ns of round trip. The cause is the wait at the head of the one injection stream, which the requirements fix together with the 32-flit window, so the goal stays open until the architecture changes (the specification names two ways, in Window and round trip). `signoff run --release` on that clone has not run (record 28). Setup +11.6 ps and hold +12.3 ps at sign-off; VDD drop 1.95% against 2%; DRC and LVS clean; CI passes with the new lock (record 28).
 
 ## Targets and results
 
@@ -27,26 +27,26 @@ timing view or on the stated macro power are estimates and are marked so.
 
 | target (specification) | limit | release 1.0 | record | release 1.1 | record | release 2.0 | record |
 |---|---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.3 ps (functional); +172.4 ps (shift); estimate where a path meets an SRAM | 14 | +17.7 ps (sign-off); +169.8 ps shift (flow) | 19 | +1.6 ps (sign-off); +156.5 ps shift (flow) | 24 |
-| hold at SS, TT and FF, both modes | slack >= 0 | +8.8 ps worst (shift, FF) | 14 | +8.4 ps worst (sign-off) | 19 | +11.1 ps worst (sign-off) | 24 |
-| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sign-off sdc, constrained, exceptions and clocks pass; port skew 24.1 ps | 14 | sdc, constrained, exceptions and clocks pass; port skew 23.3 ps | 19 | sdc, constrained, exceptions and clocks pass; port skew 18.8 ps | 24 |
-| Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 452.7 ps worst (SS), 250.4 ps (FF); flop to synchronizer 156.7 ps (SS) | 14 | 452.7 ps worst (SS), 250.4 ps (FF) | 19 | 496.9 ps worst (SS), 276.8 ps (FF) | 22 |
-| Gray pointer arrival spread within each bus | under 120 ps | 73.6 ps worst (SS), 34.5 ps (FF) | 14 | 73.6 ps worst (SS), 34.5 ps (FF) | 19 | 80.1 ps worst (SS), 34.7 ps (FF) | 22 |
-| clock skew, every domain, register and SRAM pins | 60 ps | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 14 | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 19 | **missed**: core_clk 81.5 ps (SS), 66.5 ps (FF) on one branch; lane and APB clocks at most 18.0 ps; the sign-off command's clock check passes | 22, 24 |
-| insertion delay, every domain | 380 ps | core_clk 323.1 ps (SS); others at most 150.3 ps | 14 | core_clk 323.1 ps (SS); others at most 150.3 ps | 19 | **missed**: core_clk 386.4 ps (SS), 247.1 ps (FF); others at most 153.5 ps | 22 |
-| timeout to first resent flit at the PHY port | at most 12 cycles | 11 cycles | 14 (bench) | 11 cycles | 17 (bench) | 11 cycles | 23 (bench) |
-| throughput, each way | 256 Gb/s | tx 256.26 Gb/s, rx 256.08 Gb/s | 14 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s | 17 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s with all 64 active; **at the derived round-trip bound tx 114.4 Gb/s** (D2) | 23 (bench) |
-| utilization (cells, taps and macros over the core) | 66% | 66.0% | 14 | 66.4% | 19 | 66.0% | 22 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.3 ps (functional); +172.4 ps (shift); estimate where a path meets an SRAM | 14 | +17.7 ps (sign-off); +169.8 ps shift (flow) | 19 | +11.6 ps (sign-off); +172.7 ps shift (flow) | 28, 27 |
+| hold at SS, TT and FF, both modes | slack >= 0 | +8.8 ps worst (shift, FF) | 14 | +8.4 ps worst (sign-off) | 19 | +12.3 ps worst (sign-off) | 28 |
+| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sign-off sdc, constrained, exceptions and clocks pass; port skew 24.1 ps | 14 | sdc, constrained, exceptions and clocks pass; port skew 23.3 ps | 19 | sdc, constrained, exceptions and clocks pass; port skew 17.8 ps | 28 |
+| Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 452.7 ps worst (SS), 250.4 ps (FF); flop to synchronizer 156.7 ps (SS) | 14 | 452.7 ps worst (SS), 250.4 ps (FF) | 19 | 478.6 ps worst (SS), 261.0 ps (FF) | 27 |
+| Gray pointer arrival spread within each bus | under 120 ps | 73.6 ps worst (SS), 34.5 ps (FF) | 14 | 73.6 ps worst (SS), 34.5 ps (FF) | 19 | 74.5 ps worst (SS), 35.2 ps (FF) | 27 |
+| clock skew, every domain, register and SRAM pins | 60 ps | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 14 | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 19 | core_clk 45.8 ps (SS), 36.0 ps (FF); lane and APB clocks at most 20.5 ps | 27 |
+| insertion delay, every domain | 380 ps | core_clk 323.1 ps (SS); others at most 150.3 ps | 14 | core_clk 323.1 ps (SS); others at most 150.3 ps | 19 | core_clk 326.5 ps (SS), 198.6 ps (FF); others at most 135.5 ps | 27 |
+| timeout to first resent flit at the PHY port | at most 12 cycles | 11 cycles | 14 (bench) | 11 cycles | 17 (bench) | 11 cycles | 28 (bench) |
+| throughput, each way | 256 Gb/s | tx 256.26 Gb/s, rx 256.08 Gb/s | 14 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s | 17 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s with all 64 active; **at the derived round-trip bound tx 114.38 Gb/s**, rx 256.08 Gb/s (open goal, D2) | 26, 28 (bench) |
+| utilization (cells, taps and macros over the core) | 66% | 66.0% | 14 | 66.4% | 19 | 66.1% | 27, 28 |
 | outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um | 14 | unchanged, LEF equal to release 1.0's | 19 | own outline, frozen with the RTL: die 243.594 x 340.200 um = 82,869 um2 (aspect 1.397), core 241.434 x 338.040 um | 22 |
-| SLVT share of instances | at most 28% | 2.9% of 102,809 cells | 14 | 3.1% of 105,032 cells | 19 | 3.2% of 126,147 cells | 22 |
-| static IR drop per rail | 2% | VDD 1.40%, VSS 1.12% (estimate: SRAM power as the requirements state it) | 14 | VDD 1.40%, VSS 1.12% (estimate) | 19 | **VDD 2.09%** (one SRAM on the east edge), VSS 1.36% (estimate) | 24 |
-| power | reported | 302.6 mW with the sustained workload, 239.6 mW of it in the SRAMs (estimate) | 14 | 303.4 mW with the sustained workload (estimate) | 19 | 314.9 mW with the sustained workload (estimate) | 24 |
-| DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | pass | 19 | pass | 24 |
-| placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,549 synthesized (patched RTL) | 19 | 116,667 placed standard cells, 126,147 after routing, 1,128 of them spares; 102,801 synthesized (112,691 first) | 21, 22 |
-| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 | proved as the same chain, spare flops held at 0; equiv passes | 22, 24 |
-| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | not run by sign-off while the round-trip run fails; without it 27 of 30, 19 of 20; lines 99.11%, branches 98.34% | 24 |
-| timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 | 0.7 ps worst | 24 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 13 min 14 s with release 2.0 first and 1.0 and 1.1 flows left out by checksum | 25 |
+| SLVT share of instances | at most 28% | 2.9% of 102,809 cells | 14 | 3.1% of 105,032 cells | 19 | 4.5% of 126,440 cells | 27 |
+| static IR drop per rail | 2% | VDD 1.40%, VSS 1.12% (estimate: SRAM power as the requirements state it) | 14 | VDD 1.40%, VSS 1.12% (estimate) | 19 | VDD 1.95%, VSS 1.25% (estimate; VDD has 0.05% to spare) | 28 |
+| power | reported | 302.6 mW with the sustained workload, 239.6 mW of it in the SRAMs (estimate) | 14 | 303.4 mW with the sustained workload (estimate) | 19 | 315.9 mW with the sustained workload (estimate) | 28 |
+| DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | pass | 19 | pass | 28 |
+| placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,549 synthesized (patched RTL) | 19 | 116,624 placed standard cells, 126,440 after routing, 1,188 of them spares; 102,768 synthesized (112,691 first) | 21, 27, 28 |
+| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 | proved as the same chain, spare flops held at 0; equiv passes | 28 |
+| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | 27 of 30, 19 of 20; lines 99.11%, branches 98.34% (whole bench) | 28 |
+| timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 | 0.7 ps worst | 28 |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 13 min 0 s with the new lock, release 2.0 first and 1.0 and 1.1 flows left out by checksum | 28 |
 
 ## Layout of the repository
 
@@ -77,7 +77,7 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (13 min 14 s, record 25): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
+| `make ci` | the test command of CI (13 min 0 s, record 28): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
 | `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout release 1.0 took 80 minutes to its last step, 53 of them in the sign-off command, and release 1.1 about 70 more, 55 in the command (record 19); the sign-off command alone took 93 minutes on the first layout of release 2.0 at 4 jobs, and 103 on the layout of record at 6 jobs with CI beside it (record 24) |
 | `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
