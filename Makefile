@@ -741,8 +741,13 @@ $(POD64_DIR)/sources.done: $(POD64_DIR)/sources.sum
 	  --seconds 44 --out $(POD64_DIR)/design.json
 	@touch $@
 
-.PHONY: pod64_sources
+.PHONY: pod64_sources mutant_proofs_pod64
 pod64_sources: $(POD64_DIR)/sources.done
+
+# Mutants 15 and 26 of release 2.0 change no output of the receive core: a proof of about 20 minutes on one
+# thread, outside CI (record 29).
+mutant_proofs_pod64: $(POD64_DIR)/sources.done
+	pod64/proofs/run.sh $(POD64_COPY)/rtl $(POD64_DIR)/mutant_proofs
 
 pod64_%: FORCE
 	$(MAKE) --no-print-directory RELEASE=pod64 $*
