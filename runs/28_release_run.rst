@@ -97,3 +97,26 @@ jobs                              8 threads for layout, -j 4 (2.0) and -j 12
 ``signoff run signoff/lnk_port_pod64.toml --release`` has not run on the
 clone. A whole run takes about 90 minutes, and the machine runs one whole
 sign-off at a time, so it could not start until the 1.1 part ended.
+
+CI with the new lock
+--------------------
+
+A fresh clone of 1ebed7e (the lock of this issue, the new floorplan and the
+bench without the tests of record 29) ran ``.ci/run`` with an empty HOME,
+beside the release run's sign-off of release 2.0:
+
+.. code-block:: text
+
+   PASS     pod64_ci-flow             328 s
+   PASS     pod64_flow_gate             0 s
+   PASS     pod64_equivalence          56 s
+   PASS     pod64_check_floorplan       4 s
+   PASS     pod64_ci-bench            105 s
+   PASS     ci-released                 0 s
+   PASS     ci-function               252 s
+   PASS     ci-eco-bench               35 s
+   steps: 8 passed, 0 failed, 0 skipped
+   exit 0 wall 780
+
+13 minutes 0 seconds in all. ``ci-released`` left out the flows of 1.0 and
+1.1, whose inputs equal the released ones after ``make released_record``.

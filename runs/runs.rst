@@ -42,4 +42,11 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 24    sign-off of 2.0      +1.6 (sign-off)      0         +11.1  n/a        deck 0   24 passed, 5 in       24_pod64_signoff.rst
                                                                                      pending
 25    CI with 2.0          n/a                  n/a       n/a    n/a        n/a      13 min 14 s           25_ci_pod64.rst
+26    bench, 2.0 goals     n/a                  n/a       n/a    n/a        n/a      20 of 20 items; goal  26_pod64_round_trip_goals.rst
+                                                                                     tx 114.38 open
+27    GDS, 2.0, new        +6.4 (flow)          0         +12.4  865 (GR),  0        126,440 cells, 66.1%  27_pod64_closure.rst
+      floorplan                                                  339 edges
+28    release run, three   2.0 +11.6, 1.0 +7.3  0         +12.3  n/a        deck 0   2.0 OPEN (goals), 1.0 28_release_run.rst
+      releases             (sign-off)                                                PASS
+29    bench, mutants       n/a                  n/a       n/a    n/a        n/a      28 of 30, 20 of 20    29_pod64_mutants.rst
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
