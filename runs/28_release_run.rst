@@ -74,8 +74,28 @@ documents change, no input of any layout), then ran the 1.1 part:
 .. code-block:: text
 
    make signoff SIGNOFF_RELEASES=1.1 SIGNOFF_ARGS=--record
+   SIGNOFF PASS lnk_port_busy_limit: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=85549 die_area_um2=76692 cell_area_um2=17224 power_mw=303.45
+     setup_slack_ns=0.017731 hold_slack_ns=0.00838
 
-(result below)
+   PASS     handoff                   172 s
+   PASS     handoff_busy_limit        142 s
+   PASS     released_check              7 s
+   PASS     pin_map_busy_limit          7 s
+   PASS     signoff_busy_limit-run   2603 s
+   PASS     signoff_busy_limit-floorplan, -vt_util, -gray, -clocks, -scan_shift, -xcheck
+   PASS     equivalence_busy_limit     28 s
+   steps: 12 passed, 0 failed, 0 skipped
+
+51 minutes 24 seconds, largest process 18.2 GB, machine at most 27.9 GB
+(the mutant proofs of record 29 ran beside it on one thread). Every figure
+equals record 19, and the rows of 1.0 and 1.1 in ``runs/signoff.csv`` came
+out unchanged; only the rows of release 2.0 moved, to the figures above.
+
+So every release has passed its whole sign-off and every project step from
+one clone: 2.0 and 1.0 in one ``make signoff`` on 0b6a929, and 1.1 on
+33f37ef, whose only change to the build is the Makefile's step list. No
+single ``make signoff`` of all three on one commit has yet run to its end.
 
 Time and memory
 ---------------
@@ -95,8 +115,11 @@ jobs                              8 threads for layout, -j 4 (2.0) and -j 12
 ================================= =============================================
 
 ``signoff run signoff/lnk_port_pod64.toml --release`` has not run on the
-clone. A whole run takes about 90 minutes, and the machine runs one whole
-sign-off at a time, so it could not start until the 1.1 part ended.
+clone. A whole run of release 2.0 takes about 90 minutes, the machine runs
+one whole sign-off at a time, and the 1.1 part ended 1 hour 20 minutes
+before this session had to land. Its result is not known here: the run
+would fail at least on the open goal, since nothing may be open under the
+release bars.
 
 CI with the new lock
 --------------------

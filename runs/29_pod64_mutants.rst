@@ -177,3 +177,24 @@ Open points
   They cover ``lnk_rx_core`` in the functional mode with the reset property
   above, and nothing in the scan shift mode.
 * The bench runs now take 37.9 s in all, close to the command's 40 s note.
+
+Run of the committed proof script
+---------------------------------
+
+``make mutant_proofs_pod64`` on 8f616d3, with the verdict lines, took 18 min
+52 s on one thread beside the 1.1 sign-off of record 28:
+
+.. code-block:: text
+
+   PASS  lemma 15A: ev_abort differs only from the second cycle of a reset
+   PASS  lemma 15A with resets of one edge: a difference is found
+   PASS  mutant 15: all 50 outputs of the receive core equal
+   PASS  ev_abort free in every cycle: outputs stay open
+   PASS  invariants of mutant 26 on the design
+   PASS  invariants of mutant 26 on the mutant
+   PASS  mutant 26: all outputs and conditional equalities equal
+   PASS  CRC error event on every flit: rx_evt stays open
+
+The second, fourth and last lines are the script's bad inputs: a shorter
+reset, a free ``ev_abort`` and a planted change must each leave a difference,
+and they do.

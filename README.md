@@ -18,7 +18,7 @@ functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 **Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). `signoff/pending` holds no row of release 1.1.
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,188 spare cells for metal-only changes (`pod64/`, records 21 to 28). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,871 um2 by the sign-off command), core 241.434 x 338.040 um, utilization 66.1% (record 27). **Not signed off**: `make signoff` on a clean checkout of commit 0b6a929 built and checked all three releases (record 28), and release 2.0 gave SIGNOFF OPEN lnk_port_pod64: 28 passed, open: goals, with every project check of 2.0 passing and its hand-off set built. The open goal is the run at the derived round-trip bound, which carries 114.38 Gb/s toward the far chips against 256 (design review D2, record 26). Releases 1.0 and 1.1 have the same limit at their size: with uniformly random destinations they keep 256 Gb/s only up to about 430 ns of round trip. The cause is the wait at the head of the one injection stream, which the requirements fix together with the 32-flit window, so the goal stays open until the architecture changes (the specification names two ways, in Window and round trip). `signoff run --release` on that clone has not run (record 28). Setup +11.6 ps and hold +12.3 ps at sign-off; VDD drop 1.95% against 2%; DRC and LVS clean; CI passes with the new lock (record 28).
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,188 spare cells for metal-only changes (`pod64/`, records 21 to 28). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,871 um2 by the sign-off command), core 241.434 x 338.040 um, utilization 66.1% (record 27). **Not signed off**: `make signoff` on a clean checkout of commit 0b6a929 built and checked all three releases (record 28), and release 2.0 gave SIGNOFF OPEN lnk_port_pod64: 28 passed, open: goals, with every project check of 2.0 passing and its hand-off set built. The open goal is the run at the derived round-trip bound, which carries 114.38 Gb/s toward the far chips against 256 (design review D2, record 26). Releases 1.0 and 1.1 have the same limit at their size: with uniformly random destinations they keep 256 Gb/s only up to about 430 ns of round trip. The cause is the wait at the head of the one injection stream, which the requirements fix together with the 32-flit window, so the goal stays open until the architecture changes (the specification names two ways, in Window and round trip). In the same clone release 1.0 gave SIGNOFF PASS again with record 14's figures, and release 1.1, whose steps that commit left out by a Makefile fault, gave SIGNOFF PASS with record 19's figures on 33f37ef, so no single `make signoff` of all three on one commit has run to its end yet. `signoff run --release` on that clone has not run (record 28). Setup +11.6 ps and hold +12.3 ps at sign-off; VDD drop 1.95% against 2%; DRC and LVS clean; CI passes with the new lock (record 28).
 
 ## Targets and results
 
