@@ -124,7 +124,7 @@ release bars.
 CI with the new lock
 --------------------
 
-A fresh clone of 1ebed7e (the lock of this issue, the new floorplan and the
+A fresh clone of 1ebed7e (the new lock, the new floorplan and the
 bench without the tests of record 29) ran ``.ci/run`` with an empty HOME,
 beside the release run's sign-off of release 2.0:
 
