@@ -143,3 +143,8 @@ beside the release run's sign-off of release 2.0:
 
 13 minutes 0 seconds in all. ``ci-released`` left out the flows of 1.0 and
 1.1, whose inputs equal the released ones after ``make released_record``.
+
+A second fresh clone, of 8c3426a (with the tests of record 29 and the
+Makefile fix), ran ``.ci/run`` alone on the machine: 8 steps passed in 9
+minutes 24 seconds (pod64_ci-flow 234 s, pod64_ci-bench 64 s, ci-function
+204 s, ci-released left out the 1.0 and 1.1 flows).

@@ -46,7 +46,7 @@ timing view or on the stated macro power are estimates and are marked so.
 | equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 | proved as the same chain, spare flops held at 0; equiv passes | 28 |
 | bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | 28 of 30, 20 of 20 after two new tests, the other two survivors proved to change no output (record 29); 27 of 30, 19 of 20 in the release run before them; lines 99.11%, branches 98.34% (whole bench) | 29, 28 |
 | timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 | 0.7 ps worst | 28 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 13 min 0 s with the new lock, release 2.0 first and 1.0 and 1.1 flows left out by checksum | 28 |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 9 min 24 s alone, 13 min 0 s beside the release run, with the new lock and 1.0 and 1.1 flows left out by checksum | 28 |
 
 ## Layout of the repository
 
@@ -77,7 +77,7 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (13 min 0 s, record 28): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
+| `make ci` | the test command of CI (9 min 24 s alone, record 28): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
 | `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 0b6a929 the builds of all three releases took 23 minutes, the sign-off command 92 minutes on release 2.0 at 4 jobs and 46 on release 1.0 at 12, and the whole run 2 hours 48 minutes, with 18.5 GB for the largest process (record 28); that commit left out the steps of release 1.1, which 33f37ef restores |
 | `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
