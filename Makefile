@@ -147,14 +147,21 @@ $(FLOW_DIR)/$(TOP).def: $(FLOW_DIR)/place_detail.odb
 	cp $(FLOW_DIR)/place_detail.def $@
 
 # SIGN-OFF TIMING, NETLIST AND SPEF
+# $(call spef_source,FOLDER,DB) writes the checksum of the database that the SPEF in FOLDER was extracted
+# from. The project's reports read a folder's SPEF only with the checksum of the database they are given.
+define spef_source
+md5sum < $(2) | cut -c1-32 > $(1)/spef_source.md5
+endef
+
 # The functional session extracts the layout after the ECO and writes the netlist and SPEF, and the shift
 # session reads them back.
 $(FLOW_DIR)/final.sum: FORCE $(FLOW_DIR)/eco.odb
-	$(call sums,final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/eco.odb)
+	$(call sums,final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/eco.odb,writes spef_source.md5)
 
 $(FLOW_DIR)/final.done: $(FLOW_DIR)/final.sum
 	STEP=final MODE=func INPUT=$(FLOW_DIR)/eco.odb $(PNR_RUN) -log $(FLOW_DIR)/final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_func.log; exit 1; }
 	STEP=final MODE=shift SDC_FILE=$(SHIFT_SDC) INPUT=$(FLOW_DIR)/eco.odb $(PNR_RUN) -log $(FLOW_DIR)/final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final_shift.log; exit 1; }
+	$(call spef_source,$(FLOW_DIR),$(FLOW_DIR)/eco.odb)
 	@cat $(FLOW_DIR)/final/summary_func.rpt $(FLOW_DIR)/final/summary_shift.rpt
 	@touch $@
 
@@ -471,11 +478,12 @@ $(eval $(call busy_limit_step,repair,$(ECO_DIR)/route.odb))
 
 # Both modes, as for 1.0: the functional session writes the netlist and SPEF into the ECO's folder.
 $(ECO_DIR)/final.sum: FORCE $(ECO_DIR)/repair.odb
-	$(call sums,busy limit final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(ECO_DIR)/repair.odb)
+	$(call sums,busy limit final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(ECO_DIR)/repair.odb,writes spef_source.md5)
 
 $(ECO_DIR)/final.done: $(ECO_DIR)/final.sum
 	STEP=final MODE=func INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/final_func.log; exit 1; }
 	STEP=final MODE=shift SDC_FILE=$(SHIFT_SDC) INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/final_shift.log; exit 1; }
+	$(call spef_source,$(ECO_DIR),$(ECO_DIR)/repair.odb)
 	@cat $(ECO_DIR)/final/summary_func.rpt $(ECO_DIR)/final/summary_shift.rpt
 	@touch $@
 
@@ -523,6 +531,7 @@ eco_clocks: $(ECO_DIR)/place.odb $(ECO_DIR)/final.done
 	  STEP=busy_limit_estimate INPUT=$${layout#*:} ESTIMATE_DIR=$(ECO_DIR)/estimate_$$name $(ECO_ENV) \
 	    $(PNR_RUN) -log $(ECO_DIR)/estimate_$$name.log flow/busy_limit_estimate.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(ECO_DIR)/estimate_$$name.log; exit 1; }; \
+	  md5sum < $${layout#*:} | cut -c1-32 > $(ECO_DIR)/estimate_$$name/spef_source.md5; \
 	done
 	$(MAKE) --no-print-directory $(ECO_BUILT) clock_report CLOCKED_DB=$(FLOW_DIR)/eco.odb SPEF_DIR=$(ECO_DIR)/estimate_base \
 	  CHECK_OUT=$(ECO_REPORTS)/clock_estimate_base

@@ -312,6 +312,19 @@ proc load_timing {corner} {
   if {![file readable $spef]} {
     error "the database is routed, but $spef is missing: run the final stage first"
   }
+  # The SPEF must come from this very database: the final stage (or the estimate that wrote it) leaves the
+  # checksum of the database it extracted in spef_source.md5 beside it.
+  set stamp [file join [file dirname $spef] spef_source.md5]
+  if {![file readable $stamp]} {
+    error "$stamp is missing, so nothing says which database $spef was extracted from: run the final stage again"
+  }
+  set channel [open $stamp]
+  set extracted [string trim [read $channel]]
+  close $channel
+  set given [lindex [exec md5sum [require_env INPUT]] 0]
+  if {$extracted ne $given} {
+    error "$spef was extracted from another database (md5 $extracted), not from [require_env INPUT] (md5 $given): run the final stage again"
+  }
   read_spef $spef
   return "extracted parasitics from $spef"
 }
