@@ -2,7 +2,8 @@
 # The targets that sign-off does not measure, each in a layout tool session of its own. The gray and clock
 # reports run themselves once for each corner. GRAY_DB moves to the clock tree's database once the flow
 # builds one, and clock_report fails on any database without a tree. On a routed database both read the
-# final stage's SPEF from SPEF_DIR, by default the database's own folder, and write one report a corner to
+# final stage's SPEF from SPEF_DIR, by default the database's own folder, and fail unless spef_source.md5
+# there holds the checksum of the database they are given. They write one report a corner to
 # CHECK_OUT (gray_report_ss.rpt, gray_report_ff.rpt, clock_report_ss.rpt, clock_report_ff.rpt). check_cases
 # runs every bad input under tests/cases and passes only when each of them fails.
 CHECK_RUN    = $(PNR_TOOL) -threads 4 -no_init -no_splash -exit
