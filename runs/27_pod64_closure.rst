@@ -75,14 +75,63 @@ The fifth row places the bank pairs so that each multiplexer group is
 compact (column 0 holds banks 6 and 7, banks 0, 1 and 2 take column 1 and
 the lower pair of column 2, banks 3, 4 and 5 the rest). It cut the overflow
 after repair from 865 to 66, and 15 edges stayed after the passes, with
-setup at +5.9 ps (flow) and no router violation. Its core_clk tree, however,
-failed the clock report at SS: 102.9 ps of skew, with the earliest sink at
-232.5 ps against 280.7 on the layout of record (59.7 ps at FF, Gray buses
-within limits). It came after the release run had started on the layout of
-record, and it is not in release 2.0's layout. The bank order
-(``bank_order``, four lines in ``flow/floorplan.tcl``, kept in the record
-only) is the next floorplan change, together with a tree that balances the
-new branch, and the overflow of the layout of record stays open.
+setup at +5.9 ps (flow) and no router violation.
+
+This record first said that the fifth floorplan's core_clk tree failed the
+clock report at SS with 102.9 ps of skew. That figure was wrong. The
+layout stages of its folder had run again on the settings of the layout of
+record after its final stage, and the report read the new database with the
+SPEF that the final stage had extracted from the fifth floorplan. Commit
+8ca4a61 has the reports check the database's checksum against the one that
+the final stage leaves beside its SPEF; on that folder they now stop with
+"extracted from another database", and on the layout of record they pass
+with the figures of this record. Built again from its settings in a folder
+of its own (``bank_order`` below, 8 threads), the fifth floorplan repeated
+the figures of the table to the track and passed both project reports:
+
+================================ ================= =================
+figure (flow and project         layout of record  bank order
+reports, not the sign-off run)                     (fifth row)
+================================ ================= =================
+overflow after repair (tracks)   865               66
+edges left after the passes      339               15
+func SS setup / hold (ps)        +6.4 / +35.7      +5.9 / +34.6
+func FF setup / hold (ps)        +155.4 / +12.7    +168.3 / +13.3
+shift SS setup / hold (ps)       +172.7 / +22.9    +203.1 / +31.4
+shift FF setup / hold (ps)       +346.4 / +12.4    +359.7 / +13.3
+core_clk skew SS / FF (ps)       45.8 / 36.0       41.5 / 41.4
+core_clk insertion SS / FF (ps)  326.5 / 198.6     318.0 / 196.3
+rx_clk skew SS, worst lane (ps)  20.5              22.1
+Gray latest bit SS / FF (ps)     478.6 / 261.0     476.5 / 252.5
+Gray worst spread SS / FF (ps)   74.5 / 35.2       58.6 / 25.7
+================================ ================= =================
+
+.. image:: pod64_congestion_bank_order.png
+   :width: 45%
+
+Its overflow after repair on the scale of the maps above (made by the same
+command from its own route stage). What is left lies where the street
+meets the channel of column 1, 15 edges one track over the adjusted
+capacity, each with free tracks.
+
+The bank order is not in release 2.0's layout. The release run of record 28
+was running on the layout of record when the measurement fault came to
+light, and a new layout needs the whole sign-off again, in which its VDD drop
+(0.35 mV of margin on the layout of record), DRC and LVS are still unknown:
+the sign-off command has not run on it. It is the next layout change of
+release 2.0, and the change to the floorplan script is::
+
+   setting bank_order {0 1 2 3 4 5 6 7}     ;# slot by slot, lower row west
+                                            ;# to east, then the upper row
+   set slot [lsearch -exact $bank_order $bank]
+   set x [expr {$egress_width + ($slot % 4) * $bank_pitch}]
+   set y [expr {($slot / 4) * ($data_row_pitch + $bank_street)}]
+   if {$slot < 4 && $bank_lower_flip} { ... }
+
+with ``set derivative(bank_order) {6 0 2 4 7 1 3 5}`` in ``pod64/layout.tcl``.
+A sixth run added a step after the tree build that evens out the tree; on
+the bank order it gave 46.7 ps at SS and +5.0 ps of setup, no better, and it
+is not kept.
 
 With a quarter of each layer held back instead of a fifth (``routing
 adjustment`` 0.25) and the rest as the layout of record, setup still met by
@@ -218,6 +267,7 @@ The sign-off command on this layout (record 28): setup +11.6 ps (func SS,
 scan path), port skew of core_clk 17.8 ps against 37, every port register
 within its budget, DRC and LVS clean, power 315.9 mW (estimate).
 
-Not done here: the fifth floorplan above was not signed off, and no layout
-here met the aim of global routing without any edge over its adjusted
-capacity. The VDD margin is 0.05%.
+Not done here: the bank order above was not signed off, and no layout here
+met the aim of global routing without any edge over its adjusted capacity
+(best: 15 edges after the passes, the bank order; 339 on the layout of
+record). The VDD margin is 0.05%.
