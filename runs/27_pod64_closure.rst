@@ -131,7 +131,14 @@ release 2.0, and the change to the floorplan script is::
 with ``set derivative(bank_order) {6 0 2 4 7 1 3 5}`` in ``pod64/layout.tcl``.
 A sixth run added a step after the tree build that evens out the tree; on
 the bank order it gave 46.7 ps at SS and +5.0 ps of setup, no better, and it
-is not kept.
+is not kept. A seventh took the bank order with a street of 50 rows (13.5
+um): 519 tracks over after repair and 17 edges after the passes, so the
+wider street does not remove the last edges either, but setup rose to +28.0
+ps at SS (flow; hold +12.2 ps at FF), core_clk skew 38.5 / 30.3 ps and
+insertion 341.3 / 205.1 ps at SS / FF, Gray latest 477.8 / 265.3 ps. The
+edges that stay lie at the macro corners where the street meets the channel
+of column 1, one track each over a capacity of 5 to 25, with free tracks in
+the fifth held back; no floorplan tried here brought them to none.
 
 With a quarter of each layer held back instead of a fifth (``routing
 adjustment`` 0.25) and the rest as the layout of record, setup still met by
