@@ -119,9 +119,9 @@ was running on the layout of record when the measurement fault came to
 light, and a new layout needs the whole sign-off again, in which its VDD drop
 (0.35 mV of margin on the layout of record), DRC and LVS are still unknown:
 the sign-off command has not run on it. It also moves 928 of the 1,177
-pins (the pin step follows the logic that the new bank places draw), so the
-LEF, the timing models and the pin map of the integration notes would change
-with it. It is the next layout change of release 2.0, and the change to the
+pins within their regions, by 3.7 um on average and 28.2 um at most (same
+edges and order), so the LEF, the timing models and the pin map of the
+integration notes would change with it. It is the next layout change of release 2.0, and the change to the
 floorplan script is::
 
    setting bank_order {0 1 2 3 4 5 6 7}     ;# slot by slot, lower row west
