@@ -1042,7 +1042,7 @@ committed views in ``views/pod64``). ``make pod64_handoff`` builds the whole
 set: GDS, LEF, the four timing models, netlist, SPEF at both corners, SDC by
 mode, the Gray, clock and abstract reports and the manifest. The abstract
 agrees with flat timing within 0.7 ps, and the manifest of the release run
-names the clean commit 0b6a929 (record 28). Figures of that layout:
+names the clean commit 75953db (record 30). Figures of that layout:
 
 ======================================== ===================================
 figure                                   release 2.0
@@ -1060,8 +1060,9 @@ SLVT share, utilization                  4.5% of 126,440 cells, 66.1%
 synthesized cells, registers             102,768, 29,153
 ======================================== ===================================
 
-The sign-off figures are from record 28, the clock and Gray figures from the
-project's reports on the same layout (record 27).
+The sign-off figures are from records 28 and 30, which gave the same ones on
+the same layout, the clock and Gray figures from the project's reports on it
+(records 27 and 30).
 
 Open items
 ==========
@@ -1090,7 +1091,8 @@ Open items
   passed every check that applies (record 15).
 
 Release 2.0 is not signed off. Its whole sign-off runs on one level here
-(91.5 minutes at 4 jobs, record 28). It gives SIGNOFF OPEN with one open
+(91.5 minutes at 4 jobs in record 28, 104.1 minutes with other runs beside
+it in record 30). It gives SIGNOFF OPEN with one open
 item, and two weak points pass with little to spare:
 
 * Its bench run at the round-trip bound carries 114.38 Gb/s toward the far

@@ -95,7 +95,8 @@ out unchanged; only the rows of release 2.0 moved, to the figures above.
 So every release has passed its whole sign-off and every project step from
 one clone: 2.0 and 1.0 in one ``make signoff`` on 0b6a929, and 1.1 on
 33f37ef, whose only change to the build is the Makefile's step list. No
-single ``make signoff`` of all three on one commit has yet run to its end.
+single ``make signoff`` of all three on one commit ran to its end here;
+record 30 has the first, on 75953db.
 
 Time and memory
 ---------------

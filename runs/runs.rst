@@ -49,4 +49,7 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 28    release run, three   2.0 +11.6, 1.0 +7.3  0         +12.3  n/a        deck 0   2.0 OPEN (goals), 1.0 28_release_run.rst
       releases             (sign-off)                                                PASS
 29    bench, mutants       n/a                  n/a       n/a    n/a        n/a      28 of 30, 20 of 20    29_pod64_mutants.rst
+30    release run, one     2.0 +11.6, 1.0 +7.3, 0         +8.4   n/a        deck 0   2.0 OPEN (goals), 1.0 30_release_run_one_commit.rst
+      commit, three        1.1 +17.7                                                 and 1.1 PASS
+      releases             (sign-off)
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================

@@ -12,13 +12,13 @@ functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 <img src="runs/lnk_port_placed.png" width="520" alt="floorplan: SRAM macros in grey, standard cells coloured by unit, pins by edge">
 
-**Release 1.0**, figures from commit 7eb974a (record 14). **Signed off**: `make signoff` on a clean checkout of that commit gave SIGNOFF PASS and passed every project check. `signoff run --release` on the same clone also gave SIGNOFF PASS (record 15). `make signoff` on a clean checkout of 9c63f57, which rebuilds release 1.0 unchanged, gave the same verdict and figures (record 19). Known limits and open items are listed in the integration notes, under Open items, and `signoff/pending` holds no row of release 1.0.
+**Release 1.0**, figures from commit 7eb974a (record 14). **Signed off**: `make signoff` on a clean checkout of that commit gave SIGNOFF PASS and passed every project check. `signoff run --release` on the same clone also gave SIGNOFF PASS (record 15). `make signoff` on a clean checkout of 9c63f57, which rebuilds release 1.0 unchanged, gave the same verdict and figures (record 19), and so did the first `make signoff` of all three releases, on a clean checkout of 75953db (record 30). Known limits and open items are listed in the integration notes, under Open items, and `signoff/pending` holds no row of release 1.0.
 
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
-**Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). `signoff/pending` holds no row of release 1.1.
+**Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). The `make signoff` of all three releases on a clean checkout of 75953db gave SIGNOFF PASS lnk_port_busy_limit again with record 19's figures (record 30). `signoff/pending` holds no row of release 1.1.
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,188 spare cells for metal-only changes (`pod64/`, records 21 to 28). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,871 um2 by the sign-off command), core 241.434 x 338.040 um, utilization 66.1% (record 27). **Not signed off**: `make signoff` on a clean checkout of commit 0b6a929 built and checked all three releases (record 28), and release 2.0 gave SIGNOFF OPEN lnk_port_pod64: 28 passed, open: goals, with every project check of 2.0 passing and its hand-off set built. The open goal is the run at the derived round-trip bound, which carries 114.38 Gb/s toward the far chips against 256 (design review D2, record 26). Releases 1.0 and 1.1 have the same limit at their size: with uniformly random destinations they keep 256 Gb/s only up to about 430 ns of round trip. The cause is the wait at the head of the one injection stream, which the requirements fix together with the 32-flit window, so the goal stays open until the architecture changes (the specification names two ways, in Window and round trip). In the same clone release 1.0 gave SIGNOFF PASS again with record 14's figures, and release 1.1, whose steps that commit left out by a Makefile fault, gave SIGNOFF PASS with record 19's figures on 33f37ef, so no single `make signoff` of all three on one commit has run to its end yet. `signoff run --release` on that clone has not run (record 28). Setup +11.6 ps and hold +12.3 ps at sign-off; VDD drop 1.95% against 2%; DRC and LVS clean; CI passes with the new lock (record 28).
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,188 spare cells for metal-only changes (`pod64/`, records 21 to 30). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,871 um2 by the sign-off command), core 241.434 x 338.040 um, utilization 66.1% (record 27). **Not signed off**: one `make signoff` on a clean checkout of commit 75953db built and checked all three releases (31 steps, 4 h 16 min, record 30). Release 2.0 gave SIGNOFF OPEN lnk_port_pod64: 28 passed, open: goals, with every project check of 2.0 passing and its hand-off set built; releases 1.0 and 1.1 gave SIGNOFF PASS with the figures of records 14 and 19, and their netlists and DEFs equal the released checksums. The open goal is the run at the derived round-trip bound, which carries 114.38 Gb/s toward the far chips against 256 (design review D2, record 26). Releases 1.0 and 1.1 have the same limit at their size: with uniformly random destinations they keep 256 Gb/s only up to about 430 ns of round trip. The cause is the wait at the head of the one injection stream, which the requirements fix together with the 32-flit window, so the goal stays open until the architecture changes (the specification names two ways, in Window and round trip). `signoff run --release` on the same clone had not ended at this commit (record 30). Setup +11.6 ps and hold +12.3 ps at sign-off; VDD drop 1.95% against 2%; DRC and LVS clean; CI passes with the new lock (records 28, 30). Also open, outside the sign-off command: global routing of the layout of record leaves 865 tracks over the adjusted capacity after repair and 339 edges after the router's passes, each with free tracks, against the aim of none before detailed routing. The best floorplan tried, with the banks placed by multiplexer group, leaves 66 and 15 and passes the flow's timing and the project's clock and Gray reports, but it moves 928 pins and has not been through the sign-off command, so it is not in release 2.0's layout (record 27).
 
 ## Targets and results
 
@@ -44,9 +44,9 @@ timing view or on the stated macro power are estimates and are marked so.
 | DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | pass | 19 | pass | 28 |
 | placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,549 synthesized (patched RTL) | 19 | 116,624 placed standard cells, 126,440 after routing, 1,188 of them spares; 102,768 synthesized (112,691 first) | 21, 27, 28 |
 | equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 | proved as the same chain, spare flops held at 0; equiv passes | 28 |
-| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | 28 of 30, 20 of 20 after two new tests, the other two survivors proved to change no output (record 29); 27 of 30, 19 of 20 in the release run before them; lines 99.11%, branches 98.34% (whole bench) | 29, 28 |
+| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | 28 of 30, 20 of 20 by the sign-off command in the release run, with the two new tests of record 29 (27 of 30, 19 of 20 before them, record 28); the other two survivors proved to change no output (record 29); lines 99.11%, branches 98.34% (whole bench) | 30, 29 |
 | timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 | 0.7 ps worst | 28 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 9 min 24 s alone, 13 min 0 s beside the release run, with the new lock and 1.0 and 1.1 flows left out by checksum | 28 |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 9 min 24 s alone (record 28); 13 min 36 s on 24461a8 beside the release run, with the new lock and 1.0 and 1.1 flows left out by checksum (record 30) | 28, 30 |
 
 ## Layout of the repository
 
@@ -79,7 +79,7 @@ stage runs again only when the content of its inputs changes.
 |---|---|
 | `make ci` | the test command of CI (9 min 24 s alone, record 28): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
-| `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 0b6a929 the builds of all three releases took 23 minutes, the sign-off command 92 minutes on release 2.0 at 4 jobs and 46 on release 1.0 at 12, and the whole run 2 hours 48 minutes, with 18.5 GB for the largest process (record 28); that commit left out the steps of release 1.1, which 33f37ef restores |
+| `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30) |
 | `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
 | `make released_check`, `make released_inputs` | the final netlists and DEFs of releases 1.0 and 1.1, or their inputs, against `signoff/released.md5` (record 24); `make released_cases` runs its bad inputs |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest; then the set of release 1.1 in `build/handoff_busy_limit`, whose LEF must equal release 1.0's |
