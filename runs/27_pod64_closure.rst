@@ -84,8 +84,9 @@ record after its final stage, and the report read the new database with the
 SPEF that the final stage had extracted from the fifth floorplan. Commit
 8ca4a61 has the reports check the database's checksum against the one that
 the final stage leaves beside its SPEF; on that folder they now stop with
-"extracted from another database", and on the layout of record they pass
-with the figures of this record. Built again from its settings in a folder
+"extracted from another database", so does ``make check_cases`` on the bad
+case ``stale_spef.tcl`` of each report, and on the layout of record they
+pass with the figures of this record. Built again from its settings in a folder
 of its own (``bank_order`` below, 8 threads), the fifth floorplan repeated
 the figures of the table to the track and passed both project reports:
 
