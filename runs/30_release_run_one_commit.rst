@@ -130,9 +130,26 @@ run must allow about 4 h 20 min, and about 6 h with the release bars below.
 Release bars
 ------------
 
-``signoff run signoff/lnk_port_pod64.toml --release -j 4`` started on the
-same clone when ``make signoff`` ended, with its own output folder. Its
-result is not in this version of the record.
+``signoff run signoff/lnk_port_pod64.toml --release -j 4`` ran on the same
+clone when ``make signoff`` had ended, alone on the machine, with its own
+output folder:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   FAIL  goals        6 of 7 items passed
+           fail bench_round_trip_tx_gbps: 114.38 (at least 256) [open: D2 ...]
+   N/A   levels, faults, frozen, antenna
+   SIGNOFF FAIL lnk_port_pod64 (not signed off): 29 passed; failed: goals;
+     not applicable: frozen, antenna, levels, faults
+
+Under the release bars nothing may be open, so the goal of record 26 that the
+ordinary run lists as open fails here, as expected; every other check passes,
+and the record check finds the figures equal to ``runs/signoff.csv``. It took
+87 minutes 26 seconds, with 18.5 GB for the largest process and 23.2 GB in
+use on the machine at most. Release 2.0 is therefore not released: its
+release bars fail on the one goal that stays open until the architecture
+changes (design review D2).
 
 CI
 --

@@ -18,7 +18,7 @@ functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 **Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). The `make signoff` of all three releases on a clean checkout of 75953db gave SIGNOFF PASS lnk_port_busy_limit again with record 19's figures (record 30). `signoff/pending` holds no row of release 1.1.
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,188 spare cells for metal-only changes (`pod64/`, records 21 to 30). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,871 um2 by the sign-off command), core 241.434 x 338.040 um, utilization 66.1% (record 27). **Not signed off**: one `make signoff` on a clean checkout of commit 75953db built and checked all three releases (31 steps, 4 h 16 min, record 30). Release 2.0 gave SIGNOFF OPEN lnk_port_pod64: 28 passed, open: goals, with every project check of 2.0 passing and its hand-off set built; releases 1.0 and 1.1 gave SIGNOFF PASS with the figures of records 14 and 19, and their netlists and DEFs equal the released checksums. The open goal is the run at the derived round-trip bound, which carries 114.38 Gb/s toward the far chips against 256 (design review D2, record 26). Releases 1.0 and 1.1 have the same limit at their size: with uniformly random destinations they keep 256 Gb/s only up to about 430 ns of round trip. The cause is the wait at the head of the one injection stream, which the requirements fix together with the 32-flit window, so the goal stays open until the architecture changes (the specification names two ways, in Window and round trip). `signoff run --release` on the same clone had not ended at this commit (record 30). Setup +11.6 ps and hold +12.3 ps at sign-off; VDD drop 1.95% against 2%; DRC and LVS clean; CI passes with the new lock (records 28, 30). Also open, outside the sign-off command: global routing of the layout of record leaves 865 tracks over the adjusted capacity after repair and 339 edges after the router's passes, each with free tracks, against the aim of none before detailed routing. The best floorplan tried, with the banks placed by multiplexer group, leaves 66 and 15 and passes the flow's timing and the project's clock and Gray reports, but it moves 928 pins and has not been through the sign-off command, so it is not in release 2.0's layout (record 27).
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, on a new outline with 1,188 spare cells for metal-only changes (`pod64/`, records 21 to 30). **RTL freeze** at commit 5845e76, with the frozen outline: die 243.594 x 340.200 um (82,871 um2 by the sign-off command), core 241.434 x 338.040 um, utilization 66.1% (record 27). **Not signed off**: one `make signoff` on a clean checkout of commit 75953db built and checked all three releases (31 steps, 4 h 16 min, record 30). Release 2.0 gave SIGNOFF OPEN lnk_port_pod64: 28 passed, open: goals, with every project check of 2.0 passing and its hand-off set built; releases 1.0 and 1.1 gave SIGNOFF PASS with the figures of records 14 and 19, and their netlists and DEFs equal the released checksums. The open goal is the run at the derived round-trip bound, which carries 114.38 Gb/s toward the far chips against 256 (design review D2, record 26). Releases 1.0 and 1.1 have the same limit at their size: with uniformly random destinations they keep 256 Gb/s only up to about 430 ns of round trip. The cause is the wait at the head of the one injection stream, which the requirements fix together with the 32-flit window, so the goal stays open until the architecture changes (the specification names two ways, in Window and round trip). `signoff run --release` on the same clone gave SIGNOFF FAIL lnk_port_pod64: 29 passed; failed: goals, the same goal, since nothing may be open under the release bars (87 minutes, record 30). Setup +11.6 ps and hold +12.3 ps at sign-off; VDD drop 1.95% against 2%; DRC and LVS clean; CI passes with the new lock (records 28, 30). Also open, outside the sign-off command: global routing of the layout of record leaves 865 tracks over the adjusted capacity after repair and 339 edges after the router's passes, each with free tracks, against the aim of none before detailed routing. The best floorplan tried, with the banks placed by multiplexer group, leaves 66 and 15 and passes the flow's timing and the project's clock and Gray reports, but it moves 928 pins and has not been through the sign-off command, so it is not in release 2.0's layout (record 27).
 
 ## Targets and results
 
