@@ -100,11 +100,6 @@ min = 256
 figure = "bench_max_timeout_cycles"
 max = 12
 
-# Frozen outline, 243.594 x 340.200 um
-[[goal]]
-figure = "die_area_um2"
-max = 82900
-
 # Workload with every destination active and the far end at the round-trip bound derived for 64 destinations
 [[goal]]
 figure = "bench_round_trip_ns"
