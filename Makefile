@@ -11,7 +11,9 @@ RELEASE_RTL := rtl/lnk_pkg.sv $(filter-out rtl/lnk_pkg.sv,$(sort $(wildcard rtl/
 RELEASE   ?= 1.0
 POD64_DIR := $(BUILD_DIR)/pod64
 POD64_COPY := $(POD64_DIR)/copy
-POD64_RTL_FILES := $(patsubst rtl/%,$(POD64_COPY)/rtl/%,$(RELEASE_RTL))
+# Release 2.0 adds the injection queue, a unit of its own, in its RTL patch.
+POD64_NEW_RTL := rtl/lnk_inject_queue.sv
+POD64_RTL_FILES := $(patsubst rtl/%,$(POD64_COPY)/rtl/%,$(RELEASE_RTL) $(POD64_NEW_RTL))
 ifeq ($(RELEASE),pod64)
 SYNTH_DIR := $(POD64_DIR)/synth
 FLOW_DIR  := $(POD64_DIR)/flow
@@ -32,6 +34,9 @@ XCHECK_RTL := $(POD64_RTL_FILES)
 EQ_LAYOUT_FILTER := python3 scripts/spare_strip.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff_pod64
 VIEWS_COMMITTED := views/pod64
+# The injection queue's SRAMs change the floorplan, so release 2.0 places its macros and pins with its own scripts.
+STEP_SCRIPT_floorplan := flow/floorplan_pod64.tcl
+STEP_SCRIPT_pins := flow/pins_pod64.tcl
 else ifeq ($(RELEASE),1.0)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
@@ -116,12 +121,15 @@ $(NETLIST): $(SYNTH_DIR)/synth.sum
 
 # one rule per step: its inputs are its script, the shared settings, the constraints and the step before
 
+# A release may run its own script for a step (STEP_SCRIPT_step).
+step_script = $(or $(STEP_SCRIPT_$(1)),flow/$(1).tcl)
+
 define flow_step
 $(FLOW_DIR)/$(1).sum: FORCE $(2)
-	$$(call sums,$(1),flow/$(1).tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(2) $(3))
+	$$(call sums,$(1),$(call step_script,$(1)) $(FLOW_SCRIPTS) $(SDC_FILE) $(2) $(3))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
-	STEP=$(1) INPUT=$(2) $$(PNR_RUN) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+	STEP=$(1) INPUT=$(2) $$(PNR_RUN) -log $(FLOW_DIR)/$(1).log $(call step_script,$(1)) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
 $(eval $(call flow_step,floorplan,$(NETLIST)))
@@ -746,8 +754,9 @@ $(POD64_DIR)/sources.done: $(POD64_DIR)/sources.sum
 	for patch in eco/rtl.patch eco/tb.patch pod64/rtl.patch pod64/tb.patch; do \
 	  patch -s -p1 -d $(POD64_COPY) < $$patch || exit 1; \
 	done
-	python3 scripts/eco_design.py --copies $(POD64_COPY) --runs pod64/bench_runs.txt --keep eco/bench_runs.txt \
-	  --seconds 44 --out $(POD64_DIR)/design.json
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = sorted(d["files"] + sys.argv[1:], key=lambda f: (f != "rtl/lnk_pkg.sv", f)); json.dump(d, open("$(POD64_DIR)/design_files.json", "w"), indent=2)' $(POD64_NEW_RTL)
+	python3 scripts/eco_design.py --design $(POD64_DIR)/design_files.json --copies $(POD64_COPY) --runs pod64/bench_runs.txt \
+	  --keep eco/bench_runs.txt --seconds 44 --out $(POD64_DIR)/design.json
 	@touch $@
 
 .PHONY: pod64_sources mutant_proofs_pod64

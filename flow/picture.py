@@ -9,6 +9,7 @@ import klayout.lay as lay
 # Registers and macros keep their hierarchical names in the flat netlist, and the logic between them does not.
 UNITS = [
     ("injection", r"u_tx_core\.u_inject\.", 0xE6194B),
+    ("injection queue", r"u_tx_core\.u_queue\.", 0x2F4F4F),
     ("destination table", r"u_tx_core\.u_table\.", 0xF58231),
     ("transmit arbiter", r"u_tx_core\.u_arb\.", 0xFFE119),
     ("resend", r"u_tx_core\.u_resend\.", 0x9A6324),

@@ -1,15 +1,7 @@
 # OUTLINE
-# The routed standard-cell area of the derivative's first layout at its final netlist: 20,942 um2 of cells,
-# spares included, and 453 um2 of taps.
-set derivative(cell_area_estimate) 21395.0
-
-# SOUTH FIELD
-# The read multiplexer joins one bit of all eight banks, so with every read pin in the lower 37 um of its
-# macro the read nets of the lower row crossed the pairs at their foot on M6 alone (the SRAMs block M1 to M4),
-# and global routing overflowed there. The lower row stands upside down and a street of 40 rows separates
-# the rows, so the read pins of both rows face the street, where all routing layers are free.
-set derivative(bank_street) 10.8
-set derivative(bank_lower_flip) 1
+# The routed standard-cell area of a first layout with the injection queue: 24,074 um2 of cells, spares
+# included, and 539 um2 of taps.
+set derivative(cell_area_estimate) 24600.0
 
 # POWER
 # The metadata SRAMs draw 5.8 mW each on 8.4 x 42 um, and the east strip that holds them lies farthest from

@@ -68,10 +68,11 @@ proc pin_blockage {block inst side} {
 }
 
 proc check_keepouts {block macros} {
-  set halo_line [flow_lines {^\s*tapcell\s.*-halo_width_x}]
+  # Each release's floorplan script has its own copy of the command, and the copies must agree.
+  set halo_line [lsort -unique [lmap entry [flow_lines {^\s*tapcell\s.*-halo_width_x}] {lindex $entry 1}]]
   if {[llength $halo_line] != 1 ||
-      ![regexp -- {-halo_width_x\s+([0-9.]+)} [lindex $halo_line 0 1] -> halo_x] ||
-      ![regexp -- {-halo_width_y\s+([0-9.]+)} [lindex $halo_line 0 1] -> halo_y]} {
+      ![regexp -- {-halo_width_x\s+([0-9.]+)} [lindex $halo_line 0] -> halo_x] ||
+      ![regexp -- {-halo_width_y\s+([0-9.]+)} [lindex $halo_line 0] -> halo_y]} {
     fail "keep-outs" "cannot read the macro halo from one tapcell command in [flow_dir]"
     return
   }
