@@ -18,6 +18,11 @@ RX_BUFFER_FLITS = 512
 MIN_LENGTH = 2
 MAX_LENGTH = 9
 FAIRNESS_LIMIT = 8          # grants to other classes before a waiting new packet goes
+QUEUE_FLITS = 1024          # injection queue of release 2.0
+CHUNK_FLITS = 4
+PICK_QUEUE = 4              # picks waiting for their head to issue
+PICK_TO_ISSUE = 4           # cycles from a pick to the earliest issue of its head
+PICK_TO_PICK = 5            # cycles from a pick to the next pick of the same destination
 MASK_224 = (1 << 224) - 1
 
 # FLIT KINDS AND CONTROL TYPES
@@ -140,6 +145,8 @@ REG_PATH_INIT_HI = 0x024
 REG_PATH_CLEAR = 0x028
 REG_RESYNC = 0x02C
 REG_STATUS = 0x030
+REG_QUEUE_CAP = 0x038
+REG_QUEUE_LEVEL = 0x03C
 REG_FAILED_LO = 0x040
 REG_FAILED_HI = 0x044
 ID_VALUE = 0x4C4E4B01
@@ -165,6 +172,7 @@ COUNTER_NAMES = [
 ]
 COUNTER_BASE = 0x100
 COUNTER_ADDRESS = {name: COUNTER_BASE + 4 * i for i, name in enumerate(COUNTER_NAMES)}
+QUEUE_FREED_ADDRESS = 0x144
 
 
 class Registers:
@@ -173,8 +181,14 @@ class Registers:
         self.reset()
 
     def reset(self):
-        self.values = {address: reset for address, (_, _, reset) in CONFIG_REGISTERS.items()}
-        self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.config = dict(CONFIG_REGISTERS)
+        self.counter_address = dict(COUNTER_ADDRESS)
+        if self.port.queue_flits:
+            chunks = self.port.queue_flits // CHUNK_FLITS
+            self.config[REG_QUEUE_CAP] = ("QUEUE_CAP", 0x000001FF, chunks // 4)
+            self.counter_address["TX_QUEUE_FREED"] = QUEUE_FREED_ADDRESS
+        self.values = {address: reset for address, (_, _, reset) in self.config.items()}
+        self.counters = {name: 0 for name in self.counter_address}
 
     def field(self, address, lsb=0, width=32):
         return get_field(self.values[address], lsb, width)
@@ -188,8 +202,10 @@ class Registers:
             return 0, True
         if address == REG_ID:
             return ID_VALUE, False
-        if address in CONFIG_REGISTERS:
+        if address in self.config:
             return self.values[address], False
+        if address == REG_QUEUE_LEVEL and self.port.queue_flits:
+            return self.port.tx.used_chunks() | self.port.tx.high_water << 16, False
         if address in (REG_PATH_CLEAR, REG_RESYNC):
             return 0, False
         if address == REG_STATUS:
@@ -200,7 +216,7 @@ class Registers:
         if address in (REG_FAILED_LO, REG_FAILED_HI):
             flags = self.port.tx.failed_flags()
             return (flags >> (0 if address == REG_FAILED_LO else 32)) & 0xFFFFFFFF, False
-        for name, counter_address in COUNTER_ADDRESS.items():
+        for name, counter_address in self.counter_address.items():
             if address == counter_address:
                 return self.counters[name], False
         return 0, True
@@ -209,8 +225,8 @@ class Registers:
         if self.port.in_reset:
             return True
         data &= 0xFFFFFFFF
-        if address in CONFIG_REGISTERS:
-            _, mask, _ = CONFIG_REGISTERS[address]
+        if address in self.config:
+            _, mask, _ = self.config[address]
             old_enable = self.field(REG_CTRL, 0, 1)
             self.values[address] = data & mask
             if address == REG_CTRL and old_enable != data & 1:
@@ -224,7 +240,7 @@ class Registers:
             return False
         if address in (REG_ID, REG_STATUS, REG_FAILED_LO, REG_FAILED_HI):
             return False
-        for name, counter_address in COUNTER_ADDRESS.items():
+        for name, counter_address in self.counter_address.items():
             if address == counter_address:
                 self.counters[name] = data
                 return False
@@ -262,6 +278,10 @@ class Registers:
     @property
     def ack_age(self):
         return self.field(REG_ACK_CFG, 16, 16)
+
+    @property
+    def queue_cap(self):
+        return self.field(REG_QUEUE_CAP, 0, 9)
 
     def path_init(self, dest):
         address = REG_PATH_INIT_LO if dest < 32 else REG_PATH_INIT_HI
@@ -490,7 +510,7 @@ class Transmit:
     def next_packet(self):
         chip = self.regs.chip_id
         session = self.regs.session
-        new_waiting = bool(self.new_queue)
+        new_waiting = self.new_waiting()
         if not (new_waiting and self.other_grants >= FAIRNESS_LIMIT):
             request = self.port.receive.next_control()
             if request is not None:
@@ -503,17 +523,32 @@ class Transmit:
             if picked is not None:
                 self.other_grants += 1
                 return picked
-        if self.new_queue:
+        if new_waiting:
             self.other_grants = 0
-            dest, packet = self.new_queue.popleft()
-            state = self.dests[dest]
-            state.sent += 1
-            if not state.armed:
-                self.arm(state)
-            self.regs.count("TX_PACKETS")
-            self.regs.count("TX_FLITS", packet.length)
-            return self.frame(dest, packet, state)
+            return self.take_new()
         return None
+
+    def new_waiting(self):
+        return bool(self.new_queue)
+
+    def take_new(self):
+        dest, packet = self.new_queue.popleft()
+        return self.send_new(dest, packet)
+
+    def send_new(self, dest, packet):
+        state = self.dests[dest]
+        state.sent += 1
+        if not state.armed:
+            self.arm(state)
+        self.regs.count("TX_PACKETS")
+        self.regs.count("TX_FLITS", packet.length)
+        return self.frame(dest, packet, state)
+
+    def step(self):
+        pass
+
+    def holding(self):
+        return False
 
     def pick_resend(self):
         count = self.port.dest_count
@@ -555,6 +590,178 @@ class Transmit:
             if packet:
                 self.output.extend(packet)
         return self.output.popleft() if self.output else None
+
+
+# INJECTION QUEUE OF RELEASE 2.0
+
+@dataclass
+class QueuedPacket:
+    dest: int
+    flits: list
+    tag: object
+    chunks: int
+    drop: bool = False
+    issue_at: int = 0
+    offered: bool = False
+
+    @property
+    def length(self):
+        return len(self.flits)
+
+
+@dataclass
+class DestQueue:
+    packets: collections.deque = field(default_factory=collections.deque)
+    chunks: int = 0               # held against QUEUE_CAP
+    reserved: int = 0             # flits of picks not yet issued
+    flush: bool = False
+    masked_until: int = 0
+
+
+class QueueTransmit(Transmit):
+    def __init__(self, port):
+        super().__init__(port)
+        self.chunk_count = port.queue_flits // CHUNK_FLITS
+        self.free_chunks = self.chunk_count
+        self.high_water = 0
+        self.queues = [DestQueue() for _ in range(port.dest_count)]
+        self.picked = collections.deque()
+        self.pick_round_robin = 0
+        self.now = 0
+        self.flags = {}               # registered fit flags: destination to its drop bit
+        self.admitted = 0
+        self.room_waits = 0           # heads that found no room at issue, never expected
+        self.largest_window = 0
+
+    def used_chunks(self):
+        return self.chunk_count - self.free_chunks
+
+    def room(self, dest):
+        return self.window_flits - self.dests[dest].flits()
+
+    def free(self, entry):
+        self.free_chunks += entry.chunks
+        self.queues[entry.dest].chunks -= entry.chunks
+
+    # ADMISSION
+    def inject(self, dest, flits, tag=None):
+        if dest >= self.port.dest_count or not MIN_LENGTH <= len(flits) <= MAX_LENGTH:
+            self.regs.count("TX_DROPPED_PACKETS")
+            return True
+        queue = self.queues[dest]
+        if self.dests[dest].failed or queue.flush:
+            self.regs.count("TX_DROPPED_PACKETS")
+            return True
+        chunks = -(-len(flits) // CHUNK_FLITS)
+        cap = self.regs.queue_cap
+        if cap and queue.chunks >= cap:
+            return False
+        if chunks > self.free_chunks:
+            return False
+        self.free_chunks -= chunks
+        queue.chunks += chunks
+        self.high_water = max(self.high_water, self.used_chunks())
+        queue.packets.append(QueuedPacket(dest, list(flits), tag, chunks))
+        self.admitted += 1
+        return True
+
+    # PICK, one a cycle, round robin over the fit flags formed in the cycle before
+    def form_flags(self):
+        self.flags = {}
+        for dest, queue in enumerate(self.queues):
+            if not queue.packets or self.now + 1 < queue.masked_until:
+                continue
+            drop = queue.flush or self.dests[dest].failed
+            if drop or self.room(dest) >= queue.packets[0].length + queue.reserved:
+                self.flags[dest] = drop
+
+    def pick(self):
+        if len(self.picked) >= PICK_QUEUE:
+            return
+        count = self.port.dest_count
+        for step in range(count):
+            dest = (self.pick_round_robin + step) % count
+            if dest not in self.flags:
+                continue
+            self.pick_round_robin = (dest + 1) % count
+            queue = self.queues[dest]
+            entry = queue.packets.popleft()
+            entry.drop = self.flags[dest]
+            entry.issue_at = self.now + PICK_TO_ISSUE
+            # A drop pick claims no slots, so it reserves nothing.
+            if not entry.drop:
+                queue.reserved += entry.length
+            queue.masked_until = self.now + PICK_TO_PICK
+            if queue.flush and not queue.packets:
+                queue.flush = False
+            self.picked.append(entry)
+            return
+
+    # ISSUE
+    def drop_at_issue(self):
+        while self.picked and self.picked[0].issue_at <= self.now:
+            entry = self.picked[0]
+            if not (entry.drop or self.dests[entry.dest].failed):
+                return
+            self.picked.popleft()
+            if not entry.drop:
+                self.queues[entry.dest].reserved -= entry.length
+            self.free(entry)
+            self.regs.count("TX_DROPPED_PACKETS")
+            self.regs.count("TX_QUEUE_FREED")
+
+    # The flags are formed before this cycle's issue, so a pick sees a claim one cycle late.
+    def step(self):
+        self.now += 1
+        self.drop_at_issue()
+        self.pick()
+        self.form_flags()
+
+    def new_waiting(self):
+        return bool(self.picked) and self.picked[0].issue_at <= self.now
+
+    def take_new(self):
+        entry = self.picked[0]
+        dest = entry.dest
+        state = self.dests[dest]
+        # The injection port offers ahead of the head while the destination is unsynced and empty.
+        if state.sync != SYNCED and not state.window and not entry.offered:
+            if state.sync == UNSYNCED:
+                state.path = self.regs.path_init(dest)
+            state.sync = OFFERING
+            state.offer_due = False
+            state.start = state.head_seq()
+            entry.offered = True
+            if not state.armed:
+                self.arm(state)
+            return [control_flit(dest, self.regs.chip_id, CTL_SYNC_OFFER, state.start, state.path,
+                                 self.regs.session)]
+        if entry.length > self.room(dest):
+            self.room_waits += 1
+            return None
+        self.picked.popleft()
+        self.queues[dest].reserved -= entry.length
+        self.free(entry)
+        packet = Packet(state.next_seq, entry.flits, entry.tag)
+        state.next_seq = (state.next_seq + 1) % SEQ_MOD
+        state.window.append(packet)
+        self.largest_window = max(self.largest_window, state.flits())
+        return self.send_new(dest, packet)
+
+    # A failure drops what is still queued for the destination, through the picks.
+    def timeout(self, state):
+        failed = state.failed
+        super().timeout(state)
+        if state.failed and not failed:
+            queue = self.queues[self.dests.index(state)]
+            queue.flush = bool(queue.packets)
+
+    def queued(self, dest):
+        picked = [entry.tag for entry in self.picked if entry.dest == dest]
+        return picked + [entry.tag for entry in self.queues[dest].packets]
+
+    def holding(self):
+        return bool(self.picked) or any(queue.packets for queue in self.queues)
 
 
 # RECEIVE SIDE
@@ -712,9 +919,10 @@ class Receive:
 # THE PORT
 
 class Port:
-    def __init__(self, dest_count=64, buffer_limit=RX_BUFFER_FLITS):
+    def __init__(self, dest_count=64, buffer_limit=RX_BUFFER_FLITS, queue_flits=0):
         self.dest_count = dest_count
         self.buffer_limit = buffer_limit
+        self.queue_flits = queue_flits
         self.in_reset = False
         self.lanes_locked = 0xF
         self.clear_walk_busy = False
@@ -723,7 +931,7 @@ class Port:
 
     def core_reset(self):
         self.regs.reset()
-        self.tx = Transmit(self)
+        self.tx = QueueTransmit(self) if self.queue_flits else Transmit(self)
         self.receive = Receive(self)
         self.running = False
 
@@ -752,6 +960,7 @@ class Port:
         if not self.running:
             return None
         self.tx.scan()
+        self.tx.step()
         return self.tx.phy_take() if phy_ready else None
 
     def phy_receive(self, flit):
@@ -763,6 +972,8 @@ class Port:
 
 
 # SELF-TEST
+
+RELEASE_2_0 = dict(dest_count=64, queue_flits=QUEUE_FLITS)
 
 # Two paths in one direction. Faults apply to whole packets, as the switches forward them whole.
 class Channel:
@@ -811,9 +1022,9 @@ class Channel:
 
 
 class Bench:
-    def __init__(self, seed, chips=(1, 2), **channel_faults):
+    def __init__(self, seed, chips=(1, 2), port_options=None, **channel_faults):
         self.rng = random.Random(seed)
-        self.ports = {chip: Port() for chip in chips}
+        self.ports = {chip: Port(**(port_options or {})) for chip in chips}
         self.links = {}
         for chip in chips:
             for other in chips:
@@ -829,9 +1040,9 @@ class Bench:
         self.next_tag = 0
         self.deliver_ready = {chip: True for chip in chips}
 
-    def offer_packets(self, chip, dest, count):
+    def offer_packets(self, chip, dest, count, fixed_length=None):
         for _ in range(count):
-            length = self.rng.randint(MIN_LENGTH, MAX_LENGTH)
+            length = fixed_length or self.rng.randint(MIN_LENGTH, MAX_LENGTH)
             self.next_tag += 1
             tag = (chip, dest, self.next_tag)
             flits = [((self.next_tag << 8) | index) for index in range(length)]
@@ -871,7 +1082,7 @@ class Bench:
             busy = any(self.pending.values()) or any(not c.empty() for c in self.links.values())
             windows = any(state.window or state.sync == OFFERING
                           for port in self.ports.values() for state in port.tx.dests)
-            buffers = any(port.receive.buffer for port in self.ports.values())
+            buffers = any(port.receive.buffer or port.tx.holding() for port in self.ports.values())
             if not (busy or windows or buffers):
                 return True
             self.step()
@@ -919,6 +1130,15 @@ class SelfTest:
         self.retry_limits()
         self.busy_receiver_holds()
         self.unacked_before_receiver_reset()
+        self.queue_admission()
+        self.queue_admission_drops()
+        self.queue_order()
+        self.queue_reservation()
+        self.queue_failure()
+        self.queue_picked_at_failure()
+        self.queue_resync()
+        self.queue_offer()
+        self.queue_enable_and_reset()
         print(f"{self.passed} passed, {self.failed} failed")
         return self.failed == 0
 
@@ -1187,6 +1407,222 @@ class SelfTest:
         self.check("unacked: exactly the unacked packets delivered again", twice == sorted(first)
                    and all(got.count(tag) == 2 for tag in first) and len(set(got)) == 13,
                    f"delivered again {twice}, first {first}")
+
+
+    # RELEASE 2.0, THE INJECTION QUEUE
+
+    def queue_port(self, **options):
+        port = Port(**{**RELEASE_2_0, **options})
+        port.configure(1, 1)
+        return port
+
+    # No cycle runs, so nothing leaves the queue.
+    def queue_admission(self):
+        port = self.queue_port()
+        regs = port.regs
+        self.check("queue: QUEUE_CAP resets to a quarter of the pool", regs.read(REG_QUEUE_CAP) == (64, False))
+        self.check("queue: QUEUE_LEVEL is read-only", regs.write(REG_QUEUE_LEVEL, 5)
+                   and regs.read(REG_QUEUE_LEVEL) == (0, False))
+        taken = 0
+        while taken < 100 and port.inject(2, [0] * 9):
+            taken += 1
+        self.check("queue: a destination waits once it holds QUEUE_CAP chunks",
+                   taken == 22 and port.tx.queues[2].chunks == 66, f"{taken} packets taken")
+        self.check("queue: a destination at its cap holds no other", port.inject(3, [0] * 9))
+        regs.write(REG_QUEUE_CAP, 0)
+        self.check("queue: QUEUE_CAP 0 is no cap", port.inject(2, [0] * 9))
+        for _ in range(256):
+            if port.tx.free_chunks <= 2 or not port.inject(4, [0] * 2):
+                break
+        self.check("queue: a packet waits for all of its chunks", not port.inject(5, [0] * 9))
+        self.check("queue: chunks of 4 flits", port.inject(5, [0] * 5) and port.tx.free_chunks == 0)
+        self.check("queue: full pool", not port.inject(6, [0] * 2))
+        self.check("queue: QUEUE_LEVEL and its high-water mark", regs.read(REG_QUEUE_LEVEL)[0] == 256 | 256 << 16)
+
+    def queue_admission_drops(self):
+        bench = Bench(seed=20, port_options=dict(RELEASE_2_0, dest_count=32))
+        port = bench.ports[1]
+        counters = port.regs.counters
+        bench.offer_packets(1, 2, 1)
+        link_up = bench.settle()
+        bench.links[(1, 2)].dead_paths = {0, 1}
+        bench.offer_packets(1, 2, 1)
+        bench.run(1000)
+        failed = port.tx.failed_flags() == 1 << 2
+        dropped = counters["TX_DROPPED_PACKETS"]
+        taken = [port.inject(40, [0] * 3), port.inject(3, [0]), port.inject(3, [0] * 10), port.inject(2, [0] * 3)]
+        self.check("queue drops: untracked chip, bad length and failed destination taken and dropped",
+                   link_up and failed and all(taken) and counters["TX_DROPPED_PACKETS"] == dropped + 4)
+        self.check("queue drops: dropped packets never enter the queue",
+                   port.tx.used_chunks() == 0 and counters["TX_QUEUE_FREED"] == 0)
+
+    # Chip 3 stops delivering, so its window fills with packets that are refused as busy, while chip 2
+    # keeps taking. Packets for 2 offered after those for 3 overtake them.
+    def queue_order(self):
+        bench = Bench(seed=21, chips=(1, 2, 3), port_options=RELEASE_2_0, delay=(40, 40))
+        tx = bench.ports[1].tx
+        bench.ports[1].regs.write(REG_QUEUE_CAP, 0)
+        bench.ports[3].buffer_limit = 20
+        bench.deliver_ready[3] = False
+        issued = []
+        send_new = tx.send_new
+
+        def watch(dest, packet):
+            issued.append(packet.tag[2])
+            return send_new(dest, packet)
+
+        tx.send_new = watch
+        for _ in range(200):
+            bench.offer_packets(1, bench.rng.choice((2, 3)), 1)
+        bench.run(6000)
+        self.check("queue order: a destination without room holds only its own packets",
+                   bench.tags_delivered(2, 1) == bench.tags_sent(1, 2)
+                   and len(bench.tags_delivered(3, 1)) < len(bench.tags_sent(1, 3)),
+                   f"{len(bench.tags_delivered(2, 1))} of {len(bench.tags_sent(1, 2))} delivered to 2")
+        bench.deliver_ready[3] = True
+        settled = bench.settle()
+        # Busy drops are resent, so the far end delivers in the order of arrival; the port's own order
+        # is the order of the first sends.
+        for dest in (2, 3):
+            first_sends = [tag for tag in issued if tag in set(bench.tags_sent(1, dest))]
+            self.check(f"queue order: order kept for {dest}", settled and first_sends == bench.tags_sent(1, dest)
+                       and sorted(bench.tags_delivered(dest, 1)) == sorted(first_sends))
+        self.check("queue order: order across destinations is free",
+                   sorted(issued) == sorted(tag[2] for tag in bench.sent[1])
+                   and issued != [tag[2] for tag in bench.sent[1]])
+
+    # Design review Q1: one destination, 2-flit packets and a long round trip, so picks are made
+    # while earlier ones have not yet taken their slots.
+    def queue_reservation(self):
+        bench = Bench(seed=22, port_options=RELEASE_2_0, delay=(150, 150))
+        bench.offer_packets(1, 2, 200, fixed_length=2)
+        settled = bench.settle()
+        tx = bench.ports[1].tx
+        self.check("queue reservation: every head finds its room at issue", settled and tx.room_waits == 0,
+                   f"{tx.room_waits} waits")
+        self.check("queue reservation: the window fills and never overruns", tx.largest_window == tx.window_flits,
+                   f"largest {tx.largest_window}")
+        self.check("queue reservation: delivered in order", bench.tags_delivered(2, 1) == bench.tags_sent(1, 2))
+
+    # A failure drops every packet still queued for the destination, even when a resync and its
+    # accept clear the failed flag before the queue has drained.
+    def queue_failure(self):
+        bench = Bench(seed=23, port_options=RELEASE_2_0)
+        port = bench.ports[1]
+        tx = port.tx
+        counters = port.regs.counters
+        bench.offer_packets(1, 2, 4)
+        link_up = bench.settle()
+        packets = counters["TX_PACKETS"]
+        bench.links[(1, 2)].dead_paths = {0, 1}
+        bench.offer_packets(1, 2, 40)
+        while not tx.failed_flags():
+            bench.step()
+        queued = len(tx.queued(2))
+        self.check("queue failure: packets queued at the failure", link_up and queued > 0 and tx.queues[2].flush)
+        bench.links[(1, 2)].dead_paths = set()
+        port.regs.write(REG_RESYNC, 2)
+        bench.run(60)
+        self.check("queue failure: the accept clears the flag while the queue drains",
+                   not tx.failed_flags() and tx.queues[2].flush)
+        settled = bench.settle()
+        offered_after = 44 - tx.admitted
+        self.check("queue failure: every queued packet freed and counted twice",
+                   settled and counters["TX_QUEUE_FREED"] >= queued and tx.admitted == counters["TX_PACKETS"] + counters["TX_QUEUE_FREED"]
+                   and counters["TX_DROPPED_PACKETS"] == counters["TX_QUEUE_FREED"] + offered_after,
+                   f"{queued} queued, {counters['TX_QUEUE_FREED']} freed, {counters['TX_DROPPED_PACKETS']} dropped")
+        self.check("queue failure: freed packets take no sequence",
+                   tx.dests[2].next_seq == counters["TX_PACKETS"] and tx.used_chunks() == 0)
+        self.check("queue failure: flush ends with the queue",
+                   not tx.queues[2].flush and port.regs.read(REG_QUEUE_LEVEL)[0] & 0x1FF == 0)
+        sent_after = counters["TX_PACKETS"] - packets
+        bench.offer_packets(1, 2, 5)
+        self.check("queue failure: injection resumes after the resync", bench.settle()
+                   and counters["TX_PACKETS"] == packets + sent_after + 5)
+
+    # A packet picked before its destination fails is dropped at its issue.
+    def queue_picked_at_failure(self):
+        port = self.queue_port()
+        tx = port.tx
+        counters = port.regs.counters
+        port.inject(5, [0] * 3)
+        while not tx.picked:
+            port.cycle()
+        port.regs.write(REG_RETRY_LIMIT, 0)
+        tx.timeout(tx.dests[5])
+        flits = [port.cycle() for _ in range(20)]
+        self.check("queue picked at failure: dropped at issue without a flit or a sequence",
+                   not any(flits) and tx.dests[5].next_seq == 0 and not tx.picked and tx.used_chunks() == 0)
+        self.check("queue picked at failure: counted in both counters",
+                   counters["TX_DROPPED_PACKETS"] == 1 and counters["TX_QUEUE_FREED"] == 1)
+
+    # A resync discards the window and leaves the queued packets, which go out after the offer,
+    # even where one of them was picked before the resync.
+    def queue_resync(self):
+        bench = Bench(seed=24, port_options=RELEASE_2_0, delay=(150, 150))
+        port = bench.ports[1]
+        bench.offer_packets(1, 2, 4)
+        link_up = bench.settle()
+        bench.offer_packets(1, 2, 30)
+        bench.run(400)
+        for _ in range(1000):
+            # a pick waits behind a packet on the PHY port
+            if any(entry.dest == 2 for entry in port.tx.picked) and len(port.tx.output) >= 5:
+                break
+            bench.step()
+        queued = port.tx.queued(2)
+        level = port.regs.read(REG_QUEUE_LEVEL)[0] & 0x1FF
+        port.regs.write(REG_RESYNC, 2)
+        self.check("queue resync: queued packets kept", link_up and queued and port.tx.queued(2) == queued
+                   and port.regs.read(REG_QUEUE_LEVEL)[0] & 0x1FF == level
+                   and port.regs.counters["TX_DISCARDED_FLITS"] > 0)
+        flits = []
+        cycle = port.cycle
+
+        def watch(phy_ready=True):
+            flit = cycle(phy_ready)
+            if flit is not None:
+                flits.append(decode(flit))
+            return flit
+
+        port.cycle = watch
+        mark = len(bench.tags_delivered(2, 1))
+        settled = bench.settle()
+        first = next((flit for flit in flits if flit.kind in (KIND_HEAD, KIND_CTL) and flit.dst == 2), None)
+        self.check("queue resync: the offer goes first", first is not None and first.kind == KIND_CTL
+                   and first.ctype == CTL_SYNC_OFFER)
+        got = bench.tags_delivered(2, 1)[mark:]
+        self.check("queue resync: queued packets delivered once and in order",
+                   settled and [tag for tag in got if tag in {tag[2] for tag in queued}] == [tag[2] for tag in queued])
+
+    def queue_offer(self):
+        port = self.queue_port()
+        port.inject(7, [0] * 3)
+        flits = [decode(flit) for flit in (port.cycle() for _ in range(20)) if flit is not None]
+        self.check("queue: an unsynced destination gets its offer ahead of the head",
+                   [(flit.kind, flit.ctype) for flit in flits[:2]] == [(KIND_CTL, CTL_SYNC_OFFER), (KIND_HEAD, 0)])
+
+    def queue_enable_and_reset(self):
+        port = self.queue_port()
+        for dest in range(8):
+            port.inject(dest, [0] * 6)
+        level = port.regs.read(REG_QUEUE_LEVEL)[0]
+        port.regs.write(REG_CTRL, 0x10)
+        flits = [port.cycle() for _ in range(50)]
+        self.check("queue: a disabled port keeps its queue", not any(flits) and not port.tx.picked
+                   and port.regs.read(REG_QUEUE_LEVEL)[0] == level == 16 | 16 << 16)
+        port.regs.write(REG_CTRL, 0x11)
+        port.regs.write(REG_QUEUE_CAP, 7)
+        port.cycle()
+        port.in_reset = True
+        port.core_reset()
+        port.in_reset = False
+        self.check("queue: core reset empties the queue", port.regs.read(REG_QUEUE_LEVEL) == (0, False)
+                   and port.tx.free_chunks == 256 and not port.tx.holding()
+                   and port.regs.read(REG_QUEUE_CAP)[0] == 64)
+        port.configure(1, 2)
+        self.check("queue: a packet taken after the reset", port.inject(3, [0] * 9)
+                   and port.regs.read(REG_QUEUE_LEVEL)[0] == 3 | 3 << 16)
 
 
 def main():

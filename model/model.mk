@@ -1,6 +1,7 @@
 # Model checks of the retry protocol and of the destination table pipeline, release 1.0 from this
-# folder and release 1.1 from the ECO's. Each check is one model with some of its constants changed,
-# given as NAME=VALUE, and reads its source from MODEL_DIR unless it names its own folder.
+# folder and release 1.1 from the ECO's, and of the injection queue's pick of release 2.0. Each check
+# is one model with some of its constants changed, given as NAME=VALUE, and reads its source from
+# MODEL_DIR unless it names its own folder.
 
 MODEL_DIR    ?= model
 ECO_MODEL_DIR ?= eco/model
@@ -30,8 +31,15 @@ model_eco_pod_DIR                := $(ECO_MODEL_DIR)
 model_eco_pod_SOURCE             := lnk_busy_pod.m
 model_eco_pod_SET                :=
 
+# release 2.0: the pick of the injection queue, head registers written 3 and 2 cycles after the pick
+model_queue_pick_SOURCE          := lnk_queue_pipeline.m
+model_queue_pick_SET             :=
+model_queue_pick_fast_SOURCE     := lnk_queue_pipeline.m
+model_queue_pick_fast_SET        := ADVANCE_LAG=2
+
 MODEL_CHECKS := protocol_faults protocol_resets pipeline_send pipeline_admit \
-                eco_protocol_faults eco_protocol_resets eco_pod
+                eco_protocol_faults eco_protocol_resets eco_pod \
+                queue_pick queue_pick_fast
 
 # BROKEN VARIANTS THAT MUST FAIL
 model_rebase_every_offer_SOURCE   := lnk_protocol.m
@@ -83,12 +91,32 @@ model_eco_pod_cycle_DIR              := $(ECO_MODEL_DIR)
 model_eco_pod_cycle_SOURCE           := lnk_busy_pod.m
 model_eco_pod_cycle_SET              := CYCLE=1 RESYNCS=0
 
+# Release 2.0: flags from room alone (design review Q1), with the head's wait for inj_room kept and
+# without it, the reservation returned at the candidate load, the advance masking only the pick, the
+# drop bit taken at the pick, an append during the advance, and drop picks that reserve.
+model_queue_no_reservation_SOURCE      := lnk_queue_pipeline.m
+model_queue_no_reservation_SET         := RESERVE=0
+model_queue_overrun_SOURCE             := lnk_queue_pipeline.m
+model_queue_overrun_SET                := RESERVE=0 ROOM_WAIT=0
+model_queue_unreserve_at_load_SOURCE   := lnk_queue_pipeline.m
+model_queue_unreserve_at_load_SET      := UNRESERVE_AT_LOAD=1
+model_queue_mask_at_pick_SOURCE        := lnk_queue_pipeline.m
+model_queue_mask_at_pick_SET           := MASK_AT_FLAG=0
+model_queue_drop_at_pick_SOURCE        := lnk_queue_pipeline.m
+model_queue_drop_at_pick_SET           := DROP_FROM_FLAG=0
+model_queue_append_in_advance_SOURCE   := lnk_queue_pipeline.m
+model_queue_append_in_advance_SET      := APPEND_WAITS=0
+model_queue_drop_reserves_SOURCE       := lnk_queue_pipeline.m
+model_queue_drop_reserves_SET          := DROP_RESERVES=1
+
 MODEL_NEGATIVE := rebase_every_offer resync_keeps_base keep_mismatched_accept match_moved_head room_from_resend room_without_reads \
                   metadata_at_send resend_to_tail order agreement \
                   eco_limit_off eco_count_every_busy eco_pod_limit_off eco_pod_plan_rule eco_pod_count_every_busy eco_pod_count_kept \
-                  eco_pod_cycle
+                  eco_pod_cycle \
+                  queue_no_reservation queue_overrun queue_unreserve_at_load queue_mask_at_pick queue_drop_at_pick \
+                  queue_append_in_advance queue_drop_reserves
 
-MODEL_SOURCES := $(MODEL_DIR)/lnk_protocol.m $(MODEL_DIR)/lnk_dest_pipeline.m \
+MODEL_SOURCES := $(MODEL_DIR)/lnk_protocol.m $(MODEL_DIR)/lnk_dest_pipeline.m $(MODEL_DIR)/lnk_queue_pipeline.m \
                  $(ECO_MODEL_DIR)/lnk_protocol.m $(ECO_MODEL_DIR)/lnk_busy_pod.m
 
 # Every NAME=VALUE must match one constant line, so a renamed constant fails the build.
