@@ -756,7 +756,7 @@ $(POD64_DIR)/sources.done: $(POD64_DIR)/sources.sum
 	done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = sorted(d["files"] + sys.argv[1:], key=lambda f: (f != "rtl/lnk_pkg.sv", f)); json.dump(d, open("$(POD64_DIR)/design_files.json", "w"), indent=2)' $(POD64_NEW_RTL)
 	python3 scripts/eco_design.py --design $(POD64_DIR)/design_files.json --copies $(POD64_COPY) --runs pod64/bench_runs.txt \
-	  --keep eco/bench_runs.txt --seconds 44 --out $(POD64_DIR)/design.json
+	  --keep eco/bench_runs.txt --seconds 110 --out $(POD64_DIR)/design.json
 	@touch $@
 
 .PHONY: pod64_sources mutant_proofs_pod64
