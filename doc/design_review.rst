@@ -7,14 +7,15 @@ requirements and the plan. They worked concrete cases through it (ordinary
 operation, limits and errors, budgets), and each finding below has its failing
 case, the fix now in the specification and what covers it. A second review of
 the revised plan followed, below the first, a third of the revised protocol
-alone, below the second, a fourth of the plan for release 1.1, and a fifth of
-the plan for release 2.0, last.
+alone, below the second, a fourth of the plan for release 1.1, a fifth of
+the plan for release 2.0, and a sixth of the injection queue with which
+release 2.0 was reopened, last.
 
 In the column of what covers a case, a bench run is named by its test
 (``+test=NAME``) and a model check by its name in ``make model`` or ``make
 model-negative``. Every run named in the first three sections passes on the
-release 1.0 RTL. The section of release 1.1 says what has run, and that of
-release 2.0 gives the status of each case.
+release 1.0 RTL. The section of release 1.1 says what has run, and the two
+of release 2.0 give the status of each case.
 
 First review
 ============
@@ -517,11 +518,13 @@ A case is open until the test or run that covers it has passed on release
        and the gate-level runs take it in.
      - open: 114.38 Gb/s sent and 256.08 received at 1,233 ns (records 23,
        26). The cause is the wait at the head of the one injection stream
-       with random destinations, which the requirements fix together with
-       the 32-flit window. The specification names the two changes that
-       would remove it (queues per destination in the window memory, or a
-       room vector to the fabric), and releases 1.0 and 1.1 have the same
-       limit above about 430 ns.
+       with random destinations. The requirements fix the order of packets
+       to one destination but not across destinations, so release 2.0 is
+       reopened with an injection queue that removes the wait (Q1 to Q5
+       below). Releases 1.0 and 1.1 keep the same limit above about 430
+       ns. With the queue the run gives 256.26 Gb/s sent and 256.08
+       received at 1,233.0 ns (record 31). The sign-off command has not yet
+       judged the goals on that design
    * - D3
      - high
      - A settings change for the derivative, such as a band height rounded
@@ -575,3 +578,165 @@ A case is open until the test or run that covers it has passed on release
      - The record of the first synthesis, the record of the early whole
        sign-off run and the record of CI's time.
      - fixed, records 21, 24 and 25
+
+Review of the injection queue
+=============================
+
+The injection queue plan reopens release 2.0 to take injected packets into a
+queue in memories of its own and to send from any destination whose window
+has room. It was read against the requirements, the plan, the
+specification's egress, table update, round-trip, busy-limit, failure,
+resync and enable sections, the interface's injection rules, records 21, 22,
+26 and 27, the injection RTL and the table's room compare. Each of the five
+cases changed the plan.
+
+The fixes below are those of the specification (Injection queue) as the RTL
+builds them. Where the design settled a fix in another way than the plan,
+the row says so. A case is fixed when every test or run that covers it has
+passed on release 2.0, and the status says which have run and which have
+not. The twelve runs of release 2.0 pass at both pool sizes with the queue's
+assertions in the RTL, and the four-state reset check passes. The queue's
+own named runs (``queue_full``, ``queue_cap``, ``fail_queued``,
+``resync_queued``, ``reset_queued``, ``queue_order``, ``single_dest``,
+``three_flit``) are not yet in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 26 26 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - Q1
+     - high
+     - The queue is in SRAM, so a pick issues two or more cycles after it is
+       made, and a fit flag formed from the table's room sees only the picks
+       that have already claimed their slots. One destination is eligible,
+       with 2-flit packets queued and a pick every other cycle. Pick 16 sees
+       30 flits claimed, issues into a full window and overwrites the slots
+       of packet 0. The room then reads 62, and the destination goes on
+       overwriting unacked flits.
+     - Each entry keeps reserve_tail, its tail plus the flits of picked
+       packets not yet issued, and the fit flag compares the room less those
+       flits with the head length. The plan reserved in the cycle of the
+       choice. The design reserves one cycle later and masks the
+       destination from the choice, and its flag in the table, until the
+       head registers have advanced and the flag is formed again with the
+       reservation. The claim returns the reservation in its own cycle,
+       drop picks reserve nothing, and the drop bit is registered with the
+       flag. The egress still checks inj_room at issue, and assertions
+       check that it never waits and that reserve_tail stays within a
+       window of the head.
+     - The pick model, checks ``queue_pick`` and ``queue_pick_fast``, with
+       the variants ``queue_no_reservation``, ``queue_overrun``,
+       ``queue_unreserve_at_load``, ``queue_mask_at_pick``,
+       ``queue_drop_at_pick``, ``queue_append_in_advance`` and
+       ``queue_drop_reserves``. Run ``+test=single_dest`` (one destination
+       eligible, 2-flit packets, the reference model checking every resent
+       flit).
+     - open: the two checks of the pick model pass and its seven variants
+       fail. The assertions hold in the twelve runs at both sizes.
+       ``single_dest`` has not run
+   * - Q2
+     - medium
+     - 3-flit packets in and out at one flit a cycle with ``phy_tx_ready``
+       high. Packets start on a chunk, so each packet's flits hit the same
+       banks as the one before, and two packets in a row met in the even
+       bank of the plan's two banks. With reads first the waiting writes
+       reached three in cycle 7, while ``fab_in_ready`` could fall only for
+       a full queue or a cap. With the receive buffer's rule, in which a
+       read yields to two waiting writes, the read of a last flit yields and
+       ``phy_tx_valid`` drops inside a packet.
+     - Reads strictly first, and a read never yields. A write whose bank is
+       read waits in a write stage of two places, and the registered
+       ``fab_in_ready`` is also low while two writes wait. The interface
+       states this condition. The pool at 512 flits has two banks, as in
+       this case, so a write meets a read about twice as often as with
+       four. That costs rate with the fabric a little below the PHY's
+       (254.16, 255.32 and 253.91 Gb/s on seeds 1 to 3 against 256.26 with
+       four banks, record 31), but never a lost write or a gap.
+     - Run ``+test=three_flit`` (3-flit packets at full rate both ways, the
+       PHY always ready), with an assertion of no gap inside a packet on
+       the PHY port and one of no lost write.
+     - open: both assertions hold in the twelve runs at both sizes.
+       ``three_flit`` has not run, and the case itself has run only as a
+       scratch test with four banks
+   * - Q3
+     - medium
+     - A 9-flit packet is in the egress when its destination fails at the
+       retry limit or the busy limit. Freeing the destination's whole list
+       puts the packet's unread chunks among the free ones. Either the
+       egress frees them a second time, or they go to the next fabric packet
+       while the PHY waits, and the egress sends another packet's flits
+       under a good CRC. A packet picked before the failure and issued after
+       it takes a sequence on a failed destination.
+     - A packet leaves its list when it is picked, and only the reader frees
+       chunks. A picked packet whose destination has failed is dropped at
+       issue, takes no sequence, and is counted in TX_DROPPED_PACKETS and
+       TX_QUEUE_FREED. The plan freed the unpicked packets at the failure.
+       Their further chunk numbers lie in their first flits in the SRAM, so
+       the design sets a flush flag instead, under which they are picked
+       with a drop bit, dropped at issue and freed by the reader. A head
+       admitted in the cycle of the failure, whose check was registered a
+       cycle earlier, is dropped at issue in the same way.
+     - Runs ``+test=fail_queued +fail=retry`` and ``+test=fail_queued
+       +fail=busy`` (a destination failing with a packet in the egress and
+       the pool full). Assertions that free and used chunks add up to the
+       pool, and that no chunk is freed twice or allocated while in use.
+     - open: the assertions hold in the twelve runs at both sizes.
+       ``fail_queued`` has not run with either limit
+   * - Q4
+     - high
+     - The queue's flops at 512 flits in 2-flit chunks (a link table of
+       2,048, list heads and tails, head lengths, cap counts, the write
+       register) come to about 4,500, about 9,000 cells at the two cells a
+       register at which injection synthesized. The 64 fit compares that
+       record 21 had removed add about 3,000. That makes about 113,800
+       synthesized cells against the 110,000 that the sign-off command fits
+       on one level. The fallback, a single-port fakeram7_256x32 for the
+       links, needs about 1.4 accesses a cycle and 256 cycles to build.
+     - The 12-flit flop queue is removed in the same change. The budget is
+       written from the flop count, at most 108,000 synthesized cells, and
+       no function is cut. Chunks of 4 flits, the further chunk numbers in
+       the first flit's spare bits, a map of free chunks, clock gates on the
+       wide data registers and the pool at 512 flits are the means taken.
+       The plan put a next-chunk pointer in every chunk's stored CRC and
+       kind bits. The design keeps both numbers in the first flit, because
+       a pointer in a chunk's last flit reaches the reader a cycle after the
+       next chunk is due.
+     - The synthesis count of record 31, by unit against the budget before
+       layout.
+     - open: counted, 120,397 cells and 31,738 registers, over the budget
+       by 12,397 (record 31). The remedy is in record 31
+   * - Q5
+     - high
+     - The port already admits by the packet's own length (the room rule
+       compares the room with the candidate's length), so the plan's
+       baseline of 80 to 88 Gb/s did not show its estimate to be
+       pessimistic, and the estimate's 245 to 253 Gb/s at 512 flits was below
+       the goal. In 2-flit chunks 512 flits hold only about 469 flits of
+       random-length packets, and a stream of 3-flit packets fills every
+       chunk at 384 flits.
+     - The plan's cause and estimate are corrected. Admission by length
+       gives 90 to 104 Gb/s without a queue against the bench's 114.4, and
+       239 to 244 Gb/s at 512 flits, 253 with 704 usable and 255.6 with 938.
+       Capacity and the cap are counted in chunks. 1,024 flits were budgeted
+       and both sizes measured before the size was set. Both gave the goal,
+       so the smaller one, 512 flits in 4 macros, is taken.
+     - The round-trip run at the bound at both sizes, on the committed seed
+       (``+test=stall+round_trip +seed=5``) and on ``+test=round_trip``
+       with seeds 1 to 4 and 7, recorded before the first synthesis was
+       counted (record 31).
+     - fixed, record 31: 1,233.0 ns, tx 256.26 and rx 256.08 Gb/s at 512
+       and at 1,024 flits on every seed, against 114.38 without the queue
+
+In 4-flit chunks 512 flits hold about 402 flits of random-length packets
+(lnk_port specification, Injection queue sizes), below the estimate's point
+of 469 usable flits, and the bench still carries 256.26 Gb/s there. The
+estimate was pessimistic with the queue as it was without one. The bench's
+fabric offers more than the PHY takes, so the pool is full in these runs and
+they cannot tell the sizes apart. A fabric a little slower than the PHY does
+tell them apart, through the banks rather than the pool (Q2).

@@ -21,10 +21,12 @@ It adds no port or pin and moves no register, and its layout figures are
 listed apart (Release 1.1 figures).
 
 Release 2.0 (lnk_port_pod64) is a new tapeout with the function of release
-1.1 at DESTS = 64, so that the port reaches all 64 chips of a pod. It has the
-ports, pins, constraints and register map of release 1.1, on an outline of
-its own with spare cells for metal-only changes. It is in its first pass to
-RTL freeze, and what differs for the chip is listed apart (Release 2.0).
+1.1 at DESTS = 64, so that the port reaches all 64 chips of a pod, and an
+injection queue of 512 flits in 4 SRAM macros of its own, 37 macros in all.
+It has the ports, pins and constraints of release 1.1 and its register map
+with three registers added, on an outline of its own with spare cells for
+metal-only changes. It is in its first pass with the queue, before the RTL is
+frozen again, and what differs for the chip is listed apart (Release 2.0).
 
 Outline and pins
 ================
@@ -660,8 +662,9 @@ Round trip in the pod
 Each destination has a window of 64 flits in releases 1.0 and 1.1 and of 32
 flits in release 2.0, and a packet of up to 9 flits is admitted only when it
 fits. With every destination active at 256 Gb/s, each window therefore
-stalls once its flits stay unacked longer than a bound, and head-of-line
-blocking then slows every destination. The pod must keep the round trip
+stalls once its flits stay unacked longer than a bound. In releases 1.0
+and 1.1 head-of-line blocking then slows every destination, and in release
+2.0 the stalled destination alone. The pod must keep the round trip
 within that bound for the port to reach full rate:
 
 .. list-table::
@@ -688,23 +691,25 @@ by the same time, since only the sum in the last column is fixed. The lnk_port
 specification derives the figures (Window and round trip). A longer round
 trip does not lose packets, but it lowers the rate of every destination.
 
-These bounds hold only where the traffic keeps every destination near its
-equal share over each round trip. With uniformly random destinations the
-bench of release 2.0 reached 256 Gb/s only up to a round trip of about 30 ns
-(430 ns at DESTS = 32), and at the bound of 1.23 us it carried 114.4 Gb/s
-(record 23). A pod that needs full rate with random traffic must spread it
-over the destinations at the source, or keep the round trip far shorter.
-Releases 1.0 and 1.1 have the same limit at their own size: full rate with
-random destinations only up to about 430 ns of round trip.
+In releases 1.0 and 1.1 these bounds hold only where the traffic keeps
+every destination near its equal share over each round trip. With uniformly
+random destinations they reach full rate only up to about 430 ns of round
+trip, and the same port at DESTS = 64 reached it only up to about 30 ns and
+carried 114.4 Gb/s at the bound of 1.23 us (record 23). A pod that needs
+full rate with random traffic from these releases must spread it over the
+destinations at the source, or keep the round trip far shorter.
 
-The wait is at the head of the one injection stream. The specification names
-the two changes that would remove it, each with what it changes in the
-requirements (Window and round trip): injection queues per destination in
-the window memory, which lets packets of different destinations leave out of
-their arrival order, or a room vector of DESTS bits to the fabric, whose
-injection then chooses a packet whose destination has room. Neither is in
-release 2.0, so its run at the bound stays a goal that the sign-off command
-reports as missed.
+The wait is at the head of the one injection stream. Release 2.0 removes it
+with an injection queue in memories of its own. A destination that waits
+for room holds only its own packets, and the others go on. With uniformly
+random destinations at the bound of 1.23 us the bench sends 256.26 Gb/s and
+receives 256.08 (record 31). The bound still limits each destination to its
+window per round trip, and the queue carries a destination that draws more
+than that for a while, up to its cap (Release 2.0, Function).
+
+Packets for one destination keep their order in every release. In release
+2.0 packets for different destinations may leave in another order than the
+fabric injected them, and the chip must not rely on that order.
 
 Protocol limits
 ===============
@@ -857,29 +862,34 @@ The sign-off of this layout gave SIGNOFF PASS (record 19).
 Release 2.0
 ===========
 
-Release 2.0 is release 1.1 at DESTS = 64, hardened again. Its ports, port
-budgets, constraints, clocks, resets, modes and register map are those of
-release 1.1, and the notes above hold for it apart from the points below.
-Its RTL is frozen. It is not signed off: the sign-off command passes every
-check on it but one goal, the throughput at the round-trip bound (Open
-items).
+Release 2.0 is release 1.1 at DESTS = 64 with an injection queue, hardened
+again. Its ports, port budgets, constraints, clocks, resets and modes are
+those of release 1.1, its register map is that of release 1.1 with three
+registers added, and the notes above hold for it apart from the points
+below. Its first layout, without the queue, passed every check of the
+sign-off command but one goal, the throughput at the round-trip bound. The
+queue was added for that goal, which lifted the RTL freeze, and the first
+pass with the queue is under way (Open items).
 
 Outline and pins
 ----------------
 
 The outline is a new rectangle of aspect 1.4, taller than wide, with the long
-edges west and east, at 66% utilization, frozen with the RTL of release 2.0.
-The die is 243.594 x 340.200 um (82,869 um2), and the core 241.434 x 338.040
-um (81,614 um2) with 1.08 um on each side. The routed standard cells, spares
-included, take 21,042 um2 and the taps 448 um2, so the core is at 66.1%
-(record 27). The LEF therefore differs from that of releases 1.0 and 1.1,
-and a chip planned against them must be floorplanned again. Every interface
-keeps its edge, its layer, its pitch and the order of its pins, and the
-regions are placed again along the new edges. ``make pod64_pin_map`` makes
+edges west and east, at 66% utilization. The first layout, without the
+queue, had a die of 243.594 x 340.200 um (82,869 um2), at 66.1% (record 27).
+The queue's 4 macros add 5,618 um2, and the outline is set again from the
+measured area of the first pass with the queue: die (figure: record 32),
+core (figure: record 32), 1.08 um on each side. It is frozen with the RTL
+after the first full pass. The LEF differs from that of releases 1.0 and
+1.1, and a chip planned against them must be floorplanned again. Every
+interface keeps its edge, its layer, its pitch and the order of its pins,
+and the regions are placed again along the new edges. The PHY transmit pins
+now take a region of 40 um centred on the street of the retransmit banks in
+the south field. ``make pod64_pin_map`` makes
 the table below again from the LEF in ``views/pod64`` and compares it with
 these notes.
 
-.. list-table:: lnk_port, 243.594 x 340.2 um
+.. list-table:: lnk_port, 262.602 x 366.93 um
    :header-rows: 1
    :widths: 9 51 7 8 9 8 8
 
@@ -895,50 +905,57 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 77.00
-     - 101.68
+     - 75.37
+     - 100.04
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
      - M4
      - 0.096
-     - 198.83
-     - 205.16
+     - 222.44
+     - 228.78
    * - west
      - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
      - 67
      - M4
      - 0.096
-     - 247.79
-     - 254.12
+     - 267.85
+     - 274.19
    * - west
-     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``, ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
-     - 134
+     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
+     - 67
      - M4
-     - 0.096 to 0.576
-     - 289.84
-     - 303.08
+     - 0.096
+     - 290.99
+     - 297.32
+   * - west
+     - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 320.08
+     - 326.41
    * - north
      - ``scan_mode``, ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
      - 113
      - M5
      - 0.096
-     - 73.07
-     - 83.82
+     - 15.66
+     - 26.41
    * - east
      - ``fab_in_data[0:255]``, ``fab_in_chip[0:5]``, ``fab_in_len[0:3]``, ``fab_in_valid``, ``fab_in_ready``
      - 268
      - M4
      - 0.096
-     - 171.28
-     - 196.91
+     - 232.24
+     - 257.87
    * - east
      - ``fab_out_data[0:255]``, ``fab_out_chip[0:5]``, ``fab_out_len[0:3]``, ``fab_out_valid``, ``fab_out_ready``
      - 268
      - M4
      - 0.096
-     - 246.44
-     - 272.08
+     - 275.53
+     - 301.16
 
 
 Function
@@ -947,8 +964,21 @@ Function
 * Every chip of a 64-chip pod is reachable. FAILED_HI, BUSY_FAILED_HI and
   PATH_INIT_HI serve destinations 32 to 63 (Software bring-up, Busy
   failures).
+* Injected packets wait in an injection queue of 512 flits (128 chunks of 4
+  flits), and the port sends from any destination whose window has room.
+  Order per destination is kept, and order across destinations is free.
+* ``fab_in_ready`` falls when the queue is full, when the packet at the head
+  of the stream is for a destination that holds QUEUE_CAP chunks or more,
+  and for a few cycles while reads of the queue hold two writes back. The
+  lnk_port interface gives the full rule (Injection in release 2.0).
+* QUEUE_CAP (0x038, 32 chunks at reset, a quarter of the queue), QUEUE_LEVEL
+  (0x03C, read only) and the counter TX_QUEUE_FREED (0x144) are new. A
+  destination that fails drops its queued packets, each counted in
+  TX_QUEUE_FREED and TX_DROPPED_PACKETS, and a RESYNC keeps them.
+* The queue's 4 macros count 5 mW each for IR analysis, 20 mW in all.
 * Each window holds 32 flits, so the pod must keep the round trip within
-  1.23 us instead of 1.54 us for full rate (Round trip in the pod).
+  1.23 us instead of 1.54 us for each destination's full share (Round trip
+  in the pod).
 * The dedup clear walk after a core reset takes 64 cycles (Resets).
 * The function is that of release 1.1, including the busy limit and the fix
   of the known fault of release 1.0.
@@ -964,7 +994,9 @@ fixed, and they count in the utilization. Every gate input is tied through a
 tie cell. Each spare flop takes its clock from the nearest leaf of its
 region's clock tree and sits on its region's scan chain with D tied (Scan).
 
-There are 99 clusters of 12 cells, 1,188 cells in all, and placement repair
+The counts below are those of the first layout, without the queue. The
+layout with the queue places them again (figure: record 32). There are 99
+clusters of 12 cells, 1,188 cells in all, and placement repair
 gave each tied input a tie-low cell of its own. The street between the two
 rows of retransmit banks holds clusters too, so there are more than the 86
 that the cluster pitch of 23.1 um asks for. Instance names start with
@@ -1042,7 +1074,8 @@ committed views in ``views/pod64``). ``make pod64_handoff`` builds the whole
 set: GDS, LEF, the four timing models, netlist, SPEF at both corners, SDC by
 mode, the Gray, clock and abstract reports and the manifest. The abstract
 agrees with flat timing within 0.7 ps, and the manifest of the release run
-names the clean commit 75953db (record 30). Figures of that layout:
+names the clean commit 75953db (record 30). Figures of that layout, the
+first one, without the injection queue:
 
 ======================================== ===================================
 figure                                   release 2.0
@@ -1062,7 +1095,9 @@ synthesized cells, registers             102,768, 29,153
 
 The sign-off figures are from records 28 and 30, which gave the same ones on
 the same layout, the clock and Gray figures from the project's reports on it
-(records 27 and 30).
+(records 27 and 30). The hand-off of the layout with the queue follows the
+first full pass (figure: record 32). Its netlist synthesized to 120,397
+cells and 31,738 registers (record 31).
 
 Open items
 ==========
@@ -1090,19 +1125,28 @@ Open items
 * None of these is a sign-off item: the release run of the sign-off command
   passed every check that applies (record 15).
 
-Release 2.0 is not signed off. Its whole sign-off runs on one level here
-(91.5 minutes at 4 jobs in record 28, 104.1 minutes with other runs beside
-it in record 30). It gives SIGNOFF OPEN with one open
-item, and two weak points pass with little to spare:
+Release 2.0 is not signed off. The whole sign-off of its first layout,
+without the queue, ran on one level here (91.5 minutes at 4 jobs in record
+28, 104.1 minutes with other runs beside it in record 30) and gave SIGNOFF
+OPEN with one open item, the throughput at the round-trip bound (114.38
+Gb/s sent against the goal of 256). The injection queue answers it, and
+these items are open on the design with the queue:
 
-* Its bench run at the round-trip bound carries 114.38 Gb/s toward the far
-  chips, against the goal of 256 (Round trip in the pod). The cause is the
-  wait at the head of the one injection stream, so it stays open until the
-  architecture changes.
-* The VDD drop is 1.95% against 2%, at the standard
-  cells between the two columns of metadata SRAMs on the east edge, and
-  setup holds by 11.6 ps (record 27).
-* Global routing of the layout leaves 339 edges over the capacity that it
-  keeps back for the detailed router, all within their real tracks, in the
-  read street of the retransmit banks. The detailed router ends with no
-  violation (record 27).
+* The synthesized count is 120,397 cells against the budget of 108,000 for
+  one level on this machine, over by 12,397 (record 31). Record 31 gives
+  the remedy, and the first full pass measures the sign-off command's fit at
+  this size (record 32).
+* The round-trip run at the bound gives 256.26 Gb/s sent and 256.08
+  received with the queue (record 31). The sign-off command has not yet
+  judged it, and the queue's own bench runs (full queue, cap, failure,
+  resync and reset with packets queued, order, one destination, 3-flit
+  packets) are not yet in the bench.
+* With the fabric offering a little less than the PHY takes, the two banks
+  of the queue hold ``fab_in_ready`` low about twice as often as four would,
+  and the PHY sent 253.91 to 255.32 Gb/s in an extra bench scenario (record
+  31). The locked runs are not affected.
+* Layout, timing, IR drop, DRC and LVS of the design with the queue come
+  from the first full pass (figure: record 32). In the first layout the VDD
+  drop was 1.95% against 2%, at the standard cells between the two columns
+  of metadata SRAMs on the east edge, and setup held by 11.6 ps (record 27).
+  The queue adds 20 mW of macro power, at the east end of the spine.

@@ -14,12 +14,15 @@ RETRY_LIMIT, two read-only registers of busy failures and one counter.
 Where release 1.1 differs, the text below says so, and the text marked as
 release 1.0 describes the released layout.
 
-Release 2.0 (lnk_port_pod64) has the ports, pins, timing budgets and register
-map of release 1.1, and wherever the text below names release 1.1, release
-2.0 behaves the same. It tracks DESTS = 64 chips where releases 1.0 and 1.1
+Release 2.0 (lnk_port_pod64) has the ports, pins and timing budgets of
+release 1.1, and wherever the text below names release 1.1, release 2.0
+behaves the same. It tracks DESTS = 64 chips where releases 1.0 and 1.1
 track 32, so every chip ID of the link is reachable, each window holds 32
 flits instead of 64, and FAILED_HI, BUSY_FAILED_HI and PATH_INIT_HI serve
-destinations 32 to 63.
+destinations 32 to 63. It takes injected packets into an injection queue and
+sends them by destination, so its injection rules differ (Injection), and it
+adds QUEUE_CAP, QUEUE_LEVEL and the counter TX_QUEUE_FREED to the register
+map. Releases 1.0 and 1.1 do not change.
 
 Ports
 =====
@@ -352,15 +355,19 @@ Injection
   being disabled.
 * A head whose length is outside 2 to 9 is dropped and counted in
   TX_DROPPED_PACKETS, and the port goes out of frame.
-* The port takes up to 12 flits into its injection queue before admission,
-  whatever the room, and ``fab_in_ready`` is high while the queue has space.
-* The oldest queued packet is admitted when its head issues into the egress,
-  and it takes its sequence and slots in that cycle. The head issues only
-  when all of the packet's flits are queued and the destination's window has
-  room for the whole packet (the room rule of the specification). Until then
-  every packet behind it waits, and ``fab_in_ready`` falls once the queue is
-  full. This head-of-line blocking is intended.
-* The PHY port takes a head three or more cycles after its issue. The next
+* In releases 1.0 and 1.1 the port takes up to 12 flits into its injection
+  queue before admission, whatever the room, and ``fab_in_ready`` is high
+  while the queue has space.
+* In releases 1.0 and 1.1 the oldest queued packet is admitted when its head
+  issues into the egress, and it takes its sequence and slots in that cycle.
+  The head issues only when all of the packet's flits are queued and the
+  destination's window has room for the whole packet (the room rule of the
+  specification). Until then every packet behind it waits, and
+  ``fab_in_ready`` falls once the queue is full. This head-of-line blocking
+  is intended there.
+* A packet takes its sequence and slots when its head issues into the
+  egress, in every release. The PHY port takes a head three or more cycles
+  after its issue. The next
   packet for the same destination can issue before that, and it carries the
   next sequence.
 * A gap between the flits of a packet on ``fab_in`` delays that packet and
@@ -369,6 +376,70 @@ Injection
   accepted at full rate, dropped and counted in TX_DROPPED_PACKETS.
 * The port overwrites the header fields, the kind and the CRC. The payload is
   ``fab_in_data[189:0]`` in a head flit and ``[221:0]`` in a body flit.
+
+Injection in release 2.0
+------------------------
+
+Release 2.0 writes every packet that it takes into an injection queue of
+512 flits, counted in chunks of 4 flits (128 chunks). A packet of ``L``
+flits takes ceil(L / 4) chunks (one for 2 to 4 flits, two for 5 to 8, three
+for 9), and every chunk of the packet is taken when its head is admitted. A
+packet can leave the queue only once all of its flits are in it.
+
+The egress takes new packets from the queue by destination. It picks, in
+round-robin order, among the destinations whose head packet fits the window
+by its own length, counting the room (the room rule of the specification)
+less the lengths of the packets that were picked for that destination and
+have not yet issued. The packet then issues as in release 1.1.
+
+* Packets for one destination leave in the order in which the port took
+  them.
+* Packets for different destinations may leave in any order. The fabric
+  must not rely on the order across destinations.
+* A destination whose window has no room for its next packet holds only its
+  own packets.
+* One destination is picked at most once in 5 cycles. A run of 2-flit
+  packets to a single destination leaves at 2 flits in 5 cycles until its
+  window fills, and packets for other destinations fill the cycles between.
+
+``fab_in_ready`` is registered and falls only:
+
+* when the queue is full, that is, the pool has fewer free chunks than the
+  packet at the head of the stream needs,
+* when the packet at the head of the stream is for a destination at its cap,
+  one that holds QUEUE_CAP chunks or more while QUEUE_CAP is not 0,
+* while two writes wait for their banks in the port's write stage, which
+  reads of the queue can cause for a few cycles,
+* in a core reset, and after it until the queue's set-up has ended (a few
+  cycles),
+* while the port does not run (Enable and sessions).
+
+While it is low because of the first two, every packet behind the head of
+the stream waits, whatever its destination. The stream still keeps this
+wait, and QUEUE_CAP bounds the share of the queue that one destination can
+take before the stream waits for it.
+
+The third condition comes with reads of the queue, not with the fabric's
+traffic alone. In a bench scenario with the fabric offering a little less
+than the PHY takes, it held the stream in about one cycle in nine, and the
+PHY sent 0.4% to 0.9% below 256 Gb/s (lnk_port specification, Ready at
+injection).
+
+* A packet for a failed destination, for a chip at or above DESTS or with a
+  bad length is accepted, dropped and counted in TX_DROPPED_PACKETS as in
+  release 1.1, and never enters the queue. So is a packet for a destination
+  whose queued packets are being dropped after a failure. The port decides
+  this one cycle before the packet's head reaches the queue, so a head that
+  arrives there in the cycle in which its destination fails still enters the
+  queue and is dropped at issue, counted in TX_DROPPED_PACKETS and in
+  TX_QUEUE_FREED.
+* When a destination fails at the retry limit or the busy limit, the packets
+  that wait for it in the queue, and a packet picked for it whose head has
+  not issued, are dropped without being sent. They take no sequence, and
+  each is counted in TX_DROPPED_PACKETS and in TX_QUEUE_FREED.
+* A RESYNC leaves the destination's queued packets in the queue, in order,
+  and they go out behind the sync offer.
+* While the port does not run, the queue keeps its packets.
 
 Delivery
 --------
@@ -426,9 +497,11 @@ APB
   reached through a toggle handshake. On the core side it takes 5 core cycles
   from the request toggle to the acknowledge.
 * ``apb_pslverr`` is set for an unmapped or misaligned address and for a
-  write to ID, STATUS, FAILED_LO or FAILED_HI, and in release 1.1 to
-  BUSY_FAILED_LO or BUSY_FAILED_HI. Such an access changes nothing and reads
-  0. In release 1.0 the addresses 0x034, 0x048, 0x04C and 0x140 are unmapped.
+  write to ID, STATUS, FAILED_LO or FAILED_HI, in release 1.1 to
+  BUSY_FAILED_LO or BUSY_FAILED_HI, and in release 2.0 to QUEUE_LEVEL. Such
+  an access changes nothing and reads 0. In release 1.0 the addresses 0x034,
+  0x048, 0x04C and 0x140 are unmapped, and in releases 1.0 and 1.1 the
+  addresses 0x038, 0x03C and 0x144.
 * While the APB side sees the core in reset, every access completes in 2
   apb_clk cycles with ``apb_pslverr``.
 * A read of PATH_CLEAR or RESYNC returns 0 without an error. Reserved bits
@@ -443,7 +516,7 @@ and STATUS[9] the walk, so the port runs while STATUS[8] is set and STATUS[9]
 is clear.
 While the port does not run, ``fab_in_ready`` and ``phy_tx_valid`` are low,
 received flits are ignored (not delivered, acked or counted) and the receive
-buffer still drains.
+buffer still drains. In release 2.0 the injection queue keeps its packets.
 
 ``fab_in_ready`` and ``phy_tx_valid`` are gated by enable, so clearing it
 stops both ports at once, also inside a packet, and a packet being received is
@@ -547,6 +620,19 @@ read 0 and ignore writes.
      - release 1.1: [15:0] ticks that the delivery port waits before its
        BUSYs carry the stall flag, not counting ticks after a cycle in which
        injection held a flit back. 0 turns the flag off
+   * - 0x038
+     - QUEUE_CAP
+     - RW
+     - 0x00000020
+     - release 2.0: [8:0] chunks that a destination may hold in the
+       injection queue before its next packet waits, 0 for no cap. A value
+       of 128 or more allows the whole queue
+   * - 0x03C
+     - QUEUE_LEVEL
+     - RO
+     - 0x00000000
+     - release 2.0: [8:0] chunks of the injection queue in use, [24:16] the
+       most chunks in use since the core reset, one cycle behind the level
    * - 0x040
      - FAILED_LO
      - RO
@@ -571,7 +657,8 @@ read 0 and ignore writes.
      - counters
      - RW
      - 0x00000000
-     - [31:0] event counts, listed below (to 0x140 in release 1.1)
+     - [31:0] event counts, listed below (to 0x140 in release 1.1 and to
+       0x144 in release 2.0)
 
 A register write takes effect in the core cycle in which it lands. Every
 destination's path follows PATH_INIT while enable is 0, and a destination
@@ -589,6 +676,16 @@ In release 1.1 a RESYNC also clears the destination's BUSY_FAILED flag and
 busy count. A BUSY_FAILED flag is set together with FAILED when the busy
 limit fails the destination. It stays set after FAILED has cleared at a
 matching SYNC_ACCEPT, until a RESYNC of the destination or a core reset.
+
+In release 2.0 a write of QUEUE_CAP applies to every head admitted from the
+cycle in which it lands and takes no packet out of the queue. A destination
+that holds more chunks than the new value keeps them, and its next packet
+waits until it holds fewer. QUEUE_LEVEL counts a chunk from the admission of
+its packet's head until the egress has read the chunk's last flit, whether
+the packet was sent or dropped. Its high-water field takes the level of the
+cycle before, so a read in the cycle in which the level reaches a new
+maximum can show a high-water mark one below it. It clears only at a core
+reset.
 
 Counters
 --------
@@ -633,7 +730,8 @@ value held at one core cycle.
    * - 0x11C
      - TX_DROPPED_PACKETS
      - packets accepted from the fabric and dropped (failed destination, chip
-       at or above DESTS, bad length)
+       at or above DESTS, bad length), and in release 2.0 also those dropped
+       from the injection queue (TX_QUEUE_FREED)
    * - 0x120
      - RX_PACKETS
      - packets committed to the receive buffer
@@ -666,6 +764,12 @@ value held at one core cycle.
      - TX_BUSY_FAILS
      - release 1.1: destinations marked failed at the busy limit, also where
        the retry limit is reached at the same pick
+   * - 0x144
+     - TX_QUEUE_FREED
+     - release 2.0: packets that entered the injection queue and were dropped
+       without being sent, because their destination had failed before their
+       head issued. Each also counts in TX_DROPPED_PACKETS. A packet dropped
+       before it entered the queue is not counted here
 
 Received flits ignored while the port does not run are not counted.
 
@@ -765,6 +869,37 @@ release has freed is not sent. A packet already being resent is
 sent to its end. New packets admitted during the resend go out as new
 packets.
 
+Injection queue
+---------------
+
+These hold in release 2.0.
+
+* A read and a write in one bank of the queue in one cycle. The read goes
+  first, and the write waits in the write stage. No flit is lost, and
+  ``fab_in_ready`` is low while two writes wait.
+* Two picks of one destination. The second is made only after the first has
+  moved the destination's head on, at least 5 cycles after it, and it counts
+  the first one's length as reserved, so picks made before any of them
+  issues never overrun the window.
+* A pick and an ack release on one destination in one cycle. The pick uses
+  the fit flag formed before the release, so the freed room serves a later
+  pick.
+* A failure of a destination with a packet picked and not yet issued. The
+  packet is dropped at its issue, takes no sequence and no slots, and counts
+  in TX_DROPPED_PACKETS and TX_QUEUE_FREED. Packets still queued for the
+  destination are dropped in the same way, in order.
+* A packet that arrives for a destination whose queued packets are being
+  dropped, or that has failed, is dropped when it is taken and counts in
+  TX_DROPPED_PACKETS only. A head that reaches the queue in the cycle of the
+  failure is taken into the queue and dropped at issue, and counts in both.
+* A packet whose last flit is written while its destination's head packet
+  is being picked joins the end of the destination's list, and the order
+  per destination is kept.
+* A RESYNC with packets queued. They stay, in order, and leave behind the
+  offer.
+* Packets for different destinations leave in the order of the picks, which
+  is free.
+
 Window banks
 ------------
 
@@ -850,7 +985,9 @@ Resets at the ports
   ``fab_out_valid``, which stays low because the receive buffer is empty. In
   release 1.1 the reset also clears the stall count and flag, every busy
   count and flag and BUSY_FAILED, and STALL_TIME and BUSY_LIMIT read 0 after
-  it.
+  it. In release 2.0 it empties the injection queue, whose packets are lost,
+  ``fab_in_ready`` rises only after the queue's set-up, which ends before
+  the clear walk, QUEUE_CAP reads 32 (0x20) and QUEUE_LEVEL 0.
 * ``rx_rst_n<i>`` low. The link is down and received words are dropped until
   every lane locks again. Packets already committed are still delivered.
 * ``apb_rst_n`` low. ``apb_pready`` falls at once. An access in progress is

@@ -16,8 +16,9 @@ packet once. The port tracks DESTS chips in each direction, 32 in releases
 1.0 and 1.1 and 64 in release 2.0 (see Sizing parameter).
 
 The block is flat, on ASAP7, with a core clock of 1.35 GHz (740 ps), and
-holds 33 SRAM macros. The requirements estimate about 80,000 placed
-instances. At DESTS = 32 the released layout has 94,019 placed standard cells
+holds 33 SRAM macros in releases 1.0 and 1.1 and 37 in release 2.0, whose
+injection queue adds 4 to the requirements' list. The requirements
+estimate about 80,000 placed instances. At DESTS = 32 the released layout has 94,019 placed standard cells
 and 102,809 after the clock trees, repair and routing (run 14), taps and
 fillers not counted (see Sizing parameter).
 
@@ -32,10 +33,16 @@ pin is added.
 Release 2.0 (lnk_port_pod64) is a new tapeout of the block that tracks all 64
 chips of a pod. It has the function of release 1.1 at DESTS = 64, on an
 outline of its own, with spare cells for metal-only changes after tapeout
-(Floorplan). Its top module, ports, clocks, modes and register map are those
-of release 1.1, and wherever this specification names release 1.1, release
-2.0 behaves the same. Where a size or a figure depends on DESTS, both values
-are given, and Sizing parameter lists what grows at 64.
+(Floorplan). Its top module, ports, clocks and modes are those of release
+1.1, and wherever this specification names release 1.1, release 2.0 behaves
+the same. Where a size or a figure depends on DESTS, both values are given,
+and Sizing parameter lists what grows at 64.
+
+Release 2.0 also takes injected packets into an injection queue of 512
+flits by default, in 4 macros of its own, and sends from any destination
+whose window has room for its next packet, so that a destination waiting for
+room no longer holds the others (Injection queue). It adds three registers
+to the map of release 1.1. Releases 1.0 and 1.1 do not change.
 
 Data flow
 ---------
@@ -44,7 +51,9 @@ Transmit runs east to west along the south half of the block:
 
 * Injection (``fab_in_*``, east edge) takes flits into a 12-flit queue and
   admits a packet when all of its flits are queued and the window of its
-  destination has room for them.
+  destination has room for them. In release 2.0 it writes each packet into
+  the injection queue instead, and the egress takes the next packet of any
+  destination whose window has room for it.
 * The destination table gives the packet its sequence number and slots when
   its head enters the egress.
 * The egress fills the link header, computes the CRC and drives the PHY
@@ -238,21 +247,30 @@ Sending and acks
   it. The head and its slot metadata are written into the window from stage A
   in the next cycle, and each body flit as it passes stage A. The PHY port
   takes the head three or more cycles after the issue, and only the deadline
-  waits for that handshake. Injection looks one packet ahead, so back-to-back
-  packets of two flits leave no bubble on the PHY port.
+  waits for that handshake. Injection looks one packet ahead (in release 2.0
+  the pick queue does), so back-to-back packets of two flits leave no bubble
+  on the PHY port. In release 2.0 that holds while they are for different
+  destinations, because one destination is picked at most once in 5 cycles
+  (Pick and reservation).
 * A packet of ``L`` flits for destination ``d`` is admitted only if
   ``L <= WINDOW - (tail - base)``, with the pointers modulo ``2 * WINDOW``.
   While a resend is active the base is whichever of the head and the resend
   pointer is further behind the tail, and otherwise it is the head. Outside a
   resend the resend pointer keeps the slot where the last resend ended, which
   acks leave behind, so it must not count then.
-* Injection takes up to 12 flits into its queue before admission, whatever
-  the room. ``fab_in_ready`` is high while the queue has space. The oldest
-  packet in the queue is the only candidate. Its head issues once all of its
-  flits are queued and the room rule above holds at that moment, so a packet
-  that cannot be admitted holds every packet behind it, and ``fab_in_ready``
-  falls when the queue fills. This head-of-line blocking of every destination
-  is intended.
+* In releases 1.0 and 1.1 injection takes up to 12 flits into its queue
+  before admission, whatever the room. ``fab_in_ready`` is high while the
+  queue has space. The oldest packet in the queue is the only candidate. Its
+  head issues once all of its flits are queued and the room rule above holds
+  at that moment, so a packet that cannot be admitted holds every packet
+  behind it, and ``fab_in_ready`` falls when the queue fills. This
+  head-of-line blocking of every destination is intended there.
+* In release 2.0 every packet is first written into the injection queue.
+  The egress then takes the head packet of any destination whose room, less
+  the packets already picked for it, holds the packet's own length. A
+  destination without room holds only its own packets. Order per
+  destination is kept, and across destinations it is free (Injection
+  queue).
 * The receiver acks cumulatively, per source, on the path of the latest packet
   from that source. An ACK goes out after ACK_CFG.count packets have been
   committed from that source or ACK_CFG.age ticks after the first commit not
@@ -357,7 +375,11 @@ each side sees the following:
 * Each sender keeps its window for that chip full and resends it at every
   timeout. TX_TIMEOUTS and TX_RESENT_FLITS climb, TX_DEST_FAILS does not, and
   the next packet for that chip holds its injection queue, so ``fab_in_ready``
-  stays low for every destination.
+  stays low for every destination. In release 2.0 the packets for that chip
+  wait in the injection queue while the other destinations go on, until the
+  chip holds QUEUE_CAP chunks there. Its next packet at the head of the
+  fabric stream then holds ``fab_in_ready`` low in the same way (Injection
+  queue).
 
 The software of the receiving chip owns the stalled consumer, and it clears
 CTRL.enable on that port (or holds its core reset). The port then answers
@@ -499,7 +521,9 @@ Failed destinations
 When a destination fails, its window is discarded (the head moves to the
 tail, and the flits are counted in TX_DISCARDED_FLITS) and its deadline is
 disarmed. Later packets for it are accepted from the fabric, dropped and
-counted in TX_DROPPED_PACKETS, so that they do not block injection. FAILED_LO
+counted in TX_DROPPED_PACKETS, so that they do not block injection. In
+release 2.0 the packets that wait for it in the injection queue are dropped
+as well and counted in TX_QUEUE_FREED too (Failure and flush). FAILED_LO
 and FAILED_HI show the flags, and in release 1.1 BUSY_FAILED_LO and
 BUSY_FAILED_HI show which of the failures the busy limit made. At the failure
 offer_seq is set to the next sequence at once, because the discard reaches the
@@ -684,6 +708,8 @@ the retry limit like a resend. At the limit the destination fails (again) and
 the offer stops. Software can then write RESYNC once more. A resync of a
 destination at or above DESTS is ignored, and so is a PATH_CLEAR. In release
 1.1 a resync also clears the destination's busy count and BUSY_FAILED flag.
+In release 2.0 a resync leaves the destination's packets in the injection
+queue, in order, and they go out behind the offer.
 
 Enable
 ------
@@ -699,7 +725,9 @@ and the dedup clear walk has finished. While it does not run:
 * the time base and the timer scan keep running, so a destination whose
   deadline passes is still picked and its pick decided (Timeout path). Its
   resend waits until the port runs again once the resend queue is full, and
-  later picks wait behind it.
+  later picks wait behind it,
+* in release 2.0 the injection queue keeps its packets, and they go out once
+  the port runs again.
 
 Clearing enable stops both ports at once, inside a packet too, and a packet
 being received is dropped. A packet cut on the PHY port reaches the far end
@@ -727,11 +755,17 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
      - core_clk
      - injection framing, one packet of look-ahead, room and destination
        checks, drops for failed destinations, chips at or above DESTS and
-       illegal lengths
+       illegal lengths. In release 2.0 framing, drops and the write stage
+       into the injection queue, with admission by free chunks and the cap
+   * - lnk_inject_queue
+     - core_clk
+     - release 2.0 only: the injection queue's 4 macros, free map, packet
+       lists per destination, head advance and reader
    * - lnk_dest_table
      - core_clk
      - DESTS entries in flops, ports for injection, release and the timer,
-       and in release 1.1 the busy count and the give-up decision of a pick
+       and in release 1.1 the busy count and the give-up decision of a pick.
+       In release 2.0 also the fit flags and the reservation counts
    * - lnk_tx_window
      - core_clk
      - retransmit data and slot metadata, writes of sent flits, resend and
@@ -751,7 +785,9 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
        received BUSY
    * - lnk_tx_arb
      - core_clk
-     - picks control flits, resends and new packets, header, CRC, PHY port
+     - picks control flits, resends and new packets, header, CRC, PHY port.
+       In release 2.0 also the round-robin pick over the fit flags and the
+       pick queue
    * - lnk_lane_rx (x4)
      - rx_clk<i>
      - marker search and lock, write side of the elastic buffer
@@ -780,7 +816,8 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
      - APB slave, toggle handshake, registers and counters
 
 The transmit units are grouped in ``lnk_tx_core`` and the core-clock receive
-units in ``lnk_rx_core``. The four ``lnk_lane_rx`` sit directly under
+units in ``lnk_rx_core``. In release 2.0 the injection queue is instance
+``u_queue`` of ``lnk_tx_core``. The four ``lnk_lane_rx`` sit directly under
 ``lnk_port`` because they are placed at the west edge in their own clock.
 
 Egress
@@ -801,6 +838,9 @@ The egress has three stages:
 * Stage E computes the CRC-32 as two 112-bit parity halves.
 * The output register combines the halves and drives ``phy_tx_data``. It has
   a 3-entry skid queue behind it.
+
+In release 2.0 new packets come from the head of the pick queue of the
+injection queue, and the order of the classes stays as above.
 
 Issue into the stages runs on 4 credits, so ``phy_tx_ready`` reaches only the
 output stage. ``phy_tx_valid`` is the output register's valid gated by enable
@@ -832,6 +872,9 @@ In release 2.0 the loop stays inside each of the 64 entries. The broadcast
 inputs of the three ports reach twice as many entries as at 32. Layout
 repair buffers them as trees over the entries, and the 64:1 reads stay
 registered.
+The room for the injection port is computed once there, on the pointers of
+the selected entry (record 21). The fit flags of the injection queue bring a
+room compare back into every entry (Pick and reservation).
 
 Each field has an owner port, listed in the destination table below, so
 updates by two or three ports in one cycle merge. Where a second port also
@@ -872,7 +915,8 @@ to the cycle in which the first resent flit is valid on ``phy_tx_*`` with
 competes. The design takes 10 cycles, and 11 when an offer must go first or
 when the egress took a new flit in the cycle before, at either size of DESTS,
 because the 64 compares and the 64-way pick of release 2.0 stay in cycles 0
-and 1. The testbench measures it as the figure ``timeout_cycles``.
+and 1. The testbench measures it as the figure ``timeout_cycles``. The
+injection queue of release 2.0 is not on this path.
 
 .. list-table::
    :header-rows: 1
@@ -1033,6 +1077,320 @@ rewinds the write pointer. Reads have priority. A read yields only when both
 queued writes wait for its bank (design review R3), so a backlog drains while flits keep
 arriving at line rate.
 
+Injection queue
+===============
+
+Release 2.0 writes every injected packet into a queue in memories of its
+own, and the egress sends the head packet of any destination whose window
+has room for it. A destination that waits for acks then holds only its own
+packets, where in releases 1.0 and 1.1 the packet at the head of the one
+injection stream holds every destination (Window and round trip). The order
+of packets to one destination is kept, and the order across destinations is
+free. Releases 1.0 and 1.1 keep their 12-flit queue in flops.
+
+The queue is ``lnk_inject_queue``. Its pool holds QUEUE_FLITS flits, a
+parameter of ``lnk_port`` passed to ``lnk_tx_core``, injection, the queue,
+the arbiter and the register bank. It is 512 by default, chosen by the
+round-trip run (Injection queue sizes), and 1,024 still builds. Space is
+taken in chunks of 4 flits, 128 chunks at 512 flits, so a chunk number has 7
+bits (256 chunks and 8 bits at 1,024). A packet of L flits takes ceil(L / 4)
+chunks, one to three for lengths of 2 to 9. Occupancy and the cap are
+counted in chunks.
+
+Storage
+-------
+
+* The pool has BANKS = QUEUE_FLITS / 256 banks, 2 at 512 flits and 4 at
+  1,024. Each bank is two ``lnk_sram_256x128`` side by side for a row of 256
+  bits, ``g_bank[b].u_data_low`` for row bits [127:0] and
+  ``g_bank[b].u_data_high`` for [255:128], so the macros are
+  ``u_tx_core.u_queue.g_bank[b].u_data_low.u_macro`` and
+  ``u_tx_core.u_queue.g_bank[b].u_data_high.u_macro``, 4 at 512 flits.
+* Flit ``k`` of chunk ``c`` (``k`` 0 to 3) lies in bank ``k mod BANKS`` at
+  row ``c * (4 / BANKS) + k / BANKS``. At 512 flits the row is ``{c, k[1]}``
+  and every row of the four macros is used. The flits of a packet pass
+  through the banks in turn.
+* A row holds the flit's 222 payload bits in [221:0]. The egress regenerates
+  the kind and the CRC, so the 34 bits [255:222] are spare. In a packet's
+  first flit, bits starting at 222 and at 230 carry the numbers of its
+  second and third chunks.
+* Free chunks are a map of one bit per chunk and a prefetch of 4 free chunk
+  numbers, which a finder of two levels of 16 refills at one number a cycle.
+* Each destination has in flops the first chunk of its head packet (7
+  bits), the head packet's length (4), a head valid flag, the first chunk of
+  its tail packet (7), the chunks that it holds for the cap (9) and a flush
+  flag, 29 bits in all.
+* Each chunk has in flops the first chunk (7 bits) and the length (4) of the
+  next packet of the same destination. Only the entry at a packet's first
+  chunk is used. It is written when the next packet is appended, through a
+  clock gate of its own row.
+
+The packets of a destination thus form a list in the order in which they
+were taken from the fabric, from the head registers through the per-chunk
+entries to the tail register.
+
+Writing
+-------
+
+Injection keeps its input register and its framing, and its 12-flit queue
+is removed. A write stage of two places follows the input register, so the
+input register and the two places form an elastic stage of three flits. The
+payloads of the two places wait in a small FIFO, and the control fields of
+the front flit and of the one behind it have registers of their own.
+
+* A head at the front of the write stage is admitted when the prefetch holds
+  ceil(L / 4) free chunks, its destination holds fewer than QUEUE_CAP chunks
+  (or QUEUE_CAP is 0), and the bank of its first flit is not read in that
+  cycle. Every chunk of the packet is allocated in that cycle and counts for
+  the destination from then on, and the first flit is written in the same
+  cycle with the numbers of the further chunks.
+* The drop check (length, chip range, flush or failed) and the cap check
+  are made one cycle ahead for both flits that can be at the front next,
+  and registered, so that the write enables of the macros come from
+  registers and short logic.
+* A head that is not admitted stays at the front, and the flits behind it
+  wait.
+* Body flits never wait for space, because their chunks were allocated with
+  the head. Flit ``j`` is written in position ``j mod 4`` of chunk ``j / 4``.
+* Reads have strict priority over writes, and a read never yields. A write
+  whose bank is read in the same cycle waits in its place and is written in
+  a later cycle in which the bank is free. An assertion checks that no write
+  is lost.
+* When the packet's last flit has been written, the packet is appended to
+  its destination's list in the next cycle, and only then can the egress see
+  it.
+
+An append to an empty list writes the head registers. So does an append in
+the cycle in which the list's only packet is picked, or later, because that
+pick empties the list. Otherwise the entry at the tail packet's first chunk
+takes the new packet's first chunk and length, and the tail register moves
+to it. While a head advance runs the list holds a second packet, so an
+append links behind the tail and never behind the packet whose link the
+advance reads. An assertion checks this.
+
+A packet for a failed destination, for a chip at or above DESTS or with an
+illegal length is taken, dropped and counted in TX_DROPPED_PACKETS as in
+release 1.1, and so is a packet for a destination whose flush flag is set.
+Such a packet never enters the queue and needs no space, but its flits pass
+through the write stage in order, so it waits behind a head that is not
+admitted.
+
+Because the check is registered, a head that reaches the front in the cycle
+in which its destination fails is still admitted. It is then picked with the
+drop bit and dropped at issue (Failure and flush).
+
+Ready at injection
+------------------
+
+``fab_in_ready`` is registered, and the port takes a flit in every cycle in
+which it and ``fab_in_valid`` are high. It is low:
+
+* while the core is in reset, and after the reset until the prefetch holds
+  three free chunk numbers (Resync, enable and reset, below),
+* while the port does not run (Enable),
+* while two writes wait in the write stage.
+
+The last condition is how the stream stops when the packet at its head
+cannot be admitted. When the pool has fewer free chunks than the packet
+needs (the queue is full), or its destination holds QUEUE_CAP chunks or more
+(the destination is at its cap), the head stays in the first place, the next
+flit takes the second, and ``fab_in_ready`` falls. Two writes can also wait
+for a few cycles while reads hold their banks (design review Q2). No other
+condition lowers ``fab_in_ready``. A destination whose window is full no
+longer stops the stream while the pool has space and the destination is
+below its cap.
+
+With two banks the reader, at one flit a cycle, holds the bank that the next
+write needs about twice as often as with four. In a bench run with the
+fabric offering a little less than the PHY takes (300 per mille idle
+cycles, seed 1), 2,049 writes waited on a read against 1,100 with four
+banks, and ``fab_in_ready`` was low in 1,563 of 13,913 cycles against 797.
+The queue then held fewer packets, and the PHY sent 254.16, 255.32 and
+253.91 Gb/s on seeds 1 to 3, against 256.26 with four banks (record 31).
+The locked runs do not show this, because their fabric offers more than the
+PHY takes.
+
+The one fabric stream still has a wait of its own, because a packet whose
+destination is at its cap holds the packets behind it for every
+destination. The cap bounds how much of the pool one destination can take
+before that happens.
+
+Pick and reservation
+--------------------
+
+Each entry of the destination table registers a fit flag and a drop bit in
+every cycle:
+
+  fit = head_valid and not mask and (flush or failed or fit_room)
+
+  fit_drop = flush or failed
+
+Here head_valid and the head length describe the destination's head packet,
+and mask is set by the arbiter while the destination's head registers
+advance. The entry keeps reserve_tail, its tail pointer plus the flits of
+its picked packets that have not yet claimed their slots, and fit_room holds
+when the free space from the head less those flits, ``(head ^ WRAP) -
+reserve_tail``, is at least the head length. While a resend is active the
+same test is made from the resend pointer, so the smaller room counts, as in
+Sending and acks.
+
+The pick runs in these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - P0
+     - round-robin choice over the fit flags with the arbiter's mask, in two
+       levels of 16, registered with the flag's drop bit
+   * - P1
+     - the destination's head chunk and length are read (64:1) into the
+       pick queue, the table adds the length to reserve_tail unless the drop
+       bit is set, and the packet leaves its list
+   * - P2
+     - the per-chunk entry of the picked packet is read (256:1 on a
+       registered chunk number)
+   * - P3
+     - the head registers take the next packet
+   * - P4
+     - the table forms the destination's flag again, from the new head and
+       the reservation
+   * - P5
+     - earliest next pick of the destination
+
+The arbiter masks the destination from P1 to P3, and the table forms its
+flag low in the same cycles, so no pick sees a stale head or misses the
+reservation. The reservation is made in P1, one cycle after the choice, and
+not in the choice's cycle as the injection queue plan put it (design review
+Q1). The mask covers that cycle, and the round robin stays off the 64
+adders. One destination is thus picked at most once in 5 cycles. A burst of
+2-flit packets to a single destination leaves at 2 flits in 5 cycles (3 in 5
+for 3-flit packets) until its window fills. At any real round trip the
+window, not the pick, limits a single destination.
+
+* The pick queue holds 4 entries, each with the destination, the first
+  chunk, the length and the drop bit. The reader and the issue each take
+  entries in order, and a place is reused only when both have passed it.
+  Picks stop while it is full.
+* A pick with the drop bit reserves nothing. The drop bit is the one
+  registered with the flag that won, so a flag set by the failed flag, with
+  an accept that clears failed before the pick, still gives a drop pick
+  without a room check.
+* The head's issue into stage A moves the tail by the packet's length and
+  leaves reserve_tail as it is, so the reservation returns in the cycle in
+  which the head claims its slots. A packet dropped at issue returns its
+  length only if its pick reserved it.
+* The fit flags and the pick sit off the data path. The head registers are
+  read through a 64:1 multiplexer and the per-chunk entries through a 256:1
+  multiplexer, with a register between the two reads.
+
+The egress keeps its order of classes (Egress), and new packets come from
+the head of the pick queue. The table's injection port serves that
+candidate as in release 1.1. A sync offer goes first when the destination
+needs one, the sequence, the slots and the send time are taken when the head
+issues into stage A, and the window is written from stage A as the flits
+pass (cut-through).
+
+The reservation guarantees the room at every head issue. The egress still
+waits on ``inj_room``, and an assertion checks that it never has to. A
+second assertion checks that reserve_tail never runs more than a window (32
+flits) ahead of the head.
+
+Reading
+-------
+
+The reader reads the flits of the picked packets in pick order, one a
+cycle, while the flits in its buffer and the read in flight number fewer
+than 3. The bank multiplexer on the macro outputs writes a buffer of 3 flits
+in flops, each entry behind a clock gate, which drives the arbiter's
+new-packet inputs. The macro control pins come from the reader's registers.
+
+* Flit ``j`` of a packet lies in the packet's chunk ``j / 4``. The second
+  and third chunk numbers come from the spare bits of flit 0 when it lands,
+  two cycles after its read, and the reader first needs the second one for
+  flit 4.
+* A head is shown to the egress only when the packet's next flit is in the
+  buffer or arrives in the next cycle, so the packet streams to its end at
+  one flit a cycle and ``phy_tx_valid`` never drops inside it. An assertion
+  on the PHY port checks it.
+* A chunk is freed when its last used flit has been read, and the
+  destination's count of held chunks falls with it.
+* A packet dropped at issue is read in full and its flits are discarded, so
+  that its chunks are freed.
+
+Assertions check that the free, prefetched and used chunks add up to the
+pool, and that no chunk is freed twice or allocated while it is in use.
+
+Failure and flush
+-----------------
+
+A packet leaves its destination's list when it is picked. When a
+destination fails at the retry limit or the busy limit (the table's
+failed_set), its flush flag is set. Every packet still in its list is then
+fit without a room check, picked with the drop bit and dropped at issue,
+until the list is empty, which clears the flag.
+
+A packet dropped at issue takes no sequence and no slots. It is counted in
+TX_DROPPED_PACKETS and in TX_QUEUE_FREED, and the reader frees its chunks.
+This applies to a packet picked with the drop bit, and to a packet picked
+before the failure whose destination is failed at its issue, as injection
+checks the failed flag in release 1.1.
+
+Packets that reach the front of the write stage while the destination's
+flush flag or failed flag is set, as seen a cycle earlier, are dropped at
+admission and counted in TX_DROPPED_PACKETS only. A packet admitted just
+before the failure, or in its cycle, and appended after the flush has ended
+meets the failed flag, so it is fit, picked with the drop bit and dropped at
+issue like the others.
+
+The injection queue plan freed a failed destination's unpicked packets at
+once. Here a packet's second and third chunk numbers are only in its first
+flit in the SRAM, so its chunks cannot be found in one cycle, and a second
+place that frees chunks beside the reader would free the chunks of a packet
+in the egress twice or hand them to the next packet (design review Q3). The
+flush drains the list through the pick and the reader instead, and only the
+reader frees chunks.
+
+Resync, enable and reset
+------------------------
+
+* A RESYNC leaves the destination's queued packets in order. The window is
+  discarded as in release 1.1, and the packets go out behind the offer.
+* While enable is clear both ports stop as in release 1.1 (``fab_in_ready``
+  and ``phy_tx_valid`` low). The queue keeps its packets, and picks stop
+  once the pick queue is full. When the port runs again the packets go out,
+  or are dropped at issue if their destination has failed meanwhile.
+* A core reset clears every control flop, pointer, count and flag of the
+  queue, the pick queue, the mask and reserve_tail, and the queued packets
+  are lost with the windows. Data registers that a valid bit qualifies (the
+  per-chunk entries, payloads, the flit buffer, the prefetch) are not reset.
+  The free map returns to all free in the first cycle of the reset, and the
+  prefetch holds three free chunk numbers a few cycles after it ends.
+  ``fab_in_ready`` rises only after that, and in release 2.0 the transmit
+  side sees CTRL.enable only once the dedup clear walk has ended (Minimum
+  reset lengths).
+
+Registers of the queue
+----------------------
+
+Release 2.0 adds three registers, which are unmapped in releases 1.0 and
+1.1. The lnk_port interface (Registers) gives their fields.
+
+* QUEUE_CAP (0x038) is the number of chunks that a destination may hold
+  before its next packet waits. It resets to QUEUE_FLITS / 16, 32 chunks at
+  512 flits, a quarter of the pool, and 0 turns the cap off. A new value
+  applies to heads admitted after it lands and takes no packet out of the
+  queue.
+* QUEUE_LEVEL (0x03C) shows the chunks in use, from the allocation of a
+  packet's chunks to their free, and the most chunks in use since the core
+  reset. The high-water mark is registered from the level, so it follows a
+  new maximum one cycle late.
+* TX_QUEUE_FREED (0x144) counts the packets that were dropped at issue, so
+  that they left the queue without being sent. Each is also counted in
+  TX_DROPPED_PACKETS.
+
 Destination table
 =================
 
@@ -1043,7 +1401,9 @@ release 1.1 adds the last five fields, 8 bits (101 and 97). All four pointers
 carry a wrap bit. Release 2.0 holds 64 entries of 97 bits (6,208 flops)
 where release 1.1 holds 32 of 101 (3,232). The entry is 4 bits
 narrower at 64 because tail, head, resend_ptr and resend_end each lose a bit
-with the halved window, and no field widens with DESTS.
+with the halved window, and no field widens with DESTS. The injection queue
+adds reserve_tail, fit and fit_drop to each entry of release 2.0, 105 bits
+and 6,720 flops in all.
 
 .. list-table:: Destination entry
    :header-rows: 1
@@ -1179,6 +1539,27 @@ with the halved window, and no field widens with DESTS.
      - release 1.1: set by the timer at a qualifying pick with busy_at_limit
        set (Busy limit), cleared by release at a resync
      - 0
+   * - reserve_tail
+     -
+     - 6
+     - release 2.0: tail plus the flits of picked packets not yet issued.
+       Plus the head length one cycle after a pick without the drop bit,
+       minus it when such a packet is dropped at issue. A head's claim moves
+       tail and not reserve_tail (Pick and reservation)
+     - 0
+   * - fit
+     -
+     - 1
+     - release 2.0: registered in every cycle from the head packet of the
+       injection queue, the mask, the flush and failed flags, and the room
+       less the reserved flits
+     - 0
+   * - fit_drop
+     -
+     - 1
+     - release 2.0: flush or failed, registered with fit, the drop bit of a
+       pick
+     - 0
 
 Release 1.1 adds state outside the table too:
 
@@ -1232,7 +1613,9 @@ Release 1.1 adds state outside the table too:
 Memories
 ========
 
-All 33 macros are single-port, with pins on the left edge (M4) and
+Releases 1.0 and 1.1 hold the 33 macros of the requirements' list, and
+release 2.0 adds 4 for its injection queue, 37 in all. Every macro is
+single-port, with pins on the left edge (M4) and
 obstructions on M1 to M4, so M5 to M7 pass over them. Read data come 218 ps
 after the clock in the typical view only, so timing adds 10% and the figures
 that rest on it are estimates. Setup and hold are 50 ps. fakeram7_64x256 ships
@@ -1267,6 +1650,14 @@ no model, so the project writes one.
      - 8
      - 16.72 x 42.0
      - 2 banks of 256 bits, 512 flits
+   * - injection queue (release 2.0)
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - 2 banks of 256 bits (two macros side by side each), 512 flits
+
+The 4 macros of the injection queue take 5,618 um2. At QUEUE_FLITS of 1,024
+the queue has 4 banks and 8 macros.
 
 Address mapping:
 
@@ -1283,11 +1674,17 @@ Address mapping:
 * Receive buffer. For flit address ``F`` (9 bits), bit 0 selects the bank and
   bits [8:1] the row. Macro ``4b + j`` of bank ``b`` holds flit bits
   ``[64j+63:64j]``.
+* Injection queue. Flit ``k`` (0 to 3) of chunk ``c`` lives in bank ``k mod
+  BANKS`` at row ``c * (4 / BANKS) + k / BANKS``, which is ``{c, k[1]}`` at
+  512 flits. Bank ``b`` is ``g_bank[b].u_data_low`` (bits [127:0]) and
+  ``g_bank[b].u_data_high`` (bits [255:128]).
 
 A data bank is written as new flits are sent and read only to resend. A
 metadata macro is written with a head and read by release. A write cannot
 wait, so a read that meets a write in its bank is refused for that cycle and
-retried by its unit.
+retried by its unit. A bank of the injection queue is the other way round.
+Its read goes first, and a write that meets it waits in the write stage
+(Writing).
 
 Main sizes and margins
 ======================
@@ -1312,8 +1709,9 @@ Throughput
 Window and round trip
 ---------------------
 
-Injection admits a packet only when the whole packet fits in its window,
-and packets are up to 9 flits long. A destination therefore takes every
+Injection admits a packet only when the whole packet fits in its window (in
+release 2.0 the pick applies the same rule), and packets are up to 9 flits
+long. A destination therefore takes every
 packet without a stall only while at most WINDOW - 9 of its flits are
 unacked, 55 of 64 at DESTS of 32 and 23 of 32 at 64.
 
@@ -1377,22 +1775,22 @@ other destination waits behind it. The workload run at the bound (``+test=
 round_trip``, far end 1,202 ns after the port's own 31 ns) then carries only
 114.4 Gb/s toward the fabric of the far chips, against 256 Gb/s for the
 target. Random destinations reached 256 Gb/s only up to a round trip of about
-30 ns at 64 and 430 ns at 32. The bound above is therefore not a full-rate
-guarantee for random traffic, in release 2.0 or in 1.0 and 1.1. The bench
+30 ns at 64 and 430 ns at 32. These figures are those of release 2.0 before
+its injection queue (records 23 and 26). The bound above is therefore not a
+full-rate guarantee for random traffic in releases 1.0 and 1.1. The bench
 keeps the run with its traffic and every functional check, and the sign-off
-command judges its two rates against 256 Gb/s as goals of release 2.0, which
-stays open on them.
+command judges its two rates against 256 Gb/s as goals of release 2.0.
 
-The cause is the wait at the head of the one injection stream, and either of
-two changes would remove it:
+The cause is the wait at the head of the one injection stream. Releases 1.0
+and 1.1 keep it. We first named two changes that would remove it, each at a
+cost to what the requirements fix:
 
 * Injection queues per destination, kept in the window memory. The fabric
   still offers one valid/ready stream, but injection takes every packet into
   the queue of its destination and sends from any queue whose window has
   room. The requirements would have to give the window memory a second role
-  as a queue (about one packet more per destination, 2,048 + 576 flits at 64)
-  and allow packets of different destinations to leave in another order than
-  they came in. Order per destination stays as it is.
+  as a queue (about one packet more per destination, 2,048 + 576 flits at
+  64). Order per destination stays as it is.
 * A room vector to the fabric. The port drives one bit per destination that
   says whether a 9-flit packet fits, and the fabric's injection chooses a
   packet whose destination has room. The requirements would have to add that
@@ -1415,6 +1813,226 @@ and ack wait.
 
 The reset TIMEOUT of 0x400 ticks at PRESCALE 0x000F is 16,384 cycles, 12.1 us,
 well above the round trip. The wrap-safe compare allows TIMEOUT up to 0x7FFF.
+
+Release 2.0 removes the wait with an injection queue in memories of its own
+(Injection queue). It changes neither the window memory nor the injection
+interface, and the requirements fix the order of packets to one destination
+but not the order across destinations. A destination then waits for room
+alone. Its packets stay in the queue while the pick serves the destinations
+whose packets fit, so the bound above becomes a margin of each destination
+rather than a limit of the port:
+
+* The window still limits one destination to 32 flits per round trip and
+  ack wait. At the bound that is 32 flits in 1,472 ns, 5.6 Gb/s. An equal
+  share of the link at 64 destinations is 4 Gb/s and takes 23 of the 32
+  flits, so a destination can draw about 1.4 times its share within a round
+  trip before it waits.
+* A destination that draws more than its window carries keeps the rest in
+  the queue until acks free room. The port keeps full rate while the pool
+  holds those packets and other destinations have packets that fit.
+* The round trip still runs from the head's issue into the egress, so the
+  time a packet spends in the queue is not part of it.
+* One destination alone gains no rate from the queue. It still sends at
+  most WINDOW flits per round trip and ack wait.
+
+The round_trip run keeps the far end at the bound with random destinations
+and must carry 256 Gb/s each way. Its figures with the queue, at both pool
+sizes, are given in Injection queue sizes.
+
+Injection queue sizes
+---------------------
+
+These sizes hold for release 2.0.
+
+A packet of L flits takes ceil(L / 4) chunks. Lengths 2 to 4 take one chunk,
+5 to 8 two and 9 three. With lengths spread evenly over 2 to 9, as in the
+workload, a packet takes 14 / 8 = 1.75 chunks on average, 7 flit places for
+5.5 flits, so the pool is 79% filled (5.5 / 7).
+
+.. list-table:: Flits that the pool holds
+   :header-rows: 1
+   :widths: 16 12 28 22 22
+
+   * - pool
+     - chunks
+     - lengths 2 to 9, mean
+     - 3-flit packets
+     - 5-flit packets, the worst
+   * - 512 flits
+     - 128
+     - about 402 (73 packets)
+     - 384
+     - 320
+   * - 1,024 flits
+     - 256
+     - about 805 (146 packets)
+     - 768
+     - 640
+
+The injection queue plan estimated the rate at the round-trip bound with a
+flit-level queueing model, which gave 239 to 244 Gb/s with 469 flits of
+usable space, 253 with 704 and 255.6 with 938, and 90 to 104 Gb/s without a
+queue, where the bench measured 114.4 (design review Q5). By that model 512
+flits in 4-flit chunks would fall short, so the plan budgeted 1,024 and left
+the choice to the bench. We ran the round-trip run at the bound at both
+sizes with the pool size as a parameter, before the first synthesis was
+counted, on the committed seed (``+test=stall+round_trip +seed=5``, in which
+``round_trip`` runs with seed 6) and on ``+test=round_trip`` alone with
+seeds 1 to 4 and 7 (record 31):
+
+.. list-table:: Run round_trip at the bound, 1,233.0 ns
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - QUEUE_FLITS
+     - seeds
+     - tx_gbps
+     - rx_gbps
+     - peak chunks in use
+   * - none (12-flit queue)
+     - 5
+     - 114.38
+     - 256.08
+     -
+   * - 512
+     - 5, and 1 to 4 and 7
+     - 256.26 on each
+     - 256.08 on each
+     - 128 of 128
+   * - 1,024
+     - 5, and 1 to 4 and 7
+     - 256.26 on each
+     - 256.08 on each
+     - 256 of 256
+
+256.26 Gb/s is every cycle in which the PHY is ready. The pool is full at
+both sizes because the bench's fabric offers more than the PHY takes, so the
+queue holds a backlog, and 128 chunks still leave enough fitting heads to
+fill every PHY cycle. Both sizes meet the goal on every seed, and by the
+plan's rule the smaller one is taken: 512 flits. The model was pessimistic
+here as it was without a queue. The port's own share of the round trip grew
+from 21.5 ns to 25.2 ns with the pick, the read and the buffer (far end
+1,198.9 ns plus 25.2 ns plus 8.9 ns).
+
+The locked run cannot tell the sizes apart, and the two banks at 512 flits
+cost rate when the fabric offers a little less than the PHY takes (Ready at
+injection). With 300 per mille idle cycles on the fabric the 512-flit pool
+never filled (at most 97 of 128 chunks) and the PHY sent 253.91 to 255.32
+Gb/s, while 1,024 flits in four banks, and 512 in four banks, kept 256.26.
+At 250 per mille both sizes gave 256.26. These runs are extra scenarios on a
+copy of the bench, not committed runs (record 31).
+
+We take chunks of 4 flits rather than 2:
+
+* In 2-flit chunks a 9-flit packet takes five chunks. Its four further chunk
+  numbers (36 bits at 1,024 flits) do not fit the 34 spare bits of its first
+  flit.
+* In 2-flit chunks the reader needs the second chunk for flit 2, in the
+  cycle in which the numbers arrive from flit 0. In 4-flit chunks it needs
+  it for flit 4, two cycles after they arrive.
+* The per-chunk entries halve, which the cell budget needs (design review
+  Q4).
+
+The price is capacity. 2-flit chunks fill the pool to 92% (5.5 / 6) where
+4-flit chunks fill it to 79%.
+
+The plan also put a next-chunk pointer into the overwritten CRC and kind
+bits of the stored flits, where the write order allows it. A number kept in
+the last flit of each chunk reaches the reader two cycles after that flit's
+read, one cycle after the next chunk's first flit is due, so a packet would
+pause at every chunk boundary on the PHY port. We allocate every chunk of a
+packet when its head is admitted and keep both further numbers in its first
+flit, 14 of the 34 spare bits at 512 flits (16 at 1,024).
+
+The plan left the free chunks to a map or a list. A list needs a link for
+every chunk, or a macro that takes a cycle per chunk to build after a reset
+(design review Q4). The map is 128 flops and is all free in the first cycle
+of a reset.
+
+QUEUE_CAP resets to QUEUE_FLITS / 16, 32 chunks at 512 flits, a quarter of
+the pool. A head waits while its destination holds QUEUE_CAP chunks or more,
+and a packet admitted one chunk below the cap can take three, so a
+destination holds at most QUEUE_CAP + 2 chunks, 34 at reset. 34 chunks hold
+about 19 packets of random length, about 107 flits or more than three
+windows of 32. Three destinations at their cap leave 26 chunks to the
+others, and a fourth fills the pool. In the plan's model a cap of a quarter
+of the pool cost about 1% of the rate, a cap of 32 flits about 25%, and
+fixed regions of 16 flits per destination about 45%. The field has 9 bits.
+A value of 128 or more (256 at 1,024 flits) never holds a destination back,
+as 0 does.
+
+reserve_tail needs 6 bits, as the tail does. Only picks with a room check
+reserve, and the room is at most 32 flits, so the reserved flits and the
+unacked ones together never exceed the window. An assertion checks it.
+
+The queue's state in flops at 512 flits, by the flat synthesis (record 31):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - state
+     - flops
+   * - per-chunk entries, 128 of 11 bits
+     - 1,408
+   * - packet lists, 64 destinations of 29 bits
+     - 1,856
+   * - flit buffer, 3 entries of 223 bits
+     - 669
+   * - free map
+     - 128
+   * - free chunk prefetch
+     - 28
+   * - reader, head advance, level and other control
+     - about 99
+   * - lnk_inject_queue in all
+     - 4,188
+   * - in the table: reserve_tail, fit and fit_drop, 64 of 8 bits
+     - 512
+   * - in injection: input register, write stage, writer and candidate
+     - 808 (3,143 before the queue)
+
+The budget is 108,000 synthesized cells by the sign-off command's count
+(design review Q4). The first synthesis with the queue (``make
+pod64_synth``) gave 120,397 cells and 31,738 registers, so the design is
+over the budget by 12,397 cells (record 31). Before the queue release 2.0
+synthesized to 102,801 cells with the same script.
+
+.. list-table:: First synthesis with the injection queue, cells by unit
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - unit
+     - with the queue
+     - before the queue
+   * - ``u_tx_core.u_queue``
+     - 14,050
+     - 0
+   * - ``u_tx_core.u_table``
+     - 39,257
+     - 32,656
+   * - ``u_tx_core.u_arb``
+     - 8,523
+     - 7,668
+   * - ``u_tx_core.u_inject``
+     - 2,187
+     - 6,388
+   * - ``u_apb_regs``
+     - 4,699
+     - 4,425
+   * - whole design
+     - 120,397
+     - 102,801
+
+The table grows by the 64 fit compares and reservations. The largest items
+in the queue are the cap counts (3,684 cells for 64 counters of 9 bits with
+an adder and a subtractor each), the clock gates of the per-chunk rows with
+their enables (1,794) and the head registers. The round robin and the free
+chunk finder as trees of two levels, the admission check registered a cycle
+ahead and clock gates on the wide data registers were in place before this
+count, and no function was cut. Record 31 gives the remedy, with its
+estimates. A timing change in the release unit after the count brought the
+netlist of the first layout with the queue to 121,211 cells (record 31).
 
 Sequence space
 --------------
@@ -1612,7 +2230,8 @@ run while their resets are asserted.
      - Every core register, including the registers and counters, CTRL.enable,
        CHIP_ID and the destination table. ``fab_out_valid`` falls at once. The
        windows and the receive buffer are emptied and the packets in them are
-       lost, delivered or not. Packets already delivered whose ack had not
+       lost, delivered or not, and so are the packets in the injection queue
+       of release 2.0. Packets already delivered whose ack had not
        reached the sender are resent and delivered again (Known limits).
        Every destination and every source starts
        unsynced, so the far ends' heads get SYNC_REQ until an offer re-bases
@@ -1695,7 +2314,10 @@ the core-up level has crossed, 2 core cycles plus 3 apb_clk cycles after
 In releases 1.0 and 1.1 only the receive side waits for the walk, which ends
 before the first APB write can set CTRL.enable. At 64 sources the walk
 outlasts that write, so in release 2.0 the transmit side also sees
-CTRL.enable only once the walk has ended (record 23).
+CTRL.enable only once the walk has ended (record 23). The free map of the
+injection queue is all free from the first cycle of the reset, and its
+prefetch holds three free chunks a few cycles after the reset ends, long
+before the walk, so the queue adds nothing to these times.
 
 Scan and test
 =============
@@ -1773,6 +2395,22 @@ core              241.434 x 338.040 um              81,614 um2
 The core's aspect is 1.401 and its utilization 66.0% in the layout of record
 (20,971 um2 of cells, 446 um2 of taps, 32,455 um2 of macros).
 
+The injection queue lifts that freeze for this change alone, with the
+missed round-trip goal (records 26 and 30, design review D2) as its reason.
+Its 4 macros add 5,618 um2, 38,073 um2 of macros in all. The new outline is
+derived in the same way, a core of the macro area and the measured area of
+the standard cells at 66%, with an aspect of 1.4, rounded to whole sites and
+rows. The first pass with the queue measured the cells and set the outline:
+
+================= ================================= ===========
+                  width x height                    area
+================= ================================= ===========
+die               (figure: record 32)               (figure: record 32)
+core              (figure: record 32)               (figure: record 32)
+================= ================================= ===========
+
+The outline is frozen again with the RTL after the first full pass.
+
 Bands
 -----
 
@@ -1816,6 +2454,27 @@ first placement's congestion map and worst paths, by the same scripts that
 find their objects by query. The lanes stay beside their pins, so that the
 Gray buses keep their delay and spread. The settings of release 2.0 are kept
 apart from those of release 1.0, which stay as they are.
+
+The first pass with the injection queue places the release 2.0 macros as
+follows:
+
+* South field. The lower row of retransmit pairs stands upside down, and a
+  street of 10.8 um separates the two rows, so the read pins of both rows
+  (the lower 37 um of each macro) face the street, where the read
+  multiplexer gathers one bit from all eight banks. Synthesis builds that
+  multiplexer in three groups (banks 0 to 2, 3 to 5, 6 and 7), so the banks
+  take their slots by group in the order {6 0 2 4 7 1 3 5}, the lower row
+  west to east and then the upper row. The closure of the first layout found
+  this arrangement best (record 27).
+* Injection queue. Its two banks stand as a row of two facing pairs at the
+  east end of the spine, flush with the east edge beside the injection pins,
+  16 rows (4.32 um) above the south field. Each pair has a 10.8 um channel
+  for its registers. The read pins face the street below, where the read
+  bus turns west to the egress over the south field on M5 and M7.
+* North band. The receive buffer stays at the north-east as before, with
+  the dedup macro west of it.
+
+Figures of that layout: (figure: record 32).
 
 Pins
 ----
@@ -1861,7 +2520,10 @@ spread each group over its whole region at about 0.6 um. The packed groups
 meet the port budgets, and the PHY abuts the west edge, but the fabric side
 must fan its buses out in the channel. The integration notes give the pin map
 of the released layout. Release 2.0 keeps every group on its edge and layer
-and in its order, and places the regions again on its own outline.
+and in its order, and places the regions again on its own outline. Its PHY
+transmit pins take a region of 40 um centred on the south field's street,
+where the egress gathers the window's read data, and the injection pins face
+the spine with the queue behind them.
 
 Power grid
 ----------
@@ -1878,7 +2540,8 @@ Power grid
   it, and stands for the die's bumps.
 * Static IR drop is at most 2% of the supply on each net. Each active
   fakeram_256x128 counts 5 mW and each smaller macro 2 mW, 114 mW with all 33
-  active. The cells' power comes from the workload run's activity.
+  active. The 4 macros of the injection queue add 20 mW in release 2.0, 134
+  mW with all 37 active. The cells' power comes from the workload run's activity.
 
 Clock trees
 -----------
@@ -2010,6 +2673,15 @@ recovered, release 2.0 synthesizes to 102,801 cells at RTL freeze. The whole
 sign-off run of the first routed layout completed on one level in 93 minutes
 at 4 jobs, with its largest process at 19.6 GB (record 24), so release 2.0
 stays one level.
+
+The injection queue brings the room compares back into the 64 entries as fit
+flags and adds the queue's flops, while its removal of the 12-flit queue
+saved about 4,200 cells in injection. Release 2.0 must stay at or below
+108,000 synthesized cells by the sign-off command's count, without cutting
+function. The first synthesis with the queue gave 120,397 cells, over that
+budget by 12,397 (record 31, Injection queue sizes). Record 31 gives the
+remedy. The fit of the sign-off command at this size is measured on the
+first full pass (record 32).
 
 DESTS sizes both directions alike:
 
@@ -2189,3 +2861,68 @@ case found every later state able to deliver or drop every packet (1,486,827
 states), which is the port's way out of the blocked cycle. Neither model
 counts time, so the bounds of Busy limit rest on the derivation there and on
 the bench.
+
+For release 2.0 we checked the pick of the injection queue with a third
+pipeline model before its RTL. It follows one destination from its list in
+the queue to its window slots, cycle by cycle, with the registered fit flag,
+the reservation, the mask of the head advance, the pick queue, the table's
+injection port, release, the timer's rewind and a failure with its flush.
+The other destinations appear only as a round robin that chooses
+elsewhere. ``make model`` runs its two checks after the seven above, nine in
+about 13 minutes with compilation, and ``make model-negative`` runs seven
+more broken variants, 24 in about 6 minutes, every one of which fails. The
+check ``queue_pick`` writes the head registers 3 cycles after the pick, as
+the RTL does, and ``queue_pick_fast`` 2 cycles after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - states
+     - time
+   * - queue_pick
+     - 181,854
+     - 97 s
+   * - queue_pick_fast
+     - 154,272
+     - 82 s
+
+The pick model settled these points:
+
+* The flags count the reserved flits (design review Q1). From room alone a
+  second pick made before the first has claimed its slots finds no room at
+  issue, and without the wait for ``inj_room`` it overruns the window.
+* The reservation returns at the head's issue, in the cycle of the claim.
+  Returned when the candidate loads, the flags formed until the claim count
+  the packet nowhere.
+* The advance masks the flag as it is formed, not only the pick. Otherwise
+  the flag formed from the old head registers picks again, from a list that
+  may be empty.
+* The drop bit of a pick is registered with its flag. Taken at the pick, a
+  flag set by the failed flag and a matching accept in between give a normal
+  pick without a room check.
+* A pick with the drop bit reserves nothing. With drop picks reserving, a
+  flush pushes the reserved count past the window.
+* An append must never link behind the packet whose successor the advance
+  reads. Linked there, the packet is stranded.
+
+The RTL follows these rules with two differences of form. It makes the
+reservation in the cycle after the choice, which the model places in the
+choice's cycle. The mask and the masked flag keep the destination from the
+round robin until its flag is formed again with the reservation, so no pick
+sees the gap, and the first next pick falls in the same cycle as in the
+model. The model lets an append wait while the advance runs, where the RTL
+forwards it. An append to a list whose only packet is picked writes the head
+registers, and an advance runs only while the list holds a second packet,
+so the tail is never the packet being advanced. An assertion checks this
+and has not fired in the twelve runs at either pool size, but no model
+covers the forwarding. No bench run makes the case of the drop bit (a flag
+set by the failed flag and cleared by an accept before the pick), so only
+the model covers it.
+
+The model leaves out the other destinations, chunks, banks, the reader's
+flit stream, the cap, the free map, sync offers, sequences, the window data
+and core reset. It has 3 slots, packets of 1 or 2 flits, 2 packets in the
+list and 2 picks in flight before the candidate. The notes of the models
+say the rest.
