@@ -905,8 +905,8 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 75.37
-     - 100.04
+     - 75.85
+     - 100.52
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
@@ -926,8 +926,8 @@ these notes.
      - 67
      - M4
      - 0.096
-     - 290.99
-     - 297.32
+     - 298.86
+     - 305.20
    * - west
      - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
      - 67
@@ -940,8 +940,8 @@ these notes.
      - 113
      - M5
      - 0.096
-     - 15.66
-     - 26.41
+     - 90.92
+     - 101.68
    * - east
      - ``fab_in_data[0:255]``, ``fab_in_chip[0:5]``, ``fab_in_len[0:3]``, ``fab_in_valid``, ``fab_in_ready``
      - 268
@@ -954,8 +954,8 @@ these notes.
      - 268
      - M4
      - 0.096
-     - 275.53
-     - 301.16
+     - 272.75
+     - 298.38
 
 
 Function

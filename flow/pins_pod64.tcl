@@ -68,13 +68,17 @@ set delivery [concat [port_names fab_out_data*] [port_names fab_out_chip*] [port
 set_io_pin_constraint -pin_names $delivery -region [region right [expr {$band_bottom + 0.5}] [expr {$die_height - 2.0}]]
 set_io_pin_constraint -pin_names $delivery -group -order
 
-# North edge, west of the dedup macro: core clock and reset in the middle of the APB and scan ports
+# North edge, just west of the dedup macro: core clock and reset in the middle of the APB and scan ports.
+# The core clock's tree starts at its pin, so the group stands as far east as the macros allow. Left to the
+# pin placer anywhere west of the dedup macro, it went to the corner (core_clk at x = 18 um), and the tree
+# reached 426 ps at SS against 389 ps with the pin at x = 94 um.
 lassign [macro_box fakeram7_64x256] dedup_left
 set apb [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [port_names apb_paddr*] \
   [port_names apb_pwdata*] [port_names apb_prdata*] apb_pready apb_pslverr]
 set test [concat scan_mode scan_en [port_names scan_in*] [port_names scan_out*]]
 set north [concat $test core_clk core_rst_n $apb]
-set_io_pin_constraint -pin_names $north -region [region top 4.0 [expr {$dedup_left - 2.0}]]
+setting north_span 12.0
+set_io_pin_constraint -pin_names $north -region [region top [expr {$dedup_left - 2.0 - $north_span}] [expr {$dedup_left - 2.0}]]
 set_io_pin_constraint -pin_names $north -group -order
 
 place_pins -hor_layers M4 -ver_layers M5
