@@ -31,6 +31,7 @@ SCAN_OUT  := $(POD64_DIR)/scan_shift
 EQ_OUT    := $(POD64_DIR)/equivalence
 XCHECK_OUT := $(POD64_DIR)/xcheck
 XCHECK_RTL := $(POD64_RTL_FILES)
+XCHECK_DESIGN := $(POD64_DIR)/design_files.json
 EQ_LAYOUT_FILTER := python3 scripts/spare_strip.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff_pod64
 VIEWS_COMMITTED := views/pod64
@@ -670,7 +671,7 @@ signoff-scan_shift:
 	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(ROUTED_DB)
 
 signoff-xcheck:
-	XCHECK_OUT=$(XCHECK_OUT) scripts/xcheck/run.sh $(XCHECK_RTL)
+	XCHECK_OUT=$(XCHECK_OUT) $(if $(XCHECK_DESIGN),XCHECK_DESIGN=$(XCHECK_DESIGN)) scripts/xcheck/run.sh $(XCHECK_RTL)
 
 
 # SIGN-OFF OF RELEASE 1.1

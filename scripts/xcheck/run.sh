@@ -5,12 +5,13 @@ cd "$root"
 out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 
-# A file given as an argument stands in for the design file of its name, to try a patched copy
-python3 - "$out/files.f" "$@" <<'PY'
+# A file given as an argument stands in for the design file of its name, to try a patched copy. A release
+# with units of its own names its design file in XCHECK_DESIGN.
+python3 - "$out/files.f" "${XCHECK_DESIGN:-design.json}" "$@" <<'PY'
 import json, pathlib, sys
-listing, replacements = sys.argv[1], [pathlib.Path(name).resolve() for name in sys.argv[2:]]
+listing, design, replacements = sys.argv[1], sys.argv[2], [pathlib.Path(name).resolve() for name in sys.argv[3:]]
 by_name = {path.name: path for path in replacements}
-files = json.loads(pathlib.Path("design.json").read_text())["files"]
+files = json.loads(pathlib.Path(design).read_text())["files"]
 unused = set(by_name) - {pathlib.Path(name).name for name in files}
 if unused:
     sys.exit(f"no design file is named {', '.join(sorted(unused))}")
