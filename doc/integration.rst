@@ -878,9 +878,9 @@ The outline is a new rectangle of aspect 1.4, taller than wide, with the long
 edges west and east, at 66% utilization. The first layout, without the
 queue, had a die of 243.594 x 340.200 um (82,869 um2), at 66.1% (record 27).
 The queue's 4 macros add 5,618 um2, and the outline is set again from the
-measured area of the first pass with the queue: die (figure: record 32),
-core (figure: record 32), 1.08 um on each side. It is frozen with the RTL
-after the first full pass. The LEF differs from that of releases 1.0 and
+measured area of a first layout with the queue: die 262.602 x 366.930 um
+(96,357 um2), core 260.442 x 364.770 um, 1.08 um on each side, at 66.1% in
+the first full pass (record 32). It is frozen with the RTL. The LEF differs from that of releases 1.0 and
 1.1, and a chip planned against them must be floorplanned again. Every
 interface keeps its edge, its layer, its pitch and the order of its pins,
 and the regions are placed again along the new edges. The PHY transmit pins
@@ -994,16 +994,14 @@ fixed, and they count in the utilization. Every gate input is tied through a
 tie cell. Each spare flop takes its clock from the nearest leaf of its
 region's clock tree and sits on its region's scan chain with D tied (Scan).
 
-The counts below are those of the first layout, without the queue. The
-layout with the queue places them again (figure: record 32). There are 99
-clusters of 12 cells, 1,188 cells in all, and placement repair
-gave each tied input a tie-low cell of its own. The street between the two
-rows of retransmit banks holds clusters too, so there are more than the 86
-that the cluster pitch of 23.1 um asks for. Instance names start with
-``spareNNN_`` (``spare017_nand1``, ``spare017_flop0``), and the positions are
-in the DEF of the hand-off. ``scripts/spare_report.py`` counts them by region
-from the routed DEF (record 27). The south field ends at y = 180.14 um and the
-north band starts at y = 254.88 um, both from the die's lower edge.
+The counts below are those of the first full pass with the queue (record
+32). There are 106 clusters of 12 cells, 1,272 cells in all, and placement
+repair gave each tied input a tie-low cell of its own. Instance names start
+with ``spareNNN_`` (``spare017_nand1``, ``spare017_flop0``), and the positions
+are in the DEF of the hand-off. ``scripts/spare_report.py`` counts them by
+region from the routed DEF. The south field, which takes in the queue's
+pairs, ends at y = 268.70 um and the north band starts at y = 281.62 um,
+both from the die's lower edge.
 
 .. list-table:: Spare cells by region
    :header-rows: 1
@@ -1020,49 +1018,49 @@ north band starts at y = 254.88 um, both from the die's lower edge.
      - scan flop
      - cells
    * - north band
-     - 26
-     - 26
-     - 286
-     - 52
-     - 26
-     - 52
-     - 52
-     - 26
-     - 52
-     - 572
+     - 28
+     - 28
+     - 308
+     - 56
+     - 28
+     - 56
+     - 56
+     - 28
+     - 56
+     - 616
    * - spine
-     - 36
-     - 36
-     - 396
-     - 72
-     - 36
-     - 72
-     - 72
-     - 36
-     - 72
-     - 792
+     - 7
+     - 7
+     - 77
+     - 14
+     - 7
+     - 14
+     - 14
+     - 7
+     - 14
+     - 154
    * - south field
-     - 37
-     - 37
-     - 407
-     - 74
-     - 37
-     - 74
-     - 74
-     - 37
-     - 74
-     - 814
+     - 71
+     - 71
+     - 781
+     - 142
+     - 71
+     - 142
+     - 142
+     - 71
+     - 142
+     - 1562
    * - all
-     - 99
-     - 99
-     - 1089
-     - 198
-     - 99
-     - 198
-     - 198
-     - 99
-     - 198
-     - 2178
+     - 106
+     - 106
+     - 1166
+     - 212
+     - 106
+     - 212
+     - 212
+     - 106
+     - 212
+     - 2332
 
 Hand-off
 --------

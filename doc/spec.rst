@@ -2400,16 +2400,19 @@ missed round-trip goal (records 26 and 30, design review D2) as its reason.
 Its 4 macros add 5,618 um2, 38,073 um2 of macros in all. The new outline is
 derived in the same way, a core of the macro area and the measured area of
 the standard cells at 66%, with an aspect of 1.4, rounded to whole sites and
-rows. The first pass with the queue measured the cells and set the outline:
+rows. A first layout with the queue measured 24,074 um2 of routed cells,
+spares included, and 539 um2 of taps, and set the outline:
 
 ================= ================================= ===========
                   width x height                    area
 ================= ================================= ===========
-die               (figure: record 32)               (figure: record 32)
-core              (figure: record 32)               (figure: record 32)
+die               262.602 x 366.930 um              96,357 um2
+core              260.442 x 364.770 um              95,001 um2
 ================= ================================= ===========
 
-The outline is frozen again with the RTL after the first full pass.
+The core's aspect is 1.401 and its utilization 66.1% in the first full pass
+(24,150 um2 of cells, 540 um2 of taps, 38,073 um2 of macros; record 32). The
+RTL and this outline are frozen again with it.
 
 Bands
 -----
