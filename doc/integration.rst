@@ -905,8 +905,8 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 75.85
-     - 100.52
+     - 77.20
+     - 101.87
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
@@ -919,15 +919,15 @@ these notes.
      - 67
      - M4
      - 0.096
-     - 267.85
-     - 274.19
+     - 259.12
+     - 265.45
    * - west
      - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
      - 67
      - M4
      - 0.096
-     - 298.86
-     - 305.20
+     - 274.76
+     - 281.10
    * - west
      - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
      - 67
@@ -954,8 +954,8 @@ these notes.
      - 268
      - M4
      - 0.096
-     - 272.75
-     - 298.38
+     - 271.02
+     - 296.65
 
 
 Function
