@@ -637,9 +637,10 @@ own named runs (``queue_full``, ``queue_cap``, ``fail_queued``,
        ``queue_drop_reserves``. Run ``+test=single_dest`` (one destination
        eligible, 2-flit packets, the reference model checking every resent
        flit).
-     - open: the two checks of the pick model pass and its seven variants
-       fail. The assertions hold in the twelve runs at both sizes.
-       ``single_dest`` has not run
+     - fixed, record 32: the two checks of the pick model pass and its
+       seven variants fail; ``single_dest`` passes in the sign-off
+       command's bench, with every resent head checked, and the bench sees
+       a copy of the RTL without the reservation fail
    * - Q2
      - medium
      - 3-flit packets in and out at one flit a cycle with ``phy_tx_ready``
@@ -661,9 +662,9 @@ own named runs (``queue_full``, ``queue_cap``, ``fail_queued``,
      - Run ``+test=three_flit`` (3-flit packets at full rate both ways, the
        PHY always ready), with an assertion of no gap inside a packet on
        the PHY port and one of no lost write.
-     - open: both assertions hold in the twelve runs at both sizes.
-       ``three_flit`` has not run, and the case itself has run only as a
-       scratch test with four banks
+     - fixed, record 32: ``three_flit`` passes in the sign-off command's
+       bench with two banks, with no gap and no lost write; the bench's
+       checks fail on copies of the RTL that drop a write or skip a read
    * - Q3
      - medium
      - A 9-flit packet is in the egress when its destination fails at the
@@ -686,8 +687,9 @@ own named runs (``queue_full``, ``queue_cap``, ``fail_queued``,
        +fail=busy`` (a destination failing with a packet in the egress and
        the pool full). Assertions that free and used chunks add up to the
        pool, and that no chunk is freed twice or allocated while in use.
-     - open: the assertions hold in the twelve runs at both sizes.
-       ``fail_queued`` has not run with either limit
+     - fixed, record 32: ``fail_queued`` passes with both limits in the
+       sign-off command's bench, with both counters checked; a copy of the
+       RTL that issues on a failed destination fails it (busy limit)
    * - Q4
      - high
      - The queue's flops at 512 flits in 2-flit chunks (a link table of
@@ -710,7 +712,8 @@ own named runs (``queue_full``, ``queue_cap``, ``fail_queued``,
      - The synthesis count of record 31, by unit against the budget before
        layout.
      - open: counted, 120,397 cells and 31,738 registers, over the budget
-       by 12,397 (record 31). The remedy is in record 31
+       by 12,397 (record 31), and 121,211 in the first full pass (record
+       32). The remedy is planned in record 31 and not applied
    * - Q5
      - high
      - The port already admits by the packet's own length (the room rule

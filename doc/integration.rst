@@ -1093,9 +1093,9 @@ synthesized cells, registers             102,768, 29,153
 
 The sign-off figures are from records 28 and 30, which gave the same ones on
 the same layout, the clock and Gray figures from the project's reports on it
-(records 27 and 30). The hand-off of the layout with the queue follows the
-first full pass (figure: record 32). Its netlist synthesized to 120,397
-cells and 31,738 registers (record 31).
+(records 27 and 30). The hand-off of the layout with the queue builds up to the
+Gray report and stops there (record 32). Its netlist synthesized to 121,211
+cells and 31,738 registers (records 31 and 32).
 
 Open items
 ==========
@@ -1124,27 +1124,30 @@ Open items
   passed every check that applies (record 15).
 
 Release 2.0 is not signed off. The whole sign-off of its first layout,
-without the queue, ran on one level here (91.5 minutes at 4 jobs in record
-28, 104.1 minutes with other runs beside it in record 30) and gave SIGNOFF
-OPEN with one open item, the throughput at the round-trip bound (114.38
-Gb/s sent against the goal of 256). The injection queue answers it, and
-these items are open on the design with the queue:
+without the queue, gave SIGNOFF OPEN with one open item, the throughput at
+the round-trip bound (114.38 Gb/s sent against the goal of 256; records 28
+and 30). With the queue the same run sends 256.26 Gb/s and receives 256.08
+(records 31 and 32), and the sign-off command's bench passes with the
+queue's own runs in it. These items are open on the first full pass with
+the queue (record 32):
 
-* The synthesized count is 120,397 cells against the budget of 108,000 for
-  one level on this machine, over by 12,397 (record 31). Record 31 gives
-  the remedy, and the first full pass measures the sign-off command's fit at
-  this size (record 32).
-* The round-trip run at the bound gives 256.26 Gb/s sent and 256.08
-  received with the queue (record 31). The sign-off command has not yet
-  judged it, and the queue's own bench runs (full queue, cap, failure,
-  resync and reset with packets queued, order, one destination, 3-flit
-  packets) are not yet in the bench.
+* ``electrical:port_buffers`` fails: ``rx_rst_n3`` reaches the two flops of
+  its reset synchronizer with no port buffer between. A buffer on that port,
+  in a scripted ECO stage, is the planned fix.
+* The Gray buses of the lane reads of lanes 1 and 2 reach 503.5 and 502.7 ps
+  at SS against 500 (project Gray report), so the hand-off build stops there.
+* The first step of the two-step equivalence proof (synthesized netlist
+  against the RTL) gives no answer, with two stages of the APB request
+  synchronizer undecided; the second step and the sign-off command's own
+  equivalence check pass.
+* The synthesized count is 121,211 cells against the budget of 108,000,
+  and record 31 gives the planned remedy. The sign-off command ran at this
+  size in 29.0 GB at most on the machine.
 * With the fabric offering a little less than the PHY takes, the two banks
   of the queue hold ``fab_in_ready`` low about twice as often as four would,
   and the PHY sent 253.91 to 255.32 Gb/s in an extra bench scenario (record
   31). The locked runs are not affected.
-* Layout, timing, IR drop, DRC and LVS of the design with the queue come
-  from the first full pass (figure: record 32). In the first layout the VDD
-  drop was 1.95% against 2%, at the standard cells between the two columns
-  of metadata SRAMs on the east edge, and setup held by 11.6 ps (record 27).
-  The queue adds 20 mW of macro power, at the east end of the spine.
+* The timeout to the first resent flit is 12 cycles, the goal's limit,
+  against 11 without the queue.
+* Global routing leaves 60 edges over the adjusted capacity before detailed
+  routing, each with free tracks. The VDD drop reads 1.19% (estimate).

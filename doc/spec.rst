@@ -2477,7 +2477,7 @@ follows:
 * North band. The receive buffer stays at the north-east as before, with
   the dedup macro west of it.
 
-Figures of that layout: (figure: record 32).
+Figures of that layout are in record 32.
 
 Pins
 ----

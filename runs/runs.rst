@@ -52,4 +52,8 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 30    release run, one     2.0 +11.6, 1.0 +7.3, 0         +8.4   n/a        deck 0   2.0 OPEN (goals), 1.0 30_release_run_one_commit.rst
       commit, three        1.1 +17.7                                                 and 1.1 PASS
       releases             (sign-off)
+31    queue size, 2.0      n/a                  n/a       n/a    n/a        n/a      512 flits; 120,397    31_pod64_queue_size_synthesis.rst
+      synthesis                                                                      cells, over 108,000 
+32    GDS and sign-off,    +22.6 (flow)         0         +11.8  62 tracks, deck 0   150,231 cells, 66.0%  32_pod64_queue_first_pass.rst
+      2.0 with the queue                                         60 edges
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
