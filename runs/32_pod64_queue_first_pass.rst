@@ -157,7 +157,15 @@ The bench's figures in this run: round trip 1233.0 ns, tx 256.26 and rx
 under design review D2 and are met now; the row in ``signoff/pending`` is
 removed); workload tx 256.26 and rx 256.08 Gb/s; timeout to the first
 resent flit 12 cycles, against 11 in the first layout and a goal of at most
-12. The VDD drop read 1.19% (estimate, the stated SRAM power).
+12. The VDD drop read 1.19% (estimate, the stated SRAM power): 8.36 mV at
+worst, at (251.5, 84.5) um between the metadata columns on the east edge,
+against 13.6 mV in the first layout. The drop of VSS had not reported.
+
+.. image:: pod64_vdd_drop_queue.png
+   :width: 45%
+
+VDD drop on the scale of record 27 (0 to 15 mV), made with the command of
+record 27 from the sign-off command's ``ir/VDD.voltage.csv`` of this run.
 
 The port-buffer fault: ``buffer_ports`` in the detailed placement stage
 gave the other three lane resets a buffer, but not ``rx_rst_n3``, which
