@@ -35,9 +35,11 @@ XCHECK_DESIGN := $(POD64_DIR)/design_files.json
 EQ_LAYOUT_FILTER := python3 scripts/spare_strip.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff_pod64
 VIEWS_COMMITTED := views/pod64
-# The injection queue's SRAMs change the floorplan, so release 2.0 places its macros and pins with its own scripts.
+# The injection queue's SRAMs change the floorplan, so release 2.0 places its macros and pins with its own scripts,
+# and its ECO adds a second round of repairs (port buffers, Gray read pointers) to the shared one.
 STEP_SCRIPT_floorplan := flow/floorplan_pod64.tcl
 STEP_SCRIPT_pins := flow/pins_pod64.tcl
+STEP_SCRIPT_eco := flow/eco_pod64.tcl
 else ifeq ($(RELEASE),1.0)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
@@ -149,7 +151,8 @@ $(eval $(call flow_step,cts,$(FLOW_DIR)/place_detail.odb,flow/clock_report.tcl))
 $(eval $(call flow_step,route,$(FLOW_DIR)/cts.odb))
 
 # The timing ECO repairs the routed layout in both modes, and every later stage reads its database.
-$(eval $(call flow_step,eco,$(FLOW_DIR)/route.odb,$(SHIFT_SDC)))
+# A release's own ECO script sources the shared one, which is then one of its inputs.
+$(eval $(call flow_step,eco,$(FLOW_DIR)/route.odb,$(SHIFT_SDC) $(if $(STEP_SCRIPT_eco),flow/eco.tcl)))
 
 # the placed layout, for the early sign-off check; the full check reads eco.def and the GDS
 $(FLOW_DIR)/$(TOP).def: $(FLOW_DIR)/place_detail.odb
