@@ -578,7 +578,7 @@ CI_JOBS       ?= $(THREADS)
 # released ones (ci-released says which); the sign-off groups of 1.0 and the bench of 1.1 always run.
 ci:
 	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci pod64_ci-flow +pod64_flow_gate +pod64_equivalence \
-	  +pod64_check_floorplan pod64_ci-bench ci-released ci-function ci-eco-bench
+	  +pod64_check_floorplan pod64_ci-bench ci-released ci-function ci-eco-bench ref_plain_cases
 
 pod64_ci-bench:
 	$(MAKE) --no-print-directory RELEASE=pod64 ci-function CI_CHECKS=lock,design,bench
@@ -618,6 +618,20 @@ flow_gate_cases:
 	  elif line=$$(grep -m1 "^FAIL.*$$expected" $$out/$$name.log); then echo "$$name: fails as it must: $$line"; \
 	  else echo "$$name: failed, but not on '$$expected'"; status=1; fi; \
 	done; exit $$status
+
+# The reference's rewrite of registers whose reset is tied inactive: the case of each kind gives exactly its two
+# such registers as plain ones, and a register in a form that the script does not read stops it.
+.PHONY: ref_plain_cases
+ref_plain_cases:
+	@status=0; out=$(BUILD_DIR)/checks/cases/ref_plain; rm -rf $$out; mkdir -p $$out; \
+	if python3 scripts/ref_plain.py tests/cases/ref_plain/kinds.v $$out/kinds.v > $$out/kinds.log \
+	  && grep -q '2 of 4 .* _1_ _2_$$' $$out/kinds.log && [ $$(grep -c '^ *\\\$$adff' $$out/kinds.v) = 2 ]; then \
+	  echo "kinds: _1_ and _2_ written as plain registers, _3_ and _4_ kept"; \
+	else echo "kinds: FAILED (see $$out/kinds.log)"; status=1; fi; \
+	if python3 scripts/ref_plain.py tests/cases/ref_plain/bad_pin_order.v $$out/bad.v > $$out/bad.log 2>&1; then \
+	  echo "bad_pin_order: PASSED, but must fail"; status=1; \
+	else echo "bad_pin_order: fails as it must: $$(cat $$out/bad.log)"; fi; \
+	exit $$status
 
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
