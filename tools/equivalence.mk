@@ -55,10 +55,18 @@ $(EQ_OUT)/layout.v: $(EQ_DB)
 	INPUT=$(EQ_DB) OUTPUT=$@ $(PNR_RUN) -log $(EQ_OUT)/layout_netlist.log scripts/write_layout_netlist.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(EQ_OUT)/layout_netlist.log; exit 1; }
 
-$(EQ_OUT)/ref.v: $(RTL_FILES)
+# gatesyn ref writes a register whose asynchronous reset is tied inactive (the APB request synchronizer) as an
+# $adff, and synthesis as a plain flop. The hint ladder's first rung pairs registers of one kind of reset only,
+# so it stopped at those two registers, and the proof then rested on eqcheck's search alone, which gave no
+# answer at the size of release 2.0 (record 33). scripts/ref_plain.py writes them as $dff, which acts the same.
+$(EQ_OUT)/ref.v: $(RTL_FILES) scripts/ref_plain.py
 	@mkdir -p $(EQ_OUT)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --findings $(EQ_OUT)/findings.txt \
-	  -o $@ $(RTL_FILES) > $(EQ_OUT)/ref.log 2>&1 || { tail -20 $(EQ_OUT)/ref.log; exit 1; }
+	  -o $(EQ_OUT)/ref_read.v $(RTL_FILES) > $(EQ_OUT)/ref.log 2>&1 || { tail -20 $(EQ_OUT)/ref.log; exit 1; }
+	python3 scripts/ref_plain.py $(EQ_OUT)/ref_read.v $@.new >> $(EQ_OUT)/ref.log 2>&1 || { tail -3 $(EQ_OUT)/ref.log; exit 1; }
+	@tail -1 $(EQ_OUT)/ref.log
+	cp $(EQ_OUT)/ref_read.v.boxes $@.boxes
+	mv $@.new $@
 
 # The netlists are read as they are: the check never runs synthesis or the flow again.
 equivalence_synth: $(EQ_OUT)/ref.v
