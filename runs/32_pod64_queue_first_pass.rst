@@ -82,9 +82,12 @@ the tree and repair the flow closes:
 ============= ============ ============ ============ ============
 flow final    func SS      func FF      shift SS     shift FF
 ============= ============ ============ ============ ============
-setup (ps)    +22.6        +163.3       +190.8       +351.5
-hold (ps)     +36.0        +13.0        +34.2        +11.8
+setup (ps)    +22.6        +163.3       +140.8       +331.2
+hold (ps)     +36.0        +13.0        +33.3        +11.0
 ============= ============ ============ ============ ============
+
+The shift-mode figures are those of this layout's final summary files; the
+first print of this record gave another pass's (corrected in record 33).
 
 Project clock report (SS / FF, without OCV): core_clk skew 39.8 / 33.7 ps,
 insertion 361.3 / 222.1 ps; the lane and APB clocks stay under 20 ps of skew

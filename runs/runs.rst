@@ -54,6 +54,8 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
       releases             (sign-off)
 31    queue size, 2.0      n/a                  n/a       n/a    n/a        n/a      512 flits; 120,397    31_pod64_queue_size_synthesis.rst
       synthesis                                                                      cells, over 108,000 
-32    GDS and sign-off,    +22.6 (flow)         0         +11.8  62 tracks, deck 0   150,231 cells, 66.0%  32_pod64_queue_first_pass.rst
+32    GDS and sign-off,    +22.6 (flow)         0         +11.0  62 tracks, deck 0   150,231 cells, 66.0%  32_pod64_queue_first_pass.rst
       2.0 with the queue                                         60 edges
+33    second ECO round,    +23.5 (sign-off)     0         +10.3  n/a        deck 0   SIGNOFF PASS 2.0,     33_pod64_second_eco_signoff.rst
+      sign-off of 2.0                                                                150,237 cells
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
