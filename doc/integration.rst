@@ -1093,9 +1093,28 @@ synthesized cells, registers             102,768, 29,153
 
 The sign-off figures are from records 28 and 30, which gave the same ones on
 the same layout, the clock and Gray figures from the project's reports on it
-(records 27 and 30). The hand-off of the layout with the queue builds up to the
-Gray report and stops there (record 32). Its netlist synthesized to 121,211
-cells and 31,738 registers (records 31 and 32).
+(records 27 and 30). The layout with the injection queue, after the second
+ECO round of record 33, builds the whole set (``make pod64_handoff``); its
+abstract agrees with flat timing within 1.1 ps:
+
+======================================== ===================================
+figure                                   release 2.0 with the queue
+======================================== ===================================
+setup, sign-off                          +23.5 ps
+hold, sign-off, worst                    +10.3 ps
+port skew, sign-off                      11.9 ps
+static IR drop, VDD / VSS                1.19% / 1.49% (estimate)
+power with the workload                  353.8 mW (estimate)
+core_clk skew, SS / FF                   39.8 ps / 33.7 ps
+core_clk insertion, SS / FF              361.3 ps / 222.1 ps
+Gray buses, latest arrival SS / FF       472.3 ps / 274.9 ps
+Gray buses, widest spread SS / FF        74.7 ps / 32.8 ps
+SLVT share, utilization                  6.9% of 150,237 cells, 66.0%
+synthesized cells, registers             121,174, 31,738
+======================================== ===================================
+
+The sign-off figures are from the whole sign-off run of record 33, the clock
+and Gray figures from the project's reports on the same layout (record 33).
 
 Open items
 ==========
@@ -1123,31 +1142,30 @@ Open items
 * None of these is a sign-off item: the release run of the sign-off command
   passed every check that applies (record 15).
 
-Release 2.0 is not signed off. The whole sign-off of its first layout,
-without the queue, gave SIGNOFF OPEN with one open item, the throughput at
-the round-trip bound (114.38 Gb/s sent against the goal of 256; records 28
-and 30). With the queue the same run sends 256.26 Gb/s and receives 256.08
-(records 31 and 32), and the sign-off command's bench passes with the
-queue's own runs in it. These items are open on the first full pass with
-the queue (record 32):
+Release 2.0 is signed off on its layout with the injection queue: the
+whole sign-off command gave SIGNOFF PASS lnk_port_pod64 with 29 checks
+passed, and every project check passes (record 33). The whole sign-off of
+its first layout, without the queue, had given SIGNOFF OPEN with one open
+item, the throughput at the round-trip bound (114.38 Gb/s sent against the
+goal of 256; records 28 and 30); with the queue the same run sends 256.26
+Gb/s and receives 256.08. The release run of all three releases on one clean
+commit has not been made on this layout. These items stay open, none of
+them a sign-off item:
 
-* ``electrical:port_buffers`` fails: ``rx_rst_n3`` reaches the two flops of
-  its reset synchronizer with no port buffer between. A buffer on that port,
-  in a scripted ECO stage, is the planned fix.
-* The Gray buses of the lane reads of lanes 1 and 2 reach 503.5 and 502.7 ps
-  at SS against 500 (project Gray report), so the hand-off build stops there.
-* The first step of the two-step equivalence proof (synthesized netlist
-  against the RTL) gives no answer, with two stages of the APB request
-  synchronizer undecided; the second step and the sign-off command's own
-  equivalence check pass.
-* The synthesized count is 121,211 cells against the budget of 108,000,
-  and record 31 gives the planned remedy. The sign-off command ran at this
-  size in 29.0 GB at most on the machine.
+* The synthesized count is 121,174 cells against the budget of 108,000,
+  and record 31 gives the planned remedy, which changes the frozen RTL. The
+  sign-off command ran at this size with 17 to 20 GiB in use on the machine
+  when looked at (record 33).
 * With the fabric offering a little less than the PHY takes, the two banks
   of the queue hold ``fab_in_ready`` low about twice as often as four would,
   and the PHY sent 253.91 to 255.32 Gb/s in an extra bench scenario (record
   31). The locked runs are not affected.
 * The timeout to the first resent flit is 12 cycles, the goal's limit,
   against 11 without the queue.
-* Global routing leaves 60 edges over the adjusted capacity before detailed
-  routing, each with free tracks. The VDD drop reads 1.19% (estimate).
+* Placed timing misses its aim of about 5% of the period by 77.4 ps, and
+  global routing leaves 60 edges over the adjusted capacity before detailed
+  routing, each with free tracks (record 32); the flow and the router close
+  both.
+* The Gray read buses meet 500 ps at SS with 27.7 ps to spare only because
+  their launch flops are LVT (record 33); a new layout needs the same ECO
+  round or a shorter core_clk tree.
