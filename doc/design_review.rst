@@ -598,7 +598,9 @@ not. The twelve runs of release 2.0 pass at both pool sizes with the queue's
 assertions in the RTL, and the four-state reset check passes. The queue's
 own named runs (``queue_full``, ``queue_cap``, ``fail_queued``,
 ``resync_queued``, ``reset_queued``, ``queue_order``, ``single_dest``,
-``three_flit``) are not yet in the bench.
+``three_flit``) are in the bench from record 32 on, and ``pair_dest``
+(two destinations one bit of the number apart, packets of 2 to 9 flits)
+from record 33 on.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +642,11 @@ own named runs (``queue_full``, ``queue_cap``, ``fail_queued``,
      - fixed, record 32: the two checks of the pick model pass and its
        seven variants fail; ``single_dest`` passes in the sign-off
        command's bench, with every resent head checked, and the bench sees
-       a copy of the RTL without the reservation fail
+       a copy of the RTL without the reservation fail. Record 33:
+       ``pair_dest`` passes, and a copy whose mask of one destination
+       ends a cycle early (survivor 7 of the sign-off command's draw)
+       stops on the RTL's assertions there; nothing at the ports fails
+       without them, so the sign-off command's mutant stays a survivor
    * - Q2
      - medium
      - 3-flit packets in and out at one flit a cycle with ``phy_tx_ready``

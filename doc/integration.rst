@@ -1166,6 +1166,8 @@ them a sign-off item:
   global routing leaves 60 edges over the adjusted capacity before detailed
   routing, each with free tracks (record 32); the flow and the router close
   both.
+* Survivor 7 of the sign-off command's mutant draw is caught only by the
+  RTL's assertions, in the bench run ``pair_dest`` (record 33).
 * The Gray read buses meet 500 ps at SS with 27.7 ps to spare only because
   their launch flops are LVT (record 33); a new layout needs the same ECO
   round or a shorter core_clk tree.

@@ -240,6 +240,50 @@ sign-off run: all 9 steps pass in 11 min 49 s (``pod64_ci-flow`` 312 s,
 ``pod64_equivalence`` 37 s, ``pod64_ci-bench`` 91 s, ``ci-function`` 227 s,
 ``ref_plain_cases`` under 1 s).
 
+Survivors of the mutant draw
+----------------------------
+
+The sign-off run left four of the 30 mutants drawn over all modules alive
+(1, 7, 17 and 27). After it, the bench gained two checks (pod64/tb.patch),
+each first run on copies of the RTL with the same change as the sign-off
+command's mutant:
+
+* Survivor 1 forces bit 3 of the level in the high-water compare of the
+  queue, so that the most since the reset can fall as the level falls. A
+  new phase of ``queue_full`` holds one destination's acks with 20 packets
+  of 4 flits waiting (20 chunks), reads QUEUE_LEVEL, lets the level fall to
+  0 with nothing more offered and reads it again: the most must stay what
+  it was. The RTL reads 20 and 20; the copy reads 20 and then 16. The
+  drained reads of ``queue_full`` (9 flits) and ``queue_cap`` now also check
+  the mark against what was read before; those two checks, and the new
+  phase, fail on a copy whose mark follows the level.
+* Survivor 7 clears the mask of destination 46 when destination 42 ends its
+  advance, one cycle before 46's own, when 42 was picked the cycle before
+  46. The flag of 46 is then formed from head registers that still hold the
+  picked packet. ``pair_dest`` (on the third line) offers packets of 2 to 9
+  flits to two destinations one bit of the number apart, for each bit
+  around 42. With the change, the RTL's assertion 'reservation above the
+  window' stops the run (33 flits held and reserved for destination 46);
+  with that assertion taken out, the next one, 'injection room low at a
+  head issue', stops it. With packets of 2 flits alone the run passed with
+  the change, since a stale flag of the same length is the right one.
+
+``signoff run --only mutants,coverage`` on the new bench (8 jobs, 462 s):
+27 of 30 (90.0%) and 20 of 20 in control logic; lines 99.23%, branches
+98.61%; survivors 7, 17 and 27. Survivor 7 survives there because the
+command's mutants are read without assertions, and at the ports the
+change only moves heads in time, which the specification leaves free. It
+stays open: a port-level check that a head never waits on window room
+would catch it. Survivors 17 and 27 are mutants 15 and 26 of record 29
+(the same lines: the flit check's ``ev_abort`` and ``session_q[48]`` of the
+dedup lose their reset), whose proofs that no output changes rerun on this
+RTL (``make mutant_proofs_pod64``): all 8 verdict lines pass, in 22 min 41
+s on one thread.
+
+The whole sign-off run above used the bench before these checks. The bench
+with them passes all twelve lines (``make pod64_ci-bench``: 20 of 20 items,
+the runs 84 s).
+
 Open
 ----
 
@@ -255,5 +299,6 @@ stay open, none of them a sign-off item:
   RTL after the freeze.
 * With two banks, 253.91 to 255.32 Gb/s in the extra bench scenario of
   record 31, outside the locked runs.
-* The bench's runs take 77 s in the sign-off command (aim 40 s), and the
+* The bench's runs take 84 s in the sign-off command (aim 40 s), and the
   timeout to the first resent flit is at its limit of 12 cycles.
+* Survivor 7 of the mutant draw (above).
