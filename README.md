@@ -18,7 +18,7 @@ functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 **Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). The `make signoff` of all three releases on a clean checkout of 75953db gave SIGNOFF PASS lnk_port_busy_limit again with record 19's figures (record 30). `signoff/pending` holds no row of release 1.1.
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 33). Its first layout (commit 75953db, records 21 to 30) passed every check of the sign-off command but one goal: at the derived round-trip bound of 1,233 ns the one injection stream carried 114.38 Gb/s toward the far chips against 256, because the packet at its head held every destination while it waited for its own window (design review D2). That layout was not released. The RTL freeze of 5845e76 was lifted for the queue alone, with that goal as its reason. Packets now wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). At the bound the port now sends 256.26 Gb/s toward the far chips and 256.08 from them (record 31). **RTL freeze** at commit 4914a11, with the outline of its first full pass: die 262.602 x 366.930 um (96,357 um2), core 260.442 x 364.770 um, utilization 66.0% (record 32). A second ECO round on that layout puts back the port buffer of `rx_rst_n3` and moves the sixteen Gray read-pointer launch flops to LVT, and the reference of the proof against the RTL writes the APB request synchronizer's tied-off resets as plain registers, so that the two-step equivalence proof passes again (record 33; no RTL change). **Signed off**: the whole sign-off command on that layout gives SIGNOFF PASS lnk_port_pod64, 29 checks passed (setup +23.5 ps, hold +10.3 ps, IR drop VDD 1.19% and VSS 1.49%, 2 h 40 min at 8 jobs), and every project check passes, the Gray report at 472.3 ps at SS (record 33). The release run of all three releases on one clean commit (`make signoff`, and `signoff run --release`) has not been made on this layout. Open aims, none of them a sign-off item (record 33): placed timing misses its aim of about 5% by 77.4 ps; global routing leaves 60 edges over the adjusted capacity before detailed routing; the synthesized count of 121,174 cells is over the budget of 108,000 (remedy planned in record 31, not applied since it changes the frozen RTL); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes, which the locked runs do not show (record 31); the bench's runs take 84 s against the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; and survivor 7 of the mutant draw is caught only by the RTL's assertions in the new run `pair_dest`, which the sign-off command's mutants do not hold.
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 33). Its first layout (commit 75953db, records 21 to 30) passed every check of the sign-off command but one goal: at the derived round-trip bound of 1,233 ns the one injection stream carried 114.38 Gb/s toward the far chips against 256, because the packet at its head held every destination while it waited for its own window (design review D2). That layout was not released. The RTL freeze of 5845e76 was lifted for the queue alone, with that goal as its reason. Packets now wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). At the bound the port now sends 256.26 Gb/s toward the far chips and 256.08 from them (record 31). **RTL freeze** at commit 4914a11, with the outline of its first full pass: die 262.602 x 366.930 um (96,357 um2), core 260.442 x 364.770 um, utilization 66.0% (record 32). A second ECO round on that layout puts back the port buffer of `rx_rst_n3` and moves the sixteen Gray read-pointer launch flops to LVT, and the reference of the proof against the RTL writes the APB request synchronizer's tied-off resets as plain registers, so that the two-step equivalence proof passes again (record 33; no RTL change). **Signed off**: the whole sign-off command on that layout gives SIGNOFF PASS lnk_port_pod64, 29 checks passed (setup +23.5 ps, hold +10.3 ps, IR drop VDD 1.19% and VSS 1.49%, 2 h 40 min at 8 jobs), and every project check passes, the Gray report at 472.3 ps at SS (record 33). Two bench checks came after that run, for mutants that survived it (a high-water phase in `queue_full` and the run `pair_dest`); with them lock, design, bench, mutants and coverage pass again, and gatesim has not been run again. The release run of all three releases on one clean commit (`make signoff`, and `signoff run --release`) has not been made on this layout. Open aims, none of them a sign-off item (record 33): placed timing misses its aim of about 5% by 77.4 ps; global routing leaves 60 edges over the adjusted capacity before detailed routing; the synthesized count of 121,174 cells is over the budget of 108,000 (remedy planned in record 31, not applied since it changes the frozen RTL); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes, which the locked runs do not show (record 31); the bench's runs take 84 s against the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; and survivor 7 of the mutant draw is caught only by the RTL's assertions in the new run `pair_dest`, which the sign-off command's mutants do not hold.
 
 ## Targets and results
 
