@@ -238,7 +238,12 @@ CI
 ``.ci/run`` on a fresh clone of cf4150e with an empty HOME, beside the
 sign-off run: all 9 steps pass in 11 min 49 s (``pod64_ci-flow`` 312 s,
 ``pod64_equivalence`` 37 s, ``pod64_ci-bench`` 91 s, ``ci-function`` 227 s,
-``ref_plain_cases`` under 1 s).
+``ref_plain_cases`` under 1 s). On ef8eef7 (documents only since): 9 steps
+in 13 min 3 s. On 37df836, with the bench's two later checks (below), a
+first run stopped when the machine's disk filled (the ECO stage could not
+write its database; scratch folders outside the repository were deleted);
+the run after it passed all 9 steps in 12 min 18 s, beside the gatesim run
+below.
 
 Survivors of the mutant draw
 ----------------------------
@@ -282,7 +287,8 @@ s on one thread.
 
 The whole sign-off run above used the bench before these checks. The bench
 with them passes all twelve lines (``make pod64_ci-bench``: 20 of 20 items,
-the runs 84 s).
+the runs 84 s), and ``signoff run --only gatesim`` passes 24 of 24 on the
+synthesized and final netlists (768 s at 6 jobs).
 
 Open
 ----

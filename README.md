@@ -18,7 +18,7 @@ functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
 
 **Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). The `make signoff` of all three releases on a clean checkout of 75953db gave SIGNOFF PASS lnk_port_busy_limit again with record 19's figures (record 30). `signoff/pending` holds no row of release 1.1.
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 33). Its first layout (commit 75953db, records 21 to 30) passed every check of the sign-off command but one goal: at the derived round-trip bound of 1,233 ns the one injection stream carried 114.38 Gb/s toward the far chips against 256, because the packet at its head held every destination while it waited for its own window (design review D2). That layout was not released. The RTL freeze of 5845e76 was lifted for the queue alone, with that goal as its reason. Packets now wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). At the bound the port now sends 256.26 Gb/s toward the far chips and 256.08 from them (record 31). **RTL freeze** at commit 4914a11, with the outline of its first full pass: die 262.602 x 366.930 um (96,357 um2), core 260.442 x 364.770 um, utilization 66.0% (record 32). A second ECO round on that layout puts back the port buffer of `rx_rst_n3` and moves the sixteen Gray read-pointer launch flops to LVT, and the reference of the proof against the RTL writes the APB request synchronizer's tied-off resets as plain registers, so that the two-step equivalence proof passes again (record 33; no RTL change). **Signed off**: the whole sign-off command on that layout gives SIGNOFF PASS lnk_port_pod64, 29 checks passed (setup +23.5 ps, hold +10.3 ps, IR drop VDD 1.19% and VSS 1.49%, 2 h 40 min at 8 jobs), and every project check passes, the Gray report at 472.3 ps at SS (record 33). Two bench checks came after that run, for mutants that survived it (a high-water phase in `queue_full` and the run `pair_dest`); with them lock, design, bench, mutants and coverage pass again, and gatesim has not been run again. The release run of all three releases on one clean commit (`make signoff`, and `signoff run --release`) has not been made on this layout. Open aims, none of them a sign-off item (record 33): placed timing misses its aim of about 5% by 77.4 ps; global routing leaves 60 edges over the adjusted capacity before detailed routing; the synthesized count of 121,174 cells is over the budget of 108,000 (remedy planned in record 31, not applied since it changes the frozen RTL); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes, which the locked runs do not show (record 31); the bench's runs take 84 s against the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; and survivor 7 of the mutant draw is caught only by the RTL's assertions in the new run `pair_dest`, which the sign-off command's mutants do not hold.
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 33). Its first layout (commit 75953db, records 21 to 30) passed every check of the sign-off command but one goal: at the derived round-trip bound of 1,233 ns the one injection stream carried 114.38 Gb/s toward the far chips against 256, because the packet at its head held every destination while it waited for its own window (design review D2). That layout was not released. The RTL freeze of 5845e76 was lifted for the queue alone, with that goal as its reason. Packets now wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). At the bound the port now sends 256.26 Gb/s toward the far chips and 256.08 from them (record 31). **RTL freeze** at commit 4914a11, with the outline of its first full pass: die 262.602 x 366.930 um (96,357 um2), core 260.442 x 364.770 um, utilization 66.0% (record 32). A second ECO round on that layout puts back the port buffer of `rx_rst_n3` and moves the sixteen Gray read-pointer launch flops to LVT, and the reference of the proof against the RTL writes the APB request synchronizer's tied-off resets as plain registers, so that the two-step equivalence proof passes again (record 33; no RTL change). **Signed off**: the whole sign-off command on that layout gives SIGNOFF PASS lnk_port_pod64, 29 checks passed (setup +23.5 ps, hold +10.3 ps, IR drop VDD 1.19% and VSS 1.49%, 2 h 40 min at 8 jobs), and every project check passes, the Gray report at 472.3 ps at SS (record 33). Two bench checks came after that run, for mutants that survived it (a high-water phase in `queue_full` and the run `pair_dest`); with them lock, design, bench, mutants, coverage and gatesim pass again. The release run of all three releases on one clean commit (`make signoff`, and `signoff run --release`) has not been made on this layout. Open aims, none of them a sign-off item (record 33): placed timing misses its aim of about 5% by 77.4 ps; global routing leaves 60 edges over the adjusted capacity before detailed routing; the synthesized count of 121,174 cells is over the budget of 108,000 (remedy planned in record 31, not applied since it changes the frozen RTL); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes, which the locked runs do not show (record 31); the bench's runs take 84 s against the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; and survivor 7 of the mutant draw is caught only by the RTL's assertions in the new run `pair_dest`, which the sign-off command's mutants do not hold.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ timing view or on the stated macro power are estimates and are marked so.
 | equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 | proved as the same chain of two proofs (32 s and 5 s), scan held off; equiv passes | 33 |
 | bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | 26 of 30 in the sign-off run; 27 of 30 and 20 of 20 with the bench's new checks (survivor 1 caught); lines 99.23%, branches 98.61%; survivors 17 and 27 proved to change no output, 7 open | 33 |
 | timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 | 1.1 ps worst | 33 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 11 min 49 s, 9 steps, on a fresh clone of cf4150e beside the sign-off run | 33 |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 12 min 18 s, 9 steps, on a fresh clone of 37df836 beside a gatesim run (11 min 49 s on cf4150e beside the sign-off run) | 33 |
 
 ## Layout of the repository
 
@@ -77,7 +77,7 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (11 min 49 s on a fresh clone beside a sign-off run, record 33; 9 min 24 s alone before the injection queue, record 28): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; the bad inputs of the reference rewrite (`make ref_plain_cases`); then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
+| `make ci` | the test command of CI (12 min 18 s on a fresh clone beside a gatesim run, record 33; 9 min 24 s alone before the injection queue, record 28): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; the bad inputs of the reference rewrite (`make ref_plain_cases`); then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
 | `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30) |
 | `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
