@@ -1,6 +1,6 @@
 diff -ruN a/rtl/lnk_ack_coalesce.sv b/rtl/lnk_ack_coalesce.sv
---- a/rtl/lnk_ack_coalesce.sv	2026-12-24 14:55:40.348641912 +0000
-+++ b/rtl/lnk_ack_coalesce.sv	2026-12-24 14:57:41.870397279 +0000
+--- a/rtl/lnk_ack_coalesce.sv
++++ b/rtl/lnk_ack_coalesce.sv
 @@ -7,6 +7,7 @@
    input  logic [3:0]           ack_count,
    input  logic [15:0]          ack_age,
@@ -48,8 +48,8 @@ diff -ruN a/rtl/lnk_ack_coalesce.sv b/rtl/lnk_ack_coalesce.sv
    end
  
 diff -ruN a/rtl/lnk_apb_regs.sv b/rtl/lnk_apb_regs.sv
---- a/rtl/lnk_apb_regs.sv	2026-12-24 14:55:40.349024640 +0000
-+++ b/rtl/lnk_apb_regs.sv	2026-12-24 15:01:23.120421062 +0000
+--- a/rtl/lnk_apb_regs.sv
++++ b/rtl/lnk_apb_regs.sv
 @@ -23,6 +23,7 @@
    input  rx_evt_t     rx_evt,
    input  logic [3:0]  lane_locked,
@@ -226,8 +226,8 @@ diff -ruN a/rtl/lnk_apb_regs.sv b/rtl/lnk_apb_regs.sv
    end
  
 diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
---- a/rtl/lnk_dest_table.sv	2026-12-24 14:55:40.349482909 +0000
-+++ b/rtl/lnk_dest_table.sv	2026-12-24 16:11:52.565099240 +0000
+--- a/rtl/lnk_dest_table.sv
++++ b/rtl/lnk_dest_table.sv
 @@ -12,6 +12,7 @@
    input  logic                     enable,
    input  logic [DESTS-1:0]         path_init,
@@ -401,8 +401,8 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
    end
  
 diff -ruN a/rtl/lnk_flit_check.sv b/rtl/lnk_flit_check.sv
---- a/rtl/lnk_flit_check.sv	2026-12-24 14:55:40.349622281 +0000
-+++ b/rtl/lnk_flit_check.sv	2026-12-24 14:57:41.869988052 +0000
+--- a/rtl/lnk_flit_check.sv
++++ b/rtl/lnk_flit_check.sv
 @@ -27,6 +27,7 @@
    // control flits for the transmit side
    output logic                 ctl_valid,
@@ -428,8 +428,8 @@ diff -ruN a/rtl/lnk_flit_check.sv b/rtl/lnk_flit_check.sv
  
  endmodule
 diff -ruN a/rtl/lnk_pkg.sv b/rtl/lnk_pkg.sv
---- a/rtl/lnk_pkg.sv	2026-12-24 14:55:40.350293219 +0000
-+++ b/rtl/lnk_pkg.sv	2026-12-24 14:55:49.200606154 +0000
+--- a/rtl/lnk_pkg.sv
++++ b/rtl/lnk_pkg.sv
 @@ -38,9 +38,13 @@
    localparam int SESSION_LSB = 190;
    localparam int CTYPE_LSB   = 190;
@@ -453,8 +453,8 @@ diff -ruN a/rtl/lnk_pkg.sv b/rtl/lnk_pkg.sv
      logic       tx_flits;
      logic       tx_resent_flits;
 diff -ruN a/rtl/lnk_port.sv b/rtl/lnk_port.sv
---- a/rtl/lnk_port.sv	2026-12-24 14:55:40.350412984 +0000
-+++ b/rtl/lnk_port.sv	2026-12-24 15:01:08.383598371 +0000
+--- a/rtl/lnk_port.sv
++++ b/rtl/lnk_port.sv
 @@ -128,8 +128,11 @@
    // RECEIVE
    logic          rx_ctl_valid;
@@ -516,8 +516,8 @@ diff -ruN a/rtl/lnk_port.sv b/rtl/lnk_port.sv
    );
  
 diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
---- a/rtl/lnk_release.sv	2026-12-24 14:55:40.350552115 +0000
-+++ b/rtl/lnk_release.sv	2026-12-24 15:40:48.114671912 +0000
+--- a/rtl/lnk_release.sv
++++ b/rtl/lnk_release.sv
 @@ -17,6 +17,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  ctl_t                  rx_ctl,
@@ -588,8 +588,8 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
        end
      end
 diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
---- a/rtl/lnk_resend.sv	2026-12-24 14:55:40.350704040 +0000
-+++ b/rtl/lnk_resend.sv	2026-12-24 15:40:48.121051419 +0000
+--- a/rtl/lnk_resend.sv
++++ b/rtl/lnk_resend.sv
 @@ -11,7 +11,6 @@
    input  logic                  rst_n,
    input  logic [SESSION_W-1:0]  session,
@@ -660,8 +660,8 @@ diff -ruN a/rtl/lnk_resend.sv b/rtl/lnk_resend.sv
            start_seq     <= rd_head_seq;
            read_ptr      <= rd_head;
 diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
---- a/rtl/lnk_rx_buffer.sv	2026-12-24 14:55:40.350968746 +0000
-+++ b/rtl/lnk_rx_buffer.sv	2026-12-24 15:50:41.333371464 +0000
+--- a/rtl/lnk_rx_buffer.sv
++++ b/rtl/lnk_rx_buffer.sv
 @@ -22,7 +22,13 @@
    output logic [5:0]   fab_out_chip,
    output logic [3:0]   fab_out_len,
@@ -716,8 +716,8 @@ diff -ruN a/rtl/lnk_rx_buffer.sv b/rtl/lnk_rx_buffer.sv
 +
  endmodule
 diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
---- a/rtl/lnk_rx_core.sv	2026-12-24 14:55:40.351112977 +0000
-+++ b/rtl/lnk_rx_core.sv	2026-12-24 15:50:41.334039397 +0000
+--- a/rtl/lnk_rx_core.sv
++++ b/rtl/lnk_rx_core.sv
 @@ -16,12 +16,15 @@
    // configuration and time base
    input  lnk_pkg::cfg_t        cfg,
@@ -781,8 +781,8 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
      .evt_acks_sent  (evt_acks_sent)
    );
 diff -ruN a/rtl/lnk_tx_arb.sv b/rtl/lnk_tx_arb.sv
---- a/rtl/lnk_tx_arb.sv	2026-12-24 14:55:40.351967971 +0000
-+++ b/rtl/lnk_tx_arb.sv	2026-12-24 14:59:38.226893696 +0000
+--- a/rtl/lnk_tx_arb.sv
++++ b/rtl/lnk_tx_arb.sv
 @@ -16,6 +16,7 @@
    // CONTROL FLIT REQUESTS FROM RECEIVE
    input  logic                  ack_req_valid,
@@ -818,8 +818,8 @@ diff -ruN a/rtl/lnk_tx_arb.sv b/rtl/lnk_tx_arb.sv
  
    always_comb begin
 diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
---- a/rtl/lnk_tx_core.sv	2026-12-24 14:55:40.352128091 +0000
-+++ b/rtl/lnk_tx_core.sv	2026-12-24 15:40:48.121957278 +0000
+--- a/rtl/lnk_tx_core.sv
++++ b/rtl/lnk_tx_core.sv
 @@ -16,12 +16,15 @@
    output tx_evt_t             evt,
    output logic [TIME_W-1:0]   time_now,
