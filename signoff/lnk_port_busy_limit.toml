@@ -523,7 +523,7 @@ reason = "single-bit levels and toggles of the lane lock and the APB request and
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.am_interval"]
-reason = "static: AM_INTERVAL is written only while CTRL.enable is 0, long before the lanes use it"
+reason = "static while the lanes run: a torn sample of AM_INTERVAL misplaces at most one expected marker"
 
 [[crossing]]
 scheme = "qualified"
