@@ -449,7 +449,10 @@ Delivery
   ``fab_out_chip`` (source) and ``fab_out_len`` on every flit.
 * Every packet is delivered exactly once, except across a core reset of this
   port. Packets that it delivered before the reset, and whose ack had not
-  reached their sender, are delivered again after it, and no others.
+  reached their sender, are delivered again after it. So are the copies of a
+  resend whose offer and packets are still on the way at the reset, although
+  the sender has their acks, because that delayed offer re-bases this port.
+  No other packet is delivered twice.
 * The packets of one source arrive in sequence order only on a link without
   loss or reordering. After a loss the packets behind the lost one are
   delivered first and the resent packet later.
@@ -795,7 +798,11 @@ request always sees the first.
 * Release with a timeout pick in one cycle. The path decision uses the
   progress flag as it was before the ack, so the path may change. The ack's
   progress flag wins, so the next timeout counts retries from 0. Packets it
-  frees are not resent.
+  frees are not resent. An ack applied after the deadline's compare (cycle 0
+  of the timeout path in the lnk_port specification) but before the table
+  update of the pick does not cancel the pick. The pick then goes with the
+  ack's progress, on the same path with retries from 0, and the packets that
+  the ack freed are not resent.
 * A SYNC_ACCEPT matches an unsynced destination when its sequence equals
   both the latest offer's start (offer_seq) and the head sequence. The entry
   compares with its own fields, so a free or a discard applied by release in

@@ -154,9 +154,11 @@ port. Lane ``i`` carries flit bits ``[64i+63:64i]``.
      - sequence, meaning by type (below)
    * - [193]
      - path
-     - for ACK, BUSY and SYNC_ACCEPT the path of the latest packet received
-       from that chip, for SYNC_REQ the path of the head that caused it, for
-       SYNC_OFFER the destination's current path
+     - for ACK and BUSY the path of the latest packet received from that
+       chip, for SYNC_ACCEPT the path of the offer it answers, for SYNC_REQ
+       the path of the head that caused it, for SYNC_OFFER the destination's
+       current path. The path of an ACK or BUSY can be that of a later head
+       or offer than its seq shows
    * - [192:190]
      - ctype
      - control type
@@ -276,6 +278,7 @@ Sending and acks
   committed from that source or ACK_CFG.age ticks after the first commit not
   yet acked, whichever comes first (a count of 0 acts as 1).
 * A duplicate is acked at once, because the earlier ack may have been lost.
+  An ACK can repeat the seq of the one before it.
 * An ACK whose seq lies after the oldest unacked sequence and not after the
   next sequence (modulo 4096) is progress. Release frees every packet with a
   sequence below it, walking the slot metadata from the head slot at one
@@ -560,7 +563,7 @@ Sender side:
   flag clears.
 * A SYNC_ACCEPT matches when it carries the sender's session, its sequence
   equals the start of the latest offer (offer_seq) and the head sequence still
-  equals that start. A failure or a resync discards the window and moves the
+  equals that start. A failure or a resync that discards flits moves the
   head, so a late accept of an offer made before it never matches. The
   receiver that sent it is waiting for sequences that are gone.
 * A SYNC_REQ with the sender's current session makes a synced destination
@@ -646,10 +649,13 @@ Four limits remain in the protocol, and the design keeps them.
   keeps no state across the reset, so packets that it delivered before the
   reset, and whose ack had not reached the sender, stay in the sender's
   window. After the sync the sender resends them and they are delivered
-  again. No other packet is delivered twice. With the reset ACK_CFG these are
-  at most 3 packets per source, plus any whose ack was still on its way or
-  lost. For this reason the message model checks single delivery only between
-  two resets of the receiver.
+  again. With the reset ACK_CFG these are at most 3 packets per source, plus
+  any whose ack was still on its way or lost. The copies of a resend whose
+  offer and packets are still on the way at the reset are delivered again
+  too, although the sender has their acks, because that delayed offer of the
+  sender's current session re-bases the receiver and the copies behind it
+  commit. No other packet is delivered twice. For this reason the message
+  model checks single delivery only between two resets of the receiver.
 * In release 1.0 a consumer that stalls for good stops every sender that has
   a packet for its chip, until software disables its port (Busy acks).
   Release 1.1 bounds that time where the ports are set for the busy limit.
@@ -721,7 +727,8 @@ and the dedup clear walk has finished. While it does not run:
 * nothing is sent on the PHY port,
 * every received flit is ignored (not delivered, not acked, not counted),
 * packets already in the receive buffer are still delivered,
-* every destination's path follows PATH_INIT,
+* every destination's path follows PATH_INIT. A resend decided while the
+  port does not run keeps the path of its pick,
 * the time base and the timer scan keep running, so a destination whose
   deadline passes is still picked and its pick decided (Timeout path). Its
   resend waits until the port runs again once the resend queue is full, and
@@ -1699,7 +1706,8 @@ Throughput
   20 flits in 27 x 0.74 ns give 256.26 Gb/s, 0.1% above the target, so the
   egress must fill every ready cycle. Data, resent and control flits all
   count. The fabric's payload rate is lower by the header, the CRC and the
-  acks.
+  acks. The target holds for every mix of lengths from 2 to 9 flits, packets
+  of 2 flits alone included.
 * With all sources active at an average of 5.5 flits a packet, each source
   sends a packet every 176 ns at DESTS of 32 (352 ns at 64). The reset value
   of ACK_CFG.age (16 ticks of 16 cycles, 189 ns) is of the same order, so
