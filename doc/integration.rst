@@ -613,7 +613,9 @@ Scan
 The flow swaps every flop without an asynchronous clear for an SDFH scan flop
 after the floorplan, and stitches 13 chains by location after global
 placement. No chain crosses a domain. The flops of the synchronizers and reset
-synchronizers have an asynchronous clear and stay out of the chains.
+synchronizers have an asynchronous clear and stay out of the chains, except
+the two stages of the APB request synchronizer, whose reset is tied off. They
+are scan flops on a core_clk chain and shift like the others.
 ``scan_mode`` high forces every synchronized reset inactive, and
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate. Both are tied low in functional operation. Shifting runs every clock at

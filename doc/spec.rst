@@ -2353,9 +2353,13 @@ chains by location:
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. No chain crosses a
 domain. The flops of ``lnk_sync`` and ``lnk_reset_sync`` have asynchronous
-resets and stay out of the chains, so no chain ends on a synchronizer's first
-stage. ASAP7's SDFH cell has only an inverted output, so data inverts along a
-chain.
+resets and stay out of the chains, except the two stages of the APB request
+synchronizer (``u_apb_regs.u_request_sync``). Its reset is tied off, so
+synthesis builds them as plain flops, and they become scan flops on a
+core_clk chain. In shift they take the scan input like every other scan flop,
+and the stitch keeps a first stage off a chain's end, so no chain ends on a
+synchronizer's first stage. ASAP7's SDFH cell has only an inverted output, so
+data inverts along a chain.
 
 * ``scan_mode`` high forces every synchronized reset inactive.
 * ``scan_en`` selects the scan input of every scan flop and is the test enable
@@ -2454,8 +2458,10 @@ paths set the band heights.
 
 Macros are placed by script, found by query, with their pins facing their
 logic. Each is flush with the core edge or at least 14 um from it, so that
-every row gets taps. Every macro has a 2 um halo, which keeps the rows beside
-it free for taps and for the hold buffers of its pins.
+every row gets taps. Rows stop 1.08 um short of each macro at its sides and
+0.54 um above and below it (the tap halo), and a soft blockage 3 um deep on
+its pin side keeps other logic back and leaves room for the hold buffers of
+its pins.
 
 Release 2.0 keeps these bands and the edge of every interface. The spine
 grows most, with the 6,208 flops of the destination table's entries, and the
@@ -2540,8 +2546,8 @@ Power grid
 ----------
 
 * Rails on M1 and M2 along the rows.
-* Straps on M5 every 10.8 um, and on M6 and M7 every 5.4 um, which carry the
-  SRAMs' current up to the mesh. Signals route between them on M2 to M7.
+* Straps on M5, M6 and M7 every 5.4 um, which carry the SRAMs' current up
+  to the mesh. Signals route between them on M2 to M7.
 * A mesh on M8 and M9, straps 1.8 um wide every 5.6 um, which carries power
   only. The M9 straps are the block's supply pins.
 * Macros connect from their M4 supply pins through M5 straps over each macro
