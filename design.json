@@ -117,7 +117,9 @@
       "+test=faults +seed=9",
       "+test=faults +seed=10",
       "+test=corners +seed=11",
-      "+test=edges +seed=12"
+      "+test=edges +seed=12",
+      "+test=long_head +seed=13",
+      "+test=age_wrap +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

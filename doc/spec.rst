@@ -2725,9 +2725,9 @@ from 32 to 64:
        flag), 32 of the macro's 64 rows, a clear walk of 32 cycles
      - 64 sources, 1,088 flops, the whole 64x256 macro, a walk of 64 cycles
    * - ack coalescing
-     - 32 sources of 24 bits (count, first commit time, path and three
-       flags), picked in 4 windows of 8, age scan of 32 cycles
-     - 64 sources, 1,536 flops, 8 windows of 8, age scan of 64 cycles
+     - 32 sources of 25 bits (count, first commit time with its wrap bit,
+       path and three flags), picked in 4 windows of 8, age scan of 32 cycles
+     - 64 sources, 1,600 flops, 8 windows of 8, age scan of 64 cycles
    * - release
      - discard and resync pending flags for 32 destinations
      - for 64 destinations

@@ -3,7 +3,7 @@
 +test=paths +seed=3
 +test=window +seed=4
 +test=stall +seed=5
-+test=session +seed=6
++test=session+long_head+age_wrap +seed=6
 +test=reset_each +seed=7 +busy=1
 +test=reset_min +seed=8 +busy=1
 +test=faults+faults +seed=9

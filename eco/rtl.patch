@@ -17,7 +17,7 @@ diff -ruN a/rtl/lnk_ack_coalesce.sv b/rtl/lnk_ack_coalesce.sv
    input  logic                 ack_req_ready,
  
    output logic                 evt_acks_sent
-@@ -148,6 +150,7 @@
+@@ -169,6 +171,7 @@
    logic        p_clear;
    logic        p_advance;
    ctl_t        p_req;
@@ -25,7 +25,7 @@ diff -ruN a/rtl/lnk_ack_coalesce.sv b/rtl/lnk_ack_coalesce.sv
    logic        out_free;
  
    assign due        = ack_due | busy_due;
-@@ -198,6 +201,7 @@
+@@ -219,6 +222,7 @@
        p_req.seq     <= base_table[12*p_idx +: 12];
        p_req.path    <= path_q[p_idx];
        p_req.session <= session_table[3*p_idx +: 3];
@@ -33,7 +33,7 @@ diff -ruN a/rtl/lnk_ack_coalesce.sv b/rtl/lnk_ack_coalesce.sv
      end
    end
  
-@@ -279,9 +283,11 @@
+@@ -300,9 +304,11 @@
        ack_req_valid <= 1'b0;
      end
      if (reply_pop) begin

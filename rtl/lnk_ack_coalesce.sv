@@ -48,7 +48,7 @@ module lnk_ack_coalesce #(
   logic [DESTS-1:0] busy_due;
   logic [DESTS-1:0] pending;
   logic [3:0]       count [DESTS];
-  logic [15:0]      first [DESTS];
+  logic [16:0]      first [DESTS];
   logic [DESTS-1:0] count_reached;
 
   // SYNC REPLY QUEUE
@@ -90,19 +90,40 @@ module lnk_ack_coalesce #(
     end
   end
 
+  // WIDE TIME
+  // Commit times and ages carry a 17th bit that counts the wraps of time_now. A source then stays past
+  // any ACK_CFG.age for at least 65537 ticks, so the scan cannot pass over it near an age of 0xFFFF.
+  logic        time_top;                     // time_now[15] of the last cycle
+  logic        epoch_last;
+  logic        epoch;
+  logic [16:0] time_wide;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      time_top   <= 1'b0;
+      epoch_last <= 1'b0;
+    end else begin
+      time_top   <= time_now[15];
+      epoch_last <= epoch;
+    end
+  end
+
+  assign epoch     = epoch_last ^ (time_top && !time_now[15]);
+  assign time_wide = {epoch, time_now};
+
   // AGE SCAN
   // One source is checked each cycle, so an aged ack leaves up to DESTS + 3 cycles late.
   logic [INDEX_W-1:0] scan_idx;
   logic               scan_valid;
   logic [INDEX_W-1:0] scan_src;
-  logic [15:0]        scan_first;
+  logic [16:0]        scan_first;
   logic               age_valid;
   logic [INDEX_W-1:0] age_src;
   logic               aged;
   logic [INDEX_W-1:0] aged_src;
   logic [8:0]         age_low;
-  logic [7:0]         age_high;
-  logic [15:0]        scan_age;
+  logic [8:0]         age_high;
+  logic [16:0]        scan_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,22 +137,22 @@ module lnk_ack_coalesce #(
     scan_first <= first[scan_idx];
   end
 
-  // The age is taken in two byte steps, the borrow of the low byte carried between them
+  // The age is taken in two steps, the borrow of the low byte carried between them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age_valid <= 1'b0;
       aged      <= 1'b0;
     end else begin
       age_valid <= scan_valid;
-      aged      <= age_valid && (scan_age >= ack_age);
+      aged      <= age_valid && (scan_age >= {1'b0, ack_age});
     end
     age_low  <= {1'b0, time_now[7:0]} - {1'b0, scan_first[7:0]};
-    age_high <= time_now[15:8] - scan_first[15:8];
+    age_high <= time_wide[16:8] - scan_first[16:8];
     age_src  <= scan_src;
     aged_src <= age_src;
   end
 
-  assign scan_age = {age_high - 8'(age_low[8]), age_low[7:0]};
+  assign scan_age = {age_high - 9'(age_low[8]), age_low[7:0]};
 
   // PICK
   // Eight sources are looked at each cycle, one window after another, so a due ack waits
@@ -242,11 +263,11 @@ module lnk_ack_coalesce #(
           pending[s] <= 1'b1;
           if (hit_clear[s]) begin
             count[s] <= 4'd1;
-            first[s] <= time_now;
+            first[s] <= time_wide;
           end else begin
             count[s] <= count[s] + 4'd1;
             if (!pending[s]) begin
-              first[s] <= time_now;
+              first[s] <= time_wide;
             end
           end
         end else if (hit_clear[s]) begin

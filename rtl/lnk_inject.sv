@@ -79,25 +79,28 @@ module lnk_inject
 
   // FRAMING
   // After reset every flit is discarded until a head; afterwards the head's length frames the packet.
+  // A head of an illegal length is taken alone, and the port stays out of frame until the next head.
   logic       expect_head;
   logic [3:0] body_left;
   logic       in_head;
+  logic       in_bad_len;
   logic       push_flit;
   logic       push_packet;
   logic       in_drop;
 
   assign in_head     = in_valid && expect_head && (in_flit[KIND_LSB +: 2] == KIND_HEAD);
+  assign in_bad_len  = (in_len < 4'd2) || (in_len > 4'd9);
   assign push_flit   = in_head || (in_valid && !expect_head);
   assign push_packet = in_head;
-  assign in_drop     = (in_len < 4'd2) || (in_len > 4'd9) || (int'(in_chip) >= DESTS);
+  assign in_drop     = in_bad_len || (int'(in_chip) >= DESTS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_head <= 1'b1;
       body_left   <= '0;
     end else if (in_head) begin
-      expect_head <= (in_len < 4'd2);
-      body_left   <= (in_len < 4'd2) ? 4'd0 : in_len - 4'd1;
+      expect_head <= in_bad_len;
+      body_left   <= in_bad_len ? 4'd0 : in_len - 4'd1;
     end else if (in_valid && !expect_head) begin
       expect_head <= (body_left == 4'd1);
       body_left   <= body_left - 4'd1;
@@ -154,7 +157,7 @@ module lnk_inject
   logic                 take_packet;
 
   assign packet_in.dest = INDEX_W'(in_chip);
-  assign packet_in.len  = (in_len < 4'd2) ? 4'd1 : in_len;
+  assign packet_in.len  = in_bad_len ? 4'd1 : in_len;
   assign packet_in.drop = in_drop;
 
   always_ff @(posedge clk) begin

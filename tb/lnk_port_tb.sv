@@ -2645,6 +2645,110 @@ module lnk_port_tb;
     check_tx_counters(values, "edges");
   endtask
 
+  // LONG HEADS
+  // A head of length 10 to 15 is dropped and takes the port out of frame, so the body flits behind it are
+  // discarded and the next head starts a packet. Every such length is followed by 0 to 3 body flits and
+  // then by a good packet for another destination.
+  task automatic test_long_head();
+    logic [31:0] values [COUNTERS];
+    int heads;
+    timeout_ticks = 600;
+    bring_up("long_head");
+    start_port("long_head");
+    traffic(0, 0, 1, 0);
+    heads = 0;
+    for (int len = 10; len <= 15; len++) begin
+      for (int body = 0; body <= 3; body++) begin
+        fabric.queue_packet(pick_dest(heads % 4), len, 0, 1 + body);
+        fabric.queue_packet(pick_dest(4 + heads % 4), rnd_range(2, 9));
+        heads++;
+      end
+    end
+    drain("long heads", 10000);
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "long heads");
+    expect_counter(values, 7, heads, "long heads: each head of length 10 to 15 dropped and counted once");
+    verdict($sformatf("long heads: %0d heads of length 10 to 15 with 0 to 3 body flits each dropped, the packet behind each sent whole",
+                      heads));
+  endtask
+
+  // ACK BY AGE AT THE TOP OF ITS RANGE
+  // With ACK_CFG.age 0xFFFF and PRESCALE 0 an unacked source is past its age for one tick of the 16-bit
+  // time circle only. Four sources commit one packet each at spread cycles, the count is out of reach,
+  // and each must be acked by the age, not before it and at most the age scan and the transmit pipeline
+  // after it.
+  localparam int AGE_WRAP_SOURCES = 4;
+  localparam int AGE_WRAP_SLACK   = 40;        // commit to delivery, and the ack request to the PHY port
+
+  task automatic test_age_wrap();
+    logic [31:0] values [COUNTERS];
+    int     source [AGE_WRAP_SOURCES];
+    int     index [AGE_WRAP_SOURCES];
+    int     acks_before [AGE_WRAP_SOURCES];
+    longint start_at [AGE_WRAP_SOURCES];
+    longint delivered_at [AGE_WRAP_SOURCES];
+    longint acked_at [AGE_WRAP_SOURCES];
+    longint give_up;
+    int     open;
+    prescale = 0;
+    ack_count = 15;
+    ack_age = 16'hFFFF;
+    timeout_ticks = 600;
+    pod.far_timeout = 4 * ack_age;
+    pod.far_fixed_len = 2;
+    bring_up("age_wrap");
+    start_port("age_wrap");
+    traffic(0, 0, 1, 0);
+    for (int i = 0; i < AGE_WRAP_SOURCES; i++) begin
+      source[i] = pick_dest(i);
+      index[i] = in_count[source[i]];
+      acks_before[i] = pod.acks_to[source[i]];
+      start_at[i] = cycles + 100 * i + rnd_range(0, CHIPS - 1);
+      delivered_at[i] = -1;
+      acked_at[i] = -1;
+    end
+    give_up = cycles + 100 * AGE_WRAP_SOURCES + CHIPS + 2000 + ack_age;
+    open = AGE_WRAP_SOURCES;
+    while (open > 0 && cycles < give_up) begin
+      @(posedge core_clk);
+      for (int i = 0; i < AGE_WRAP_SOURCES; i++) begin
+        if (cycles == start_at[i]) begin
+          pod.fs_credit[source[i]] = 1;
+        end
+        if (delivered_at[i] < 0 && in_count[source[i]] > index[i] && (in_state[source[i]][index[i]] & 1) != 0) begin
+          delivered_at[i] = cycles;
+        end
+        if (acked_at[i] < 0 && pod.acks_to[source[i]] != acks_before[i]) begin
+          acked_at[i] = cycles;
+          open--;
+        end
+      end
+    end
+    for (int i = 0; i < AGE_WRAP_SOURCES; i++) begin
+      if (delivered_at[i] < 0) begin
+        fail($sformatf("ack age 0x%04h: packet from chip %0d not delivered", ack_age, source[i]));
+      end else if (acked_at[i] < 0) begin
+        fail($sformatf("ack age 0x%04h: no ACK to chip %0d within %0d cycles of its packet's delivery",
+                       ack_age, source[i], give_up - delivered_at[i]));
+      end else if (acked_at[i] < delivered_at[i] + ack_age - AGE_WRAP_SLACK ||
+                   acked_at[i] > delivered_at[i] + ack_age + CHIPS + 3 + AGE_WRAP_SLACK) begin
+        fail($sformatf("ack age 0x%04h: ACK to chip %0d %0d cycles after its packet's delivery, %0d to %0d expected",
+                       ack_age, source[i], acked_at[i] - delivered_at[i], ack_age - AGE_WRAP_SLACK,
+                       ack_age + CHIPS + 3 + AGE_WRAP_SLACK));
+      end else begin
+        note($sformatf("ack age 0x%04h: ACK to chip %0d %0d cycles after its packet's delivery",
+                       ack_age, source[i], acked_at[i] - delivered_at[i]));
+      end
+    end
+    drain("ack age", 5000);
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, "ack age");
+    verdict($sformatf("ack age 0x%04h: one packet from each of %0d sources, each acked by its age alone", ack_age,
+                      AGE_WRAP_SOURCES));
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, so that no compiled process holds every test.
   bit test_start = 1'b0;
@@ -2738,6 +2842,22 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test == "long_head") begin
+      test_long_head();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "age_wrap") begin
+      test_age_wrap();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -2763,7 +2883,7 @@ module lnk_port_tb;
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges": begin
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap": begin
         test_start = 1;
         wait (test_done);
       end

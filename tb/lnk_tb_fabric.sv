@@ -30,10 +30,11 @@ module lnk_tb_fabric (
   int  req_dst [$];
   int  req_len [$];
   int  req_cut [$];                       // flits after which the valid stops, 0 for none
+  int  req_flits [$];                     // flits sent, 0 for the length
 
   // STATE AND STATISTICS
   bit  cur_active = 1'b0;
-  int  cur_dst = 0, cur_len = 0, cur_k = 0, cur_pos = 0, cur_cut = 0;
+  int  cur_dst = 0, cur_len = 0, cur_k = 0, cur_pos = 0, cur_cut = 0, cur_flits = 0;
   bit  held = 1'b0;
   int  injected = 0, injected_flits = 0;
   int  untracked = 0;                     // packets taken for chips at or above DESTS
@@ -56,12 +57,15 @@ module lnk_tb_fabric (
     req_dst.delete();
     req_len.delete();
     req_cut.delete();
+    req_flits.delete();
   endfunction
 
-  function automatic void queue_packet(int dst, int len, int cut = 0);
+  // A head of an illegal length may be followed by fewer or more flits than it gives.
+  function automatic void queue_packet(int dst, int len, int cut = 0, int flits = 0);
     req_dst.push_back(dst);
     req_len.push_back(len);
     req_cut.push_back(cut);
+    req_flits.push_back(flits != 0 ? flits : len);
   endfunction
 
   function automatic void dut_core_reset();
@@ -91,6 +95,7 @@ module lnk_tb_fabric (
       cur_dst = req_dst.pop_front();
       cur_len = req_len.pop_front();
       cur_cut = req_cut.pop_front();
+      cur_flits = req_flits.pop_front();
     end else if (gen_on && gen_quota != 0) begin
       picks = 0;
       do begin
@@ -102,6 +107,7 @@ module lnk_tb_fabric (
       end
       cur_len = gen_fixed_len != 0 ? gen_fixed_len : rnd_range(2, gen_len_max);
       cur_cut = 0;
+      cur_flits = cur_len;
       if (gen_quota > 0) begin
         gen_quota--;
       end
@@ -205,7 +211,7 @@ module lnk_tb_fabric (
       if (cur_cut != 0 && cur_pos == cur_cut) begin
         held = 1;
       end
-      if (cur_pos == cur_len) begin
+      if (cur_pos == cur_flits) begin
         cur_active = 0;
       end
     end
