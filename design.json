@@ -117,7 +117,9 @@
       "+test=faults +seed=9",
       "+test=faults +seed=10",
       "+test=corners +seed=11",
-      "+test=edges +seed=12"
+      "+test=edges +seed=12",
+      "+test=two_flit_rate +seed=1",
+      "+test=mixed_rate +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

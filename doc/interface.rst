@@ -911,11 +911,13 @@ only when it can stream to its end.
 Received control flits
 ----------------------
 
-Control flits for the port wait for release in a queue of 8 entries. A newer
-ACK from a peer overwrites an ACK from the same peer that is still queued. A
-control flit that finds the queue full is dropped, and its sender's repeat or
-a later cumulative ack takes its place. Control flits of another session or
-of an unknown type, and those from a chip at or above DESTS, are dropped.
+Release keeps the latest ACK of each destination until it applies it. A
+newer ACK replaces the one held and an older one is ignored, so no ACK is
+dropped. The other control flits wait in a queue of 8 entries, which release
+serves before the ACKs, so such a flit can take effect before an ACK that
+arrived earlier. A flit that finds the queue full is dropped, and its
+sender's repeat takes its place. Control flits of another session or of an
+unknown type, and those from a chip at or above DESTS, are dropped.
 
 Two packets from one source in dedup
 ------------------------------------

@@ -287,10 +287,15 @@ Sending and acks
   end cannot free new packets. Control flits of an unknown type or from a chip
   at or above DESTS are discarded too.
 
-Received control flits for the port wait for release in a queue of 8 entries.
-A newer ACK from a peer overwrites one from the same peer that is still
-queued. A control flit that finds the queue full is dropped. This is safe
-because acks are cumulative and the other types are repeated by their senders.
+Release keeps the latest received ACK of each destination until it applies
+it. A newer ACK replaces the one that the destination holds and an older one
+is ignored, so no ACK is dropped, and a destination costs one release
+operation however many ACKs arrive while it waits. We must not drop ACKs,
+because the last ACK for a full window has no successor until the timeout.
+Destinations with an ACK are taken in round-robin order. The other control
+flits wait in a queue of 8 entries, which release serves first, so such a flit
+can be applied before an ACK that arrived earlier. A flit that finds the queue
+full is dropped, and its sender repeats it.
 
 Deadline
 --------
@@ -780,7 +785,8 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
        resend queue
    * - lnk_release
      - core_clk
-     - queue of received control flits, frees whole packets from the head
+     - latest ACK of each destination, queue of the other received control
+       flits, frees whole packets from the head
        slot, discards and resync commands, and in release 1.1 the flag of a
        received BUSY
    * - lnk_tx_arb

@@ -10,3 +10,4 @@
 +test=corners +seed=11
 +test=edges +seed=12
 +test=busy_limit+busy_stall+limit_write +seed=13
++test=two_flit_rate+mixed_rate +seed=1

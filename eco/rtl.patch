@@ -534,7 +534,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
    output logic                  rel_accept,
    output logic [SEQ_W-1:0]      rel_seq,
    output logic                  rel_sync_req,
-@@ -66,6 +68,7 @@
+@@ -65,6 +67,7 @@
    } entry_t;
  
    entry_t              queue [QUEUE];
@@ -542,15 +542,15 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
    logic [QUEUE_AW-1:0] queue_write;
    logic [QUEUE_AW-1:0] queue_read;
    logic [QUEUE_AW:0]   queue_count;
-@@ -121,6 +124,7 @@
-       ahead = rx_ctl.seq - queue[j].seq;
+@@ -97,6 +100,7 @@
+     for (int j = 0; j < QUEUE; j++) begin
        if (queue_push && (queue_write == QUEUE_AW'(j))) begin
          queue[j] <= '{peer: rx_ctl.peer, ctype: rx_ctl.ctype, seq: rx_ctl.seq};
 +        queue_stalled[j] <= rx_ctl_stalled;
-       end else if (merge && merge_hit[j] && (ahead != '0) && !ahead[SEQ_W-1]) begin
-         queue[j].seq <= rx_ctl.seq;
        end
-@@ -230,6 +234,7 @@
+     end
+   end
+@@ -285,6 +289,7 @@
    logic [SEQ_W-1:0]   walk_seq;
    logic [SEQ_W-1:0]   walk_left;
    logic               busy_pending;
@@ -558,7 +558,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
    entry_t             queue_head;
    op_t                queue_op;
  
-@@ -307,6 +312,8 @@
+@@ -364,6 +369,8 @@
    assign rel_head_seq = walk_seq + SEQ_W'(1);
    // A busy flit that frees nothing is applied in the following idle cycle, off the range compare.
    assign rel_busy     = busy_pending;
@@ -567,7 +567,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
    assign rel_accept   = (state == EVAL) && (op == OP_ACCEPT);
    assign rel_seq      = op_seq;
    assign rel_sync_req = (state == EVAL) && (op == OP_SYNC_REQ);
-@@ -323,6 +330,7 @@
+@@ -380,6 +387,7 @@
        walk_seq      <= '0;
        walk_left     <= '0;
        busy_pending  <= 1'b0;
@@ -575,9 +575,15 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
        evt_discarded <= '0;
      end else begin
        evt_discarded <= '0;
-@@ -383,8 +391,9 @@
+@@ -440,11 +448,13 @@
          end else if (take_resync) begin
            op <= OP_RESYNC;
+         end else if (take_ack) begin
+-          op     <= OP_ACK;
+-          op_seq <= ack_seq[ack_index];
++          op         <= OP_ACK;
++          op_seq     <= ack_seq[ack_index];
++          op_stalled <= 1'b0;
          end else begin
 -          op     <= queue_op;
 -          op_seq <= queue_head.seq;

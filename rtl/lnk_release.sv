@@ -56,9 +56,8 @@ module lnk_release
 
   // CONTROL FLIT QUEUE
   // Flits of another session, of an unknown type or for an untracked chip are dropped before queueing.
-  // An acknowledgement already queued for the same chip is overwritten by a newer one rather than queued again.
-  // The oldest entry is never overwritten, which keeps the pop decision off the merge path.
-  // A full queue drops the flit; acknowledgements are cumulative and the others are repeated by the protocol.
+  // Acknowledgements are kept per destination below instead. A full queue drops the flit, and the senders
+  // repeat these types.
   typedef struct packed {
     logic [DEST_W-1:0] peer;
     logic [2:0]        ctype;
@@ -69,42 +68,21 @@ module lnk_release
   logic [QUEUE_AW-1:0] queue_write;
   logic [QUEUE_AW-1:0] queue_read;
   logic [QUEUE_AW:0]   queue_count;
-  logic [QUEUE-1:0]    queue_valid;
-  logic [QUEUE-1:0]    merge_hit;
-  logic                merge;
   logic                queue_push;
   logic                queue_pop;
-  logic                wanted;
+  logic                current;
+  logic                queued_type;
 
-  assign wanted = (rx_ctl.session == session)
-               && (int'(rx_ctl.peer) < DESTS)
-               && ((rx_ctl.ctype == CTL_ACK) || (rx_ctl.ctype == CTL_BUSY)
-                   || (rx_ctl.ctype == CTL_SYNC_REQ) || (rx_ctl.ctype == CTL_SYNC_ACCEPT));
-  for (genvar j = 0; j < QUEUE; j++) begin : g_merge
-    assign merge_hit[j] = queue_valid[j]
-                       && (queue_read != QUEUE_AW'(j))
-                       && (queue[j].peer == rx_ctl.peer)
-                       && (queue[j].ctype == CTL_ACK)
-                       && (rx_ctl.ctype == CTL_ACK);
-  end
-
-  assign merge      = rx_ctl_valid && wanted && (merge_hit != '0);
-  assign queue_push = rx_ctl_valid && wanted && !merge && (queue_count != (QUEUE_AW + 1)'(QUEUE));
+  assign current     = rx_ctl_valid && (rx_ctl.session == session) && (int'(rx_ctl.peer) < DESTS);
+  assign queued_type = (rx_ctl.ctype == CTL_BUSY) || (rx_ctl.ctype == CTL_SYNC_REQ) || (rx_ctl.ctype == CTL_SYNC_ACCEPT);
+  assign queue_push  = current && queued_type && (queue_count != (QUEUE_AW + 1)'(QUEUE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
-      queue_valid <= '0;
     end else begin
-      for (int j = 0; j < QUEUE; j++) begin
-        if (queue_push && (queue_write == QUEUE_AW'(j))) begin
-          queue_valid[j] <= 1'b1;
-        end else if (queue_pop && (queue_read == QUEUE_AW'(j))) begin
-          queue_valid[j] <= 1'b0;
-        end
-      end
       if (queue_push) begin
         queue_write <= queue_write + 1'b1;
       end
@@ -117,12 +95,8 @@ module lnk_release
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < QUEUE; j++) begin
-      logic [SEQ_W-1:0] ahead;
-      ahead = rx_ctl.seq - queue[j].seq;
       if (queue_push && (queue_write == QUEUE_AW'(j))) begin
         queue[j] <= '{peer: rx_ctl.peer, ctype: rx_ctl.ctype, seq: rx_ctl.seq};
-      end else if (merge && merge_hit[j] && (ahead != '0) && !ahead[SEQ_W-1]) begin
-        queue[j].seq <= rx_ctl.seq;
       end
     end
   end
@@ -201,6 +175,87 @@ module lnk_release
     end
   end
 
+  // LATEST ACKNOWLEDGEMENT OF EACH DESTINATION
+  // An acknowledgement is never dropped, because the last one for a full window has no successor until the
+  // timeout. A newer one replaces the one that a destination holds, so a destination costs one operation
+  // however many arrive while it waits, and release keeps up with 2-flit packets.
+  logic               ack_in_valid;
+  logic [INDEX_W-1:0] ack_in_dest;
+  logic [SEQ_W-1:0]   ack_in_seq;
+  logic [DESTS-1:0]   ack_pending;
+  logic [SEQ_W-1:0]   ack_seq [DESTS];
+  logic [SEQ_W-1:0]   ack_ahead;
+  logic               ack_write;
+  logic [INDEX_W-1:0] ack_last;          // destination of the last take
+  logic [DESTS-1:0]   ack_after;
+  logic [2*DESTS-1:0] ack_first;
+  logic               ack_any;
+  logic [INDEX_W-1:0] ack_index;
+  logic               take_ack;
+
+  function automatic logic [2*DESTS-1:0] lowest_wide(input logic [2*DESTS-1:0] bits);
+    logic [2*DESTS-1:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < 2 * DESTS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] encode_wide(input logic [2*DESTS-1:0] one_hot);
+    logic [INDEX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < 2 * DESTS; i++) begin
+      if (one_hot[i]) begin
+        index |= INDEX_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  assign ack_ahead = ack_in_seq - ack_seq[ack_in_dest];
+  assign ack_write = ack_in_valid && (!ack_pending[ack_in_dest] || ((ack_ahead != '0) && !ack_ahead[SEQ_W-1]));
+
+  // round robin from the destination after the last take
+  assign ack_after = ~((DESTS'(2) << ack_last) - DESTS'(1));
+  assign ack_first = lowest_wide({ack_pending, ack_pending & ack_after});
+
+  // The choice is formed from the registered flags, so it lags a take by one cycle. No take can see that,
+  // because an acknowledgement operation lasts three cycles at least.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_in_valid <= 1'b0;
+      ack_pending  <= '0;
+      ack_last     <= '0;
+      ack_any      <= 1'b0;
+      ack_index    <= '0;
+    end else begin
+      ack_in_valid <= current && (rx_ctl.ctype == CTL_ACK);
+      for (int i = 0; i < DESTS; i++) begin
+        if (ack_write && (ack_in_dest == INDEX_W'(i))) begin
+          ack_pending[i] <= 1'b1;
+        end else if (take_ack && (ack_index == INDEX_W'(i))) begin
+          ack_pending[i] <= 1'b0;
+        end
+      end
+      if (take_ack) begin
+        ack_last <= ack_index;
+      end
+      ack_any   <= (ack_pending != '0);
+      ack_index <= encode_wide(ack_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_in_dest <= INDEX_W'(rx_ctl.peer);
+    ack_in_seq  <= rx_ctl.seq;
+    for (int i = 0; i < DESTS; i++) begin
+      if (ack_write && (ack_in_dest == INDEX_W'(i))) begin
+        ack_seq[i] <= ack_in_seq;
+      end
+    end
+  end
+
   // OPERATION SEQUENCE
   // Each operation loads its destination into the table select, waits one cycle for the registered read and
   // evaluates; the next operation is loaded in the cycle the current one ends.
@@ -237,10 +292,9 @@ module lnk_release
 
   always_comb begin
     case (queue_head.ctype)
-      CTL_BUSY:        queue_op = OP_BUSY;
       CTL_SYNC_REQ:    queue_op = OP_SYNC_REQ;
       CTL_SYNC_ACCEPT: queue_op = OP_ACCEPT;
-      default:         queue_op = OP_ACK;
+      default:         queue_op = OP_BUSY;
     endcase
   end
 
@@ -289,15 +343,18 @@ module lnk_release
   assign take_discard = can_take && discard_any;
   assign take_resync  = can_take && !discard_any && resync_any;
   assign queue_pop    = can_take && !discard_any && !resync_any && (queue_count != '0);
-  assign rel_load     = take_discard || take_resync || queue_pop;
+  assign take_ack     = can_take && !discard_any && !resync_any && (queue_count == '0) && ack_any;
+  assign rel_load     = take_discard || take_resync || queue_pop || take_ack;
 
   always_comb begin
     if (discard_any) begin
       rel_dest = discard_index;
     end else if (resync_any) begin
       rel_dest = resync_index;
-    end else begin
+    end else if (queue_count != '0) begin
       rel_dest = INDEX_W'(queue_head.peer);
+    end else begin
+      rel_dest = ack_index;
     end
   end
 
@@ -382,6 +439,9 @@ module lnk_release
           op <= OP_DISCARD;
         end else if (take_resync) begin
           op <= OP_RESYNC;
+        end else if (take_ack) begin
+          op     <= OP_ACK;
+          op_seq <= ack_seq[ack_index];
         end else begin
           op     <= queue_op;
           op_seq <= queue_head.seq;

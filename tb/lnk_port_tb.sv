@@ -681,6 +681,61 @@ module lnk_port_tb;
     $display("FIGURE cycles %0d", cycles);
   endtask
 
+  // WORKLOAD AT THE RESET SETTINGS
+  // TIMEOUT, PRESCALE and ACK_CFG keep their reset values, and the far chips are 5 ns away and ack at the
+  // same settings. The last ack of a full window has no successor until the timeout, so an ack that release
+  // loses stops its destination for about 12 us. The far chips of every fourth destination hold their acks
+  // until those windows are full and then send them together, so that such last acks meet at release.
+  task automatic test_reset_rate(string what, int length);
+    logic [31:0] values [COUNTERS];
+    real tx_gbps, rx_gbps;
+    rx_period = 0.9997;
+    am_interval = 256;
+    timeout_ticks = 1024;
+    prescale = 15;
+    ack_count = 4;
+    ack_age = 16;
+    pod.far_ack_count = 4;
+    pod.far_ack_age = 256;
+    pod.far_timeout = 40000;
+    pod.out_latency = int'(5.0 / core_period);
+    pod.in_latency = int'(5.0 / core_period);
+    bring_up(what);
+    pod.ready_mode = 1;
+    start_port(what);
+    fabric.gen_fixed_len = length;
+    traffic(CHIPS, 1, 1, -1);
+    for (int c = 0; c < CHIPS; c += 4) begin
+      pod.hold_acks[c] = 1;
+    end
+    wait_core(3000);
+    for (int c = 0; c < CHIPS; c += 4) begin
+      pod.release_acks(c);
+    end
+    wait_core(1000);
+    pod.meas_start_req = 1;
+    wait_core(6000);
+    pod.meas_stop_req = 1;
+    while (pod.meas_on || pod.meas_stop_req) begin
+      @(posedge core_clk);
+    end
+    tx_gbps = real'(pod.meas_tx_flits) * 256.0 / (real'(pod.meas_tx_cycles) * core_period);
+    rx_gbps = real'(pod.meas_rx_slots) * 256.0 / (real'(pod.meas_rx_cycles) * rx_period);
+    $display("FIGURE %s_tx_gbps %0.2f", what, tx_gbps);
+    $display("FIGURE %s_rx_gbps %0.2f", what, rx_gbps);
+    if (tx_gbps < 256.0) begin
+      fail($sformatf("%s: tx_gbps %0.2f below 256", what, tx_gbps));
+    end
+    drain(what, 30000);
+    fabric.gen_fixed_len = 0;
+    read_counters(values);
+    show_counters(values);
+    check_tx_counters(values, what);
+    expect_counter(values, 3, 0, what);
+    verdict($sformatf("%s: all %0d destinations active with %0s at the reset timeout and ack settings, %0.2f Gb/s sent, no timeout",
+                      what, CHIPS, length == 0 ? "packets of 2 to 9 flits" : $sformatf("packets of %0d flits", length), tx_gbps));
+  endtask
+
   // UNCONTENDED TIMEOUTS, LOST LAST ACK, SAME-DESTINATION RACES
   task automatic measure_timeout(int dst, int len, bit lose_ack, output int figure);
     longint deadline;
@@ -2738,6 +2793,22 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test == "two_flit_rate") begin
+      test_reset_rate("two_flit_rate", 2);
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "mixed_rate") begin
+      test_reset_rate("mixed_rate", 0);
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -2763,7 +2834,7 @@ module lnk_port_tb;
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges": begin
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "two_flit_rate", "mixed_rate": begin
         test_start = 1;
         wait (test_done);
       end
