@@ -119,7 +119,9 @@
       "+test=corners +seed=11",
       "+test=edges +seed=12",
       "+test=long_head +seed=13",
-      "+test=age_wrap +seed=14"
+      "+test=age_wrap +seed=14",
+      "+test=two_flit_rate +seed=1",
+      "+test=mixed_rate +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
