@@ -2048,9 +2048,18 @@ Deskew depth
 
 Lane-to-lane skew is up to 8 ns, 8 words. The crossing latency of the lanes
 differs by up to about 1.74 ns (one rx_clk cycle and one core_clk cycle of
-synchronizer uncertainty), 2 more words. The pop register adds one. The
-earliest lane therefore holds up to 11 words while it waits at its marker. The
-16-word FIFO leaves 5 words, about 5 ns more skew.
+synchronizer uncertainty), 2 more words. The pop register adds one, and the
+two-cycle verdict on the marker group adds two. The earliest lane therefore
+holds up to 13 words while it waits at its marker. A marker with 13 words
+behind it is dropped, together with those words, because no legal skew holds a
+lane that long.
+
+The verdict compares the word counts behind the four markers. Markers of one
+interval arrive within the skew, so the widest gap between arrivals on the
+circle of one interval lies between two intervals. When a gap inside the group
+is wider than the gap ahead of it, the lanes above that gap are dropped to
+their next marker. At AM_INTERVAL 16 the two groupings can measure alike when
+both span 9 words or more, and the search can then align one interval apart.
 
 Elastic buffer depth
 --------------------

@@ -1,5 +1,5 @@
 +test=workload +seed=1
-+test=timeout +seed=2
++test=timeout+deskew_short +seed=2
 +test=paths +seed=3
 +test=window +seed=4
 +test=stall +seed=5

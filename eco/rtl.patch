@@ -734,7 +734,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
    input  logic                 ack_req_ready,
  
    // delivery
-@@ -116,6 +119,7 @@
+@@ -117,6 +120,7 @@
      .ev_foreign   (ev_foreign),
      .ctl_valid    (rx_ctl_valid),
      .ctl          (rx_ctl),
@@ -742,7 +742,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
      .crc_error    (evt_crc_errors),
      .ctl_received (evt_ctl_received)
    );
-@@ -188,6 +192,8 @@
+@@ -189,6 +193,8 @@
    );
  
    // RECEIVE BUFFER
@@ -751,7 +751,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
    lnk_rx_buffer u_rx_buffer (
      .clk           (clk),
      .rst_n         (rst_n),
-@@ -205,7 +211,11 @@
+@@ -206,7 +212,11 @@
      .fab_out_chip  (fab_out_chip),
      .fab_out_len   (fab_out_len),
      .fab_out_valid (fab_out_valid),
@@ -764,7 +764,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
    );
  
    // ACK COALESCING
-@@ -217,6 +227,7 @@
+@@ -218,6 +228,7 @@
      .ack_count      (cfg.ack_count),
      .ack_age        (cfg.ack_age),
      .time_now       (time_now),
@@ -772,7 +772,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
      .seen_valid     (seen_valid),
      .seen_src       (seen_src),
      .seen_path      (seen_path),
-@@ -234,6 +245,7 @@
+@@ -235,6 +246,7 @@
      .session_table  (session_table),
      .ack_req_valid  (ack_req_valid),
      .ack_req        (ack_req),

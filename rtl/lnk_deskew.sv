@@ -3,6 +3,7 @@ module lnk_deskew (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic [15:0]  am_interval,        // static while the port runs
   input  logic [3:0]   word_valid,
   input  logic [259:0] words,              // lane i at [65i+64:65i]
   input  logic [3:0]   locked,
@@ -22,17 +23,19 @@ module lnk_deskew (
   logic [3:0]  head_valid;
   logic [3:0]  head_marker;
   logic [3:0]  pop;
+  logic [3:0]  skip;                       // drop the head and every word behind it
   logic        flush;
-  logic [3:0]  full;
+  logic [3:0]  stale;
 
   assign flush = !(&locked);
 
+  // A marker with 13 words behind it is older than any legal skew plus the verdict delay.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       count[i]       = wr_ptr[i] - rd_ptr[i];
       head_valid[i]  = (wr_ptr[i] != rd_ptr[i]);
       head_marker[i] = head[i][64];
-      full[i]        = (count[i] >= 5'd14);
+      stale[i]       = head_valid[i] && head_marker[i] && (count[i] >= 5'd14);
     end
   end
 
@@ -71,6 +74,8 @@ module lnk_deskew (
     end
   end
 
+  // A skipped lane keeps only the word written in the same cycle. It held no second marker,
+  // because markers are at least 16 words apart.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (!rst_n || flush) begin
@@ -80,11 +85,79 @@ module lnk_deskew (
         if (word_valid[i]) begin
           wr_ptr[i] <= wr_ptr[i] + 5'd1;
         end
-        if (pop[i]) begin
+        if (skip[i]) begin
+          rd_ptr[i] <= wr_ptr[i];
+        end else if (pop[i]) begin
           rd_ptr[i] <= rd_ptr[i] + 5'd1;
         end
       end
     end
+  end
+
+  // MARKER GROUP VERDICT
+  // Once all four lanes hold a marker, the word counts behind the markers give their arrival
+  // order. Markers of one interval arrive together, so the widest gap on the circle of one
+  // interval must lie between two intervals. A gap inside the group wider than the gap ahead of
+  // it means the lanes above that gap hold markers of the interval before, and they are dropped.
+  // The counts are registered, and the verdict a cycle later, to keep the comparisons off the
+  // pointer paths.
+  logic [3:0] snap [4];
+  logic [3:0] oldest;
+  logic [3:0] youngest;
+  logic [4:0] interval;
+  logic [3:0] older [4];
+  logic [3:0] far [4];
+  logic [3:0] wide;
+  logic [3:0] drop;
+  logic [3:0] drop_r;
+  logic       accept_r;
+  logic       all_hold;
+  logic       held;
+  logic       judged;
+  logic       verdict;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      snap[i] <= count[i][3:0];
+    end
+  end
+
+  // The sum compared below is at most 26, so every interval from 31 up acts alike.
+  assign interval = (am_interval[15:5] != '0) ? 5'd31 : am_interval[4:0];
+
+  always_comb begin
+    oldest   = snap[0];
+    youngest = snap[0];
+    for (int i = 1; i < 4; i++) begin
+      if (snap[i] > oldest) begin
+        oldest = snap[i];
+      end
+      if (snap[i] < youngest) begin
+        youngest = snap[i];
+      end
+    end
+  end
+
+  // far: the gap from lane j up to lane k is wider than the gap ahead of the oldest lane
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        older[j][k] = snap[k] > snap[j];
+        far[j][k]   = ({1'b0, snap[k] - youngest} + {1'b0, oldest - snap[j]}) > interval;
+      end
+      wide[j] = (|far[j]) && !(|(older[j] & ~far[j]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      drop[k] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        drop[k] = drop[k] | (wide[j] && far[j][k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_r   <= drop;
+    accept_r <= !(|wide);
   end
 
   // ALIGNMENT
@@ -95,25 +168,44 @@ module lnk_deskew (
   assign all_valid  = &head_valid;
   assign all_marker = &head_marker;
   assign no_marker  = ~|head_marker;
+  assign all_hold   = all_valid && all_marker;
 
-  // While searching, data ahead of a marker is drained. A lane that has filled up behind
-  // its marker holds a marker the other lanes have already passed, so it is dropped too.
+  // held and judged follow one unbroken stretch of all four markers at the heads
+  assign verdict = !aligned && judged && all_hold;
+
+  // While searching, data ahead of a marker is drained, and a lane leaves its marker only on a
+  // verdict or when the marker is stale.
   always_comb begin
+    skip = 4'b0000;
     if (aligned && !(all_valid && !all_marker && !no_marker)) begin
       pop = (all_valid) ? 4'b1111 : 4'b0000;
-    end else if (all_valid && all_marker) begin
+    end else if (verdict && accept_r) begin
       pop = 4'b1111;
+    end else if (verdict) begin
+      pop  = 4'b0000;
+      skip = drop_r;
     end else begin
-      pop = head_valid & (~head_marker | full);
+      pop  = head_valid & ~head_marker;
+      skip = stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      held   <= 1'b0;
+      judged <= 1'b0;
+    end else begin
+      held   <= !aligned && all_hold && !(|pop) && !(|skip);
+      judged <= held && !aligned && all_hold && !(|pop) && !(|skip);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       aligned <= 1'b0;
-    end else if (all_valid && all_marker) begin
+    end else if (verdict && accept_r) begin
       aligned <= 1'b1;
-    end else if (all_valid && !no_marker) begin
+    end else if (aligned && all_valid && !all_marker && !no_marker) begin
       aligned <= 1'b0;
     end
   end

@@ -67,6 +67,7 @@ module lnk_rx_core #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .am_interval(cfg.am_interval),
     .word_valid (lane_word_valid),
     .words      (lane_word),
     .locked     (lane_locked_sync),

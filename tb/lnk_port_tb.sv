@@ -142,6 +142,8 @@ module lnk_port_tb;
   int     ack_age = 32;
   logic [63:0] path_init = '0;
   real    max_skew_ns = 8.0;
+  bit     fixed_skew = 1'b0;           // lane starts from lane_skew_ns instead of random
+  real    lane_skew_ns [4] = '{0.0, 0.0, 0.0, 0.0};
   longint watchdog_ns = 400000;
   bit     port_may_run = 1'b0;
   bit     started = 1'b0;
@@ -541,6 +543,9 @@ module lnk_port_tb;
     for (int lane = 0; lane < 4; lane++) begin
       rx_phase[lane] = real'(rnd_range(0, 999)) / 1000.0 * rx_period;
       pod.lane_start_ns[lane] = 20.0 + real'(rnd_range(0, int'(max_skew_ns * 1000.0))) / 1000.0;
+      if (fixed_skew) begin
+        pod.lane_start_ns[lane] = 20.0 + lane_skew_ns[lane];
+      end
     end
     apb_phase = real'(rnd_range(0, 9999)) / 1000.0;
     pod.am_interval = am_interval;
@@ -2645,6 +2650,45 @@ module lnk_port_tb;
     check_tx_counters(values, "edges");
   endtask
 
+  // DESKEW AT THE SHORTEST MARKER INTERVAL
+  // At AM_INTERVAL 16 these skews leave the markers of one interval 8 ns apart and those of two
+  // neighbouring intervals 10 ns apart. The lanes are reset together at random points of an
+  // interval, so the search starts from a different marker each round.
+  task automatic test_deskew_short();
+    logic [31:0] first [COUNTERS];
+    logic [31:0] values [COUNTERS];
+    int c;
+    am_interval = 16;
+    fixed_skew = 1;
+    lane_skew_ns = '{2.0, 0.8, 8.0, 0.0};
+    bring_up("deskew_short");
+    start_port("deskew_short");
+    c = pick_dest(0);
+    for (int round = 0; round < 6; round++) begin
+      if (round > 0) begin
+        #(real'(rnd_range(0, 15999)) / 1000.0);
+        rx_rst_n = 4'h0;
+        #(RX_RESET_NS);
+        rx_rst_n = 4'hF;
+        #(3.0 * real'(am_interval) * rx_period);
+        wait_running($sformatf("deskew_short round %0d", round));
+      end
+      #(real'(am_interval) * rx_period);
+      read_counters(first);
+      for (int i = 0; i < 3; i++) begin
+        pod.send_control(c, 3'd5);
+        #(450.0);
+      end
+      #(100.0);
+      read_counters(values);
+      if (values[15] != first[15] + 3 || values[9] != first[9]) begin
+        fail($sformatf("deskew_short round %0d: CTL_RECEIVED rose by %0d and RX_CRC_ERRORS by %0d after three control flits, 3 and 0 expected",
+                       round, values[15] - first[15], values[9] - first[9]));
+      end
+    end
+    verdict("deskew: AM_INTERVAL 16, skews 2.0, 0.8, 8.0 and 0 ns, six lane resets, every control flit received four intervals after lock");
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, so that no compiled process holds every test.
   bit test_start = 1'b0;
@@ -2738,6 +2782,14 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test == "deskew_short") begin
+      test_deskew_short();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -2763,7 +2815,7 @@ module lnk_port_tb;
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges": begin
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "deskew_short": begin
         test_start = 1;
         wait (test_done);
       end
