@@ -121,7 +121,8 @@
       "+test=long_head +seed=13",
       "+test=age_wrap +seed=14",
       "+test=two_flit_rate +seed=1",
-      "+test=mixed_rate +seed=2"
+      "+test=mixed_rate +seed=2",
+      "+test=deskew_short +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
