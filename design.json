@@ -117,7 +117,8 @@
       "+test=faults +seed=9",
       "+test=faults +seed=10",
       "+test=corners +seed=11",
-      "+test=edges +seed=12"
+      "+test=edges +seed=12",
+      "+test=dedup_base +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,7 @@
 +test=workload +seed=1
 +test=timeout +seed=2
 +test=paths +seed=3
-+test=window +seed=4
++test=window+dedup_base +seed=4
 +test=stall +seed=5
 +test=session +seed=6
 +test=reset_each +seed=7 +busy=1

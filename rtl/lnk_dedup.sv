@@ -173,6 +173,11 @@ module lnk_dedup #(
   logic         e2_same;
   logic         e2_moved;
   logic         e2_old;
+  logic         e2_covered;
+  logic         e2_wraps_in;
+  logic         e2_wraps_far;
+  logic [255:0] run_mask;
+  logic [255:0] wrap_bitmap;
 
   logic         e3_head;
   logic         e3_offer;
@@ -390,9 +395,9 @@ module lnk_dedup #(
   // Within the bitmap the offer slides: the bits below the start are set and the commit
   // normalization advances the base over them, which keeps the packets above the start.
   // A slide whose macro read was lost is dropped without an accept, and the sender offers again.
-  assign e2_ahead  = e2_same && e2_moved && !e2_offset[11];
-  assign e2_slide  = e2_ahead && (e2_offset[10:8] == 3'd0) && !e2_read_lost;
-  assign e2_void   = e2_ahead && (e2_offset[10:8] == 3'd0) && e2_read_lost;
+  assign e2_ahead  = e2_same && e2_moved && (!e2_offset[11] || e2_wraps_far);
+  assign e2_slide  = e2_ahead && (e2_offset[11:8] == 4'd0) && !e2_read_lost;
+  assign e2_void   = e2_ahead && (e2_offset[11:8] == 4'd0) && e2_read_lost;
   assign e2_rebase = (e2_newer || e2_ahead) && !e2_void;
 
   always_comb begin
@@ -402,6 +407,22 @@ module lnk_dedup #(
   end
 
   assign e2_bitmap = e2_use_ram ? ram_rdata : e2_fwd_bitmap;
+
+  // RUN BELOW THE OFFSET
+  // A forwarded state whose base has not yet advanced over its leading set bits is classified from the
+  // base after the advance. Only the forwarded bitmap is used, because a state from the flops or the
+  // macro has bit 0 clear. A head 256 to 511 ahead is then in the window, and it loads the context
+  // moved up so that its offset is 255.
+  always_comb begin
+    for (int b = 0; b < 256; b++) begin
+      run_mask[b] = e2_fwd_bitmap[b] || (8'(b) > e2_offset[7:0]);
+    end
+  end
+
+  assign e2_covered   = &run_mask;
+  assign e2_wraps_in  = e2_covered && (e2_offset[11:8] == 4'd1);
+  assign e2_wraps_far = e2_covered && (e2_offset[11:8] == 4'd8);
+  assign wrap_bitmap  = (e2_fwd_bitmap >> e2_offset[7:0]) >> 1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -420,8 +441,8 @@ module lnk_dedup #(
     e3_path        <= e2_path;
     e3_session     <= e2_session;
     e3_bit         <= e2_bitmap[e2_offset[7:0]] && (e2_offset[11:8] == 4'd0);
-    e3_behind      <= e2_offset[11];
-    e3_far         <= !e2_offset[11] && (e2_offset[10:8] != 3'd0);
+    e3_behind      <= e2_offset[11] && !e2_wraps_far;
+    e3_far         <= (!e2_offset[11] && (e2_offset[10:8] != 3'd0) && !e2_wraps_in) || e2_wraps_far;
     e3_session_bad <= e2_session_bad;
     e3_room        <= e2_room;
     e3_read_lost   <= e2_read_lost;
@@ -479,6 +500,9 @@ module lnk_dedup #(
         if (refresh_load) begin
           ctx_offset     <= e2_offset[7:0] - load_advance;
           ctx_pred_valid <= 1'b0;
+        end else if (e2_wraps_in) begin
+          ctx_offset     <= 8'd255;
+          ctx_pred_valid <= e2_pred_valid;
         end else begin
           ctx_offset     <= e2_offset[7:0];
           ctx_pred_valid <= e2_pred_valid;
@@ -536,6 +560,9 @@ module lnk_dedup #(
     if (!e2_loads_ctx || (e2_head && refresh_load)) begin
       ctx_base   <= wr_base;
       ctx_bitmap <= wr_bitmap;
+    end else if (e2_head && e2_wraps_in) begin
+      ctx_base   <= e2_seq - 12'd255;
+      ctx_bitmap <= wrap_bitmap;
     end else if (e2_head) begin
       ctx_base   <= e2_snap_base;
       ctx_bitmap <= e2_bitmap;

@@ -2645,6 +2645,152 @@ module lnk_port_tb;
     check_tx_counters(values, "edges");
   endtask
 
+  // DEDUP CHECK BEHIND AN UNFINISHED COMMIT OR SLIDE
+  // Each case re-bases one chip in a newer session, then sends two units from it with 0 to 2 idle flits
+  // between them, so that the second unit's check takes the first one's state from the context, the
+  // normalize stages or the flops before the first one's base has advanced.
+  function automatic int base_packet(int c, logic [11:0] seq);
+    int k;
+    k = in_count[c];
+    in_len[c][k] = 8'd2;
+    in_seq[c][k] = seq;
+    in_session[c][k] = pod.fs_session[c];
+    in_state[c][k] = 0;
+    in_acked[c][k] = 0;
+    in_count[c] = k + 1;
+    for (int i = 0; i < 2; i++) begin
+      pod.inject_flits.push_back(pod.packet_flit(c, k, i, pod.fs_path[c]));
+    end
+    return k;
+  endfunction
+
+  function automatic void base_idle(int gap);
+    for (int i = 0; i < gap; i++) begin
+      pod.inject_flits.push_back(seal({KIND_IDLE, 222'(0)}));
+    end
+  endfunction
+
+  task automatic base_settle(int cycles);
+    while (pod.inject_flits.size() != 0) begin
+      @(posedge core_clk);
+    end
+    wait_core(cycles);
+  endtask
+
+  task automatic base_counts(output int packets, output int duplicates, output int far_ahead);
+    logic [31:0] value;
+    apb.read(R_RX_PACKETS, value);
+    packets = int'(value);
+    apb.read(R_RX_DUPLICATES, value);
+    duplicates = int'(value);
+    apb.read(R_RX_FAR_AHEAD, value);
+    far_ahead = int'(value);
+  endtask
+
+  function automatic bit base_delivered(int c, int k);
+    bit seen;
+    seen = (in_state[c][k] & 1) != 0;
+    in_state[c][k] = byte'(in_state[c][k] | 2);
+    return seen;
+  endfunction
+
+  task automatic base_case(int c, int kind, int gap);
+    logic [11:0] b;
+    string what;
+    int first, second, distance, commits, repeats, far;
+    int packets [2], duplicates [2], far_ahead [2];
+    bit first_seen, second_seen;
+    b = 12'(rnd());
+    pod.fs_session[c] = pod.fs_session[c] + 3'd1;
+    pod.send_offer(c, pod.fs_session[c], b);
+    base_settle(100);
+    base_counts(packets[0], duplicates[0], far_ahead[0]);
+    first = -1;
+    second = -1;
+    case (kind)
+      0: begin
+        first = base_packet(c, b);
+        base_idle(gap);
+        second = base_packet(c, b + 12'd256);
+        pod.send_ghost(c, b + 12'd256);
+        base_settle(100);
+        pod.send_ghost(c, b + 12'd256);
+        what = "packets at b, b + 256 and b + 256 twice more";
+        commits = 2;
+        repeats = 2;
+        far = 0;
+      end
+      1: begin
+        first = base_packet(c, b);
+        base_idle(gap);
+        pod.send_ghost(c, b + 12'd2048);
+        what = "packets at b and b + 2048";
+        commits = 1;
+        repeats = 0;
+        far = 1;
+      end
+      2: begin
+        first = base_packet(c, b);
+        base_idle(gap);
+        pod.send_offer(c, pod.fs_session[c], b + 12'd2048);
+        base_settle(100);
+        second = base_packet(c, b + 12'd2048);
+        what = "a packet at b, SYNC_OFFER at b + 2048, a packet at b + 2048";
+        commits = 2;
+        repeats = 0;
+        far = 0;
+      end
+      3: begin
+        distance = rnd_range(2, 255);
+        pod.send_offer(c, pod.fs_session[c], b + 12'(distance));
+        base_idle(gap);
+        second = base_packet(c, b + 12'(distance + 254 + gap % 2));
+        pod.send_ghost(c, b + 12'(distance + 254 + gap % 2));
+        what = $sformatf("SYNC_OFFER at b + %0d, a packet at b + %0d twice", distance, distance + 254 + gap % 2);
+        commits = 1;
+        repeats = 1;
+        far = 0;
+      end
+      default: begin
+        pod.send_offer(c, pod.fs_session[c], b + 12'd300);
+        base_idle(gap);
+        pod.send_ghost(c, b + 12'(300 + 2046 + gap % 2));
+        what = $sformatf("SYNC_OFFER at b + 300, a packet at b + %0d", 300 + 2046 + gap % 2);
+        commits = 0;
+        repeats = 0;
+        far = 1;
+      end
+    endcase
+    base_settle(300);
+    base_counts(packets[1], duplicates[1], far_ahead[1]);
+    first_seen = first < 0 || base_delivered(c, first);
+    second_seen = second < 0 || base_delivered(c, second);
+    if (!first_seen || !second_seen || packets[1] - packets[0] != commits || duplicates[1] - duplicates[0] != repeats ||
+        far_ahead[1] - far_ahead[0] != far) begin
+      fail($sformatf("dedup_base: %s, %0d idle flits after the first unit, b %0d: %0d commits, %0d duplicates, %0d far ahead, packets delivered %0d and %0d, expected %0d, %0d and %0d",
+                     what, gap, b, packets[1] - packets[0], duplicates[1] - duplicates[0], far_ahead[1] - far_ahead[0],
+                     first_seen, second_seen, commits, repeats, far));
+    end
+  endtask
+
+  task automatic test_dedup_base();
+    int c;
+    bring_up("dedup_base");
+    start_port("dedup_base");
+    c = pick_dest(2);
+    pod.hold_sends[c] = 1;
+    pod.out_block[c] = 1;
+    in_order_free[c] = 1;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        base_case(c, kind, gap);
+      end
+    end
+    pod.out_block[c] = 0;
+    verdict($sformatf("dedup_base: chip %0d, a second unit behind an unfinished commit or slide in 5 cases with 0 to 2 idle flits between, each outcome that of the units one at a time",
+                      c));
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, so that no compiled process holds every test.
   bit test_start = 1'b0;
@@ -2738,6 +2884,14 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test == "dedup_base") begin
+      test_dedup_base();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -2763,7 +2917,8 @@ module lnk_port_tb;
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges": begin
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges",
+      "dedup_base": begin
         test_start = 1;
         wait (test_done);
       end
