@@ -122,7 +122,8 @@
       "+test=age_wrap +seed=14",
       "+test=two_flit_rate +seed=1",
       "+test=mixed_rate +seed=2",
-      "+test=deskew_short +seed=3"
+      "+test=deskew_short +seed=3",
+      "+test=dedup_base +seed=13"
     ],
     "timescale": "1ns/1ps"
   },
