@@ -1,6 +1,6 @@
 +test=workload +seed=1
 +test=timeout+deskew_short +seed=2
-+test=paths +seed=3
++test=paths+two_flit_rate+mixed_rate +seed=3
 +test=window+dedup_base +seed=4
 +test=stall +seed=5
 +test=session+long_head+age_wrap +seed=6
@@ -10,4 +10,3 @@
 +test=corners +seed=11
 +test=edges +seed=12
 +test=busy_limit+busy_stall+limit_write +seed=13
-+test=two_flit_rate+mixed_rate +seed=1
