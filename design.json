@@ -107,23 +107,17 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=timeout +seed=2",
-      "+test=paths +seed=3",
-      "+test=window +seed=4",
+      "+test=timeout+deskew_short +seed=2",
+      "+test=paths+two_flit_rate+mixed_rate +seed=3",
+      "+test=window+dedup_base +seed=4",
       "+test=stall +seed=5",
-      "+test=session +seed=6",
+      "+test=session+long_head+age_wrap +seed=6",
       "+test=reset_each +seed=7",
       "+test=reset_min +seed=8",
       "+test=faults +seed=9",
       "+test=faults +seed=10",
       "+test=corners +seed=11",
-      "+test=edges +seed=12",
-      "+test=long_head +seed=13",
-      "+test=age_wrap +seed=14",
-      "+test=two_flit_rate +seed=1",
-      "+test=mixed_rate +seed=2",
-      "+test=deskew_short +seed=3",
-      "+test=dedup_base +seed=13"
+      "+test=edges +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
