@@ -117,7 +117,9 @@
       "+test=faults +seed=9",
       "+test=faults +seed=10",
       "+test=corners +seed=11",
-      "+test=edges +seed=12"
+      "+test=edges +seed=12",
+      "+test=fail_offer +seed=13",
+      "+test=fail_arm +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

@@ -297,9 +297,10 @@ Deadline
 
 The deadline of a destination is armed when the PHY port takes the head flit
 of a new packet for it (``phy_tx_valid`` and ``phy_tx_ready`` high in cycle
-``h``) while its deadline is not armed. It becomes ``time_now`` of cycle ``h``
-plus TIMEOUT and is written at the end of cycle ``h + 1``. With PRESCALE at 0,
-``time_now`` reaches it exactly TIMEOUT cycles after ``h``.
+``h``) while its deadline is not armed and the destination has not failed.
+It becomes ``time_now`` of cycle ``h`` plus TIMEOUT and is written at the end
+of cycle ``h + 1``. With PRESCALE at 0, ``time_now`` reaches it exactly
+TIMEOUT cycles after ``h``.
 
 * An ACK that frees packets and a BUSY re-arm it to ``time_now + TIMEOUT``, and
   so do a timeout pick and an offer pick.
@@ -315,7 +316,9 @@ Timeouts and path failure
 A destination expires when its deadline is armed and ``time_now`` has reached
 it. The compare is wrap-safe (``(time_now - deadline) mod 65536 < 32768``). A
 destination with an offer due asks for a pick at once, without a deadline.
-The timer scan picks one requesting destination per cycle, round robin.
+A failed destination waits until the discard has emptied its window, because
+the offer starts at the head. The timer scan picks one requesting destination
+per cycle, round robin.
 
 At a timeout pick:
 

@@ -6,7 +6,7 @@
 +test=session +seed=6
 +test=reset_each +seed=7 +busy=1
 +test=reset_min +seed=8 +busy=1
-+test=faults+faults +seed=9
++test=faults+faults+fail_offer+fail_arm +seed=9
 +test=corners +seed=11
 +test=edges +seed=12
 +test=busy_limit+busy_stall+limit_write +seed=13

@@ -256,16 +256,16 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
 @@ -71,7 +75,8 @@
    output logic [DESTS-1:0]         armed,
    output logic [DESTS*TIME_W-1:0]  deadlines,
-   output logic [DESTS-1:0]         offer_due,
+   output logic [DESTS-1:0]         offer_request,     // offer due and the failure's discard done
 -  output logic [DESTS-1:0]         failed
 +  output logic [DESTS-1:0]         failed,
 +  output logic [DESTS-1:0]         busy_failed
  );
  
    localparam logic [PTR_W-1:0] WRAP = PTR_W'(1) << SLOT_W;
-@@ -91,6 +96,11 @@
-   logic [DESTS-1:0]     progress;
+@@ -92,6 +97,11 @@
    logic [DESTS-1:0]     synced;
+   logic [DESTS-1:0]     offer_due;
    logic [DESTS-1:0]     reoffered;           // offer made for a mismatched accept, not yet matched
 +  logic [DESTS-1:0][3:0] busy_count;
 +  logic [DESTS-1:0]     busy_stalled;        // a stalled busy that freed nothing came since the last pick
@@ -275,7 +275,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  
    // REGISTERED PORT SELECTS
    logic [DESTS-1:0] inj_sel;
-@@ -143,6 +153,9 @@
+@@ -144,6 +154,9 @@
      logic             failed_set;
      logic             failed_clear;
      logic             reload_path;
@@ -285,7 +285,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  
      assign empty     = (head[i] == tail[i]);
      assign resending = (resend_ptr[i] != resend_end[i]);
-@@ -164,7 +177,19 @@
+@@ -169,7 +182,19 @@
  
      assign retries_base = progress[i] ? 4'd0 : retries[i];
      assign retries_next = (retries_base == 4'hF) ? 4'hF : retries_base + 4'd1;
@@ -306,7 +306,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  
      // An accept matches only while the head still sits at the offered start. A late accept
      // of an offer whose window a failure or resync has since discarded must not sync the
-@@ -219,6 +244,11 @@
+@@ -226,6 +251,11 @@
          reoffered[i]   <= 1'b0;
          offer_due[i]   <= 1'b0;
          failed[i]      <= 1'b0;
@@ -318,7 +318,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
        end else begin
          // injection fields
          if (inj_on && inj_grant) begin
-@@ -321,6 +351,34 @@
+@@ -328,6 +358,34 @@
          if (path_clear && (path_clear_dest == INDEX_W'(i))) begin
            path_failed[i] <= 2'b00;
          end
@@ -353,7 +353,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
        end
      end
    end
-@@ -349,6 +407,7 @@
+@@ -356,6 +414,7 @@
    logic             tmr_progress_c;
    logic             tmr_synced_c;
    logic             tmr_offer_due_c;
@@ -361,7 +361,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
  
    always_comb begin
      inj_room_c        = 1'b0;
-@@ -369,6 +428,7 @@
+@@ -376,6 +435,7 @@
      tmr_progress_c    = 1'b0;
      tmr_synced_c      = 1'b0;
      tmr_offer_due_c   = 1'b0;
@@ -369,7 +369,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
      for (int i = 0; i < DESTS; i++) begin
        inj_room_c        |= inj_sel[i] & room_ok[i];
        inj_failed_c      |= inj_sel[i] & failed[i];
-@@ -388,9 +448,11 @@
+@@ -395,9 +455,11 @@
        tmr_progress_c    |= tmr_sel[i] & progress[i];
        tmr_synced_c      |= tmr_sel[i] & synced[i];
        tmr_offer_due_c   |= tmr_sel[i] & offer_due[i];
@@ -381,7 +381,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        inj_room           <= 1'b0;
-@@ -411,6 +473,8 @@
+@@ -418,6 +480,8 @@
        tmr_rd_progress    <= 1'b0;
        tmr_rd_synced      <= 1'b0;
        tmr_rd_offer_due   <= 1'b0;
@@ -390,7 +390,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
      end else begin
        inj_room           <= inj_room_c;
        inj_failed         <= inj_failed_c;
-@@ -430,6 +494,9 @@
+@@ -437,6 +501,9 @@
        tmr_rd_progress    <= tmr_progress_c;
        tmr_rd_synced      <= tmr_synced_c;
        tmr_rd_offer_due   <= tmr_offer_due_c;
@@ -854,7 +854,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
    // TIMER SCAN
    logic [DESTS-1:0]        armed;
    logic [DESTS*TIME_W-1:0] deadlines;
-   logic [DESTS-1:0]        offer_due;
+   logic [DESTS-1:0]        offer_request;
    logic [DESTS-1:0]        dest_failed;
 +  logic [DESTS-1:0]        dest_busy_failed;
    logic [TIME_W-1:0]       arm_time;
@@ -893,7 +893,7 @@ diff -ruN a/rtl/lnk_tx_core.sv b/rtl/lnk_tx_core.sv
 @@ -237,7 +248,8 @@
      .armed              (armed),
      .deadlines          (deadlines),
-     .offer_due          (offer_due),
+     .offer_request      (offer_request),
 -    .failed             (dest_failed)
 +    .failed             (dest_failed),
 +    .busy_failed        (dest_busy_failed)

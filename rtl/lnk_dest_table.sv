@@ -70,7 +70,7 @@ module lnk_dest_table
   // STATE TO THE TIMER SCAN AND STATUS
   output logic [DESTS-1:0]         armed,
   output logic [DESTS*TIME_W-1:0]  deadlines,
-  output logic [DESTS-1:0]         offer_due,
+  output logic [DESTS-1:0]         offer_request,     // offer due and the failure's discard done
   output logic [DESTS-1:0]         failed
 );
 
@@ -90,6 +90,7 @@ module lnk_dest_table
   logic [DESTS-1:0]     path;
   logic [DESTS-1:0]     progress;
   logic [DESTS-1:0]     synced;
+  logic [DESTS-1:0]     offer_due;
   logic [DESTS-1:0]     reoffered;           // offer made for a mismatched accept, not yet matched
 
   // REGISTERED PORT SELECTS
@@ -153,6 +154,10 @@ module lnk_dest_table
     assign room_ok[i]  = (free_head >= PTR_W'(inj_len)) && (!resending || (free_resend >= PTR_W'(inj_len)));
     assign need_offer[i] = !synced[i] && empty;
 
+    // An offer due waits while a failed entry still holds its window. The offer starts at the head,
+    // and until the discard reaches it the head is a sequence that the failure gave up.
+    assign offer_request[i] = offer_due[i] && !(failed[i] && !empty);
+
     // PORT DECODE
     assign inj_on  = inj_sel[i];
     assign rel_on  = rel_sel[i];
@@ -182,7 +187,9 @@ module lnk_dest_table
                         && !(synced[i] && failed[i]) && !(!synced[i] && reoffered[i]);
 
     // DEADLINE REQUESTS
-    assign arm = (send_arm && (send_dest == INDEX_W'(i)) && !armed[i])
+    // A packet issued in the cycle of the failing pick still goes out, and the discard takes it with
+    // the window, so its head take must not arm a failed entry.
+    assign arm = (send_arm && (send_dest == INDEX_W'(i)) && !armed[i] && !failed[i])
                || (rel_on && rel_free && !((rel_head == tail[i]) && synced[i]))
                || (rel_on && rel_busy)
                || offer_pick

@@ -87,7 +87,7 @@ module lnk_tx_core
   // TIMER SCAN
   logic [DESTS-1:0]        armed;
   logic [DESTS*TIME_W-1:0] deadlines;
-  logic [DESTS-1:0]        offer_due;
+  logic [DESTS-1:0]        offer_request;
   logic [DESTS-1:0]        dest_failed;
   logic [TIME_W-1:0]       arm_time;
   logic                    pick_valid;
@@ -236,7 +236,7 @@ module lnk_tx_core
     .path_clear_dest    (INDEX_W'(cmd.path_clear_dest)),
     .armed              (armed),
     .deadlines          (deadlines),
-    .offer_due          (offer_due),
+    .offer_request      (offer_request),
     .failed             (dest_failed)
   );
 
@@ -247,7 +247,7 @@ module lnk_tx_core
     .timeout      (cfg.timeout),
     .armed        (armed),
     .deadlines    (deadlines),
-    .offer_due    (offer_due),
+    .offer_due    (offer_request),
     .resend_ready (resend_ready),
     .time_now     (time_now),
     .arm_time     (arm_time),

@@ -2645,6 +2645,173 @@ module lnk_port_tb;
     check_tx_counters(values, "edges");
   endtask
 
+  // FAILURE PICKS
+  // RETRY_LIMIT is 0, so the first timeout of a destination fails it. Each trial takes a fresh destination
+  // and its first packet, which also carries the offer of sequence 0, so the failure gives up sequence 0.
+  localparam int FAIL_TIMEOUT = 120;
+
+  function automatic int fail_dest(int index);
+    return (chip_id + 1 + index) % CHIPS;
+  endfunction
+
+  task automatic fail_bring_up(string what);
+    timeout_ticks = FAIL_TIMEOUT;
+    prescale = 0;
+    retry_limit = 0;
+    bring_up(what);
+    start_port(what);
+    traffic(0, 0, 0, 0);
+    strict_order = 0;
+  endtask
+
+  task automatic fail_trial_start(int d, string what, output longint deadline);
+    longint limit;
+    pod.tm_active = 1;
+    pod.tm_dst = d;
+    pod.tm_head_cycle = -1;
+    pod.tm_seq_known = 0;
+    fabric.queue_packet(d, 2);
+    limit = pod.now + 2000;
+    while (pod.tm_head_cycle < 0 && pod.now < limit) begin
+      wait_core(1);
+    end
+    pod.tm_active = 0;
+    if (pod.tm_head_cycle < 0) begin
+      fail($sformatf("%s: no packet to %0d on the PHY port", what, d));
+    end
+    deadline = pod.tm_head_cycle + FAIL_TIMEOUT;
+  endtask
+
+  // OFFER AFTER A FAILURE
+  // A SYNC_ACCEPT of sequence 0, or a SYNC_REQ to a synced destination, is put on the lanes a few cycles
+  // before the deadline, and the lead is swept so that release applies it before, at and just after the
+  // failing pick. When the failure comes first, the offer that the flit draws must start at sequence 1,
+  // the next sequence, because sequence 0 went with the discarded window. A flit that comes first draws
+  // its offer before the timeout, which then fails the destination one TIMEOUT later.
+  task automatic test_fail_offer();
+    logic [31:0] value;
+    int index, offers, fails, drawn, early;
+    longint deadline;
+    string kind;
+    fail_bring_up("fail_offer");
+    index = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      kind = variant == 0 ? "SYNC_ACCEPT" : "SYNC_REQ";
+      drawn = 0;
+      early = 0;
+      for (int lead = 12; lead <= 27; lead++) begin
+        int d;
+        d = fail_dest(index);
+        index++;
+
+        // The far chip hears nothing in the accept case. In the SYNC_REQ case it takes the offer and loses the
+        // packet, so the destination is synced when it fails.
+        if (variant == 0) begin
+          pod.out_block[d] = 1;
+        end else begin
+          pod.drop_next_out[d] = 1000;
+        end
+        apb.read(R_TX_DEST_FAILS, value);
+        fails = int'(value);
+        fail_trial_start(d, "fail_offer", deadline);
+        offers = pod.offers_to[d];
+
+        while (pod.now < deadline - lead) begin
+          wait_core(1);
+        end
+        pod.inject_flits.push_back(ctl_flit(chip_id, d, variant == 0 ? CT_ACCEPT : CT_REQ, 12'd0, pod.fs_path[d], 3'(session)));
+
+        while (pod.now < deadline + 50) begin
+          wait_core(1);
+        end
+        apb.read(R_TX_DEST_FAILS, value);
+        if (int'(value) != fails + 1) begin
+          early++;
+        end else if (pod.offers_to[d] != offers) begin
+          drawn++;
+          if (pod.offers_to[d] != offers + 1 || pod.offer_start_to[d] != 12'd1) begin
+            fail($sformatf("fail_offer: %s %0d cycles ahead of the deadline of %0d drew %0d offers, the last of start %0d; one of start 1 expected after the failure",
+                           kind, lead, d, pod.offers_to[d] - offers, pod.offer_start_to[d]));
+          end
+        end
+
+        // the failure of a trial whose flit came first, or of the offer that the failure drew
+        while (pod.now < deadline + FAIL_TIMEOUT + 60) begin
+          wait_core(1);
+        end
+        mark_out_lost(d);
+      end
+      if (drawn == 0) begin
+        fail($sformatf("fail_offer: no %s drew an offer after the failure", kind));
+      end
+      verdict($sformatf("fail_offer: %s 12 to 27 cycles ahead of the deadline, %0d offers drawn after the failure each of start 1, %0d flits applied before it",
+                        kind, drawn, early));
+    end
+  endtask
+
+  // PACKET ISSUED AT THE FAILING PICK
+  // The far chip hears nothing. A burst of eight 2-flit packets for the destination starts at a swept lead
+  // before the deadline, so that in some trials a packet issues in the cycle of the failing pick and goes out
+  // as a new packet after it. The discard takes that packet with the window, and its head must not arm the
+  // failed destination again: every trial counts exactly one failure and one timeout.
+  task automatic test_fail_arm();
+    logic [31:0] value;
+    int fails, timeouts, heads, late;
+    int leads [6];
+    longint deadline, last_head;
+    leads = '{2, 7, 12, 17, 22, 27};
+    fail_bring_up("fail_arm");
+    late = 0;
+    foreach (leads[i]) begin
+      int d;
+      d = fail_dest(i);
+      pod.out_block[d] = 1;
+      apb.read(R_TX_DEST_FAILS, value);
+      fails = int'(value);
+      apb.read(R_TX_TIMEOUTS, value);
+      timeouts = int'(value);
+      fail_trial_start(d, "fail_arm", deadline);
+
+      while (pod.now < deadline - leads[i]) begin
+        wait_core(1);
+      end
+      for (int k = 0; k < 8; k++) begin
+        fabric.queue_packet(d, 2);
+      end
+
+      // A head taken after the failing pick (cycle 2 from the deadline) was issued at that pick or later.
+      heads = pod.phy_new_heads;
+      last_head = -1;
+      while (pod.now < deadline + FAIL_TIMEOUT + 60) begin
+        wait_core(1);
+        if (pod.phy_new_heads != heads) begin
+          heads = pod.phy_new_heads;
+          last_head = pod.now;
+        end
+      end
+      if (last_head > deadline + 2) begin
+        late++;
+      end
+
+      apb.read(R_TX_DEST_FAILS, value);
+      if (int'(value) != fails + 1) begin
+        fail($sformatf("fail_arm: TX_DEST_FAILS rose by %0d for one failure of %0d, burst %0d cycles ahead of the deadline, last new head %0d cycles after it",
+                       int'(value) - fails, d, leads[i], last_head - deadline));
+      end
+      apb.read(R_TX_TIMEOUTS, value);
+      if (int'(value) != timeouts + 1) begin
+        fail($sformatf("fail_arm: TX_TIMEOUTS rose by %0d for one failure of %0d at RETRY_LIMIT 0, burst %0d cycles ahead of the deadline",
+                       int'(value) - timeouts, d, leads[i]));
+      end
+      mark_out_lost(d);
+    end
+    if (late == 0) begin
+      fail("fail_arm: no new head went out after a failing pick");
+    end
+    verdict($sformatf("fail_arm: bursts 2 to 27 cycles ahead of the deadline, %0d trials with a new head after the failing pick, one failure and one timeout each",
+                      late));
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, so that no compiled process holds every test.
   bit test_start = 1'b0;
@@ -2738,6 +2905,22 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test == "fail_offer") begin
+      test_fail_offer();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test == "fail_arm") begin
+      test_fail_arm();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     real period;
@@ -2763,7 +2946,8 @@ module lnk_port_tb;
     rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges": begin
+      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges",
+      "fail_offer", "fail_arm": begin
         test_start = 1;
         wait (test_done);
       end
