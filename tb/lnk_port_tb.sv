@@ -710,11 +710,11 @@ module lnk_port_tb;
     start_port(what);
     fabric.gen_fixed_len = length;
     traffic(CHIPS, 1, 1, -1);
-    for (int c = 0; c < CHIPS; c += 4) begin
+    for (int c = 0; c < CHIPS; c += 2) begin
       pod.hold_acks[c] = 1;
     end
     wait_core(3000);
-    for (int c = 0; c < CHIPS; c += 4) begin
+    for (int c = 0; c < CHIPS; c += 2) begin
       pod.release_acks(c);
     end
     wait_core(1000);
