@@ -461,8 +461,10 @@ Delivery
 * ``fab_out_valid`` may be low between the flits of a packet.
 * Delivery goes on while the port is disabled, until the receive buffer is
   empty.
-* While ``fab_out_ready`` stays low the receive buffer fills. A packet that
-  does not fit is dropped, counted in RX_BUSY_DROPS and answered with BUSY,
+* While ``fab_out_ready`` stays low the receive buffer fills. A packet of
+  ``L`` flits fits while the buffer holds fewer than 512 - ``L`` flits, so
+  at most 511 flits wait there and 3 more at the delivery port (514 in all).
+  A packet that does not fit is dropped, counted in RX_BUSY_DROPS and answered with BUSY,
   and its sender keeps it and resends it. In release 1.0 it does so without
   a limit, so a consumer that never takes its packets holds its senders
   until software clears CTRL.enable on this port (lnk_port specification,

@@ -2093,7 +2093,10 @@ Receive buffer
 --------------
 
 512 flits take a delivery stall of 512 ns (692 core cycles) at line rate
-before the first busy drop. Reads take one bank per cycle, so each bank is free
+before the first busy drop. One slot is held back for a flit still on its way
+in, so a packet of L flits fits while the buffer holds fewer than 512 - L.
+With ``fab_out_ready`` held low the port holds at most 514 flits, 511 in the
+buffer and 3 at the delivery port (its output register and two spares). Reads take one bank per cycle, so each bank is free
 at least once in any two cycles. Writes arrive at most 20 in 27 cycles, and a
 read yields when both queued writes wait for its bank, so the 2-entry write
 queue never overflows.
