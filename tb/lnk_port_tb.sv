@@ -14,6 +14,7 @@ module lnk_port_tb;
   real        rx_phase [4];
   real        apb_phase = 0.0;
   bit         clocks_go = 1'b0;
+  int         clock_epoch = 0;              // a new test of a sequence sets the lane clocks again
 
   // PORTS
   logic [63:0]  lane_data [4];
@@ -174,14 +175,24 @@ module lnk_port_tb;
     initial begin
       longint edges;
       real    start;
+      real    period;
+      int     epoch;
       wait (clocks_go);
+      epoch = clock_epoch;
+      period = rx_period;
       start = $realtime + rx_phase[lane];
       edges = 0;
       #(rx_phase[lane]);
       forever begin
         rx_clk[lane] = ~rx_clk[lane];
         edges++;
-        #(start + edges * rx_period / 2.0 - $realtime);
+        if (epoch != clock_epoch) begin
+          epoch = clock_epoch;
+          period = rx_period;
+          start = $realtime + period / 2.0 + rx_phase[lane];
+          edges = 0;
+        end
+        #(start + edges * period / 2.0 - $realtime);
       end
     end
   end
@@ -542,13 +553,14 @@ module lnk_port_tb;
     clear_scoreboards();
     for (int lane = 0; lane < 4; lane++) begin
       rx_phase[lane] = real'(rnd_range(0, 999)) / 1000.0 * rx_period;
-      pod.lane_start_ns[lane] = 20.0 + real'(rnd_range(0, int'(max_skew_ns * 1000.0))) / 1000.0;
+      pod.lane_start_ns[lane] = $realtime + 20.0 + real'(rnd_range(0, int'(max_skew_ns * 1000.0))) / 1000.0;
       if (fixed_skew) begin
-        pod.lane_start_ns[lane] = 20.0 + lane_skew_ns[lane];
+        pod.lane_start_ns[lane] = $realtime + 20.0 + lane_skew_ns[lane];
       end
     end
     apb_phase = real'(rnd_range(0, 9999)) / 1000.0;
     pod.am_interval = am_interval;
+    clock_epoch++;
     clocks_go = 1;
     #100.0;
     apb_rst_n = 1'b1;
@@ -565,6 +577,20 @@ module lnk_port_tb;
 
   // FINISH
   task automatic finish_run();
+    end_of_test();
+    report_run();
+  endtask
+
+  task automatic report_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic end_of_test();
     int lost_out, lost_in;
     lost_out = 0;
     lost_in = 0;
@@ -592,12 +618,44 @@ module lnk_port_tb;
     note($sformatf("summary: far chips %0d timeouts, %0d path switches, %0d duplicates seen, %0d busy seen, %0d stale control flits, %0d core resets",
                    pod.far_timeouts, pod.far_path_switches, pod.far_dup_seen, pod.far_busy_seen, pod.far_stale_ctl, core_resets));
     note($sformatf("cycles %0d", cycles));
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
-    end
-    $finish;
+  endtask
+
+  // NEXT TEST OF A SEQUENCE
+  // Every domain goes into reset, and the bench returns to the state of a fresh run with the next seed,
+  // so the test starts as it would in a run of its own.
+  task automatic next_test(int test_seed);
+    started = 0;
+    port_may_run = 0;
+    fabric.gen_on = 0;
+    pod.lanes_data_on = 0;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    rx_rst_n = '0;
+    #100.0;
+    pod.restart();
+    fabric.restart();
+
+    // settings
+    am_interval = 64;
+    timeout_ticks = 600;
+    prescale = 0;
+    retry_limit = 4;
+    ack_count = 4;
+    ack_age = 32;
+    max_skew_ns = 8.0;
+    fixed_skew = 0;
+    core_resets = 0;
+
+    // scoreboards
+    strict_order = 1;
+    out_delivered = 0;
+    out_injected_flits = 0;
+    in_delivered = 0;
+    in_delivered_flits = 0;
+    clear_scoreboards();
+
+    seed = test_seed;
+    draw_run_settings();
   endtask
 
   initial begin
@@ -3162,165 +3220,233 @@ module lnk_port_tb;
   endtask
 
   // TEST PROCESSES
-  // Each test runs in a process of its own, so that no compiled process holds every test.
-  bit test_start = 1'b0;
-  bit test_done = 1'b0;
+  // Each test runs in a process of its own, so that no compiled process holds every test. Between tests
+  // the processes wait on events, because the simulator evaluates a wait on a level at every step.
+  bit   test_go = 1'b0;
+  event test_next;
+  event test_finished;
 
   initial begin
-    wait (test_start);
-    if (test == "workload") begin
-      test_workload();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "workload") begin
+        test_workload();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "timeout") begin
-      test_timeout();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "timeout") begin
+        test_timeout();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "paths") begin
-      test_paths();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "paths") begin
+        test_paths();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "window") begin
-      test_window();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "window") begin
+        test_window();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "stall") begin
-      test_stall();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "stall") begin
+        test_stall();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "session") begin
-      test_session();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "session") begin
+        test_session();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "reset_each") begin
-      test_reset_each();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "reset_each") begin
+        test_reset_each();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "reset_min") begin
-      test_reset_min();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "reset_min") begin
+        test_reset_min();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "faults") begin
-      test_faults();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "faults") begin
+        test_faults();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "corners") begin
-      test_corners();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "corners") begin
+        test_corners();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "edges") begin
-      test_edges();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "edges") begin
+        test_edges();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "long_head") begin
-      test_long_head();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "long_head") begin
+        test_long_head();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "age_wrap") begin
-      test_age_wrap();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "age_wrap") begin
+        test_age_wrap();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "two_flit_rate") begin
-      test_reset_rate("two_flit_rate", 2);
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "two_flit_rate") begin
+        test_reset_rate("two_flit_rate", 2);
+        -> test_finished;
+      end
+      if (test == "mixed_rate") begin
+        test_reset_rate("mixed_rate", 0);
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "mixed_rate") begin
-      test_reset_rate("mixed_rate", 0);
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "deskew_short") begin
+        test_deskew_short();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "deskew_short") begin
-      test_deskew_short();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "dedup_base") begin
+        test_dedup_base();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "dedup_base") begin
-      test_dedup_base();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "fail_offer") begin
+        test_fail_offer();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   initial begin
-    wait (test_start);
-    if (test == "fail_offer") begin
-      test_fail_offer();
-      test_done = 1;
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test == "fail_arm") begin
-      test_fail_arm();
-      test_done = 1;
+    wait (test_go);
+    forever begin
+      if (test == "fail_arm") begin
+        test_fail_arm();
+        -> test_finished;
+      end
+      @(test_next);
     end
   end
 
   // MAIN
+  // +test= names one test or several joined by "+", which run one after another with seeds counting up
+  // from +seed=.
+  string known_tests [$] = '{"workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "dedup_base", "fail_offer", "fail_arm"};
+
+  function automatic void draw_run_settings();
+    seed_random(32'(seed));
+    chip_id = rnd_range(0, ID_SPACE - 1);
+    session = rnd_range(0, 7);
+    path_init = {rnd(), rnd()};
+    rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
+  endfunction
+
   initial begin
-    real period;
+    real   period;
+    int    first_seed;
+    string tests [$];
+    string name;
+    bit    unknown;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
@@ -3333,25 +3459,54 @@ module lnk_port_tb;
     if (!$value$plusargs("verbose=%d", verbose)) begin
       verbose = 0;
     end
-    seed_random(32'(seed));
+    name = "";
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(test[i])};
+      end
+    end
+    unknown = 0;
+    foreach (tests[k]) begin
+      bit found;
+      found = 0;
+      foreach (known_tests[j]) begin
+        found |= tests[k] == known_tests[j];
+      end
+      if (!found) begin
+        fail($sformatf("unknown test %s", tests[k]));
+        unknown = 1;
+      end
+    end
+    if (unknown) begin
+      clocks_go = 1;
+      finish_run();
+    end
     if (crc32_check_value() != 32'hCBF4_3926) begin
       fail("bench CRC-32 does not match the standard check value");
     end
-    chip_id = rnd_range(0, ID_SPACE - 1);
-    session = rnd_range(0, 7);
-    path_init = {rnd(), rnd()};
-    rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
-    note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
-    case (test)
-      "workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "dedup_base", "fail_offer", "fail_arm": begin
-        test_start = 1;
-        wait (test_done);
+    first_seed = seed;
+    draw_run_settings();
+    foreach (tests[k]) begin
+      // A sequence stops at the first test that fails.
+      if (k > 0) begin
+        end_of_test();
+        if (errors != 0) begin
+          report_run();
+        end
+        next_test(first_seed + k);
       end
-      default: begin
-        fail($sformatf("unknown test %s", test));
-        clocks_go = 1;
+      test = tests[k];
+      note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
+      if (k == 0) begin
+        test_go = 1;
+      end else begin
+        -> test_next;
       end
-    endcase
+      @(test_finished);
+    end
     finish_run();
   end
 

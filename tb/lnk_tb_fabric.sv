@@ -60,6 +60,46 @@ module lnk_tb_fabric (
     req_flits.delete();
   endfunction
 
+  // Settings and counts of a fresh run, for the next test of a sequence.
+  function automatic void restart();
+    dut_id = 0;
+    gen_on = 0;
+    gen_quota = -1;
+    gen_fixed_len = 0;
+    gen_len_max = 9;
+    gap_permille = 0;
+    ready_mode = 0;
+    ready_permille = 800;
+    stall_min = 1;
+    stall_max = 50;
+    run_min = 20;
+    run_max = 200;
+    cur_active = 0;
+    cur_dst = 0;
+    cur_len = 0;
+    cur_k = 0;
+    cur_pos = 0;
+    cur_cut = 0;
+    cur_flits = 0;
+    held = 0;
+    injected = 0;
+    injected_flits = 0;
+    untracked = 0;
+    delivered = 0;
+    delivered_flits = 0;
+    repeats = 0;
+    stall_left = 0;
+    run_left = 0;
+    stalls = 0;
+    handshakes_in = 0;
+    handshakes_out = 0;
+    mon_pos = 0;
+    mon_len = 0;
+    mon_chip = 0;
+    last_delivery_cycle = cycle;
+    init();
+  endfunction
+
   // A head of an illegal length may be followed by fewer or more flits than it gives.
   function automatic void queue_packet(int dst, int len, int cut = 0, int flits = 0);
     req_dst.push_back(dst);

@@ -253,6 +253,119 @@ module lnk_tb_pod (
     end
   endfunction
 
+  // NEXT TEST OF A SEQUENCE
+  // Settings and counts go back to those of a fresh run. The lanes stop until the test gives them new
+  // start times, and then begin again at slot 0.
+  int lane_epoch = 0;
+
+  function automatic void restart();
+    dut_id = 0;
+    dut_session = 0;
+    am_interval = 64;
+    ready_mode = 0;
+    ready_permille = 700;
+    idle_gap_permille = 0;
+    lanes_data_on = 0;
+    out_latency = 30;
+    in_latency = 30;
+    far_timeout = 3000;
+    far_window = 64;
+    far_ack_count = 2;
+    far_ack_age = 60;
+    far_fixed_len = 0;
+    far_len_max = 9;
+    out_loss = 0;
+    out_dup = 0;
+    out_reorder = 0;
+    out_corrupt = 0;
+    in_loss = 0;
+    in_dup = 0;
+    in_reorder = 0;
+    in_corrupt = 0;
+    for (int i = 0; i < 4; i++) begin
+      lane_start_ns[i] = 1.0e12;
+      lane_no_marker[i] = 0;
+    end
+    lane_epoch++;
+
+    // statistics
+    phy_flits = 0;
+    phy_heads = 0;
+    phy_new_heads = 0;
+    phy_resent_heads = 0;
+    phy_data_flits = 0;
+    phy_resent_flits = 0;
+    phy_ctl_flits = 0;
+    base_flits = 0;
+    base_new_heads = 0;
+    base_resent_flits = 0;
+    base_acks = 0;
+    lane_slots = 0;
+    lane_markers = 0;
+    lane_data_flits = 0;
+    lane_ctl_flits = 0;
+    lane_crc_injected = 0;
+    lane_far_ahead = 0;
+    lane_stale_sent = 0;
+    far_acks_sent = 0;
+    far_busy_sent = 0;
+    far_reqs_sent = 0;
+    far_accepts_sent = 0;
+    far_dup_seen = 0;
+    far_session_drops = 0;
+    far_offers_seen = 0;
+    far_rebases = 0;
+    far_timeouts = 0;
+    far_path_switches = 0;
+    far_busy_seen = 0;
+    far_stale_ctl = 0;
+    far_sync_req_seen = 0;
+    far_accept_seen = 0;
+    far_slides = 0;
+    far_reoffers = 0;
+    out_lost = 0;
+    dut_reset_cycle = -1;
+    req_seq_reported = 0;
+    early_acks = 0;
+    offers_put.delete();
+    accepts_got.delete();
+    extra_accepts = 0;
+    session_errors = 0;
+
+    // measurement, probes and framing
+    meas_on = 0;
+    meas_start_req = 0;
+    meas_stop_req = 0;
+    meas_tx_flits = 0;
+    meas_tx_cycles = 0;
+    meas_rx_slots = 0;
+    meas_rx_cycles = 0;
+    tm_active = 0;
+    tm_seq_known = 0;
+    tm_head_cycle = -1;
+    tm_resend_cycle = -1;
+    room_check = 0;
+    room_violations = 0;
+    log_on = 0;
+    log_heads.delete();
+    rx_in_packet = 0;
+    rx_resent = 0;
+    rx_count = 0;
+    rx_len = 0;
+
+    // far transmit
+    rr = 0;
+    ctl_ready.delete();
+    ctl_wait.delete();
+    ctl_wait_due.delete();
+    cur_len = 0;
+    cur_pos = 0;
+    cur_corrupt = -1;
+    valid_words = 0;
+    produced = 0;
+    inject_flits.delete();
+  endfunction
+
   // DUT CORE RESET
   // Called when core_rst_n falls: framing restarts and the scoreboards learn what a reset may lose.
   function automatic void dut_core_reset();
@@ -969,6 +1082,7 @@ module lnk_tb_pod (
   // LANES
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     longint index = 0;
+    int     epoch = 0;
 
     initial begin
       lane_valid[lane] = 1'b0;
@@ -978,6 +1092,11 @@ module lnk_tb_pod (
     always @(posedge lane_clk[lane]) begin
       bit valid;
       logic [255:0] word;
+      if (epoch != lane_epoch) begin
+        epoch = lane_epoch;
+        index = 0;
+        lane_valid[lane] <= 1'b0;
+      end
       if ($realtime >= lane_start_ns[lane]) begin
         fetch_slot(index, valid, word);
         index++;
