@@ -907,8 +907,8 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 77.20
-     - 101.87
+     - 71.92
+     - 96.59
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
@@ -921,15 +921,15 @@ these notes.
      - 67
      - M4
      - 0.096
-     - 259.12
-     - 265.45
+     - 262.09
+     - 268.43
    * - west
      - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
      - 67
      - M4
      - 0.096
-     - 274.76
-     - 281.10
+     - 284.65
+     - 290.99
    * - west
      - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
      - 67
@@ -956,8 +956,8 @@ these notes.
      - 268
      - M4
      - 0.096
-     - 271.02
-     - 296.65
+     - 270.64
+     - 296.27
 
 
 Function
