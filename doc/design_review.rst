@@ -749,3 +749,87 @@ estimate was pessimistic with the queue as it was without one. The bench's
 fabric offers more than the PHY takes, so the pool is full in these runs and
 they cannot tell the sizes apart. A fabric a little slower than the PHY does
 tell them apart, through the banks rather than the pool (Q2).
+
+Review of the release and deskew mends
+======================================
+
+Two of the seven mends of record 34 change the architecture: release keeps
+the latest ACK of each destination instead of queueing control flits in one
+order, and the deskew search decides the group of markers from the gaps
+between their arrivals. Both were read against the requirements, the
+specification's sending, sync, failure, alignment and deskew sections and
+the interface's lane and control-flit rules, by a reader who had no part in
+them. A case is fixed when a test covers it on the mended RTL. The cases
+below are open, and none changed the RTL of record 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 26 26 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - M1
+     - high
+     - AM_INTERVAL 16, lane skews of about 0.3, 0.5, 8.3 and 8.3 ns, the
+       two late lanes locking last. Their locking markers reach the deskew
+       first, the group spans 8 words against a gap of 8, and the tie is
+       taken: the lanes align one interval apart, every flit fails its CRC
+       (0 good and 2,735 bad in the review's run), and the markers still
+       coincide, so the search never starts again. By marker timing alone
+       a lead of 8 ns and a lag of 8 ns give the same arrivals, and with
+       the 1.74 ns of crossing uncertainty every skew from 6.26 ns up is
+       ambiguous at AM_INTERVAL 16. The review's bound for an exact rule
+       is AM_INTERVAL 21.
+     - Proposed: check the alignment by content, and when the first valid
+       flits after it all fail their CRC, search again with the older
+       lanes one interval on. Not applied in record 34.
+     - ``+test=deskew_short`` passes at its bench seed and fails on seeds
+       11, 14 and 15 of release 1.0 and 6 of release 2.0.
+     - open, listed in signoff/pending
+   * - M2
+     - low
+     - The deskew's room flag (12 words or fewer) holds the lane's pops
+       from its elastic buffer, so the receive path has backpressure
+       toward the lanes, against the specification's elastic buffer depth.
+       A lane at its marker with 13 words and no word in flight stops
+       reading until all four hold markers, and the elastic buffer's one
+       entry of margin can overflow, losing lock.
+     - Proposed: drop a stale marker at 13 words while the room flag is
+       low. Not applied.
+     - Not reproduced: the review's simulator resolves synchronizers
+       without uncertainty, and about 330 runs reached 14 words with no
+       loss of lock.
+     - open
+   * - M3
+     - medium
+     - A SYNC_REQ overtakes a held ACK. Destination D has delivered 100 to
+       104 and sends ACK(105), which release holds while busy. D's core is
+       reset and sends a SYNC_REQ, which the control queue serves first;
+       the offer then starts at 100, and D delivers 100 to 104 again,
+       although their ACK had reached the port. The old single queue kept
+       the order, except when it dropped the ACK when full.
+     - Proposed: before a queued flit of destination d, apply d's held
+       ACK when it arrived first. Not applied. The duplicates come only
+       across a receiver's core reset, where the protocol already delivers
+       again the packets whose ACK was not applied; the specification's
+       known limits say so.
+     - Worked through by the review, not run.
+     - open
+   * - M4
+     - medium
+     - Release spends 2k + 2 cycles on an ACK that frees k packets. With 64
+       destinations served round robin and short packets (2.7 flits on
+       average) an ACK waits about 284 cycles (210 ns) before it is
+       applied, which the round-trip budget of the integration notes does
+       not count; at 2 flits alone the wait is about 366 ns and release is
+       always busy, and the window still covers it.
+     - Proposed: overlap the next operation's table read with the current
+       walk, which brings a packet to 2 cycles, and serve ACKs first after
+       some passes of the queue. Not applied.
+     - Computed by the review; the two rate runs pass at 256.26 Gb/s, and
+       the round-trip run both ways at the bound too (record 34).
+     - open

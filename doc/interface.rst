@@ -448,8 +448,8 @@ Delivery
   delivered in order and never interleaved with another packet's, with
   ``fab_out_chip`` (source) and ``fab_out_len`` on every flit.
 * Every packet is delivered exactly once, except across a core reset of this
-  port. Packets that it delivered before the reset, and whose ack had not
-  reached their sender, are delivered again after it. So are the copies of a
+  port. Packets that it delivered before the reset, and whose ack their
+  sender had not applied, are delivered again after it. So are the copies of a
   resend whose offer and packets are still on the way at the reset, although
   the sender has their acks, because that delayed offer re-bases this port.
   No other packet is delivered twice.

@@ -655,10 +655,11 @@ Four limits remain in the protocol, and the design keeps them.
   on, until the receiver itself is reset.
 * A core reset of the receiver delivers some packets twice. The receiver
   keeps no state across the reset, so packets that it delivered before the
-  reset, and whose ack had not reached the sender, stay in the sender's
+  reset, and whose ack the sender had not applied, stay in the sender's
   window. After the sync the sender resends them and they are delivered
   again. With the reset ACK_CFG these are at most 3 packets per source, plus
-  any whose ack was still on its way or lost. The copies of a resend whose
+  any whose ack was still on its way or lost, or held by the sender's release
+  while the receiver's SYNC_REQ went ahead of it (design review, M3). The copies of a resend whose
   offer and packets are still on the way at the reset are delivered again
   too, although the sender has their acks, because that delayed offer of the
   sender's current session re-bases the receiver and the copies behind it
@@ -2075,8 +2076,11 @@ The verdict compares the word counts behind the four markers. Markers of one
 interval arrive within the skew, so the widest gap between arrivals on the
 circle of one interval lies between two intervals. When a gap inside the group
 is wider than the gap ahead of it, the lanes above that gap are dropped to
-their next marker. At AM_INTERVAL 16 the two groupings can measure alike when
-both span 9 words or more, and the search can then align one interval apart.
+their next marker. At AM_INTERVAL 16 the grouping within one interval and the
+grouping across two can measure the same gap once the skew and the crossing
+uncertainty reach about 8 words, and the search can then align one interval
+apart (design review, M1). Below AM_INTERVAL 21 the rule is not exact for
+every legal skew.
 
 Elastic buffer depth
 --------------------
@@ -2085,9 +2089,10 @@ A word is visible to the core side 2 to 3 core cycles after its write pointer
 changes, and the core side reads one word per cycle, faster than the lane
 writes. At most 4 words are in the buffer. The write side sees the read
 pointer another 2 to 3 rx_clk cycles late, so it can count up to 7. The 8
-entries do not fill, and the write side needs no stall. A core-side stall
-that could overflow it does not exist, because the deskew FIFOs do not fill and
-the receive path has no backpressure towards the lanes.
+entries do not fill, and the write side needs no stall while the core side
+reads. The deskew holds a lane's reads while its FIFO holds more than 12
+words, which only the wait at a marker during the search reaches (design
+review, M2).
 
 Receive buffer
 --------------
@@ -2260,8 +2265,8 @@ run while their resets are asserted.
        CHIP_ID and the destination table. ``fab_out_valid`` falls at once. The
        windows and the receive buffer are emptied and the packets in them are
        lost, delivered or not, and so are the packets in the injection queue
-       of release 2.0. Packets already delivered whose ack had not
-       reached the sender are resent and delivered again (Known limits).
+       of release 2.0. Packets already delivered whose ack the sender had not
+       applied are resent and delivered again (Known limits).
        Every destination and every source starts
        unsynced, so the far ends' heads get SYNC_REQ until an offer re-bases
        them. After release the clear walk (DESTS cycles) clears the dedup

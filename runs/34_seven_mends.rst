@@ -108,9 +108,13 @@ What is open
   gap, and the lanes may align one interval apart, after which every flit
   fails its CRC. ``+test=deskew_short`` fails after the mend on seeds 11, 14
   and 15 (release 1.0 alone, seeds 2 to 16) and on seed 6 of release 2.0; the
-  bench runs it at seed 3, where it passes. From AM_INTERVAL 27 up the wrong
-  grouping always measures wider than the FIFO allows. The tie is listed in
-  ``signoff/pending``.
+  bench runs it at seed 3, where it passes. A review of the mend (design
+  review, M1) reproduced the tie, showed that marker timing alone cannot
+  resolve it, and put the smallest AM_INTERVAL with an exact rule at 21; it
+  proposes a check of the alignment by CRC. The tie is listed in
+  ``signoff/pending``. The same review's cases M2 to M4 (the deskew's hold on
+  the lanes, a SYNC_REQ ahead of a held ACK, the ACK wait under short
+  packets) are open, none applied.
 * two_flit_rate at seed 4 does not catch the release fault on releases 1.0
   and 1.1, where mixed_rate at seed 5 does; whether the fault shows depends
   on the phase that the test before it leaves.
