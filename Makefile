@@ -573,19 +573,17 @@ CI_CHECKS     ?= lock,design,bench,mutants,coverage
 CI_JOBS       ?= $(THREADS)
 
 .PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases ci-eco flow_gate_busy_limit ci-eco-bench
-# Release 2.0 comes first: its flow through the final stage, its gate, its two-step proof, its floorplan check
-# and its bench. The flows of 1.0 and 1.1 and their checks follow only when their inputs differ from the
-# released ones (ci-released says which); the sign-off groups of 1.0 and the bench of 1.1 always run.
+# Release 2.0 comes first: its flow through the final stage, its gate, its two-step proof, its floorplan check,
+# the early sign-off run on its placed layout, and its sign-off groups with mutants and coverage. The flows of
+# 1.0 and 1.1 and their checks follow only when their inputs differ from the released ones (ci-released says
+# which); the sign-off groups of 1.0 and the bench of 1.1 always run.
 ci:
 	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci pod64_ci-flow +pod64_flow_gate +pod64_equivalence \
-	  +pod64_check_floorplan pod64_ci-bench ci-released ci-function ci-eco-bench ref_plain_cases
-
-pod64_ci-bench:
-	$(MAKE) --no-print-directory RELEASE=pod64 ci-function CI_CHECKS=lock,design,bench
+	  +pod64_check_floorplan +pod64_ci-early pod64_ci-function ci-released ci-function ci-eco-bench ref_plain_cases
 
 ci-flow: final place
 
-ci-function:
+ci-function: $(SOURCES_DONE)
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_$(CONFIG)
 
 # release 1.1: the ECO through repair and final timing, its gate, its two-step proof and its bench
@@ -599,7 +597,7 @@ ci-eco-bench: $(ECO_DIR)/sources.done
 	$(SIGNOFF) run $(BUSY_LIMIT_CFG) -j $(CI_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_busy_limit
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early_$(CONFIG)
 
 flow_gate:
 	python3 scripts/flow_gate.py --flow-dir $(FLOW_DIR) --pending signoff/pending --top $(CONFIG) --config $(SIGNOFF_CFG)

@@ -77,7 +77,7 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (12 min 18 s on a fresh clone beside a gatesim run, record 33; 9 min 24 s alone before the injection queue, record 28): release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check and its bench; the bad inputs of the reference rewrite (`make ref_plain_cases`); then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and the bench of 1.1 |
+| `make ci` | the test command of CI: release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check, `signoff run --early` on its placed DEF and `signoff run --only lock,design,bench,mutants,coverage`; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0, the bench of 1.1 and the bad inputs of the reference rewrite (`make ref_plain_cases`). It took 12 min 18 s on a fresh clone before release 2.0's early run, mutants and coverage came in (record 33). These add about 19 minutes, so CI now takes about 31: the early run took 11 min (at 4 jobs, beside other work, most of it in single-threaded timing audits), and the mutants and coverage 462 s at 8 jobs (record 33; 19 min at 4 jobs beside other work, with the bench) |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
 | `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30) |
 | `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
