@@ -6,9 +6,13 @@ RUNS_DIR  := runs
 RELEASE_RTL := rtl/lnk_pkg.sv $(filter-out rtl/lnk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # RELEASES
-# Releases 1.0 and 1.1 build in BUILD_DIR. RELEASE=pod64 points the same stages at the 64-destination
-# derivative: its patched copy of the sources, its own folders and its layout settings file.
+# Release 1.0 builds in BUILD_DIR. RELEASE=1.1 and RELEASE=pod64 point the same stages at release 1.1 and at
+# the 64-destination derivative: each has its patched copy of the sources and its own folders, and the
+# derivative has its own layout settings file.
 RELEASE   ?= 1.0
+BUSY_LIMIT_DIR  := $(BUILD_DIR)/busy_limit
+BUSY_LIMIT_COPY := $(BUSY_LIMIT_DIR)/copy
+BUSY_LIMIT_RTL_FILES := $(patsubst rtl/%,$(BUSY_LIMIT_COPY)/rtl/%,$(RELEASE_RTL))
 POD64_DIR := $(BUILD_DIR)/pod64
 POD64_COPY := $(POD64_DIR)/copy
 # Release 2.0 adds the injection queue, a unit of its own, in its RTL patch.
@@ -40,6 +44,27 @@ VIEWS_COMMITTED := views/pod64
 STEP_SCRIPT_floorplan := flow/floorplan_pod64.tcl
 STEP_SCRIPT_pins := flow/pins_pod64.tcl
 STEP_SCRIPT_eco := flow/eco_pod64.tcl
+else ifeq ($(RELEASE),1.1)
+# Release 1.1 is laid out by the scripts and settings of release 1.0, but takes its pins from the committed LEF
+# of release 1.0, which its own LEF must then equal.
+SYNTH_DIR := $(BUSY_LIMIT_DIR)/synth
+FLOW_DIR  := $(BUSY_LIMIT_DIR)/flow
+RTL_FILES := $(BUSY_LIMIT_RTL_FILES)
+SOURCES_DONE := $(BUSY_LIMIT_DIR)/sources.done
+LAYOUT_SETTINGS :=
+PLACED_IMAGE := $(BUSY_LIMIT_DIR)/placed.png
+ROUTED_IMAGE := $(BUSY_LIMIT_DIR)/routed.png
+CONFIG    := $(TOP)_busy_limit
+SYNTH_EXTRA_DONT_USE :=
+CHECK_OUT := $(BUSY_LIMIT_DIR)/checks
+SCAN_OUT  := $(BUSY_LIMIT_DIR)/scan_shift
+EQ_OUT    := $(BUSY_LIMIT_DIR)/equivalence
+XCHECK_OUT := $(BUSY_LIMIT_DIR)/xcheck
+XCHECK_RTL := $(BUSY_LIMIT_RTL_FILES)
+HANDOFF_DIR := $(BUILD_DIR)/handoff_busy_limit
+VIEWS_COMMITTED :=
+FIXED_LEF := views/$(TOP).lef
+STEP_SCRIPT_pins := flow/pins_busy_limit.tcl
 else ifeq ($(RELEASE),1.0)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
@@ -53,7 +78,7 @@ XCHECK_RTL :=
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEWS_COMMITTED := views
 else
-$(error RELEASE is 1.0 or pod64, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or pod64, not $(RELEASE))
 endif
 VIEWS_DIR := $(FLOW_DIR)/views
 SDC_FILE  := constraints/$(TOP)_func.sdc
@@ -83,7 +108,7 @@ fast_libs     = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_2111
 SIGNOFF_DIR  := /opt/signoff
 
 export TOP RTL_FILES SDC_FILE NETLIST THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_SETTINGS
-export SYNTH_LIBS SYNTH_EXTRA_DONT_USE SIGNOFF_DIR FLOW_DIR SHIFT_SDC
+export SYNTH_LIBS SYNTH_EXTRA_DONT_USE SIGNOFF_DIR FLOW_DIR SHIFT_SDC FIXED_LEF
 export SYNTH_OUT = $(SYNTH_DIR)
 export SLOW_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
 export FAST_LIBS = $(call fast_libs,L R SL) $(MACRO_LIBS)
@@ -137,7 +162,7 @@ endef
 
 $(eval $(call flow_step,floorplan,$(NETLIST)))
 $(eval $(call flow_step,scan_swap,$(FLOW_DIR)/floorplan.odb))
-$(eval $(call flow_step,pins,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call flow_step,pins,$(FLOW_DIR)/scan_swap.odb,$(FIXED_LEF)))
 $(eval $(call flow_step,pdn,$(FLOW_DIR)/pins.odb))
 ifeq ($(RELEASE),pod64)
 $(eval $(call flow_step,spares,$(FLOW_DIR)/pdn.odb))
@@ -204,9 +229,11 @@ $(VIEWS_DIR)/views.done: $(FLOW_DIR)/views.sum
 	done
 	@touch $@
 
-# views/ holds the committed copies, which sign-off's rebuilt check compares with a new build.
+# views/ holds the committed copies, which sign-off's rebuilt check compares with a new build. Release 1.1
+# commits none, since its LEF must equal release 1.0's.
 .PHONY: views_commit
 views_commit: $(VIEWS_DIR)/views.done
+	@test -n "$(VIEWS_COMMITTED)" || { echo "release $(RELEASE) has no committed views"; exit 1; }
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_COMMITTED)/
 
@@ -246,9 +273,10 @@ abstract_cases: $(VIEWS_DIR)/views.done $(HANDOFF_WORK)/sdc.done
 
 # HAND-OFF
 # The views above, the GDS, the final netlist and SPEF, the Gray and clock reports of the routed layout, and
-# a manifest with each file's size and checksum and the commit that made it; then the same set of release
-# 1.1 in its own folder (handoff_busy_limit, below).
+# a manifest with each file's size and checksum and the commit that made it. The LEF of release 1.1 must
+# equal release 1.0's, since no pin, outline or obstruction moves.
 handoff: final views gds abstract_check
+	$(if $(FIXED_LEF),cmp $(VIEWS_DIR)/$(TOP).lef $(FIXED_LEF) && echo "the LEF of release $(RELEASE) equals $(FIXED_LEF)")
 	$(MAKE) --no-print-directory gray_report GRAY_DB=$(FLOW_DIR)/eco.odb CHECK_OUT=$(HANDOFF_DIR)/reports
 	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(FLOW_DIR)/eco.odb CHECK_OUT=$(HANDOFF_DIR)/reports
 	cp $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/$(TOP)_final.v $(FLOW_DIR)/$(TOP)_slow.spef $(FLOW_DIR)/$(TOP)_fast.spef $(HANDOFF_DIR)/
@@ -256,7 +284,6 @@ handoff: final views gds abstract_check
 	cp $(ABSTRACT_OUT)/abstract_*.rpt $(HANDOFF_DIR)/reports/
 	python3 scripts/manifest.py --folder $(HANDOFF_DIR) --flow-dir $(FLOW_DIR) --tools "$(TOOL_VERSIONS)" \
 	  --output $(HANDOFF_DIR)/MANIFEST.rst
-	$(if $(filter 1.0,$(RELEASE)),$(MAKE) --no-print-directory handoff_busy_limit)
 
 # PIN MAP
 # The pin table of the integration notes, made again from the LEF. It fails when a port of the final netlist
@@ -352,93 +379,42 @@ $(TRIAL_IMAGE): $(TRIAL_DIR)/picture.sum
 	CELL_LEFS= MACRO_LEFS=$(TRIAL_LEF) INPUT=$(TRIAL_DIR)/lnk_trial_top.def IMAGE=$@ \
 	  $(VIEW_RUN) -log $(TRIAL_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(TRIAL_DIR)/picture.log; exit 1; }
 
-# BUSY-LIMIT ECO, RELEASE 1.1
-# rtl/ and tb/ stay at release 1.0. Patched copies go to build/busy_limit; their synthesis by the block's own
-# script is the equivalence reference, and the layout gets only the patch module, joined at its cut points.
-ECO_DIR       := $(BUILD_DIR)/busy_limit
-ECO_COPY      := $(ECO_DIR)/copy
-ECO_RTL_FILES  = $(ECO_COPY)/rtl/lnk_pkg.sv $(filter-out $(ECO_COPY)/rtl/lnk_pkg.sv,$(sort $(wildcard $(ECO_COPY)/rtl/*.sv)))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_DESIGN    := $(ECO_DIR)/design.json
-LIB_SLOW_DIR  := $(LIB_DIR)
+# RELEASE 1.1
+# rtl/ and tb/ stay at release 1.0. The patched copies go to build/busy_limit, and RELEASE=1.1 (make
+# busy_limit_STAGE) synthesizes and lays out that copy of the RTL by the stages of release 1.0.
+.PHONY: eco_sources
+eco_sources: $(BUSY_LIMIT_DIR)/sources.done
 
-.PHONY: eco_sources eco_synth eco_patch
-eco_sources: $(ECO_DIR)/sources.done
-eco_synth: $(ECO_NETLIST)
-eco_patch: $(ECO_PATCH_DIR)/check.done
-
-$(ECO_DIR)/sources.sum: FORCE
+$(BUSY_LIMIT_DIR)/sources.sum: FORCE
 	$(call sums,patched sources,$(sort $(wildcard rtl/*.sv tb/*.sv)) design.json eco/rtl.patch $(wildcard eco/tb.patch) eco/bench_runs.txt scripts/eco_design.py)
 
-$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.sum
-	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY) && cp -r rtl tb $(ECO_COPY)/
-	patch -s -p1 -d $(ECO_COPY) < eco/rtl.patch
-	if [ -s eco/tb.patch ]; then patch -s -p1 -d $(ECO_COPY) < eco/tb.patch; fi
-	python3 scripts/eco_design.py --copies $(ECO_COPY) --runs eco/bench_runs.txt --out $(ECO_DESIGN)
+$(BUSY_LIMIT_DIR)/sources.done: $(BUSY_LIMIT_DIR)/sources.sum
+	rm -rf $(BUSY_LIMIT_COPY) && mkdir -p $(BUSY_LIMIT_COPY) && cp -r rtl tb $(BUSY_LIMIT_COPY)/
+	patch -s -p1 -d $(BUSY_LIMIT_COPY) < eco/rtl.patch
+	if [ -s eco/tb.patch ]; then patch -s -p1 -d $(BUSY_LIMIT_COPY) < eco/tb.patch; fi
+	python3 scripts/eco_design.py --copies $(BUSY_LIMIT_COPY) --runs eco/bench_runs.txt --out $(BUSY_LIMIT_DIR)/design.json
 	@touch $@
 
-$(ECO_SYNTH_DIR)/synth.sum: FORCE $(ECO_DIR)/sources.done
-	$(call sums,ECO synth,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl)
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.sum
-	@mkdir -p $(ECO_SYNTH_DIR)
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_OUT=$(ECO_SYNTH_DIR) $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@tail -8 $(ECO_SYNTH_DIR)/synth.log
-
-# the patch module alone, mapped to the same cells
-$(ECO_PATCH_DIR)/module.sum: FORCE
-	$(call sums,patch module,eco/lnk_busy_limit_patch.sv eco/lnk_busy_limit_patch.sdc tools/synth_patch.tcl)
-
-$(ECO_PATCH_DIR)/lnk_busy_limit_patch.v: $(ECO_PATCH_DIR)/module.sum
-	PATCH_RTL=eco/lnk_busy_limit_patch.sv PATCH_SDC=eco/lnk_busy_limit_patch.sdc PATCH_OUT=$(ECO_PATCH_DIR) \
-	  $(PATCH_RUN) > $(ECO_PATCH_DIR)/module.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/module.log; exit 1; }
-
-# patch records against the routed netlist of 1.0, then a comparison with the reference by simulation
-$(ECO_PATCH_DIR)/patch.sum: FORCE $(FLOW_DIR)/final.done $(ECO_NETLIST) $(ECO_PATCH_DIR)/lnk_busy_limit_patch.v
-	$(call sums,patch records,flow/busy_limit_patch.py flow/busy_limit_check.py flow/netsim.py $(FLOW_DIR)/$(TOP)_final.v $(ECO_NETLIST) $(ECO_PATCH_DIR)/lnk_busy_limit_patch.v)
-
-$(ECO_PATCH_DIR)/check.done: $(ECO_PATCH_DIR)/patch.sum
-	rm -f $@
-	python3 flow/busy_limit_patch.py --layout $(FLOW_DIR)/$(TOP)_final.v --patch $(ECO_PATCH_DIR)/lnk_busy_limit_patch.v \
-	  --reference $(ECO_NETLIST) --lib-dir $(LIB_SLOW_DIR) --out $(ECO_PATCH_DIR)
-	python3 flow/busy_limit_check.py --layout $(FLOW_DIR)/$(TOP)_final.v --patch-records $(ECO_PATCH_DIR)/patch.txt \
-	  --reference $(ECO_NETLIST) --lib-dir $(LIB_SLOW_DIR) > $(ECO_PATCH_DIR)/check.rpt || { cat $(ECO_PATCH_DIR)/check.rpt; exit 1; }
-	@cat $(ECO_PATCH_DIR)/check.rpt
-	@touch $@
-
-# Each case edits the records, and the comparison must then fail with the text of its "# fails:" line.
-.PHONY: eco_patch_cases
-eco_patch_cases: $(ECO_PATCH_DIR)/check.done
-	@status=0; for case in tests/cases/busy_limit_check/*.sed; do \
-	  name=$$(basename $$case .sed); expected=$$(sed -n 's/^# fails: //p' $$case); \
-	  sed -f $$case $(ECO_PATCH_DIR)/patch.txt > $(ECO_PATCH_DIR)/case_$$name.txt; \
-	  if python3 flow/busy_limit_check.py --layout $(FLOW_DIR)/$(TOP)_final.v --patch-records $(ECO_PATCH_DIR)/case_$$name.txt \
-	       --reference $(ECO_NETLIST) --lib-dir $(LIB_SLOW_DIR) --seeds 1 > $(ECO_PATCH_DIR)/case_$$name.rpt 2>&1; then \
-	    echo "$$name: PASSED, but must fail"; status=1; \
-	  elif line=$$(grep -m1 -e "$$expected" $(ECO_PATCH_DIR)/case_$$name.rpt); then \
-	    echo "$$name: fails as it must: $$line"; \
-	  else echo "$$name: failed without '$$expected'"; status=1; fi; \
-	done; exit $$status
+busy_limit_%: FORCE
+	$(MAKE) --no-print-directory RELEASE=1.1 $*
 
 include tools/bench.mk
 
 # RELEASE 1.0 BENCH ON THE PATCHED RTL
-# The bench of release 1.0, unpatched, built against the ECO's copy of the RTL and run with the twelve runs
+# The bench of release 1.0, unpatched, built against the patched copy of the RTL and run with the twelve runs
 # of the block's design file. A run fails on a BENCH FAIL line, or when its last line before the
 # simulator's own is not BENCH PASS.
-BENCH_1_0_DIR    := $(ECO_DIR)/bench_1_0
+BENCH_1_0_DIR    := $(BUSY_LIMIT_DIR)/bench_1_0
 design_field      = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 BENCH_1_0_TOP     = $(call design_field,d["bench"]["top"])
 BENCH_1_0_FILES   = $(call design_field," ".join(d["bench"]["files"]))
 BENCH_1_0_PERIOD  = $(call design_field,d["clocks"][0]["period_ns"])
 
 .PHONY: bench_1_0_on_busy_limit
-bench_1_0_on_busy_limit: $(ECO_DIR)/sources.done
+bench_1_0_on_busy_limit: $(BUSY_LIMIT_DIR)/sources.done
 	rm -rf $(BENCH_1_0_DIR) && mkdir -p $(BENCH_1_0_DIR)
-	$(BENCH_BUILD) --Mdir $(BENCH_1_0_DIR)/obj --top-module $(BENCH_1_0_TOP) -Itb -I$(ECO_COPY)/rtl \
-	  $(sort $(wildcard models/*.v)) $(ECO_RTL_FILES) $(BENCH_1_0_FILES) > $(BENCH_1_0_DIR)/build.log 2>&1 \
+	$(BENCH_BUILD) --Mdir $(BENCH_1_0_DIR)/obj --top-module $(BENCH_1_0_TOP) -Itb -I$(BUSY_LIMIT_COPY)/rtl \
+	  $(sort $(wildcard models/*.v)) $(BUSY_LIMIT_RTL_FILES) $(BENCH_1_0_FILES) > $(BENCH_1_0_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_1_0_DIR)/build.log; exit 1; }
 	$(BENCH_COMPILE) -C $(BENCH_1_0_DIR)/obj > $(BENCH_1_0_DIR)/compile.log 2>&1 || { tail -20 $(BENCH_1_0_DIR)/compile.log; exit 1; }
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_1_0_DIR)/runs.txt
@@ -457,106 +433,6 @@ clean:
 
 FORCE:
 
-# BUSY-LIMIT ECO LAYOUT
-# The patch records go into the routed 1.0 database, and each stage after that keeps its own database in
-# ECO_DIR: scan and clock leaves for the new flops, placement of the new cells alone, an incremental route
-# and timing repair. The final stage, the views and the GDS of 1.0 then run on the ECO's folder.
-ECO_RECORDS ?= $(ECO_PATCH_DIR)/patch.txt
-ECO_VIEWS   := $(ECO_DIR)/views
-ECO_REPORTS := $(ECO_DIR)/reports
-ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/busy_limit_lib.tcl $(SDC_FILE) $(SHIFT_SDC) $(ECO_RECORDS)
-ECO_ENV      = FLOW_DIR=$(ECO_DIR) PATCH=$(ECO_RECORDS)
-
-.PHONY: eco_layout eco_route eco_final eco_views eco_gds eco_clocks eco_report
-eco_layout: eco_final eco_views eco_gds eco_clocks eco_report
-eco_route: $(ECO_DIR)/route.odb
-
-# the records as the patch step writes and checks them
-$(ECO_PATCH_DIR)/patch.txt: $(ECO_PATCH_DIR)/check.done
-
-define busy_limit_step
-$(ECO_DIR)/$(1).sum: FORCE $(2) $(ECO_RECORDS)
-	$$(call sums,busy limit $(1),flow/busy_limit_$(1).tcl $(ECO_SCRIPTS) $(2))
-
-$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).sum
-	STEP=busy_limit_$(1) INPUT=$(2) $(ECO_ENV) $$(PNR_RUN) -log $(ECO_DIR)/$(1).log flow/busy_limit_$(1).tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/$(1).log; exit 1; }
-endef
-
-$(eval $(call busy_limit_step,apply,$(FLOW_DIR)/eco.odb))
-$(eval $(call busy_limit_step,scan,$(ECO_DIR)/apply.odb))
-$(eval $(call busy_limit_step,place,$(ECO_DIR)/scan.odb))
-$(eval $(call busy_limit_step,route,$(ECO_DIR)/place.odb))
-$(eval $(call busy_limit_step,repair,$(ECO_DIR)/route.odb))
-
-# Both modes, as for 1.0: the functional session writes the netlist and SPEF into the ECO's folder.
-$(ECO_DIR)/final.sum: FORCE $(ECO_DIR)/repair.odb
-	$(call sums,busy limit final,flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(ECO_DIR)/repair.odb,writes spef_source.md5)
-
-$(ECO_DIR)/final.done: $(ECO_DIR)/final.sum
-	STEP=final MODE=func INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/final_func.log; exit 1; }
-	STEP=final MODE=shift SDC_FILE=$(SHIFT_SDC) INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/final_shift.log; exit 1; }
-	$(call spef_source,$(ECO_DIR),$(ECO_DIR)/repair.odb)
-	@cat $(ECO_DIR)/final/summary_func.rpt $(ECO_DIR)/final/summary_shift.rpt
-	@touch $@
-
-eco_final: $(ECO_DIR)/final.done
-
-ECO_RESULTS := $(ECO_DIR)/repair.odb $(ECO_DIR)/$(TOP)_slow.spef $(ECO_DIR)/$(TOP)_fast.spef
-
-$(ECO_DIR)/views.sum: FORCE $(ECO_DIR)/final.done
-	$(call sums,busy limit views,flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC) $(ECO_RESULTS))
-
-$(ECO_VIEWS)/views.done: $(ECO_DIR)/views.sum
-	@mkdir -p $(ECO_VIEWS)
-	rm -f $(ECO_VIEWS)/*.lib $(ECO_VIEWS)/*.lef
-	for mode in $(MODES); do \
-	  grep -v '^ *set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(ECO_VIEWS)/$(TOP)_$${mode}_models.sdc; \
-	  for corner in $(CORNERS); do \
-	    STEP=views MODE=$$mode CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) MODE_SDC=constraints/$(TOP)_$$mode.sdc \
-	      SDC_FILE=$(ECO_VIEWS)/$(TOP)_$${mode}_models.sdc INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) \
-	      $(PNR_RUN) -log $(ECO_VIEWS)/views_$${mode}_$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	      || { tail -30 $(ECO_VIEWS)/views_$${mode}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	@touch $@
-
-eco_views: $(ECO_VIEWS)/views.done
-
-$(ECO_DIR)/gds.sum: FORCE $(ECO_DIR)/repair.odb
-	$(call sums,busy limit gds,flow/gds.py $(ECO_DIR)/repair.def)
-
-$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/gds.sum
-	python3 flow/gds.py --def $(ECO_DIR)/repair.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --output $@
-
-eco_gds: $(ECO_DIR)/$(TOP).gds
-
-# CLOCK FIGURES
-# Before routing, the placed patch and the 1.0 layout are both estimated from placement and measured by the
-# clock report; after the final stage, the report reads its extracted SPEF. The reports take the layouts
-# as the prerequisites built them, so their sub-makes do not walk the stages again.
-ECO_BUILT := -o $(FLOW_DIR)/eco.odb -o $(ECO_DIR)/place.odb -o $(ECO_DIR)/repair.odb
-
-eco_clocks: $(ECO_DIR)/place.odb $(ECO_DIR)/final.done
-	for layout in base:$(FLOW_DIR)/eco.odb patch:$(ECO_DIR)/place.odb; do \
-	  name=$${layout%%:*}; \
-	  STEP=busy_limit_estimate INPUT=$${layout#*:} ESTIMATE_DIR=$(ECO_DIR)/estimate_$$name $(ECO_ENV) \
-	    $(PNR_RUN) -log $(ECO_DIR)/estimate_$$name.log flow/busy_limit_estimate.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(ECO_DIR)/estimate_$$name.log; exit 1; }; \
-	  md5sum < $${layout#*:} | cut -c1-32 > $(ECO_DIR)/estimate_$$name/spef_source.md5; \
-	done
-	$(MAKE) --no-print-directory $(ECO_BUILT) clock_report CLOCKED_DB=$(FLOW_DIR)/eco.odb SPEF_DIR=$(ECO_DIR)/estimate_base \
-	  CHECK_OUT=$(ECO_REPORTS)/clock_estimate_base
-	$(MAKE) --no-print-directory $(ECO_BUILT) clock_report CLOCKED_DB=$(ECO_DIR)/place.odb SPEF_DIR=$(ECO_DIR)/estimate_patch \
-	  CHECK_OUT=$(ECO_REPORTS)/clock_estimate_patch
-	$(MAKE) --no-print-directory $(ECO_BUILT) clock_report CLOCKED_DB=$(ECO_DIR)/repair.odb CHECK_OUT=$(ECO_REPORTS)/clock_routed
-
-# size of the change and the worst paths through the patch before and after repair
-eco_report: $(ECO_DIR)/final.done
-	STEP=busy_limit_report INPUT=$(ECO_DIR)/repair.odb $(ECO_ENV) $(PNR_RUN) -log $(ECO_DIR)/report.log \
-	  flow/busy_limit_report.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/report.log; exit 1; }
-	@cat $(ECO_REPORTS)/change.rpt
-
 # PROJECT CHECKS
 include tools/checks.mk
 include tools/scan_shift.mk
@@ -572,29 +448,22 @@ SIGNOFF_CFG   := signoff/$(CONFIG).toml
 CI_CHECKS     ?= lock,design,bench,mutants,coverage
 CI_JOBS       ?= $(THREADS)
 
-.PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases ci-eco flow_gate_busy_limit ci-eco-bench
+.PHONY: ci ci-flow ci-function ci-early flow_gate flow_gate_cases busy_limit_ci-bench
 # Release 2.0 comes first: its flow through the final stage, its gate, its two-step proof, its floorplan check,
 # the early sign-off run on its placed layout, and its sign-off groups with mutants and coverage. The flows of
 # 1.0 and 1.1 and their checks follow only when their inputs differ from the released ones (ci-released says
 # which); the sign-off groups of 1.0 and the bench of 1.1 always run.
 ci:
 	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci pod64_ci-flow +pod64_flow_gate +pod64_equivalence \
-	  +pod64_check_floorplan +pod64_ci-early pod64_ci-function ci-released ci-function ci-eco-bench ref_plain_cases
+	  +pod64_check_floorplan +pod64_ci-early pod64_ci-function ci-released ci-function busy_limit_ci-bench ref_plain_cases
 
 ci-flow: final place
 
 ci-function: $(SOURCES_DONE)
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci_$(CONFIG)
 
-# release 1.1: the ECO through repair and final timing, its gate, its two-step proof and its bench
-ci-eco: eco_patch_cases eco_final
-
-flow_gate_busy_limit:
-	python3 scripts/flow_gate.py --flow-dir $(ECO_DIR) --repair-stage repair --pending signoff/pending --top $(TOP)_busy_limit \
-	  --config $(BUSY_LIMIT_CFG)
-
-ci-eco-bench: $(ECO_DIR)/sources.done
-	$(SIGNOFF) run $(BUSY_LIMIT_CFG) -j $(CI_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_busy_limit
+busy_limit_ci-bench:
+	$(MAKE) --no-print-directory RELEASE=1.1 ci-function CI_CHECKS=lock,design,bench
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_JOBS) --early $(FLOW_DIR)/$(TOP).def --out $(BUILD_DIR)/signoff/ci_early_$(CONFIG)
@@ -648,20 +517,19 @@ ROUTED_DB   := $(FLOW_DIR)/eco.odb
 SIGNOFF_STEPS := pin_map signoff-run signoff-floorplan signoff-vt_util signoff-gray signoff-clocks \
                  signoff-scan_shift signoff-xcheck equivalence
 
-# All three releases: 1.0 as it was released, the busy-limit ECO on its routed database, the checksums of
-# both against the released ones, and release 2.0 on its own outline. SIGNOFF_RELEASES picks some while
-# working. The hand-offs run first, so that their manifests name the commit before --record rewrites
-# runs/signoff.csv. Release 2.0, the longest, comes next, so that its verdict is in while 1.0 and 1.1 run.
-# The list is expanded where the recipe uses it, because the steps of release 1.1 are defined further down.
+# All three releases, each on its own layout, and the checksums of 1.0 and 1.1 against the released ones.
+# SIGNOFF_RELEASES picks some while working. The hand-offs run first, so that their manifests name the commit
+# before --record rewrites runs/signoff.csv. Release 2.0, the longest, comes next, so that its verdict is in
+# while 1.0 and 1.1 run.
 SIGNOFF_RELEASES ?= 1.0 1.1 2.0
-SIGNOFF_BUILDS := $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),synth floorplan place cts route eco final views gds) \
-                  $(if $(filter 1.1,$(SIGNOFF_RELEASES)),eco_layout) $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_layout)
-SIGNOFF_ALL  = $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),handoff) $(if $(filter 1.1,$(SIGNOFF_RELEASES)),handoff_busy_limit) \
-               $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_handoff) \
-               $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),released_check) \
-               $(if $(filter 2.0,$(SIGNOFF_RELEASES)),$(addprefix pod64_,$(SIGNOFF_STEPS))) \
-               $(if $(filter 1.0,$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS)) \
-               $(if $(filter 1.1,$(SIGNOFF_RELEASES)),$(BUSY_LIMIT_STEPS))
+SIGNOFF_BUILDS := $(if $(filter 1.0,$(SIGNOFF_RELEASES)),synth floorplan place cts route eco final views gds) \
+                  $(if $(filter 1.1,$(SIGNOFF_RELEASES)),busy_limit_layout) $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_layout)
+SIGNOFF_ALL  := $(if $(filter 1.0,$(SIGNOFF_RELEASES)),handoff) $(if $(filter 1.1,$(SIGNOFF_RELEASES)),busy_limit_handoff) \
+                $(if $(filter 2.0,$(SIGNOFF_RELEASES)),pod64_handoff) \
+                $(if $(filter 1.0 1.1,$(SIGNOFF_RELEASES)),released_check) \
+                $(if $(filter 2.0,$(SIGNOFF_RELEASES)),$(addprefix pod64_,$(SIGNOFF_STEPS))) \
+                $(if $(filter 1.0,$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS)) \
+                $(if $(filter 1.1,$(SIGNOFF_RELEASES)),$(addprefix busy_limit_,$(SIGNOFF_STEPS)))
 
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_STEPS))
 signoff: $(SIGNOFF_BUILDS)
@@ -685,79 +553,8 @@ signoff-clocks:
 signoff-scan_shift:
 	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(ROUTED_DB)
 
-signoff-xcheck:
+signoff-xcheck: $(SOURCES_DONE)
 	XCHECK_OUT=$(XCHECK_OUT) $(if $(XCHECK_DESIGN),XCHECK_DESIGN=$(XCHECK_DESIGN)) scripts/xcheck/run.sh $(XCHECK_RTL)
-
-
-# SIGN-OFF OF RELEASE 1.1
-# The ECO's layout gets the same sign-off and the same project checks as release 1.0, from its own
-# configuration, databases and folders.
-BUSY_LIMIT_CFG := signoff/$(TOP)_busy_limit.toml
-BUSY_LIMIT_OUT := $(BUILD_DIR)/signoff/$(TOP)_busy_limit
-BUSY_LIMIT_DB  := $(ECO_DIR)/repair.odb
-BUSY_LIMIT_CHECKS := $(ECO_DIR)/checks
-BUSY_LIMIT_STEPS := pin_map_busy_limit signoff_busy_limit-run signoff_busy_limit-floorplan \
-                    signoff_busy_limit-vt_util signoff_busy_limit-gray signoff_busy_limit-clocks \
-                    signoff_busy_limit-scan_shift signoff_busy_limit-xcheck equivalence_busy_limit
-EQ_BUSY_LIMIT  = EQ_OUT=$(ECO_DIR)/equivalence RTL_FILES="$(ECO_RTL_FILES)" EQ_SYNTH=$(ECO_NETLIST) \
-                 EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_NETLIST=$(ECO_DIR)/$(TOP)_final.v EQ_SYNTH_SUM=$(ECO_PATCH_DIR)/patch.sum
-
-.PHONY: signoff_busy_limit equivalence_busy_limit pin_map_busy_limit handoff_busy_limit $(filter signoff_busy_limit-%,$(BUSY_LIMIT_STEPS))
-signoff_busy_limit: eco_layout
-	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/signoff_steps_busy_limit $(BUSY_LIMIT_STEPS)
-
-signoff_busy_limit-run:
-	$(SIGNOFF) run $(BUSY_LIMIT_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUSY_LIMIT_OUT)
-
-signoff_busy_limit-floorplan:
-	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(BUSY_LIMIT_DB)
-
-signoff_busy_limit-vt_util:
-	$(MAKE) --no-print-directory check_vt_util PLACED_DB=$(BUSY_LIMIT_DB)
-
-signoff_busy_limit-gray:
-	$(MAKE) --no-print-directory gray_report GRAY_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(BUSY_LIMIT_CHECKS)
-
-signoff_busy_limit-clocks:
-	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(BUSY_LIMIT_CHECKS)
-
-signoff_busy_limit-scan_shift:
-	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(BUSY_LIMIT_DB) SCAN_OUT=$(BUILD_DIR)/scan_shift_busy_limit
-
-signoff_busy_limit-xcheck: $(ECO_DIR)/sources.done
-	XCHECK_OUT=$(BUILD_DIR)/xcheck_busy_limit scripts/xcheck/run.sh $(ECO_RTL_FILES)
-
-equivalence_busy_limit: $(ECO_PATCH_DIR)/check.done $(ECO_DIR)/final.done
-	$(MAKE) --no-print-directory equivalence $(EQ_BUSY_LIMIT)
-
-pin_map_busy_limit: $(ECO_VIEWS)/views.done
-	python3 scripts/pin_map.py $(ECO_VIEWS)/$(TOP).lef --netlist $(ECO_DIR)/$(TOP)_final.v --check doc/integration.rst
-
-# The 1.1 set beside the 1.0 one. Its LEF must equal release 1.0's, since no pin, outline or obstruction moves.
-HANDOFF_BUSY_LIMIT := $(BUILD_DIR)/handoff_busy_limit
-ABSTRACT_BUSY_LIMIT := $(HANDOFF_BUSY_LIMIT)/work/abstract
-
-handoff_busy_limit: eco_layout
-	@mkdir -p $(HANDOFF_BUSY_LIMIT)/work $(HANDOFF_BUSY_LIMIT)/reports $(ABSTRACT_BUSY_LIMIT)
-	cmp $(ECO_VIEWS)/$(TOP).lef views/$(TOP).lef && echo "LEF of release 1.1 equals views/$(TOP).lef of release 1.0"
-	for mode in $(MODES); do \
-	  STEP=handoff_sdc MODE=$$mode SDC_FILE=constraints/$(TOP)_$$mode.sdc HANDOFF_DIR=$(HANDOFF_BUSY_LIMIT) INPUT=$(BUSY_LIMIT_DB) \
-	    $(PNR_RUN) -log $(HANDOFF_BUSY_LIMIT)/work/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(HANDOFF_BUSY_LIMIT)/work/sdc_$$mode.log; exit 1; }; \
-	done
-	cp $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES)) $(HANDOFF_BUSY_LIMIT)/
-	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do for role in sdc flat wrapper; do \
-	  log=$(ABSTRACT_BUSY_LIMIT)/$${role}_$${mode}_$$corner.log; \
-	  ROLE=$$role MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_BUSY_LIMIT) FLOW_DIR=$(ECO_DIR) \
-	    ABSTRACT_OUT=$(ABSTRACT_BUSY_LIMIT) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/abstract_check.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^largest|^abstract_check' $$log || { echo "$$log: no verdict"; status=1; }; \
-	done; done; done; exit $$status
-	$(MAKE) --no-print-directory gray_report GRAY_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(HANDOFF_BUSY_LIMIT)/reports
-	$(MAKE) --no-print-directory clock_report CLOCKED_DB=$(BUSY_LIMIT_DB) CHECK_OUT=$(HANDOFF_BUSY_LIMIT)/reports
-	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP)_final.v $(ECO_DIR)/$(TOP)_slow.spef $(ECO_DIR)/$(TOP)_fast.spef $(HANDOFF_BUSY_LIMIT)/
-	cp $(ABSTRACT_BUSY_LIMIT)/abstract_*.rpt $(HANDOFF_BUSY_LIMIT)/reports/
-	python3 scripts/manifest.py --folder $(HANDOFF_BUSY_LIMIT) --flow-dir $(ECO_DIR) --database repair.odb \
-	  --tools "$(TOOL_VERSIONS)" --output $(HANDOFF_BUSY_LIMIT)/MANIFEST.rst
 
 # RELEASE 2.0, LNK_PORT_POD64
 # The derivative's sources: rtl/ and tb/ with release 1.1's patches and then its own, which sets DESTS = 64.

@@ -14,11 +14,12 @@ unless its table says otherwise. That layout was built from a clean checkout
 by ``make signoff``, and it passed the sign-off command and every project
 check.
 
-Release 1.1 is a functional ECO of that layout. It adds the busy limit, with
-which the senders of a chip whose consumer has stalled fail that chip, and it
-fixes the split retry decision of release 1.0 (Known fault of release 1.0).
-It adds no port or pin and moves no register, and its layout figures are
-listed apart (Release 1.1 figures).
+Release 1.1 was released as a functional ECO of that layout, and is now laid
+out from its own RTL by the same flow, floorplan and pins. It adds the busy
+limit, with which the senders of a chip whose consumer has stalled fail that
+chip, and it fixes the split retry decision of release 1.0 (Known fault of
+release 1.0). It adds no port or pin, and its layout figures are listed apart
+(Release 1.1 figures).
 
 Release 2.0 (lnk_port_pod64) is a new tapeout with the function of release
 1.1 at DESTS = 64, so that the port reaches all 64 chips of a pod, and an
@@ -834,12 +835,14 @@ method is in record 10, and both steps passed on the release in record 14.
 Release 1.1 figures
 ===================
 
-The views of release 1.1 come from the ECO's layout (``make handoff`` puts
-them in ``build/handoff_busy_limit``). Its LEF is the LEF of release 1.0,
-byte for byte, so a chip placed against 1.0 needs no change of floorplan or
-routing. The timing models change only where the patch adds logic behind
-the fabric ports, and the abstract check found 0.8 ps at most between each
-model and flat timing. Figures of the layout of bb5dc04 (records 18 and 19):
+The views of release 1.1 come from its own layout, which the flow of release
+1.0 builds from the patched RTL (``make busy_limit_handoff`` puts them in
+``build/handoff_busy_limit``). Its LEF must be the LEF of release 1.0, byte
+for byte, so a chip placed against 1.0 needs no change of floorplan or
+routing. The figures below are of the ECO's layout of bb5dc04 (records 18
+and 19), on which the timing models changed only where the patch adds logic
+behind the fabric ports, and the abstract check found 0.8 ps at most between
+each model and flat timing:
 
 ======================================== ===================================
 figure                                   release 1.1

@@ -22,13 +22,13 @@ estimate about 80,000 placed instances. At DESTS = 32 the released layout has 94
 and 102,809 after the clock trees, repair and routing (run 14), taps and
 fillers not counted (see Sizing parameter).
 
-Release 1.1 is a functional ECO of the released layout. It adds the busy
-limit, with which the senders of a chip whose consumer has stalled for good
-fail that chip instead of waiting for it, and it fixes the split retry
-decision of release 1.0 (Timeout path). Where release 1.1 differs, this
-specification says so, and the text marked as release 1.0 still describes the
-released layout. No existing register address or field moves, and no port or
-pin is added.
+Release 1.1 was released as a functional ECO of the released layout, and is
+now laid out from its own RTL by the same flow. It adds the busy limit, with
+which the senders of a chip whose consumer has stalled for good fail that chip
+instead of waiting for it, and it fixes the split retry decision of release
+1.0 (Timeout path). Where release 1.1 differs, this specification says so, and
+the text marked as release 1.0 still describes the released layout. No
+existing register address or field moves, and no port or pin is added.
 
 Release 2.0 (lnk_port_pod64) is a new tapeout of the block that tracks all 64
 chips of a pod. It has the function of release 1.1 at DESTS = 64, on an

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Usage: run_steps.sh LOG_DIR STEP...   (each STEP is a make target; +STEP is skipped when the first step failed)
+# Usage: run_steps.sh LOG_DIR STEP...   (each STEP is a make target; +STEP is skipped when a step before it
+# without + failed)
 # A failing step whose name opens a row of signoff/pending is open, not failed: the row gives its reason,
 # and the closing line counts it as skipped.
 set -u
@@ -9,15 +10,15 @@ mkdir -p "$logs"
 summary=$logs/summary.txt
 : > "$summary"
 status=0
-first=""
+gate=passed
 passed=0
 failed=0
 open=0
 
 for step in "$@"; do
   name=${step#+}
-  if [ "$step" != "$name" ] && [ "$first" = failed ]; then
-    printf '%-8s %-22s %6s s\n' SKIPPED "$name" - >> "$summary"
+  if [ "$step" != "$name" ] && [ "$gate" = failed ]; then
+    printf '%-8s %-26s %6s s\n' SKIPPED "$name" - >> "$summary"
     failed=$((failed + 1))
     status=1
     continue
@@ -38,8 +39,8 @@ for step in "$@"; do
     status=1
     tail -15 "$logs/$name.log"
   fi
-  [ -n "$first" ] || first=$([ $result = FAIL ] && echo failed || echo passed)
-  printf '%-8s %-22s %6d s\n' $result "$name" $(( $(date +%s) - start )) >> "$summary"
+  [ "$step" != "$name" ] || [ $result != FAIL ] || gate=failed
+  printf '%-8s %-26s %6d s\n' $result "$name" $(( $(date +%s) - start )) >> "$summary"
 done
 
 echo "== summary"

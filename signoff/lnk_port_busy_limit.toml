@@ -13,7 +13,7 @@ sdc = ["constraints/lnk_port_shift.sdc"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement, and the ECO swaps and stitches its new flops the same way"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -31,49 +31,17 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
-# The resynthesized patched RTL is the reference for equivalence; the layout is the ECO's.
+# The patched RTL, laid out by the scripts and settings of release 1.0 in folders of its own.
 [files]
 synth = "build/busy_limit/synth/lnk_port.v"
-def = "build/busy_limit/repair.def"
-gds = "build/busy_limit/lnk_port.gds"
+def = "build/busy_limit/flow/eco.def"
+gds = "build/busy_limit/flow/lnk_port.gds"
 
-# FROZEN LAYOUT
-# The ECO starts from the routed 1.0 layout. Ports, pins, their order and the outline stay, and no cell of
-# 1.0 moves; the repair takes back any resize that does not fit in place.
-# _089090_: an INVx8 of 1.0 whose every load the patch moves onto a new decision net, so it is removed.
-[frozen]
-start = "build/flow/eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_089090_"]
-reason = "cells of 1.0 that the patch leaves without loads are removed"
-
-# SIZE OF THE CHANGE
-# The patch adds the new registers, their logic and the decision gates at the cut points, about 2,200
-# cells, and repair a few dozen buffers; more would mean that whole cones were copied.
-[[goal]]
-figure = "cells_added"
-max = 2800
-
-# Only inverters and buffers that the moved pins leave dead are removed.
-[[goal]]
-figure = "cells_removed"
-max = 10
-
-# Repair resizes cells on the paths through the patch, 57 on the layout of record.
-[[goal]]
-figure = "cells_resized"
-max = 300
-
-# No cell of 1.0 moves.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Nets of the patch, the nets of moved pins, scan links, clock leaves, scan enable branches and repair,
-# and the neighbours that the router moves on the way: 4,668 on the layout of record.
-[[goal]]
-figure = "nets_rerouted"
-max = 6000
+# HAND-OFF VIEWS
+# The pins, outline and obstructions are those of release 1.0, so the built LEF equals its committed one.
+[[rebuilt]]
+committed = "views/lnk_port.lef"
+built = "build/busy_limit/flow/views/lnk_port.lef"
 
 # SUPPLY
 # The die's bumps feed the grid, every 50 um for each net. flow/bump_sources.py writes this table from the

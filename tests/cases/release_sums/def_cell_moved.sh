@@ -1,7 +1,7 @@
 # mode: check
-# fails: busy_limit/repair.def: md5
+# fails: busy_limit/flow/eco.def: md5
 # The first placed standard cell that is neither a filler nor a tap moves one site east.
-def=$CASE_DIR/busy_limit/repair.def
+def=$CASE_DIR/busy_limit/flow/eco.def
 awk '!moved && /\+ PLACED \( / && !/FILLER|TAPCELL/ {
   match($0, /PLACED \( [0-9]+/)
   x = substr($0, RSTART + 9, RLENGTH - 9)

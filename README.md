@@ -7,8 +7,11 @@ and resends go-back-N on timeout over the alternate path. On the receive side it
 their alignment markers, deskews them, checks CRC-32, drops duplicates against a per-source bitmap and
 delivers good packets to the fabric. The sizing parameter DESTS is set to 32 destinations in releases 1.0
 and 1.1, and to 64 in release 2.0. Release 1.1 adds a busy limit, which fails a destination whose consumer has stalled for good
-instead of blocking the pod behind it, and fixes the split retry decision of release 1.0; it is a
-functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19).
+instead of blocking the pod behind it, and fixes the split retry decision of release 1.0. It was released as a
+functional ECO on the routed layout of release 1.0 (`eco/`, records 17 to 19), and is now laid out from its
+patched RTL by the flow of release 1.0, with the same floorplan, pins and settings, in folders of its own
+(`make busy_limit_STAGE`). The ECO's scripts, patch module and cases stay in the tree, out of the build, and
+they run at commit e71f20a.
 
 <img src="runs/lnk_port_placed.png" width="520" alt="floorplan: SRAM macros in grey, standard cells coloured by unit, pins by edge">
 
@@ -77,17 +80,17 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check, `signoff run --early` on its placed DEF and `signoff run --only lock,design,bench,mutants,coverage`; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1 with their gates, proofs, early sign-off and checksum comparison (about 24 minutes more, record 20); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0, the bench of 1.1 and the bad inputs of the reference rewrite (`make ref_plain_cases`). It took 12 min 18 s on a fresh clone before release 2.0's early run, mutants and coverage came in (record 33). These add about 19 minutes, so CI now takes about 31: the early run took 11 min (at 4 jobs, beside other work, most of it in single-threaded timing audits), and the mutants and coverage 462 s at 8 jobs (record 33; 19 min at 4 jobs beside other work, with the bench) |
+| `make ci` | the test command of CI: release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check, `signoff run --early` on its placed DEF and `signoff run --only lock,design,bench,mutants,coverage`; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1, each with its gate, two-step proof, early sign-off run and floorplan check, and the checksum comparison (about 36 minutes more at 4 threads beside other work: the flows from synthesis 12 min 34 s for 1.0 and 7 min 5 s for 1.1, the early runs 7 min 21 s and 7 min 39 s, the proofs 42 s and 33 s); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0, `signoff run --only lock,design,bench` for 1.1 and the bad inputs of the reference rewrite (`make ref_plain_cases`). It took 12 min 18 s on a fresh clone before release 2.0's early run, mutants and coverage came in (record 33). These add about 19 minutes, so CI now takes about 31: the early run took 11 min (at 4 jobs, beside other work, most of it in single-threaded timing audits), and the mutants and coverage 462 s at 8 jobs (record 33; 19 min at 4 jobs beside other work, with the bench) |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
-| `make signoff` | all three releases: release 1.0 to GDS, the busy-limit ECO on its routed database and release 2.0 on its own outline, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30) |
+| `make signoff` | all three releases, each on its own layout to GDS, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30) |
+| `make busy_limit_STAGE` | any stage or check above for release 1.1 (`busy_limit_layout`, `busy_limit_equivalence`, `busy_limit_handoff`, ...), in `build/busy_limit` with the scripts and settings of release 1.0; its hand-off fails unless its LEF equals `views/lnk_port.lef` |
 | `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
-| `make released_check`, `make released_inputs` | the final netlists and DEFs of releases 1.0 and 1.1, or their inputs, against `signoff/released.md5` (record 24); `make released_cases` runs its bad inputs |
-| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest; then the set of release 1.1 in `build/handoff_busy_limit`, whose LEF must equal release 1.0's |
-| `make eco_patch`, `make eco_layout` | release 1.1: the patched copies of RTL and bench, the patch records on the routed 1.0 netlist with their check by simulation, then the ECO's layout stages to final timing, views and GDS in `build/busy_limit` (about 9 minutes, record 18) |
+| `make released_check`, `make released_inputs` | the final netlists and DEFs of releases 1.0 and 1.1, or their inputs, against `signoff/released.md5` (record 24); `make released_record` writes the file again, with `NEW_RELEASE=1` when a released layout changes; `make released_cases` runs its bad inputs |
+| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest (`make busy_limit_handoff` puts that of release 1.1 in `build/handoff_busy_limit`) |
 | `make trial_top` | the block's LEF in a wrapper die, every signal pin routed to the die's edge on M1 to M7 (record 16) |
 | `make bench_1_0_on_busy_limit` | the twelve runs of the release 1.0 bench on the patched RTL |
 | `make equivalence` | the routed netlist proved equal to the RTL as a chain of two proofs that must both pass: the synthesized netlist against the RTL, and the routed netlist against that synthesized netlist, register by register, with scan held off (record 10) |
-| `make check_cases`, `make abstract_cases`, `make equivalence_cases`, `make flow_gate_cases`, `make pin_map_cases`, `make eco_patch_cases` | the bad inputs of the project's own checks, each of which must fail |
+| `make check_cases`, `make abstract_cases`, `make equivalence_cases`, `make flow_gate_cases`, `make pin_map_cases` | the bad inputs of the project's own checks, each of which must fail |
 | `make model` | the Murphi models, the pick model of release 2.0's injection queue among them (outside CI; needs the Debian package rumur) |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
