@@ -5,7 +5,6 @@ PNR_TOOL    := laypnr
 VIEW_TOOL   := openroad
 
 SYNTH_RUN   = $(SYNTH_TOOL) tools/synth.tcl
-PATCH_RUN   = $(SYNTH_TOOL) tools/synth_patch.tcl
 PNR_RUN     = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 
