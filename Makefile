@@ -45,8 +45,7 @@ STEP_SCRIPT_floorplan := flow/floorplan_pod64.tcl
 STEP_SCRIPT_pins := flow/pins_pod64.tcl
 STEP_SCRIPT_eco := flow/eco_pod64.tcl
 else ifeq ($(RELEASE),1.1)
-# Release 1.1 is laid out by the scripts and settings of release 1.0, but takes its pins from the committed LEF
-# of release 1.0, which its own LEF must then equal.
+# Release 1.1 is laid out by the scripts and settings of release 1.0, with its pins from the same committed LEF.
 SYNTH_DIR := $(BUSY_LIMIT_DIR)/synth
 FLOW_DIR  := $(BUSY_LIMIT_DIR)/flow
 RTL_FILES := $(BUSY_LIMIT_RTL_FILES)
@@ -64,7 +63,7 @@ XCHECK_RTL := $(BUSY_LIMIT_RTL_FILES)
 HANDOFF_DIR := $(BUILD_DIR)/handoff_busy_limit
 VIEWS_COMMITTED :=
 FIXED_LEF := views/$(TOP).lef
-STEP_SCRIPT_pins := flow/pins_busy_limit.tcl
+STEP_SCRIPT_pins := flow/pins_released.tcl
 else ifeq ($(RELEASE),1.0)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
@@ -77,6 +76,10 @@ XCHECK_OUT := $(BUILD_DIR)/xcheck
 XCHECK_RTL :=
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEWS_COMMITTED := views
+# The pins stay where the committed LEF has them (flow/pins_released.tcl), so that the LEF of a new layout
+# on this outline equals the one that chips were placed against.
+FIXED_LEF := views/$(TOP).lef
+STEP_SCRIPT_pins := flow/pins_released.tcl
 else
 $(error RELEASE is 1.0, 1.1 or pod64, not $(RELEASE))
 endif
@@ -273,8 +276,8 @@ abstract_cases: $(VIEWS_DIR)/views.done $(HANDOFF_WORK)/sdc.done
 
 # HAND-OFF
 # The views above, the GDS, the final netlist and SPEF, the Gray and clock reports of the routed layout, and
-# a manifest with each file's size and checksum and the commit that made it. The LEF of release 1.1 must
-# equal release 1.0's, since no pin, outline or obstruction moves.
+# a manifest with each file's size and checksum and the commit that made it. The LEF of releases 1.0 and 1.1
+# must equal the committed one, since no pin, outline or obstruction moves.
 handoff: final views gds abstract_check
 	$(if $(FIXED_LEF),cmp $(VIEWS_DIR)/$(TOP).lef $(FIXED_LEF) && echo "the LEF of release $(RELEASE) equals $(FIXED_LEF)")
 	$(MAKE) --no-print-directory gray_report GRAY_DB=$(FLOW_DIR)/eco.odb CHECK_OUT=$(HANDOFF_DIR)/reports

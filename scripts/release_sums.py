@@ -38,7 +38,7 @@ INPUTS = [
     "flow/floorplan.tcl",
     "flow/scan_swap.tcl",
     "flow/pins.tcl",
-    "flow/pins_busy_limit.tcl",
+    "flow/pins_released.tcl",
     "views/lnk_port.lef",
     "flow/pdn.tcl",
     "flow/place_global.tcl",

@@ -1,9 +1,9 @@
 source flow/settings.tcl
 
-# PINS OF RELEASE 1.0
-# Release 1.1 puts every pin where the LEF of release 1.0 has it, so that its own LEF equals that one. The
-# regions of flow/pins.tcl alone are not enough: place_pins slides the west groups along their regions
-# toward this netlist's cells.
+# PINS OF THE RELEASED LEF
+# Releases 1.0 and 1.1 put every pin where the committed LEF has it, so that a chip placed against that LEF
+# stays valid. The regions of flow/pins.tcl alone are not enough: place_pins slides the west groups along
+# their regions toward the netlist's cells.
 set pins {}
 set name ""
 set file [open $env(FIXED_LEF)]
