@@ -80,6 +80,8 @@ VIEWS_COMMITTED := views
 # on this outline equals the one that chips were placed against.
 FIXED_LEF := views/$(TOP).lef
 STEP_SCRIPT_pins := flow/pins_released.tcl
+# With the pins held, the shared ECO leaves setup short on the extracted layout, so a second round follows it.
+STEP_SCRIPT_eco := flow/eco_setup.tcl
 else
 $(error RELEASE is 1.0, 1.1 or pod64, not $(RELEASE))
 endif

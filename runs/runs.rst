@@ -58,4 +58,9 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
       2.0 with the queue                                         60 edges
 33    second ECO round,    +23.5 (sign-off)     0         +10.3  n/a        deck 0   SIGNOFF PASS 2.0,     33_pod64_second_eco_signoff.rst
       sign-off of 2.0                                                                150,237 cells
+34    GDS, 2.0 with the    +11.1 (flow)         0         +12.0  50 tracks, 0        158,281 cells, 67.1%  34_seven_mends.rst
+      seven RTL mends                                            50 edges
+35    CI groups of 2.0,    n/a                  n/a       n/a    n/a        n/a      one way 249.00 to     35_ci_groups_round_trip.rst
+      1.1 layout, round                                                              252.52 Gb/s at the
+      trip                                                                           bound
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================

@@ -48,6 +48,7 @@ INPUTS = [
     "flow/clock_report.tcl",
     "flow/route.tcl",
     "flow/eco.tcl",
+    "flow/eco_setup.tcl",
     "flow/final.tcl",
     "eco/rtl.patch",
     "eco/tb.patch",
