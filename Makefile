@@ -64,6 +64,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff_busy_limit
 VIEWS_COMMITTED :=
 FIXED_LEF := views/$(TOP).lef
 STEP_SCRIPT_pins := flow/pins_released.tcl
+STEP_SCRIPT_eco := flow/eco_busy_limit.tcl
 else ifeq ($(RELEASE),1.0)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow

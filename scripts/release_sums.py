@@ -49,6 +49,7 @@ INPUTS = [
     "flow/route.tcl",
     "flow/eco.tcl",
     "flow/eco_setup.tcl",
+    "flow/eco_busy_limit.tcl",
     "flow/final.tcl",
     "eco/rtl.patch",
     "eco/tb.patch",
