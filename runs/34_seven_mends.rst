@@ -24,9 +24,9 @@ AM_INTERVAL 16                          meets its next marker with an empty FIFO
                                         gap ahead are sent on to their next marker
 dedup range check  lnk_dedup            a second unit behind an unfinished one checks    ``dedup_base`` (5)
 from the old base                       whether the forwarded bitmap's run of set bits
-                                        covers its offset, and classifies the offset from
-                                        the new base; a head 256 to 511 past the old base
-                                        loads the context moved up over the run
+                                        covers its offset, and classifies the offset
+                                        from the new base; a head 256 to 511 past the
+                                        old base loads the context moved up over the run
 offer at the       lnk_dest_table       a failed destination asks for its offer only     ``fail_offer`` (11)
 discarded head                          once the discard has emptied its window, so the
                                         offer starts at the next sequence
@@ -53,7 +53,7 @@ Before and after, on the bench of this record with the RTL of e71f20a (before)
 and of this layout (after), each at its run's place:
 
 ================== ================================================================= ===============
-test               before (release 2.0; 1.1 and 1.0 alike unless named)             after
+test               before (release 2.0; 1.1 and 1.0 alike unless named)              after
 ================== ================================================================= ===============
 deskew_short       CTL_RECEIVED rose by 0 after three control flits, 3 expected      pass
 two_flit_rate      2.0: 153.41 Gb/s; 1.0 and 1.1 at this place pass at 256.26        256.26 Gb/s
@@ -83,11 +83,12 @@ after the clock tree, SS            n/a                    -37.2 ps
 global route over adjusted capacity 62 tracks on 60 edges  50 tracks on 50 edges
 router violations                   0                      0
 flow final, func SS setup / FF hold +22.6 / +12.9 ps       +11.1 / +12.2 ps
-flow final, shift SS setup / FF hold +140.8 / +12.2 ps     +178.5 / +12.0 ps
+shift mode, SS setup / FF hold      +140.8 / +12.2 ps      +178.5 / +12.0 ps
 routed cells, SLVT share            150,237, 6.9%          158,281, 7.1%
 utilization                         65.97%                 67.1%
 =================================== ====================== =======================
 
+``make pod64_layout`` took 14 min 18 s from synthesis to GDS and views.
 The registers added are the ACK store of release (64 entries of a pending
 flag and 12 bits), the wrap bits of the ack age and the deskew verdict. The
 worst placed path ends at the deskew verdict (``u_rx_core.u_deskew.accept_r``),
