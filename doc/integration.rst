@@ -12,7 +12,9 @@ specification.
 Every figure in these notes comes from the released layout of record 14
 unless its table says otherwise. That layout was built from a clean checkout
 by ``make signoff``, and it passed the sign-off command and every project
-check.
+check. Seven RTL mends (record 34) changed every release after it, and
+releases 1.0 and 1.1 are laid out again on the same outline with the same
+pins and LEF; their figures are listed apart (Layouts with the mends).
 
 Release 1.1 was released as a functional ECO of that layout, and is now laid
 out from its own RTL by the same flow, floorplan and pins. It adds the busy
@@ -26,8 +28,9 @@ Release 2.0 (lnk_port_pod64) is a new tapeout with the function of release
 injection queue of 512 flits in 4 SRAM macros of its own, 37 macros in all.
 It has the ports, pins and constraints of release 1.1 and its register map
 with three registers added, on an outline of its own with spare cells for
-metal-only changes. It is in its first pass with the queue, before the RTL is
-frozen again, and what differs for the chip is listed apart (Release 2.0).
+metal-only changes. Its RTL was frozen at 4914a11 and reopened for the seven
+mends of record 34, and what differs for the chip is listed apart (Release
+2.0).
 
 Outline and pins
 ================
@@ -705,10 +708,15 @@ destinations at the source, or keep the round trip far shorter.
 The wait is at the head of the one injection stream. Release 2.0 removes it
 with an injection queue in memories of its own. A destination that waits
 for room holds only its own packets, and the others go on. With uniformly
-random destinations at the bound of 1.23 us the bench sends 256.26 Gb/s and
-receives 256.08 (record 31). The bound still limits each destination to its
-window per round trip, and the queue carries a destination that draws more
-than that for a while, up to its cap (Release 2.0, Function).
+random destinations at the bound of 1.23 us and traffic both ways the bench
+sends 256.26 Gb/s in every window of a long run and receives 256.08. With
+the far chips sending only their acks it sends 249.00 to 252.52 Gb/s over
+the same run, short of 256 (record 35): both ways the port's own acks fill
+the PHY cycles in which no data packet fits its window. The bound still
+limits each destination to its window per round trip, and the queue carries
+a destination that draws more than that for a while, up to its cap (Release
+2.0, Function). A pod that needs the full rate one way at the bound must
+keep its round trip nearer 1 us (256.00 Gb/s at 1,033 ns, record 35).
 
 Packets for one destination keep their order in every release. In release
 2.0 packets for different destinations may leave in another order than the
@@ -863,6 +871,40 @@ cells added / removed / resized          2,224 / 1 / 99, none of 1.0 moved
 ======================================== ===================================
 
 The sign-off of this layout gave SIGNOFF PASS (record 19).
+
+Layouts with the mends
+======================
+
+The seven mends of record 34 (deskew search, dedup range check, offers
+after a failure, heads of length 10 to 15, the deadline of a failed
+destination, ACKs held per destination in release, the ACK by age near
+0xFFFF) are in the RTL of releases 1.0 and 1.1, which are laid out again
+(record 36). Both place every pin where ``views/lnk_port.lef`` has it, and
+their LEFs equal it byte for byte, so no chip floorplan changes. The timing
+models in ``views/`` are those of release 1.0's new layout.
+
+======================================== =================== ===================
+figure                                   release 1.0         release 1.1
+======================================== =================== ===================
+setup, flow final (func SS)              +1.8 ps             +12.9 ps
+hold, flow final, worst                  +12.2 ps            +12.1 ps
+core_clk skew, SS / FF                   49.5 / 41.3 ps      36.8 / 27.7 ps
+core_clk insertion, SS                   329.5 ps            332.2 ps
+Gray buses, latest arrival SS / FF       478.7 / 258.8 ps    475.7 / 261.4 ps
+Gray buses, widest spread SS / FF        63.8 / 27.2 ps      73.7 / 30.1 ps
+SLVT share, utilization                  7.3% of 110,022,    5.3% of 113,665,
+                                         67.0%               67.3%
+synthesized cells, registers             88,801, 24,811      93,733, 25,165
+abstract against flat timing             5.0 ps at           within 0.8 ps
+                                         ``phy_tx_ready``
+======================================== =================== ===================
+
+The timing model of release 1.0 reads the setup of ``phy_tx_ready`` 5.0 ps
+more optimistic than flat timing (func slow), against the 2 ps that the
+abstract check allows, so a chip should keep 5 ps more on that input until
+the cause is found. Neither layout has had a whole sign-off run; their slack
+and electrical checks pass alone, and the sign-off of record 19 is that of
+the ECO layout (record 36).
 
 Release 2.0
 ===========
@@ -1098,28 +1140,31 @@ synthesized cells, registers             102,768, 29,153
 
 The sign-off figures are from records 28 and 30, which gave the same ones on
 the same layout, the clock and Gray figures from the project's reports on it
-(records 27 and 30). The layout with the injection queue, after the second
-ECO round of record 33, builds the whole set (``make pod64_handoff``); its
-abstract agrees with flat timing within 1.1 ps:
+(records 27 and 30). The layout with the injection queue and the seven
+mends of record 34 builds the whole set (``make pod64_handoff``); its
+abstract agrees with flat timing within 1.0 ps:
 
 ======================================== ===================================
 figure                                   release 2.0 with the queue
 ======================================== ===================================
-setup, sign-off                          +23.5 ps
-hold, sign-off, worst                    +10.3 ps
-port skew, sign-off                      11.9 ps
-static IR drop, VDD / VSS                1.19% / 1.49% (estimate)
-power with the workload                  353.8 mW (estimate)
-core_clk skew, SS / FF                   39.8 ps / 33.7 ps
-core_clk insertion, SS / FF              361.3 ps / 222.1 ps
-Gray buses, latest arrival SS / FF       472.3 ps / 274.9 ps
-Gray buses, widest spread SS / FF        74.7 ps / 32.8 ps
-SLVT share, utilization                  6.9% of 150,237 cells, 66.0%
-synthesized cells, registers             121,174, 31,738
+setup, sign-off                          +15.8 ps
+hold, sign-off, worst                    +11.5 ps
+port skew, sign-off                      not reported (record 36)
+static IR drop, VDD / VSS                1.27% / 1.51% (estimate)
+power with the workload                  357.0 mW (estimate)
+core_clk skew, SS / FF                   42.5 ps / 33.1 ps
+core_clk insertion, SS / FF              350.8 ps / 216.4 ps
+Gray buses, latest arrival SS / FF       460.0 ps / 264.5 ps
+Gray buses, widest spread SS / FF        60.3 ps / 25.5 ps
+SLVT share, utilization                  7.1% of 158,281 cells, 67.1%
+synthesized cells, registers             126,299, 32,685
 ======================================== ===================================
 
-The sign-off figures are from the whole sign-off run of record 33, the clock
-and Gray figures from the project's reports on the same layout (record 33).
+The sign-off figures are from the whole sign-off run of record 36, the clock
+and Gray figures from the project's reports on the same layout (record 34).
+The pin placer moved the PHY transmit group and lanes 1 and 2 by 3.0 to 9.9
+um within their regions against the layout of record 33; the table of
+Outline and pins gives the new places.
 
 Open items
 ==========

@@ -63,4 +63,7 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 35    CI groups of 2.0,    n/a                  n/a       n/a    n/a        n/a      one way 249.00 to     35_ci_groups_round_trip.rst
       1.1 layout, round                                                              252.52 Gb/s at the
       trip                                                                           bound
+36    GDS 1.0 and 1.1,     2.0 +15.8, 1.0 +7.2, 0         +11.5  n/a        deck 0   2.0 FAIL (4 checks    36_release_layouts_signoff.rst
+      sign-off of 2.0      1.1 +16.9 (sign-off                                       timed out) and OPEN
+                           slack)                                                    (goals)
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================

@@ -34,22 +34,22 @@ lnk_port_busy_limit,synth_cells,85549
 lnk_port_busy_limit,timed_endpoints,106100
 lnk_port_busy_limit,wire_length_um,1.19288e+06
 lnk_port_pod64,bench_cycles,27312
+lnk_port_pod64,bench_mixed_rate_rx_gbps,256.08
+lnk_port_pod64,bench_mixed_rate_tx_gbps,256.26
 lnk_port_pod64,bench_round_trip_ns,1233
 lnk_port_pod64,bench_round_trip_rx_gbps,256.08
-lnk_port_pod64,bench_round_trip_tx_gbps,256.26
+lnk_port_pod64,bench_round_trip_tx_gbps,251.38
 lnk_port_pod64,bench_rx_gbps,256.08
 lnk_port_pod64,bench_timeout_cycles,12
+lnk_port_pod64,bench_two_flit_rate_rx_gbps,256.08
+lnk_port_pod64,bench_two_flit_rate_tx_gbps,256.26
 lnk_port_pod64,bench_tx_gbps,256.26
-lnk_port_pod64,cell_area_um2,24063
+lnk_port_pod64,cell_area_um2,25129.5
 lnk_port_pod64,core_area_um2,95001.4
 lnk_port_pod64,die_area_um2,96356.6
-lnk_port_pod64,excepted_endpoints,1828
-lnk_port_pod64,exceptions,24
-lnk_port_pod64,hold_slack_ns,0.010275
-lnk_port_pod64,max_delays_ns,0.5
+lnk_port_pod64,hold_slack_ns,0.011518
 lnk_port_pod64,period_ns,0.74
-lnk_port_pod64,power_mw,353.823
-lnk_port_pod64,setup_slack_ns,0.023538
-lnk_port_pod64,synth_cells,121174
-lnk_port_pod64,timed_endpoints,136056
-lnk_port_pod64,wire_length_um,1.51656e+06
+lnk_port_pod64,power_mw,356.977
+lnk_port_pod64,setup_slack_ns,0.01584
+lnk_port_pod64,synth_cells,126262
+lnk_port_pod64,wire_length_um,1.61057e+06

@@ -15,13 +15,15 @@ they run at commit e71f20a.
 
 <img src="runs/lnk_port_placed.png" width="520" alt="floorplan: SRAM macros in grey, standard cells coloured by unit, pins by edge">
 
-**Release 1.0**, figures from commit 7eb974a (record 14). **Signed off**: `make signoff` on a clean checkout of that commit gave SIGNOFF PASS and passed every project check. `signoff run --release` on the same clone also gave SIGNOFF PASS (record 15). `make signoff` on a clean checkout of 9c63f57, which rebuilds release 1.0 unchanged, gave the same verdict and figures (record 19), and so did the first `make signoff` of all three releases, on a clean checkout of 75953db (record 30). Known limits and open items are listed in the integration notes, under Open items, and `signoff/pending` holds no row of release 1.0.
+**Seven RTL mends** (record 34) changed all three releases: the deskew search at small AM_INTERVAL, the dedup range check of a second packet, the start of an offer drawn just after a failure, heads of length 10 to 15, the deadline of a failed destination, ACKs that release dropped under 2-flit traffic, and the ACK by age near 0xFFFF. Each has a bench test that fails on the RTL before its mend and passes after it, at the same seed in every release. Releases 1.0 and 1.1 are laid out again on their frozen outline with their pins where the committed LEF has them, and release 2.0 again on its own (records 34 and 36). The deskew mend is partial: at AM_INTERVAL 16 with about 8 ns of lane skew the search can still align the lanes one marker interval apart (design review M1, `signoff/pending`).
+
+**Release 1.0** was signed off at commit 7eb974a (records 14 and 15) and again on the clean checkout of 75953db (record 30); the RTL and layout that this tree builds carry the mends and are not the signed-off ones. Its layout with the mends closes in the flow at +1.8 ps setup and +12.2 ps hold after a second ECO round (record 36), and every project check passes but the hand-off's abstract check, 5.0 ps off at one port (`signoff/pending`). The whole sign-off command has not been run on this layout; its slack and electrical checks alone pass (setup +7.2 ps, hold +8.4 ps), and lock, design, bench, mutants and coverage pass in CI (record 36). **Not signed off at this commit.**
 
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
-**Release 1.1**, commit bb5dc04 (records 17 to 19). **Signed off**: on a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0 and every project check passed; release 1.1 first failed one item (`electrical:port_buffers`), and after the fix in bb5dc04 the same clone gave SIGNOFF PASS lnk_port_busy_limit: 29 passed, with every project check of 1.1 passing (record 19). The `make signoff` of all three releases on a clean checkout of 75953db gave SIGNOFF PASS lnk_port_busy_limit again with record 19's figures (record 30). `signoff/pending` holds no row of release 1.1.
+**Release 1.1** was signed off as an ECO on release 1.0's layout at commit bb5dc04 (records 17 to 19) and again at 75953db (record 30). It is now laid out from its patched RTL by release 1.0's flow (record 35), with the mends: +12.9 ps setup and +12.1 ps hold in the flow, its LEF equal to release 1.0's, and every project check passing (record 36). The whole sign-off command has not been run on this layout; its slack and electrical checks alone pass (setup +16.9 ps, hold +10.7 ps) after a port-buffer round that its first layout needed, and lock, design and bench pass in CI (record 36). **Not signed off at this commit.**
 
-**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 33). Its first layout (commit 75953db, records 21 to 30) passed every check of the sign-off command but one goal: at the derived round-trip bound of 1,233 ns the one injection stream carried 114.38 Gb/s toward the far chips against 256, because the packet at its head held every destination while it waited for its own window (design review D2). That layout was not released. The RTL freeze of 5845e76 was lifted for the queue alone, with that goal as its reason. Packets now wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). At the bound the port now sends 256.26 Gb/s toward the far chips and 256.08 from them (record 31). **RTL freeze** at commit 4914a11, with the outline of its first full pass: die 262.602 x 366.930 um (96,357 um2), core 260.442 x 364.770 um, utilization 66.0% (record 32). A second ECO round on that layout puts back the port buffer of `rx_rst_n3` and moves the sixteen Gray read-pointer launch flops to LVT, and the reference of the proof against the RTL writes the APB request synchronizer's tied-off resets as plain registers, so that the two-step equivalence proof passes again (record 33; no RTL change). **Signed off**: the whole sign-off command on that layout gives SIGNOFF PASS lnk_port_pod64, 29 checks passed (setup +23.5 ps, hold +10.3 ps, IR drop VDD 1.19% and VSS 1.49%, 2 h 40 min at 8 jobs), and every project check passes, the Gray report at 472.3 ps at SS (record 33). Two bench checks came after that run, for mutants that survived it (a high-water phase in `queue_full` and the run `pair_dest`); with them lock, design, bench, mutants, coverage and gatesim pass again. The release run of all three releases on one clean commit (`make signoff`, and `signoff run --release`) has not been made on this layout. Open aims, none of them a sign-off item (record 33): placed timing misses its aim of about 5% by 77.4 ps; global routing leaves 60 edges over the adjusted capacity before detailed routing; the synthesized count of 121,174 cells is over the budget of 108,000 (remedy planned in record 31, not applied since it changes the frozen RTL); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes, which the locked runs do not show (record 31); the bench's runs take 84 s against the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; and survivor 7 of the mutant draw is caught only by the RTL's assertions in the new run `pair_dest`, which the sign-off command's mutants do not hold.
+**Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 36). Packets wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). The outline was frozen with the RTL at 4914a11 (die 262.602 x 366.930 um, 96,357 um2; record 32); the freeze was lifted for the seven mends alone, and the layout was made again from synthesis on that outline (record 34), with the second ECO round of record 33 (port buffers, LVT Gray read flops) still a stage of its flow. The whole sign-off command on this layout ran for 4 h 19 min at 12 jobs (record 36): 24 checks passed (setup +15.8 ps, hold +11.5 ps, IR drop VDD 1.27% and VSS 1.51%, DRC, LVS, routing, gatesim 24 of 24, mutants 27 of 30), the round-trip goal is open (below), and sdc, exceptions, constrained and clocks did not report, because the functional SS timing audit that they share ran past its 60-minute time-out; the configuration now gives the command a patience of 5, which has not been run. The verdict is SIGNOFF FAIL lnk_port_pod64, so release 2.0 is **not signed off** at this commit. Every project check passes on the layout, the Gray report at 460.0 ps at SS. The round-trip goal is missed one way: with the far chips at the derived bound of 1,233 ns and sending only their acks, the port sends 249.00 to 252.52 Gb/s over a long run, against 256; with traffic both ways it sends 256.26 in every window (record 35, `signoff/pending`). Open aims, none of them a sign-off item: placed timing misses its aim of about 5% by 217.8 ps, the deskew verdict's compare tree being the worst path; global routing leaves 50 edges over the adjusted capacity before detailed routing; the synthesized count of 126,299 cells is over the budget of 108,000 (remedy planned in record 31, not applied); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes (record 31); the bench's runs take longer than the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; survivor 6 of the sign-off run's mutant draw, a bit of the egress mask in `lnk_tx_arb`, is not caught by the bench; and the review of the mends left the cases M2 to M4 open (design review).
 
 ## Targets and results
 
@@ -30,26 +32,26 @@ timing view or on the stated macro power are estimates and are marked so.
 
 | target (specification) | limit | release 1.0 | record | release 1.1 | record | release 2.0 | record |
 |---|---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.3 ps (functional); +172.4 ps (shift); estimate where a path meets an SRAM | 14 | +17.7 ps (sign-off); +169.8 ps shift (flow) | 19 | +23.5 ps (sign-off, functional); +146.4 ps (sign-off, shift); estimate where a path meets an SRAM | 33 |
-| hold at SS, TT and FF, both modes | slack >= 0 | +8.8 ps worst (shift, FF) | 14 | +8.4 ps worst (sign-off) | 19 | +10.3 ps worst (sign-off, both modes at FF) | 33 |
-| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sign-off sdc, constrained, exceptions and clocks pass; port skew 24.1 ps | 14 | sdc, constrained, exceptions and clocks pass; port skew 23.3 ps | 19 | sign-off sdc, constrained, exceptions and clocks pass; port skew 11.9 ps | 33 |
-| Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 452.7 ps worst (SS), 250.4 ps (FF); flop to synchronizer 156.7 ps (SS) | 14 | 452.7 ps worst (SS), 250.4 ps (FF) | 19 | 472.3 ps worst (SS, lane 2 read), 274.9 ps (FF); the read launch flops in LVT | 33 |
-| Gray pointer arrival spread within each bus | under 120 ps | 73.6 ps worst (SS), 34.5 ps (FF) | 14 | 73.6 ps worst (SS), 34.5 ps (FF) | 19 | 74.7 ps worst (SS), 32.8 ps (FF) | 33 |
-| clock skew, every domain, register and SRAM pins | 60 ps | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 14 | core_clk 50.4 ps (SS), 41.6 ps (FF); lane and APB clocks at most 20.9 ps | 19 | core_clk 39.8 ps (SS), 33.7 ps (FF); lane and APB clocks at most 19.1 ps | 33 |
-| insertion delay, every domain | 380 ps | core_clk 323.1 ps (SS); others at most 150.3 ps | 14 | core_clk 323.1 ps (SS); others at most 150.3 ps | 19 | core_clk 361.3 ps (SS), 222.1 ps (FF); others at most 177.2 ps | 33 |
-| timeout to first resent flit at the PHY port | at most 12 cycles | 11 cycles | 14 (bench) | 11 cycles | 17 (bench) | 12 cycles | 33 (bench) |
-| throughput, each way | 256 Gb/s | tx 256.26 Gb/s, rx 256.08 Gb/s | 14 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s | 17 (bench) | tx 256.26 Gb/s, rx 256.08 Gb/s with all 64 active, and at the derived round-trip bound (1,233 ns) tx 256.26, rx 256.08 Gb/s with the injection queue (114.38 without it) | 31, 33 (bench) |
-| utilization (cells, taps and macros over the core) | 66% | 66.0% | 14 | 66.4% | 19 | 66.0% | 33 |
-| outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um | 14 | unchanged, LEF equal to release 1.0's | 19 | own outline, frozen again with the RTL: die 262.602 x 366.930 um = 96,357 um2 (aspect 1.397), core 260.442 x 364.770 um | 32 |
-| SLVT share of instances | at most 28% | 2.9% of 102,809 cells | 14 | 3.1% of 105,032 cells | 19 | 6.9% of 150,237 cells | 33 |
-| static IR drop per rail | 2% | VDD 1.40%, VSS 1.12% (estimate: SRAM power as the requirements state it) | 14 | VDD 1.40%, VSS 1.12% (estimate) | 19 | VDD 1.19%, VSS 1.49% (sign-off, estimate) | 33 |
-| power | reported | 302.6 mW with the sustained workload, 239.6 mW of it in the SRAMs (estimate) | 14 | 303.4 mW with the sustained workload (estimate) | 19 | 353.8 mW with the sustained workload, 274.8 mW of it in the SRAMs (estimate) | 33 |
-| DRC and LVS | clean | pass (the kit's KLayout deck; LVS by tracing, SRAMs as black boxes) | 14 | pass | 19 | pass | 33 |
-| placed instances | about 80,000 | 94,019 placed standard cells at DESTS = 32, 102,809 after routing (128,712 placed at 64, record 01) | 14 | 2,224 cells added, 354 of them flops, 1 removed, 99 resized, none of 1.0 moved; 85,549 synthesized (patched RTL) | 19 | 137,708 placed standard cells, 150,237 after routing, 1,272 of them spares; 121,174 synthesized (budget of the queue's change 108,000, over; remedy planned) | 31, 32, 33 |
-| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 14, 10 | proved as the same chain against the patched RTL; equiv passes | 19 | proved as the same chain of two proofs (32 s and 5 s), scan held off; equiv passes | 33 |
-| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.95%, branches 98.25% | 14, 09 | 28 of 30, 20 of 20; lines 99.42%, branches 98.47% | 17 | 26 of 30 in the sign-off run; 27 of 30 and 20 of 20 with the bench's new checks (survivor 1 caught); lines 99.23%, branches 98.61%; survivors 17 and 27 proved to change no output, 7 open | 33 |
-| timing abstract against flat routed timing | within 2 ps | 0.8 ps worst over 2,256 port slacks in each mode and corner | 14 | 0.8 ps worst | 19 | 1.1 ps worst | 33 |
-| CI (`make ci`) on a fresh clone | about 30 minutes | 14 min 33 s on the release commit (21 min 10 s on a busy machine) | 13 | 23 min 55 s with the ECO's steps | 20 | 12 min 18 s, 9 steps, on a fresh clone of 37df836 beside a gatesim run (11 min 49 s on cf4150e beside the sign-off run) | 33 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +7.2 ps (sign-off slack check alone); +1.8 ps functional and +183.4 ps shift in the flow; estimate where a path meets an SRAM | 36 | +16.9 ps (sign-off slack check alone); +12.9 ps functional and +178.8 ps shift in the flow | 36 | +15.8 ps (sign-off, functional); +183.2 ps (sign-off, shift); estimate where a path meets an SRAM | 36 |
+| hold at SS, TT and FF, both modes | slack >= 0 | +8.4 ps (sign-off slack check alone); +12.2 ps worst in the flow | 36 | +10.7 ps (sign-off slack check alone); +12.1 ps worst in the flow | 36 | +11.5 ps worst (sign-off, both modes at FF) | 36 |
+| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | flow gate passes (every endpoint constrained); sign-off sdc, constrained, exceptions and clocks not run on this layout | 36 | as release 1.0 | 36 | sign-off sdc, constrained, exceptions and clocks did not report (timing audit past its time-out); flow gate passes | 36 |
+| Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 478.7 ps worst (SS), 258.8 ps (FF) | 36 | 475.7 ps worst (SS), 261.4 ps (FF) | 36 | 460.0 ps worst (SS, lane 1 read), 264.5 ps (FF); the read launch flops in LVT | 34 |
+| Gray pointer arrival spread within each bus | under 120 ps | 63.8 ps worst (SS), 27.2 ps (FF) | 36 | 73.7 ps worst (SS), 30.1 ps (FF) | 36 | 60.3 ps worst (SS), 25.5 ps (FF) | 34 |
+| clock skew, every domain, register and SRAM pins | 60 ps | core_clk 49.5 ps (SS), 41.3 ps (FF); lane and APB clocks at most 20.1 ps | 36 | core_clk 36.8 ps (SS), 27.7 ps (FF); lane and APB clocks at most 16.8 ps | 36 | core_clk 42.5 ps (SS), 33.1 ps (FF); lane and APB clocks at most 23.3 ps | 34 |
+| insertion delay, every domain | 380 ps | core_clk 329.5 ps (SS); others at most 149.5 ps | 36 | core_clk 332.2 ps (SS); others at most 159.8 ps | 36 | core_clk 350.8 ps (SS); others at most 175.2 ps | 34 |
+| timeout to first resent flit at the PHY port | at most 12 cycles | 11 cycles | 36 (bench) | 11 cycles | 36 (bench) | 12 cycles | 36 (bench) |
+| throughput, each way | 256 Gb/s | tx 256.26 Gb/s, rx 256.08 Gb/s; 256.26 with 2-flit packets alone and with 2 to 9 | 34, 36 (bench) | the same | 34 (bench) | tx 256.26, rx 256.08 Gb/s with all 64 active, and with 2-flit packets alone; at the derived round-trip bound (1,233 ns) 256.26 both ways but 249.00 to 252.52 one way over a long run (missed, `signoff/pending`) | 35 (bench) |
+| utilization (cells, taps and macros over the core) | 66% | 67.0% | 36 | 67.3% | 36 | 67.1% | 34 |
+| outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um; LEF unchanged since record 14 | 14, 36 | unchanged, LEF equal to release 1.0's | 36 | own outline, frozen with the RTL: die 262.602 x 366.930 um = 96,357 um2 (aspect 1.397), core 260.442 x 364.770 um | 32 |
+| SLVT share of instances | at most 28% | 7.3% of 110,022 cells | 36 | 5.3% of 113,665 cells | 36 | 7.1% of 158,281 cells | 34 |
+| static IR drop per rail | 2% | not run on this layout (sign-off) | 36 | not run on this layout (sign-off) | 36 | VDD 1.27%, VSS 1.51% (sign-off, estimate) | 36 |
+| power | reported | not run on this layout (sign-off) | 36 | not run on this layout (sign-off) | 36 | 357.0 mW with the sustained workload (sign-off, estimate) | 36 |
+| DRC and LVS | clean | router 0 violations; sign-off deck not run on this layout | 36 | router 0 violations; sign-off deck not run on this layout | 36 | LVS and the DRC deck pass (sign-off); router 0 violations | 36 |
+| placed instances | about 80,000 | 88,801 synthesized at DESTS = 32, 110,022 after routing | 36 | 93,733 synthesized, 113,665 after routing | 36 | 126,299 synthesized (budget of the queue's change 108,000, over; remedy planned), 158,281 after routing, spares included | 34, 36 |
+| equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 36 | the same, against the patched RTL | 36 | the same chain, 61 s in CI; equiv passes (sign-off) | 34, 36 |
+| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 20 of 20; lines 98.89%, branches 98.16% (CI) | 36 | bench and design pass in CI; mutants and coverage are run on releases 1.0 and 2.0 | 36 | 27 of 30, 20 of 20; lines 99.09%, branches 98.42% (CI); the same draw in the sign-off run | 36 |
+| timing abstract against flat routed timing | within 2 ps | 5.0 ps at `phy_tx_ready` (setup, func slow), the other 2,255 within 2 ps (missed, `signoff/pending`) | 36 | 0.8 ps worst | 36 | 1.0 ps worst | 34 |
+| CI (`make ci`) on a fresh clone | about 30 minutes | 41 min 37 s, 10 steps, on a fresh clone of aa33fce beside the sign-off run of release 2.0 (37 min 44 s on 57d51ee) | 36 | | | | |
 
 ## Layout of the repository
 
@@ -80,11 +82,11 @@ stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check, `signoff run --early` on its placed DEF and `signoff run --only lock,design,bench,mutants,coverage`; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1, each with its gate, two-step proof, early sign-off run and floorplan check, and the checksum comparison (about 36 minutes more at 4 threads beside other work: the flows from synthesis 12 min 34 s for 1.0 and 7 min 5 s for 1.1, the early runs 7 min 21 s and 7 min 39 s, the proofs 42 s and 33 s); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0, `signoff run --only lock,design,bench` for 1.1 and the bad inputs of the reference rewrite (`make ref_plain_cases`). It took 12 min 18 s on a fresh clone before release 2.0's early run, mutants and coverage came in (record 33). These add about 19 minutes, so CI now takes about 31: the early run took 11 min (at 4 jobs, beside other work, most of it in single-threaded timing audits), and the mutants and coverage 462 s at 8 jobs (record 33; 19 min at 4 jobs beside other work, with the bench) |
-| `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 8 minutes) |
+| `make ci` | the test command of CI: release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check, `signoff run --early` on its placed DEF and `signoff run --only lock,design,bench,mutants,coverage`; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1, each with its gate, two-step proof, early sign-off run and floorplan check, and the checksum comparison (about 36 minutes more at 4 threads beside other work: the flows from synthesis 12 min 34 s for 1.0 and 7 min 5 s for 1.1, the early runs 7 min 21 s and 7 min 39 s, the proofs 42 s and 33 s); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0, `signoff run --only lock,design,bench` for 1.1 and the bad inputs of the reference rewrite (`make ref_plain_cases`). On a fresh clone of aa33fce with an empty HOME, beside the sign-off run of release 2.0, its 10 steps passed in 41 min 37 s, over the aim of about 30: release 2.0's flow 8 min 34 s, its early run 10 min 9 s (most of it single-threaded timing audits), its mutants and coverage 13 min 38 s, release 1.0's groups 7 min 1 s, and the flows of 1.0 and 1.1 skipped (record 36) |
+| `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 11 minutes at 8 threads, record 36) |
 | `make signoff` | all three releases, each on its own layout to GDS, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30) |
 | `make busy_limit_STAGE` | any stage or check above for release 1.1 (`busy_limit_layout`, `busy_limit_equivalence`, `busy_limit_handoff`, ...), in `build/busy_limit` with the scripts and settings of release 1.0; its hand-off fails unless its LEF equals `views/lnk_port.lef` |
-| `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 10 minutes from synthesis to GDS (record 22) |
+| `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 14 minutes from synthesis to GDS and views at 8 threads (record 34) |
 | `make released_check`, `make released_inputs` | the final netlists and DEFs of releases 1.0 and 1.1, or their inputs, against `signoff/released.md5` (record 24); `make released_record` writes the file again, with `NEW_RELEASE=1` when a released layout changes; `make released_cases` runs its bad inputs |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode, the Gray and clock reports, the abstract check and a manifest (`make busy_limit_handoff` puts that of release 1.1 in `build/handoff_busy_limit`) |
 | `make trial_top` | the block's LEF in a wrapper die, every signal pin routed to the die's edge on M1 to M7 (record 16) |
