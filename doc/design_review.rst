@@ -759,8 +759,9 @@ order, and the deskew search decides the group of markers from the gaps
 between their arrivals. Both were read against the requirements, the
 specification's sending, sync, failure, alignment and deskew sections and
 the interface's lane and control-flit rules, by a reader who had no part in
-them. A case is fixed when a test covers it on the mended RTL. The cases
-below are open, and none changed the RTL of record 34.
+them. A case is fixed when a test covers it on the mended RTL. M3 is fixed
+by a later change of the release unit in all three releases. The other cases
+are open, and none of them changed the RTL of record 34.
 
 .. list-table::
    :header-rows: 1
@@ -812,13 +813,22 @@ below are open, and none changed the RTL of record 34.
        the offer then starts at 100, and D delivers 100 to 104 again,
        although their ACK had reached the port. The old single queue kept
        the order, except when it dropped the ACK when full.
-     - Proposed: before a queued flit of destination d, apply d's held
-       ACK when it arrived first. Not applied. The duplicates come only
-       across a receiver's core reset, where the protocol already delivers
-       again the packets whose ACK was not applied; the specification's
-       known limits say so.
-     - Worked through by the review, not run.
-     - open
+     - A BUSY, SYNC_REQ or SYNC_ACCEPT queued while its destination holds
+       an ACK takes that ACK into its entry, and release applies the ACK
+       just before the flit. The ACK in the input register counts as held.
+       A newer ACK that arrives after the flit stays held and follows it.
+       The change adds 104 flops (a flag and a 12-bit sequence per queue
+       entry), and the 2-flit rate is unchanged.
+     - ``+test=ack_before_sync``, in the bench run after ``reset_each``
+       (seed 8). Every other destination has a full window of 2-flit
+       packets, D has 3 to 6, and the ACKs go out in one burst with D's
+       last. D restarts, and its SYNC_REQ reaches the lanes 600 to 880
+       cycles after the burst. On the RTL before the change the offer
+       starts at 1 and D delivers its acked packets again, in all three
+       releases. After it the offer starts behind them. Seeds 1 to 16 of
+       the test alone split the same way, and the other bench runs give
+       the same figures as before.
+     - fixed
    * - M4
      - medium
      - Release spends 2k + 2 cycles on an ACK that frees k packets. With 64

@@ -448,8 +448,8 @@ Delivery
   delivered in order and never interleaved with another packet's, with
   ``fab_out_chip`` (source) and ``fab_out_len`` on every flit.
 * Every packet is delivered exactly once, except across a core reset of this
-  port. Packets that it delivered before the reset, and whose ack their
-  sender had not applied, are delivered again after it. So are the copies of a
+  port. Packets that it delivered before the reset, and whose ack had not
+  reached their sender, are delivered again after it. So are the copies of a
   resend whose offer and packets are still on the way at the reset, although
   the sender has their acks, because that delayed offer re-bases this port.
   No other packet is delivered twice.
@@ -923,10 +923,18 @@ Received control flits
 Release keeps the latest ACK of each destination until it applies it. A
 newer ACK replaces the one held and an older one is ignored, so no ACK is
 dropped. The other control flits wait in a queue of 8 entries, which release
-serves before the ACKs, so such a flit can take effect before an ACK that
-arrived earlier. A flit that finds the queue full is dropped, and its
-sender's repeat takes its place. Control flits of another session or of an
-unknown type, and those from a chip at or above DESTS, are dropped.
+serves before the held ACKs. The control flits of one destination still take
+effect in the order in which they arrive, ACKs included:
+
+* An ACK held for the destination when a BUSY, SYNC_REQ or SYNC_ACCEPT is
+  queued is applied just before that flit. An ACK received in the cycle
+  before the flit counts as held.
+* An ACK that arrives after the flit is applied after it.
+
+Between destinations the order is free. A flit that finds the queue full is
+dropped, and its sender's repeat takes its place. Control flits of another
+session or of an unknown type, and those from a chip at or above DESTS, are
+dropped.
 
 Two packets from one source in dedup
 ------------------------------------

@@ -296,9 +296,14 @@ is ignored, so no ACK is dropped, and a destination costs one release
 operation however many ACKs arrive while it waits. We must not drop ACKs,
 because the last ACK for a full window has no successor until the timeout.
 Destinations with an ACK are taken in round-robin order. The other control
-flits wait in a queue of 8 entries, which release serves first, so such a flit
-can be applied before an ACK that arrived earlier. A flit that finds the queue
-full is dropped, and its sender repeats it.
+flits wait in a queue of 8 entries, which release serves first. A flit that
+is queued while its destination holds an ACK takes that ACK into its entry,
+and release applies the ACK just before the flit. An ACK received in the
+cycle before the flit counts as held. An ACK that arrives after the flit is
+held and applied after it. The control flits of one destination therefore
+take effect in their order of arrival, and the offer that a SYNC_REQ draws
+starts behind every packet whose ACK arrived before it. A flit that finds the
+queue full is dropped, and its sender repeats it.
 
 Deadline
 --------
@@ -655,11 +660,10 @@ Four limits remain in the protocol, and the design keeps them.
   on, until the receiver itself is reset.
 * A core reset of the receiver delivers some packets twice. The receiver
   keeps no state across the reset, so packets that it delivered before the
-  reset, and whose ack the sender had not applied, stay in the sender's
+  reset, and whose ack had not reached the sender, stay in the sender's
   window. After the sync the sender resends them and they are delivered
   again. With the reset ACK_CFG these are at most 3 packets per source, plus
-  any whose ack was still on its way or lost, or held by the sender's release
-  while the receiver's SYNC_REQ went ahead of it (design review, M3). The copies of a resend whose
+  any whose ack was still on its way or lost. The copies of a resend whose
   offer and packets are still on the way at the reset are delivered again
   too, although the sender has their acks, because that delayed offer of the
   sender's current session re-bases the receiver and the copies behind it
@@ -797,9 +801,9 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
    * - lnk_release
      - core_clk
      - latest ACK of each destination, queue of the other received control
-       flits, frees whole packets from the head
-       slot, discards and resync commands, and in release 1.1 the flag of a
-       received BUSY
+       flits with the ACK that each one found held, frees whole packets from
+       the head slot, discards and resync commands, and in release 1.1 the
+       flag of a received BUSY
    * - lnk_tx_arb
      - core_clk
      - picks control flits, resends and new packets, header, CRC, PHY port.
@@ -2265,8 +2269,8 @@ run while their resets are asserted.
        CHIP_ID and the destination table. ``fab_out_valid`` falls at once. The
        windows and the receive buffer are emptied and the packets in them are
        lost, delivered or not, and so are the packets in the injection queue
-       of release 2.0. Packets already delivered whose ack the sender had not
-       applied are resent and delivered again (Known limits).
+       of release 2.0. Packets already delivered whose ack had not reached
+       the sender are resent and delivered again (Known limits).
        Every destination and every source starts
        unsynced, so the far ends' heads get SYNC_REQ until an offer re-bases
        them. After release the clear walk (DESTS cycles) clears the dedup

@@ -550,7 +550,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
        end
      end
    end
-@@ -285,6 +289,7 @@
+@@ -327,6 +331,7 @@
    logic [SEQ_W-1:0]   walk_seq;
    logic [SEQ_W-1:0]   walk_left;
    logic               busy_pending;
@@ -558,7 +558,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
    entry_t             queue_head;
    op_t                queue_op;
  
-@@ -364,6 +369,8 @@
+@@ -408,6 +413,8 @@
    assign rel_head_seq = walk_seq + SEQ_W'(1);
    // A busy flit that frees nothing is applied in the following idle cycle, off the range compare.
    assign rel_busy     = busy_pending;
@@ -567,7 +567,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
    assign rel_accept   = (state == EVAL) && (op == OP_ACCEPT);
    assign rel_seq      = op_seq;
    assign rel_sync_req = (state == EVAL) && (op == OP_SYNC_REQ);
-@@ -380,6 +387,7 @@
+@@ -424,6 +431,7 @@
        walk_seq      <= '0;
        walk_left     <= '0;
        busy_pending  <= 1'b0;
@@ -575,7 +575,7 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
        evt_discarded <= '0;
      end else begin
        evt_discarded <= '0;
-@@ -440,11 +448,13 @@
+@@ -484,14 +492,17 @@
          end else if (take_resync) begin
            op <= OP_RESYNC;
          end else if (take_ack) begin
@@ -583,6 +583,12 @@ diff -ruN a/rtl/lnk_release.sv b/rtl/lnk_release.sv
 -          op_seq <= ack_seq[ack_index];
 +          op         <= OP_ACK;
 +          op_seq     <= ack_seq[ack_index];
++          op_stalled <= 1'b0;
+         end else if (take_queued_ack) begin
+-          op     <= OP_ACK;
+-          op_seq <= queue_ack_seq[queue_read];
++          op         <= OP_ACK;
++          op_seq     <= queue_ack_seq[queue_read];
 +          op_stalled <= 1'b0;
          end else begin
 -          op     <= queue_op;

@@ -192,6 +192,10 @@ module lnk_release
   logic               ack_any;
   logic [INDEX_W-1:0] ack_index;
   logic               take_ack;
+  logic [INDEX_W-1:0] push_dest;
+  logic               push_ack_input;    // the ACK in the input register is for the pushed flit's destination
+  logic               ack_moved;
+  logic               ack_hold;
 
   function automatic logic [2*DESTS-1:0] lowest_wide(input logic [2*DESTS-1:0] bits);
     logic [2*DESTS-1:0] below;
@@ -216,12 +220,19 @@ module lnk_release
   assign ack_ahead = ack_in_seq - ack_seq[ack_in_dest];
   assign ack_write = ack_in_valid && (!ack_pending[ack_in_dest] || ((ack_ahead != '0) && !ack_ahead[SEQ_W-1]));
 
+  // An ACK that a queued flit takes into its entry is no longer held (ACK AHEAD OF A QUEUED FLIT).
+  assign push_dest      = INDEX_W'(rx_ctl.peer);
+  assign push_ack_input = ack_write && (ack_in_dest == push_dest);
+  assign ack_moved      = queue_push && (push_ack_input || ack_pending[push_dest]);
+  assign ack_hold       = ack_write && !(queue_push && push_ack_input);
+
   // round robin from the destination after the last take
   assign ack_after = ~((DESTS'(2) << ack_last) - DESTS'(1));
   assign ack_first = lowest_wide({ack_pending, ack_pending & ack_after});
 
   // The choice is formed from the registered flags, so it lags a take by one cycle. No take can see that,
-  // because an acknowledgement operation lasts three cycles at least.
+  // because an acknowledgement operation lasts three cycles at least, and a flag cleared by a move is not
+  // seen either, because the round robin waits for an empty queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_in_valid <= 1'b0;
@@ -232,9 +243,9 @@ module lnk_release
     end else begin
       ack_in_valid <= current && (rx_ctl.ctype == CTL_ACK);
       for (int i = 0; i < DESTS; i++) begin
-        if (ack_write && (ack_in_dest == INDEX_W'(i))) begin
+        if (ack_hold && (ack_in_dest == INDEX_W'(i))) begin
           ack_pending[i] <= 1'b1;
-        end else if (take_ack && (ack_index == INDEX_W'(i))) begin
+        end else if ((take_ack && (ack_index == INDEX_W'(i))) || (ack_moved && (push_dest == INDEX_W'(i)))) begin
           ack_pending[i] <= 1'b0;
         end
       end
@@ -252,6 +263,37 @@ module lnk_release
     for (int i = 0; i < DESTS; i++) begin
       if (ack_write && (ack_in_dest == INDEX_W'(i))) begin
         ack_seq[i] <= ack_in_seq;
+      end
+    end
+  end
+
+  // ACK AHEAD OF A QUEUED FLIT
+  // A flit queued while its destination holds an ACK takes that ACK into its entry, and the ACK is applied
+  // just before the flit. An ACK in the input register arrived a cycle before the flit, so it counts as held.
+  // A newer ACK that comes later is held as usual and applied after the flit.
+  logic [QUEUE-1:0] queue_acked;
+  logic [SEQ_W-1:0] queue_ack_seq [QUEUE];
+  logic             take_queue;
+  logic             take_queued_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_acked <= '0;
+    end else begin
+      for (int j = 0; j < QUEUE; j++) begin
+        if (queue_push && (queue_write == QUEUE_AW'(j))) begin
+          queue_acked[j] <= ack_moved;
+        end else if (take_queued_ack && (queue_read == QUEUE_AW'(j))) begin
+          queue_acked[j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < QUEUE; j++) begin
+      if (queue_push && (queue_write == QUEUE_AW'(j))) begin
+        queue_ack_seq[j] <= push_ack_input ? ack_in_seq : ack_seq[push_dest];
       end
     end
   end
@@ -342,9 +384,11 @@ module lnk_release
 
   assign take_discard = can_take && discard_any;
   assign take_resync  = can_take && !discard_any && resync_any;
-  assign queue_pop    = can_take && !discard_any && !resync_any && (queue_count != '0);
-  assign take_ack     = can_take && !discard_any && !resync_any && (queue_count == '0) && ack_any;
-  assign rel_load     = take_discard || take_resync || queue_pop || take_ack;
+  assign take_queue      = can_take && !discard_any && !resync_any && (queue_count != '0);
+  assign take_queued_ack = take_queue && queue_acked[queue_read];
+  assign queue_pop       = take_queue && !queue_acked[queue_read];
+  assign take_ack        = can_take && !discard_any && !resync_any && (queue_count == '0) && ack_any;
+  assign rel_load        = take_discard || take_resync || take_queue || take_ack;
 
   always_comb begin
     if (discard_any) begin
@@ -442,6 +486,9 @@ module lnk_release
         end else if (take_ack) begin
           op     <= OP_ACK;
           op_seq <= ack_seq[ack_index];
+        end else if (take_queued_ack) begin
+          op     <= OP_ACK;
+          op_seq <= queue_ack_seq[queue_read];
         end else begin
           op     <= queue_op;
           op_seq <= queue_head.seq;

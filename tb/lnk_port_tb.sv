@@ -3219,6 +3219,97 @@ module lnk_port_tb;
                       late));
   endtask
 
+  // ACK BEFORE SYNC
+  // Every far chip holds its ACKs while the port fills the other windows with 2-flit packets, then all ACKs
+  // go out in one burst with chip d's last, and chip d restarts. Release is busy with the other ACKs long
+  // after the SYNC_REQ of chip d arrives, and the offer that the SYNC_REQ draws must still start behind the
+  // packets that d has acked, so none of them is delivered twice.
+  task automatic test_ack_before_sync();
+    int d, extra, total, delivered_before, offers_before, requests_before, acked, lag;
+    longint limit, burst_at;
+    timeout_ticks = 30000;
+    prescale = 0;
+    bring_up("ack_before_sync");
+    start_port("ack_before_sync");
+    traffic(0, 0, 0, 0);
+    d = pick_dest(0);
+
+    // one synced and acked packet per chip, chip d alone first
+    fabric.queue_packet(d, 2);
+    wait_core(400);
+    for (int c = 0; c < CHIPS; c++) begin
+      if (c != d) begin
+        fabric.queue_packet(c, 2);
+      end
+    end
+    drain("ack_before_sync warm-up", 20000);
+
+    // full windows with the ACKs held
+    extra = rnd_range(2, 5);
+    total = 0;
+    for (int c = 0; c < CHIPS; c++) begin
+      pod.hold_acks[c] = 1;
+    end
+    for (int c = 0; c < CHIPS; c++) begin
+      int count;
+      count = c == d ? extra : WINDOW / 2;
+      for (int k = 0; k < count; k++) begin
+        fabric.queue_packet(c, 2);
+      end
+      total += count;
+    end
+    delivered_before = out_delivered;
+    limit = cycles + 20000;
+    while (out_delivered < delivered_before + total && cycles < limit) begin
+      wait_core(50);
+    end
+    if (out_delivered < delivered_before + total) begin
+      fail($sformatf("ack_before_sync: %0d of %0d packets delivered with the ACKs held", out_delivered - delivered_before, total));
+    end
+    wait_core(2 * pod.far_ack_age);
+
+    // one ACK per chip in the burst
+    for (int c = 0; c < CHIPS; c++) begin
+      while (pod.ctl_held[c].size() > 1) begin
+        void'(pod.ctl_held[c].pop_front());
+      end
+    end
+    acked = int'(pod.fr_base[d]);
+    if (pod.ctl_held[d].size() != 1 || int'(pod.ctl_held[d][0][209:198]) != acked || acked != extra + 1) begin
+      fail($sformatf("ack_before_sync: chip %0d holds no ACK of seq %0d for its %0d packets", d, acked, extra + 1));
+    end
+    burst_at = pod.now;
+    for (int i = 1; i <= CHIPS; i++) begin
+      pod.release_acks((d + i) % CHIPS);
+    end
+
+    // chip d restarts with every packet it took acked, so a second copy of any of them is an error
+    pod.far_chip_reset(d);
+    for (int k = 0; k < out_count[d]; k++) begin
+      out_state[d][k] = byte'(out_state[d][k] & 8'hFB);
+    end
+    offers_before = pod.offers_to[d];
+    requests_before = pod.far_reqs_sent;
+    wait_core(rnd_range(500, 800));
+    fabric.queue_packet(d, 2);
+    limit = cycles + 3000;
+    while (pod.far_reqs_sent == requests_before && cycles < limit) begin
+      wait_core(1);
+    end
+    lag = int'(pod.now - burst_at) + pod.in_latency;
+    drain("ack_before_sync", 20000);
+
+    if (pod.far_reqs_sent == requests_before) begin
+      fail($sformatf("ack_before_sync: chip %0d sent no SYNC_REQ after its restart", d));
+    end
+    if (pod.offers_to[d] != offers_before + 1 || int'(pod.offer_start_to[d]) != acked) begin
+      fail($sformatf("ack_before_sync: %0d offers to chip %0d after its restart, the last of start %0d; one of start %0d expected",
+                     pod.offers_to[d] - offers_before, d, pod.offer_start_to[d], acked));
+    end
+    verdict($sformatf("ack_before_sync: %0d full windows and %0d packets to chip %0d acked in one burst, chip %0d restarted, its SYNC_REQ on the lanes %0d cycles after the burst drew an offer of start %0d against an ACK of %0d, no packet delivered twice",
+                      CHIPS - 1, extra + 1, d, d, lag, pod.offer_start_to[d], acked));
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, so that no compiled process holds every test. Between tests
   // the processes wait on events, because the simulator evaluates a wait on a level at every step.
@@ -3428,10 +3519,21 @@ module lnk_port_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    forever begin
+      if (test == "ack_before_sync") begin
+        test_ack_before_sync();
+        -> test_finished;
+      end
+      @(test_next);
+    end
+  end
+
   // MAIN
   // +test= names one test or several joined by "+", which run one after another with seeds counting up
   // from +seed=.
-  string known_tests [$] = '{"workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "dedup_base", "fail_offer", "fail_arm"};
+  string known_tests [$] = '{"workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "dedup_base", "fail_offer", "fail_arm", "ack_before_sync"};
 
   function automatic void draw_run_settings();
     seed_random(32'(seed));
