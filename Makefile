@@ -461,7 +461,7 @@ CI_JOBS       ?= $(THREADS)
 # which); the sign-off groups of 1.0 and the bench of 1.1 always run.
 ci:
 	@MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD_DIR)/ci pod64_ci-flow +pod64_flow_gate +pod64_equivalence \
-	  +pod64_check_floorplan +pod64_ci-early pod64_ci-function ci-released ci-function busy_limit_ci-bench ref_plain_cases
+	  +pod64_check_floorplan +pod64_ci-early pod64_ci-function ci-released ci-function busy_limit_ci-bench ref_plain_cases round_trip_sweep_cases
 
 ci-flow: final place
 
@@ -585,6 +585,34 @@ pod64_sources: $(POD64_DIR)/sources.done
 # thread, outside CI (record 29).
 mutant_proofs_pod64: $(POD64_DIR)/sources.done
 	pod64/proofs/run.sh $(POD64_COPY)/rtl $(POD64_DIR)/mutant_proofs
+
+# ROUND TRIP OVER SEEDS (outside CI)
+# The round_trip run of release 2.0 at each seed of ROUND_TRIP_SEEDS, four at once, both ways and one way: about
+# 30 s a run. The table gives every window, and the lowest mean and window of each mode.
+ROUND_TRIP_DIR   := $(POD64_DIR)/round_trip
+ROUND_TRIP_SEEDS ?= 1-128
+POD64_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POD64_DIR)/design.json"))["bench"]["files"]))')
+
+.PHONY: round_trip_sweep round_trip_sweep_cases
+round_trip_sweep: $(POD64_DIR)/sources.done
+	rm -rf $(ROUND_TRIP_DIR) && mkdir -p $(ROUND_TRIP_DIR)
+	$(BENCH_BUILD) --Mdir $(ROUND_TRIP_DIR)/obj --top-module lnk_port_tb -I$(POD64_COPY)/tb -I$(POD64_COPY)/rtl \
+	  $(sort $(wildcard models/*.v)) $(POD64_RTL_FILES) $(POD64_BENCH_FILES) > $(ROUND_TRIP_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ROUND_TRIP_DIR)/build.log; exit 1; }
+	$(BENCH_COMPILE) -C $(ROUND_TRIP_DIR)/obj > $(ROUND_TRIP_DIR)/compile.log 2>&1 || { tail -20 $(ROUND_TRIP_DIR)/compile.log; exit 1; }
+	python3 scripts/round_trip_sweep.py $(ROUND_TRIP_DIR)/obj/bench $(ROUND_TRIP_SEEDS) --jobs 4 --logs $(ROUND_TRIP_DIR)/logs \
+	  > $(ROUND_TRIP_DIR)/table.txt; status=$$?; cat $(ROUND_TRIP_DIR)/table.txt; exit $$status
+
+# Each case stands in for a bench whose log the sweep must refuse, with the message it must give.
+round_trip_sweep_cases:
+	@status=0; out=$(BUILD_DIR)/checks/cases/round_trip_sweep; rm -rf $$out; mkdir -p $$out; \
+	for case in tests/cases/round_trip_sweep/*.sh; do \
+	  name=$$(basename $$case .sh); expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  if python3 scripts/round_trip_sweep.py $$case 1 --jobs 1 --logs $$out/$$name > $$out/$$name.log 2>&1; then \
+	    echo "$$name: PASSED, but must fail"; status=1; \
+	  elif line=$$(grep -m1 -F "$$expected" $$out/$$name.log); then echo "$$name: fails as it must: $$line"; \
+	  else echo "$$name: failed, but not on '$$expected'"; status=1; fi; \
+	done; exit $$status
 
 pod64_%: FORCE
 	$(MAKE) --no-print-directory RELEASE=pod64 $*
