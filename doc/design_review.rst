@@ -759,9 +759,9 @@ order, and the deskew search decides the group of markers from the gaps
 between their arrivals. Both were read against the requirements, the
 specification's sending, sync, failure, alignment and deskew sections and
 the interface's lane and control-flit rules, by a reader who had no part in
-them. A case is fixed when a test covers it on the mended RTL. M3 is fixed
-by a later change of the release unit in all three releases. The other cases
-are open, and none of them changed the RTL of record 34.
+them. A case is fixed when a test covers it on the mended RTL. None of the
+cases changed the RTL of record 34. M1 and M3 were fixed afterwards, in all
+three releases (record 37), and M2 and M4 are open.
 
 .. list-table::
    :header-rows: 1
@@ -785,12 +785,24 @@ are open, and none of them changed the RTL of record 34.
        the 1.74 ns of crossing uncertainty every skew from 6.26 ns up is
        ambiguous at AM_INTERVAL 16. The review's bound for an exact rule
        is AM_INTERVAL 21.
-     - Proposed: check the alignment by content, and when the first valid
-       flits after it all fail their CRC, search again with the older
-       lanes one interval on. Not applied in record 34.
-     - ``+test=deskew_short`` passes at its bench seed and fails on seeds
-       11, 14 and 15 of release 1.0 and 6 of release 2.0.
-     - open, listed in signoff/pending
+     - Fixed by a content check (lnk_port specification, Deskew depth). A
+       group that spans 10 words or fewer is taken, and the verdict records
+       the lanes above the one inner gap that leaves another legal
+       grouping. The flit check returns every flit's CRC result with the
+       alignment's tag. While that grouping exists, two failed results in
+       a row make those lanes drop exactly one interval while the others
+       hold, and the check goes on with the complement. 29 flops in all
+       three releases.
+     - ``+test=deskew_tie`` (run ``reset_each+ack_before_sync+deskew_tie
+       +seed=7`` in all three releases, so the test runs at seed 9): 60 settings at AM_INTERVAL 16 with one lane at 0 ns,
+       one at 8 ns, two at random and the lanes reset together. It fails on
+       the RTL of record 34 and passes after the fix in every release. Over
+       seeds 1 to 30 (1,800 settings per release) the first counted flit
+       leaves at most 28.5 ns after lock, against 48 ns allowed.
+       ``+test=deskew_short`` passes on seeds 1 to 16 in every release; it
+       failed on seeds 11, 14 and 15 of releases 1.0 and 1.1 and 6 and 9 of
+       release 2.0 before.
+     - fixed
    * - M2
      - low
      - The deskew's room flag (12 words or fewer) holds the lane's pops

@@ -817,10 +817,11 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
      - read side of a lane's elastic buffer
    * - lnk_deskew
      - core_clk
-     - 16-word FIFO per lane, alignment at the markers, flit assembly
+     - 16-word FIFO per lane, alignment at the markers, content check of the
+       alignment, flit assembly
    * - lnk_flit_check
      - core_clk
-     - CRC check, kind decode, framing
+     - CRC check, kind decode, framing, CRC result to the deskew
    * - lnk_dedup
      - core_clk
      - per-source base and session in flops, bitmaps in the macro, clear walk
@@ -1061,7 +1062,9 @@ Receive pipeline
 * Lane sync. A 2-flop synchronizer of the write pointer, and the pop into the
   word register.
 * Deskew. The FIFO write, then the flit register. The FIFOs are flushed while
-  any lane is unlocked, and markers are discarded here.
+  any lane is unlocked, and markers are discarded here. The CRC result of each
+  flit comes back from the flit check in a register after the classification
+  stage.
 * Flit check. Three stages: four partial CRC syndromes, the classification,
   and the framing.
 * Dedup. E1 takes the state snapshot and drives the macro address, E2 picks
@@ -2077,14 +2080,53 @@ behind it is dropped, together with those words, because no legal skew holds a
 lane that long.
 
 The verdict compares the word counts behind the four markers. Markers of one
-interval arrive within the skew, so the widest gap between arrivals on the
-circle of one interval lies between two intervals. When a gap inside the group
-is wider than the gap ahead of it, the lanes above that gap are dropped to
-their next marker. At AM_INTERVAL 16 the grouping within one interval and the
-grouping across two can measure the same gap once the skew and the crossing
-uncertainty reach about 8 words, and the search can then align one interval
-apart (design review, M1). Below AM_INTERVAL 21 the rule is not exact for
-every legal skew.
+interval arrive within the skew and the crossing uncertainty, so a legal group
+spans at most 10 words, and a group that spans 10 words or fewer is taken.
+Otherwise the widest gap between arrivals on the circle of one interval lies
+between two intervals. When a gap inside the group is wider than the gap ahead
+of it, the lanes above that gap are dropped to their next marker. The span test
+is one OR into the accept register, and the comparisons added for the content
+check below end in their own registers, off the pointer paths.
+
+From AM_INTERVAL 21 up only one grouping spans 10 words or fewer. Below 21, a
+gap inside the taken group of AM_INTERVAL - 10 words or more leaves a second
+legal grouping, in which the lanes above that gap hold markers one interval
+older than the rest. Markers carry no number, so we check the alignment by
+content:
+
+* At the verdict the deskew records the lanes above that gap. Two gaps that
+  wide would span more than 10 words, so there is at most one other grouping.
+* The flit check returns the CRC result of every flit, whether or not the port
+  is enabled, with a tag bit that the deskew flips at each alignment. Results
+  of flits assembled before the current alignment are ignored.
+* When two results in a row fail, the recorded lanes drop exactly
+  AM_INTERVAL words, their marker included, while the other lanes hold. Flits
+  resume after the drop, and the check goes on with the complement as the
+  other grouping, so a switch made on two genuine CRC errors is undone by the
+  next two failures.
+* The check stays on for as long as the alignment, and a good result only
+  clears the count of failures. A good flit proves nothing when the lanes
+  that differ carry the same words one interval apart.
+* Without a second grouping the check is off.
+
+A dropping lane takes two words a cycle while its FIFO held four or more in
+the cycle before. At one word a cycle the held lanes would wait up to 12 ns,
+pass the room limit of 12 words and overflow their elastic buffers. The lanes
+that drop hold at least AM_INTERVAL - 10 words when the drop starts, so it
+waits for at most 10 more words, and the held lanes never hold more than the
+wait at a marker gives them.
+
+The check needs the first two results after the verdict (about 5 ns) and at
+most one drop, so the alignment is right within the three marker intervals
+after lock that the lnk_port interface allows (Lane words). It adds 29 flops:
+24 in the deskew and 5 in the flit check.
+
+A wrong alignment shows only in flits that differ from those one interval
+later on the lanes that would drop (lnk_port interface, Lane words). Idle
+flits of random content and packet flits do. Control flits are zero on lanes 0
+and 1 and on most of lane 2, so after a run of them with only those lanes an
+interval apart the first packet fails twice, moves the lanes and is resent by
+its sender.
 
 Elastic buffer depth
 --------------------

@@ -10,6 +10,10 @@ module lnk_deskew (
   output logic [3:0]   space,
   output logic         flit_valid,
   output logic [255:0] flit,
+  output logic         flit_tag,           // alignment the flit was assembled under
+  input  logic         check_valid,        // CRC result of a flit, from the flit check
+  input  logic         check_good,
+  input  logic         check_tag,
   output logic         aligned
 );
 
@@ -23,6 +27,8 @@ module lnk_deskew (
   logic [3:0]  head_valid;
   logic [3:0]  head_marker;
   logic [3:0]  pop;
+  logic [3:0]  pop_two;                    // pop two words, only while moving a lane
+  logic [3:0]  deep;                       // four words or more in the cycle before
   logic [3:0]  skip;                       // drop the head and every word behind it
   logic        flush;
   logic [3:0]  stale;
@@ -68,8 +74,10 @@ module lnk_deskew (
     for (int i = 0; i < 4; i++) begin
       if (!rst_n || flush) begin
         space[i] <= 1'b1;
+        deep[i]  <= 1'b0;
       end else begin
         space[i] <= (count[i] <= 5'd12);
+        deep[i]  <= (count[i] >= 5'd4);
       end
     end
   end
@@ -88,7 +96,7 @@ module lnk_deskew (
         if (skip[i]) begin
           rd_ptr[i] <= wr_ptr[i];
         end else if (pop[i]) begin
-          rd_ptr[i] <= rd_ptr[i] + 5'd1;
+          rd_ptr[i] <= rd_ptr[i] + {3'd0, pop_two[i], !pop_two[i]};
         end
       end
     end
@@ -98,7 +106,8 @@ module lnk_deskew (
   // Once all four lanes hold a marker, the word counts behind the markers give their arrival
   // order. Markers of one interval arrive together, so the widest gap on the circle of one
   // interval must lie between two intervals. A gap inside the group wider than the gap ahead of
-  // it means the lanes above that gap hold markers of the interval before, and they are dropped.
+  // it means the lanes above that gap hold markers of the interval before, and they are dropped
+  // unless the group is short enough to be taken as it is.
   // The counts are registered, and the verdict a cycle later, to keep the comparisons off the
   // pointer paths.
   logic [3:0] snap [4];
@@ -111,6 +120,12 @@ module lnk_deskew (
   logic [3:0] drop;
   logic [3:0] drop_r;
   logic       accept_r;
+  logic       short;
+  logic [3:0] near [4];
+  logic [3:0] cut;
+  logic [3:0] later;
+  logic [3:0] later_r;
+  logic       later_ok_r;
   logic       all_hold;
   logic       held;
   logic       judged;
@@ -155,20 +170,59 @@ module lnk_deskew (
     end
   end
 
+  // A group that spans 10 words or fewer is taken even when a gap inside it is wider, because
+  // the content check below settles the grouping sooner than a drop to the next marker. From
+  // AM_INTERVAL 21 up such a group has no wider gap inside, so the verdict is unchanged there.
+  assign short = (oldest - youngest) <= 4'd10;
+
   always_ff @(posedge clk) begin
     drop_r   <= drop;
-    accept_r <= !(|wide);
+    accept_r <= !(|wide) || short;
+  end
+
+  // ALTERNATE GROUPING
+  // A gap inside the group of AM_INTERVAL - 10 words or more also leaves a legal span when the
+  // lanes above it move one interval on. Two such gaps would span more than 10 words.
+  always_comb begin
+    later = 4'b0000;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        near[j][k] = older[j][k] && (({1'b0, snap[k] - snap[j]} + 5'd10) < interval);
+      end
+      cut[j] = (|older[j]) && !(|near[j]);
+      if (cut[j]) begin
+        later = later | older[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    later_r    <= later;
+    later_ok_r <= |cut;
   end
 
   // ALIGNMENT
   logic all_valid;
   logic all_marker;
   logic no_marker;
+  logic mixed;
+  logic moving;                            // the lanes of other drop one interval
+  logic [4:0] move_left;
+  logic [3:0] other;                       // lanes that move to reach the other grouping
+  logic       move_pop;
+  logic       move_two;
 
   assign all_valid  = &head_valid;
   assign all_marker = &head_marker;
   assign no_marker  = ~|head_marker;
   assign all_hold   = all_valid && all_marker;
+  assign mixed      = all_valid && !all_marker && !no_marker;
+  assign move_pop   = &(head_valid | ~other);
+
+  // A moving lane drops two words a cycle while it holds enough, because one a cycle would
+  // keep the other lanes waiting long enough to fill their FIFOs and elastic buffers.
+  assign move_two   = moving && (move_left >= 5'd2) && (&(deep | ~other));
+  assign pop_two    = move_two ? other : 4'b0000;
 
   // held and judged follow one unbroken stretch of all four markers at the heads
   assign verdict = !aligned && judged && all_hold;
@@ -177,7 +231,9 @@ module lnk_deskew (
   // verdict or when the marker is stale.
   always_comb begin
     skip = 4'b0000;
-    if (aligned && !(all_valid && !all_marker && !no_marker)) begin
+    if (aligned && moving) begin
+      pop = (move_pop || move_two) ? other : 4'b0000;
+    end else if (aligned && !mixed) begin
       pop = (all_valid) ? 4'b1111 : 4'b0000;
     end else if (verdict && accept_r) begin
       pop = 4'b1111;
@@ -205,8 +261,68 @@ module lnk_deskew (
       aligned <= 1'b0;
     end else if (verdict && accept_r) begin
       aligned <= 1'b1;
-    end else if (aligned && all_valid && !all_marker && !no_marker) begin
+    end else if (aligned && !moving && mixed) begin
       aligned <= 1'b0;
+    end
+  end
+
+  // CONTENT CHECK
+  // Markers carry no number, so below AM_INTERVAL 21 the lanes can line up one interval apart
+  // with their markers still together. While the other grouping is legal, the CRC results
+  // decide: two failed flits in a row move the lanes of other one interval on, marker included,
+  // while the rest hold, and the complement becomes the other grouping. The check stays on for
+  // as long as the alignment, because a good flit proves nothing when the lanes that differ
+  // carry the same words one interval apart, as control flits do on lanes 0 and 1.
+  logic checking;
+  logic failed_once;
+  logic tag;
+  logic result;
+  logic switch_lanes;
+
+  assign result       = checking && check_valid && (check_tag == tag);
+  assign switch_lanes = result && !check_good && failed_once;
+
+  // The tag tells the results of this alignment from those of flits still in the flit check.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag <= 1'b0;
+    end else if ((verdict && accept_r) || switch_lanes) begin
+      tag <= !tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      checking    <= 1'b0;
+      failed_once <= 1'b0;
+      moving      <= 1'b0;
+    end else if (verdict && accept_r) begin
+      checking    <= later_ok_r;
+      failed_once <= 1'b0;
+      other       <= later_r;
+    end else if (aligned && !moving && mixed) begin
+      checking    <= 1'b0;
+      failed_once <= 1'b0;
+    end else if (moving) begin
+      if (move_two) begin
+        move_left <= move_left - 5'd2;
+        if (move_left == 5'd2) begin
+          moving <= 1'b0;
+          other  <= ~other;
+        end
+      end else if (move_pop) begin
+        move_left <= move_left - 5'd1;
+        if (move_left == 5'd1) begin
+          moving <= 1'b0;
+          other  <= ~other;
+        end
+      end
+    end else if (result) begin
+      failed_once <= !check_good && !failed_once;
+      if (switch_lanes) begin
+        moving    <= 1'b1;
+        move_left <= interval;
+      end
     end
   end
 
@@ -215,8 +331,9 @@ module lnk_deskew (
     if (!rst_n || flush) begin
       flit_valid <= 1'b0;
     end else begin
-      flit_valid <= aligned && all_valid && no_marker;
+      flit_valid <= aligned && !moving && all_valid && no_marker;
     end
+    flit_tag <= tag;
     for (int i = 0; i < 4; i++) begin
       flit[64*i +: 64] <= head[i][63:0];
     end

@@ -9,6 +9,7 @@ module lnk_flit_check #(
   input  logic                 link_up,
   input  logic                 flit_valid,
   input  logic [255:0]         flit,
+  input  logic                 flit_tag,
 
   // packet events
   output logic                 ev_abort,       // drops the open packet, before this event
@@ -29,7 +30,12 @@ module lnk_flit_check #(
   output lnk_pkg::ctl_t        ctl,
 
   output logic                 crc_error,
-  output logic                 ctl_received
+  output logic                 ctl_received,
+
+  // CRC result of every flit, enabled or not, for the deskew's content check
+  output logic                 check_valid,
+  output logic                 check_good,
+  output logic                 check_tag
 );
 
   import lnk_pkg::crc32_224;
@@ -73,6 +79,7 @@ module lnk_flit_check #(
   // The syndrome is kept as four partial sums so that the XOR trees fit the cycle.
   logic         s1_valid;
   logic [255:0] s1_flit;
+  logic         s1_tag;
   logic [31:0]  s1_part [4];
   logic [31:0]  part [4];
 
@@ -92,12 +99,14 @@ module lnk_flit_check #(
       s1_valid <= flit_valid;
     end
     s1_flit <= flit;
+    s1_tag  <= flit_tag;
     s1_part <= part;
   end
 
   // STAGE 2 CLASSIFY
   logic         s2_valid;
   logic [255:0] s2_flit;
+  logic         s2_tag;
   logic         s2_good;
   logic         s2_ours;
   logic         s2_len_ok;
@@ -113,10 +122,22 @@ module lnk_flit_check #(
       s2_valid <= s1_valid;
     end
     s2_flit   <= s1_flit;
+    s2_tag    <= s1_tag;
     s2_good   <= ((s1_part[0] ^ s1_part[1] ^ s1_part[2] ^ s1_part[3]) == 32'd0);
     s2_ours   <= (s1_flit[DST_LSB +: 6] == chip_id);
     s2_len_ok <= (s1_len >= 4'd2) && (s1_len <= 4'd9);
     s2_known  <= (int'(s1_flit[SRC_LSB +: 6]) < DESTS);
+  end
+
+  // CHECK RESULT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= s2_valid;
+    end
+    check_good <= s2_good;
+    check_tag  <= s2_tag;
   end
 
   // STAGE 3 FRAMING

@@ -61,6 +61,10 @@ module lnk_rx_core #(
   // DESKEW
   logic         flit_valid;
   logic [255:0] flit;
+  logic         flit_tag;
+  logic         check_valid;
+  logic         check_good;
+  logic         check_tag;
   logic         link_up;
 
   lnk_deskew u_deskew (
@@ -74,6 +78,10 @@ module lnk_rx_core #(
     .space      (lane_space),
     .flit_valid (flit_valid),
     .flit       (flit),
+    .flit_tag   (flit_tag),
+    .check_valid(check_valid),
+    .check_good (check_good),
+    .check_tag  (check_tag),
     .aligned    (link_up)
   );
 
@@ -103,6 +111,7 @@ module lnk_rx_core #(
     .link_up      (link_up),
     .flit_valid   (flit_valid),
     .flit         (flit),
+    .flit_tag     (flit_tag),
     .ev_abort     (ev_abort),
     .ev_head      (ev_head),
     .ev_body      (ev_body),
@@ -118,7 +127,10 @@ module lnk_rx_core #(
     .ctl_valid    (rx_ctl_valid),
     .ctl          (rx_ctl),
     .crc_error    (evt_crc_errors),
-    .ctl_received (evt_ctl_received)
+    .ctl_received (evt_ctl_received),
+    .check_valid  (check_valid),
+    .check_good   (check_good),
+    .check_tag    (check_tag)
   );
 
   // DEDUP

@@ -2906,6 +2906,157 @@ module lnk_port_tb;
     verdict("deskew: AM_INTERVAL 16, skews 2.0, 0.8, 8.0 and 0 ns, six lane resets, every control flit received four intervals after lock");
   endtask
 
+  // DESKEW AT A TIE OF MARKER GROUPS
+  // At AM_INTERVAL 16 a skew of 8 ns and the crossing uncertainty leave the markers of one interval as
+  // far apart as those of two neighbouring intervals, and marker timing alone cannot tell the groups
+  // apart. Each setting draws a new lane period, puts one lane at 0 ns, one at 8 ns and the other two
+  // anywhere between, and resets the four lanes together at a random point of an interval. The far end
+  // sends a reserved control flit in every second slot from the release on. The first of them that
+  // counts gives the time from lock to alignment, taken at the lane pins from the slot times.
+  localparam int TIE_SETTINGS = 60;
+  localparam int TIE_PROBES   = 50;
+
+  // After the release the lane's reset, core-reset and interval synchronizers settle, and the lock
+  // logic takes markers that the far end drove from the third lane edge on. The lane locks three
+  // edges after the far end drives the next marker.
+  function automatic real tie_lock_ns(int lane, real released);
+    longint index;
+    longint marker;
+    index = 0;
+    while (!pod.drive_ns[lane].exists(index) || pod.drive_ns[lane][index] <= released) begin
+      index++;
+      if (index > 1000) begin
+        fail($sformatf("deskew_tie: lane %0d drove no slot after the release", lane));
+        return 0.0;
+      end
+    end
+    index += 2;
+    marker = ((index + am_interval - 1) / am_interval + 1) * am_interval;
+    if (!pod.drive_ns[lane].exists(marker)) begin
+      fail($sformatf("deskew_tie: lane %0d has no time for slot %0d", lane, marker));
+      return 0.0;
+    end
+    return pod.drive_ns[lane][marker] + 3.0 * rx_period;
+  endfunction
+
+  task automatic test_deskew_tie();
+    real         skews [4];
+    real         starts [4];
+    real         released;
+    real         locked_at;
+    real         aligned_at;
+    real         worst;
+    real         limit;
+    logic [31:0] base_ctl;
+    logic [31:0] first_ctl;
+    logic [31:0] first_crc;
+    logic [31:0] last_ctl;
+    logic [31:0] last_crc;
+    longint      slot;
+    int          c;
+    int          zero;
+    int          full;
+    int          received;
+    am_interval = 16;
+    fixed_skew = 1;
+    lane_skew_ns = '{0.0, 0.0, 0.0, 0.0};
+    bring_up("deskew_tie");
+    start_port("deskew_tie");
+    c = pick_dest(0);
+    worst = 0.0;
+    for (int setting = 0; setting < TIE_SETTINGS; setting++) begin
+      // new skews and lane period, under reset
+      zero = rnd_range(0, 3);
+      full = (zero + rnd_range(1, 3)) % 4;
+      for (int i = 0; i < 4; i++) begin
+        skews[i] = real'(rnd_range(0, 8000)) / 1000.0;
+      end
+      skews[zero] = 0.0;
+      skews[full] = 8.0;
+      rx_rst_n = 4'h0;
+      pod.watch = 0;
+      rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
+      for (int i = 0; i < 4; i++) begin
+        rx_phase[i] = real'(rnd_range(0, 999)) / 1000.0 * rx_period;
+      end
+      clock_epoch++;
+      #(20.0);
+      for (int i = 0; i < 4; i++) begin
+        starts[i] = $realtime + 20.0 + skews[i];
+      end
+      pod.restart_lanes(starts);
+      apb.read(R_CTL_RECEIVED, base_ctl);
+
+      // release, with the probe flits queued from the same moment
+      // An idle flit of random content follows each probe, so that every lane differs between two
+      // flits one interval apart, as it does in traffic.
+      #(2.0 * real'(am_interval) * rx_period + real'(rnd_range(0, 15999)) / 1000.0);
+      pod.watch = 1;
+      for (int k = 0; k < TIE_PROBES; k++) begin
+        pod.send_control(c, 3'd5);
+        pod.send_idle();
+      end
+      rx_rst_n = 4'hF;
+      released = $realtime;
+
+      // traffic from three intervals after STATUS shows lock
+      wait_running($sformatf("deskew_tie setting %0d", setting));
+      wait (pod.inject_flits.size() == 0);
+      #(30.0);
+      apb.read(R_CTL_RECEIVED, first_ctl);
+      apb.read(R_RX_CRC_ERRORS, first_crc);
+      for (int k = 0; k < 4; k++) begin
+        pod.send_control(c, 3'd5);
+        #(10.0);
+      end
+      #(100.0);
+      apb.read(R_CTL_RECEIVED, last_ctl);
+      apb.read(R_RX_CRC_ERRORS, last_crc);
+      if (last_ctl != first_ctl + 4 || last_crc != first_crc) begin
+        fail($sformatf("deskew_tie setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns, period %0.4f ns): CTL_RECEIVED rose by %0d and RX_CRC_ERRORS by %0d after four control flits, 4 and 0 expected",
+                       setting, skews[0], skews[1], skews[2], skews[3], rx_period, last_ctl - first_ctl,
+                       last_crc - first_crc));
+      end
+
+      // lock to alignment
+      received = int'(first_ctl - base_ctl);
+      if (received <= 0 || received > TIE_PROBES) begin
+        fail($sformatf("deskew_tie setting %0d: %0d of %0d probe flits counted", setting, received, TIE_PROBES));
+        continue;
+      end
+      locked_at = 0.0;
+      for (int i = 0; i < 4; i++) begin
+        real lane_lock;
+        lane_lock = tie_lock_ns(i, released);
+        if (lane_lock > locked_at) begin
+          locked_at = lane_lock;
+        end
+      end
+      slot = pod.inject_slots[2 * (TIE_PROBES - received)];
+      aligned_at = 0.0;
+      for (int i = 0; i < 4; i++) begin
+        if (pod.drive_ns[i][slot] > aligned_at) begin
+          aligned_at = pod.drive_ns[i][slot];
+        end
+      end
+      limit = 3.0 * real'(am_interval) * rx_period;
+      if (aligned_at - locked_at > worst) begin
+        worst = aligned_at - locked_at;
+      end
+      if (verbose > 0) begin
+        note($sformatf("deskew_tie setting %0d: skews %0.3f %0.3f %0.3f %0.3f ns, lock at %0.3f ns, first counted flit %0.3f ns later",
+                       setting, skews[0], skews[1], skews[2], skews[3], locked_at - released, aligned_at - locked_at));
+      end
+      if (aligned_at - locked_at > limit) begin
+        fail($sformatf("deskew_tie setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns): the first counted flit left %0.3f ns after lock, more than three intervals (%0.3f ns)",
+                       setting, skews[0], skews[1], skews[2], skews[3], aligned_at - locked_at, limit));
+      end
+    end
+    pod.watch = 0;
+    verdict($sformatf("deskew tie: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together: control flits received from three intervals after lock, lock to alignment at most %0.3f ns",
+                      TIE_SETTINGS, worst));
+  endtask
+
   // DEDUP CHECK BEHIND AN UNFINISHED COMMIT OR SLIDE
   // Each case re-bases one chip in a newer session, then sends two units from it with 0 to 2 idle flits
   // between them, so that the second unit's check takes the first one's state from the context, the
@@ -3489,6 +3640,17 @@ module lnk_port_tb;
   initial begin
     wait (test_go);
     forever begin
+      if (test == "deskew_tie") begin
+        test_deskew_tie();
+        -> test_finished;
+      end
+      @(test_next);
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    forever begin
       if (test == "dedup_base") begin
         test_dedup_base();
         -> test_finished;
@@ -3533,7 +3695,7 @@ module lnk_port_tb;
   // MAIN
   // +test= names one test or several joined by "+", which run one after another with seeds counting up
   // from +seed=.
-  string known_tests [$] = '{"workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "dedup_base", "fail_offer", "fail_arm", "ack_before_sync"};
+  string known_tests [$] = '{"workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "deskew_tie", "dedup_base", "fail_offer", "fail_arm", "ack_before_sync"};
 
   function automatic void draw_run_settings();
     seed_random(32'(seed));

@@ -171,6 +171,11 @@ module lnk_tb_pod (
   longint       produced = 0;
   logic [255:0] inject_flits [$];         // crafted flits sent ahead of everything
 
+  // slot times per lane and the slots of crafted flits, while watched
+  bit           watch = 1'b0;
+  real          drive_ns [4][longint];
+  longint       inject_slots [$];
+
   // SET-UP
   function automatic void init(int seed_chip_sessions);
     for (int c = 0; c < chip_count; c++) begin
@@ -364,6 +369,24 @@ module lnk_tb_pod (
     valid_words = 0;
     produced = 0;
     inject_flits.delete();
+  endfunction
+
+  // LANE RESTART
+  // The lanes stop and begin again at slot 0 of a fresh slot stream from their new start times.
+  // Only idle flits may be queued, because slots already produced are dropped.
+  function automatic void restart_lanes(real starts [4]);
+    for (int i = 0; i < 4; i++) begin
+      lane_start_ns[i] = starts[i];
+      drive_ns[i].delete();
+    end
+    for (int i = 0; i < ring_size; i++) begin
+      ring_valid[i] = 0;
+      ring_word[i] = '0;
+    end
+    inject_slots.delete();
+    valid_words = 0;
+    produced = 0;
+    lane_epoch++;
   endfunction
 
   // DUT CORE RESET
@@ -852,6 +875,10 @@ module lnk_tb_pod (
     inject_flits.push_back(ctl_flit(dut_id, c, ctype, 12'd0, fs_path[c], fs_session[c]));
   endfunction
 
+  function automatic void send_idle();
+    inject_flits.push_back(seal({KIND_IDLE, 222'({rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()})}));
+  endfunction
+
   // A two-flit packet that no far chip recorded, so the fabric check fails if it is ever delivered.
   function automatic void send_ghost(int c, logic [11:0] seq);
     inject_flits.push_back(head_flit(dut_id, c, seq, 2, fs_path[c], fs_session[c], head_payload(1, c, 16'hFFFF, 2)));
@@ -1069,7 +1096,12 @@ module lnk_tb_pod (
 
   function automatic void fetch_slot(longint index, output bit valid, output logic [255:0] word);
     while (produced <= index) begin
+      int queued;
+      queued = inject_flits.size();
       produce_slot(ring_valid[produced % RING], ring_word[produced % RING]);
+      if (watch && inject_flits.size() < queued) begin
+        inject_slots.push_back(produced);
+      end
       produced++;
     end
     if (produced - index > RING) begin
@@ -1099,6 +1131,9 @@ module lnk_tb_pod (
       end
       if ($realtime >= lane_start_ns[lane]) begin
         fetch_slot(index, valid, word);
+        if (watch) begin
+          drive_ns[lane][index] = $realtime;
+        end
         index++;
         lane_valid[lane] <= valid;
         lane_data[lane] <= word[64*lane +: 64];
