@@ -50,7 +50,8 @@ SYNTH_DIR := $(BUSY_LIMIT_DIR)/synth
 FLOW_DIR  := $(BUSY_LIMIT_DIR)/flow
 RTL_FILES := $(BUSY_LIMIT_RTL_FILES)
 SOURCES_DONE := $(BUSY_LIMIT_DIR)/sources.done
-LAYOUT_SETTINGS :=
+LAYOUT_SETTINGS := flow/released_layout.tcl
+LAYOUT_HOOKS := $(REPAIR_HOOK)
 PLACED_IMAGE := $(BUSY_LIMIT_DIR)/placed.png
 ROUTED_IMAGE := $(BUSY_LIMIT_DIR)/routed.png
 CONFIG    := $(TOP)_busy_limit
@@ -70,7 +71,8 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR  := $(BUILD_DIR)/flow
 RTL_FILES ?= $(RELEASE_RTL)
 SOURCES_DONE :=
-LAYOUT_SETTINGS :=
+LAYOUT_SETTINGS := flow/released_layout.tcl
+LAYOUT_HOOKS := $(REPAIR_HOOK)
 CONFIG    := $(TOP)
 SYNTH_EXTRA_DONT_USE :=
 XCHECK_OUT := $(BUILD_DIR)/xcheck
@@ -119,7 +121,7 @@ export SYNTH_OUT = $(SYNTH_DIR)
 export SLOW_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
 export FAST_LIBS = $(call fast_libs,L R SL) $(MACRO_LIBS)
 
-FLOW_SCRIPTS := flow/settings.tcl $(LAYOUT_SETTINGS)
+FLOW_SCRIPTS := flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan place cts route eco final gds views layout timing picture picture-routed clean FORCE
 all: timing picture
