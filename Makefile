@@ -44,6 +44,9 @@ VIEWS_COMMITTED := views/pod64
 STEP_SCRIPT_floorplan := flow/floorplan_pod64.tcl
 STEP_SCRIPT_pins := flow/pins_pod64.tcl
 STEP_SCRIPT_eco := flow/eco_pod64.tcl
+# Its pins are its own. FIXED_LEF is exported for the pin step of 1.0 and 1.1, so it is cleared here for a
+# make of release 2.0 started from theirs.
+FIXED_LEF :=
 else ifeq ($(RELEASE),1.1)
 # Release 1.1 is laid out by the scripts and settings of release 1.0, with its pins from the same committed LEF.
 SYNTH_DIR := $(BUSY_LIMIT_DIR)/synth

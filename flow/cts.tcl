@@ -64,7 +64,8 @@ repair_design -case_ports
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired at FF too. The 15 ps of hold margin cover the step from
 # placement estimates to extracted wires, and the SRAM inputs' own hold of about 50 ps is in their Liberty.
-repair_timing -setup -setup_margin 0
+setting cts_setup_margin 0
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin 15
 
 # LEGALIZATION
