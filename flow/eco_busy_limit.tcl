@@ -97,6 +97,20 @@ foreach inst [$block getInsts] {
   }
 }
 close $changes
+
+# A port buffer goes at its pin, where the west edge can be full. Cells within 3 um of each new buffer may
+# move, so that it is legalized beside its pin rather than rows away, and their nets are routed again below.
+set near [expr {3.0 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![string match port_buffer* [$inst getName]] || [dict exists $second_cells [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach other $locked {
+    set obox [$other getBBox]
+    if {abs([$obox xMin] - [$box xMin]) <= $near && abs([$obox yMin] - [$box yMin]) <= $near} {
+      $other setPlacementStatus PLACED
+    }
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
