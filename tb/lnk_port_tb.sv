@@ -3374,10 +3374,13 @@ module lnk_port_tb;
   // Every far chip holds its ACKs while the port fills the other windows with 2-flit packets, then all ACKs
   // go out in one burst with chip d's last, and chip d restarts. Release is busy with the other ACKs long
   // after the SYNC_REQ of chip d arrives, and the offer that the SYNC_REQ draws must still start behind the
-  // packets that d has acked, so none of them is delivered twice.
+  // packets that d has acked, so none of them is delivered twice. Each other chip then takes one more packet
+  // without a timeout, which shows that the SYNC_REQ of d cleared no held ACK but its own.
   task automatic test_ack_before_sync();
     int d, extra, total, delivered_before, offers_before, requests_before, acked, lag;
-    longint limit, burst_at;
+    int resent_before, stuck, first_stuck, free_cycles;
+    logic [31:0] timeouts_before, timeouts_after;
+    longint limit, burst_at, queued_at;
     timeout_ticks = 30000;
     prescale = 0;
     bring_up("ack_before_sync");
@@ -3457,8 +3460,44 @@ module lnk_port_tb;
       fail($sformatf("ack_before_sync: %0d offers to chip %0d after its restart, the last of start %0d; one of start %0d expected",
                      pod.offers_to[d] - offers_before, d, pod.offer_start_to[d], acked));
     end
-    verdict($sformatf("ack_before_sync: %0d full windows and %0d packets to chip %0d acked in one burst, chip %0d restarted, its SYNC_REQ on the lanes %0d cycles after the burst drew an offer of start %0d against an ACK of %0d, no packet delivered twice",
-                      CHIPS - 1, extra + 1, d, d, lag, pod.offer_start_to[d], acked));
+
+    // other windows freed
+    // A window whose ACK was lost stays full until TIMEOUT (30000 cycles) runs out, so the bound of 3000
+    // cycles for one short packet per chip leaves no room for a resend.
+    apb.read(R_TX_TIMEOUTS, timeouts_before);
+    resent_before = pod.phy_resent_flits;
+    delivered_before = out_delivered;
+    for (int i = 1; i < CHIPS; i++) begin
+      fabric.queue_packet((d + i) % CHIPS, 2);
+    end
+    queued_at = cycles;
+    limit = cycles + 3000;
+    while (out_delivered < delivered_before + CHIPS - 1 && cycles < limit) begin
+      wait_core(10);
+    end
+    free_cycles = int'(cycles - queued_at);
+    stuck = 0;
+    first_stuck = -1;
+    for (int c = 0; c < CHIPS; c++) begin
+      if (c != d && (out_state[c][out_count[c] - 1] & 1) == 0) begin
+        if (stuck == 0) begin
+          first_stuck = c;
+        end
+        stuck++;
+      end
+    end
+    if (stuck != 0) begin
+      fail($sformatf("ack_before_sync: %0d of %0d chips took no new packet in 3000 cycles after the SYNC_REQ of chip %0d (first chip %0d), their ACKs in the burst were not applied",
+                     stuck, CHIPS - 1, d, first_stuck));
+    end
+    drain("ack_before_sync, one packet per chip", 20000);
+    apb.read(R_TX_TIMEOUTS, timeouts_after);
+    if (timeouts_after != timeouts_before || pod.phy_resent_flits != resent_before) begin
+      fail($sformatf("ack_before_sync: TX_TIMEOUTS +%0d and %0d flits resent with one new packet per chip; none expected",
+                     timeouts_after - timeouts_before, pod.phy_resent_flits - resent_before));
+    end
+    verdict($sformatf("ack_before_sync: %0d full windows and %0d packets to chip %0d acked in one burst, chip %0d restarted, its SYNC_REQ on the lanes %0d cycles after the burst drew an offer of start %0d against an ACK of %0d, no packet delivered twice, one more packet to each of the other chips delivered in %0d cycles without a timeout",
+                      CHIPS - 1, extra + 1, d, d, lag, pod.offer_start_to[d], acked, free_cycles));
   endtask
 
   // TEST PROCESSES
