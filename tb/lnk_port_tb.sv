@@ -2913,8 +2913,14 @@ module lnk_port_tb;
   // anywhere between, and resets the four lanes together at a random point of an interval. The far end
   // sends a reserved control flit in every second slot from the release on. The first of them that
   // counts gives the time from lock to alignment, taken at the lane pins from the slot times.
-  localparam int TIE_SETTINGS = 60;
-  localparam int TIE_PROBES   = 50;
+  // The last settings keep the other two lanes within 0.5 ns of one end. The gap of 7.5 ns or more
+  // that this leaves keeps the other grouping legal, so the content check stays on, and single
+  // corrupted control flits between good ones must then be dropped without moving the lanes.
+  localparam int TIE_SETTINGS       = 60;
+  localparam int TIE_PROBES         = 50;
+  localparam int TIE_ERROR_SETTINGS = 4;
+  localparam int TIE_ERRORS         = 4;
+  localparam int TIE_ERROR_GOOD     = 3;   // good control flits after each corrupted one
 
   // After the release the lane's reset, core-reset and interval synchronizers settle, and the lock
   // logic takes markers that the far end drove from the third lane edge on. The lane locks three
@@ -2964,7 +2970,7 @@ module lnk_port_tb;
     start_port("deskew_tie");
     c = pick_dest(0);
     worst = 0.0;
-    for (int setting = 0; setting < TIE_SETTINGS; setting++) begin
+    for (int setting = 0; setting < TIE_SETTINGS + TIE_ERROR_SETTINGS; setting++) begin
       // new skews and lane period, under reset
       zero = rnd_range(0, 3);
       full = (zero + rnd_range(1, 3)) % 4;
@@ -2973,6 +2979,16 @@ module lnk_port_tb;
       end
       skews[zero] = 0.0;
       skews[full] = 8.0;
+      if (setting >= TIE_SETTINGS) begin
+        for (int i = 0; i < 4; i++) begin
+          if (i != zero && i != full) begin
+            skews[i] = real'(rnd_range(0, 500)) / 1000.0;
+            if (setting % 2 == 1) begin
+              skews[i] = 8.0 - skews[i];
+            end
+          end
+        end
+      end
       rx_rst_n = 4'h0;
       pod.watch = 0;
       rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
@@ -3051,10 +3067,32 @@ module lnk_port_tb;
         fail($sformatf("deskew_tie setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns): the first counted flit left %0.3f ns after lock, more than three intervals (%0.3f ns)",
                        setting, skews[0], skews[1], skews[2], skews[3], aligned_at - locked_at, limit));
       end
+
+      // single CRC errors while the content check is on
+      if (setting < TIE_SETTINGS) begin
+        continue;
+      end
+      apb.read(R_CTL_RECEIVED, first_ctl);
+      apb.read(R_RX_CRC_ERRORS, first_crc);
+      for (int k = 0; k < TIE_ERRORS; k++) begin
+        pod.send_bad_control(c, 3'd5);
+        for (int g = 0; g < TIE_ERROR_GOOD; g++) begin
+          pod.send_control(c, 3'd5);
+        end
+      end
+      wait (pod.inject_flits.size() == 0);
+      #(100.0);
+      apb.read(R_CTL_RECEIVED, last_ctl);
+      apb.read(R_RX_CRC_ERRORS, last_crc);
+      if (last_ctl != first_ctl + TIE_ERRORS * TIE_ERROR_GOOD || last_crc != first_crc + TIE_ERRORS) begin
+        fail($sformatf("deskew_tie setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns, period %0.4f ns): CTL_RECEIVED rose by %0d and RX_CRC_ERRORS by %0d after %0d single corrupted control flits each followed by %0d good ones, %0d and %0d expected",
+                       setting, skews[0], skews[1], skews[2], skews[3], rx_period, last_ctl - first_ctl,
+                       last_crc - first_crc, TIE_ERRORS, TIE_ERROR_GOOD, TIE_ERRORS * TIE_ERROR_GOOD, TIE_ERRORS));
+      end
     end
     pod.watch = 0;
-    verdict($sformatf("deskew tie: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together: control flits received from three intervals after lock, lock to alignment at most %0.3f ns",
-                      TIE_SETTINGS, worst));
+    verdict($sformatf("deskew tie: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together: control flits received from three intervals after lock, lock to alignment at most %0.3f ns, and in %0d settings with the other grouping legal %0d single CRC errors each counted with every good control flit received",
+                      TIE_SETTINGS + TIE_ERROR_SETTINGS, worst, TIE_ERROR_SETTINGS, TIE_ERRORS));
   endtask
 
   // DEDUP CHECK BEHIND AN UNFINISHED COMMIT OR SLIDE

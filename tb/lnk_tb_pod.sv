@@ -879,6 +879,15 @@ module lnk_tb_pod (
     inject_flits.push_back(seal({KIND_IDLE, 222'({rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()})}));
   endfunction
 
+  // A control flit with one bit flipped, which the port must count as a CRC error and drop.
+  function automatic void send_bad_control(int c, logic [2:0] ctype);
+    logic [255:0] word;
+    word = ctl_flit(dut_id, c, ctype, 12'd0, fs_path[c], fs_session[c]);
+    flip(word);
+    lane_crc_injected++;
+    inject_flits.push_back(word);
+  endfunction
+
   // A two-flit packet that no far chip recorded, so the fabric check fails if it is ever delivered.
   function automatic void send_ghost(int c, logic [11:0] seq);
     inject_flits.push_back(head_flit(dut_id, c, seq, 2, fs_path[c], fs_session[c], head_payload(1, c, 16'hFFFF, 2)));
