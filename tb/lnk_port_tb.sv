@@ -3416,7 +3416,7 @@ module lnk_port_tb;
   // without a timeout, which shows that the SYNC_REQ of d cleared no held ACK but its own.
   task automatic test_ack_before_sync();
     int d, extra, total, delivered_before, offers_before, requests_before, acked, lag;
-    int resent_before, stuck, first_stuck, free_cycles;
+    int resent_before, stuck, first_stuck, free_cycles, e, busy_cycles, busy_stuck;
     logic [31:0] timeouts_before, timeouts_after;
     longint limit, burst_at, queued_at;
     timeout_ticks = 30000;
@@ -3534,8 +3534,66 @@ module lnk_port_tb;
       fail($sformatf("ack_before_sync: TX_TIMEOUTS +%0d and %0d flits resent with one new packet per chip; none expected",
                      timeouts_after - timeouts_before, pod.phy_resent_flits - resent_before));
     end
-    verdict($sformatf("ack_before_sync: %0d full windows and %0d packets to chip %0d acked in one burst, chip %0d restarted, its SYNC_REQ on the lanes %0d cycles after the burst drew an offer of start %0d against an ACK of %0d, no packet delivered twice, one more packet to each of the other chips delivered in %0d cycles without a timeout",
-                      CHIPS - 1, extra + 1, d, d, lag, pod.offer_start_to[d], acked, free_cycles));
+    // BUSY behind a burst of ACKs
+    // Chip e sends a BUSY right behind its own ACK, the last of the burst, while the other chips' ACKs are
+    // still held in release. The BUSY takes e's ACK into its queue entry, and every other chip's held ACK
+    // must stay and be applied, so each of them takes one more packet well inside TIMEOUT.
+    e = (d + 1) % CHIPS;
+    for (int c = 0; c < CHIPS; c++) begin
+      pod.hold_acks[c] = 1;
+    end
+    total = 0;
+    for (int c = 0; c < CHIPS; c++) begin
+      for (int k = 0; k < WINDOW / 2; k++) begin
+        fabric.queue_packet(c, 2);
+      end
+      total += WINDOW / 2;
+    end
+    delivered_before = out_delivered;
+    limit = cycles + 20000;
+    while (out_delivered < delivered_before + total && cycles < limit) begin
+      wait_core(50);
+    end
+    if (out_delivered < delivered_before + total) begin
+      fail($sformatf("ack_before_sync, BUSY: %0d of %0d packets delivered with the ACKs held", out_delivered - delivered_before, total));
+    end
+    wait_core(2 * pod.far_ack_age);
+    for (int c = 0; c < CHIPS; c++) begin
+      while (pod.ctl_held[c].size() > 1) begin
+        void'(pod.ctl_held[c].pop_front());
+      end
+    end
+    for (int i = 1; i <= CHIPS; i++) begin
+      pod.release_acks((e + i) % CHIPS);
+    end
+    pod.far_send_ctl(e, CT_BUSY, pod.fr_base[e], pod.fr_path[e], pod.fr_session[e]);
+    delivered_before = out_delivered;
+    for (int i = 1; i < CHIPS; i++) begin
+      fabric.queue_packet((e + i) % CHIPS, 2);
+    end
+    queued_at = cycles;
+    limit = cycles + 3000;
+    while (out_delivered < delivered_before + CHIPS - 1 && cycles < limit) begin
+      wait_core(10);
+    end
+    busy_cycles = int'(cycles - queued_at);
+    busy_stuck = 0;
+    for (int c = 0; c < CHIPS; c++) begin
+      if (c != e && (out_state[c][out_count[c] - 1] & 1) == 0) begin
+        if (busy_stuck == 0) begin
+          first_stuck = c;
+        end
+        busy_stuck++;
+      end
+    end
+    if (busy_stuck != 0) begin
+      fail($sformatf("ack_before_sync: %0d of %0d chips took no new packet in 3000 cycles after a BUSY of chip %0d behind its ACK (first chip %0d), their ACKs in the burst were not applied",
+                     busy_stuck, CHIPS - 1, e, first_stuck));
+    end
+    drain("ack_before_sync, BUSY", 20000);
+
+    verdict($sformatf("ack_before_sync: %0d full windows and %0d packets to chip %0d acked in one burst, chip %0d restarted, its SYNC_REQ on the lanes %0d cycles after the burst drew an offer of start %0d against an ACK of %0d, no packet delivered twice, one more packet to each of the other chips delivered in %0d cycles without a timeout, and again in %0d cycles after a BUSY of chip %0d behind its ACK",
+                      CHIPS - 1, extra + 1, d, d, lag, pod.offer_start_to[d], acked, free_cycles, busy_cycles, e));
   endtask
 
   // TEST PROCESSES
