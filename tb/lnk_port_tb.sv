@@ -2958,6 +2958,7 @@ module lnk_port_tb;
     logic [31:0] first_crc;
     logic [31:0] last_ctl;
     logic [31:0] last_crc;
+    logic [31:0] mid_crc;
     longint      slot;
     int          c;
     int          zero;
@@ -3089,9 +3090,31 @@ module lnk_port_tb;
                        setting, skews[0], skews[1], skews[2], skews[3], rx_period, last_ctl - first_ctl,
                        last_crc - first_crc, TIE_ERRORS, TIE_ERROR_GOOD, TIE_ERRORS * TIE_ERROR_GOOD, TIE_ERRORS));
       end
+
+      // Two CRC errors in a row move the lanes to the other grouping, where the idle flits fail, and two
+      // of those failures move them back.
+      apb.read(R_CTL_RECEIVED, first_ctl);
+      apb.read(R_RX_CRC_ERRORS, first_crc);
+      pod.send_bad_control(c, 3'd5);
+      pod.send_bad_control(c, 3'd5);
+      wait (pod.inject_flits.size() == 0);
+      #(4.0 * real'(am_interval) * rx_period);
+      apb.read(R_RX_CRC_ERRORS, mid_crc);
+      for (int g = 0; g < TIE_ERROR_GOOD; g++) begin
+        pod.send_control(c, 3'd5);
+      end
+      wait (pod.inject_flits.size() == 0);
+      #(100.0);
+      apb.read(R_CTL_RECEIVED, last_ctl);
+      apb.read(R_RX_CRC_ERRORS, last_crc);
+      if (mid_crc < first_crc + 4 || last_crc != mid_crc || last_ctl != first_ctl + TIE_ERROR_GOOD) begin
+        fail($sformatf("deskew_tie setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns): two corrupted flits in a row gave %0d CRC errors (at least 4 expected, from the move there and back), then %0d more and %0d of %0d control flits",
+                       setting, skews[0], skews[1], skews[2], skews[3], mid_crc - first_crc, last_crc - mid_crc,
+                       last_ctl - first_ctl, TIE_ERROR_GOOD));
+      end
     end
     pod.watch = 0;
-    verdict($sformatf("deskew tie: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together: control flits received from three intervals after lock, lock to alignment at most %0.3f ns, and in %0d settings with the other grouping legal %0d single CRC errors each counted with every good control flit received",
+    verdict($sformatf("deskew tie: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together: control flits received from three intervals after lock, lock to alignment at most %0.3f ns, and in %0d settings with the other grouping legal %0d single CRC errors each counted with every good control flit received, and two errors in a row moving the lanes there and back",
                       TIE_SETTINGS + TIE_ERROR_SETTINGS, worst, TIE_ERROR_SETTINGS, TIE_ERRORS));
   endtask
 
