@@ -740,7 +740,9 @@ from record 33 on.
        with seeds 1 to 4 and 7, recorded before the first synthesis was
        counted (record 31).
      - fixed, record 31: 1,233.0 ns, tx 256.26 and rx 256.08 Gb/s at 512
-       and at 1,024 flits on every seed, against 114.38 without the queue
+       and at 1,024 flits on each of those seeds, against 114.38 without
+       the queue. Over seeds 1 to 128 the 512-flit pool misses 256 Gb/s
+       (record 37).
 
 In 4-flit chunks 512 flits hold about 402 flits of random-length packets
 (lnk_port specification, Injection queue sizes), below the estimate's point
@@ -791,14 +793,17 @@ three releases (record 37), and M2 and M4 are open.
        grouping. The flit check returns every flit's CRC result with the
        alignment's tag. While that grouping exists, two failed results in
        a row make those lanes drop exactly one interval while the others
-       hold, and the check goes on with the complement. 29 flops in all
+       hold, and the check goes on with the complement. 28 flops in all
        three releases.
      - ``+test=deskew_tie`` (run ``reset_each+ack_before_sync+deskew_tie
-       +seed=7`` in all three releases, so the test runs at seed 9): 60 settings at AM_INTERVAL 16 with one lane at 0 ns,
-       one at 8 ns, two at random and the lanes reset together. It fails on
-       the RTL of record 34 and passes after the fix in every release. Over
-       seeds 1 to 30 (1,800 settings per release) the first counted flit
-       leaves at most 28.5 ns after lock, against 48 ns allowed.
+       +seed=7`` in all three releases, so the test runs at seed 9): 60
+       settings at AM_INTERVAL 16 with one lane at 0 ns, one at 8 ns, two
+       at random and the lanes reset together, and four more with a wide
+       gap, in which single corrupted flits must not move the lanes. It
+       fails on the RTL of record 34 and passes after the fix in every
+       release (record 37). Over seeds 1 to 30 (the 60 settings each) the
+       first counted flit leaves at most 28.5 ns after lock, against 48 ns
+       allowed.
        ``+test=deskew_short`` passes on seeds 1 to 16 in every release; it
        failed on seeds 11, 14 and 15 of releases 1.0 and 1.1 and 6 and 9 of
        release 2.0 before.
@@ -839,7 +844,9 @@ three releases (record 37), and M2 and M4 are open.
        starts at 1 and D delivers its acked packets again, in all three
        releases. After it the offer starts behind them. Seeds 1 to 16 of
        the test alone split the same way, and the other bench runs give
-       the same figures as before.
+       the same figures as before. Every other destination must then take
+       a new packet within 3,000 cycles, so its held ACK was applied
+       (record 37).
      - fixed
    * - M4
      - medium
@@ -853,5 +860,6 @@ three releases (record 37), and M2 and M4 are open.
        walk, which brings a packet to 2 cycles, and serve ACKs first after
        some passes of the queue. Not applied.
      - Computed by the review; the two rate runs pass at 256.26 Gb/s, and
-       the round-trip run both ways at the bound too (record 34).
+       the round-trip run both ways at the bound on seed 5 too (record
+       34).
      - open

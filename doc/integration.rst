@@ -707,16 +707,40 @@ destinations at the source, or keep the round trip far shorter.
 
 The wait is at the head of the one injection stream. Release 2.0 removes it
 with an injection queue in memories of its own. A destination that waits
-for room holds only its own packets, and the others go on. With uniformly
-random destinations at the bound of 1.23 us and traffic both ways the bench
-sends 256.26 Gb/s in every window of a long run and receives 256.08. With
-the far chips sending only their acks it sends 249.00 to 252.52 Gb/s over
-the same run, short of 256 (record 35): both ways the port's own acks fill
-the PHY cycles in which no data packet fits its window. The bound still
-limits each destination to its window per round trip, and the queue carries
-a destination that draws more than that for a while, up to its cap (Release
-2.0, Function). A pod that needs the full rate one way at the bound must
-keep its round trip nearer 1 us (256.00 Gb/s at 1,033 ns, record 35).
+for room holds only its own packets, and the others go on. It still misses
+256 Gb/s at the bound of 1.23 us with uniformly random destinations. Over
+seeds 1 to 128 of the bench's round-trip run (``make round_trip_sweep``,
+record 37):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - traffic
+     - mean of the windows, lowest seed
+     - lowest window
+     - seeds with a window below 256 Gb/s
+   * - both ways (4 windows)
+     - 253.15 Gb/s
+     - 243.84 Gb/s
+     - 9 of 128
+   * - one way, far chips send only acks (8 windows)
+     - 240.21 Gb/s (median 245.77)
+     - 212.05 Gb/s
+     - 128 of 128
+
+A window is 14,000 core cycles, after 9,000 of warm-up. The figures count
+every flit that the PHY port takes, so both ways they include the port's own
+acks, about 16% of its flits. One way, the pool stays full of packets for
+destinations whose windows wait for acks, the packets of destinations that
+could send do not get in, and the PHY port idles in about 4% of its ready
+cycles. In the lowest windows one destination holds its whole QUEUE_CAP and
+the packet at the head of the injection stream waits behind it. The bound
+still limits each destination to its window per round trip, and the queue
+carries a destination that draws more than that only up to its cap (Release
+2.0, Function). A pod that needs the full rate at this bound must keep its
+traffic spread over the destinations or its round trip shorter. The bench
+has not measured how much shorter.
 
 Packets for one destination keep their order in every release. In release
 2.0 packets for different destinations may leave in another order than the
@@ -875,36 +899,38 @@ The sign-off of this layout gave SIGNOFF PASS (record 19).
 Layouts with the mends
 ======================
 
-The seven mends of record 34 (deskew search, dedup range check, offers
-after a failure, heads of length 10 to 15, the deadline of a failed
-destination, ACKs held per destination in release, the ACK by age near
-0xFFFF) are in the RTL of releases 1.0 and 1.1, which are laid out again
-(record 36). Both place every pin where ``views/lnk_port.lef`` has it, and
-their LEFs equal it byte for byte, so no chip floorplan changes. The timing
-models in ``views/`` are those of release 1.0's new layout.
+The nine mends of records 34 and 37 (deskew search and its check by CRC,
+dedup range check, offers after a failure, heads of length 10 to 15, the
+deadline of a failed destination, ACKs held per destination in release and
+applied before a later control flit of their destination, the ACK by age
+near 0xFFFF) are in the RTL of releases 1.0 and 1.1, which are laid out
+again (record 37). Both place every pin where ``views/lnk_port.lef`` has it,
+and their LEFs equal it byte for byte, so no chip floorplan changes. The
+timing models in ``views/`` are those of release 1.0's new layout.
 
 ======================================== =================== ===================
 figure                                   release 1.0         release 1.1
 ======================================== =================== ===================
-setup, flow final (func SS)              +1.8 ps             +12.9 ps
-hold, flow final, worst                  +12.2 ps            +12.1 ps
-core_clk skew, SS / FF                   49.5 / 41.3 ps      36.8 / 27.7 ps
-core_clk insertion, SS                   329.5 ps            332.2 ps
-Gray buses, latest arrival SS / FF       478.7 / 258.8 ps    475.7 / 261.4 ps
-Gray buses, widest spread SS / FF        63.8 / 27.2 ps      73.7 / 30.1 ps
-SLVT share, utilization                  7.3% of 110,022,    5.3% of 113,665,
-                                         67.0%               67.3%
-synthesized cells, registers             88,801, 24,811      93,733, 25,165
-abstract against flat timing             5.0 ps at           within 0.8 ps
-                                         ``phy_tx_ready``
+setup, flow final (func SS)              +10.0 ps            +8.5 ps
+hold, flow final, worst                  +12.2 ps            +12.5 ps
+core_clk skew, SS / FF                   33.9 / 20.5 ps      51.0 / 38.9 ps
+core_clk insertion, SS                   335.9 ps            333.0 ps
+Gray buses, latest arrival SS / FF       494.0 / 271.8 ps    470.7 / 258.2 ps
+Gray buses, widest spread SS / FF        56.0 / 22.9 ps      62.1 / 30.2 ps
+SLVT share, utilization                  8.8% of 113,440,    4.2% of 114,259,
+                                         67.1%               67.5%
+synthesized cells, registers             92,981, 24,943      94,592, 25,297
+abstract against flat timing             8.3 ps at           6.1 ps at
+                                         ``fab_in_ready``    ``fab_out_valid``
 ======================================== =================== ===================
 
-The timing model of release 1.0 reads the setup of ``phy_tx_ready`` 5.0 ps
-more optimistic than flat timing (func slow), against the 2 ps that the
-abstract check allows, so a chip should keep 5 ps more on that input until
-the cause is found. Neither layout has had a whole sign-off run; their slack
-and electrical checks pass alone, and the sign-off of record 19 is that of
-the ECO layout (record 36).
+The timing model of release 1.0 reads ``fab_in_ready`` 8.3 ps short of flat
+timing in setup (shift slow) and 4.8 ps short in hold (fast), and that of
+release 1.1 reads ``fab_out_valid`` 6.1 ps short in setup (func slow),
+against the 2 ps that the abstract check allows. The model is the lower in
+each, so a chip sees less slack at these outputs than the block has. Neither
+layout has had a whole sign-off run, and the sign-off of record 19 is that
+of the ECO layout (record 37).
 
 Release 2.0
 ===========
@@ -952,35 +978,28 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 71.92
-     - 96.59
+     - 70.67
+     - 95.34
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
      - M4
      - 0.096
-     - 222.44
-     - 228.78
+     - 222.25
+     - 228.59
    * - west
      - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
      - 67
      - M4
      - 0.096
-     - 262.09
-     - 268.43
+     - 267.85
+     - 274.19
    * - west
-     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
-     - 67
+     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``, ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
+     - 134
      - M4
-     - 0.096
-     - 284.65
-     - 290.99
-   * - west
-     - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
-     - 67
-     - M4
-     - 0.096
-     - 320.08
+     - 0.096 to 0.576
+     - 313.16
      - 326.41
    * - north
      - ``scan_mode``, ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
@@ -1001,8 +1020,8 @@ these notes.
      - 268
      - M4
      - 0.096
-     - 270.64
-     - 296.27
+     - 283.79
+     - 309.42
 
 
 Function
@@ -1140,31 +1159,33 @@ synthesized cells, registers             102,768, 29,153
 
 The sign-off figures are from records 28 and 30, which gave the same ones on
 the same layout, the clock and Gray figures from the project's reports on it
-(records 27 and 30). The layout with the injection queue and the seven
-mends of record 34 builds the whole set (``make pod64_handoff``); its
-abstract agrees with flat timing within 1.0 ps:
+(records 27 and 30). The layout with the injection queue and the nine
+mends of records 34 and 37 builds the whole set (``make pod64_handoff``);
+its abstract agrees with flat timing within 0.7 ps:
 
 ======================================== ===================================
 figure                                   release 2.0 with the queue
 ======================================== ===================================
-setup, sign-off                          +15.8 ps
-hold, sign-off, worst                    +11.5 ps
-port skew, sign-off                      not reported (record 36)
-static IR drop, VDD / VSS                1.27% / 1.51% (estimate)
-power with the workload                  357.0 mW (estimate)
-core_clk skew, SS / FF                   42.5 ps / 33.1 ps
-core_clk insertion, SS / FF              350.8 ps / 216.4 ps
-Gray buses, latest arrival SS / FF       460.0 ps / 264.5 ps
-Gray buses, widest spread SS / FF        60.3 ps / 25.5 ps
-SLVT share, utilization                  7.1% of 158,281 cells, 67.1%
-synthesized cells, registers             126,299, 32,685
+setup, flow final (func SS / shift SS)   +9.4 ps / +183.8 ps
+hold, flow final, worst                  +12.1 ps
+sign-off slack, electrical, LVS, DRC     pass (record 37)
+port skew, IR drop, power, sign-off      not reported by the run of
+                                         record 37
+core_clk skew, SS / FF                   46.8 ps / 36.8 ps
+core_clk insertion, SS / FF              372.5 ps / 230.2 ps
+Gray buses, latest arrival SS / FF       486.7 ps / 276.0 ps
+Gray buses, widest spread SS / FF        68.2 ps / 29.1 ps
+SLVT share, utilization                  7.1% of 158,152 cells, 67.2%
+synthesized cells, registers             127,114, 32,817
 ======================================== ===================================
 
-The sign-off figures are from the whole sign-off run of record 36, the clock
-and Gray figures from the project's reports on the same layout (record 34).
-The pin placer moved the PHY transmit group and lanes 1 and 2 by 3.0 to 9.9
-um within their regions against the layout of record 33; the table of
-Outline and pins gives the new places.
+The flow, clock and Gray figures are from the layout and the project's
+reports on it (record 37). The sign-off run of record 37 had not reported
+its timing audits, IR drop, routing and macro checks when this was written,
+and its mutants check failed on the bench of that run, so release 2.0 is not
+signed off. The pin placer moved the pins within their regions again, and
+lane 1's group now lies beside lane 0's; the table of Outline and pins gives
+the new places.
 
 Open items
 ==========

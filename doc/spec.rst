@@ -1933,8 +1933,10 @@ seeds 1 to 4 and 7 (record 31):
 256.26 Gb/s is every cycle in which the PHY is ready. The pool is full at
 both sizes because the bench's fabric offers more than the PHY takes, so the
 queue holds a backlog, and 128 chunks still leave enough fitting heads to
-fill every PHY cycle. Both sizes meet the goal on every seed, and by the
-plan's rule the smaller one is taken: 512 flits. The model was pessimistic
+fill every PHY cycle. Both sizes met the goal on those six seeds, and by the
+plan's rule the smaller one is taken: 512 flits. Over more seeds, and with
+the far chips sending only acks, the 512-flit pool falls short of 256 Gb/s
+(lnk_port integration notes, Round trip in the pod). The model was pessimistic
 here as it was without a queue. The port's own share of the round trip grew
 from 21.5 ns to 25.2 ns with the pick, the read and the buffer (far end
 1,198.9 ns plus 25.2 ns plus 8.9 ns).
@@ -2118,8 +2120,8 @@ wait at a marker gives them.
 
 The check needs the first two results after the verdict (about 5 ns) and at
 most one drop, so the alignment is right within the three marker intervals
-after lock that the lnk_port interface allows (Lane words). It adds 29 flops:
-24 in the deskew and 5 in the flit check.
+after lock that the lnk_port interface allows (Lane words). It adds 28 flops:
+23 in the deskew and 5 in the flit check.
 
 A wrong alignment shows only in flits that differ from those one interval
 later on the lanes that would drop (lnk_port interface, Lane words). Idle

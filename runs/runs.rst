@@ -66,4 +66,8 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
 36    GDS 1.0 and 1.1,     2.0 +15.8, 1.0 +7.2, 0         +11.5  n/a        deck 0   2.0 FAIL (4 checks    36_release_layouts_signoff.rst
       sign-off of 2.0      1.1 +16.9 (sign-off                                       timed out) and OPEN
                            slack)                                                    (goals)
+37    GDS of all three     2.0 +9.4, 1.0 +10.0, 0         +12.1  51 tracks, 0        2.0 FAIL (mutants on  37_deskew_release_mends.rst
+      with the deskew and  1.1 +8.5 (flow)                       50 edges            the earlier bench);
+      release mends,                                                                 27 of 30 with the
+      round-trip sweep                                                               final bench
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
