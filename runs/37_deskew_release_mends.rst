@@ -245,7 +245,7 @@ release 1.0 gave mutants 27 of 30 (90%) and 20 of 20, lines 98.78%, branches
 36) and 15 and 25 (a lane reset synchronizer's output stuck at 1 in the flit
 check and the ACK coalescer) remain without a better test. The sign-off
 command's slack and electrical checks alone passed on release 1.0's layout
-(setup +16.4 ps, hold +10.9 ps). On release 1.1's layout the slack check passed (setup +9.7 ps, hold +11.0 ps) and the electrical check failed at one pin: ``load_slew47070/A`` sees 0.368 ns of slew at SS in both modes, against 0.32, on a net that the port-buffer round routed again after it let the cells near the new buffer move. That round is the cause; the flow's own reports did not flag the slew.
+(setup +16.4 ps, hold +10.9 ps). On release 1.1's layout the slack check passed (setup +9.7 ps, hold +11.0 ps) and the electrical check failed at one pin: ``load_slew47070/A`` sees 0.368 ns of slew at SS in both modes, against 0.32, on the 38 um net from ``load_slew47069``, a BUFx2 that the shared ECO's electrical repair placed. The flow's own reports did not flag it.
 
 CI on a fresh clone of 20fb434 with an empty HOME, beside these runs: 11
 steps pass in 45 min 14 s (release 2.0's flow 10 min 6 s, its early run 9

@@ -21,7 +21,7 @@ they run at commit e71f20a.
 
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
-**Release 1.1** was signed off as an ECO on release 1.0's layout at commit bb5dc04 (records 17 to 19) and again at 75953db (record 30). It is laid out from its patched RTL by release 1.0's flow (record 35), now with the mends: +8.5 ps setup and +12.5 ps hold in the flow, its LEF equal to release 1.0's, and every project check passing but the abstract check, 6.1 ps off at one port (record 37, `signoff/pending`). The whole sign-off command has not been run on this layout, and lock, design and bench pass in CI on a fresh clone of 20fb434 (record 37). Its slack check alone passes (setup +9.7 ps, hold +11.0 ps), and its electrical check fails at one pin, a slew of 0.368 ns against 0.32 at SS on a net that the port-buffer round routed again (`signoff/pending`). **Not signed off at this commit.**
+**Release 1.1** was signed off as an ECO on release 1.0's layout at commit bb5dc04 (records 17 to 19) and again at 75953db (record 30). It is laid out from its patched RTL by release 1.0's flow (record 35), now with the mends: +8.5 ps setup and +12.5 ps hold in the flow, its LEF equal to release 1.0's, and every project check passing but the abstract check, 6.1 ps off at one port (record 37, `signoff/pending`). The whole sign-off command has not been run on this layout, and lock, design and bench pass in CI on a fresh clone of 20fb434 (record 37). Its slack check alone passes (setup +9.7 ps, hold +11.0 ps), and its electrical check fails at one pin, a slew of 0.368 ns against 0.32 at SS on a 38 um net between two buffers that the ECO's electrical repair had placed (`signoff/pending`). **Not signed off at this commit.**
 
 **Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 37). Packets wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). The outline was frozen with the RTL at 4914a11 (die 262.602 x 366.930 um, 96,357 um2; record 32); the freeze was lifted for the nine mends alone, and the layout was made again from synthesis on that outline (record 37), with the second ECO round of record 33 (port buffers, LVT Gray read flops) still a stage of its flow. The whole sign-off command on this layout (record 37) ran with the bench from before four checks that the two new mends needed. Lock, rebuilt, size, structure, bench, design, placement, coverage, equiv, crossings, LVS, grid, gatesim (24 of 24), rtl, DRC, power, electrical, parasitics, slack and corners passed, and mutants failed at 25 of 30 (survivors 5 and 7 in the mended code); sdc, exceptions, constrained, clocks, IR drop, macros, routing and goals had not reported when this was written. With the final bench, bench, coverage, mutants (27 of 30 and 20 of 20) and gatesim (24 of 24) pass (`--only`). Release 2.0 is **not signed off** at this commit (`signoff/pending`). Every project check passes on the layout, the Gray report at 486.7 ps at SS. The round-trip goal is missed: with the far chips at the derived bound of 1,233 ns, over seeds 1 to 128 of the round_trip run, the port sends a lowest mean of 240.21 Gb/s and a lowest window of 212.05 when the far chips send only their acks, and 253.15 and 243.84 with traffic both ways (record 37, `signoff/pending`; the integration notes give the table). Open aims, none of them a sign-off item: placed timing reads -43.5 ps against its aim of about 5% (37 ps); global routing leaves 50 edges over the adjusted capacity before detailed routing; the synthesized count of 127,114 cells is over the budget of 108,000 (remedy planned in record 31, not applied); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes (record 31); the bench's runs take longer than the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; a mutant of the egress mask in `lnk_tx_arb` is not caught by the bench; and the review of the mends left the cases M2 and M4 open (design review).
 
