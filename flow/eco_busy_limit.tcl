@@ -77,6 +77,10 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 
+# The sign-off check read a slew of 0.368 ns against 0.32 on a 38 um net of the first round's electrical
+# repair, which the flow's extraction had left under the limit. Slews are repaired here on the extracted
+# layout with a fifth of the limit in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 12 -hold_missed_only -skip_cell_moves
 
 # LEGALIZATION
