@@ -917,7 +917,7 @@ core_clk skew, SS / FF                   33.9 / 20.5 ps      51.0 / 38.9 ps
 core_clk insertion, SS                   335.9 ps            333.0 ps
 Gray buses, latest arrival SS / FF       494.0 / 271.8 ps    470.7 / 258.2 ps
 Gray buses, widest spread SS / FF        56.0 / 22.9 ps      62.1 / 30.2 ps
-SLVT share, utilization                  8.8% of 113,440,    4.2% of 114,259,
+SLVT share, utilization                  8.8% of 113,440,    4.2% of 114,261,
                                          67.1%               67.5%
 synthesized cells, registers             92,981, 24,943      94,592, 25,297
 abstract against flat timing             8.3 ps at           6.1 ps at

@@ -157,7 +157,7 @@ figure                             release 1.0         release 1.1
 synthesized cells (registers)      92,981 (24,943)     94,592 (25,297)
 flow final, func SS / FF           +10.0 / +12.2 ps    +8.5 / +12.5 ps
 flow final, shift SS / FF          +191.0 / +12.2 ps   +178.4 / +12.5 ps
-routed cells, SLVT share           113,440, 8.8%       114,259, 4.2%
+routed cells, SLVT share           113,440, 8.8%       114,261, 4.2%
 utilization                        67.1%               67.5%
 Gray, latest at SS / FF            494.0 / 271.8 ps    470.7 / 258.2 ps
 Gray, widest spread at SS / FF     56.0 / 22.9 ps      62.1 / 30.2 ps
@@ -245,7 +245,7 @@ release 1.0 gave mutants 27 of 30 (90%) and 20 of 20, lines 98.78%, branches
 36) and 15 and 25 (a lane reset synchronizer's output stuck at 1 in the flit
 check and the ACK coalescer) remain without a better test. The sign-off
 command's slack and electrical checks alone passed on release 1.0's layout
-(setup +16.4 ps, hold +10.9 ps). On release 1.1's layout the slack check passed (setup +9.7 ps, hold +11.0 ps) and the electrical check failed at one pin: ``load_slew47070/A`` sees 0.368 ns of slew at SS in both modes, against 0.32, on the 38 um net from ``load_slew47069``, a BUFx2 that the shared ECO's electrical repair placed. The flow's own reports did not flag it.
+(setup +16.4 ps, hold +10.9 ps). On release 1.1's layout the slack check passed (setup +9.7 ps, hold +11.0 ps) and the electrical check failed at one pin: ``load_slew47070/A`` saw 0.368 ns of slew at SS in both modes, against 0.32, on the 38 um net from ``load_slew47069``, a BUFx2 that the shared ECO's electrical repair placed. The flow's own reports had not flagged it. Release 1.1's port-buffer round now repairs slew and capacitance on the extracted layout with 20% margins (11 slews: 9 cells resized, 2 buffers); the flow final is unchanged, the cell count is 114,261, the flow gate, the pin map, the floorplan and Vt checks, the Gray and clock reports, the scan shift and the two-step proof pass again, and the abstract check fails as before at ``fab_out_valid``. The slack and electrical checks alone then passed (setup +10.0 ps, hold +11.0 ps).
 
 CI on a fresh clone of 20fb434 with an empty HOME, beside these runs: 11
 steps pass in 45 min 14 s (release 2.0's flow 10 min 6 s, its early run 9

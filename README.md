@@ -21,7 +21,7 @@ they run at commit e71f20a.
 
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
-**Release 1.1** was signed off as an ECO on release 1.0's layout at commit bb5dc04 (records 17 to 19) and again at 75953db (record 30). It is laid out from its patched RTL by release 1.0's flow (record 35), now with the mends: +8.5 ps setup and +12.5 ps hold in the flow, its LEF equal to release 1.0's, and every project check passing but the abstract check, 6.1 ps off at one port (record 37, `signoff/pending`). The whole sign-off command has not been run on this layout, and lock, design and bench pass in CI on a fresh clone of 20fb434 (record 37). Its slack check alone passes (setup +9.7 ps, hold +11.0 ps), and its electrical check fails at one pin, a slew of 0.368 ns against 0.32 at SS on a 38 um net between two buffers that the ECO's electrical repair had placed (`signoff/pending`). **Not signed off at this commit.**
+**Release 1.1** was signed off as an ECO on release 1.0's layout at commit bb5dc04 (records 17 to 19) and again at 75953db (record 30). It is laid out from its patched RTL by release 1.0's flow (record 35), now with the mends: +8.5 ps setup and +12.5 ps hold in the flow, its LEF equal to release 1.0's, and every project check passing but the abstract check, 6.1 ps off at one port (record 37, `signoff/pending`). The whole sign-off command has not been run on this layout, and lock, design and bench pass in CI on a fresh clone of 20fb434 (record 37). Its slack and electrical checks alone pass (setup +10.0 ps, hold +11.0 ps), after its ECO round was made to repair slew on the extracted layout (record 37). **Not signed off at this commit.**
 
 **Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 37). Packets wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). The outline was frozen with the RTL at 4914a11 (die 262.602 x 366.930 um, 96,357 um2; record 32); the freeze was lifted for the nine mends alone, and the layout was made again from synthesis on that outline (record 37), with the second ECO round of record 33 (port buffers, LVT Gray read flops) still a stage of its flow. The whole sign-off command on this layout (record 37) ran with the bench from before four checks that the two new mends needed. Lock, rebuilt, size, structure, bench, design, placement, coverage, equiv, crossings, LVS, grid, gatesim (24 of 24), rtl, DRC, power, electrical, parasitics, slack and corners passed, and mutants failed at 25 of 30 (survivors 5 and 7 in the mended code); sdc, exceptions, constrained, clocks, IR drop, macros, routing and goals had not reported when this was written. With the final bench, bench, coverage, mutants (27 of 30 and 20 of 20) and gatesim (24 of 24) pass (`--only`). Release 2.0 is **not signed off** at this commit (`signoff/pending`). Every project check passes on the layout, the Gray report at 486.7 ps at SS. The round-trip goal is missed: with the far chips at the derived bound of 1,233 ns, over seeds 1 to 128 of the round_trip run, the port sends a lowest mean of 240.21 Gb/s and a lowest window of 212.05 when the far chips send only their acks, and 253.15 and 243.84 with traffic both ways (record 37, `signoff/pending`; the integration notes give the table). Open aims, none of them a sign-off item: placed timing reads -43.5 ps against its aim of about 5% (37 ps); global routing leaves 50 edges over the adjusted capacity before detailed routing; the synthesized count of 127,114 cells is over the budget of 108,000 (remedy planned in record 31, not applied); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes (record 31); the bench's runs take longer than the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; a mutant of the egress mask in `lnk_tx_arb` is not caught by the bench; and the review of the mends left the cases M2 and M4 open (design review).
 
@@ -32,7 +32,7 @@ timing view or on the stated macro power are estimates and are marked so.
 
 | target (specification) | limit | release 1.0 | record | release 1.1 | record | release 2.0 | record |
 |---|---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +16.4 ps (sign-off slack check alone); +10.0 ps functional and +191.0 ps shift in the flow | 37 | +9.7 ps (sign-off slack check alone); +8.5 ps functional and +178.4 ps shift in the flow | 37 | +9.4 ps functional and +183.8 ps shift in the flow; the sign-off slack check passes; estimate where a path meets an SRAM | 37 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +16.4 ps (sign-off slack check alone); +10.0 ps functional and +191.0 ps shift in the flow | 37 | +10.0 ps (sign-off slack check alone); +8.5 ps functional and +178.4 ps shift in the flow | 37 | +9.4 ps functional and +183.8 ps shift in the flow; the sign-off slack check passes; estimate where a path meets an SRAM | 37 |
 | hold at SS, TT and FF, both modes | slack >= 0 | +10.9 ps (sign-off slack check alone); +12.2 ps worst in the flow | 37 | +11.0 ps (sign-off slack check alone); +12.5 ps worst in the flow | 37 | +12.1 ps worst in the flow; the sign-off slack check passes | 37 |
 | port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | flow gate passes (every endpoint constrained); sign-off sdc, constrained, exceptions and clocks not run on this layout | 37 | as release 1.0 | 37 | flow gate passes; sign-off sdc, constrained, exceptions and clocks had not reported | 37 |
 | Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 494.0 ps worst (SS, lane 0 read), 271.8 ps (FF) | 37 | 470.7 ps worst (SS, lane 0 read), 258.2 ps (FF) | 37 | 486.7 ps worst (SS, lane 2 read), 276.0 ps (FF); the read launch flops in LVT | 37 |
@@ -43,11 +43,11 @@ timing view or on the stated macro power are estimates and are marked so.
 | throughput, each way | 256 Gb/s | tx 256.26 Gb/s, rx 256.08 Gb/s; 256.26 with 2-flit packets alone and with 2 to 9 | 34, 36 (bench) | the same | 34 (bench) | tx 256.26, rx 256.08 Gb/s with all 64 active, and with 2-flit packets alone; at the derived round-trip bound (1,233 ns), over seeds 1 to 128 of the round_trip run, both ways a lowest mean of 253.15 and a lowest window of 243.84 Gb/s, one way 240.21 and 212.05 (missed, `signoff/pending`) | 35, 37 (bench) |
 | utilization (cells, taps and macros over the core) | 66% | 67.1% | 37 | 67.5% | 37 | 67.2% | 37 |
 | outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um; LEF unchanged since record 14 | 14, 37 | unchanged, LEF equal to release 1.0's | 37 | own outline, frozen with the RTL: die 262.602 x 366.930 um = 96,357 um2 (aspect 1.397), core 260.442 x 364.770 um | 32 |
-| SLVT share of instances | at most 28% | 8.8% of 113,440 cells | 37 | 4.2% of 114,259 cells | 37 | 7.1% of 158,152 cells | 37 |
+| SLVT share of instances | at most 28% | 8.8% of 113,440 cells | 37 | 4.2% of 114,261 cells | 37 | 7.1% of 158,152 cells | 37 |
 | static IR drop per rail | 2% | not run on this layout (sign-off) | 37 | not run on this layout (sign-off) | 37 | not reported by the sign-off run yet | 37 |
 | power | reported | not run on this layout (sign-off) | 37 | not run on this layout (sign-off) | 37 | the sign-off power check passes (estimate); its figure comes with the run's report, not yet written | 37 |
 | DRC and LVS | clean | router 0 violations; sign-off deck not run on this layout | 37 | router 0 violations; sign-off deck not run on this layout | 37 | LVS and the DRC deck pass (sign-off); router 0 violations | 37 |
-| placed instances | about 80,000 | 92,981 synthesized at DESTS = 32, 113,440 after routing | 37 | 94,592 synthesized, 114,259 after routing | 37 | 127,114 synthesized (budget of the queue's change 108,000, over; remedy planned), 158,152 after routing, spares included | 37 |
+| placed instances | about 80,000 | 92,981 synthesized at DESTS = 32, 113,440 after routing | 37 | 94,592 synthesized, 114,261 after routing | 37 | 127,114 synthesized (budget of the queue's change 108,000, over; remedy planned), 158,152 after routing, spares included | 37 |
 | equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off | 37 | the same, against the patched RTL | 37 | the same chain; equiv passes (sign-off) | 37 |
 | bench mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 20 of 20; lines 98.78%, branches 98.12% (`--only`) | 37 | bench and design pass in CI; mutants and coverage are run on releases 1.0 and 2.0 | 37 | 27 of 30, 20 of 20; lines 98.99%, branches 98.38% (`--only`, final bench) | 37 |
 | timing abstract against flat routed timing | within 2 ps | 8.3 ps at `fab_in_ready` (setup, shift slow) and 4.8 ps (hold, func and shift fast), the other 2,255 within 2 ps (missed, `signoff/pending`) | 37 | 6.1 ps at `fab_out_valid` (setup, func slow), the other 2,255 within 2 ps (missed, `signoff/pending`) | 37 | 0.7 ps worst | 37 |
