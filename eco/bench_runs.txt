@@ -1,5 +1,5 @@
 +test=workload +seed=1
-+test=timeout+deskew_short +seed=2
++test=timeout+deskew_short+deskew_idle +seed=2
 +test=paths+two_flit_rate+mixed_rate +seed=3
 +test=window+dedup_base +seed=4
 +test=stall +seed=5

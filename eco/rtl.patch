@@ -403,7 +403,7 @@ diff -ruN a/rtl/lnk_dest_table.sv b/rtl/lnk_dest_table.sv
 diff -ruN a/rtl/lnk_flit_check.sv b/rtl/lnk_flit_check.sv
 --- a/rtl/lnk_flit_check.sv
 +++ b/rtl/lnk_flit_check.sv
-@@ -28,6 +28,7 @@
+@@ -30,6 +30,7 @@
    // control flits for the transmit side
    output logic                 ctl_valid,
    output lnk_pkg::ctl_t        ctl,
@@ -411,7 +411,7 @@ diff -ruN a/rtl/lnk_flit_check.sv b/rtl/lnk_flit_check.sv
  
    output logic                 crc_error,
    output logic                 ctl_received,
-@@ -54,6 +55,7 @@
+@@ -57,6 +58,7 @@
    import lnk_pkg::SESSION_LSB;
    import lnk_pkg::CTYPE_LSB;
    import lnk_pkg::CTL_SESSION_LSB;
@@ -419,7 +419,7 @@ diff -ruN a/rtl/lnk_flit_check.sv b/rtl/lnk_flit_check.sv
  
    // CRC MATRIX
    typedef logic [31:0][223:0] crc_matrix_t;
-@@ -268,6 +270,7 @@
+@@ -308,6 +310,7 @@
      ctl.seq     <= s2_flit[SEQ_LSB +: 12];
      ctl.path    <= s2_flit[PATH_BIT];
      ctl.session <= s2_flit[CTL_SESSION_LSB +: 3];
@@ -746,7 +746,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
    input  logic                 ack_req_ready,
  
    // delivery
-@@ -126,6 +129,7 @@
+@@ -132,6 +135,7 @@
      .ev_foreign   (ev_foreign),
      .ctl_valid    (rx_ctl_valid),
      .ctl          (rx_ctl),
@@ -754,7 +754,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
      .crc_error    (evt_crc_errors),
      .ctl_received (evt_ctl_received),
      .check_valid  (check_valid),
-@@ -201,6 +205,8 @@
+@@ -207,6 +211,8 @@
    );
  
    // RECEIVE BUFFER
@@ -763,7 +763,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
    lnk_rx_buffer u_rx_buffer (
      .clk           (clk),
      .rst_n         (rst_n),
-@@ -218,7 +224,11 @@
+@@ -224,7 +230,11 @@
      .fab_out_chip  (fab_out_chip),
      .fab_out_len   (fab_out_len),
      .fab_out_valid (fab_out_valid),
@@ -776,7 +776,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
    );
  
    // ACK COALESCING
-@@ -230,6 +240,7 @@
+@@ -236,6 +246,7 @@
      .ack_count      (cfg.ack_count),
      .ack_age        (cfg.ack_age),
      .time_now       (time_now),
@@ -784,7 +784,7 @@ diff -ruN a/rtl/lnk_rx_core.sv b/rtl/lnk_rx_core.sv
      .seen_valid     (seen_valid),
      .seen_src       (seen_src),
      .seen_path      (seen_path),
-@@ -247,6 +258,7 @@
+@@ -253,6 +264,7 @@
      .session_table  (session_table),
      .ack_req_valid  (ack_req_valid),
      .ack_req        (ack_req),

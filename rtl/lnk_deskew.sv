@@ -11,19 +11,25 @@ module lnk_deskew (
   output logic         flit_valid,
   output logic [255:0] flit,
   output logic         flit_tag,           // alignment the flit was assembled under
-  input  logic         check_valid,        // CRC result of a flit, from the flit check
-  input  logic         check_good,
+  output logic         flit_alt_valid,     // flit_alt holds the flit under the other grouping
+  output logic [255:0] flit_alt,
+  input  logic         check_valid,        // a flit that passed its CRC under one grouping only
+  input  logic         check_good,         // that grouping was the one of flit
   input  logic         check_tag,
   output logic         aligned
 );
 
-  localparam int DEPTH = 16;
+  // Sixteen words of skew, verdict and crossing, and up to 20 more that a lane of the other grouping
+  // keeps behind its head, so that a flit can still be assembled as that grouping has it.
+  localparam int DEPTH = 32;
 
   // LANE FIFOS
   logic [64:0] head [4];
-  logic [4:0]  wr_ptr [4];
-  logic [4:0]  rd_ptr [4];
-  logic [4:0]  count [4];
+  logic [63:0] alt_head [4];               // the word one interval behind the head
+  logic [5:0]  wr_ptr [4];
+  logic [5:0]  rd_ptr [4];
+  logic [5:0]  count [4];
+  logic [6:0]  kept [4];                   // count and the words kept behind the head
   logic [3:0]  head_valid;
   logic [3:0]  head_marker;
   logic [3:0]  pop;
@@ -32,6 +38,14 @@ module lnk_deskew (
   logic [3:0]  skip;                       // drop the head and every word behind it
   logic        flush;
   logic [3:0]  stale;
+  logic [4:0]  interval;
+  logic        checking;                   // two groupings are legal, and no flit has settled them
+  logic        moving;                     // the lanes of other drop one interval
+  logic [4:0]  move_left;
+  logic [3:0]  other;                      // lanes whose marker differs between the groupings
+  logic        settled;                    // a grouping is settled by the content check
+  logic        switch_lanes;               // and it is the other one
+  logic        tag;
 
   assign flush = !(&locked);
 
@@ -41,7 +55,7 @@ module lnk_deskew (
       count[i]       = wr_ptr[i] - rd_ptr[i];
       head_valid[i]  = (wr_ptr[i] != rd_ptr[i]);
       head_marker[i] = head[i][64];
-      stale[i]       = head_valid[i] && head_marker[i] && (count[i] >= 5'd14);
+      stale[i]       = head_valid[i] && head_marker[i] && (count[i] >= 6'd14);
     end
   end
 
@@ -56,7 +70,7 @@ module lnk_deskew (
 
       lnk_icg u_icg (
         .clk     (clk),
-        .en      (word_valid[i] && (wr_ptr[i][3:0] == 4'(e))),
+        .en      (word_valid[i] && (wr_ptr[i][4:0] == 5'(e))),
         .test_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -66,7 +80,8 @@ module lnk_deskew (
       end
     end
 
-    assign head[i] = entry[rd_ptr[i][3:0]];
+    assign head[i]     = entry[rd_ptr[i][4:0]];
+    assign alt_head[i] = entry[5'(rd_ptr[i][4:0] - interval)][63:0];
   end
 
   // Three words can be on their way: the lag of this flag, the pop and the lane read register
@@ -76,8 +91,8 @@ module lnk_deskew (
         space[i] <= 1'b1;
         deep[i]  <= 1'b0;
       end else begin
-        space[i] <= (count[i] <= 5'd12);
-        deep[i]  <= (count[i] >= 5'd4);
+        space[i] <= (kept[i] <= 7'(DEPTH - 4));
+        deep[i]  <= (count[i] >= 6'd4);
       end
     end
   end
@@ -87,16 +102,18 @@ module lnk_deskew (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (!rst_n || flush) begin
-        wr_ptr[i] <= 5'd0;
-        rd_ptr[i] <= 5'd0;
+        wr_ptr[i] <= 6'd0;
+        rd_ptr[i] <= 6'd0;
       end else begin
         if (word_valid[i]) begin
-          wr_ptr[i] <= wr_ptr[i] + 5'd1;
+          wr_ptr[i] <= wr_ptr[i] + 6'd1;
         end
         if (skip[i]) begin
           rd_ptr[i] <= wr_ptr[i];
+        end else if (switch_lanes && other[i]) begin
+          rd_ptr[i] <= rd_ptr[i] + {5'd0, pop[i]} - {1'b0, interval};
         end else if (pop[i]) begin
-          rd_ptr[i] <= rd_ptr[i] + {3'd0, pop_two[i], !pop_two[i]};
+          rd_ptr[i] <= rd_ptr[i] + {4'd0, pop_two[i], !pop_two[i]};
         end
       end
     end
@@ -113,7 +130,6 @@ module lnk_deskew (
   logic [3:0] snap [4];
   logic [3:0] oldest;
   logic [3:0] youngest;
-  logic [4:0] interval;
   logic [3:0] older [4];
   logic [3:0] far [4];
   logic [3:0] wide;
@@ -171,8 +187,8 @@ module lnk_deskew (
   end
 
   // A group that spans 10 words or fewer is taken even when a gap inside it is wider, because
-  // the content check below settles the grouping sooner than a drop to the next marker. From
-  // AM_INTERVAL 21 up such a group has no wider gap inside, so the verdict is unchanged there.
+  // the content check below keeps both groupings until a flit settles them. From AM_INTERVAL 21
+  // up such a group has no wider gap inside, so the verdict is unchanged there.
   assign short = (oldest - youngest) <= 4'd10;
 
   always_ff @(posedge clk) begin
@@ -206,11 +222,8 @@ module lnk_deskew (
   logic all_marker;
   logic no_marker;
   logic mixed;
-  logic moving;                            // the lanes of other drop one interval
-  logic [4:0] move_left;
-  logic [3:0] other;                       // lanes that move to reach the other grouping
-  logic       move_pop;
-  logic       move_two;
+  logic move_pop;
+  logic move_two;
 
   assign all_valid  = &head_valid;
   assign all_marker = &head_marker;
@@ -267,61 +280,74 @@ module lnk_deskew (
   end
 
   // CONTENT CHECK
-  // Markers carry no number, so below AM_INTERVAL 21 the lanes can line up one interval apart
-  // with their markers still together. While the other grouping is legal, the CRC results
-  // decide: two failed flits in a row move the lanes of other one interval on, marker included,
-  // while the rest hold, and the complement becomes the other grouping. The check stays on for
-  // as long as the alignment, because a good flit proves nothing when the lanes that differ
-  // carry the same words one interval apart, as control flits do on lanes 0 and 1.
-  logic checking;
-  logic failed_once;
-  logic tag;
+  // Markers carry no number, so below AM_INTERVAL 21 the marker timing can leave two legal
+  // groupings. The verdict then takes the one in which the lanes of other hold the younger
+  // markers: those lanes drop one interval, marker included, while the rest hold, and keep the
+  // interval's words behind their heads. Every flit is then assembled under both groupings, and
+  // the flit check delivers the one whose CRC passes, the verdict's first.
+  // A flit that passes under one grouping only speaks for that grouping. Flits that are alike
+  // under both, such as idle flits of constant content, pass under both and say nothing. A wrong
+  // grouping shows in two flits for every flit that differs from the one an interval before or
+  // after it on the lanes of other, and each speaks for the right grouping; a corrupted word
+  // speaks once for each grouping, in two flits an interval apart. So two flits in a row that
+  // speak for the same grouping settle it: under the verdict's, the check ends; under the other,
+  // the lanes of other step back one interval to the kept words, and the check ends.
   logic result;
-  logic switch_lanes;
+  logic spoken;                            // a flit has spoken since the verdict
+  logic spoke_for_flit;                    // and it spoke for the verdict's grouping
 
-  assign result       = checking && check_valid && (check_tag == tag);
-  assign switch_lanes = result && !check_good && failed_once;
+  assign result       = checking && !moving && check_valid && (check_tag == tag);
+  assign settled      = result && spoken && (spoke_for_flit == check_good);
+  assign switch_lanes = settled && !check_good;
 
   // The tag tells the results of this alignment from those of flits still in the flit check.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag <= 1'b0;
-    end else if ((verdict && accept_r) || switch_lanes) begin
+    end else if (verdict && accept_r) begin
       tag <= !tag;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      checking    <= 1'b0;
-      failed_once <= 1'b0;
-      moving      <= 1'b0;
+      checking <= 1'b0;
+      moving   <= 1'b0;
+      spoken   <= 1'b0;
     end else if (verdict && accept_r) begin
-      checking    <= later_ok_r;
-      failed_once <= 1'b0;
-      other       <= later_r;
+      checking  <= later_ok_r;
+      moving    <= later_ok_r;
+      spoken    <= 1'b0;
+      move_left <= interval;
+      other     <= later_r;
     end else if (aligned && !moving && mixed) begin
-      checking    <= 1'b0;
-      failed_once <= 1'b0;
+      checking <= 1'b0;
     end else if (moving) begin
       if (move_two) begin
         move_left <= move_left - 5'd2;
         if (move_left == 5'd2) begin
           moving <= 1'b0;
-          other  <= ~other;
         end
       end else if (move_pop) begin
         move_left <= move_left - 5'd1;
         if (move_left == 5'd1) begin
           moving <= 1'b0;
-          other  <= ~other;
         end
       end
+    end else if (settled) begin
+      checking <= 1'b0;
     end else if (result) begin
-      failed_once <= !check_good && !failed_once;
-      if (switch_lanes) begin
-        moving    <= 1'b1;
-        move_left <= interval;
+      spoken         <= 1'b1;
+      spoke_for_flit <= check_good;
+    end
+  end
+
+  // The lanes of other keep the words that they dropped in the move, then a whole interval.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      kept[i] = {1'b0, count[i]};
+      if (checking && other[i]) begin
+        kept[i] = kept[i] + {2'b00, (moving ? interval - move_left : interval)};
       end
     end
   end
@@ -329,13 +355,16 @@ module lnk_deskew (
   // FLIT OUTPUT
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      flit_valid <= 1'b0;
+      flit_valid     <= 1'b0;
+      flit_alt_valid <= 1'b0;
     end else begin
-      flit_valid <= aligned && !moving && all_valid && no_marker;
+      flit_valid     <= aligned && !moving && all_valid && no_marker;
+      flit_alt_valid <= checking;
     end
     flit_tag <= tag;
     for (int i = 0; i < 4; i++) begin
-      flit[64*i +: 64] <= head[i][63:0];
+      flit[64*i +: 64]     <= head[i][63:0];
+      flit_alt[64*i +: 64] <= other[i] ? alt_head[i] : head[i][63:0];
     end
   end
 

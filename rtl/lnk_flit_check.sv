@@ -10,6 +10,8 @@ module lnk_flit_check #(
   input  logic                 flit_valid,
   input  logic [255:0]         flit,
   input  logic                 flit_tag,
+  input  logic                 flit_alt_valid, // the flit under the deskew's other grouping
+  input  logic [255:0]         flit_alt,
 
   // packet events
   output logic                 ev_abort,       // drops the open packet, before this event
@@ -32,7 +34,8 @@ module lnk_flit_check #(
   output logic                 crc_error,
   output logic                 ctl_received,
 
-  // CRC result of every flit, enabled or not, for the deskew's content check
+  // For the deskew's content check, enabled or not: a flit that passed its CRC under one grouping
+  // only, and whether that was the grouping of flit
   output logic                 check_valid,
   output logic                 check_good,
   output logic                 check_tag
@@ -77,31 +80,62 @@ module lnk_flit_check #(
 
   // STAGE 1 SYNDROME
   // The syndrome is kept as four partial sums so that the XOR trees fit the cycle.
+  function automatic logic [31:0] syndrome_part(logic [255:0] word, int p);
+    logic [31:0] sum;
+    for (int j = 0; j < 32; j++) begin
+      sum[j] = ^(word[56*p +: 56] & CRC_MATRIX[j][56*p +: 56]);
+      if (p == 0) begin
+        sum[j] = sum[j] ^ CRC_ZERO[j];
+      end
+      if (p == 3) begin
+        sum[j] = sum[j] ^ word[CRC_LSB + j];
+      end
+    end
+    return sum;
+  endfunction
+
   logic         s1_valid;
   logic [255:0] s1_flit;
   logic         s1_tag;
   logic [31:0]  s1_part [4];
   logic [31:0]  part [4];
+  logic         s1_alt_valid;
+  logic [255:0] s1_alt;
+  logic [31:0]  s1_alt_part [4];
+  logic [31:0]  alt_part [4];
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      part[0][j] = ^(flit[55:0] & CRC_MATRIX[j][55:0]) ^ CRC_ZERO[j];
-      part[1][j] = ^(flit[111:56] & CRC_MATRIX[j][111:56]);
-      part[2][j] = ^(flit[167:112] & CRC_MATRIX[j][167:112]);
-      part[3][j] = ^(flit[223:168] & CRC_MATRIX[j][223:168]) ^ flit[CRC_LSB + j];
+    for (int p = 0; p < 4; p++) begin
+      part[p]     = syndrome_part(flit, p);
+      alt_part[p] = syndrome_part(flit_alt, p);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
+      s1_valid     <= 1'b0;
+      s1_alt_valid <= 1'b0;
     end else begin
-      s1_valid <= flit_valid;
+      s1_valid     <= flit_valid;
+      s1_alt_valid <= flit_alt_valid;
     end
-    s1_flit <= flit;
-    s1_tag  <= flit_tag;
-    s1_part <= part;
+    s1_flit      <= flit;
+    s1_tag       <= flit_tag;
+    s1_part      <= part;
+    s1_alt       <= flit_alt;
+    s1_alt_part  <= alt_part;
   end
+
+  // A flit that fails under the deskew's grouping and passes under the other one goes on as the
+  // other grouping has it.
+  logic s1_good;
+  logic s1_alt_good;
+  logic s1_use_alt;
+
+  assign s1_good     = ((s1_part[0] ^ s1_part[1] ^ s1_part[2] ^ s1_part[3]) == 32'd0);
+  assign s1_alt_good = s1_alt_valid &&
+                       ((s1_alt_part[0] ^ s1_alt_part[1] ^ s1_alt_part[2] ^ s1_alt_part[3]) == 32'd0);
+  assign s1_use_alt  = !s1_good && s1_alt_good;
 
   // STAGE 2 CLASSIFY
   logic         s2_valid;
@@ -111,9 +145,13 @@ module lnk_flit_check #(
   logic         s2_ours;
   logic         s2_len_ok;
   logic         s2_known;
+  logic         s2_settled;
+  logic         s2_flit_good;
+  logic [255:0] s1_pick;
   logic [3:0]   s1_len;
 
-  assign s1_len = s1_flit[LEN_LSB +: 4];
+  assign s1_pick = s1_use_alt ? s1_alt : s1_flit;
+  assign s1_len  = s1_pick[LEN_LSB +: 4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,12 +159,14 @@ module lnk_flit_check #(
     end else begin
       s2_valid <= s1_valid;
     end
-    s2_flit   <= s1_flit;
-    s2_tag    <= s1_tag;
-    s2_good   <= ((s1_part[0] ^ s1_part[1] ^ s1_part[2] ^ s1_part[3]) == 32'd0);
-    s2_ours   <= (s1_flit[DST_LSB +: 6] == chip_id);
-    s2_len_ok <= (s1_len >= 4'd2) && (s1_len <= 4'd9);
-    s2_known  <= (int'(s1_flit[SRC_LSB +: 6]) < DESTS);
+    s2_flit      <= s1_pick;
+    s2_tag       <= s1_tag;
+    s2_good      <= s1_good || s1_use_alt;
+    s2_settled   <= s1_alt_valid && (s1_good != s1_alt_good);
+    s2_flit_good <= s1_good;
+    s2_ours      <= (s1_pick[DST_LSB +: 6] == chip_id);
+    s2_len_ok    <= (s1_len >= 4'd2) && (s1_len <= 4'd9);
+    s2_known     <= (int'(s1_pick[SRC_LSB +: 6]) < DESTS);
   end
 
   // CHECK RESULT
@@ -134,9 +174,9 @@ module lnk_flit_check #(
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= s2_valid;
+      check_valid <= s2_valid && s2_settled;
     end
-    check_good <= s2_good;
+    check_good <= s2_flit_good;
     check_tag  <= s2_tag;
   end
 

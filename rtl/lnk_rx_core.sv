@@ -62,6 +62,8 @@ module lnk_rx_core #(
   logic         flit_valid;
   logic [255:0] flit;
   logic         flit_tag;
+  logic         flit_alt_valid;
+  logic [255:0] flit_alt;
   logic         check_valid;
   logic         check_good;
   logic         check_tag;
@@ -79,6 +81,8 @@ module lnk_rx_core #(
     .flit_valid (flit_valid),
     .flit       (flit),
     .flit_tag   (flit_tag),
+    .flit_alt_valid(flit_alt_valid),
+    .flit_alt   (flit_alt),
     .check_valid(check_valid),
     .check_good (check_good),
     .check_tag  (check_tag),
@@ -112,6 +116,8 @@ module lnk_rx_core #(
     .flit_valid   (flit_valid),
     .flit         (flit),
     .flit_tag     (flit_tag),
+    .flit_alt_valid(flit_alt_valid),
+    .flit_alt     (flit_alt),
     .ev_abort     (ev_abort),
     .ev_head      (ev_head),
     .ev_body      (ev_body),

@@ -2913,9 +2913,9 @@ module lnk_port_tb;
   // anywhere between, and resets the four lanes together at a random point of an interval. The far end
   // sends a reserved control flit in every second slot from the release on. The first of them that
   // counts gives the time from lock to alignment, taken at the lane pins from the slot times.
-  // The last settings keep the other two lanes within 0.5 ns of one end. The gap of 7.5 ns or more
-  // that this leaves keeps the other grouping legal, so the content check stays on, and single
-  // corrupted control flits between good ones must then be dropped without moving the lanes.
+  // The last settings keep the other two lanes within 0.5 ns of one end, a gap of 7.5 ns or more that
+  // keeps the other grouping legal. Single corrupted control flits between good ones must then be
+  // dropped and counted, and so must two in a row, with every good control flit after them received.
   localparam int TIE_SETTINGS       = 60;
   localparam int TIE_PROBES         = 50;
   localparam int TIE_ERROR_SETTINGS = 4;
@@ -3091,8 +3091,7 @@ module lnk_port_tb;
                        last_crc - first_crc, TIE_ERRORS, TIE_ERROR_GOOD, TIE_ERRORS * TIE_ERROR_GOOD, TIE_ERRORS));
       end
 
-      // Two CRC errors in a row move the lanes to the other grouping, where the idle flits fail, and two
-      // of those failures move them back.
+      // Two CRC errors in a row are two errors, and the lanes stay where they are.
       apb.read(R_CTL_RECEIVED, first_ctl);
       apb.read(R_RX_CRC_ERRORS, first_crc);
       pod.send_bad_control(c, 3'd5);
@@ -3107,15 +3106,135 @@ module lnk_port_tb;
       #(100.0);
       apb.read(R_CTL_RECEIVED, last_ctl);
       apb.read(R_RX_CRC_ERRORS, last_crc);
-      if (mid_crc < first_crc + 4 || last_crc != mid_crc || last_ctl != first_ctl + TIE_ERROR_GOOD) begin
-        fail($sformatf("deskew_tie setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns): two corrupted flits in a row gave %0d CRC errors (at least 4 expected, from the move there and back), then %0d more and %0d of %0d control flits",
+      if (mid_crc != first_crc + 2 || last_crc != mid_crc || last_ctl != first_ctl + TIE_ERROR_GOOD) begin
+        fail($sformatf("deskew_tie setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns): two corrupted flits in a row gave %0d CRC errors (2 expected), then %0d more and %0d of %0d control flits",
                        setting, skews[0], skews[1], skews[2], skews[3], mid_crc - first_crc, last_crc - mid_crc,
                        last_ctl - first_ctl, TIE_ERROR_GOOD));
       end
     end
     pod.watch = 0;
-    verdict($sformatf("deskew tie: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together: control flits received from three intervals after lock, lock to alignment at most %0.3f ns, and in %0d settings with the other grouping legal %0d single CRC errors each counted with every good control flit received, and two errors in a row moving the lanes there and back",
+    verdict($sformatf("deskew tie: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together: control flits received from three intervals after lock, lock to alignment at most %0.3f ns, and in %0d settings with the other grouping legal %0d single CRC errors and two in a row each counted with every good control flit received",
                       TIE_SETTINGS + TIE_ERROR_SETTINGS, worst, TIE_ERROR_SETTINGS, TIE_ERRORS));
+  endtask
+
+  // DESKEW WITH IDLE FLITS OF CONSTANT CONTENT
+  // The far end fills every slot between flits with the same idle flit, so a flit passes its CRC
+  // whether or not lanes stand an interval apart, until a flit of other content comes. The lanes are
+  // reset together for 6 ns at a random point of an interval, and four intervals after STATUS shows
+  // lock five reserved control flits, 300 core cycles apart, must all be received with no CRC error.
+  // The first settings are skews at which the lanes were once left an interval apart; the rest put
+  // one lane at 0 ns, one at 8 ns and the other two anywhere between, every third setting with both
+  // within 0.5 ns of one end. The last settings corrupt one idle flit first, while the two groupings
+  // still stand: that error may be counted or not, and must not cost a later control flit.
+  localparam int IDLE_SETTINGS     = 16;
+  localparam int IDLE_BAD_SETTINGS = 4;
+  localparam int IDLE_PROBES       = 5;
+
+  task automatic test_deskew_idle();
+    real         skews [4];
+    real         starts [4];
+    real         fixed [4][4];
+    logic [31:0] first_ctl;
+    logic [31:0] first_crc;
+    logic [31:0] mid_crc;
+    logic [31:0] last_ctl;
+    logic [31:0] last_crc;
+    logic [31:0] status;
+    string       corrupted;
+    string       at_bad;
+    int          c;
+    int          zero;
+    int          full;
+    int          bad;
+    fixed[0] = '{0.198, 1.506, 8.000, 0.831};
+    fixed[1] = '{8.000, 0.841, 6.764, 0.000};
+    fixed[2] = '{1.591, 8.000, 0.000, 7.887};
+    fixed[3] = '{1.377, 8.000, 1.856, 7.814};
+    am_interval = 16;
+    fixed_skew = 1;
+    lane_skew_ns = '{0.0, 0.0, 0.0, 0.0};
+    bring_up("deskew_idle");
+    pod.idle_const = 1;
+    start_port("deskew_idle");
+    c = pick_dest(0);
+    for (int setting = 0; setting < IDLE_SETTINGS; setting++) begin
+      if (setting < 4) begin
+        skews = fixed[setting];
+      end else begin
+        zero = rnd_range(0, 3);
+        full = (zero + rnd_range(1, 3)) % 4;
+        for (int i = 0; i < 4; i++) begin
+          skews[i] = real'(rnd_range(0, 8000)) / 1000.0;
+          if (setting % 3 == 0) begin
+            skews[i] = real'(rnd_range(0, 500)) / 1000.0;
+            if (rnd_range(0, 1) == 1) begin
+              skews[i] = 8.0 - skews[i];
+            end
+          end
+        end
+        skews[zero] = 0.0;
+        skews[full] = 8.0;
+      end
+      bad = (setting >= IDLE_SETTINGS - IDLE_BAD_SETTINGS);
+      corrupted = "";
+      at_bad = "";
+
+      // new skews and lane period, under reset
+      rx_rst_n = 4'h0;
+      rx_period = 1.0 + real'(rnd_range(-300, 300)) * 1.0e-6;
+      for (int i = 0; i < 4; i++) begin
+        rx_phase[i] = real'(rnd_range(0, 999)) / 1000.0 * rx_period;
+      end
+      clock_epoch++;
+      #(20.0);
+      for (int i = 0; i < 4; i++) begin
+        starts[i] = $realtime + 20.0 + skews[i];
+      end
+      pod.restart_lanes(starts);
+      #(2.0 * real'(am_interval) * rx_period);
+      rx_rst_n = 4'hF;
+      // the pulse of the setting, at a random point of an interval
+      #(real'(rnd_range(0, 15999)) / 1000.0 + 100.0);
+      rx_rst_n = 4'h0;
+      #(6.0);
+      rx_rst_n = 4'hF;
+
+      wait_running($sformatf("deskew_idle setting %0d", setting));
+      #(real'(am_interval) * rx_period);
+      apb.read(R_CTL_RECEIVED, first_ctl);
+      apb.read(R_RX_CRC_ERRORS, first_crc);
+      mid_crc = first_crc;
+      if (bad) begin
+        pod.send_bad_idle();
+        wait (pod.inject_flits.size() == 0);
+        #(3.0 * real'(am_interval) * rx_period);
+        apb.read(R_RX_CRC_ERRORS, mid_crc);
+        corrupted = ", one idle flit corrupted";
+        at_bad = $sformatf(" (%0d at the corrupted idle flit)", mid_crc - first_crc);
+      end
+      for (int k = 0; k < IDLE_PROBES; k++) begin
+        if (k > 0) begin
+          wait_core(300);
+        end
+        pod.send_control_fields(c, 3'(rnd_range(5, 7)), 12'(rnd_range(0, 4095)), 3'(rnd_range(0, 7)));
+      end
+      wait (pod.inject_flits.size() == 0);
+      #(100.0);
+      apb.read(R_CTL_RECEIVED, last_ctl);
+      apb.read(R_RX_CRC_ERRORS, last_crc);
+      apb.read(R_STATUS, status);
+      if (last_ctl != first_ctl + IDLE_PROBES || last_crc != mid_crc || mid_crc > first_crc + 1) begin
+        fail($sformatf("deskew_idle setting %0d (skews %0.3f %0.3f %0.3f %0.3f ns, period %0.4f ns%s): CTL_RECEIVED rose by %0d and RX_CRC_ERRORS by %0d%s after %0d control flits, %0d and 0 expected (STATUS 0x%03h)",
+                       setting, skews[0], skews[1], skews[2], skews[3], rx_period, corrupted,
+                       last_ctl - first_ctl, last_crc - mid_crc, at_bad, IDLE_PROBES, IDLE_PROBES, status[11:0]));
+      end else if (verbose > 0) begin
+        note($sformatf("deskew_idle setting %0d: skews %0.3f %0.3f %0.3f %0.3f ns, %0d control flits received%s",
+                       setting, skews[0], skews[1], skews[2], skews[3], IDLE_PROBES, at_bad));
+      end
+    end
+    pod.idle_const = 0;
+    verdict($sformatf("deskew with idle flits of constant content: AM_INTERVAL 16, %0d settings of skews from 0 to 8 ns, lanes reset together for 6 ns: %0d control flits received from four intervals after lock with no CRC error, %0d settings after a corrupted idle flit",
+                      IDLE_SETTINGS, IDLE_PROBES, IDLE_BAD_SETTINGS));
   endtask
 
   // DEDUP CHECK BEHIND AN UNFINISHED COMMIT OR SLIDE
@@ -3809,6 +3928,17 @@ module lnk_port_tb;
   initial begin
     wait (test_go);
     forever begin
+      if (test == "deskew_idle") begin
+        test_deskew_idle();
+        -> test_finished;
+      end
+      @(test_next);
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    forever begin
       if (test == "dedup_base") begin
         test_dedup_base();
         -> test_finished;
@@ -3853,7 +3983,7 @@ module lnk_port_tb;
   // MAIN
   // +test= names one test or several joined by "+", which run one after another with seeds counting up
   // from +seed=.
-  string known_tests [$] = '{"workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "deskew_tie", "dedup_base", "fail_offer", "fail_arm", "ack_before_sync"};
+  string known_tests [$] = '{"workload", "timeout", "paths", "window", "stall", "session", "reset_each", "reset_min", "faults", "corners", "edges", "long_head", "age_wrap", "two_flit_rate", "mixed_rate", "deskew_short", "deskew_tie", "deskew_idle", "dedup_base", "fail_offer", "fail_arm", "ack_before_sync"};
 
   function automatic void draw_run_settings();
     seed_random(32'(seed));

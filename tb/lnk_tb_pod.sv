@@ -23,6 +23,7 @@ module lnk_tb_pod (
   bit  lane_no_marker [4];                // markers of the lane replaced by data words
   int  ready_permille = 700;
   int  idle_gap_permille = 0;             // idle slots left invalid instead of idle flits
+  bit  idle_const = 0;                    // idle flits all zero below the CRC instead of random
   bit  lanes_data_on = 1'b0;              // far chips may send
   int  out_latency  = 30;
   int  in_latency   = 30;
@@ -270,6 +271,7 @@ module lnk_tb_pod (
     ready_mode = 0;
     ready_permille = 700;
     idle_gap_permille = 0;
+    idle_const = 0;
     lanes_data_on = 0;
     out_latency = 30;
     in_latency = 30;
@@ -875,6 +877,19 @@ module lnk_tb_pod (
     inject_flits.push_back(ctl_flit(dut_id, c, ctype, 12'd0, fs_path[c], fs_session[c]));
   endfunction
 
+  function automatic void send_control_fields(int c, logic [2:0] ctype, logic [11:0] seq, logic [2:0] session);
+    inject_flits.push_back(ctl_flit(dut_id, c, ctype, seq, fs_path[c], session));
+  endfunction
+
+  // An idle flit of constant content with one bit flipped.
+  function automatic void send_bad_idle();
+    logic [255:0] word;
+    word = seal({KIND_IDLE, 222'd0});
+    flip(word);
+    lane_crc_injected++;
+    inject_flits.push_back(word);
+  endfunction
+
   function automatic void send_idle();
     inject_flits.push_back(seal({KIND_IDLE, 222'({rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()})}));
   endfunction
@@ -1095,6 +1110,9 @@ module lnk_tb_pod (
     end else begin
       logic [223:0] idle;
       idle = {KIND_IDLE, 222'({rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()})};
+      if (idle_const) begin
+        idle = {KIND_IDLE, 222'd0};
+      end
       valid = 1;
       word = seal(idle);
     end

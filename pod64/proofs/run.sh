@@ -70,7 +70,7 @@ read_slang --top lnk_rx_core -G DESTS=64 --single-unit --compat vcs --ignore-tim
 hierarchy -top lnk_rx_core
 proc
 flatten
-expose -input w:flit_valid w:flit w:link_up
+expose -input w:flit_valid w:flit w:flit_alt_valid w:flit_alt w:link_up
 opt_expr -mux_undef -mux_bool
 opt_clean
 write_json $name.raw.json
