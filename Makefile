@@ -592,10 +592,12 @@ mutant_proofs_pod64: $(POD64_DIR)/sources.done
 	pod64/proofs/run.sh $(POD64_COPY)/rtl $(POD64_DIR)/mutant_proofs
 
 # ROUND TRIP OVER SEEDS (outside CI)
-# The round_trip run of release 2.0 at each seed of ROUND_TRIP_SEEDS, four at once, both ways and one way: about
-# 30 s a run. The table gives every window, and the lowest mean and window of each mode.
+# The round_trip run of release 2.0 at each seed of ROUND_TRIP_SEEDS, four at once, both ways in ROUND_TRIP_WINDOWS
+# windows and one way in eight: about 45 s a run at eight. The table gives every window, and the lowest mean and
+# window of each mode.
 ROUND_TRIP_DIR   := $(POD64_DIR)/round_trip
-ROUND_TRIP_SEEDS ?= 1-128
+ROUND_TRIP_SEEDS ?= 1-256
+ROUND_TRIP_WINDOWS ?= 8
 POD64_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POD64_DIR)/design.json"))["bench"]["files"]))')
 
 .PHONY: round_trip_sweep round_trip_sweep_cases
@@ -605,7 +607,8 @@ round_trip_sweep: $(POD64_DIR)/sources.done
 	  $(sort $(wildcard models/*.v)) $(POD64_RTL_FILES) $(POD64_BENCH_FILES) > $(ROUND_TRIP_DIR)/build.log 2>&1 \
 	  || { tail -20 $(ROUND_TRIP_DIR)/build.log; exit 1; }
 	$(BENCH_COMPILE) -C $(ROUND_TRIP_DIR)/obj > $(ROUND_TRIP_DIR)/compile.log 2>&1 || { tail -20 $(ROUND_TRIP_DIR)/compile.log; exit 1; }
-	python3 scripts/round_trip_sweep.py $(ROUND_TRIP_DIR)/obj/bench $(ROUND_TRIP_SEEDS) --jobs 4 --logs $(ROUND_TRIP_DIR)/logs \
+	python3 scripts/round_trip_sweep.py $(ROUND_TRIP_DIR)/obj/bench $(ROUND_TRIP_SEEDS) --jobs 4 --windows $(ROUND_TRIP_WINDOWS) \
+	  --logs $(ROUND_TRIP_DIR)/logs \
 	  > $(ROUND_TRIP_DIR)/table.txt; status=$$?; cat $(ROUND_TRIP_DIR)/table.txt; exit $$status
 
 # Each case stands in for a bench whose log the sweep must refuse, with the message it must give.

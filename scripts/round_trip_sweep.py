@@ -28,6 +28,7 @@ ap.add_argument("--jobs", type=int, default=4, help="runs at once, 4 at most")
 ap.add_argument("--period-ns", default="0.74", help="core clock period of the run")
 ap.add_argument("--logs", default="build/round_trip_sweep", help="folder for the run logs")
 ap.add_argument("--timeout", type=int, default=900, help="seconds before a run is stopped")
+ap.add_argument("--windows", type=int, default=8, help="windows of the both-ways phase (the bench's own run takes 4)")
 args = ap.parse_args()
 
 seeds = seed_list(args.seeds)
@@ -40,7 +41,8 @@ os.makedirs(args.logs, exist_ok=True)
 def run(seed):
     log = os.path.join(args.logs, f"seed_{seed}.log")
     command = ["prlimit", "--fsize=50000000", "--core=0", "--stack=1000000000", args.bench,
-               "+verilator+seed+1", "+test=round_trip", f"+seed={seed}", f"+period_ns={args.period_ns}"]
+               "+verilator+seed+1", "+test=round_trip", f"+seed={seed}", f"+round_trip_windows={args.windows}",
+               f"+period_ns={args.period_ns}"]
     start = time.monotonic()
     try:
         with open(log, "w") as out:
@@ -122,9 +124,11 @@ if results:
         mean_seed = min(results, key=lambda result: result[1][mode][1])
         low_seed = min(results, key=lambda result: result[1][mode][2])
         short = sum(1 for result in results if result[1][mode][2] < 256.0)
+        every = sorted(value for result in results for value in result[1][mode][0])
         print(f"{mode}: lowest mean {mean_seed[1][mode][1]:.2f} Gb/s (seed {mean_seed[0]}), lowest window "
               f"{low_seed[1][mode][2]:.2f} Gb/s (seed {low_seed[0]}), {short} of {len(results)} seeds with a "
-              f"window below 256")
+              f"window below 256; the lowest five of {len(every)} windows: "
+              + " ".join(f"{value:.2f}" for value in every[:5]))
     times = [result[2] for result in results]
     print(f"run time: {min(times):.1f} to {max(times):.1f} s, mean {sum(times) / len(times):.1f} s per run")
 
