@@ -1,5 +1,8 @@
 include = "signoff/lnk_port.limits.toml"
 design = "build/busy_limit/design.json"
+# With the deskew's second grouping (record 38) the layout holds about 132,000 cells, and the functional SS
+# timing audit of release 1.0 ran past 40 minutes; the default time-outs are for smaller blocks.
+patience = 3
 
 [[mode]]
 name = "func"
