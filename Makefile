@@ -482,7 +482,8 @@ ci-early: place
 flow_gate:
 	python3 scripts/flow_gate.py --flow-dir $(FLOW_DIR) --pending signoff/pending --top $(CONFIG) --config $(SIGNOFF_CFG)
 
-# The clean set passes, and each case script breaks a copy of it in one way that the gate must name.
+# The clean set passes, and each case script breaks a copy of it in one way that the gate must name. A case
+# that writes a pending file into its copy runs the gate with it.
 flow_gate_cases:
 	@status=0; out=$(BUILD_DIR)/checks/cases/flow_gate; rm -rf $$out; mkdir -p $$out; \
 	cp -r tests/cases/flow_gate/clean $$out/clean; \
@@ -490,8 +491,9 @@ flow_gate_cases:
 	for case in tests/cases/flow_gate/*.sh; do \
 	  name=$$(basename $$case .sh); expected=$$(sed -n 's/^# fails: //p' $$case); \
 	  rm -rf $$out/$$name; cp -r tests/cases/flow_gate/clean $$out/$$name; \
-	  CASE_DIR=$$out/$$name sh $$case; \
-	  if python3 scripts/flow_gate.py --flow-dir $$out/$$name --pending /dev/null > $$out/$$name.log; then \
+	  CASE_DIR=$$out/$$name sh $$case; pending=/dev/null; \
+	  if [ -f $$out/$$name/pending ]; then pending=$$out/$$name/pending; fi; \
+	  if python3 scripts/flow_gate.py --flow-dir $$out/$$name --pending $$pending > $$out/$$name.log; then \
 	    echo "$$name: PASSED, but must fail"; status=1; \
 	  elif line=$$(grep -m1 "^FAIL.*$$expected" $$out/$$name.log); then echo "$$name: fails as it must: $$line"; \
 	  else echo "$$name: failed, but not on '$$expected'"; status=1; fi; \

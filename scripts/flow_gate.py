@@ -17,6 +17,7 @@ SUPPLY = re.compile(r"\[WARNING ODB-0378\]|\[(ERROR|WARNING) PSM-\d+\]|unconnect
                     re.IGNORECASE)
 UNROUTED = re.compile(r"\b([1-9]\d*) (unrouted|open) nets?|\bnet \S+ (is )?(unrouted|not routed)", re.IGNORECASE)
 VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 WNS = re.compile(r"^(\S+)\s+(\S+)\s+setup wns\s+(-?[\d.]+) ps.*hold wns\s+(-?[\d.]+) ps")
 
 
@@ -141,7 +142,8 @@ def main():
             for kind, value in (("setup", float(match.group(3))), ("hold", float(match.group(4)))):
                 if value >= 0:
                     continue
-                key = f"{mode}:{corner}:{kind}"
+                # the sign-off command's name of the same item, for example setup/func/SS
+                key = f"{kind}/{mode}/{CORNER_NAMES.get(corner, corner)}"
                 row = slack_pending(rows, args.top, key)
                 if row:
                     print(f"pending ({row}): {kind} wns {value} ps in mode {mode} at {corner}")
