@@ -1,21 +1,25 @@
 name,figure,value
 lnk_port,bench_cycles,26769
+lnk_port,bench_mixed_rate_rx_gbps,256.08
+lnk_port,bench_mixed_rate_tx_gbps,256.26
 lnk_port,bench_rx_gbps,256.08
 lnk_port,bench_timeout_cycles,11
+lnk_port,bench_two_flit_rate_rx_gbps,256.08
+lnk_port,bench_two_flit_rate_tx_gbps,256.26
 lnk_port,bench_tx_gbps,256.26
-lnk_port,cell_area_um2,16926.4
+lnk_port,cell_area_um2,21428
 lnk_port,core_area_um2,75483.6
 lnk_port,die_area_um2,76692
 lnk_port,excepted_endpoints,1828
 lnk_port,exceptions,24
-lnk_port,hold_slack_ns,0.008827
+lnk_port,hold_slack_ns,0.009841
 lnk_port,max_delays_ns,0.5
 lnk_port,period_ns,0.74
-lnk_port,power_mw,302.576
-lnk_port,setup_slack_ns,0.007323
-lnk_port,synth_cells,83523
-lnk_port,timed_endpoints,104684
-lnk_port,wire_length_um,1.16906e+06
+lnk_port,power_mw,312.057
+lnk_port,setup_slack_ns,0.020672
+lnk_port,synth_cells,106105
+lnk_port,timed_endpoints,126544
+lnk_port,wire_length_um,1.42959e+06
 lnk_port_busy_limit,bench_cycles,26769
 lnk_port_busy_limit,bench_rx_gbps,256.08
 lnk_port_busy_limit,bench_timeout_cycles,11
