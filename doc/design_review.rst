@@ -741,8 +741,8 @@ from record 33 on.
        counted (record 31).
      - fixed, record 31: 1,233.0 ns, tx 256.26 and rx 256.08 Gb/s at 512
        and at 1,024 flits on each of those seeds, against 114.38 without
-       the queue. Over seeds 1 to 128 the 512-flit pool misses 256 Gb/s
-       (record 37).
+       the queue. Over seeds 1 to 256 the 512-flit pool misses 256 Gb/s
+       (record 38).
 
 In 4-flit chunks 512 flits hold about 402 flits of random-length packets
 (lnk_port specification, Injection queue sizes), below the estimate's point
@@ -763,7 +763,8 @@ specification's sending, sync, failure, alignment and deskew sections and
 the interface's lane and control-flit rules, by a reader who had no part in
 them. A case is fixed when a test covers it on the mended RTL. None of the
 cases changed the RTL of record 34. M1 and M3 were fixed afterwards, in all
-three releases (record 37), and M2 and M4 are open.
+three releases (records 37 and 38), M2 no longer arises with the deskew of
+record 38, and M4 is open.
 
 .. list-table::
    :header-rows: 1
@@ -787,14 +788,16 @@ three releases (record 37), and M2 and M4 are open.
        the 1.74 ns of crossing uncertainty every skew from 6.26 ns up is
        ambiguous at AM_INTERVAL 16. The review's bound for an exact rule
        is AM_INTERVAL 21.
-     - Fixed by a content check (lnk_port specification, Deskew depth). A
-       group that spans 10 words or fewer is taken, and the verdict records
-       the lanes above the one inner gap that leaves another legal
-       grouping. The flit check returns every flit's CRC result with the
-       alignment's tag. While that grouping exists, two failed results in
-       a row make those lanes drop exactly one interval while the others
-       hold, and the check goes on with the complement. 28 flops in all
-       three releases.
+     - Fixed by keeping both groupings (lnk_port specification, Deskew
+       depth). A group that spans 10 words or fewer is taken, and the
+       verdict records the lanes above the one inner gap that leaves
+       another legal grouping. Those lanes drop one interval and keep the
+       words behind their heads, every flit is checked under both
+       groupings and goes on as it passes, and two flits in a row that pass
+       under one grouping only settle it. 32-word lane FIFOs; 4,813 flops
+       more than the first fix of record 37, in all three releases. That
+       first fix moved the lanes after two failed flits in a row, which
+       idle flits of constant content never give.
      - ``+test=deskew_tie`` (run ``reset_each+ack_before_sync+deskew_tie
        +seed=7`` in all three releases, so the test runs at seed 9): 60
        settings at AM_INTERVAL 16 with one lane at 0 ns, one at 8 ns, two
@@ -807,6 +810,13 @@ three releases (record 37), and M2 and M4 are open.
        ``+test=deskew_short`` passes on seeds 1 to 16 in every release; it
        failed on seeds 11, 14 and 15 of releases 1.0 and 1.1 and 6 and 9 of
        release 2.0 before.
+       ``+test=deskew_idle`` (run ``timeout+deskew_short+deskew_idle
+       +seed=2``, the test at seed 4): idle flits of constant content, 16
+       settings, five control flits from four intervals after lock, and in
+       four settings one corrupted idle flit first. It fails on the RTL of
+       record 37 and passes on that of record 38 in every release; seeds 1
+       to 16 pass. The first counted flit of deskew_tie now leaves at most
+       22.0 ns after lock (record 38).
      - fixed
    * - M2
      - low
@@ -820,8 +830,11 @@ three releases (record 37), and M2 and M4 are open.
        low. Not applied.
      - Not reproduced: the review's simulator resolves synchronizers
        without uncertainty, and about 330 runs reached 14 words with no
-       loss of lock.
-     - open
+       loss of lock. Since record 38 the FIFO holds 32 words and the room
+       flag is low only above 28 with the kept words, which the wait at a
+       marker (at most 14) and the kept interval (at most 20 behind a head
+       that is among the latest) do not reach; no run was made to show it.
+     - closed by the deeper FIFO (by reasoning)
    * - M3
      - medium
      - A SYNC_REQ overtakes a held ACK. Destination D has delivered 100 to

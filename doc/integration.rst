@@ -709,25 +709,28 @@ The wait is at the head of the one injection stream. Release 2.0 removes it
 with an injection queue in memories of its own. A destination that waits
 for room holds only its own packets, and the others go on. It still misses
 256 Gb/s at the bound of 1.23 us with uniformly random destinations. Over
-seeds 1 to 128 of the bench's round-trip run (``make round_trip_sweep``,
-record 37):
+seeds 1 to 256 of the bench's round-trip run, eight windows each way
+(``make round_trip_sweep``, record 38):
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 19 19 19 21
 
    * - traffic
      - mean of the windows, lowest seed
      - lowest window
-     - seeds with a window below 256 Gb/s
-   * - both ways (4 windows)
-     - 253.15 Gb/s
-     - 243.84 Gb/s
-     - 9 of 128
-   * - one way, far chips send only acks (8 windows)
-     - 240.21 Gb/s (median 245.77)
-     - 212.05 Gb/s
-     - 128 of 128
+     - windows below 256 Gb/s
+     - listed floor (window, mean)
+   * - both ways
+     - 253.55 Gb/s
+     - 234.56 Gb/s
+     - 36 of 2,048
+     - 220 and 250 Gb/s
+   * - one way, far chips send only acks
+     - 238.85 Gb/s
+     - 202.31 Gb/s
+     - every seed
+     - 190 and 230 Gb/s
 
 A window is 14,000 core cycles, after 9,000 of warm-up. The figures count
 every flit that the PHY port takes, so both ways they include the port's own
@@ -735,7 +738,11 @@ acks, about 16% of its flits. One way, the pool stays full of packets for
 destinations whose windows wait for acks, the packets of destinations that
 could send do not get in, and the PHY port idles in about 4% of its ready
 cycles. In the lowest windows one destination holds its whole QUEUE_CAP and
-the packet at the head of the injection stream waits behind it. The bound
+the packet at the head of the injection stream waits behind it. Both ways
+most windows carry the full rate that the PHY allows (256.26 Gb/s at 20
+ready cycles in 27) and a window falls on such a wait. The listed floors lie
+below the lowest windows and means seen, with room; they rest on these runs
+and are not proved for every traffic pattern. The bound
 still limits each destination to its window per round trip, and the queue
 carries a destination that draws more than that only up to its cap (Release
 2.0, Function). A pod that needs the full rate at this bound must keep its
@@ -899,38 +906,41 @@ The sign-off of this layout gave SIGNOFF PASS (record 19).
 Layouts with the mends
 ======================
 
-The nine mends of records 34 and 37 (deskew search and its check by CRC,
-dedup range check, offers after a failure, heads of length 10 to 15, the
-deadline of a failed destination, ACKs held per destination in release and
-applied before a later control flit of their destination, the ACK by age
-near 0xFFFF) are in the RTL of releases 1.0 and 1.1, which are laid out
-again (record 37). Both place every pin where ``views/lnk_port.lef`` has it,
-and their LEFs equal it byte for byte, so no chip floorplan changes. The
-timing models in ``views/`` are those of release 1.0's new layout.
+The ten mends of records 34, 37 and 38 (deskew search, both groupings kept
+at a marker tie, dedup range check, offers after a failure, heads of length
+10 to 15, the deadline of a failed destination, ACKs held per destination in
+release and applied before a later control flit of their destination, the
+ACK by age near 0xFFFF) are in the RTL of releases 1.0 and 1.1, which are
+laid out again (record 38). Both place every pin where
+``views/lnk_port.lef`` has it, and their LEFs equal it byte for byte, so no
+chip floorplan changes. The timing models in ``views/`` are those of release
+1.0's new layout.
 
 ======================================== =================== ===================
 figure                                   release 1.0         release 1.1
 ======================================== =================== ===================
-setup, flow final (func SS)              +10.0 ps            +8.5 ps
-hold, flow final, worst                  +12.2 ps            +12.5 ps
-core_clk skew, SS / FF                   33.9 / 20.5 ps      51.0 / 38.9 ps
-core_clk insertion, SS                   335.9 ps            333.0 ps
-Gray buses, latest arrival SS / FF       494.0 / 271.8 ps    470.7 / 258.2 ps
-Gray buses, widest spread SS / FF        56.0 / 22.9 ps      62.1 / 30.2 ps
-SLVT share, utilization                  8.8% of 113,440,    4.2% of 114,261,
-                                         67.1%               67.5%
-synthesized cells, registers             92,981, 24,943      94,592, 25,297
-abstract against flat timing             8.3 ps at           6.1 ps at
-                                         ``fab_in_ready``    ``fab_out_valid``
+setup, flow final (func SS)              +12.7 ps            +6.9 ps
+hold, flow final, worst                  +12.2 ps            +12.7 ps
+sign-off command                         SIGNOFF PASS        under way
+core_clk skew, SS / FF                   51.6 / 45.3 ps      42.8 / 33.5 ps
+core_clk insertion, SS                   336.5 ps            326.3 ps
+Gray buses, latest arrival SS / FF       493.2 / 270.5 ps    467.8 / 256.9 ps
+Gray buses, widest spread SS / FF        88.8 / 37.6 ps      69.2 / 32.6 ps
+SLVT share, utilization                  9.5% of 132,075,    11.0% of 131,029,
+                                         71.9%               72.4%
+synthesized cells, registers             106,138, 29,756     105,238, 30,110
+abstract against flat timing             within 2 ps         7.4 ps at
+                                                             ``phy_tx_valid``
 ======================================== =================== ===================
 
-The timing model of release 1.0 reads ``fab_in_ready`` 8.3 ps short of flat
-timing in setup (shift slow) and 4.8 ps short in hold (fast), and that of
-release 1.1 reads ``fab_out_valid`` 6.1 ps short in setup (func slow),
-against the 2 ps that the abstract check allows. The model is the lower in
-each, so a chip sees less slack at these outputs than the block has. Neither
-layout has had a whole sign-off run, and the sign-off of record 19 is that
-of the ECO layout (record 37).
+The timing model of release 1.1 reads ``phy_tx_valid`` up to 7.4 ps short of
+flat timing (setup, shift slow; 4.1 ps in setup at func fast and 3.9 ps in
+hold at func slow), against the 2 ps that the abstract check allows. The
+model is the lower, so a chip sees less slack at this output than the block
+has. Utilization is 71.9% and 72.4% on the frozen outline, above the band of
+63 to 69% around the target of 66%: the deskew mend of record 38 adds about
+13,000 cells. Release 1.0's layout gives SIGNOFF PASS (record 38);
+release 1.1's whole run was under way when this was written.
 
 Release 2.0
 ===========
@@ -978,15 +988,15 @@ these notes.
      - 258
      - M4
      - 0.096
-     - 70.67
-     - 95.34
+     - 73.36
+     - 98.03
    * - west
      - ``rx_data3[0:31]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_valid3``, ``rx_data3[32:63]``
      - 67
      - M4
      - 0.096
-     - 222.25
-     - 228.59
+     - 222.44
+     - 228.78
    * - west
      - ``rx_data2[0:31]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_valid2``, ``rx_data2[32:63]``
      - 67
@@ -995,11 +1005,18 @@ these notes.
      - 267.85
      - 274.19
    * - west
-     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``, ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
-     - 134
+     - ``rx_data1[0:31]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_valid1``, ``rx_data1[32:63]``
+     - 67
      - M4
-     - 0.096 to 0.576
-     - 313.16
+     - 0.096
+     - 303.85
+     - 310.19
+   * - west
+     - ``rx_data0[0:31]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_valid0``, ``rx_data0[32:63]``
+     - 67
+     - M4
+     - 0.096
+     - 320.08
      - 326.41
    * - north
      - ``scan_mode``, ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
@@ -1020,8 +1037,8 @@ these notes.
      - 268
      - M4
      - 0.096
-     - 283.79
-     - 309.42
+     - 282.73
+     - 308.36
 
 
 Function
@@ -1159,33 +1176,31 @@ synthesized cells, registers             102,768, 29,153
 
 The sign-off figures are from records 28 and 30, which gave the same ones on
 the same layout, the clock and Gray figures from the project's reports on it
-(records 27 and 30). The layout with the injection queue and the nine
-mends of records 34 and 37 builds the whole set (``make pod64_handoff``);
-its abstract agrees with flat timing within 0.7 ps:
+(records 27 and 30). The layout with the injection queue and the ten
+mends of records 34, 37 and 38 builds the whole set (``make pod64_handoff``);
+its abstract agrees with flat timing within 2 ps:
 
 ======================================== ===================================
 figure                                   release 2.0 with the queue
 ======================================== ===================================
-setup, flow final (func SS / shift SS)   +9.4 ps / +183.8 ps
+setup, flow final (func SS / shift SS)   **-31.2 ps** / +180.5 ps
 hold, flow final, worst                  +12.1 ps
-sign-off slack, electrical, LVS, DRC     pass (record 37)
-port skew, IR drop, power, sign-off      not reported by the run of
-                                         record 37
-core_clk skew, SS / FF                   46.8 ps / 36.8 ps
-core_clk insertion, SS / FF              372.5 ps / 230.2 ps
-Gray buses, latest arrival SS / FF       486.7 ps / 276.0 ps
-Gray buses, widest spread SS / FF        68.2 ps / 29.1 ps
-SLVT share, utilization                  7.1% of 158,152 cells, 67.2%
-synthesized cells, registers             127,114, 32,817
+sign-off slack and electrical            setup **-25.4 ps**, hold +10.1 ps;
+                                         electrical passes
+core_clk skew, SS / FF                   48.8 ps / 35.2 ps
+core_clk insertion, SS                   371.4 ps
+Gray buses, latest arrival SS / FF       476.4 ps / 279.2 ps
+Gray buses, widest spread SS / FF        80.5 ps / 34.9 ps
+SLVT share, utilization                  6.6% of 180,447 cells, **71.1%**
+synthesized cells, registers             140,415, 37,630
 ======================================== ===================================
 
 The flow, clock and Gray figures are from the layout and the project's
-reports on it (record 37). The sign-off run of record 37 had not reported
-its timing audits, IR drop, routing and macro checks when this was written,
-and its mutants check failed on the bench of that run, so release 2.0 is not
-signed off. The pin placer moved the pins within their regions again, and
-lane 1's group now lies beside lane 0's; the table of Outline and pins gives
-the new places.
+reports on it (record 38). The layout misses setup at the dedup range check
+and its utilization band, and the whole sign-off command has not run on it,
+so release 2.0 is not signed off; the pending list of the sign-off gives the
+figures. The pin placer moved the pins within their regions again; the table
+of Outline and pins gives the new places.
 
 Open items
 ==========

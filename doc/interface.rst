@@ -492,12 +492,14 @@ Lane words
 * After the four lanes show locked in STATUS, the first flits can be dropped
   for up to three marker intervals while the deskew finds its first common
   marker. Traffic counts on the link only after that.
-* Below AM_INTERVAL 21 the deskew checks the alignment by the CRC of the
-  flits after it, and two failed flits in a row move the lanes to the other
-  legal grouping. Idle flits of random content and packet flits show a wrong
-  alignment at once. Control flits match on lanes 0 and 1 one marker interval
-  apart, so after a run of them right after lock the first packet can be lost
-  to that correction and is then resent by its sender.
+* Below AM_INTERVAL 21 the marker arrivals can leave two legal groupings of
+  the lanes. The deskew then assembles every flit under both, and a flit that
+  fails its CRC under one grouping and passes under the other is taken as it
+  passes; it is not counted in RX_CRC_ERRORS. On a link without errors no
+  flit is lost to the choice, whatever the flits carry, idle flits of
+  constant content included. Two flits in a row that pass under one grouping
+  only settle the alignment; two corrupted words on the lanes that differ
+  within one marker interval, before that, can settle the wrong one.
 
 APB
 ---

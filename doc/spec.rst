@@ -817,11 +817,12 @@ Every RAM, clock gate and synchronizer sits behind a wrapper (``lnk_sram_*``,
      - read side of a lane's elastic buffer
    * - lnk_deskew
      - core_clk
-     - 16-word FIFO per lane, alignment at the markers, content check of the
-       alignment, flit assembly
+     - 32-word FIFO per lane, alignment at the markers, flit assembly under
+       both groupings where the markers allow two
    * - lnk_flit_check
      - core_clk
-     - CRC check, kind decode, framing, CRC result to the deskew
+     - CRC check under both groupings, kind decode, framing, the settling
+       grouping to the deskew
    * - lnk_dedup
      - core_clk
      - per-source base and session in flops, bitmaps in the macro, clear walk
@@ -1061,12 +1062,14 @@ Receive pipeline
   expected position, so a single corrupted marker still aligns.
 * Lane sync. A 2-flop synchronizer of the write pointer, and the pop into the
   word register.
-* Deskew. The FIFO write, then the flit register. The FIFOs are flushed while
-  any lane is unlocked, and markers are discarded here. The CRC result of each
-  flit comes back from the flit check in a register after the classification
-  stage.
-* Flit check. Three stages: four partial CRC syndromes, the classification,
-  and the framing.
+* Deskew. The FIFO write, then the flit register, which holds the flit under
+  both groupings where the markers allow two. The FIFOs are flushed while any
+  lane is unlocked, and markers are discarded here. Which grouping a flit
+  passed under alone comes back from the flit check in a register after the
+  classification stage.
+* Flit check. Three stages: four partial CRC syndromes of each grouping's
+  flit, the choice of the flit that passes and the classification, and the
+  framing.
 * Dedup. E1 takes the state snapshot and drives the macro address, E2 picks
   the bit with the registered offset (design review R12) and E3 decides. Commit
   normalization follows in N1 (trailing ones) and N2 (coarse shift, where
@@ -2093,42 +2096,63 @@ check below end in their own registers, off the pointer paths.
 From AM_INTERVAL 21 up only one grouping spans 10 words or fewer. Below 21, a
 gap inside the taken group of AM_INTERVAL - 10 words or more leaves a second
 legal grouping, in which the lanes above that gap hold markers one interval
-older than the rest. Markers carry no number, so we check the alignment by
-content:
+younger than in the first. At AM_INTERVAL 16 a lead of 8 ns and a lag of 8 ns
+give the same marker arrivals, so no rule on marker timing can choose, and a
+choice by content needs a flit that differs between the groupings, which may
+come long after lock. The deskew therefore keeps both groupings until a flit
+settles them:
 
 * At the verdict the deskew records the lanes above that gap. Two gaps that
   wide would span more than 10 words, so there is at most one other grouping.
-* The flit check returns the CRC result of every flit, whether or not the port
-  is enabled, with a tag bit that the deskew flips at each alignment. Results
-  of flits assembled before the current alignment are ignored.
-* When two results in a row fail, the recorded lanes drop exactly
-  AM_INTERVAL words, their marker included, while the other lanes hold. Flits
-  resume after the drop, and the check goes on with the complement as the
-  other grouping, so a switch made on two genuine CRC errors is undone by the
-  next two failures.
-* The check stays on for as long as the alignment, and a good result only
-  clears the count of failures. A good flit proves nothing when the lanes
-  that differ carry the same words one interval apart.
-* Without a second grouping the check is off.
+* Those lanes drop exactly AM_INTERVAL words, their marker included, while
+  the other lanes hold, so the taken grouping is the one with their younger
+  markers. They keep the words that they dropped, and then always the last
+  AM_INTERVAL words behind their heads.
+* Every flit goes to the flit check twice: as the taken grouping has it and
+  with the recorded lanes' words from one interval before. The flit check
+  takes the CRC of both. A flit that fails under the taken grouping and
+  passes under the other goes on as the other has it, and it is not a CRC
+  error.
+* A flit that passes under one grouping only speaks for that grouping, and
+  the flit check returns which, with a tag bit that the deskew flips at each
+  alignment, so that flits assembled before the current alignment are not
+  heard. Flits that are alike under both groupings, such as idle flits of
+  constant content, or control flits whose recorded lanes are zero, pass
+  under both and say nothing.
+* Two flits in a row that speak for the same grouping settle it. For the
+  taken grouping the check ends; for the other, the recorded lanes step back
+  one interval to their kept words at once, and the check ends. Under a wrong
+  grouping every flit that differs from the one an interval before or after
+  it on the recorded lanes makes two flits speak for the right grouping,
+  an interval apart. A corrupted word of a recorded lane in a run of alike
+  flits makes one flit speak for each grouping, an interval apart, so one
+  error settles nothing; two within an interval can.
+* Without a second grouping the check is off, and each flit is checked once.
 
 A dropping lane takes two words a cycle while its FIFO held four or more in
-the cycle before. At one word a cycle the held lanes would wait up to 12 ns,
-pass the room limit of 12 words and overflow their elastic buffers. The lanes
-that drop hold at least AM_INTERVAL - 10 words when the drop starts, so it
-waits for at most 10 more words, and the held lanes never hold more than the
-wait at a marker gives them.
+the cycle before. At one word a cycle the held lanes would wait up to 12 ns.
+The lanes that drop hold at least AM_INTERVAL - 10 words when the drop
+starts, so it waits for at most 10 more words, and the held lanes hold at most
+23 words when it ends.
 
-The check needs the first two results after the verdict (about 5 ns) and at
-most one drop, so the alignment is right within the three marker intervals
-after lock that the lnk_port interface allows (Lane words). It adds 28 flops:
-23 in the deskew and 5 in the flit check.
+On a link without errors no flit is lost to the choice: the flits of the
+taken grouping flow from the end of the drop, and each is checked under both
+groupings before it goes on, so every flit is right from the three marker
+intervals after lock that the lnk_port interface allows (Lane words),
+whatever the flits carry. The drop adds at most 10 words to the time from
+lock to the first flit.
 
-A wrong alignment shows only in flits that differ from those one interval
-later on the lanes that would drop (lnk_port interface, Lane words). Idle
-flits of random content and packet flits do. Control flits are zero on lanes 0
-and 1 and on most of lane 2, so after a run of them with only those lanes an
-interval apart the first packet fails twice, moves the lanes and is resent by
-its sender.
+The FIFO of each lane holds 32 words: 16 for the wait at a marker and the
+crossing, and up to 20 kept behind the head of a recorded lane, whose head is
+then among the latest, at most 4 words ahead of the latest lane's. The room
+flag counts the kept words too and holds the lane's reads above 28 words,
+which no legal skew reaches. Keeping both groupings takes 4,813 flops more
+than the check by two failures in a row did, in every release (synthesis,
+record 38): 4,160 in the 16 more FIFO words of each lane, 266 more in the
+deskew (the other grouping's flit and its flag, a sixth pointer bit per
+pointer, the settling flags), and 387 in the flit check (the second flit, its
+partial syndromes and flags). Its logic is a second read port of each FIFO
+and a second CRC syndrome, about 13,000 synthesized cells in all.
 
 Elastic buffer depth
 --------------------
@@ -2138,9 +2162,8 @@ changes, and the core side reads one word per cycle, faster than the lane
 writes. At most 4 words are in the buffer. The write side sees the read
 pointer another 2 to 3 rx_clk cycles late, so it can count up to 7. The 8
 entries do not fill, and the write side needs no stall while the core side
-reads. The deskew holds a lane's reads while its FIFO holds more than 12
-words, which only the wait at a marker during the search reaches (design
-review, M2).
+reads. The deskew holds a lane's reads only while its FIFO holds more than
+28 words with those it keeps, which no legal skew reaches (Deskew depth).
 
 Receive buffer
 --------------

@@ -70,4 +70,8 @@ run   reached              setup WNS (ps)       TNS (ps)  hold   overflow   DRC 
       with the deskew and  1.1 +8.5 (flow)                       50 edges            the earlier bench);
       release mends,                                                                 27 of 30 with the
       round-trip sweep                                                               final bench
+38    GDS of all three     1.0 +20.7 sign-off,  -493      +9.8   33 edges   0        1.0 SIGNOFF PASS,     38_deskew_both_groupings.rst
+      with both deskew     1.1 +6.9, 2.0 -31.2  (2.0)            (2.0)               132,075 cells, 71.9%;
+      groupings, round-    (flow)                                                    2.0 180,447, 71.1%
+      trip over 256 seeds
 ===== ==================== ==================== ========= ====== ========== ======== ===================== ==============================
