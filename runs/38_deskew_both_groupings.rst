@@ -259,7 +259,8 @@ coverage, mutants                           branches 98.40%, mutants 28 of 30 an
                                             it was not run again
 ================================== ======== =================================================
 
-Release 1.1, whole run on a clone of c479c1a (``patience = 3``): RELEASE_1_1_RESULT
+Release 1.1, whole run on a clone of c479c1a (``patience = 3``): under way when
+this was written, every check up to IR drop passed.
 
 CI
 --
