@@ -921,7 +921,7 @@ figure                                   release 1.0         release 1.1
 ======================================== =================== ===================
 setup, flow final (func SS)              +12.7 ps            +6.9 ps
 hold, flow final, worst                  +12.2 ps            +12.7 ps
-sign-off command                         SIGNOFF PASS        under way
+sign-off command                         SIGNOFF PASS        SIGNOFF PASS
 core_clk skew, SS / FF                   51.6 / 45.3 ps      42.8 / 33.5 ps
 core_clk insertion, SS                   336.5 ps            326.3 ps
 Gray buses, latest arrival SS / FF       493.2 / 270.5 ps    467.8 / 256.9 ps
@@ -939,8 +939,7 @@ hold at func slow), against the 2 ps that the abstract check allows. The
 model is the lower, so a chip sees less slack at this output than the block
 has. Utilization is 71.9% and 72.4% on the frozen outline, above the band of
 63 to 69% around the target of 66%: the deskew mend of record 38 adds about
-13,000 cells. Release 1.0's layout gives SIGNOFF PASS (record 38);
-release 1.1's whole run was under way when this was written.
+13,000 cells. Both layouts give SIGNOFF PASS (record 38).
 
 Release 2.0
 ===========

@@ -259,8 +259,18 @@ coverage, mutants                           branches 98.40%, mutants 28 of 30 an
                                             it was not run again
 ================================== ======== =================================================
 
-Release 1.1, whole run on a clone of c479c1a (``patience = 3``): under way when
-this was written, every check up to IR drop passed.
+Release 1.1, whole run on a clone of c479c1a (``patience = 3``), 6,260 s:
+**SIGNOFF PASS lnk_port_busy_limit**, 29 passed, not applicable frozen,
+antenna, levels, faults, record. Setup +9.3 ps (``phy_tx_ready`` to an
+egress skid register), hold +10.1 ps; mutants 28 of 30 and 20 of 20
+(survivors 11 and 26, the same two as in release 1.0); lines 99.38%,
+branches 98.23%; IR 1.40% on VDD, 1.11% on VSS; power 313.0 mW (estimate);
+its timing audits took about 39 minutes. Of the project's steps, released
+sums, pin map, Gray, clocks, scan shift, the four-state reset check and the
+two-step proof pass; the hand-off fails at the abstract check
+(``phy_tx_valid``, 7.4 ps), and the floorplan and Vt checks on utilization
+alone. Both clones' pending lists predate the rows for these steps, so
+``make signoff`` printed them as FAIL; with the rows they stand open.
 
 CI
 --

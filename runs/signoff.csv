@@ -21,22 +21,26 @@ lnk_port,synth_cells,106105
 lnk_port,timed_endpoints,126544
 lnk_port,wire_length_um,1.42959e+06
 lnk_port_busy_limit,bench_cycles,26769
+lnk_port_busy_limit,bench_mixed_rate_rx_gbps,256.08
+lnk_port_busy_limit,bench_mixed_rate_tx_gbps,256.26
 lnk_port_busy_limit,bench_rx_gbps,256.08
 lnk_port_busy_limit,bench_timeout_cycles,11
+lnk_port_busy_limit,bench_two_flit_rate_rx_gbps,256.08
+lnk_port_busy_limit,bench_two_flit_rate_tx_gbps,256.26
 lnk_port_busy_limit,bench_tx_gbps,256.26
-lnk_port_busy_limit,cell_area_um2,17224.3
+lnk_port_busy_limit,cell_area_um2,21771
 lnk_port_busy_limit,core_area_um2,75483.6
 lnk_port_busy_limit,die_area_um2,76692
 lnk_port_busy_limit,excepted_endpoints,1828
 lnk_port_busy_limit,exceptions,24
-lnk_port_busy_limit,hold_slack_ns,0.00838
+lnk_port_busy_limit,hold_slack_ns,0.010133
 lnk_port_busy_limit,max_delays_ns,0.5
 lnk_port_busy_limit,period_ns,0.74
-lnk_port_busy_limit,power_mw,303.446
-lnk_port_busy_limit,setup_slack_ns,0.017731
-lnk_port_busy_limit,synth_cells,85549
-lnk_port_busy_limit,timed_endpoints,106100
-lnk_port_busy_limit,wire_length_um,1.19288e+06
+lnk_port_busy_limit,power_mw,313.001
+lnk_port_busy_limit,setup_slack_ns,0.009327
+lnk_port_busy_limit,synth_cells,105205
+lnk_port_busy_limit,timed_endpoints,127960
+lnk_port_busy_limit,wire_length_um,1.4146e+06
 lnk_port_pod64,bench_cycles,27312
 lnk_port_pod64,bench_mixed_rate_rx_gbps,256.08
 lnk_port_pod64,bench_mixed_rate_tx_gbps,256.26

@@ -21,7 +21,7 @@ they run at commit e71f20a.
 
 **Known fault of release 1.0**: a write of RETRY_LIMIT that lands between the table entry's give-up decision and the resend unit's can split them and wedge a destination, with `fab_in_ready` held low (design review E2). The bench run `+test=limit_write` shows it on the 1.0 RTL (record 17); release 1.1 fixes it. The integration notes give the workaround for 1.0.
 
-**Release 1.1** was signed off as an ECO on release 1.0's layout at commit bb5dc04 (records 17 to 19) and again at 75953db (record 30). It is laid out from its patched RTL by release 1.0's flow (record 35), now with the ten mends: +6.9 ps setup and +12.7 ps hold in the flow, its LEF equal to release 1.0's (record 38). The whole sign-off command runs on a clone of c479c1a with this layout; when this was written it had passed every check up to IR drop (lock, rebuilt, bench, coverage, mutants, equiv, LVS, DRC, gatesim, electrical, slack, corners, power, IR among them) and its timing audits were running. **Not signed off at this commit.** Every project check passes but the utilization band (72.4%) and the abstract check, 7.4 ps off at `phy_tx_valid` (`signoff/pending`).
+**Release 1.1** was signed off as an ECO on release 1.0's layout at commit bb5dc04 (records 17 to 19) and again at 75953db (record 30). It is laid out from its patched RTL by release 1.0's flow (record 35), now with the ten mends: +6.9 ps setup and +12.7 ps hold in the flow, its LEF equal to release 1.0's (record 38). **The whole sign-off command gives SIGNOFF PASS** on a clone of c479c1a with this layout, which this tree builds byte for byte (29 checks passed in 1 h 44 min at `-j 12`; setup +9.3 ps, hold +10.1 ps, mutants 28 of 30 and 20 of 20, lines 99.38% and branches 98.23%; record 38). Every project check passes but the utilization band (72.4%) and the abstract check, 7.4 ps off at `phy_tx_valid` (`signoff/pending`).
 
 **Release 2.0** (lnk_port_pod64), the function of release 1.1 at DESTS = 64 so that the port reaches every chip of a 64-chip pod, with an injection queue of its own, on a new outline with spare cells for metal-only changes (`pod64/`, records 21 to 38). Packets wait in a pool of 512 flits in 4 macros of their own (fakeram_256x128, beyond the requirements' list of 33; 37 in all), and the egress sends the next packet of any destination whose window has room for it, so that a destination waiting for acks holds only its own packets; order per destination is kept, across destinations it is free (interface, Injection in release 2.0). The outline was frozen with the RTL at 4914a11 (die 262.602 x 366.930 um, 96,357 um2; record 32); the freeze was lifted for the ten mends alone, and the layout was made again from synthesis on that outline (record 38), with the second ECO round of record 33 (port buffers, LVT Gray read flops) still a stage of its flow. With the deskew mend its 140,415 synthesized cells **miss setup**: the flow's final stage reads -31.2 ps in the functional mode at SS (TNS -493 ps) at the dedup range check, after four attempts, of which a 20 ps margin for the repair after the clock tree is kept (record 38, `signoff/pending`); hold is met (+12.1 ps). Release 2.0 is **not signed off** at this commit: the whole sign-off command has not run on this layout, and could not pass with the setup miss and the open round-trip goal. With `--only` on this layout, lock, design, bench, coverage (lines 99.04%, branches 98.40%) and mutants (28 of 30 and 20 of 20) pass, `--early` passes on its placed DEF, and the slack and electrical checks alone give setup -25.4 ps at func SS (23 of 79,222 endpoints, -193.7 ps in all; that run read the pending list from before the setup row, so it printed FAIL), hold +10.1 ps, electrical passing. Every project check passes but the flow gate's setup (its pending row) and the utilization band (71.1%); the Gray report reads 476.4 ps at SS, and the abstract is within 2 ps. The round-trip goal is missed: with the far chips at the derived bound of 1,233 ns, over seeds 1 to 256 of the round_trip run with eight windows each way, the port sends a lowest mean of 238.85 Gb/s and a lowest window of 202.31 when the far chips send only their acks, and 253.55 and 234.56 with traffic both ways, where 36 of 2,048 windows fall below 256. The listed floors lie below these with room, rest on these runs and are not proved: 220 Gb/s a window and 250 for the mean both ways, 190 and 230 one way (record 38, `signoff/pending`; the integration notes give the table). Open aims, none of them a sign-off item: placed timing reads -249.5 ps against its aim of about 5% (37 ps), at the deskew's verdict; global routing leaves 33 edges over the adjusted capacity before detailed routing; the synthesized count of 140,415 cells is over the budget of 108,000 (remedy planned in record 31, not applied); with two banks the queue loses up to 0.9% of the PHY rate when the fabric offers a little less than the PHY takes (record 31); the bench's runs take longer than the aim of 40 s; the timeout to the first resent flit is at its limit of 12 cycles; a mutant of the egress mask in `lnk_tx_arb` is not caught by the bench (survivor 27 rests on a proof of record 29); and the review of the mends left case M4 open (design review).
 
@@ -32,9 +32,9 @@ timing view or on the stated macro power are estimates and are marked so.
 
 | target (specification) | limit | release 1.0 | record | release 1.1 | record | release 2.0 | record |
 |---|---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +20.7 ps (sign-off); +12.7 ps functional and +115.8 ps shift in the flow | 38 | the sign-off slack check passes (whole run under way); +6.9 ps functional and +155.1 ps shift in the flow | 38 | **-31.2 ps functional** (missed, `signoff/pending`) and +180.5 ps shift in the flow; -25.4 ps functional (sign-off slack check alone) | 38 |
-| hold at SS, TT and FF, both modes | slack >= 0 | +9.8 ps (sign-off); +12.2 ps worst in the flow | 38 | the sign-off slack check passes (whole run under way); +12.7 ps worst in the flow | 38 | +12.1 ps worst in the flow; +10.1 ps (sign-off slack check alone) | 38 |
-| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sdc, constrained, exceptions and clocks pass (sign-off) | 38 | flow gate passes; sign-off audits under way | 38 | the flow gate passes every endpoint constrained; `--early` sdc, constrained and exceptions pass on the placed DEF | 38 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +20.7 ps (sign-off); +12.7 ps functional and +115.8 ps shift in the flow | 38 | +9.3 ps (sign-off); +6.9 ps functional and +155.1 ps shift in the flow | 38 | **-31.2 ps functional** (missed, `signoff/pending`) and +180.5 ps shift in the flow; -25.4 ps functional (sign-off slack check alone) | 38 |
+| hold at SS, TT and FF, both modes | slack >= 0 | +9.8 ps (sign-off); +12.2 ps worst in the flow | 38 | +10.1 ps (sign-off); +12.7 ps worst in the flow | 38 | +12.1 ps worst in the flow; +10.1 ps (sign-off slack check alone) | 38 |
+| port budgets (lanes 350 ps, PHY 300 ps, fabric 370 ps, APB 5 ns), port registers within 30 ps of the mean | as locked | sdc, constrained, exceptions and clocks pass (sign-off) | 38 | sdc, constrained, exceptions and clocks pass (sign-off) | 38 | the flow gate passes every endpoint constrained; `--early` sdc, constrained and exceptions pass on the placed DEF | 38 |
 | Gray pointer buses, every bit from the source clock edge to its first synchronizer | under 500 ps | 493.2 ps worst (SS, lane 1 read), 270.5 ps (FF) | 38 | 467.8 ps worst (SS, lane 0 read), 256.9 ps (FF) | 38 | 476.4 ps worst (SS, lane 3 read), 279.2 ps (FF); the read launch flops in LVT | 38 |
 | Gray pointer arrival spread within each bus | under 120 ps | 88.8 ps worst (SS, lane 1 write), 37.6 ps (FF) | 38 | 69.2 ps worst (SS, lane 3 read), 32.6 ps (FF) | 38 | 80.5 ps worst (SS, lane 0 write), 34.9 ps (FF) | 38 |
 | clock skew, every domain, register and SRAM pins | 60 ps | core_clk 51.6 ps (SS), 45.3 ps (FF); lane and APB clocks at most 19.8 ps | 38 | core_clk 42.8 ps (SS), 33.5 ps (FF); lane and APB clocks at most 19.4 ps | 38 | core_clk 48.8 ps (SS), 35.2 ps (FF); lane and APB clocks at most 16.5 ps | 38 |
@@ -44,12 +44,12 @@ timing view or on the stated macro power are estimates and are marked so.
 | utilization (cells, taps and macros over the core) | 66% | **71.9%** (band 63 to 69%, missed, `signoff/pending`) | 38 | **72.4%** (missed) | 38 | **71.1%** (missed) | 38 |
 | outline, aspect and long edges | at most 76,700 um2; 1.4, west and east | die 234.36 x 327.24 um = 76,692 um2 (aspect 1.396), core 232.20 x 325.08 um; LEF unchanged since record 14 | 14, 38 | unchanged, LEF equal to release 1.0's | 38 | own outline, frozen with the RTL: die 262.602 x 366.930 um = 96,357 um2 (aspect 1.397), core 260.442 x 364.770 um | 32 |
 | SLVT share of instances | at most 28% | 9.5% of 132,075 cells | 38 | 11.0% of 131,029 cells | 38 | 6.6% of 180,447 cells | 38 |
-| static IR drop per rail | 2% | 1.40% VDD, 1.28% VSS (sign-off) | 38 | the sign-off IR check passes (whole run under way) | 38 | not run on this layout (sign-off) | 38 |
-| power | reported | 312.1 mW (sign-off, estimate: the SRAMs' stated power) | 38 | the sign-off power check passes (estimate; whole run under way) | 38 | not run on this layout (sign-off) | 38 |
+| static IR drop per rail | 2% | 1.40% VDD, 1.28% VSS (sign-off) | 38 | 1.40% VDD, 1.11% VSS (sign-off) | 38 | not run on this layout (sign-off) | 38 |
+| power | reported | 312.1 mW (sign-off, estimate: the SRAMs' stated power) | 38 | 313.0 mW (sign-off, estimate: the SRAMs' stated power) | 38 | not run on this layout (sign-off) | 38 |
 | DRC and LVS | clean | DRC deck and LVS pass (sign-off); router 0 violations | 38 | DRC deck and LVS pass (sign-off); router 0 violations | 38 | router 0 violations; sign-off deck not run on this layout | 38 |
 | placed instances | about 80,000 | 106,138 synthesized at DESTS = 32, 132,075 after routing | 38 | 105,238 synthesized, 131,029 after routing | 38 | 140,415 synthesized (budget of the queue's change 108,000, over; remedy planned), 180,447 after routing, spares included | 38 |
 | equivalence of the routed netlist with the RTL | proved | proved as a chain of two proofs (synthesized against RTL, routed against synthesized), scan held off; equiv passes (sign-off) | 38 | the same, against the patched RTL | 38 | the same chain | 38 |
-| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.85%, branches 97.88% (sign-off) | 38 | mutants and coverage pass (sign-off, whole run under way) | 38 | 28 of 30, 20 of 20; lines 99.04%, branches 98.40% (`--only`) | 38 |
+| bench mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; lines 98.85%, branches 97.88% (sign-off) | 38 | 28 of 30, 20 of 20; lines 99.38%, branches 98.23% (sign-off) | 38 | 28 of 30, 20 of 20; lines 99.04%, branches 98.40% (`--only`) | 38 |
 | timing abstract against flat routed timing | within 2 ps | within 2 ps | 38 | 7.4 ps at `phy_tx_valid` (setup, shift slow), 4.1 ps (setup, func fast) and 3.9 ps (hold, func slow), the other 2,255 within 2 ps (missed, `signoff/pending`) | 38 | within 2 ps | 38 |
 | CI (`make ci`) on a fresh clone | about 30 minutes | 57 min 53 s: 10 steps pass and release 2.0's floorplan check is open on utilization (`signoff/pending`), on a fresh clone of eeaaba2 with an empty HOME, beside the sign-off runs of releases 1.1 and 2.0; its release 2.0 flow gave the routed DEF and final netlist of record 38 byte for byte | 38 |  |  |  |  |
 
