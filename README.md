@@ -84,7 +84,7 @@ stage runs again only when the content of its inputs changes.
 |---|---|
 | `make ci` | the test command of CI: release 2.0's flow through routing, ECO and final timing, the gate on its reports, its two-step proof, its floorplan and scan check, `signoff run --early` on its placed DEF and `signoff run --only lock,design,bench,mutants,coverage`; then, only when their inputs differ from `signoff/released.md5` (it says which), the flows of releases 1.0 and 1.1, each with its gate, two-step proof, early sign-off run and floorplan check, and the checksum comparison (about 36 minutes more at 4 threads beside other work: the flows from synthesis 12 min 34 s for 1.0 and 7 min 5 s for 1.1, the early runs 7 min 21 s and 7 min 39 s, the proofs 42 s and 33 s); and always `signoff run --only lock,design,bench,mutants,coverage` for 1.0, `signoff run --only lock,design,bench` for 1.1 and the bad inputs of the reference rewrite and of the round-trip sweep (`make ref_plain_cases`, `make round_trip_sweep_cases`). On a fresh clone of eeaaba2 with an empty HOME, beside the sign-off runs of releases 1.1 and 2.0, 10 of its 11 steps passed and release 2.0's floorplan check stood open on utilization, in 57 min 53 s, over the aim of about 30: release 2.0's flow 17 min 41 s, its early run 13 min 45 s (most of it single-threaded timing audits), its sign-off groups 15 min 32 s, release 1.0's groups 7 min 51 s, and the flows of 1.0 and 1.1 skipped (record 38) |
 | `make layout` | synthesis to GDS, with the final netlist, SPEF and timing views (about 11 minutes at 8 threads, record 36) |
-| `make signoff` | all three releases, each on its own layout to GDS, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30) |
+| `make signoff` | all three releases, each on its own layout to GDS, then the hand-offs, the whole sign-off command on each configuration (`-j 12` for 1.0 and 1.1, `-j 4` for 2.0; `SIGNOFF_JOBS`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), every project check on each layout and the comparison of the 1.0 and 1.1 netlists and DEFs with `signoff/released.md5`; `SIGNOFF_RELEASES` picks some while working. On a clean checkout of 75953db all 31 steps passed in 4 hours 16 minutes: builds 26 minutes, hand-offs 10, the sign-off command 104 minutes on release 2.0 at 4 jobs, 60 on release 1.0 and 52 on release 1.1 at 12, with 18.3 GB for the largest process and 28.7 GB in use on the machine at most (record 30). On the layouts of record 38 the sign-off command gives SIGNOFF PASS for releases 1.0 (1 h 56 min) and 1.1 (1 h 44 min) at 12 jobs; the target as a whole does not pass, since release 2.0 misses setup and the floorplan and Vt checks of every release miss the utilization band (their rows in `signoff/pending` mark those steps open), and release 1.1's hand-off fails its abstract check |
 | `make busy_limit_STAGE` | any stage or check above for release 1.1 (`busy_limit_layout`, `busy_limit_equivalence`, `busy_limit_handoff`, ...), in `build/busy_limit` with the scripts and settings of release 1.0; its hand-off fails unless its LEF equals `views/lnk_port.lef` |
 | `make pod64_STAGE` | any stage or check above for release 2.0 (`pod64_synth`, `pod64_layout`, `pod64_equivalence`, `pod64_signoff-clocks`, ...), in `build/pod64` with `pod64/layout.tcl`; `make pod64_layout` takes about 14 minutes from synthesis to GDS and views at 8 threads (record 34) |
 | `make released_check`, `make released_inputs` | the final netlists and DEFs of releases 1.0 and 1.1, or their inputs, against `signoff/released.md5` (record 24); `make released_record` writes the file again, with `NEW_RELEASE=1` when a released layout changes; `make released_cases` runs its bad inputs |
